@@ -1,0 +1,574 @@
+Galaxite-ICE interface
+======================
+
+Galaxite-ICE takes Fibre Channel frames from the fabric egress queue, compresses
+each payload on its own, encrypts it under ESP with AES-256-GCM and hands the
+frame to the port MAC. This document gives everything that is seen at the
+block's ports and registers. Byte order is network order throughout: on a 64-bit
+stream word, byte 0 of the word is bits 63:56 and byte 7 is bits 7:0.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 909 ps in ``func``, 10 ns in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``ingress_valid``
+     - in
+     - 1
+     - ``clk``
+     - A word is offered
+   * - ``ingress_ready``
+     - out
+     - 1
+     - ``clk``
+     - The word is taken at this edge if ``ingress_valid`` is high
+   * - ``ingress_data``
+     - in
+     - 64
+     - ``clk``
+     - Frame word, byte 0 in bits 63:56
+   * - ``ingress_keep``
+     - in
+     - 2
+     - ``clk``
+     - Valid 32-bit halves of the last word (``10`` upper half only, ``11`` both); ``11`` on every other word
+   * - ``ingress_first``
+     - in
+     - 1
+     - ``clk``
+     - First word of a frame
+   * - ``ingress_last``
+     - in
+     - 1
+     - ``clk``
+     - Last word of a frame
+   * - ``ingress_sa``
+     - in
+     - 6
+     - ``clk``
+     - Security association, sampled with the first word
+   * - ``ingress_clear``
+     - in
+     - 1
+     - ``clk``
+     - Send this frame unchanged, sampled with the first word
+   * - ``egress_valid``
+     - out
+     - 1
+     - ``clk``
+     - A word is offered
+   * - ``egress_ready``
+     - in
+     - 1
+     - ``clk``
+     - The MAC takes the word at this edge
+   * - ``egress_data``
+     - out
+     - 64
+     - ``clk``
+     - Frame word
+   * - ``egress_keep``
+     - out
+     - 2
+     - ``clk``
+     - As ``ingress_keep``
+   * - ``egress_first``
+     - out
+     - 1
+     - ``clk``
+     - First word of a frame
+   * - ``egress_last``
+     - out
+     - 1
+     - ``clk``
+     - Last word of a frame
+   * - ``egress_error``
+     - out
+     - 1
+     - ``clk``
+     - With ``egress_last``: the frame is a clear frame whose received CRC was wrong; the MAC ends it as invalid
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB controls
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - Byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - Read data, valid while ``apb_pready`` is high in the access phase
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - Ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - The access was refused; valid with ``apb_pready``
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``pclk``
+     - Level interrupt: ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Scan shift enable; 0 in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode; 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - Scan chain outputs
+
+Both streams follow the usual valid and ready rules. A word moves at a rising
+edge of ``clk`` where valid and ready are both high. Once ``egress_valid`` is
+high it stays high, with the word unchanged, until the word is taken, except
+when the core reset cuts the frame (see Resets). The block asks nothing of the
+queue's valid, and takes ``ingress_sa`` and ``ingress_clear`` only from a word
+with ``ingress_first`` high. Every port meets a register directly, so both
+streams can be connected without slices.
+
+Ingress frames
+--------------
+
+An ingress frame is the Fibre Channel frame content between SOF and EOF: the
+24-byte frame header, the payload and the 4-byte CRC. The frame is a whole
+number of 32-bit words, so its last stream word carries 4 or 8 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 23
+     - Frame header, taken and sent unchanged
+   * - 24 to 24 + L - 1
+     - Payload, L bytes, L a multiple of 4
+   * - last 4
+     - CRC-32 of header and payload
+
+The CRC is the CRC-32 of IEEE 802.3 (reflected polynomial 0xEDB88320, initial
+value 0xFFFFFFFF, final complement), computed over the header and payload bytes
+in order, and carried most significant byte first. For the bytes
+``31 32 33 34 35 36 37 38 39`` it is 0xCBF43926.
+
+The block sorts every frame into exactly one of these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Outcome
+     - Counter
+   * - Fewer than 28 bytes
+     - Dropped
+     - ``DROP_FORMAT``
+   * - ``ingress_clear`` = 1, L up to 2,112, CRC good
+     - Sent unchanged
+     - ``FRAMES_CLEAR``
+   * - ``ingress_clear`` = 1, L up to 2,112, CRC wrong
+     - Sent unchanged with ``egress_error`` on its last word
+     - ``FRAMES_CLEAR``, ``CRC_ERRORS``
+   * - ``ingress_clear`` = 1, L over 2,112
+     - Dropped
+     - ``DROP_FORMAT``
+   * - ``ingress_clear`` = 0, CRC wrong
+     - Dropped
+     - ``CRC_ERRORS``
+   * - ``ingress_clear`` = 0, L over 2,048
+     - Dropped
+     - ``DROP_FORMAT``
+   * - ``ingress_clear`` = 0, SA not armed or exhausted
+     - Dropped
+     - ``DROP_SA``
+   * - ``ingress_clear`` = 0, otherwise
+     - Encrypted, compressed or raw
+     - ``FRAMES_ENCRYPTED``, and ``FRAMES_COMPRESSED`` if compressed
+
+The checks apply in the order of the table, so a short frame is counted only
+under ``DROP_FORMAT``. Every frame taken is counted in ``FRAMES_IN``. An empty
+payload (L = 0) is legal and is encrypted like any other. Frames leave in the
+order in which they arrived, dropped frames aside.
+
+Egress frames
+-------------
+
+A clear frame leaves exactly as it arrived. An encrypted frame carries the
+header unchanged and an ESP data field in place of the payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 23
+     - Frame header
+   * - 24 to 27
+     - SPI of the SA
+   * - 28 to 31
+     - Sequence number S of this frame
+   * - 32 to 39
+     - IV: four zero bytes, then S
+   * - 40 to 40 + N - 1
+     - Ciphertext of N bytes
+   * - next 16
+     - ICV, the GCM tag
+   * - last 4
+     - CRC-32 of everything before it
+
+The plaintext that is encrypted is the payload as sent (the compressed payload,
+or the raw one), then padding bytes 1, 2, 3 and so on, then a pad-length byte and
+a next-header byte. The padding is the fewest bytes (0 to 3) that make N a
+multiple of 4. The next-header byte is 0x6C for a compressed payload and 0x3B
+for a raw one.
+
+The GCM inputs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Value
+   * - Key
+     - The SA's 256-bit key
+   * - Nonce (96 bits)
+     - The SA's 32-bit salt, then the 8-byte IV
+   * - Additional data
+     - SPI, then S (8 bytes)
+   * - Plaintext
+     - N bytes as above
+
+So J0 is the salt, the IV and 0x00000001, the first ciphertext block uses the
+counter 2, and the tag is taken in full (16 bytes). The largest frame is a raw
+2,048-byte payload: N = 2,052, a data field of 2,084 bytes and a frame of 2,112
+bytes with header and CRC, inside the 2,112-byte limit.
+
+Compressed payload
+------------------
+
+The compressed payload is a series of groups. Each group covers eight payload
+positions (byte offsets) and starts with a flag byte whose bit 7 belongs to the
+group's first position and bit 0 to its last. The positions are then taken in
+order:
+
+* a position inside an earlier match has no token, and its flag bit is 0;
+* otherwise a flag bit of 0 means one literal byte, the payload byte itself;
+* and a flag bit of 1 means a two-byte match token.
+
+A match token gives a length LEN of 4 to 8 and a distance D of 1 to 2,047. Its
+first byte holds LEN - 4 in bits 7:5, zeros in bits 4:3 and bits 10:8 of D in
+bits 2:0. The second byte holds bits 7:0 of D. The match copies LEN bytes, one at
+a time, starting D bytes before the match's position, so a match may overlap its
+own output. The last group ends with the payload. Its flag byte has zeros for
+positions past the end, and the compressed payload ends after the last token,
+so a decoder stops where its input stops. An empty payload compresses to no
+bytes.
+
+Every group has its flag byte, even a last group whose positions all lie inside
+earlier matches. For example, the 12-byte payload
+``41 42 43 44 41 42 43 44 41 42 43 44`` gives four literals and a match of
+length 8 at distance 4 at position 4, which covers positions 4 to 11. The first
+group is ``08 41 42 43 44 80 04`` (flag 0x08 marks position 4) and the second,
+positions 8 to 11, is the single byte ``00``.
+
+Registers
+---------
+
+The address space is 4 KB. Registers in the ``pclk`` domain answer with no wait
+state. Registers marked core live in the ``clk`` domain: their accesses cross
+into the core and take about 8 ``pclk`` cycles, and while the core reset is
+asserted they end at once with ``apb_pslverr`` (a read then returns 0, and a
+write does nothing). An access to an address that is not listed ends at once
+with ``apb_pslverr``. Writes to read-only registers are ignored without an
+error. Reset values are given for the register's own reset: ``presetn`` for
+``pclk`` registers and ``rst_n`` for core registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - ``pclk``
+     - RO
+     - 0x47494345
+     - Block identifier
+   * - 0x010 to 0x01C
+     - ``KEY_STAGE0`` to ``KEY_STAGE3``
+     - ``pclk``
+     - RW
+     - 0
+     - 128-bit key row to be written; ``KEY_STAGE0`` holds bits 127:96 (bytes 0 to 3)
+   * - 0x020
+     - ``SPI_STAGE``
+     - ``pclk``
+     - RW
+     - 0
+     - SPI for ``ARM``
+   * - 0x024
+     - ``SALT_STAGE``
+     - ``pclk``
+     - RW
+     - 0
+     - Salt for ``ARM``
+   * - 0x028
+     - ``SEQ_STAGE``
+     - ``pclk``
+     - RW
+     - 0
+     - First sequence number for ``ARM``
+   * - 0x100
+     - ``CTRL``
+     - core
+     - RW
+     - 0x0000_0801
+     - Bit 0: compression enable. Bits 15:8: margin M in bytes
+   * - 0x104
+     - ``CMD``
+     - core
+     - WO
+     -
+     - Runs a command on an SA (below); the write ends when the command has run
+   * - 0x108
+     - ``STATUS``
+     - core
+     - RO
+     - 0
+     - Bit 0: table scrub in progress. Bits 11:8: frames in flight
+   * - 0x10C
+     - ``IRQ_STATUS``
+     - core
+     - RW1C
+     - 0
+     - Bit 0: an SA became exhausted
+   * - 0x110
+     - ``IRQ_ENABLE``
+     - core
+     - RW
+     - 0
+     - Bit 0 enables ``IRQ_STATUS`` bit 0
+   * - 0x120, 0x124
+     - ``SA_BUSY_LO``, ``_HI``
+     - core
+     - RO
+     - 0
+     - Bit i: a frame of SA i (or 32 + i) is in flight
+   * - 0x128, 0x12C
+     - ``SA_ARMED_LO``, ``_HI``
+     - core
+     - RO
+     - 0
+     - Bit i: SA armed
+   * - 0x130, 0x134
+     - ``SA_EXHAUSTED_LO``, ``_HI``
+     - core
+     - RO
+     - 0
+     - Bit i: SA exhausted
+   * - 0x140
+     - ``FRAMES_IN``
+     - core
+     - RO
+     - 0
+     - Frames taken at ingress
+   * - 0x144
+     - ``FRAMES_ENCRYPTED``
+     - core
+     - RO
+     - 0
+     - Frames sent under ESP
+   * - 0x148
+     - ``FRAMES_COMPRESSED``
+     - core
+     - RO
+     - 0
+     - Of those, frames sent compressed
+   * - 0x14C
+     - ``FRAMES_CLEAR``
+     - core
+     - RO
+     - 0
+     - Clear frames sent
+   * - 0x150
+     - ``CRC_ERRORS``
+     - core
+     - RO
+     - 0
+     - Frames whose received CRC was wrong
+   * - 0x154
+     - ``DROP_FORMAT``
+     - core
+     - RO
+     - 0
+     - Frames dropped for their length
+   * - 0x158
+     - ``DROP_SA``
+     - core
+     - RO
+     - 0
+     - Frames dropped for an SA not armed or exhausted
+   * - 0x200 + 4i
+     - ``SA_SEQ[i]``
+     - core
+     - RO
+     - 0
+     - Next sequence number of SA i, i from 0 to 63
+
+Counters are 32 bits wide and wrap. They count the frame when its outcome is
+decided, which for a dropped frame is when the framer reaches it.
+
+Commands
+~~~~~~~~
+
+``CMD`` holds an operation in bits 1:0, an SA in bits 13:8 and a key row in bits
+19:16. A command runs in the core and the APB write ends when it has run, with
+``apb_pslverr`` if it was refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Refused when
+     - Effect
+   * - 0
+     - ``KEY_ROW``
+     - The SA is armed or busy
+     - Writes ``KEY_STAGE`` into the SA's key row (0 to 14: round key K0 to K14; 15: the hash subkey H)
+   * - 1
+     - ``ARM``
+     - The SA is busy
+     - Sets SPI, salt and next sequence number from the staging registers, clears exhausted and arms the SA
+   * - 2
+     - ``DISARM``
+     - Never
+     - Clears armed
+   * - 3
+     -
+     - Always
+     - Nothing
+
+An SA is busy while any of its frames is in flight: from the cycle after its
+first word is taken at ingress to the cycle in which its last egress word is
+taken or its drop is decided. Because ``ARM`` and ``KEY_ROW`` are refused on a
+busy SA, a key or context change always applies to whole frames: every frame
+that is in flight when it completes was taken before it and uses the old
+values, or is dropped because the SA was disarmed. Software changes an SA by
+``DISARM``, then polls ``SA_BUSY`` until the SA's bit is 0, writes the key rows
+and ends with ``ARM``. The round keys and H are expanded by software (FIPS 197,
+section 5.2, for the round keys; H is the encryption of the zero block).
+
+An SA whose next sequence number would be 0xFFFFFFFF after a frame is sent
+becomes exhausted at that moment, and ``IRQ_STATUS`` bit 0 is set. The last
+sequence number sent on an SA is therefore 0xFFFFFFFE. Frames of an exhausted SA
+are dropped and counted in ``DROP_SA``. Only ``ARM`` clears exhausted.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two hash lanes on one table bank in one window
+     - The lowest lane reads and inserts; the others see no candidate and insert nothing (plan, Compressor)
+   * - An insert and a lookup on one bucket
+     - A lookup sees every insert of earlier windows and none of its own window's
+   * - A key row write against the ring's key reads
+     - The ring stops for one cycle while the row is written; no block is lost or changed
+   * - ``ARM`` or ``KEY_ROW`` on an SA in use
+     - Refused with ``apb_pslverr``, nothing changes
+   * - ``DISARM`` on an SA in use
+     - Accepted; frames of the SA that the framer has not started are dropped and counted, the frame being sent completes
+   * - A raw or compressed buffer read and write on one macro in one cycle
+     - The read goes first and the write waits one cycle; both complete, in order
+   * - A command and a frame start on one SA in one cycle
+     - The frame counts as started after the command, so ``ARM`` is accepted and the frame uses the new context
+   * - A core access from APB while ``rst_n`` is asserted
+     - Ends at once with ``apb_pslverr``; a request already sent to the core is withdrawn
+   * - An APB access while ``presetn`` is asserted
+     - None can start: ``apb_pready`` is low
+
+Resets
+------
+
+Each reset acts on its own domain alone. The assertion and the release of each
+reset are both synchronized to its clock, so every output changes only at a
+clock edge. The two edges after a reset input falls first take the port's ready
+or valid low and then reset the logic behind it, so no transfer completes at a
+port whose logic is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 40 ns and 8 ``clk`` cycles
+     - Clears the core: frames in flight are lost (an egress frame is cut short), every SA is disarmed, counters and ``CTRL`` take their reset values. The key rows keep their contents. After the release the hash table is scrubbed for 128 cycles, with ``ingress_ready`` low
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - Clears the APB side: staging registers, the access in progress and the interrupt output. A command that had reached the core before it still runs there, and its result is dropped
+
+The 40 ns of ``rst_n`` cover two ``pclk`` cycles of synchronizer and the cycle that
+aborts a waiting APB access, with margin. After ``rst_n`` is released, the first
+egress frame starts with ``egress_first`` and a MAC treats the earlier, cut frame
+as aborted. The first ingress word can be taken in the cycle in which
+``ingress_ready`` rises; the first APB access to core state can start as soon as
+``presetn`` and ``rst_n`` are both released.

@@ -1,0 +1,407 @@
+Galaxite-ICE specification
+==========================
+
+Galaxite-ICE sits between a 32GFC port's fabric egress queue and its MAC on an
+inter-switch link. It compresses each frame's payload on its own with a small
+LZ coder, sends the compressed or the raw copy as a length monitor decides, and
+carries it under an ESP header with AES-256-GCM. The block is one flat level,
+``galaxite_ice``, in ASAP7 at 909 ps, and eight copies sit on the port ASIC. Two
+revisions come from this repository: A0, and B0 with lazy matching, inside A0's
+outline, pins, macro placement and power grid. What the ports and registers do
+is in ``interface.rst``; this document says how the block does it.
+
+Data flow
+---------
+
+The payload path moves 4 bytes a cycle, 4.4 GB/s at 1.1 GHz, against the
+3,200 MB/s of 32GFC.
+
+1. ``ingress_port`` registers the stream, checks and strips the CRC-32, writes
+   the payload to the raw buffer and streams it, 4 bytes a cycle, to the
+   compressor. The header and a descriptor go into the header queue.
+2. ``lz_compressor`` looks at four consecutive positions a cycle, one per hash
+   lane, writes tokens as 16-byte words into the compressed buffer, and
+   ``length_monitor`` decides per frame whether the compressed or the raw copy is
+   sent.
+3. ``esp_framer`` takes the next descriptor, reads and advances the SA's
+   context, and sends the header, the ESP header and IV, the ciphertext, the tag
+   and a new CRC-32.
+4. ``aes_ring`` gives one keystream block every four cycles, and ``ghash``
+   absorbs the additional data and the ciphertext 32 bits a cycle.
+
+Ingress takes the payload no faster than the compressor, so the raw buffer and
+the compressor move together and the queue sees ``ingress_ready`` low about half
+the time during a payload. Header words move at 8 bytes a cycle.
+
+Per-frame cycle budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+For back-to-back frames with a 2,048-byte payload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cycles
+     - Work
+   * - ``ingress_port``
+     - 516
+     - 3 header words, 512 payload cycles at the compressor's rate, the CRC word
+   * - ``lz_compressor``
+     - 516
+     - 512 windows and 4 cycles between frames
+   * - ``aes_ring``
+     - 520
+     - J0 and 129 counter blocks, four cycles each
+   * - ``ghash``
+     - 524
+     - Additional data, 129 ciphertext blocks and the length block
+   * - ``esp_framer``
+     - 521
+     - 5 header cycles at 8 bytes, 513 ciphertext cycles at 4 bytes, 3 for tag and CRC
+
+The framer takes the next descriptor while the current frame drains, so the ring
+starts the next J0 before the last tag leaves. The slowest unit sets about 528
+cycles a frame with its hand-overs, 2,048 bytes in 528 cycles of 909 ps, or
+about 4,270 MB/s. The bench measures it on its sustained run.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Macros
+     - Cells (estimate)
+   * - ``ingress_port``
+     - Stream slice, CRC-32 check, header queue
+     -
+     - 3,500
+   * - ``lz_compressor``
+     - Four ``lz_lane``, ``lz_table``, ``lz_window`` per lane, ``lz_advance``, ``lz_encoder``, ``length_monitor``
+     - 12 two-port 128x64
+     - 14,000
+   * - ``payload_buffer``
+     - Raw and compressed rings of 16-byte words over two macros each
+     - 4 single-port 256x128
+     - 1,500
+   * - ``esp_framer``
+     - Frame assembly, keystream XOR, trailer, tag, CRC-32, egress slice
+     -
+     - 6,000
+   * - ``aes_ring``
+     - Four ``aes_round_unit``, counter scheduler, ``key_store``
+     - 4 single-port 256x128
+     - 17,000
+   * - ``ghash``
+     - 128 x 32 digit-serial multiply into a 128-bit accumulator
+     -
+     - 6,000
+   * - ``sa_context``
+     - SPI, salt, sequence number and state for 64 SAs in clock-gated registers
+     -
+     - 9,000
+   * - ``apb_regs``
+     - APB slave, staging, counters, crossings into ``clk``
+     -
+     - 2,500
+
+The sum is about 60,000 cells before scan and repair, above the 46,000 of the
+statement of work. The hash lane count is fixed at four in this revision,
+because a flag byte of the token format covers two windows of four positions,
+so three lanes would change the format that the receiver decodes. The first
+synthesis replaces these estimates with counted cells (``runs/``).
+
+Wrappers hide every special cell: ``sram_2p_128x64`` (fakeregfile_128x64),
+``sram_sp_256x128`` (fakeram_256x128), ``clock_gate`` (ICGx1 with its test enable
+on ``scan_en``), ``sync_2ff`` and ``reset_sync``. The platform's models of both
+macros have wrong ports or OR their writes, so the project has its own in
+``tb/models``. A read of either macro returns the addressed word after the
+clock edge and holds it until the next read; a write in the same cycle as a
+read of the same address on the two-port macro is never issued by the design.
+
+Compressor
+----------
+
+The compressor treats the payload as a string of positions 0 to L - 1 (at most
+the first 2,048 bytes; a longer payload's later bytes are not seen). Window k
+covers positions 4k to 4k + 3, and lane i takes position p = 4k + i. Every rule
+below is stated per window, so the reference model and the RTL agree byte for
+byte whatever the stalls.
+
+Hash
+  A position with at least four payload bytes left (p + 3 < L) is hashed from
+  its bytes b0 to b3 (b0 at p): v = b0 ^ (b1 << 1) ^ (b2 << 2) ^ (b3 << 3),
+  an 11-bit value, and h = v[8:0] ^ v[10:9]. Bits 1:0 of h choose the bank
+  and bits 8:2 the row. A position with fewer than four bytes left has no hash,
+  makes no lookup and no insert, and can only be a literal.
+
+Table
+  Four banks of 128 rows, each row a bucket of four 16-bit ways (way 0 in bits
+  15:0 is the newest). A way holds a 5-bit epoch tag in bits 15:11 and a
+  position in bits 10:0. Tag 0 marks an empty way.
+
+Arbitration
+  When lanes of one window hash to the same bank, the lowest lane wins. A lane
+  that loses sees no candidate and inserts nothing.
+
+Lookup
+  A winning lane reads its bucket. Its candidate is the first way, from way 0
+  to way 3, whose tag equals the current epoch and whose position is below p.
+  The lookup depth is that one candidate.
+
+Insert
+  A winning lane writes its bucket back as {way 2, way 1, way 0, new} (way 3
+  drops out), the new way holding the epoch and p. A lookup in window k sees the
+  inserts of all windows before k and none of window k.
+
+Match length
+  The candidate c is compared with p byte by byte, over at most eight bytes and
+  never past the end of the payload. The length is the number of leading equal
+  bytes, and a length of 4 or more is a match at distance p - c. Both sides
+  are bytes of the current frame, including bytes that have not reached the
+  window's memory yet: those come from the lane's lookahead register, so a
+  close match never compares the previous frame's bytes.
+
+Epoch
+  The epoch runs from 1 to 31 and then wraps to 1, and advances after every
+  frame that is not clear, including frames that are later dropped. A core reset
+  sets it to 1 and the table is scrubbed (every way empty) in 128 cycles after
+  the release.
+
+Parse (A0)
+  A carry tells how many positions at the start of window k lie inside a match
+  from an earlier window (0 to 7; a carry of 4 or more covers the whole window
+  and leaves carry - 4). From the first free position the parse is greedy: a
+  match is taken where there is one, and otherwise the position is a literal.
+
+Parse (B0, lazy matching)
+  As A0, except that a match at position j is deferred when position j + 1
+  (possibly the next window's lane 0) has a match at least two bytes longer:
+  j becomes a literal and the parse goes on at j + 1 under the same rule.
+
+Tokens
+  In position order as ``interface.rst`` gives them, one flag byte for each pair
+  of windows, written into the compressed buffer as 16-byte words from byte 0 of
+  the frame's first word. Every frame's compressed copy starts on a new word.
+
+Length monitor
+  The frame goes compressed when compression is enabled in ``CTRL``, the
+  compressed copy has at most 2,048 bytes, and its length plus the margin M is at
+  most L. Otherwise it goes raw. The compressor stops writing a copy that has
+  passed 2,048 bytes, since it will go raw anyway.
+
+The lanes work in a pipeline, and window k's hashes and bank arbitration are
+done a cycle ahead of its table read. The decision in ``lz_advance`` is one
+cycle: it takes the four registered match lengths (and for B0 the four
+registered deferral flags) and the carry, and gives the one-hot token starts and
+the next carry. A window is decided every cycle, so the window base always
+advances by four and the loop that has to close in one cycle holds only the
+carry. The table read and insert addresses are set a cycle earlier and do not
+wait on the decision. B0's neighbour comparison is registered in the lanes'
+stage, so it adds one select level to the decision and about 4,000 cells.
+
+Each lane has a 2 KB copy of the frame in two two-port macros, even and odd
+8-byte words, so any unaligned 8 bytes take one read of each. The four copies
+are written together and read by their own lanes. The four table banks are one
+two-port macro each.
+
+AES ring
+--------
+
+Each ``aes_round_unit`` has two stages and holds two blocks, and the four units
+form a ring of eight slots that moves one position a cycle. A slot carries a
+counter block through rounds 1 to 14, three and a half laps, leaves after unit
+1, and passes units 2 and 3 empty before unit 0 refills it. Sixteen slot
+positions for fourteen rounds give exactly one block every four cycles.
+
+Unit u runs rounds u + 1, u + 5, u + 9 and u + 13 (those up to 14) and reads only
+its own key macro. A key row r of SA s lies in macro ``(r - 1) mod 4`` at row
+``s * 4 + (r - 1) / 4`` for r from 1 to 14. K0 lies in macro 2 and H in macro 3,
+each at row ``s * 4 + 3``. Macro 2 is read for K0 as a slot passes unit 2 empty,
+and macro 3 for H as the framer starts a frame.
+
+Stage A presents the key address a cycle ahead, applies the composite-field
+S-box and ShiftRows, and registers the key as it arrives from the macro. Stage B
+applies MixColumns (skipped in round 14 by a select) and adds the registered
+key. The SRAM access is therefore never in series with the S-box. The S-box is
+computed in GF((2^4)^2), with the affine maps folded into the basis changes.
+
+The counter scheduler takes a job (SA, nonce, number of blocks) from the framer,
+issues J0 and then counters 2, 3 and so on into free slots, and returns the
+encrypted blocks in order: first H, then E(K, J0), then the keystream. A key row
+write stops the ring for the one cycle in which the row is written.
+
+GHASH
+-----
+
+``ghash`` multiplies by H 32 bits of the operand a cycle: the product of the
+128-bit H with a 32-bit digit is reduced and added into the accumulator, and
+four cycles finish a block. Each block starts from the registered result of the
+last, so the first of its four cycles holds the XOR with the new block, a
+partial product and the reduction. The framer feeds the additional data block,
+the ciphertext blocks (the last padded with zeros) and the length block, and the
+tag is the result added to E(K, J0).
+
+SA context and commands
+-----------------------
+
+``sa_context`` holds for each of the 64 SAs its SPI, salt and next sequence
+number and the bits armed and exhausted, in registers behind one clock gate
+per SA. Commands from ``apb_regs`` and the framer's read and update of an entry
+never meet in one cycle: the framer reads an SA's entry when it starts a frame
+and writes the next sequence number in the same cycle, and a command that
+arrives in that cycle waits one cycle. Busy bits come from the SAs of the frames
+in flight, held in the ingress frame register, the header queue and the framer.
+
+Payload buffers
+---------------
+
+Each buffer is a ring of 512 words of 16 bytes over two single-port macros,
+even words in one and odd words in the other, so a read and a write in one cycle
+pass together when they fall in different macros. When they meet in one macro
+the read goes first and the write waits a cycle in the writer's register. The
+raw ring holds three frames with a 2,112-byte payload (132 words each), and the
+compressed ring four copies of up to 128 words, so compression of one frame
+overlaps encryption of the one before it. A frame's words are freed when the
+framer has sent or dropped it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - Core clock
+     - 909 ps in ``func``, 10 ns in ``shift``
+   * - ``pclk``
+     - APB clock, asynchronous to ``clk``
+     - 10 ns
+   * - ``rst_n``
+     - Core reset, active low
+     - Assertion and release synchronized to ``clk``
+   * - ``presetn``
+     - APB reset, active low
+     - Assertion and release synchronized to ``pclk``
+   * - ``func``
+     - Functional mode
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - Scan shift at 100 MHz
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Each reset input goes through ``reset_sync``, two flip-flops with no reset of
+their own, so that the domain sees the reset only at its clock edges. Its output
+first clears the registers that drive ``ingress_ready``, ``egress_valid`` and
+``apb_pready``, and one cycle later resets the logic behind them. A neighbour that
+keeps running through the reset therefore sees only changes timed to its clock,
+and no transfer completes while the logic is in reset. An earlier version of the
+plan gated these outputs with an asynchronously asserted reset, which changed
+them inside the neighbours' setup window (``design_review.rst``, S1). In
+``test_mode`` the raw reset input drives the domain's reset directly, so scan
+controls it. No flip-flop has an asynchronous reset, since ASAP7's scan flops
+have none.
+
+The core reset is also synchronized into ``pclk``. While it is seen there, an
+APB access to a core register ends at once with ``apb_pslverr`` and clears any
+request that is waiting. The minimum lengths in ``interface.rst`` follow from
+these chains: ``rst_n`` must cover two ``pclk`` synchronizer cycles and one
+abort cycle (30 ns) with margin, and eight ``clk`` cycles cover the core's
+synchronizer, gating and reset stages.
+
+Crossings between ``pclk`` and ``clk`` use a request and acknowledge pair, each
+through ``sync_2ff``, with the data held in the source register until the
+acknowledge returns. They are bounded by ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``. No clock group or blanket
+false path is used.
+
+Scan is full scan in 16 chains that never mix clocks, stitched by location after
+the first global placement. Synchronizer flip-flops stay off the chains.
+
+Timing budgets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps setup and
+8 ps hold uncertainty and 5% OCV. The SRAM views are typical only and carry a
+10% derate, so their 218 ps access counts as 240 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Register to register
+     - 909 - 27 = 882 ps, less about 5% OCV: about 840 ps of logic and wire
+   * - SRAM read to register
+     - 882 - 240 - offset gain: about 600 ps of logic
+   * - Register to SRAM input
+     - 882 - 50 (SRAM setup) - offset: about 790 ps
+   * - Ingress ports
+     - 455 ps outside, 909 - 455 - 27 = 427 ps inside
+   * - Egress ports
+     - 320 ps outside, 562 ps inside
+   * - APB ports
+     - 5 ns outside, in a 10 ns period
+
+The SRAMs' 50 ps input hold is met by clocking the macros a planned offset ahead
+of the registers' mean arrival. The offset is derived from hold at FF, where
+buffers are about 45% faster than at SS, and is checked at every corner.
+``lz_advance`` keeps 10% of the period as slack at A0 for B0's extra select.
+
+Floorplan
+---------
+
+The outline is an L with a 1.5:1 bounding box, whose southeast corner (35% of
+the width, 45% of the height) belongs to the MAC and PCS. Utilization is
+standard-cell area (taps in, fill and decap out) over the L-shaped core less the
+macro footprints, on the routed database.
+
+.. code-block:: text
+
+    +-------------------------+---------------------------------------------+ H
+    | 2P cluster, two macros  | key tier: K0 u0 K1 u1 K2 u2 K3 u3     ghash |
+    | high, lanes, lz_advance | (84 um, round units in the channels)        |
+    | apb_regs under APB pins | sa_context, lz_encoder      framer, egress  |
+    +-------------------------+                    +------------------------+ 0.45 H
+    | ingress at west pins    | framer, crc,       |                        |
+    | RAW RAW CMP CMP (84 um) | egress registers   |  notch: MAC and PCS    |
+    +-------------------------+--------------------+                        |
+    0      clk, rst_n and scan pins on the south 0.65 W                     W
+
+The twelve two-port macros (8.36 x 33.6 um) sit in the north-west, two high,
+pins facing the lanes and ``lz_advance``, the table banks nearest the decision.
+The payload buffers (16.72 x 84 um) stand on the south edge with pins facing
+east toward the framer, and the key macros stand on the north edge, each round
+unit in the channel at its own macro's pin edge. Two 84 um macros cannot share a
+column, so the height is at least 84 um plus the two-port cluster's 67 um plus
+halos, about 160 um. Egress registers sit along both notch edges near the inside
+corner. The floorplan script finds objects by query and reports each zone's
+density, which stays at 55% or less.
+
+Clock and power
+---------------
+
+One ``clk`` tree starts at the south pin, with gated branches for the SA context,
+the key staging and idle units. The SRAM clock pins hang on their own branch at
+the planned offset. ``pclk`` has its own small tree.
+
+Signals route on M1 to M7. M8 and M9 carry only power, a mesh fed at bump sites
+on a regular array. Rails are on M1 and M2, straps on M5 and M6, via stacks
+through M7, and M5 straps cross every macro's M4 supply pins. The IR limit is 3%
+per rail, with 3 mW for each 256x128 macro and 2 mW for each 128x64 macro as
+the floor of each macro's power.
+
+Verification
+------------
+
+The reference model (``model/``) follows these rules window by window and frame
+by frame, and the testbench compares every egress frame with it byte for byte,
+and also decompresses every compressed payload with its own decoder. Sign-off is
+``signoff/galaxite_ice.toml`` for A0; B0 gets its own configuration with the same
+limits and a frozen outline, pins and pin order.
