@@ -133,13 +133,13 @@ module lz_compressor #(
 
   // hash stage
   logic        hash_next;
-  logic [63:0] hash_span;
+  logic [55:0] hash_span;
   logic [3:0]  hash_valid;
   logic [7:0]  hash_bank;
   logic [27:0] hash_row;
 
   assign hash_next = !slot_last[HASH] && slot_valid[HASH-1] && slot_data[HASH-1];
-  assign hash_span = {slot_word[HASH], slot_word[HASH-1]};
+  assign hash_span = {slot_word[HASH], slot_word[HASH-1][31:8]};
   assign hash_valid[0] = slot_valid[HASH] && slot_data[HASH];
   assign hash_valid[1] = hash_valid[0] && hash_next;
   assign hash_valid[2] = hash_valid[0] && hash_next;
@@ -194,11 +194,11 @@ module lz_compressor #(
   end
 
   // current bytes and payload end
-  logic [95:0] current_span;
+  logic [87:0] current_span;
   logic        more_one;
   logic        more_two;
 
-  assign current_span = {slot_word[COMPARE], slot_word[COMPARE-1], slot_word[COMPARE-2]};
+  assign current_span = {slot_word[COMPARE], slot_word[COMPARE-1], slot_word[COMPARE-2][31:8]};
   assign more_one = !slot_last[COMPARE] && slot_valid[COMPARE-1] && slot_data[COMPARE-1];
   assign more_two = more_one && !slot_last[COMPARE-1] && slot_valid[COMPARE-2] && slot_data[COMPARE-2];
 
@@ -235,7 +235,7 @@ module lz_compressor #(
     ) u_lane (
       .clk              (clk),
       .advance          (advance),
-      .hash_bytes       (hash_span[63-8*i -: 32]),
+      .hash_bytes       (hash_span[55-8*i -: 32]),
       .hash_bank        (hash_bank[2*i +: 2]),
       .hash_row         (hash_row[7*i +: 7]),
       .cand_valid       (cand_valid[i]),
@@ -248,7 +248,7 @@ module lz_compressor #(
       .write_data       (write_data),
       .ahead_even       (ahead_even),
       .ahead_odd        (ahead_odd),
-      .current_bytes    (current_span[95-8*i -: 64]),
+      .current_bytes    (current_span[87-8*i -: 64]),
       .byte_valid       (byte_valid),
       .length_now       (length_now[i]),
       .length           (length[i]),

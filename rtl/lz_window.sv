@@ -71,12 +71,10 @@ module lz_window (
   logic [63:0]  even_bytes;
   logic [63:0]  odd_bytes;
   logic [127:0] span;
-  logic [127:0] shifted;
 
   assign even_bytes = use_even_ahead ? ahead_even : even_data;
   assign odd_bytes = use_odd_ahead ? ahead_odd : odd_data;
   assign span = offset[3] ? {odd_bytes, even_bytes} : {even_bytes, odd_bytes};
-  assign shifted = span << {offset[2:0], 3'b000};
-  assign cand_bytes = shifted[127:64];
+  assign cand_bytes = span[127 - {offset[2:0], 3'b000} -: 64];
 
 endmodule
