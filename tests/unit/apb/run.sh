@@ -1,0 +1,12 @@
+#!/bin/sh
+# Builds and runs the register crossing test from the repository root.
+set -e
+cd "$(dirname "$0")/../../.."
+out=build/unit_apb
+mkdir -p "$out"
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module apb_regs_tb -Mdir "$out" -o apb_regs \
+  rtl/sync_2ff.sv rtl/reset_sync.sv rtl/apb_regs.sv tests/unit/apb/apb_regs_tb.sv \
+  > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+"$out/apb_regs" | tee "$out/run.log"
+grep -q "^APB PASS" "$out/run.log"
