@@ -64,11 +64,10 @@ module lz_table (
   logic [3:0]  data_win;
   logic [7:0]  data_bank;
 
-  // candidate stage registers
+  // candidate stage registers, one-hot bank of each winning lane
   logic [3:0]  found;
   logic [10:0] found_pos [4];
-  logic [3:0]  pick_win;
-  logic [7:0]  pick_bank;
+  logic [3:0]  pick [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,13 +75,19 @@ module lz_table (
       read_win <= '0;
       data_claim <= '0;
       data_win <= '0;
-      pick_win <= '0;
+      for (int i = 0; i < 4; i++) begin
+        pick[i] <= '0;
+      end
     end else if (advance) begin
       read_claim <= claim;
       read_win <= win;
       data_claim <= read_claim;
       data_win <= read_win;
-      pick_win <= data_win;
+      for (int i = 0; i < 4; i++) begin
+        for (int b = 0; b < 4; b++) begin
+          pick[i][b] <= data_win[i] && data_bank[2*i +: 2] == 2'(b);
+        end
+      end
     end
   end
 
@@ -167,7 +172,6 @@ module lz_table (
       data_bypass <= bypass;
       data_bank <= read_bank;
       found <= hit & data_claim;
-      pick_bank <= data_bank;
     end
   end
 
@@ -186,8 +190,11 @@ module lz_table (
   // candidate of each lane from its bank
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      cand_valid[i] = pick_win[i] && found[pick_bank[2*i +: 2]];
-      cand_pos[11*i +: 11] = found_pos[pick_bank[2*i +: 2]];
+      cand_valid[i] = |(pick[i] & found);
+      cand_pos[11*i +: 11] = '0;
+      for (int b = 0; b < 4; b++) begin
+        cand_pos[11*i +: 11] = cand_pos[11*i +: 11] | (found_pos[b] & {11{pick[i][b]}});
+      end
     end
   end
 

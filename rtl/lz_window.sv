@@ -1,7 +1,7 @@
 // One lane's copy of the frame in even and odd 8-byte words, and the candidate's bytes.
-// The memory holds the frame only below the write pointer. A word at or past it is
-// taken from the lookahead words instead and is not read, which also keeps the read
-// off the word that is being written in the same cycle.
+// The memory holds the frame only below the write pointer, so a word at or past it is
+// taken from the lookahead words instead. A read of the row that is written in the
+// same cycle is dropped, as that word always lies at the write pointer.
 module lz_window (
   input  logic        clk,
   input  logic        advance,
@@ -29,8 +29,8 @@ module lz_window (
   assign odd_word = {1'b0, cand_pos[10:3]} + {8'd0, !cand_pos[3]};
   assign even_ahead = even_word >= {1'b0, written_words};
   assign odd_ahead = odd_word >= {1'b0, written_words};
-  assign even_read = advance && cand_valid && !even_ahead;
-  assign odd_read = advance && cand_valid && !odd_ahead;
+  assign even_read = advance && cand_valid && !(write_en && !write_odd && even_word[7:1] == write_row);
+  assign odd_read = advance && cand_valid && !(write_en && write_odd && odd_word[7:1] == write_row);
 
   logic [63:0] even_data;
   logic [63:0] odd_data;
