@@ -267,6 +267,7 @@ module model_tb;
     check(tag == 128'h76fc6ece0f4e1768cddf8853bb2d551b, "GCM test case 16 tag");
 
     token_cases();
+    decoder_cases();
     round_trips();
     close_repeats();
     frame_cases();
@@ -303,6 +304,37 @@ module model_tb;
     check(same(tokens, hex("00 41424344 7a424344 00 45464748 71727374 40 41 600c 00 75767778")),
           $sformatf("lazy parse case: %s", show(tokens)));
 
+    // Exactly two bytes longer at 17 is enough to defer
+    lazy_case = hex("41424344 7a424344 4546477a 71727374 41424344 45464748 31323334");
+    tokens = model.lz_compress(lazy_case);
+    check(same(tokens, hex("00 41424344 7a424344 00 4546477a 71727374 40 41 400c 48 00 31323334")),
+          $sformatf("lazy parse defers for two bytes more: %s", show(tokens)));
+
+    // Position 17 matches only one byte longer than 16, so lazy matching keeps 16
+    lazy_case = hex("41424344 7a424344 45467a7a 71727374 41424344 45464748 31323334");
+    tokens = model.lz_compress(lazy_case);
+    check(same(tokens, hex("00 41424344 7a424344 00 45467a7a 71727374 80 0010 45464748 00 31323334")),
+          $sformatf("lazy parse keeps a match one byte shorter: %s", show(tokens)));
+
+    // Positions 8 and 9 hash to one bank, so 9 loses and its repeat of 0 is not seen
+    model = new(0);
+    tokens = model.lz_compress(hex("41424344 65666768 63414243 446b6c6d 6e6f7071 72737475"));
+    check(same(tokens, hex("00 41424344 65666768 00 63414243 446b6c6d 00 6e6f7071 72737475")),
+          $sformatf("losing lane sees no candidate: %s", show(tokens)));
+
+    // Epoch 1 comes back after 31 frames. Way 0 then holds epoch 31, and way 1
+    // the entry of 31 frames before, which is a valid candidate again because
+    // position 9 loses its bank in this frame and inserts nothing.
+    model = new(0);
+    void'(model.lz_compress(hex("4b4c4d4e 4f505152 62474849 4a535455")));
+    for (int i = 0; i < 29; i++) begin
+      void'(model.lz_compress(hex("")));
+    end
+    void'(model.lz_compress(hex("4748494a")));
+    tokens = model.lz_compress(hex("4b4c4d4e 4f505152 61474849 4a565758 4748494a 595a3132"));
+    check(same(tokens, hex("00 4b4c4d4e 4f505152 00 61 4748494a 565758 80 0007 595a3132")),
+          $sformatf("lookup takes the first current way, not only way 0: %s", show(tokens)));
+
     // Empty payload, and every epoch from 1 to 31 and back to 1
     model = new(0);
     tokens = model.lz_compress(hex(""));
@@ -311,6 +343,20 @@ module model_tb;
       void'(model.lz_compress(hex("")));
     end
     check(model.epoch == 1, "epoch wraps from 31 to 1");
+  endtask
+
+  // The decoder must refuse every stream that the format does not allow
+  task automatic decoder_cases();
+    check(lz_decode(hex("08 41424344 8004 00"), decoded) && same(decoded, hex("41424344 41424344 41424344")),
+          "decoder takes the interface example");
+    check(lz_decode(hex("00 41424344"), decoded) && same(decoded, hex("41424344")), "decoder stops where its input stops");
+    check(!lz_decode(hex("08 41424344 9804 00"), decoded), "decoder refuses nonzero bits 4:3");
+    check(!lz_decode(hex("08 41424344 8000 00"), decoded), "decoder refuses distance 0");
+    check(!lz_decode(hex("80 0001"), decoded), "decoder refuses a distance before the payload");
+    check(!lz_decode(hex("0c 41424344 8004 0004"), decoded), "decoder refuses a token inside a match");
+    check(!lz_decode(hex("08 41424344 80"), decoded), "decoder refuses a cut token");
+    check(!lz_decode(hex("01 41"), decoded), "decoder refuses a flag past the end");
+    check(!lz_decode(hex("00 41424344 45464748 00"), decoded), "decoder refuses a group with no positions");
   endtask
 
   // Compress then decompress, on random, compressible and run-heavy payloads

@@ -1,9 +1,10 @@
 #!/bin/sh
-# Model self-test. SIM is a command that compiles and runs the sources given to it.
+# Model self-test. SIM is a command that compiles and runs the sources and
+# options given to it after -f, and exits non-zero when the test fails.
 set -eu
-root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$(dirname "$0")/../.."
 if [ -z "${SIM:-}" ]; then
     echo "run.sh: set SIM to the simulator command" >&2
     exit 2
 fi
-$SIM "$root/model/ice_model_pkg.sv" "$root/tests/model/model_tb.sv"
+$SIM -f tests/model/files.f
