@@ -55,6 +55,9 @@ module tb_lz #(
 
   typedef byte unsigned bytes_t[$];
 
+  // the project's reference model runs beside the bench's own
+  ice_model_pkg::ice_model reference = new(LAZY);
+
   // reference table and parse
   logic [15:0] model_way [512][4];
   int          model_epoch = 1;
@@ -224,6 +227,14 @@ module tb_lz #(
     end
   end
 
+  // no control output is unknown once reset has been seen
+  always @(posedge clk) begin
+    if (!rst && $isunknown({cmp_ready, scrub_busy, cmp_wr_valid, res_valid})) begin
+      $error("control output unknown");
+      errors++;
+    end
+  end
+
   task automatic check_result();
     frame_t      f;
     bytes_t      got;
@@ -310,6 +321,10 @@ module tb_lz #(
     f.payload = data;
     f.copy = model_frame(data);
     f.name = name;
+    if (reference.lz_compress(data) != f.copy) begin
+      $error("%s: the two reference models differ", name);
+      errors++;
+    end
     if (want.size() != 0 && f.copy != want) begin
       $error("%s: model copy differs from the given one", name);
       errors++;
