@@ -295,6 +295,8 @@ module apb_regs (
   logic        core_write;
   logic [31:0] core_wdata;
   logic        capture;
+  logic        withdrawn;
+  logic        answer;
   logic [31:0] read_data;
   logic [31:0] counter [COUNTERS];
   logic [COUNTERS-1:0] counter_event;
@@ -331,6 +333,19 @@ module apb_regs (
   assign kw_row = core_wdata[19:16];
   assign seq_rd_sa = core_word[5:0];
 
+  // A request that falls before its answer was withdrawn by a reset of the APB
+  // side. The access still completes here, but is not acknowledged, so that a
+  // later request never takes its answer.
+  always_ff @(posedge clk) begin
+    if (core_rst || capture) begin
+      withdrawn <= 1'b0;
+    end else if (!req_core) begin
+      withdrawn <= 1'b1;
+    end
+  end
+
+  assign answer = req_core && !withdrawn;
+
   // Sequencing of one access
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -354,8 +369,8 @@ module apb_regs (
             core_state <= CORE_COMMAND;
           end else begin
             core_error <= core_write && core_word == ADDR_CMD;
-            ack <= 1'b1;
-            core_state <= CORE_ACK;
+            ack <= answer;
+            core_state <= answer ? CORE_ACK : CORE_IDLE;
           end
         end
         CORE_COMMAND: begin
@@ -364,15 +379,15 @@ module apb_regs (
             core_state <= CORE_KEY_WRITE;
           end else if (cmd_done) begin
             core_error <= cmd_refused;
-            ack <= 1'b1;
-            core_state <= CORE_ACK;
+            ack <= answer;
+            core_state <= answer ? CORE_ACK : CORE_IDLE;
           end
         end
         CORE_KEY_WRITE: begin
           if (kw_ready) begin
             kw_valid <= 1'b0;
-            ack <= 1'b1;
-            core_state <= CORE_ACK;
+            ack <= answer;
+            core_state <= answer ? CORE_ACK : CORE_IDLE;
           end
         end
         CORE_ACK: begin

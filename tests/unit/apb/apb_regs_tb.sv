@@ -9,7 +9,18 @@ module apb_regs_tb;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
 
-  always #0.4545 clk = !clk;
+  // The core clock is 909 ps, or slower with +clk_ns= to hold the acknowledge
+  // up past the next access
+  realtime clk_half = 0.4545;
+
+  initial begin
+    real clk_ns;
+    if ($value$plusargs("clk_ns=%f", clk_ns)) begin
+      clk_half = clk_ns / 2.0;
+    end
+  end
+
+  always #(clk_half) clk = !clk;
   always #5.0 pclk = !pclk;
 
   logic        core_hold;
@@ -170,7 +181,7 @@ module apb_regs_tb;
       end
       if (!presetn) break;
       cycles++;
-      if (cycles > 100) begin
+      if (cycles > 100 + int'((response_cycles + 20) * clk_half / 5.0)) begin
         $display("APB FAIL: access to %03h hung", addr);
         errors++;
         break;
@@ -210,6 +221,16 @@ module apb_regs_tb;
     repeat (4) @(posedge pclk);
     check_alive("after reset");
 
+    // Back-to-back write and read, each answer its own
+    for (int margin = 1; margin < 20; margin++) begin
+      apb_access(1'b1, 12'h100, {16'd0, 8'(margin), 8'd1}, rdata, error, ended);
+      apb_access(1'b0, 12'h100, 32'd0, rdata, error, ended);
+      if (rdata !== {16'd0, 8'(margin), 8'd1} || error) begin
+        $display("APB FAIL: CTRL reads %08h after writing margin %0d", rdata, margin);
+        errors++;
+      end
+    end
+
     // presetn at every offset of a command write
     for (int offset = 0; offset < 280; offset += 3) begin
       response_cycles = (offset < 140) ? 2 : 150;
@@ -245,7 +266,7 @@ module apb_regs_tb;
         begin
           #(offset * 1.0 + 12.0);
           rst_n = 1'b0;
-          #45;
+          #(45.0 + 16.0 * clk_half);
           rst_n = 1'b1;
         end
       join

@@ -8,5 +8,8 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module apb_regs_tb -Mdir "$out" -o apb_regs \
   rtl/sync_2ff.sv rtl/reset_sync.sv rtl/apb_regs.sv tests/unit/apb/apb_regs_tb.sv \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
-"$out/apb_regs" | tee "$out/run.log"
-grep -q "^APB PASS" "$out/run.log"
+# Core clock at speed, then slower than pclk
+for clk_ns in 0.909 25; do
+  "$out/apb_regs" +clk_ns=$clk_ns | tee "$out/run_$clk_ns.log"
+  grep -q "^APB PASS" "$out/run_$clk_ns.log"
+done
