@@ -466,7 +466,7 @@ error. Reset values are given for the register's own reset: ``presetn`` for
      - core
      - RO
      - 0
-     - Next sequence number of SA i, i from 0 to 63
+     - Next sequence number of SA i, i from 0 to 63, and 0 while the SA is not armed
 
 Counters are 32 bits wide and wrap. They count the frame when its outcome is
 decided, which for a dropped frame is when the framer reaches it.
@@ -515,7 +515,9 @@ section 5.2, for the round keys; H is the encryption of the zero block).
 An SA whose next sequence number would be 0xFFFFFFFF after a frame is sent
 becomes exhausted at that moment, and ``IRQ_STATUS`` bit 0 is set. The last
 sequence number sent on an SA is therefore 0xFFFFFFFE. Frames of an exhausted SA
-are dropped and counted in ``DROP_SA``. Only ``ARM`` clears exhausted.
+are dropped and counted in ``DROP_SA``. Only ``ARM`` clears exhausted, and an
+``ARM`` whose ``SEQ_STAGE`` is 0xFFFFFFFF leaves the SA armed and exhausted at
+once, without setting ``IRQ_STATUS``, so that number is never sent.
 
 Where requests meet
 -------------------

@@ -325,7 +325,7 @@ package ice_model_pkg;
           spi[s] = spi_stage;
           salt[s] = salt_stage;
           seq[s] = seq_stage;
-          exhausted[s] = 1'b0;
+          exhausted[s] = seq_stage == 32'hFFFF_FFFF;
           armed[s] = 1'b1;
         end
         OP_DISARM: begin
