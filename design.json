@@ -16,25 +16,44 @@
     "rtl/lz_encoder.sv",
     "rtl/length_monitor.sv",
     "rtl/lz_compressor.sv",
+    "rtl/payload_ring.sv",
     "rtl/payload_buffer.sv",
     "rtl/aes_sbox.sv",
     "rtl/aes_round_unit.sv",
+    "rtl/aes_counter.sv",
     "rtl/key_store.sv",
     "rtl/aes_ring.sv",
     "rtl/ghash.sv",
     "rtl/sa_context.sv",
+    "rtl/egress_packer.sv",
     "rtl/esp_framer.sv",
     "rtl/apb_regs.sv",
     "rtl/galaxite_ice.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "galaxite_ice_tb",
@@ -47,13 +66,29 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ice_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -182,6 +182,7 @@ module galaxite_ice_smoke_tb;
     frame.push_back(crc[23:16]);
     frame.push_back(crc[15:8]);
     frame.push_back(crc[7:0]);
+    sent_frame.push_back(frame);
     words = (frame.size() + 7) / 8;
     for (int w = 0; w < words; w++) begin
       logic [63:0] data = '0;
@@ -213,6 +214,9 @@ module galaxite_ice_smoke_tb;
   int frame_bytes[$];
   logic frame_errors[$];
   logic in_frame = 1'b0;
+  byte unsigned current[$];
+  byte unsigned egress_frame[$][$];
+  byte unsigned sent_frame[$][$];
 
   always @(posedge clk) begin
     if (rst_n && egress_valid && egress_ready) begin
@@ -222,13 +226,18 @@ module galaxite_ice_smoke_tb;
           errors++;
         end
         egress_bytes = 0;
+        current.delete();
         in_frame = 1'b1;
       end else if (!in_frame) begin
         $display("SMOKE FAIL: egress word outside a frame");
         errors++;
       end
       egress_bytes += (egress_keep == 2'b11) ? 8 : 4;
+      for (int b = 0; b < ((egress_keep == 2'b11) ? 8 : 4); b++) begin
+        current.push_back(egress_data[63 - 8 * b -: 8]);
+      end
       if (egress_last) begin
+        egress_frame.push_back(current);
         frame_bytes.push_back(egress_bytes);
         frame_errors.push_back(egress_error);
         egress_frames++;
@@ -333,6 +342,47 @@ module galaxite_ice_smoke_tb;
     if (frame_bytes[2] % 4 != 0 || frame_bytes[2] >= 256 + 64) begin
       $display("SMOKE FAIL: compressed frame of %0d bytes", frame_bytes[2]);
       errors++;
+    end
+
+    // Content: header kept, ESP header and IV, trailing CRC of each frame
+    for (int f = 0; f < 3; f++) begin
+      byte unsigned body[$];
+      logic [31:0] crc;
+      int size;
+      size = egress_frame[f].size();
+      for (int i = 0; i < 24; i++) begin
+        if (egress_frame[f][i] != sent_frame[f][i]) begin
+          $display("SMOKE FAIL: frame %0d header byte %0d changed", f, i);
+          errors++;
+          break;
+        end
+      end
+      body.delete();
+      for (int i = 0; i < size - 4; i++) begin
+        body.push_back(egress_frame[f][i]);
+      end
+      crc = crc32(body);
+      if ({egress_frame[f][size - 4], egress_frame[f][size - 3], egress_frame[f][size - 2], egress_frame[f][size - 1]} != crc) begin
+        $display("SMOKE FAIL: frame %0d trailing CRC wrong", f);
+        errors++;
+      end
+    end
+    if (egress_frame[1] != sent_frame[1]) begin
+      $display("SMOKE FAIL: clear frame changed");
+      errors++;
+    end
+    for (int f = 0; f < 3; f += 2) begin
+      logic [31:0] seq;
+      logic [127:0] esp;
+      seq = SEQ + 32'(f / 2);
+      esp = {SPI, seq, 32'd0, seq};
+      for (int i = 0; i < 16; i++) begin
+        if (egress_frame[f][24 + i] != esp[127 - 8 * i -: 8]) begin
+          $display("SMOKE FAIL: frame %0d ESP header byte %0d is %02h", f, i, egress_frame[f][24 + i]);
+          errors++;
+          break;
+        end
+      end
     end
 
     apb_expect(12'h140, 32'd3, "FRAMES_IN");
