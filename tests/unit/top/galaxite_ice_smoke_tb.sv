@@ -47,6 +47,7 @@ module galaxite_ice_smoke_tb;
   logic [15:0] scan_out;
 
   int errors = 0;
+  byte unsigned sent_frame[$][$];
   logic apb_pslverr_seen;
 
   always #(CLK_HALF) clk = !clk;
@@ -216,7 +217,6 @@ module galaxite_ice_smoke_tb;
   logic in_frame = 1'b0;
   byte unsigned current[$];
   byte unsigned egress_frame[$][$];
-  byte unsigned sent_frame[$][$];
 
   always @(posedge clk) begin
     if (rst_n && egress_valid && egress_ready) begin
