@@ -1,6 +1,7 @@
 // Unit testbench of lz_compressor: reference parse, own decoder, stalls and rate
 module tb_lz #(
-  parameter bit LAZY = 1'b0
+  parameter bit LAZY = 1'b0,
+  parameter int SEED = 1
 );
 
   logic         clk = 1'b0;
@@ -91,7 +92,7 @@ module tb_lz #(
         int q = 4 * k + i;
         hashed[i] = q + 3 < size;
         if (hashed[i]) begin
-          int v = data[q] ^ (data[q+1] << 1) ^ (data[q+2] << 2) ^ (data[q+3] << 3);
+          int v = int'(data[q]) ^ (int'(data[q+1]) << 1) ^ (int'(data[q+2]) << 2) ^ (int'(data[q+3]) << 3);
           bucket[i] = (v & 511) ^ ((v >> 9) & 3);
         end
       end
@@ -107,8 +108,8 @@ module tb_lz #(
         int q = 4 * k + i;
         if (wins[i]) begin
           for (int w = 0; w < 4; w++) begin
-            int tag = model_way[bucket[i]][w][15:11];
-            int c = model_way[bucket[i]][w][10:0];
+            int tag = int'(model_way[bucket[i]][w][15:11]);
+            int c = int'(model_way[bucket[i]][w][10:0]);
             if (tag == model_epoch && c < q) begin
               len[q] = match_length(data, c, q);
               far[q] = q - c;
@@ -174,8 +175,8 @@ module tb_lz #(
           break;
         end
         if (flag[7-b]) begin
-          int n = in[ip][7:5] + 4;
-          int d = {in[ip][2:0], in[ip+1]};
+          int n = int'(in[ip][7:5]) + 4;
+          int d = int'({in[ip][2:0], in[ip+1]});
           ip += 2;
           if (d == 0 || d > out.size()) begin
             $error("distance %0d at position %0d", d, q);
@@ -252,7 +253,7 @@ module tb_lz #(
     if (words > 128) begin
       words = 128;
     end
-    want_compressed = ctrl_compress_en && size <= 2048 && size + ctrl_margin <= f.payload.size();
+    want_compressed = ctrl_compress_en && size <= 2048 && size + int'(ctrl_margin) <= f.payload.size();
     if (res_len != 12'(size) || res_words != 9'(words) || res_start != 9'(ring_total) || res_compressed != want_compressed) begin
       $error("%s: result len %0d words %0d start %0d compressed %0d, want %0d %0d %0d %0d",
              f.name, res_len, res_words, res_start, res_compressed, size, words, ring_total % 512, want_compressed);
@@ -380,7 +381,6 @@ module tb_lz #(
   endfunction
 
   // run
-  int seed = 1;
   int cycle = 0;
 
   always @(posedge clk) begin
@@ -411,8 +411,7 @@ module tb_lz #(
   initial begin
     bytes_t example;
     int     start_cycle;
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+    void'($urandom(SEED));
     for (int b = 0; b < 512; b++) begin
       for (int w = 0; w < 4; w++) begin
         model_way[b][w] = '0;
@@ -452,7 +451,7 @@ module tb_lz #(
     send_frame("eight end beat", random_bytes(8, 2), 1'b1);
     // a close match must not run on into the last frame's bytes
     for (int d = 1; d <= 7; d++) begin
-      bytes_t pattern = random_bytes(d, 256);
+      automatic bytes_t pattern = random_bytes(d, 256);
       for (int stop = 5; stop <= 24; stop += 3) begin
         send_frame($sformatf("period %0d whole", d), period(64, pattern, 64));
         send_frame($sformatf("period %0d stop %0d", d, stop), period(64, pattern, stop), stop[0]);
