@@ -168,17 +168,18 @@ module galaxite_ice_smoke_tb;
   endfunction
 
   // Ingress frame: header, payload and CRC, 4 or 8 bytes on the last word
-  task automatic send_frame(input byte unsigned payload[$], input logic clear, input logic [5:0] sa);
+  task automatic send_frame(input byte unsigned payload[$], input logic clear, input logic [5:0] sa,
+                            input int header_len = 24, input logic corrupt = 1'b0);
     byte unsigned frame[$];
     logic [31:0] crc;
     int words;
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < header_len; i++) begin
       frame.push_back(byte'(8'h40 + i));
     end
     foreach (payload[i]) begin
       frame.push_back(payload[i]);
     end
-    crc = crc32(frame);
+    crc = crc32(frame) ^ {31'd0, corrupt};
     frame.push_back(crc[31:24]);
     frame.push_back(crc[23:16]);
     frame.push_back(crc[15:8]);
@@ -329,7 +330,23 @@ module galaxite_ice_smoke_tb;
     send_frame(payload, 1'b0, 6'(SA));
     wait_frames(3);
 
+    // Short frame and a frame with a bad CRC are dropped, and the next
+    // frame still pairs with its own compression result
+    payload.delete();
+    send_frame(payload, 1'b0, 6'(SA), 20);
+    for (int i = 0; i < 64; i++) begin
+      payload.push_back(byte'(i * 37 + 11));
+    end
+    send_frame(payload, 1'b0, 6'(SA), 24, 1'b1);
+    send_frame(payload, 1'b0, 6'(SA));
+    wait_frames(4);
+
     repeat (50) @(posedge clk);
+
+    if (frame_bytes[3] != 128 || egress_frame[3][31] != 8'h12) begin
+      $display("SMOKE FAIL: frame after the drops has %0d bytes and sequence byte %02h", frame_bytes[3], egress_frame[3][31]);
+      errors++;
+    end
 
     if (frame_bytes[0] != 128 || frame_errors[0] !== 1'b0) begin
       $display("SMOKE FAIL: encrypted frame of %0d bytes, expected 128", frame_bytes[0]);
@@ -385,13 +402,44 @@ module galaxite_ice_smoke_tb;
       end
     end
 
-    apb_expect(12'h140, 32'd3, "FRAMES_IN");
-    apb_expect(12'h144, 32'd2, "FRAMES_ENCRYPTED");
+    apb_expect(12'h140, 32'd6, "FRAMES_IN");
+    apb_expect(12'h144, 32'd3, "FRAMES_ENCRYPTED");
     apb_expect(12'h148, 32'd1, "FRAMES_COMPRESSED");
     apb_expect(12'h14C, 32'd1, "FRAMES_CLEAR");
-    apb_expect(12'h150, 32'd0, "CRC_ERRORS");
-    apb_expect(12'h200 + 12'(4 * SA), SEQ + 2, "SA_SEQ");
+    apb_expect(12'h150, 32'd1, "CRC_ERRORS");
+    apb_expect(12'h154, 32'd1, "DROP_FORMAT");
+    apb_expect(12'h158, 32'd0, "DROP_SA");
+    apb_expect(12'h200 + 12'(4 * SA), SEQ + 3, "SA_SEQ");
     apb_expect(12'h120, 32'd0, "SA_BUSY_LO");
+
+    // Exhaustion: the last sequence number is sent, the next frame is dropped,
+    // and the interrupt follows IRQ_STATUS and IRQ_ENABLE
+    apb_write(12'h110, 32'd1);
+    apb_write(12'h028, 32'hFFFF_FFFE);
+    apb_write(12'h104, {18'd0, 6'(SA), 6'd0, 2'd2});
+    apb_write(12'h104, {18'd0, 6'(SA), 6'd0, 2'd1});
+    send_frame(payload, 1'b0, 6'(SA));
+    wait_frames(5);
+    repeat (10) @(posedge pclk);
+    if (apb_irq !== 1'b1) begin
+      $display("SMOKE FAIL: no interrupt after exhaustion");
+      errors++;
+    end
+    apb_expect(12'h10C, 32'd1, "IRQ_STATUS");
+    apb_expect(12'h130, 32'h1 << SA, "SA_EXHAUSTED_LO");
+    send_frame(payload, 1'b0, 6'(SA));
+    repeat (300) @(posedge clk);
+    apb_expect(12'h158, 32'd1, "DROP_SA");
+    apb_write(12'h10C, 32'd1);
+    repeat (6) @(posedge pclk);
+    if (apb_irq !== 1'b0) begin
+      $display("SMOKE FAIL: interrupt stays after IRQ_STATUS is cleared");
+      errors++;
+    end
+    if (egress_frames != 5) begin
+      $display("SMOKE FAIL: %0d egress frames, expected 5", egress_frames);
+      errors++;
+    end
 
     // Core reset: core accesses end at once with an error
     rst_n = 1'b0;
