@@ -505,7 +505,14 @@ module galaxite_ice #(
     end
   end
 
-  assign cmd_busy_in = sa_busy[cmd_sa];
+  // The command's SA compared with each entry, which is shallower than a
+  // select from the vector
+  always_comb begin
+    cmd_busy_in = framer_busy_valid && framer_busy_sa == cmd_sa;
+    for (int i = 0; i < INGRESS_ENTRIES; i++) begin
+      cmd_busy_in = cmd_busy_in || (ingress_busy_valid[i] && ingress_busy_sa[i] == cmd_sa);
+    end
+  end
 
   always_comb begin
     frames_in_flight = {3'd0, framer_busy_valid};
