@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each row gives the failing case they worked, its
+requirements and the plan, and reviewed again, the same way, after the changes
+that ``plan.rst`` records (a window that always advances by four, reset
+assertion synchronized, software key expansion, store-and-forward ingress). S1
+came from a separate reading of the plan. Each row gives the failing case they worked, its
 severity, the fix now in ``plan.rst`` and ``interface.rst``, and the test or run
 that covers it. Bench tests are runs of ``tb/galaxite_ice_tb.sv`` selected by
 ``+test=NAME``. A row whose cover is marked open has no passing result yet.
@@ -92,3 +95,58 @@ Second review
      - Major
      - Reset assertion is synchronized as well as its release. The synchronized reset clears the port's ready and valid registers first and resets the logic one cycle later, so the neighbours see only changes timed to their clock
      - ``core_reset`` and ``apb_reset`` check that ``ingress_ready``, ``egress_valid`` and ``apb_pready`` change only at their clock's rising edge
+   * - S2
+     - After a core reset the SA's staging registers still held the old salt and first sequence number, so an ``ARM`` with no new key sent S = 1 again under the same key and nonce. Re-arming after exhaustion did the same, and ``ARM`` with 0xFFFFFFFF wrapped to 0
+     - Critical
+     - ``ARM`` needs a fresh key: rows 0 to 15 written in order since the last ``ARM`` or core reset. ``ARM`` with 0xFFFFFFFF leaves the SA exhausted
+     - ``seq_wrap`` and ``keys`` (``ARM`` refused without a fresh key, after a reset and after exhaustion); model self-test
+   * - S3
+     - Window 0's insert into a bucket lands in the cycle in which window 1 reads that bucket, so a period-4 run (``41 42 43 44`` repeated) lost the insert and gave 12 bytes instead of 8
+     - Major
+     - The compressor forwards an insert still in flight to a later window's lookup of the same bank and row, as the lookup rule requires
+     - ``close_match`` and every run's byte comparison with the model; the interface's example in the model self-test
+   * - S4
+     - The interface said the port is cleared two edges after the reset, while two synchronizer flops, the clear and the reset take four, and it left the first core access after ``rst_n`` undefined
+     - Major
+     - ``interface.rst`` counts the edges of assertion and release, including the ``pclk`` lag before core registers answer
+     - ``core_reset``, ``apb_reset`` and ``reset_pair`` at the minimum lengths
+   * - S5
+     - After a reset in mid-frame, the queue's tail of the cut frame (no ``ingress_first``) had no stated outcome
+     - Major
+     - Words between frames without ``ingress_first`` are taken and discarded uncounted; ``ingress_first`` inside a frame is part of that frame
+     - ``core_reset`` (traffic resumes mid-frame after the reset)
+   * - S6
+     - A non-clear frame with a payload of 8,200 bytes needed 513 words of the 512-word raw ring, and nothing is freed until the frame ends, so ingress stalled for good
+     - Major
+     - Payload bytes past 2,112 are not stored; the frame is taken in full and dropped
+     - ``mixed`` (oversized frames)
+   * - S7
+     - Raw payloads carried next header 59, which ESP reserves for dummy packets that a receiver may discard
+     - Major
+     - Raw payloads carry 0xFD, from the range kept for experiments, until the receive side assigns a number
+     - Every run's comparison with the model
+   * - S8
+     - The reason given for four hash lanes (three would change the format) was wrong: groups are by position, and three lanes give the same bytes
+     - Minor
+     - ``plan.rst`` gives the real reasons (encoder grouping and rate) and weighs the lane count against the first synthesis
+     - First synthesis cell table (``runs/``)
+   * - S9
+     - Under steady traffic on an SA, frames overlap, so after ``DISARM`` its busy bit never read 0 and the rekey procedure hung; whether clear frames count was unstated
+     - Minor
+     - Clear frames count; software stops the SA's traffic before polling ``SA_BUSY``
+     - ``keys``
+   * - S10
+     - The plan and the interface gave opposite priorities to a ``DISARM`` meeting the framer's start of a frame on that SA
+     - Minor
+     - The framer's context read goes first, in both documents; a frame's first word at ingress counts after a command in the same cycle
+     - Not testable at the ports to the cycle; the rule is in ``sa_context``
+   * - S11
+     - A write of 1 to ``IRQ_STATUS`` in the cycle of a new exhaustion could lose the interrupt, and the ``CTRL`` sampling point was unstated
+     - Minor
+     - The set wins over the clear; ``CTRL`` is sampled when the compressor finishes a frame
+     - ``seq_wrap`` (interrupt), ``config`` (margin and enable)
+   * - S12
+     - The interface called 2,112 bytes the largest frame, while a clear frame with a 2,112-byte payload is 2,140 bytes long
+     - Minor
+     - The limit is stated for the data field: 2,084 bytes encrypted, 2,112 clear
+     - ``mixed`` (largest clear and encrypted frames)

@@ -236,7 +236,13 @@ The block sorts every frame into exactly one of these outcomes:
 
 The checks apply in the order of the table, so a short frame is counted only
 under ``DROP_FORMAT``. Every frame taken is counted in ``FRAMES_IN``. An empty
-payload (L = 0) is legal and is encrypted like any other. Frames leave in the
+payload (L = 0) is legal and is encrypted like any other. A frame of any length
+is taken in full and its CRC checked, but payload bytes past 2,112 are not
+stored, so an oversized frame never fills the raw buffer. The block looks at
+``ingress_first`` only between frames. A word offered between frames without
+``ingress_first`` is taken and discarded without being counted, so the tail of a
+frame cut by a reset vanishes, and a word with ``ingress_first`` inside a frame
+is taken as part of that frame (whose CRC will then fail). Frames leave in the
 order in which they arrived, dropped frames aside.
 
 Egress frames
@@ -268,8 +274,10 @@ header unchanged and an ESP data field in place of the payload:
 The plaintext that is encrypted is the payload as sent (the compressed payload,
 or the raw one), then padding bytes 1, 2, 3 and so on, then a pad-length byte and
 a next-header byte. The padding is the fewest bytes (0 to 3) that make N a
-multiple of 4. The next-header byte is 0x6C for a compressed payload and 0x3B
-for a raw one.
+multiple of 4. The next-header byte is 0x6C for a compressed payload and 0xFD
+for a raw one. 0xFD lies in the range kept for experiments, and is used until
+the link's receive side assigns its own number. The ESP value 59 (no next
+header) is avoided, because a receiver may discard such packets as dummies.
 
 The GCM inputs are:
 
@@ -288,9 +296,10 @@ The GCM inputs are:
      - N bytes as above
 
 So J0 is the salt, the IV and 0x00000001, the first ciphertext block uses the
-counter 2, and the tag is taken in full (16 bytes). The largest frame is a raw
-2,048-byte payload: N = 2,052, a data field of 2,084 bytes and a frame of 2,112
-bytes with header and CRC, inside the 2,112-byte limit.
+counter 2, and the tag is taken in full (16 bytes). The largest encrypted frame carries a raw 2,048-byte payload: N = 2,052, a data
+field of 2,084 bytes and 2,112 bytes with header and CRC. Every data field,
+clear or encrypted, therefore stays within the 2,112 bytes of one Fibre Channel
+data field, so one credit covers one frame.
 
 Compressed payload
 ------------------
@@ -468,6 +477,9 @@ error. Reset values are given for the register's own reset: ``presetn`` for
      - 0
      - Next sequence number of SA i, i from 0 to 63, and 0 while the SA is not armed
 
+A write of 1 to ``IRQ_STATUS`` bit 0 in the same cycle as a new exhaustion leaves
+the bit set. ``CTRL`` is sampled for a frame when the compressor finishes it.
+
 Counters are 32 bits wide and wrap. They count the frame when its outcome is
 decided, which for a dropped frame is when the framer reaches it.
 
@@ -491,7 +503,7 @@ Commands
      - Writes ``KEY_STAGE`` into the SA's key row (0 to 14: round key K0 to K14; 15: the hash subkey H)
    * - 1
      - ``ARM``
-     - The SA is busy
+     - The SA is busy, or its key is not fresh
      - Sets SPI, salt and next sequence number from the staging registers, clears exhausted and arms the SA
    * - 2
      - ``DISARM``
@@ -502,14 +514,22 @@ Commands
      - Always
      - Nothing
 
-An SA is busy while any of its frames is in flight: from the cycle after its
-first word is taken at ingress to the cycle in which its last egress word is
-taken or its drop is decided. Because ``ARM`` and ``KEY_ROW`` are refused on a
+An SA's key is fresh once ``KEY_ROW`` has written its rows 0 to 15 in that
+order, with no other ``KEY_ROW`` between them, and stays fresh until the next
+``ARM`` or core reset. ``ARM`` consumes it. A core reset, an exhaustion or a
+``DISARM`` can therefore be followed only by a new key, never by a sequence
+number restarted under the old one, which would repeat a GCM nonce.
+
+An SA is busy while any of its frames is in flight, clear frames included: from
+the cycle after its first word is taken at ingress to the cycle in which its
+last egress word is taken or its drop is decided. Frames that keep arriving for
+a disarmed SA keep it busy until each is dropped, so software first stops the
+queue's traffic on that SA (or moves it to another SA number). Because ``ARM`` and ``KEY_ROW`` are refused on a
 busy SA, a key or context change always applies to whole frames: every frame
 that is in flight when it completes was taken before it and uses the old
 values, or is dropped because the SA was disarmed. Software changes an SA by
-``DISARM``, then polls ``SA_BUSY`` until the SA's bit is 0, writes the key rows
-and ends with ``ARM``. The round keys and H are expanded by software (FIPS 197,
+``DISARM``, stops its traffic, polls ``SA_BUSY`` until the SA's bit is 0, writes
+the 16 key rows and ends with ``ARM``. The round keys and H are expanded by software (FIPS 197,
 section 5.2, for the round keys; H is the encryption of the zero block).
 
 An SA whose next sequence number would be 0xFFFFFFFF after a frame is sent
@@ -539,21 +559,26 @@ Where requests meet
      - Accepted; frames of the SA that the framer has not started are dropped and counted, the frame being sent completes
    * - A raw or compressed buffer read and write on one macro in one cycle
      - The read goes first and the write waits one cycle; both complete, in order
-   * - A command and a frame start on one SA in one cycle
+   * - A command, and a frame's first word taken at ingress, on one SA in one cycle
      - The frame counts as started after the command, so ``ARM`` is accepted and the frame uses the new context
+   * - ``DISARM``, and the framer's read of that SA's context, in one cycle
+     - The framer's read goes first and its frame is sent; the command runs in the next cycle
    * - A core access from APB while ``rst_n`` is asserted
      - Ends at once with ``apb_pslverr``; a request already sent to the core is withdrawn
    * - An APB access while ``presetn`` is asserted
-     - None can start: ``apb_pready`` is low
+     - ``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls, so no access completes from then on
 
 Resets
 ------
 
 Each reset acts on its own domain alone. The assertion and the release of each
-reset are both synchronized to its clock, so every output changes only at a
-clock edge. The two edges after a reset input falls first take the port's ready
-or valid low and then reset the logic behind it, so no transfer completes at a
-port whose logic is in reset.
+reset are both synchronized to its clock by two flip-flops, so every output
+changes only at a clock edge. Counting from the first rising edge of the
+domain's clock after the reset input falls as edge 1, the port's ready or valid
+output is low from edge 3 and the logic behind it is reset from edge 4. A word
+taken at edge 1, 2 or 3 is taken by logic that is still running and is lost
+with the rest of the frame. On release the same two edges pass before the logic
+leaves reset, and the port's ready or valid output can rise one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -572,5 +597,7 @@ The 40 ns of ``rst_n`` cover two ``pclk`` cycles of synchronizer and the cycle t
 aborts a waiting APB access, with margin. After ``rst_n`` is released, the first
 egress frame starts with ``egress_first`` and a MAC treats the earlier, cut frame
 as aborted. The first ingress word can be taken in the cycle in which
-``ingress_ready`` rises; the first APB access to core state can start as soon as
-``presetn`` and ``rst_n`` are both released.
+``ingress_ready`` rises. ``apb_pready`` can rise from the fourth ``pclk`` edge
+after ``presetn`` rises. The ``pclk`` copy of the core reset lags ``rst_n`` by up
+to three ``pclk`` edges, so an access to a core register ends with
+``apb_pslverr`` until three ``pclk`` cycles after ``rst_n`` rises.

@@ -109,10 +109,12 @@ Units
      - 2,500
 
 The sum is about 60,000 cells before scan and repair, above the 46,000 of the
-statement of work. The hash lane count is fixed at four in this revision,
-because a flag byte of the token format covers two windows of four positions,
-so three lanes would change the format that the receiver decodes. The first
-synthesis replaces these estimates with counted cells (``runs/``).
+statement of work. The hash lane count is four in this revision. A flag byte
+covers eight positions, exactly two windows of four, which keeps the encoder's
+grouping fixed. Three lanes give the same format but a group that straddles
+windows, and 3.3 GB/s against 4.4. The first synthesis replaces these estimates
+with counted cells (``runs/``), and the lane count is weighed against them
+there.
 
 Wrappers hide every special cell: ``sram_2p_128x64`` (fakeregfile_128x64),
 ``sram_sp_256x128`` (fakeram_256x128), ``clock_gate`` (ICGx1 with its test enable

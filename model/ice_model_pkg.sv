@@ -11,7 +11,7 @@ package ice_model_pkg;
   localparam int MAX_PAYLOAD = 2048;
   localparam int LZ_SPAN = 2048;
   localparam bit [7:0] NEXT_HEADER_COMPRESSED = 8'h6C;
-  localparam bit [7:0] NEXT_HEADER_RAW = 8'h3B;
+  localparam bit [7:0] NEXT_HEADER_RAW = 8'hFD;
   localparam bit [7:0] CTRL_RESET_MARGIN = 8'd8;
 
   localparam int OP_KEY_ROW = 0;
@@ -258,6 +258,9 @@ package ice_model_pkg;
     byte unsigned margin;
     bit armed[64];
     bit exhausted[64];
+    bit key_fresh[64];
+    int load_sa;
+    int load_row;
     bit [31:0] spi[64];
     bit [31:0] salt[64];
     bit [31:0] seq[64];
@@ -289,10 +292,13 @@ package ice_model_pkg;
       for (int s = 0; s < 64; s++) begin
         armed[s] = 1'b0;
         exhausted[s] = 1'b0;
+        key_fresh[s] = 1'b0;
         spi[s] = '0;
         salt[s] = '0;
         seq[s] = '0;
       end
+      load_sa = -1;
+      load_row = 0;
       irq_status = 1'b0;
       frames_in = 0;
       frames_encrypted = 0;
@@ -317,11 +323,28 @@ package ice_model_pkg;
             return 1'b1;
           end
           key_row[s][row & 15] = key_stage;
+
+          // fresh key: rows 0 to 15 of one SA in order
+          if ((row & 15) == 0) begin
+            load_sa = s;
+            load_row = 1;
+          end else if (load_sa == s && load_row == (row & 15)) begin
+            load_row = load_row + 1;
+          end else begin
+            load_sa = -1;
+            load_row = 0;
+          end
+          if (load_sa == s && load_row == 16) begin
+            key_fresh[s] = 1'b1;
+            load_sa = -1;
+            load_row = 0;
+          end
         end
         OP_ARM: begin
-          if (sa_busy) begin
+          if (sa_busy || !key_fresh[s]) begin
             return 1'b1;
           end
+          key_fresh[s] = 1'b0;
           spi[s] = spi_stage;
           salt[s] = salt_stage;
           seq[s] = seq_stage;

@@ -529,7 +529,7 @@ module model_tb;
     expect_encrypted++;
     check(outcome == OUT_ENCRYPTED && !compressed, "random frame is sent raw");
     check(open_frame(model, 5, ingress, egress, plaintext), "raw frame fields, tag and CRC");
-    check(strip_trailer(plaintext, body, next_header) && next_header == 8'h3B && same(body, payload)
+    check(strip_trailer(plaintext, body, next_header) && next_header == 8'hFD && same(body, payload)
           && plaintext.size() == 260, "raw frame trailer, padding and payload");
     check(egress.size() == 24 + 16 + 260 + 16 + 4, "raw frame length");
 
@@ -557,7 +557,7 @@ module model_tb;
     expect_in++;
     expect_encrypted++;
     check(outcome == OUT_ENCRYPTED && !compressed && egress.size() == 64, "empty payload is encrypted raw");
-    check(open_frame(model, 5, ingress, egress, plaintext) && same(plaintext, hex("01 02 02 3b")),
+    check(open_frame(model, 5, ingress, egress, plaintext) && same(plaintext, hex("01 02 02 fd")),
           "empty payload plaintext");
 
     // Drops, each stepping the epoch when the frame is not clear
@@ -616,7 +616,11 @@ module model_tb;
     check(outcome == DROP_FORMAT, "clear 2,116-byte payload is dropped");
 
     // Exhaustion: the last sequence number sent is 0xFFFFFFFE
-    refused = model.command(1, 5, 0, 0, 32'h1122_3344, 32'hCAFE_BABE, 32'hFFFF_FFFD, 0);
+    refused = model.command(2, 5, 0, 0, 0, 0, 0, 0);
+    for (int r = 0; r < 16; r++) begin
+      refused |= model.command(0, 5, r, rows[r], 0, 0, 0, 0);
+    end
+    refused |= model.command(1, 5, 0, 0, 32'h1122_3344, 32'hCAFE_BABE, 32'hFFFF_FFFD, 0);
     outcome = model.frame(ingress_frame(frame_header(), random_payload(16)), 5, 0, egress, egress_error, compressed);
     check(!refused && outcome == OUT_ENCRYPTED && !model.exhausted[5] && !model.irq_status, "S = 0xFFFFFFFD is sent");
     outcome = model.frame(ingress_frame(frame_header(), random_payload(16)), 5, 0, egress, egress_error, compressed);
@@ -625,7 +629,13 @@ module model_tb;
     outcome = model.frame(ingress_frame(frame_header(), random_payload(16)), 5, 0, egress, egress_error, compressed);
     check(outcome == DROP_SA, "exhausted SA drops its frames");
     refused = model.command(1, 5, 0, 0, 32'h1122_3344, 32'hCAFE_BABE, 32'd0, 0);
-    check(!refused && !model.exhausted[5] && model.armed[5], "ARM clears exhausted");
+    check(refused && model.exhausted[5], "ARM without a fresh key is refused");
+    refused = model.command(2, 5, 0, 0, 0, 0, 0, 0);
+    for (int r = 0; r < 16; r++) begin
+      refused |= model.command(0, 5, r, rows[r], 0, 0, 0, 0);
+    end
+    refused |= model.command(1, 5, 0, 0, 32'h1122_3344, 32'hCAFE_BABE, 32'd0, 0);
+    check(!refused && !model.exhausted[5] && model.armed[5], "ARM after a new key clears exhausted");
     expect_in += 3;
     expect_encrypted += 2;
     expect_sa++;
@@ -649,9 +659,23 @@ module model_tb;
     check(!model.command(0, 9, 3, 128'h1234, 0, 0, 0, 0) && model.key_row[9][3] == 128'h1234, "KEY_ROW on an idle SA");
     check(model.command(0, 9, 3, 128'h5678, 0, 0, 0, 1) && model.key_row[9][3] == 128'h1234, "KEY_ROW on a busy SA");
     check(model.command(1, 9, 0, 0, 1, 2, 3, 1) && !model.armed[9], "ARM on a busy SA");
+    check(model.command(1, 9, 0, 0, 1, 2, 3, 0) && !model.armed[9], "ARM without a fresh key");
+    for (int r = 0; r < 16; r++) begin
+      void'(model.command(0, 9, r, 128'(r), 0, 0, 0, 0));
+      if (r == 7) begin
+        void'(model.command(0, 9, 9, 128'(r), 0, 0, 0, 0));
+      end
+    end
+    check(model.command(1, 9, 0, 0, 1, 2, 3, 0) && !model.armed[9], "ARM after rows out of order");
+    for (int r = 0; r < 16; r++) begin
+      void'(model.command(0, 9, r, 128'(r), 0, 0, 0, 0));
+    end
     check(!model.command(1, 9, 0, 0, 1, 2, 3, 0) && model.armed[9] && model.spi[9] == 1 && model.salt[9] == 2
           && model.seq[9] == 3, "ARM");
-    check(model.command(0, 9, 3, 128'h5678, 0, 0, 0, 0) && model.key_row[9][3] == 128'h1234, "KEY_ROW on an armed SA");
+    check(model.command(1, 9, 0, 0, 1, 2, 3, 0), "second ARM without a new key");
+    check(model.command(0, 9, 3, 128'h5678, 0, 0, 0, 0) && model.key_row[9][3] == 128'd3, "KEY_ROW on an armed SA");
+    model.core_reset();
+    check(model.command(1, 9, 0, 0, 1, 2, 3, 0) && !model.armed[9], "ARM after a core reset needs a new key");
     check(model.command(3, 9, 0, 0, 0, 0, 0, 0), "op 3 is refused");
     check(!model.command(2, 9, 0, 0, 0, 0, 0, 1) && !model.armed[9], "DISARM on a busy SA");
   endtask
