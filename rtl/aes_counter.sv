@@ -20,7 +20,7 @@ module aes_counter (
   logic        first_q;
   logic [5:0]  sa_q;
   logic [95:0] nonce_q;
-  logic [31:0] count_q;
+  logic [8:0]  count_q;
   logic [8:0]  left_q;
   logic        last;
   logic        accept;
@@ -39,17 +39,18 @@ module aes_counter (
       active_q <= 1'b0;
   end
 
-  // Counter block; inc32 acts on the low 32 bits only
+  // Counter block. A job has at most 256 blocks from J0 on, so inc32 never
+  // carries past bit 8 and the upper counter bits stay zero.
   always_ff @(posedge clk) begin
     if (accept) begin
       first_q <= 1'b1;
       sa_q <= job_sa;
       nonce_q <= job_nonce;
-      count_q <= 32'd1;
+      count_q <= 9'd1;
       left_q <= {1'b0, job_blocks} + 9'd1;
     end else if (take) begin
       first_q <= 1'b0;
-      count_q <= count_q + 32'd1;
+      count_q <= count_q + 9'd1;
       left_q <= left_q - 9'd1;
     end
   end
@@ -57,6 +58,6 @@ module aes_counter (
   assign pending = active_q;
   assign next_first = first_q;
   assign next_sa = sa_q;
-  assign next_block = {nonce_q, count_q};
+  assign next_block = {nonce_q, 23'd0, count_q};
 
 endmodule

@@ -162,7 +162,7 @@ module aes_ring #(
   assign slot_free = ~tag_a_q[1].busy | (tag_a_q[1].lap == 2'd3);
   assign recycled = tag_a_q[1].busy & (tag_a_q[1].lap == 2'd3);
   assign spaced = (since_q == 2'd3);
-  assign refill_now = advance & ~rst & slot_free & counter_pending
+  assign refill_now = advance & slot_free & counter_pending
                     & (~counter_first | h_room) & (recycled | spaced);
 
   always_ff @(posedge clk) begin
@@ -251,6 +251,7 @@ module aes_ring #(
     .key_in      (key_data[127:0]),
     .key_clear   (1'b0),
     .skip_mix    (1'b0),
+    .plain       (1'b0),
     .state_out   (unit_out[0])
   );
 
@@ -264,6 +265,7 @@ module aes_ring #(
     .key_in      (key_data[255:128]),
     .key_clear   (1'b0),
     .skip_mix    (tag_a_q[1].lap == 2'd3),
+    .plain       (1'b0),
     .state_out   (unit_out[1])
   );
 
@@ -276,7 +278,8 @@ module aes_ring #(
     .load_in     (issue_block_q),
     .key_in      (key_data[383:256]),
     .key_clear   (1'b0),
-    .skip_mix    (tag_a_q[2].whiten),
+    .skip_mix    (1'b0),
+    .plain       (tag_a_q[2].whiten),
     .state_out   (unit_out[2])
   );
 
@@ -289,7 +292,8 @@ module aes_ring #(
     .load_in     (unit_out[2]),
     .key_in      (key_data[511:384]),
     .key_clear   (enter_a[3].whiten),
-    .skip_mix    (tag_a_q[3].whiten),
+    .skip_mix    (1'b0),
+    .plain       (tag_a_q[3].whiten),
     .state_out   (unit_out[3])
   );
 

@@ -1,8 +1,9 @@
 // One AES round in two stages, holding two blocks.
-// Stage A takes SubBytes and ShiftRows while its round key arrives from the
-// key macro and is registered. Stage B takes MixColumns, which the last round
-// skips, and adds the registered key. The ring also uses stage A to load or
-// pass a block and stage B to add a key without MixColumns.
+// Stage A takes the S-box inversion and ShiftRows while its round key arrives
+// from the key macro and is registered. Stage B takes the S-box output map,
+// MixColumns, which the last round skips, and adds the registered key. The
+// ring also uses stage A to load or pass a plain block, which stage B then
+// takes without the output map and MixColumns.
 module aes_round_unit (
   input  logic         clk,
   input  logic         advance,
@@ -12,6 +13,7 @@ module aes_round_unit (
   input  logic [127:0] key_in,
   input  logic         key_clear,
   input  logic         skip_mix,
+  input  logic         plain,
   output logic [127:0] state_out
 );
 
@@ -24,8 +26,9 @@ module aes_round_unit (
     return block[127 - 8 * index -: 8];
   endfunction
 
-  logic [127:0] substituted;
+  logic [127:0] inverted;
   logic [127:0] shifted;
+  logic [127:0] substituted;
   logic [127:0] mixed;
   logic [127:0] state_a_d;
   logic [127:0] key_d;
@@ -34,11 +37,13 @@ module aes_round_unit (
   logic [127:0] key_q;
   logic [127:0] state_b_q;
 
-  // SubBytes
+  // SubBytes, inversion in stage A and output map in stage B
   for (genvar n = 0; n < 16; n++) begin : g_sbox
     aes_sbox u_sbox (
-      .in_byte  (state_in[127 - 8 * n -: 8]),
-      .out_byte (substituted[127 - 8 * n -: 8])
+      .in_byte    (state_in[127 - 8 * n -: 8]),
+      .inverse    (inverted[127 - 8 * n -: 8]),
+      .inverse_in (state_a_q[127 - 8 * n -: 8]),
+      .out_byte   (substituted[127 - 8 * n -: 8])
     );
   end
 
@@ -47,7 +52,7 @@ module aes_round_unit (
     localparam int ROW = n % 4;
     localparam int COLUMN = n / 4;
     localparam int SOURCE = ROW + 4 * ((COLUMN + ROW) % 4);
-    assign shifted[127 - 8 * n -: 8] = substituted[127 - 8 * SOURCE -: 8];
+    assign shifted[127 - 8 * n -: 8] = inverted[127 - 8 * SOURCE -: 8];
   end
 
   // MixColumns
@@ -56,10 +61,10 @@ module aes_round_unit (
     logic [7:0] b1;
     logic [7:0] b2;
     logic [7:0] b3;
-    assign b0 = block_byte(state_a_q, 4 * c);
-    assign b1 = block_byte(state_a_q, 4 * c + 1);
-    assign b2 = block_byte(state_a_q, 4 * c + 2);
-    assign b3 = block_byte(state_a_q, 4 * c + 3);
+    assign b0 = block_byte(substituted, 4 * c);
+    assign b1 = block_byte(substituted, 4 * c + 1);
+    assign b2 = block_byte(substituted, 4 * c + 2);
+    assign b3 = block_byte(substituted, 4 * c + 3);
     assign mixed[127 - 32 * c -: 8] = xtime(b0 ^ b1) ^ b1 ^ b2 ^ b3;
     assign mixed[119 - 32 * c -: 8] = xtime(b1 ^ b2) ^ b2 ^ b3 ^ b0;
     assign mixed[111 - 32 * c -: 8] = xtime(b2 ^ b3) ^ b3 ^ b0 ^ b1;
@@ -78,7 +83,14 @@ module aes_round_unit (
   end
 
   // Stage B
-  assign state_b_d = (skip_mix ? state_a_q : mixed) ^ key_q;
+  always_comb begin
+    if (plain)
+      state_b_d = state_a_q ^ key_q;
+    else if (skip_mix)
+      state_b_d = substituted ^ key_q;
+    else
+      state_b_d = mixed ^ key_q;
+  end
 
   always_ff @(posedge clk) begin
     if (advance)

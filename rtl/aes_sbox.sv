@@ -1,9 +1,13 @@
 // AES S-box computed in GF((2^4)^2), with no table.
-// The byte is mapped into the composite field, inverted there and mapped back
-// with the affine matrix folded into the output map. GF(2^4) uses z^4 + z + 1
-// and the extension Y^2 + Y + lambda with lambda = z^3 + z (4'hA).
+// The byte is mapped into the composite field and inverted there; the output
+// map takes it back with the affine matrix folded in. GF(2^4) uses z^4 + z + 1
+// and the extension Y^2 + Y + lambda with lambda = z^3 + z (4'hA). The two
+// halves have their own ports, because the round unit puts its stage register
+// between them: inverse feeds inverse_in one stage later.
 module aes_sbox (
   input  logic [7:0] in_byte,
+  output logic [7:0] inverse,
+  input  logic [7:0] inverse_in,
   output logic [7:0] out_byte
 );
 
@@ -63,7 +67,6 @@ module aes_sbox (
   logic [3:0] low;
   logic [3:0] norm;
   logic [3:0] norm_inverse;
-  logic [7:0] inverse;
 
   // Into the composite field
   assign composite = map_bits(in_byte, MAP_IN);
@@ -76,6 +79,6 @@ module aes_sbox (
   assign inverse = {gf16_mul(high, norm_inverse), gf16_mul(high ^ low, norm_inverse)};
 
   // Back, with the affine transform
-  assign out_byte = map_bits(inverse, MAP_OUT) ^ 8'h63;
+  assign out_byte = map_bits(inverse_in, MAP_OUT) ^ 8'h63;
 
 endmodule

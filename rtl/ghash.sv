@@ -58,11 +58,13 @@ module ghash (
   assign gh_ready = ~rst & ~gh_start & (phase_q == 2'd0);
   assign accept = gh_valid & gh_ready;
 
-  // One digit step
+  // One digit step. While idle the step is worked out for the block on
+  // gh_data, so that the handshake only enables the accumulator and stays
+  // off the product's select lines.
   assign block = reflect(gh_data);
   assign sum = acc_q ^ block;
-  assign digit = accept ? sum[127:96] : operand_q[95:64];
-  assign partial = (accept ? 160'd0 : {acc_q, 32'd0}) ^ digit_product(digit, h_q);
+  assign digit = (phase_q == 2'd0) ? sum[127:96] : operand_q[95:64];
+  assign partial = ((phase_q == 2'd0) ? 160'd0 : {acc_q, 32'd0}) ^ digit_product(digit, h_q);
   assign acc_d = reduce(partial);
 
   always_ff @(posedge clk) begin

@@ -36,11 +36,14 @@ module aes_tb;
 
   // S-box
   logic [7:0] sbox_in;
+  logic [7:0] sbox_inverse;
   logic [7:0] sbox_out;
 
   aes_sbox u_sbox (
-    .in_byte  (sbox_in),
-    .out_byte (sbox_out)
+    .in_byte    (sbox_in),
+    .inverse    (sbox_inverse),
+    .inverse_in (sbox_inverse),
+    .out_byte   (sbox_out)
   );
 
   // Round unit on its own, fed back to itself
@@ -50,6 +53,7 @@ module aes_tb;
   logic [127:0] round_key;
   logic         round_key_clear;
   logic         round_skip_mix;
+  logic         round_plain;
   logic [127:0] round_out;
 
   aes_round_unit u_round (
@@ -61,6 +65,7 @@ module aes_tb;
     .key_in      (round_key),
     .key_clear   (round_key_clear),
     .skip_mix    (round_skip_mix),
+    .plain       (round_plain),
     .state_out   (round_out)
   );
 
@@ -284,10 +289,11 @@ module aes_tb;
     round_key = keys[0];
     @(negedge clk);
     round_load_select = 1'b0;
-    round_skip_mix = 1'b1;
+    round_plain = 1'b1;
     for (int r = 1; r < 15; r++) begin
       @(negedge clk);
       round_key = keys[r];
+      round_plain = 1'b0;
       round_skip_mix = 1'b0;
       @(negedge clk);
       round_skip_mix = (r == 14);
@@ -304,7 +310,7 @@ module aes_tb;
     @(negedge clk);
     round_load_select = 1'b0;
     round_key_clear = 1'b0;
-    round_skip_mix = 1'b1;
+    round_plain = 1'b1;
     round_advance = 1'b1;
     @(negedge clk);
     round_advance = 1'b0;
