@@ -1,0 +1,32 @@
+# Synthesis of Galaxite-ICE
+source flow/libraries.tcl
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set_thread_count $::env(SYNTH_THREADS)
+
+# Libraries
+read_liberty -dont_use $dont_use [concat [asap7_libs RVT SS] [asap7_libs SLVT SS]]
+read_liberty $macro_libs
+read_lef -tech $tech_lef
+read_lef -library [concat $cell_lefs $macro_lefs]
+
+# Registers keep their names and polarity, so the scan swap, equivalence and sign-off's register checks can pair them.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Synchronizers stay modules of their own, so the scan stitch can find and skip their flops.
+set_keep_hierarchy sync_2ff reset_sync
+
+# Design
+read_rtl -top $top {*}$::env(SYNTH_FILES)
+link_design $top
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# SLVT costs leakage, so it goes only to paths that miss with RVT.
+set_layout_estimate -figures [list leak_price $::env(SYNTH_SLVT_PRICE)]
+
+synthesize -stages $out/stages
+report_results
+report_cell_usage
+write_netlist $out/synth.v

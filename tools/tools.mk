@@ -1,0 +1,21 @@
+# Commands and options of the four tools. The Makefile at the root holds only tool-neutral steps.
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+# leak_price: the share by which an SLVT cell counts as larger than its RVT twin
+SYNTH_SLVT_PRICE := 0.5
+synth_run = env SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
+
+# Place and route
+PNR := laypnr
+pnr_run = env BUILD_DIR=$(BUILD) $(PNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+
+# Simulation
+SIM := poppy
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_WALL_S := 1200
+equiv_run = tools/equiv.sh $(1) $(2) $(TOP) $(THREADS) $(EQUIV_WALL_S) "$(RTL_FILES)"
