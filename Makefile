@@ -1,0 +1,76 @@
+# Galaxite-ICE build: synthesis, layout stages and checks
+#
+# A stage runs again when the content of one of its inputs changes: each has a list of input hashes
+# (BUILD/NAME.inputs) that is rewritten only when it differs, so file dates alone trigger nothing.
+
+TOP := galaxite_ice
+DESIGN_JSON ?= design.json
+BUILD := build/$(TOP)
+THREADS := 8
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_COMMON := flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl tools/tools.mk
+
+.PHONY: all synth floorplan place cts route signoff ci-flow equiv early check-floorplan picture clean FORCE
+all: place
+
+# Input lists
+define inputs_rule
+$(BUILD)/$(1).inputs: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) flow/libraries.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(BUILD)/synth/synth.v constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.odb constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/checks.tcl
+
+$(eval $(call inputs_rule,synth,$(SYNTH_INPUTS)))
+$(eval $(call inputs_rule,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call inputs_rule,place,$(PLACE_INPUTS)))
+
+# Synthesis
+synth: $(BUILD)/synth/synth.v
+$(BUILD)/synth/synth.v: $(BUILD)/synth.inputs
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
+	$(call synth_run,$(BUILD)/synth)
+
+# Floorplan: outline, macros, taps, pins, scan swap, power grid
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
+	$(call pnr_run,flow/floorplan.tcl,$(BUILD)/floorplan.log)
+
+# Placement: global placement, scan stitch, repair, placed timing
+place: $(BUILD)/place.odb
+$(BUILD)/place.odb: $(BUILD)/place.inputs
+	$(call pnr_run,flow/place.tcl,$(BUILD)/place.log)
+
+# Later stages
+cts route signoff:
+	@echo "$@: not written yet" >&2
+	@exit 1
+
+# Checks of the placed design
+check-floorplan: $(BUILD)/place.odb
+	openroad -no_init -exit flow/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || (tail -20 $(BUILD)/check_floorplan.log; exit 1)
+	@grep '^check' $(BUILD)/check_floorplan.log
+
+equiv: $(BUILD)/place.odb
+	$(call equiv_run,$(BUILD)/place.v,$(BUILD)/equiv)
+
+early: $(BUILD)/place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def --out build/signoff_early
+
+ci-flow: place check-floorplan equiv early
+
+# Picture of the placed design
+picture: $(BUILD)/place.odb
+	env PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=doc/layout_placed.png PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,31 @@
+# Placement: global placement, scan stitch, repair and the placed timing report
+source flow/setup.tcl
+read_db $build/floorplan.odb
+set flow_scan_free 1
+source flow/read_constraints.tcl
+read_constraints constraints/func.sdc
+source flow/query.tcl
+source flow/outline.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source flow/report_timing.tcl
+report_zones
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v
+source flow/checks.tcl

@@ -1,0 +1,48 @@
+# Scan swap: every rising-edge flop but the synchronizers' becomes its scan twin
+
+# Synchronizers stay modules of their own in the synthesized netlist, so their flops are found by the instance
+# path of each sync_2ff and reset_sync.
+set synchronizers {}
+set netlist [open $build/synth/synth.v]
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+\\?(\S+)\s*\(} $line -> module instance]} {
+        foreach pattern $synchronizer_modules { if {[string match $pattern $module]} { lappend synchronizers $instance/ } }
+    }
+}
+close $netlist
+if {![llength $synchronizers]} { error "scan swap: no synchronizer found in the netlist" }
+
+proc in_synchronizer {inst} {
+    set name [$inst getName]
+    foreach prefix $::synchronizers { if {[string first $prefix $name] == 0} { return 1 } }
+    return 0
+}
+
+set scan_twins {DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R}
+set scan_enable [$block findNet [get_full_name [get_nets -of_objects [get_ports scan_en]]]]
+set swapped 0
+set skipped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_twins $master_name]} continue
+    if {[in_synchronizer $inst]} { incr skipped; continue }
+
+    # The twin has more pins, so the flop is made anew under its own name.
+    set nets {}
+    foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
+    dict for {pin net} $nets { if {$net ne "NULL"} { [$twin findITerm $pin] connect $net } }
+    [$twin findITerm SE] connect $scan_enable
+    incr swapped
+}
+puts "scan swap: $swapped flops swapped, $skipped synchronizer flops left plain"
+
+# Flops of other kinds would stay off the chains unseen, so they stop the flow.
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $master_name] && ![in_synchronizer $inst]} {
+        error "scan swap: [$inst getName] ($master_name) has no scan twin"
+    }
+}

@@ -1,0 +1,48 @@
+# Galaxite-ICE layout settings, by stage
+
+# Outline: bounding box of the L in um, 1.5:1. The MAC and PCS take the southeast corner.
+set die_width 247.5
+set die_height 165.0
+set notch_width_share 0.35
+set notch_height_share 0.45
+set core_margin 2.16
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Macros
+# Each macro's pin edge gets a channel in which every pin can turn onto a free vertical M3 or M5 track at half
+# occupancy. Edges without pins keep only a halo for the rows' end and the macro grid.
+set macro_track_share 0.5
+set macro_halo 2.16
+set macro_row_halo 1.08
+
+# Macro groups, by master and hierarchical name
+set two_port_master fakeregfile_128x64
+set single_port_master fakeram_256x128
+set table_bank_pattern {*table*}
+set key_macro_pattern {*key*}
+set raw_buffer_pattern {*raw*}
+
+# Strip along the west edge, under the ingress pins, for the ingress registers
+set ingress_strip 9.72
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_chains 16
+set scan_pclk_chain 15
+set synchronizer_modules {sync_2ff* reset_sync*}
+
+# Placement
+set zone_density_limit 0.55
+set place_density 0.60
+
+# Loops named in the timing reports: lz_advance's carry and the GHASH accumulator
+set decision_loop_pattern {*advance*carry*}
+set ghash_loop_pattern {*ghash*accumulator*}
