@@ -1,8 +1,8 @@
 // LZ compressor of the payload stream, one window of four positions a cycle.
 // A window is hashed and looked up in the table, compared with its candidates in
 // the lanes' copies of the frame, parsed by lz_advance and packed by lz_encoder.
-// Every stage moves on one enable taken from registers, so the pipeline freezes
-// as a whole, and a window leaves the input stage only with the beat behind it.
+// Every stage moves on one registered enable, so the pipeline freezes as a whole,
+// and a window leaves the input stage only with the beat behind it.
 module lz_compressor #(
   parameter bit LAZY = 1'b0
 ) (
@@ -44,7 +44,7 @@ module lz_compressor #(
   localparam int STAGES = 10;
 
   logic advance;
-  logic room;
+  logic room_next;
 
   // input queue
   localparam int QUEUE_DEPTH = 4;
@@ -97,7 +97,19 @@ module lz_compressor #(
   logic [4:0]        epoch;
   logic [9:0]        next_index;
 
-  assign advance = room && !scrub_busy && (!(slot_valid[0] && !slot_last[0]) || queue_count != 3'd0);
+  // The enable drives every stage, so it is set a cycle ahead from the next state
+  // of the queues and of the input stage.
+  logic input_waits;
+
+  assign input_waits = advance ? queue_count != 3'd0 && !head_last : slot_valid[0] && !slot_last[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= room_next && !scrub_busy && (!input_waits || queue_next != 3'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -309,7 +321,7 @@ module lz_compressor #(
     .payload_len    (payload_len),
     .copy_len       (copy_len),
     .compressed     (compressed),
-    .room           (room),
+    .room_next      (room_next),
     .cmp_wr_valid   (cmp_wr_valid),
     .cmp_wr_ready   (cmp_wr_ready),
     .cmp_wr_data    (cmp_wr_data),

@@ -24,7 +24,7 @@ module lz_encoder (
   input  logic [11:0]  copy_len,
   input  logic         compressed,
 
-  output logic         room,
+  output logic         room_next,
 
   output logic         cmp_wr_valid,
   input  logic         cmp_wr_ready,
@@ -367,13 +367,7 @@ module lz_encoder (
   assign res_start = result_entry[0][17:9];
   assign res_words = result_entry[0][8:0];
 
-  // stall ahead of a full queue
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      room <= 1'b0;
-    end else begin
-      room <= queue_next <= 3'd2 && result_kept + {1'b0, result_push} <= 2'd1;
-    end
-  end
+  // room for the next cycle's words and result
+  assign room_next = queue_next <= 3'd2 && result_kept + {1'b0, result_push} <= 2'd1;
 
 endmodule
