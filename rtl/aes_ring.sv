@@ -346,7 +346,9 @@ module aes_ring #(
   assign ks_valid = (out_count_q != '0);
   assign ks_data = out_data_q[out_rd_q];
   assign out_pop = ks_valid & ks_ready;
-  assign out_room = (out_count_q != (OUT_BITS + 1)'(OUT_DEPTH)) | out_pop;
+  // Room is judged on the registered count alone, without this cycle's pop,
+  // so that ks_ready stays off the stall and the key macro inputs
+  assign out_room = (out_count_q != (OUT_BITS + 1)'(OUT_DEPTH));
   assign out_push = exit_push | h_push;
   assign out_push_data = h_push ? h_data_q[h_rd_q] : unit_out[1];
 
