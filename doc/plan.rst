@@ -225,16 +225,24 @@ its own key macro. A key row r of SA s lies in macro ``(r - 1) mod 4`` at row
 each at row ``s * 4 + 3``. Macro 2 is read for K0 as a slot passes unit 2 empty,
 and macro 3 for H as the framer starts a frame.
 
-Stage A presents the key address a cycle ahead, applies the composite-field
-S-box and ShiftRows, and registers the key as it arrives from the macro. Stage B
-applies MixColumns (skipped in round 14 by a select) and adds the registered
-key. The SRAM access is therefore never in series with the S-box. The S-box is
-computed in GF((2^4)^2), with the affine maps folded into the basis changes.
+Stage A presents the key address a cycle ahead, applies ShiftRows and the
+S-box up to its GF((2^4)^2) inversion, and registers the key as it arrives from
+the macro. Stage B applies the S-box's output map (the basis change back with
+the affine step folded in), MixColumns (skipped in round 14 by a select) and
+adds the registered key. The SRAM access is therefore never in series with the
+S-box. The first trial synthesis put the whole S-box in stage A and missed the
+period by about 50 ps, so its output map moved into stage B, which was short.
+Blocks that are only loaded or passed through skip both the map and
+MixColumns.
 
 The counter scheduler takes a job (SA, nonce, number of blocks) from the framer,
 issues J0 and then counters 2, 3 and so on into free slots, and returns the
-encrypted blocks in order: first H, then E(K, J0), then the keystream. A key row
-write stops the ring for the one cycle in which the row is written.
+encrypted blocks in order: first H, then E(K, J0), then the keystream. Eight
+slots with a 32-cycle turn give one block every four cycles on average, in
+gaps of 4 and 5 cycles with an occasional 1, and a four-entry output queue
+evens them out. A key row write takes its macro's read slot at a cycle in which
+the ring moves, and the ring then stops for one cycle while that read is
+repeated, because the macro's read data is undefined after a write.
 
 GHASH
 -----
