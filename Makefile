@@ -19,7 +19,7 @@ all: place
 
 # Input lists
 define inputs_rule
-$(BUILD)/$(1).inputs: FORCE
+$(BUILD)/$(1).inputs: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

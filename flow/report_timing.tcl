@@ -1,6 +1,7 @@
 # Placed timing at SS: summary, the two loops and the worst path of each unit
 proc slack_ps {value} { format %.1f [sta::time_sta_ui $value] }
 
+puts "timing: hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, ideal clocks"
 puts "timing: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
@@ -23,6 +24,17 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endp
     set slack [sta::time_sta_ui [$path_end slack]]
     if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
         dict set worst $unit [list $slack [get_full_name [[$path_end path] pin]] $endpoint]
+    }
+}
+foreach {group pattern} {ingress ingress_* egress egress_* apb apb_*} {
+    set inputs [get_ports -quiet $pattern -filter "direction == input"]
+    set outputs [get_ports -quiet $pattern -filter "direction == output"]
+    foreach {kind paths} [list in [find_timing_paths -from $inputs -path_delay max -group_path_count 1] \
+                              out [find_timing_paths -to $outputs -path_delay max -group_path_count 1]] {
+        if {[llength $paths]} {
+            set path_end [lindex $paths 0]
+            dict set worst "ports $group $kind" [list [sta::time_sta_ui [$path_end slack]] "" [get_full_name [$path_end pin]]]
+        }
     }
 }
 puts [format "%-16s %9s  %s" unit "slack ps" "worst endpoint"]

@@ -1,8 +1,8 @@
 # Galaxite-ICE layout settings, by stage
 
 # Outline: bounding box of the L in um, 1.5:1. The MAC and PCS take the southeast corner.
-set die_width 247.5
-set die_height 165.0
+set die_width 276.0
+set die_height 184.0
 set notch_width_share 0.35
 set notch_height_share 0.45
 set core_margin 2.16
@@ -45,4 +45,4 @@ set place_density 0.60
 
 # Loops named in the timing reports: lz_advance's carry and the GHASH accumulator
 set decision_loop_pattern {*advance*carry*}
-set ghash_loop_pattern {*ghash*accumulator*}
+set ghash_loop_pattern {*ghash*acc_q*}
