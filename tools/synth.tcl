@@ -11,7 +11,8 @@ read_lef -tech $tech_lef
 read_lef -library [concat $cell_lefs $macro_lefs]
 
 # Registers keep their names and polarity, so the scan swap, equivalence and sign-off's register checks can pair them.
-set_design_rules -same_polarity
+# The CRC and GHASH steps are written bit by bit; rebuilding chains and parities makes them XOR trees.
+set_design_rules -same_polarity -rebuild {chains parities}
 set_register_policy keep
 set_keep_registers
 
