@@ -14,7 +14,7 @@ include tools/tools.mk
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl tools/tools.mk
 
-.PHONY: all synth floorplan place cts route signoff ci-flow equiv early check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts route signoff ci-flow equiv early check-floorplan check-floorplan-bad picture clean FORCE
 all: place
 
 # Input lists
@@ -56,8 +56,17 @@ cts route signoff:
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/place.odb
-	openroad -no_init -exit flow/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || (tail -20 $(BUILD)/check_floorplan.log; exit 1)
+	env CHECK_DEF=$(BUILD)/place.def openroad -no_init -exit flow/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || (tail -20 $(BUILD)/check_floorplan.log; exit 1)
 	@grep '^check' $(BUILD)/check_floorplan.log
+
+# The same check on a copy with a turned macro and a moved pin must fail.
+check-floorplan-bad: $(BUILD)/place.odb
+	python3 tests/cases/bad_placement.py $(BUILD)/place.def $(BUILD)/bad_place.def
+	@if env CHECK_DEF=$(BUILD)/bad_place.def openroad -no_init -exit flow/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+		echo "check-floorplan-bad: the check passed a bad placement" >&2; exit 1; fi
+	@grep -q 'check macro_orientation *FAIL' $(BUILD)/check_floorplan_bad.log && grep -q 'check pin_sides *FAIL' $(BUILD)/check_floorplan_bad.log \
+		|| { echo "check-floorplan-bad: not failed for the turned macro and the moved pin" >&2; exit 1; }
+	@echo "check-floorplan-bad: fails as it must"
 
 equiv: $(BUILD)/place.odb
 	$(call equiv_run,$(BUILD)/place.v,$(BUILD)/equiv)
@@ -65,7 +74,7 @@ equiv: $(BUILD)/place.odb
 early: $(BUILD)/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def --out build/signoff_early
 
-ci-flow: place check-floorplan equiv early
+ci-flow: place check-floorplan check-floorplan-bad equiv early
 
 # Picture of the placed design
 picture: $(BUILD)/place.odb

@@ -15,7 +15,7 @@ proc instances_of {master {pattern *}} {
 
 proc signal_pins {master} {
     set count 0
-    foreach mterm [$master getMTerms] { if {[$mterm getSigType] eq "SIGNAL"} { incr count } }
+    foreach mterm [$master getMTerms] { if {[$mterm getSigType] in {SIGNAL CLOCK}} { incr count } }
     return $count
 }
 

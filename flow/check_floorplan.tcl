@@ -1,0 +1,221 @@
+# Holds a placed DEF and the flow settings to the floorplan and scan targets. Prints one line per check and
+# exits 1 if any fails.
+source flow/libraries.tcl
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_def $::env(CHECK_DEF)
+source flow/query.tcl
+source flow/outline.tcl
+
+set results {}
+proc check {name ok detail} {
+    lappend ::results [list $name $ok]
+    puts [format "check %-22s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
+}
+
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+set cells [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock] || [is_filler [$inst getMaster]]} continue; set inst }]
+proc area {inst} { expr {[microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]} }
+
+# Outline: the L's bounding box at 1.5:1, the notch where the settings put it
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set points [[$block getDieAreaPolygon] getPoints]
+set polygon {}
+for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    lappend polygon [list [microns [$point getX]] [microns [$point getY]]]
+}
+if {[lindex $polygon 0] eq [lindex $polygon end]} { set polygon [lrange $polygon 0 end-1] }
+set has_notch [expr {[lsearch -exact $polygon [list $notch_x $notch_y]] >= 0}]
+check outline [expr {abs($die_width / $die_height - 1.5) < 0.01 && [llength $polygon] == 6 && $has_notch}] \
+    [format "%.2f x %.2f um, %d corners, inside corner at %.2f %.2f" $die_width $die_height [llength $polygon] $notch_x $notch_y]
+
+# Utilization: standard cells (taps in, fill and decap out) over the L-shaped core less the macros
+set core_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - ($width - $notch_x) * $notch_y}]
+set macro_area 0.0
+foreach inst $macros { set macro_area [expr {$macro_area + [area $inst]}] }
+set cell_area 0.0
+foreach inst $cells { set cell_area [expr {$cell_area + [area $inst]}] }
+set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+check utilization [expr {$utilization <= 0.50}] [format "%.1f%% (%.0f um2 of cells in %.0f um2), at most 50%%" \
+    [expr {100 * $utilization}] $cell_area [expr {$core_area - $macro_area}]]
+
+# Zone densities
+set worst 0
+set detail {}
+foreach zone [zone_densities] {
+    lassign $zone name free used density
+    set worst [expr {max($worst, $density)}]
+    lappend detail [format "%s %.1f%%" $name [expr {100 * $density}]]
+}
+check zone_density [expr {$worst <= $zone_density_limit}] "[join $detail {, }], at most [format %.0f [expr {100 * $zone_density_limit}]]%"
+
+# Keep-outs: no cell in the notch or in a macro's halo
+set notch_box [list [dbu $notch_x] 0 [dbu $width] [dbu $notch_y]]
+set halo [dbu $macro_row_halo]
+set intruders 0
+foreach inst $cells {
+    set box [$inst getBBox]
+    if {[$box xMax] > [lindex $notch_box 0] && [$box yMin] < [lindex $notch_box 3]} { incr intruders; continue }
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo && \
+            [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo} { incr intruders; break }
+    }
+}
+check keep_outs [expr {$intruders == 0}] "$intruders cells in the notch or a macro halo of $macro_row_halo um"
+
+# Pin sides
+set sides {ingress_* west egress_* notch apb_* north pclk north presetn north clk south rst_n south scan_* south test_mode south}
+set misplaced {}
+proc same {a b} { expr {abs($a - $b) < 0.0005} }
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set x0 [microns [$box xMin]]; set x1 [microns [$box xMax]]; set y0 [microns [$box yMin]]; set y1 [microns [$box yMax]]
+    set side ""
+    if {[same $x0 0]} { set side west } elseif {[same $y1 $height]} { set side north } elseif {[same $y0 0]} { set side south } \
+    elseif {([same $x1 $notch_x] && $y1 <= $notch_y) || ([same $y0 $notch_y] && $x0 >= $notch_x)} { set side notch } \
+    elseif {[same $x1 $width]} { set side east }
+    set wanted ""
+    foreach {pattern edge} $sides { if {$wanted eq "" && [string match $pattern $name]} { set wanted $edge } }
+    if {$wanted eq "" || $side ne $wanted} { lappend misplaced "$name on '$side'" }
+}
+check pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+# Macro orientation: payload and key macros face east, each two-port macro faces a two-port macro across a channel
+set wrong {}
+foreach inst $macros {
+    set name [$inst getName]
+    set orientation [$inst getOrient]
+    if {[[$inst getMaster] getName] eq $single_port_master} {
+        if {$orientation ne "MY"} { lappend wrong "$name $orientation" }
+        continue
+    }
+    set box [$inst getBBox]
+    set facing ""
+    foreach other $macros {
+        if {$other eq $inst || [[$other getMaster] getName] ne $two_port_master} continue
+        set them [$other getBBox]
+        if {[$them yMin] != [$box yMin]} continue
+        set gap [expr {$orientation eq "MY" ? [$them xMin] - [$box xMax] : [$box xMin] - [$them xMax]}]
+        if {$gap > 0 && ($facing eq "" || $gap < [lindex $facing 1])} { set facing [list $other $gap] }
+    }
+    set channel [dbu [expr {2 * [channel_width [$inst getMaster]]}]]
+    if {$orientation ni {R0 MY} || $facing eq "" || [[lindex $facing 0] getOrient] eq $orientation || [lindex $facing 1] < $channel - 2} {
+        lappend wrong "$name $orientation"
+    }
+}
+check macro_orientation [expr {![llength $wrong]}] "[llength $macros] macros, [llength $wrong] wrong [lrange $wrong 0 3]"
+
+# Scan: chains from each scan_in to its scan_out through SI pins, one clock each, every scan flop on one chain
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+proc scan_load {net} {
+    foreach iterm [$net getITerms] { if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] } }
+    # Repair may have buffered a chain link, with buffers or a pair of inverters.
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            set next [scan_load [[$inst findITerm Y] getNet]]
+            if {$next ne ""} { return $next }
+        }
+    }
+    return ""
+}
+proc reaches_port {net port} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return 1 }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            if {[reaches_port [[$inst findITerm Y] getNet] $port]} { return 1 }
+        }
+    }
+    return 0
+}
+set chains 0
+set chained 0
+set problems {}
+set synchronizer_flops 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set roots {}
+    set length 0
+    set flop [scan_load $net]
+    set last_net $net
+    while {$flop ne "" && $length < 100000} {
+        incr length
+        dict set roots [clock_root [$flop findITerm CLK]] 1
+        set last_net [[$flop findITerm QN] getNet]
+        if {$last_net eq "NULL"} break
+        set flop [scan_load $last_net]
+    }
+    if {$length == 0 || $last_net eq "NULL" || ![reaches_port $last_net "scan_out\[$chain\]"]} {
+        lappend problems "chain $chain broken after $length flops"
+    } elseif {[dict size $roots] != 1} {
+        lappend problems "chain $chain mixes clocks [dict keys $roots]"
+    } else {
+        incr chains
+        incr chained $length
+    }
+}
+set scan_flops 0
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} { incr scan_flops }
+    if {[string match DFF* $master]} { incr synchronizer_flops }
+}
+if {$chained != $scan_flops} { lappend problems "$chained of $scan_flops scan flops on chains" }
+check scan_chains [expr {$chains == $scan_chains && ![llength $problems]}] \
+    "$chains of $scan_chains chains whole, one clock each, $chained flops, $synchronizer_flops plain synchronizer flops [lrange $problems 0 3]"
+
+# Routing layers: signals to M7, only supplies above
+set high_signals 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] { if {[[$box getTechLayer] getRoutingLevel] > 7} { incr high_signals } }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] { if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { incr high_signals } }
+    }
+}
+set supply_layers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] { if {![$box isVia]} { dict set supply_layers [[$box getTechLayer] getName] 1 } }
+    }
+}
+set mesh [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]}]
+check routing_layers [expr {$high_signals == 0 && [lindex [split $signal_layers -] end] eq "M7" && $mesh}] \
+    "signal layers $signal_layers, $high_signals signal shapes above M7, supply layers [lsort [dict keys $supply_layers]]"
+
+# SLVT share of the cells
+set slvt 0
+foreach inst $cells { if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt } }
+set share [expr {double($slvt) / [llength $cells]}]
+check slvt_share [expr {$share <= 0.25}] [format "%.1f%% of %d cells, at most 25%%" [expr {100 * $share}] [llength $cells]]
+
+set failed [llength [lmap result $results { if {[lindex $result 1]} continue; set result }]]
+puts "check summary: [expr {[llength $results] - $failed}] passed, $failed failed"
+if {$failed} { exit 1 }

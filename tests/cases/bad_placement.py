@@ -1,0 +1,17 @@
+#!/usr/bin/env python3
+"""Writes a copy of a placed DEF with one key macro turned to face west and ingress_valid moved to the north
+edge. The floorplan check must fail on it."""
+import re
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+text, turned = re.subn(r"(- u_ring\.u_keys\.g_macro\\\[0\\\]\.u_sram\.u_macro fakeram_256x128 \+ (?:FIXED|FIRM) \( \d+ \d+ \)) FN",
+                       r"\1 N", text, count=1)
+pin = re.search(r"- ingress_valid \+ NET ingress_valid.*?PLACED \( (\d+) (\d+) \) N ;", text, re.S)
+if not turned or not pin:
+    sys.exit("bad_placement: the key macro or the ingress_valid pin was not found")
+die = re.search(r"DIEAREA .*?\( (\d+) (\d+) \) ;", text)
+top = max(int(value) for value in re.findall(r"\( \d+ (\d+) \)", die.group(0)))
+text = text[:pin.start(1)] + f"{int(pin.group(1)) + 100000} {top - 96}" + text[pin.end(2):]
+open(target, "w").write(text)
