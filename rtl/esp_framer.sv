@@ -261,8 +261,11 @@ module esp_framer (
   logic [9:0]   units_left;
   logic [1:0]   unit_lane;
   logic [12:0]  unit_offset;
+  logic [1:0]   tail_frames;
 
-  assign back_take = (back_state == BACK_IDLE) & front_valid;
+  // A frame that will be sent waits until the last word of the one before has
+  // left, so the single busy entry always names the frame on the egress port.
+  assign back_take = (back_state == BACK_IDLE) & front_valid & ((front_kind == KIND_DROP) | (tail_frames == 2'd0));
   assign desc_ready = back_take;
   assign res_ready = back_take & ~desc_clear;
 
@@ -799,7 +802,6 @@ module esp_framer (
   end
 
   // busy: from the take until the frame's last word leaves
-  logic [1:0] tail_frames;
 
   always_ff @(posedge clk) begin
     if (rst) begin

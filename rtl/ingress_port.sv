@@ -81,17 +81,22 @@ module ingress_port (
     end
   end
 
-  // frame tracking at the port
+  // Frame tracking at the port. The word count and the clear bit are kept from
+  // the port register, so the ready path sees only valid, first and last.
   logic [1:0] port_count;
   logic       port_clear;
   logic       port_active;
   logic       port_wait;
   logic [5:0] port_sa;
+  logic       index_past_header;
+  logic       clear_now;
   logic       payload_taken;
   logic       port_wait_next;
   logic       desc_push;
 
-  assign payload_taken = take & ~ingress_first & ~ingress_last & (port_count == 2'd3) & ~port_clear;
+  assign index_past_header = port_valid ? (~port_first & (port_count >= 2'd2)) : (port_count == 2'd3);
+  assign clear_now = (port_valid & port_first) ? port_clear_word : port_clear;
+  assign payload_taken = take & ~ingress_first & ~ingress_last & index_past_header & ~clear_now;
   assign port_wait_next = (port_wait & ~desc_push) | (take & ingress_last);
 
   always_ff @(posedge clk) begin
@@ -102,11 +107,11 @@ module ingress_port (
       port_wait <= 1'b0;
     end else begin
       port_wait <= port_wait_next;
-      if (take) begin
-        port_active <= ~ingress_last;
-        if (ingress_first) begin
+      if (port_valid) begin
+        port_active <= ~port_last;
+        if (port_first) begin
           port_count <= 2'd1;
-          port_clear <= ingress_clear;
+          port_clear <= port_clear_word;
         end else if (port_count != 2'd3) begin
           port_count <= port_count + 2'd1;
         end
@@ -115,8 +120,8 @@ module ingress_port (
   end
 
   always_ff @(posedge clk) begin
-    if (take & ingress_first) begin
-      port_sa <= ingress_sa;
+    if (port_valid & port_first) begin
+      port_sa <= port_sa_word;
     end
   end
 
@@ -471,7 +476,7 @@ module ingress_port (
   assign {desc_header, desc_clear, desc_len, desc_short, desc_crc_ok, desc_rx_crc, desc_raw_start, desc_raw_words} = pop_data;
 
   // busy tracking
-  assign busy_sa_valid = {queue_valid, port_active | port_wait};
-  assign busy_sa = {queue_sa, port_sa};
+  assign busy_sa_valid = {queue_valid, (port_valid & port_first) | port_active | port_wait};
+  assign busy_sa = {queue_sa, (port_valid & port_first) ? port_sa_word : port_sa};
 
 endmodule
