@@ -34,7 +34,9 @@ PY
 
 libs=$(for lib in $source_libs; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<YAML
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${libs%, }]

@@ -30,4 +30,4 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_SLVT_PRICE)]
 synthesize -stages $out/stages
 report_results
 report_cell_usage
-write_netlist $out/synth.v
+write_netlist $::env(SYNTH_NETLIST)

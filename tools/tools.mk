@@ -5,7 +5,7 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 # leak_price: the share by which an SLVT cell counts as larger than its RVT twin
 SYNTH_SLVT_PRICE := 0.5
-synth_run = env SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) \
+synth_run = env SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_NETLIST=$(2) SYNTH_THREADS=$(THREADS) SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
 
 # Place and route
