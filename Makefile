@@ -26,7 +26,7 @@ $(BUILD)/$(1).inputs: $(2) FORCE
 endef
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) flow/libraries.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(BUILD)/synth/synth.v constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth.v constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl
 PLACE_INPUTS = $(BUILD)/floorplan.odb constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/checks.tcl
 
 $(eval $(call inputs_rule,synth,$(SYNTH_INPUTS)))
@@ -34,10 +34,10 @@ $(eval $(call inputs_rule,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call inputs_rule,place,$(PLACE_INPUTS)))
 
 # Synthesis
-synth: $(BUILD)/synth/synth.v
-$(BUILD)/synth/synth.v: $(BUILD)/synth.inputs
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
 	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
-	$(call synth_run,$(BUILD)/synth)
+	$(call synth_run,$(BUILD)/synth,$(BUILD)/synth.v)
 
 # Floorplan: outline, macros, taps, pins, scan swap, power grid
 floorplan: $(BUILD)/floorplan.odb

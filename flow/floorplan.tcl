@@ -1,6 +1,6 @@
 # Floorplan: outline, macros, taps, pins, scan swap and power grid
 source flow/setup.tcl
-read_verilog $build/synth/synth.v
+read_verilog $build/synth.v
 link_design galaxite_ice
 set flow_scan_free 1
 source flow/read_constraints.tcl

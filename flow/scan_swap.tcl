@@ -3,7 +3,7 @@
 # Synchronizers stay modules of their own in the synthesized netlist, so their flops are found by the instance
 # path of each sync_2ff and reset_sync.
 set synchronizers {}
-set netlist [open $build/synth/synth.v]
+set netlist [open $build/synth.v]
 while {[gets $netlist line] >= 0} {
     if {[regexp {^\s*(\S+)\s+\\?(\S+)\s*\(} $line -> module instance]} {
         foreach pattern $synchronizer_modules { if {[string match $pattern $module]} { lappend synchronizers $instance/ } }
