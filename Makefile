@@ -3,16 +3,15 @@
 # A stage runs again when the content of one of its inputs changes: each has a list of input hashes
 # (BUILD/NAME.inputs) that is rewritten only when it differs, so file dates alone trigger nothing.
 
-TOP := galaxite_ice
+include flow/config.mk
 DESIGN_JSON ?= design.json
 BUILD := build/$(TOP)
-THREADS := 8
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-FLOW_COMMON := flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl tools/tools.mk
+FLOW_COMMON := flow/config.mk flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl tools/tools.mk
 
 .PHONY: all synth floorplan place cts route signoff ci-flow equiv early check-floorplan check-floorplan-bad picture clean FORCE
 all: place
@@ -77,9 +76,11 @@ early: $(BUILD)/place.odb
 ci-flow: place check-floorplan check-floorplan-bad equiv early
 
 # Picture of the placed design
+# Cells show only at about 10 pixels a micron, so the picture is drawn large and then reduced.
 picture: $(BUILD)/place.odb
-	env PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=doc/layout_placed.png PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -gui -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	env PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	convert $(BUILD)/place.png -resize 1100x -colors 32 doc/layout_placed.png
 
 clean:
 	rm -rf $(BUILD)

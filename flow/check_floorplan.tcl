@@ -132,7 +132,7 @@ proc scan_load {net} {
     # Repair may have buffered a chain link, with buffers or a pair of inverters.
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             set next [scan_load [[$inst findITerm Y] getNet]]
             if {$next ne ""} { return $next }
         }
@@ -143,7 +143,7 @@ proc reaches_port {net port} {
     if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return 1 }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             if {[reaches_port [[$inst findITerm Y] getNet] $port]} { return 1 }
         }
     }

@@ -1,16 +1,11 @@
-# Picture of a layout from its DEF, for the documents
+# Picture of a layout from its DEF, for the documents: cells, macros and pins, with the power grid hidden
 source flow/libraries.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Pins" visible true
-gui::set_display_controls "Shape Types/Obstructions" visible true
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    gui::set_display_controls "Layers/$layer" visible [expr {$layer in $::env(PICTURE_LAYERS)}]
+set hidden {}
+foreach control {"Nets/Power" "Nets/Ground" "Layers/M9" "Layers/M8" "Layers/M7" "Layers/M6"} {
+    lappend hidden -display_option [list $control false]
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+save_image {*}$hidden -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

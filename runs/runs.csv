@@ -1,0 +1,5 @@
+run,stage,outline_um,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+place-01,place,247.5x165,-225.9,-19355.3,,,,12114,,first real RTL on the planned outline; zones 78 to 79%
+place-02,place,270x180,24.9,0.0,,,,12073,49.5,synthesis rebuilds chains and parities; zones 55 to 56%
+place-03,place,276x184,29.3,0.0,-9.8,,,12023,45.8,outline sized for 50% after clock tree and hold repair; zones 49 to 53%
+place-04,place,276x184,17.8,0.0,-7.6,0.0996,,12024,45.8,RTL of the day; all floorplan and scan checks pass
