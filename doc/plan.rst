@@ -117,8 +117,12 @@ with counted cells (``runs/``), and the lane count is weighed against them
 there.
 
 Wrappers hide every special cell: ``sram_2p_128x64`` (fakeregfile_128x64),
-``sram_sp_256x128`` (fakeram_256x128), ``clock_gate`` (ICGx1 with its test enable
-on ``scan_en``), ``sync_2ff`` and ``reset_sync``. The platform's models of both
+``sram_sp_256x128`` (fakeram_256x128), ``sync_2ff`` and ``reset_sync``. Clock
+gates (ICGx1) are inferred by synthesis from register enables, and the scan step
+ties every gate's test enable to ``scan_en``. An earlier version instantiated
+them in the RTL behind a ``clock_gate`` wrapper, but the sign-off simulator
+evaluates a register behind a gated clock after the ungated registers of the
+same edge, so the SA table took the next frame's sequence number one edge late. The platform's models of both
 macros have wrong ports or OR their writes, so the project has its own in
 ``tb/models``. A read of either macro returns the addressed word after the
 clock edge and holds it until the next read; a write in the same cycle as a
@@ -259,8 +263,8 @@ SA context and commands
 -----------------------
 
 ``sa_context`` holds for each of the 64 SAs its SPI, salt and next sequence
-number and the bits armed and exhausted, in registers behind one clock gate
-per SA. Commands from ``apb_regs`` and the framer's read and update of an entry
+number and the bits armed and exhausted, in registers with one write enable
+per SA, which synthesis turns into one clock gate per SA. Commands from ``apb_regs`` and the framer's read and update of an entry
 never meet in one cycle: the framer reads an SA's entry when it starts a frame
 and writes the next sequence number in the same cycle, and a command that
 arrives in that cycle waits one cycle. Busy bits come from the SAs of the frames

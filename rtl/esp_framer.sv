@@ -98,7 +98,7 @@ module esp_framer (
   localparam logic [11:0] PAYLOAD_LIMIT = 12'd2048;
 
   localparam logic [7:0] NEXT_COMPRESSED = 8'h6C;
-  localparam logic [7:0] NEXT_RAW = 8'h3B;
+  localparam logic [7:0] NEXT_RAW = 8'hFD;
 
   // ---------------------------------------------------------------------------
   // Front: outcome, SA read and update, AES job

@@ -408,7 +408,6 @@ module galaxite_ice #(
   sa_context u_context (
     .clk                  (clk),
     .rst                  (core_rst),
-    .scan_en              (scan_en),
     .ctx_sa               (ctx_sa),
     .ctx_armed            (ctx_armed),
     .ctx_exhausted        (ctx_exhausted),
@@ -422,6 +421,7 @@ module galaxite_ice #(
     .cmd_valid            (cmd_valid),
     .cmd_op               (cmd_op),
     .cmd_sa               (cmd_sa),
+    .cmd_row              (kw_row),
     .cmd_spi              (cmd_spi),
     .cmd_salt             (cmd_salt),
     .cmd_seq              (cmd_seq),

@@ -1,11 +1,11 @@
 // Security association table: SPI, salt and next sequence number for 64 SAs in
-// registers behind one clock gate each, plus the armed and exhausted bits.
+// registers with one write enable each, plus the armed and exhausted bits.
+// Synthesis turns each entry's enable into a clock gate.
 // Commands from the register block and the framer's per-frame update share one
 // write bus, and an update in the same cycle as a command delays the command.
 module sa_context (
   input  logic               clk,
   input  logic               rst,
-  input  logic               scan_en,
 
   input  logic [5:0]         ctx_sa,
   output logic               ctx_armed,
@@ -21,6 +21,7 @@ module sa_context (
   input  logic               cmd_valid,
   input  logic [1:0]         cmd_op,
   input  logic [5:0]         cmd_sa,
+  input  logic [3:0]         cmd_row,
   input  logic [31:0]        cmd_spi,
   input  logic [31:0]        cmd_salt,
   input  logic [31:0]        cmd_seq,
@@ -48,6 +49,8 @@ module sa_context (
   logic cmd_refuse;
   logic arm_run;
   logic disarm_run;
+  logic key_run;
+  logic [63:0] key_fresh;
 
   assign ctx_grant = 1'b1;
   assign cmd_run = (cmd_valid | cmd_waiting) & ~ctx_update;
@@ -55,7 +58,7 @@ module sa_context (
   always_comb begin
     case (cmd_op)
       OP_KEY_ROW: cmd_refuse = cmd_busy_in | armed[cmd_sa];
-      OP_ARM:     cmd_refuse = cmd_busy_in;
+      OP_ARM:     cmd_refuse = cmd_busy_in | ~key_fresh[cmd_sa];
       OP_DISARM:  cmd_refuse = 1'b0;
       default:    cmd_refuse = 1'b1;
     endcase
@@ -63,6 +66,45 @@ module sa_context (
 
   assign arm_run = cmd_run & ~cmd_refuse & (cmd_op == OP_ARM);
   assign disarm_run = cmd_run & (cmd_op == OP_DISARM);
+  assign key_run = cmd_run & ~cmd_refuse & (cmd_op == OP_KEY_ROW);
+
+  // Key load tracking. An SA's key is fresh once rows 0 to 15 of that SA were
+  // written in order, and ARM consumes it, so a sequence number can never
+  // restart under a key that already carried it.
+  logic       load_valid;
+  logic [5:0] load_sa;
+  logic [3:0] load_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_valid <= 1'b0;
+      load_sa <= '0;
+      load_row <= '0;
+    end else if (key_run) begin
+      if (cmd_row == 4'd0) begin
+        load_valid <= 1'b1;
+        load_sa <= cmd_sa;
+        load_row <= 4'd1;
+      end else if (load_valid && load_sa == cmd_sa && load_row == cmd_row && cmd_row != 4'd15) begin
+        load_row <= load_row + 4'd1;
+      end else begin
+        load_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_fresh <= '0;
+    end else begin
+      if (key_run && cmd_row == 4'd15 && load_valid && load_sa == cmd_sa && load_row == 4'd15) begin
+        key_fresh[cmd_sa] <= 1'b1;
+      end
+      if (arm_run) begin
+        key_fresh[cmd_sa] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -83,7 +125,7 @@ module sa_context (
   assign ctx_salt = entry_salt[ctx_sa];
   assign ctx_seq = entry_seq[ctx_sa];
 
-  assign seq_rd_data = entry_seq[seq_rd_sa];
+  assign seq_rd_data = armed[seq_rd_sa] ? entry_seq[seq_rd_sa] : 32'd0;
 
   // Every entry takes the same write bus, so only the clock enable is per entry.
   // An update leaves SPI and salt as they are by writing back the values read.
@@ -97,24 +139,18 @@ module sa_context (
 
   for (genvar index = 0; index < 64; index++) begin : g_entry
     logic        write_enable;
-    logic        entry_clk;
     logic [31:0] spi;
     logic [31:0] salt;
     logic [31:0] seq;
 
     assign write_enable = (ctx_update & (ctx_sa == 6'(index))) | (arm_run & (cmd_sa == 6'(index)));
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_enable),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      spi <= write_spi;
-      salt <= write_salt;
-      seq <= write_seq;
+    always_ff @(posedge clk) begin
+      if (write_enable) begin
+        spi <= write_spi;
+        salt <= write_salt;
+        seq <= write_seq;
+      end
     end
 
     assign entry_spi[index] = spi;
@@ -133,7 +169,7 @@ module sa_context (
       end
       if (arm_run) begin
         armed[cmd_sa] <= 1'b1;
-        exhausted[cmd_sa] <= 1'b0;
+        exhausted[cmd_sa] <= cmd_seq == 32'hFFFF_FFFF;
       end
       if (disarm_run) begin
         armed[cmd_sa] <= 1'b0;

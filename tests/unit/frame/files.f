@@ -1,8 +1,6 @@
 model/ice_model_pkg.sv
-tests/unit/top/icg_model.sv
 tb/models/fakeram_256x128.v
 rtl/sram_sp_256x128.sv
-rtl/clock_gate.sv
 rtl/crc32_step.sv
 rtl/header_queue.sv
 rtl/ingress_port.sv

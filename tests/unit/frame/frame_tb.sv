@@ -129,10 +129,10 @@ module frame_tb;
   );
 
   sa_context u_context (
-    .clk, .rst, .scan_en (1'b0),
+    .clk, .rst,
     .ctx_sa, .ctx_armed, .ctx_exhausted, .ctx_spi, .ctx_salt, .ctx_seq,
     .ctx_update, .ctx_update_seq, .ctx_update_exhausted, .ctx_grant,
-    .cmd_valid, .cmd_op, .cmd_sa, .cmd_spi, .cmd_salt, .cmd_seq, .cmd_busy_in, .cmd_done, .cmd_refused,
+    .cmd_valid, .cmd_op, .cmd_sa, .cmd_row, .cmd_spi, .cmd_salt, .cmd_seq, .cmd_busy_in, .cmd_done, .cmd_refused,
     .armed (sa_armed), .exhausted (sa_exhausted), .seq_rd_sa, .seq_rd_data
   );
 
@@ -178,11 +178,15 @@ module frame_tb;
   } word_t;
   word_t ingress_queue[$];
 
-  task automatic command(int op, int sa, bit [31:0] spi, bit [31:0] salt, bit [31:0] seq, output bit refused);
+  logic [3:0] cmd_row;
+
+  task automatic command(int op, int sa, bit [31:0] spi, bit [31:0] salt, bit [31:0] seq, output bit refused,
+                         input int row = 0);
     @(negedge clk);
     cmd_valid = 1'b1;
     cmd_op = 2'(op);
     cmd_sa = 6'(sa);
+    cmd_row = 4'(row);
     cmd_spi = spi;
     cmd_salt = salt;
     cmd_seq = seq;
@@ -199,6 +203,9 @@ module frame_tb;
     sa_spi[sa] = $urandom;
     sa_salt[sa] = $urandom;
     sa_seq[sa] = seq;
+    for (int row = 0; row < 16; row++) begin
+      command(0, sa, 0, 0, 0, refused, row);
+    end
     command(1, sa, sa_spi[sa], sa_salt[sa], seq, refused);
     if (refused) begin
       $error("ARM of SA %0d refused", sa);
@@ -305,7 +312,7 @@ module frame_tb;
     pad_bytes = (4 - ((plaintext.size() + 2) % 4)) % 4;
     for (int i = 1; i <= pad_bytes; i++) plaintext.push_back(8'(i));
     plaintext.push_back(8'(pad_bytes));
-    plaintext.push_back(compressed ? 8'h6C : 8'h3B);
+    plaintext.push_back(compressed ? 8'h6C : 8'hFD);
     aad = {sa_spi[sa][31:24], sa_spi[sa][23:16], sa_spi[sa][15:8], sa_spi[sa][7:0],
            sa_seq[sa][31:24], sa_seq[sa][23:16], sa_seq[sa][15:8], sa_seq[sa][7:0]};
     aes256_expand(sa_key[sa], round_key);

@@ -7,7 +7,7 @@ mkdir -p "$out"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module galaxite_ice_smoke_tb -Mdir "$out" -o smoke \
-  tests/unit/top/icg_model.sv tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v \
+  tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v \
   $files tests/unit/top/galaxite_ice_smoke_tb.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 "$out/smoke" | tee "$out/run.log"
 tail -1 "$out/run.log" | grep -q "SMOKE PASS"
