@@ -20,3 +20,14 @@ egress registers of the north notch edge sit.
 
 The outline is to be fixed at RTL freeze from A0's routed area. This run decides only the size to
 develop the later stages on. Routing, the clock tree and hold at FF were not run.
+
+A later run (``place-05``) on RTL that was still being changed in the work tree gave 82,249 cells and
+12,829 um2 placed. The floorplan check then failed on the two-port cluster's zone (56.3%), and repair's
+threshold swaps brought SLVT to 23.9% of the cells::
+
+    check utilization            pass  48.8% (12829 um2 of cells in 26269 um2), at most 50%
+    check zone_density           FAIL  two_port_cluster 56.3%, key_tier 53.6%, payload_buffers 51.8%, framer 55.9%, at most 55%
+    check slvt_share             pass  23.9% of 100985 cells, at most 25%
+
+If that RTL stands, the outline needs about 3% more area (near 280 x 187 um), and repair's threshold
+swaps need a bound of their own before the clock tree adds more.

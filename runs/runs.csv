@@ -3,3 +3,4 @@ place-01,place,247.5x165,-225.9,-19355.3,,,,12114,,first real RTL on the planned
 place-02,place,270x180,24.9,0.0,,,,12073,49.5,synthesis rebuilds chains and parities; zones 55 to 56%
 place-03,place,276x184,29.3,0.0,-9.8,,,12023,45.8,outline sized for 50% after clock tree and hold repair; zones 49 to 53%
 place-04,place,276x184,17.8,0.0,-7.6,0.0996,,12024,45.8,RTL of the day; all floorplan and scan checks pass
+place-05,place,276x184,36.0,0.0,-10.5,,,12829,48.8,RTL as it stood uncommitted in the work tree; 82249 cells; zone check fails at 56.3%; SLVT 23.9% after repair
