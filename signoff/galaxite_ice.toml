@@ -67,3 +67,12 @@ reason = "read data and error held in clk until the request falls; taken in pclk
 scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is tied for the mode and never changes during operation"
+
+# Every other port: clock, resets, test and scan pins. They carry no budget of
+# the specification, but sign-off wants a driver and a load on each.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
