@@ -84,3 +84,17 @@ picture: $(BUILD)/place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Function checks: lock, design description, the testbench on the RTL and mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function:
+	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff_function
+
+# Model self-test and unit benches on the simulator that sign-off uses
+unit:
+	SIM=tools/verilator_run.sh tests/model/run.sh
+
+# Landing checks: function checks, then the flow through global placement with its own checks
+ci: function unit ci-flow
+
+.PHONY: function unit ci
