@@ -51,10 +51,16 @@ budget_wall_s: $wall
 report_json: 'report.json'
 log_file: 'equiv.log'
 YAML
-if [ -d "$root/$(dirname "$netlist")/synth/stages" ]; then
-    cp -r "$root/$(dirname "$netlist")/synth/stages" "$work/in/stages"
-    echo "hints: ['in/stages']" >> "$work/job.yaml"
+# With clock gating the hints (stages included) pair each gated register with its gate, and their first lines
+# name the keys that the job then needs.
+hints="$root/$(dirname "$netlist")/synth/hints"
+if [ ! -f "$hints/hints.lec" ]; then
+    echo "equivalence: FAIL, no synthesis hints in $hints"
+    exit 1
 fi
+cp -r "$hints" "$work/in/hints"
+echo "hints: ['in/hints']" >> "$work/job.yaml"
+sed -n 's/^# the job needs \(.*\)$/\1/p' "$hints/hints.lec" >> "$work/job.yaml"
 
 cd "$work"
 set +e

@@ -16,6 +16,10 @@ set_design_rules -same_polarity -rebuild {chains parities}
 set_register_policy keep
 set_keep_registers
 
+# Register enables become ICGx1 clock gates: one for each SA table entry, the AES ring's stall and the other wide
+# enables. The scan swap ties every gate's test enable to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
 # Synchronizers stay modules of their own, so the scan stitch can find and skip their flops.
 set_keep_hierarchy sync_2ff reset_sync
 
@@ -27,7 +31,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # SLVT costs leakage, so it goes only to paths that miss with RVT.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_SLVT_PRICE)]
 
+# The hints tell eqcheck which registers went behind which gate.
 synthesize -stages $out/stages
+write_hints $out/hints
 report_results
 report_cell_usage
 write_netlist $::env(SYNTH_NETLIST)
