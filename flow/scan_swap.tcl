@@ -39,6 +39,38 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops swapped, $skipped synchronizer flops left plain"
 
+# Clock gates: synthesis ties each test enable low, and shift must clock every flop, so each SE moves to scan_en.
+set tied {}
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL" && $net ne $scan_enable} { dict set tied [$net getName] $net }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+}
+if {!$gates} { error "scan swap: no clock gate found" }
+
+# Tie cells left with no load go.
+set removed 0
+dict for {name net} $tied {
+    if {[llength [$net getBTerms]]} continue
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads } }
+    if {$loads} continue
+    foreach driver $drivers {
+        if {[regexp {^TIE} [[$driver getMaster] getName]] && [llength [$driver getITerms]] <= 3} {
+            odb::dbInst_destroy $driver
+            incr removed
+        }
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan swap: $gates clock gates take scan_en as test enable, $removed tie cells removed"
+
 # Flops of other kinds would stay off the chains unseen, so they stop the flow.
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
