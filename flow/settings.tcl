@@ -41,8 +41,24 @@ set synchronizer_modules {sync_2ff* reset_sync*}
 
 # Placement
 set zone_density_limit 0.55
-set place_density 0.60
+set place_density 0.50
 
 # Loops named in the timing reports: lz_advance's carry and the GHASH accumulator
 set decision_loop_pattern {*advance*carry*}
 set ghash_loop_pattern {*ghash*acc_q*}
+
+# Clock tree
+# BUFx12-class buffers on clocks costed on M5. The SRAM clock pins hang on their own buffers after the tree,
+# tapped where the tree runs the planned offset ahead of the registers' mean arrival at FF.
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+set clock_sink_slew 60
+set sram_clock_buffer BUFx6f_ASAP7_75t_R
+set sram_clock_offset_ff 50
+
+# Repair
+# Hold is repaired 10 ps past zero, for the difference between estimated and extracted wires at FF. SLVT is held
+# under 24% of the cells after each repair, a point under the limit of 25%.
+set hold_margin 10
+set slvt_limit 0.24
