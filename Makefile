@@ -26,11 +26,13 @@ endef
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) flow/libraries.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(BUILD)/synth.v constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl
-PLACE_INPUTS = $(BUILD)/floorplan.odb constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl flow/checks.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.odb constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/slvt.tcl flow/report_timing.tcl flow/checks.tcl
 
 $(eval $(call inputs_rule,synth,$(SYNTH_INPUTS)))
 $(eval $(call inputs_rule,floorplan,$(FLOORPLAN_INPUTS)))
+CTS_INPUTS = $(BUILD)/place.odb constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/cts.tcl flow/slvt.tcl flow/report_timing.tcl
 $(eval $(call inputs_rule,place,$(PLACE_INPUTS)))
+$(eval $(call inputs_rule,cts,$(CTS_INPUTS)))
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -48,8 +50,13 @@ place: $(BUILD)/place.odb
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call pnr_run,flow/place.tcl,$(BUILD)/place.log)
 
+# Clock tree: trees, SRAM clock branch, setup and hold repair
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call pnr_run,flow/cts.tcl,$(BUILD)/cts.log)
+
 # Later stages
-cts route signoff:
+route signoff:
 	@echo "$@: not written yet" >&2
 	@exit 1
 

@@ -6,6 +6,7 @@ source flow/read_constraints.tcl
 read_constraints constraints/func.sdc
 source flow/query.tcl
 source flow/outline.tcl
+source flow/slvt.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -19,6 +20,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
+estimate_parasitics -placement
+bound_slvt $slvt_limit
 check_placement
 
 estimate_parasitics -placement

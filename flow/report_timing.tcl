@@ -1,7 +1,8 @@
 # Placed timing at SS: summary, the two loops and the worst path of each unit
 proc slack_ps {value} { format %.1f [sta::time_sta_ui $value] }
 
-puts "timing: hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, ideal clocks"
+set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+puts "timing: hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, $clocks"
 puts "timing: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 

@@ -1,0 +1,194 @@
+# Clock tree: clk from its south pin with the gated branches, pclk on its own, SRAM clocks on their own branch
+source flow/setup.tcl
+read_db $build/place.odb
+set flow_scan_free 1
+source flow/read_constraints.tcl
+read_constraints constraints/func.sdc
+source flow/query.tcl
+source flow/outline.tcl
+source flow/slvt.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SRAM clock pins off the tree
+# The tree builder would put the macros on a branch of their own, balanced to no aim, so they wait for it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getName] ni {clk wclk rclk}} continue
+        dict lappend sram_clocks [$inst getName] [[$pin getMTerm] getName]
+        $pin disconnect
+    }
+}
+puts "cts: [llength [concat {*}[dict values $sram_clocks]]] clock pins of [dict size $sram_clocks] SRAMs taken off the clock net"
+
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -max_sink_slew $clock_sink_slew -no_inverters
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Port budgets now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clock arrival of a pin at a corner: the rising edge, midway between early and late
+proc arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "cts: no clk arrival at [get_full_name $pin]" }
+    expr {($early + $late) / 2}
+}
+set mean_ss [mean_clock_arrival clk ss]
+set mean_ff [mean_clock_arrival clk ff]
+puts [format "cts: register mean arrival %.1f ps at SS, %.1f ps at FF" $mean_ss $mean_ff]
+
+# Taps: every buffer output of the clk tree ahead of the clock gates
+set taps {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {[$output getNet] eq "NULL"} continue
+        lappend queue [$output getNet]
+        lappend taps [list $inst [$output getNet]]
+    }
+}
+
+# Each SRAM gets a buffer of its own beside its clock pins, fed from a tap of the tree within 30 um, so that the tree nets take only a short wire and one buffer's input. The first tap is the one whose arrival at FF lies
+# the offset and 15 ps of buffer and wire ahead of the mean; a second and third round correct by what each
+# branch missed.
+proc time_taps {} {
+    set ::timed_taps {}
+    foreach tap $::taps {
+        lassign $tap inst net
+        set at [arrival [get_pins "[$inst getName]/Y"] ff]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend ::timed_taps [list $at $x $y $net]
+    }
+}
+time_taps
+
+# The tap within 30 um (or twice that where none lies so near) closest in time to the target
+proc nearest_tap {target px py} {
+    set best ""
+    set best_cost 1e18
+    for {set reach 30.0} {$best eq ""} {set reach [expr {2 * $reach}]} {
+        foreach tap $::timed_taps {
+            lassign $tap at x y net
+            set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
+            if {$distance > $reach} continue
+            set cost [expr {abs($at - $target) + 0.1 * $distance}]
+            if {$cost < $best_cost} { set best_cost $cost; set best $tap }
+        }
+    }
+    return $best
+}
+
+set aim [expr {$mean_ff - $sram_clock_offset_ff}]
+set buffer_master [$db findMaster $sram_clock_buffer]
+set count 0
+set branches {}
+dict for {name pins} $sram_clocks {
+    set macro [$block findInst $name]
+    lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found px py
+    set tap [nearest_tap [expr {$aim - 15}] $px $py]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$count"]
+    set branch [odb::dbNet_create $block "sram_clock_$count"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [lindex $tap 3]
+    [$buffer findITerm Y] connect $branch
+    foreach pin $pins { [$macro findITerm $pin] connect $branch }
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    dict set branches $name [list $buffer $tap $px $py]
+    incr count
+}
+detailed_placement
+
+for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {name branch} $branches {
+        lassign $branch buffer tap px py
+        set late [tcl::mathfunc::max {*}[lmap pin [dict get $sram_clocks $name] { arrival [get_pins "$name/$pin"] ff }]]
+        set miss [expr {$late - $aim}]
+        if {abs($miss) < 4} continue
+        set better [nearest_tap [expr {[lindex $tap 0] - $miss}] $px $py]
+        if {[lindex $better 3] eq [lindex $tap 3]} continue
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex $better 3]
+        dict set branches $name [list $buffer $better $px $py]
+        incr moved
+    }
+    puts "cts: SRAM branch round $round, $moved buffers moved to another tap"
+    if {!$moved} break
+}
+dict for {name branch} $branches {
+    lassign $branch buffer tap
+    set late [tcl::mathfunc::max {*}[lmap pin [dict get $sram_clocks $name] { arrival [get_pins "$name/$pin"] ff }]]
+    puts [format "cts: %s from %s (%.1f ps), clock pin at %.1f ps at FF, offset %.1f ps" $name [[lindex $tap 3] getName] \
+        [lindex $tap 0] $late [expr {$mean_ff - $late}]]
+}
+estimate_parasitics -placement
+
+# Offsets as built, at both corners
+proc sram_offsets {} {
+    global block
+    set result {}
+    foreach corner {ss ff} {
+        set mean [mean_clock_arrival clk $corner]
+        set offsets {}
+        dict for {name pins} $::sram_clocks {
+            foreach pin $pins { lappend offsets [expr {$mean - [arrival [get_pins "$name/$pin"] $corner]}] }
+        }
+        set offsets [lsort -real $offsets]
+        lappend result [format "%s mean %.1f ps, SRAM offset %.1f to %.1f ps" $corner $mean [lindex $offsets 0] [lindex $offsets end]]
+    }
+    return $result
+}
+foreach line [sram_offsets] { puts "cts: $line" }
+report_clock_skew -digits 1
+puts "timing: after the tree, before repair: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+set sram_inputs [get_pins -of_objects [get_cells [dict keys $sram_clocks]] -filter "direction == input"]
+foreach corner {ss ff} {
+    puts "cts: hold into the SRAMs at $corner before repair"
+    report_checks -path_delay min -scene $corner -to $sram_inputs -group_path_count 3 -digits 1 -format end
+}
+
+# Repair: setup at SS, hold at SS and FF, SLVT bounded
+repair_timing -setup -skip_pin_swap
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
+detailed_placement
+estimate_parasitics -placement
+bound_slvt $slvt_limit
+repair_timing -setup -skip_pin_swap -skip_vt_swap
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+foreach line [sram_offsets] { puts "cts: $line" }
+report_clock_skew -digits 1
+source flow/report_timing.tcl
+puts "timing: hold WNS at SS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps (both corners)"
+report_checks -path_delay min -group_path_count 1 -digits 1 -format full_clock_expanded
+report_zones
+lassign [slvt_share] slvt total
+puts [format "slvt: %.1f%% of %d cells" [expr {100.0 * $slvt / $total}] $total]
+
+write_db $build/cts.odb
+write_def $build/cts.def
+write_verilog $build/cts.v
