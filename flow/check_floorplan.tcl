@@ -72,6 +72,8 @@ check keep_outs [expr {$intruders == 0}] "$intruders cells in the notch or a mac
 set sides {ingress_* west egress_* notch apb_* north pclk north presetn north clk south rst_n south scan_* south test_mode south}
 set misplaced {}
 proc same {a b} { expr {abs($a - $b) < 0.0005} }
+# Pins on the notch's edges stand one M4 pitch in, clear of the router's blockage of the notch.
+proc near {a b} { expr {abs($a - $b) < 0.05} }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -79,7 +81,7 @@ foreach bterm [$block getBTerms] {
     set x0 [microns [$box xMin]]; set x1 [microns [$box xMax]]; set y0 [microns [$box yMin]]; set y1 [microns [$box yMax]]
     set side ""
     if {[same $x0 0]} { set side west } elseif {[same $y1 $height]} { set side north } elseif {[same $y0 0]} { set side south } \
-    elseif {([same $x1 $notch_x] && $y1 <= $notch_y) || ([same $y0 $notch_y] && $x0 >= $notch_x)} { set side notch } \
+    elseif {([near $x1 $notch_x] && $y1 <= $notch_y) || ([near $y0 $notch_y] && $x0 >= $notch_x)} { set side notch } \
     elseif {[same $x1 $width]} { set side east }
     set wanted ""
     foreach {pattern edge} $sides { if {$wanted eq "" && [string match $pattern $name]} { set wanted $edge } }

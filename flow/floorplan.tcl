@@ -38,9 +38,11 @@ set buffers [lmap inst [instances_of $single_port_master] { if {[string match $k
 foreach {group count} [list table_banks 4 windows 8 key_macros 4 buffers 4] {
     if {[llength [set $group]] != $count} { error "floorplan: found [llength [set $group]] $group, expected $count" }
 }
+# Macro pins lie on M4 at 0.012 um past a multiple of 0.048 from the macro's origin, as the M4 tracks do from the
+# die's, so the origin goes on the 0.048 um grid or the router finds no way into the pins.
 proc place {inst x y orientation} {
     set x [expr {ceil($x / 0.108 - 1e-6) * 0.108}]
-    set y [expr {floor($y / $::row_height + 1e-6) * $::row_height}]
+    set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
@@ -112,15 +114,18 @@ proc place_pin_row {names edge from to} {
     set step [expr {($to - $from) / double([llength $ports])}]
     set at [expr {$from + $step / 2}]
 
-    # A pin is placed by its centre, half its length inside the die's edge.
+    # A pin is placed by its centre, half its length inside the die's edge. The router takes the notch for an
+    # obstruction that reaches 1 nm into the die, and a pin end facing it needs the 0.04 um end-to-end space of
+    # M4 and M5, so the pins on the notch's edges stand 0.048 um in.
     set half 0.096
+    set notch_half [expr {$half + 0.048}]
     foreach port $ports {
         switch $edge {
             west { set layer $pin_layer_horizontal; set location [list $half [track $at 0.012 0.048]] }
             north { set layer $pin_layer_vertical; set location [list [track $at 0.012 0.048] [expr {$height - $half}]] }
             south { set layer $pin_layer_vertical; set location [list [track $at 0.012 0.048] $half] }
-            notch_west { set layer $pin_layer_horizontal; set location [list [expr {$notch_x - $half}] [track $at 0.012 0.048]] }
-            notch_north { set layer $pin_layer_vertical; set location [list [track $at 0.012 0.048] [expr {$notch_y + $half}]] }
+            notch_west { set layer $pin_layer_horizontal; set location [list [expr {$notch_x - $notch_half}] [track $at 0.012 0.048]] }
+            notch_north { set layer $pin_layer_vertical; set location [list [track $at 0.012 0.048] [expr {$notch_y + $notch_half}]] }
         }
         set size [expr {$layer eq $pin_layer_horizontal ? {0.192 0.024} : {0.024 0.192}}]
         place_pin -pin_name $port -layer $layer -location $location -pin_size $size -placed_status
