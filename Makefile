@@ -13,7 +13,7 @@ include tools/tools.mk
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/config.mk flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl tools/tools.mk
 
-.PHONY: all synth floorplan place cts route signoff ci-flow equiv early check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: all synth floorplan place cts route gds signoff ci-flow equiv early check-floorplan check-floorplan-bad picture clean FORCE
 all: place
 
 # Input lists
@@ -32,7 +32,11 @@ $(eval $(call inputs_rule,synth,$(SYNTH_INPUTS)))
 $(eval $(call inputs_rule,floorplan,$(FLOORPLAN_INPUTS)))
 CTS_INPUTS = $(BUILD)/place.odb constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/cts.tcl flow/slvt.tcl flow/report_timing.tcl
 $(eval $(call inputs_rule,place,$(PLACE_INPUTS)))
+ROUTE_INPUTS = $(BUILD)/cts.odb constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/route.tcl flow/slvt.tcl flow/report_timing.tcl
 $(eval $(call inputs_rule,cts,$(CTS_INPUTS)))
+GDS_INPUTS = $(BUILD)/route.odb flow/gds.py
+$(eval $(call inputs_rule,route,$(ROUTE_INPUTS)))
+$(eval $(call inputs_rule,gds,$(GDS_INPUTS)))
 
 # Synthesis
 synth: $(BUILD)/synth.v
@@ -55,10 +59,21 @@ cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call pnr_run,flow/cts.tcl,$(BUILD)/cts.log)
 
-# Later stages
-route signoff:
-	@echo "$@: not written yet" >&2
-	@exit 1
+# Routing: global route, repair on its wires, detailed route, fill
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/route.inputs
+	$(call pnr_run,flow/route.tcl,$(BUILD)/route.log)
+
+# GDS: the routed DEF merged with the cells' layouts
+PYTHON ?= python3
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds > $(BUILD)/gds.log 2>&1 || (tail -5 $(BUILD)/gds.log; exit 1)
+	@tail -1 $(BUILD)/gds.log
+
+# Sign-off of the routed design, both modes at SS and FF, in a folder of its own
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff_$(TOP)
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/place.odb

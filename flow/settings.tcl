@@ -62,3 +62,8 @@ set sram_clock_offset_ff 50
 # under 24% of the cells after each repair, a point under the limit of 25%.
 set hold_margin 10
 set slvt_limit 0.24
+
+# Routing
+# Fill cells go into every gap of the rows after detailed routing.
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $platform_dir/rcx_patterns.rules

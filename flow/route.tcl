@@ -1,0 +1,66 @@
+# Routing: global route with timing repair on its wires, detailed route, antennas and fill
+source flow/setup.tcl
+read_db $build/cts.odb
+set flow_scan_free 1
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+source flow/query.tcl
+source flow/outline.tcl
+source flow/slvt.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Global route
+global_route -congestion_report_file $build/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "timing: global route, before repair: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+
+# Repair on global-route wires: setup at SS, then hold at SS and FF with RVT buffers only
+repair_timing -setup -skip_pin_swap
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
+detailed_placement
+bound_slvt $slvt_limit
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/congestion_repaired.rpt
+estimate_parasitics -global_routing
+puts "timing: global route, repaired: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+write_db $build/groute.odb
+
+# Detailed route
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Markers the route left, mostly at the two-port macros' pin edges
+set markers [finish_route]
+puts "route: $markers markers left"
+
+# Fill
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# Antennas: ASAP7's technology LEF has no rules, so a count of zero is expected.
+set antenna_violations [check_antennas -report_file $build/antenna.rpt]
+puts "antenna: $antenna_violations violations"
+
+lassign [slvt_share] slvt total
+puts [format "slvt: %.1f%% of %d cells" [expr {100.0 * $slvt / $total}] $total]
+report_zones
+
+write_db $build/route.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Routed timing on extracted wires, or on global-route estimates where shorts stop the extraction
+if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
+    puts "timing: no extraction ($message), estimates from the global route"
+    estimate_parasitics -global_routing
+}
+report_clock_skew -digits 1
+source flow/report_timing.tcl
+puts "timing: routed hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, both corners"
+report_checks -path_delay min -group_path_count 3 -digits 1 -format end
