@@ -76,3 +76,29 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Power: bumps on a regular array over the M9 straps (written by flow/bumps.py)
+# Each fakeram_256x128 clock pin takes 2 x 1.345 pJ a cycle by its Liberty view, 2.96 mW at 1.1 GHz, so 0.04 mW
+# brings it to the floor of 3 mW. A fakeregfile_128x64 has two clock pins, 5.9 mW, over its floor of 2 mW.
+[power]
+macro_mw.fakeram_256x128 = 0.04
+sources.VDD = [
+    ["M9", 27.76, 21.27], ["M9", 27.76, 27.27], ["M9", 27.76, 33.27], ["M9", 27.76, 107.67],
+    ["M9", 27.76, 113.67], ["M9", 27.76, 119.67], ["M9", 70.96, 64.47], ["M9", 70.96, 70.47],
+    ["M9", 70.96, 76.47], ["M9", 70.96, 150.87], ["M9", 70.96, 156.87], ["M9", 70.96, 162.87],
+    ["M9", 114.16, 21.27], ["M9", 114.16, 27.27], ["M9", 114.16, 33.27], ["M9", 114.16, 107.67],
+    ["M9", 114.16, 113.67], ["M9", 114.16, 119.67], ["M9", 157.36, 64.47], ["M9", 157.36, 70.47],
+    ["M9", 157.36, 76.47], ["M9", 157.36, 150.87], ["M9", 157.36, 156.87], ["M9", 157.36, 162.87],
+    ["M9", 200.56, 107.67], ["M9", 200.56, 113.67], ["M9", 200.56, 119.67], ["M9", 243.76, 150.87],
+    ["M9", 243.76, 156.87], ["M9", 243.76, 162.87],
+]
+sources.VSS = [
+    ["M9", 25.76, 64.47], ["M9", 25.76, 70.47], ["M9", 25.76, 76.47], ["M9", 25.76, 150.87],
+    ["M9", 25.76, 156.87], ["M9", 25.76, 162.87], ["M9", 68.96, 21.27], ["M9", 68.96, 27.27],
+    ["M9", 68.96, 33.27], ["M9", 68.96, 107.67], ["M9", 68.96, 113.67], ["M9", 68.96, 119.67],
+    ["M9", 112.16, 64.47], ["M9", 112.16, 70.47], ["M9", 112.16, 76.47], ["M9", 112.16, 150.87],
+    ["M9", 112.16, 156.87], ["M9", 112.16, 162.87], ["M9", 155.36, 21.27], ["M9", 155.36, 27.27],
+    ["M9", 155.36, 33.27], ["M9", 155.36, 107.67], ["M9", 155.36, 113.67], ["M9", 155.36, 119.67],
+    ["M9", 198.56, 150.87], ["M9", 198.56, 156.87], ["M9", 198.56, 162.87], ["M9", 241.76, 107.67],
+    ["M9", 241.76, 113.67], ["M9", 241.76, 119.67],
+]
