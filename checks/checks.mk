@@ -1,0 +1,36 @@
+# Own checks: scan shift, X after reset, clock tree. Included by the Makefile after flow/config.mk and tools/tools.mk.
+
+CHECK_BUILD := $(BUILD)/checks
+CHECK_SIM ?= tools/sim_four_state.sh
+CHECK_PYTHON ?= python3
+CHECK_MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
+CHECK_CELLS := $(CHECK_BUILD)/cells.v
+
+.PHONY: checks checks-bad scan-shift scan-shift-bad xprop xprop-bad clocks clocks-bad
+
+checks: scan-shift xprop clocks
+checks-bad: scan-shift-bad xprop-bad clocks-bad
+
+# Cell models for netlist simulation, from the platform's own
+$(CHECK_CELLS): checks/cell_models.py
+	$(CHECK_PYTHON) checks/cell_models.py $(FLOW_HOME)/platforms/$(PLATFORM)/verilog $@
+
+# Scan shift
+# SCAN_STAGE=place takes the placed netlist, SCAN_STAGE=final the routed one.
+SCAN_STAGE ?= place
+SCAN_NETLIST := $(BUILD)/$(SCAN_STAGE).v
+SCAN_DATABASE := $(BUILD)/$(if $(filter final,$(SCAN_STAGE)),route,$(SCAN_STAGE)).odb
+SCAN_RUN = env CHECK_SIM="$(CHECK_SIM)" $(CHECK_PYTHON) checks/scan_shift/run.py --cells $(CHECK_CELLS) \
+	--macros $(CHECK_MACRO_MODELS) --settings flow/settings.tcl
+
+scan-shift: $(SCAN_DATABASE) $(CHECK_CELLS)
+	$(SCAN_RUN) --netlist $(SCAN_NETLIST) --work $(CHECK_BUILD)/scan_shift_$(SCAN_STAGE)
+
+# A copy with two links of one chain swapped must fail on that chain alone.
+scan-shift-bad: $(SCAN_DATABASE) $(CHECK_CELLS)
+	$(CHECK_PYTHON) tests/cases/swap_scan_links.py $(SCAN_NETLIST) $(CHECK_BUILD)/swapped_links.v
+	@if $(SCAN_RUN) --netlist $(CHECK_BUILD)/swapped_links.v --work $(CHECK_BUILD)/scan_shift_bad > $(CHECK_BUILD)/scan_shift_bad.log 2>&1; then \
+		echo "scan-shift-bad: the check passed a netlist with swapped links" >&2; exit 1; fi
+	@grep -E '^ +3 +clk .*FAIL' $(CHECK_BUILD)/scan_shift_bad.log && test "$$(grep -c FAIL $(CHECK_BUILD)/scan_shift_bad.log)" -eq 2 \
+		|| { tail -20 $(CHECK_BUILD)/scan_shift_bad.log; echo "scan-shift-bad: not failed on chain 3 alone" >&2; exit 1; }
+	@echo "scan-shift-bad: fails as it must"
