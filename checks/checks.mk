@@ -34,3 +34,22 @@ scan-shift-bad: $(SCAN_DATABASE) $(CHECK_CELLS)
 	@grep -E '^ +3 +clk .*FAIL' $(CHECK_BUILD)/scan_shift_bad.log && test "$$(grep -c FAIL $(CHECK_BUILD)/scan_shift_bad.log)" -eq 2 \
 		|| { tail -20 $(CHECK_BUILD)/scan_shift_bad.log; echo "scan-shift-bad: not failed on chain 3 alone" >&2; exit 1; }
 	@echo "scan-shift-bad: fails as it must"
+
+# X after reset, on the RTL and on a netlist (XPROP_STAGE=place or final)
+XPROP_STAGE ?= place
+XPROP_DATABASE := $(BUILD)/$(if $(filter final,$(XPROP_STAGE)),route,$(XPROP_STAGE)).odb
+XPROP_RUN = env CHECK_SIM="$(CHECK_SIM)" checks/xprop/run.sh
+
+xprop: $(XPROP_DATABASE) $(CHECK_CELLS)
+	@status=0; \
+	$(XPROP_RUN) rtl $(CHECK_BUILD)/xprop_rtl || status=1; \
+	$(XPROP_RUN) netlist $(CHECK_BUILD)/xprop_$(XPROP_STAGE) $(BUILD)/$(XPROP_STAGE).v $(CHECK_CELLS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "xprop: FAIL"; exit 1; fi; echo "xprop: PASS"
+
+# The RTL with the reset of egress_valid removed must fail on egress_valid.
+xprop-bad:
+	@if $(XPROP_RUN) rtl $(CHECK_BUILD)/xprop_bad tests/cases/xprop_egress_valid_no_reset.patch > $(CHECK_BUILD)/xprop_bad.log 2>&1; then \
+		echo "xprop-bad: the check passed the RTL without the egress_valid reset" >&2; exit 1; fi
+	@grep 'egress_valid unknown' $(CHECK_BUILD)/xprop_bad.log \
+		|| { tail -20 $(CHECK_BUILD)/xprop_bad.log; echo "xprop-bad: not failed on egress_valid" >&2; exit 1; }
+	@echo "xprop-bad: fails as it must"
