@@ -102,12 +102,26 @@ module egress_packer (
     if (out_load) begin
       if (skid_valid) begin
         egress_data <= skid_data;
+      end else begin
+        egress_data <= word_data;
+      end
+    end
+  end
+
+  // The word's flags are control outputs, so they have a known value from reset on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      egress_keep <= '0;
+      egress_first <= 1'b0;
+      egress_last <= 1'b0;
+      egress_error <= 1'b0;
+    end else if (out_load & (skid_valid | new_word)) begin
+      if (skid_valid) begin
         egress_keep <= skid_keep;
         egress_first <= skid_first;
         egress_last <= skid_last;
         egress_error <= skid_error;
       end else begin
-        egress_data <= word_data;
         egress_keep <= word_keep;
         egress_first <= word_first;
         egress_last <= chunk_last;
