@@ -593,6 +593,11 @@ leaves reset, and the port's ready or valid output can rise one edge later.
      - 4 ``pclk`` cycles
      - Clears the APB side: staging registers, the access in progress and the interrupt output. A command that had reached the core before it still runs there, and its result is dropped
 
+At power-up both resets must be asserted together, and ``presetn`` must reach its
+minimum length before ``rst_n`` is released, because until then the APB side's
+request register holds a random value that the core would take as a command.
+After that either reset can be asserted alone at any time.
+
 The 40 ns of ``rst_n`` cover two ``pclk`` cycles of synchronizer and the cycle that
 aborts a waiting APB access, with margin. After ``rst_n`` is released, the first
 egress frame starts with ``egress_first`` and a MAC treats the earlier, cut frame
