@@ -1,0 +1,1882 @@
+`timescale 1ns/1ps
+
+// Stimulus, frame records and the testbench's own token decoder
+package galaxite_ice_bench_pkg;
+  import ice_model_pkg::*;
+
+  // Own generator, so that a seed gives the same stimulus in every simulator
+  class bench_random;
+    bit [63:0] state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0)
+        state = 64'h1;
+      repeat (4)
+        void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      if (limit == 0)
+        return 0;
+      return int'(next() % limit);
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(below(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function byte unsigned any_byte();
+      return byte'(next() >> 24);
+    endfunction
+
+    // Payloads
+    function byte_q bytes(int count);
+      byte_q result;
+      repeat (count)
+        result.push_back(any_byte());
+      return result;
+    endfunction
+
+    // Runs, copies of earlier stretches and literals from a small alphabet
+    function byte_q compressible(int count);
+      byte_q result;
+      while (result.size() < count) begin
+        int choice;
+        choice = range(0, 9);
+        if (result.size() >= 8 && choice < 6) begin
+          int distance;
+          int length;
+          distance = range(1, (result.size() < 2047) ? result.size() : 2047);
+          length = range(3, 24);
+          repeat (length)
+            result.push_back(result[result.size() - distance]);
+        end else if (choice < 8) begin
+          byte unsigned value;
+          value = 8'h40 + byte'(below(16));
+          repeat (range(2, 12))
+            result.push_back(value);
+        end else begin
+          repeat (range(1, 8))
+            result.push_back(8'h40 + byte'(below(16)));
+        end
+      end
+      while (result.size() > count)
+        void'(result.pop_back());
+      return result;
+    endfunction
+
+    // Repeats at one short distance, broken up by random bytes
+    function byte_q close_repeats(int count, int distance);
+      byte_q result;
+      while (result.size() < count) begin
+        repeat (range(1, 6))
+          result.push_back(any_byte());
+        if (result.size() >= distance) begin
+          repeat (range(4, 13))
+            result.push_back(result[result.size() - distance]);
+        end
+      end
+      while (result.size() > count)
+        void'(result.pop_back());
+      return result;
+    endfunction
+  endclass
+
+  // One frame from ingress to egress
+  class frame_record;
+    int index;
+    string kind;
+    byte_q header;
+    byte_q payload;
+    byte_q ingress;
+    int sa;
+    bit clear;
+    bit bad_crc;
+    bit started;
+
+    // Reference model's answer, taken when the first word goes in
+    outcome_e outcome;
+    byte_q expected;
+    bit expected_error;
+    bit compressed;
+
+    // Context the frame was encrypted under
+    bit [127:0] rows[15];
+    bit [31:0] spi;
+    bit [31:0] salt;
+    int margin;
+    bit compress_enable;
+
+    realtime first_time;
+    realtime last_time;
+
+    function int words();
+      return (ingress.size() + 7) / 8;
+    endfunction
+  endclass
+
+  // Frames
+  function automatic byte_q crc_bytes(bit [31:0] crc);
+    byte_q bytes;
+    bytes.push_back(crc[31:24]);
+    bytes.push_back(crc[23:16]);
+    bytes.push_back(crc[15:8]);
+    bytes.push_back(crc[7:0]);
+    return bytes;
+  endfunction
+
+  // Frame builders, in a class so that the many calls stay calls
+  class frame_builder;
+    static function frame_record make(bench_random random, string kind, int sa, bit clear, byte_q payload,
+                                      bit bad_crc);
+      frame_record frame;
+      bit [31:0] crc;
+      frame = new();
+      frame.kind = kind;
+      frame.sa = sa;
+      frame.clear = clear;
+      frame.bad_crc = bad_crc;
+      frame.header = random.bytes(24);
+      frame.payload = payload;
+      frame.ingress = {frame.header, payload};
+      crc = crc32(frame.ingress);
+      if (bad_crc)
+        crc ^= 32'h1 << random.below(32);
+      frame.ingress = {frame.ingress, crc_bytes(crc)};
+      return frame;
+    endfunction
+
+    // Fewer than 28 bytes, still whole 32-bit words
+    static function frame_record make_short(bench_random random, int sa, bit clear, int length);
+      frame_record frame;
+      frame = new();
+      frame.kind = "short";
+      frame.sa = sa;
+      frame.clear = clear;
+      frame.ingress = random.bytes(length);
+      return frame;
+    endfunction
+
+    static function void rows(bit [255:0] key, output bit [127:0] key_row[16]);
+      key_rows(key, key_row);
+    endfunction
+  endclass
+
+  function automatic string hex_bytes(byte_q bytes, int first, int count);
+    string text;
+    text = "";
+    for (int i = first; i < first + count && i < bytes.size(); i++)
+      text = {text, $sformatf("%02x ", bytes[i])};
+    return text;
+  endfunction
+
+  // Token decoder, written from the token format alone. It returns an empty
+  // string when the tokens rebuild the payload, or what was wrong.
+  function automatic string decode_tokens(byte_q tokens, output byte_q payload);
+    int in_position;
+    int group;
+    payload = {};
+    in_position = 0;
+    group = 0;
+    while (in_position < tokens.size()) begin
+      byte unsigned flags;
+      if (payload.size() > group * 8 + 8)
+        return $sformatf("group %0d starts inside a match that runs to %0d", group, payload.size());
+      flags = tokens[in_position];
+      in_position++;
+      if (in_position >= tokens.size() && payload.size() <= group * 8)
+        return $sformatf("flag byte 0x%02x for group %0d holds no position of the payload", flags, group);
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        int position;
+        bit flag;
+        position = group * 8 + (7 - bit_index);
+        flag = flags[bit_index];
+        if (position < payload.size()) begin
+          if (flag)
+            return $sformatf("flag set for position %0d inside a match", position);
+        end else if (in_position >= tokens.size()) begin
+          if (flag)
+            return $sformatf("flag set for position %0d past the end", position);
+        end else if (!flag) begin
+          payload.push_back(tokens[in_position]);
+          in_position++;
+        end else begin
+          int length;
+          int distance;
+          if (in_position + 1 >= tokens.size())
+            return $sformatf("match token at position %0d cut off", position);
+          length = int'(tokens[in_position][7:5]) + 4;
+          if (tokens[in_position][4:3] != 2'b00)
+            return $sformatf("match token at position %0d has bits 4:3 set", position);
+          distance = {tokens[in_position][2:0], tokens[in_position + 1]};
+          in_position += 2;
+          if (length > 8)
+            return $sformatf("match length %0d at position %0d", length, position);
+          if (distance < 1 || distance > payload.size())
+            return $sformatf("distance %0d at position %0d reaches before the payload", distance, position);
+          repeat (length)
+            payload.push_back(payload[payload.size() - distance]);
+        end
+      end
+      group++;
+    end
+    if (payload.size() > group * 8)
+      return $sformatf("no flag byte for group %0d after a match to %0d", group, payload.size());
+    return "";
+  endfunction
+endpackage
+
+module galaxite_ice_tb;
+  import ice_model_pkg::*;
+  import galaxite_ice_bench_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_KEY_STAGE0 = 12'h010;
+  localparam logic [11:0] REG_SPI_STAGE = 12'h020;
+  localparam logic [11:0] REG_SALT_STAGE = 12'h024;
+  localparam logic [11:0] REG_SEQ_STAGE = 12'h028;
+  localparam logic [11:0] REG_CTRL = 12'h100;
+  localparam logic [11:0] REG_CMD = 12'h104;
+  localparam logic [11:0] REG_STATUS = 12'h108;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h10C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h110;
+  localparam logic [11:0] REG_SA_BUSY_LO = 12'h120;
+  localparam logic [11:0] REG_SA_BUSY_HI = 12'h124;
+  localparam logic [11:0] REG_SA_ARMED_LO = 12'h128;
+  localparam logic [11:0] REG_SA_ARMED_HI = 12'h12C;
+  localparam logic [11:0] REG_SA_EXHAUSTED_LO = 12'h130;
+  localparam logic [11:0] REG_SA_EXHAUSTED_HI = 12'h134;
+  localparam logic [11:0] REG_FRAMES_IN = 12'h140;
+  localparam logic [11:0] REG_FRAMES_ENCRYPTED = 12'h144;
+  localparam logic [11:0] REG_FRAMES_COMPRESSED = 12'h148;
+  localparam logic [11:0] REG_FRAMES_CLEAR = 12'h14C;
+  localparam logic [11:0] REG_CRC_ERRORS = 12'h150;
+  localparam logic [11:0] REG_DROP_FORMAT = 12'h154;
+  localparam logic [11:0] REG_DROP_SA = 12'h158;
+  localparam logic [11:0] REG_SA_SEQ = 12'h200;
+
+  localparam int OP_KEY_ROW = 0;
+  localparam int OP_ARM = 1;
+  localparam int OP_DISARM = 2;
+  localparam int OP_RESERVED = 3;
+
+  localparam logic [31:0] ID_VALUE = 32'h4749_4345;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0801;
+
+  // Minimum reset lengths and the scrub after a core reset
+  localparam real CORE_RESET_NS = 40.0;
+  localparam real APB_RESET_NS = 40.0;
+  localparam int SCRUB_CYCLES = 128;
+
+  // Edges after a reset input falls by which its ports must be idle: two
+  // synchronizer stages, then the cycle that clears the ready and valid registers
+  localparam int RESET_QUIET_EDGE = 4;
+
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam real PCLK_OFFSET_NS = 3.217;
+  localparam int MAX_ERRORS = 5;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic ingress_valid;
+  wire ingress_ready;
+  logic [63:0] ingress_data;
+  logic [1:0] ingress_keep;
+  logic ingress_first;
+  logic ingress_last;
+  logic [5:0] ingress_sa;
+  logic ingress_clear;
+  wire egress_valid;
+  logic egress_ready;
+  wire [63:0] egress_data;
+  wire [1:0] egress_keep;
+  wire egress_first;
+  wire egress_last;
+  wire egress_error;
+  logic pclk;
+  logic presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  galaxite_ice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ingress_valid(ingress_valid),
+    .ingress_ready(ingress_ready),
+    .ingress_data(ingress_data),
+    .ingress_keep(ingress_keep),
+    .ingress_first(ingress_first),
+    .ingress_last(ingress_last),
+    .ingress_sa(ingress_sa),
+    .ingress_clear(ingress_clear),
+    .egress_valid(egress_valid),
+    .egress_ready(egress_ready),
+    .egress_data(egress_data),
+    .egress_keep(egress_keep),
+    .egress_first(egress_first),
+    .egress_last(egress_last),
+    .egress_error(egress_error),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  int seed;
+  real clk_period;
+  real clk_low;
+  real clk_high;
+  bench_random stimulus;
+  bench_random ingress_random;
+  bench_random egress_random;
+  ice_model model;
+
+  // Bench state
+  int errors;
+  bit checks_on;
+  bit ingress_on;
+  bit monitor_on;
+  int ingress_gap_percent;
+  int egress_ready_percent;
+  bit egress_hold;
+
+  realtime clk_edge_time;
+  realtime pclk_edge_time;
+  int core_reset_edges;
+  int apb_reset_edges;
+  int core_epoch;
+  int cycles_since_release;
+
+  // Shadow of what software wrote
+  bit [127:0] stage_key;
+  bit [31:0] stage_spi;
+  bit [31:0] stage_salt;
+  bit [31:0] stage_seq;
+  bit [127:0] sa_rows[64][16];
+  bit [31:0] sa_spi[64];
+  bit [31:0] sa_salt[64];
+  int ctrl_margin;
+  bit ctrl_compress;
+  bit irq_enable;
+
+  // Traffic
+  frame_record send_queue[$];
+  frame_record expected_frames[$];
+  frame_record started_frames[$];
+  frame_record in_frame;
+  int in_word;
+  bit in_offered;
+  bit in_take;
+  int frame_count;
+  int frames_checked;
+  int frames_compressed_seen;
+  byte_q out_bytes;
+  bit out_in_frame;
+  bit out_stalled;
+  logic [68:0] out_stalled_word;
+  int out_stalled_epoch;
+
+  // Errors
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("[%0.3f ns] %0d frames compared, %0d of them decompressed by the bench", $realtime,
+               frames_checked, frames_compressed_seen);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // Clocks
+  initial begin
+    clk = 1'b0;
+    wait (clk_period > 0.0);
+    forever begin
+      #(clk_low);
+      clk_edge_time = $realtime;
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_OFFSET_NS);
+    forever begin
+      pclk_edge_time = $realtime;
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Reset edge counts, as each domain sees them
+  always @(posedge clk) begin
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    cycles_since_release = rst_n ? cycles_since_release + 1 : 0;
+  end
+
+  always @(posedge pclk)
+    apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+
+  always @(negedge rst_n)
+    core_epoch++;
+
+  // Outputs change only at their own clock's rising edge, reset or not
+  always @(ingress_ready or egress_valid or egress_data or egress_keep or egress_first or egress_last or egress_error)
+    if (checks_on && $realtime != clk_edge_time)
+      fail($sformatf("a clk-domain output changed away from a clk edge (ingress_ready=%b egress_valid=%b, rst_n=%b)",
+                     ingress_ready, egress_valid, rst_n));
+
+  always @(apb_pready or apb_prdata or apb_pslverr or apb_irq)
+    if (checks_on && $realtime != pclk_edge_time)
+      fail($sformatf("a pclk-domain output changed away from a pclk edge (apb_pready=%b apb_irq=%b, presetn=%b)",
+                     apb_pready, apb_irq, presetn));
+
+  // No APB access can end while the APB logic is in reset
+  always @(negedge pclk)
+    if (checks_on && !presetn && apb_reset_edges + 1 >= RESET_QUIET_EDGE && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready=%b at pclk edge %0d of presetn", apb_pready, apb_reset_edges + 1));
+
+  // Ingress driver. Words are offered at the falling edge, so a word whose
+  // ready is high then is taken at the next rising edge.
+  function automatic void frame_started(frame_record frame);
+    frame.index = frame_count;
+    frame_count++;
+    frame.started = 1;
+    frame.first_time = $realtime;
+    frame.margin = ctrl_margin;
+    frame.compress_enable = ctrl_compress;
+    for (int row = 0; row < 15; row++)
+      frame.rows[row] = sa_rows[frame.sa][row];
+    frame.spi = sa_spi[frame.sa];
+    frame.salt = sa_salt[frame.sa];
+    begin
+      byte_q expected;
+      bit expected_error;
+      bit compressed;
+      frame.outcome = model.frame(frame.ingress, frame.sa, frame.clear, expected, expected_error, compressed);
+      frame.expected = expected;
+      frame.expected_error = expected_error;
+      frame.compressed = compressed;
+    end
+    started_frames.push_back(frame);
+    if (frame.outcome == OUT_ENCRYPTED || frame.outcome == OUT_CLEAR)
+      expected_frames.push_back(frame);
+  endfunction
+
+  function automatic void offer_word(frame_record frame, int word);
+    logic [63:0] data;
+    int base;
+    base = word * 8;
+    for (int i = 0; i < 8; i++)
+      data[63 - 8 * i -: 8] = (base + i < frame.ingress.size()) ? frame.ingress[base + i] : ingress_random.any_byte();
+    ingress_valid = 1'b1;
+    ingress_data = data;
+    ingress_keep = (base + 8 <= frame.ingress.size()) ? 2'b11 : 2'b10;
+    ingress_first = (word == 0);
+    ingress_last = (word == frame.words() - 1);
+    ingress_sa = (word == 0) ? 6'(frame.sa) : 6'(ingress_random.below(64));
+    ingress_clear = (word == 0) ? frame.clear : ingress_random.chance(50);
+  endfunction
+
+  function automatic void offer_junk(bit valid);
+    ingress_valid = valid;
+    ingress_data = ingress_random.next();
+    ingress_keep = 2'(ingress_random.below(4));
+    ingress_first = valid | ingress_random.chance(50);
+    ingress_last = ingress_random.chance(50);
+    ingress_sa = 6'(ingress_random.below(64));
+    ingress_clear = ingress_random.chance(50);
+  endfunction
+
+  always @(negedge clk) begin
+    if (in_take && in_frame != null) begin
+      in_offered = 0;
+      if (in_word == 0)
+        frame_started(in_frame);
+      if (in_word == in_frame.words() - 1) begin
+        in_frame.last_time = $realtime;
+        in_frame = null;
+      end else begin
+        in_word++;
+      end
+    end
+    in_take = 0;
+
+    if (!ingress_on) begin
+      offer_junk(1'b0);
+    end else if (!rst_n) begin
+      // A frame cut by the core reset is lost. A first word stays offered
+      // during the reset, so a port that takes it is seen.
+      in_frame = null;
+      in_offered = 0;
+      offer_junk(1'b1);
+    end else begin
+      if (in_frame == null && send_queue.size() != 0) begin
+        in_frame = send_queue.pop_front();
+        in_word = 0;
+      end
+      if (in_frame == null) begin
+        offer_junk(1'b0);
+      end else if (!in_offered) begin
+        if (ingress_random.chance(ingress_gap_percent)) begin
+          offer_junk(1'b0);
+        end else begin
+          offer_word(in_frame, in_word);
+          in_offered = 1;
+        end
+      end
+    end
+
+    in_take = ingress_valid && ingress_ready;
+
+    if (checks_on && !rst_n && core_reset_edges + 1 >= RESET_QUIET_EDGE && ingress_valid && ingress_ready !== 1'b0)
+      fail($sformatf("ingress word taken at clk edge %0d of rst_n", core_reset_edges + 1));
+    if (checks_on && rst_n && cycles_since_release < SCRUB_CYCLES && ingress_ready === 1'b1)
+      fail($sformatf("ingress_ready high %0d cycles after the core reset, inside the table scrub", cycles_since_release));
+  end
+
+  // Egress monitor and back-pressure
+  function automatic void check_encrypted(frame_record frame, byte_q bytes);
+    int length;
+    int sent_length;
+    int pad;
+    bit [31:0] sequence_number;
+    bit [31:0] crc;
+    byte_q plain;
+    byte_q sent;
+    byte unsigned next_header;
+    string where;
+    where = $sformatf("frame %0d (%s, SA %0d, L=%0d)", frame.index, frame.kind, frame.sa, frame.payload.size());
+
+    length = bytes.size() - 60;
+    if (length < 4 || length % 4 != 0) begin
+      fail($sformatf("%s: ciphertext of %0d bytes", where, length));
+      return;
+    end
+    for (int i = 0; i < 24; i++)
+      if (bytes[i] != frame.header[i]) begin
+        fail($sformatf("%s: header byte %0d is %02x, sent %02x", where, i, bytes[i], frame.header[i]));
+        return;
+      end
+    if ({bytes[24], bytes[25], bytes[26], bytes[27]} != frame.spi)
+      fail($sformatf("%s: SPI %08x, SA has %08x", where, {bytes[24], bytes[25], bytes[26], bytes[27]}, frame.spi));
+    sequence_number = {bytes[28], bytes[29], bytes[30], bytes[31]};
+    if ({bytes[32], bytes[33], bytes[34], bytes[35], bytes[36], bytes[37], bytes[38], bytes[39]} != {32'h0, sequence_number})
+      fail($sformatf("%s: IV is not zero and the sequence number", where));
+    begin
+      byte_q covered;
+      covered = bytes[0:bytes.size() - 5];
+      crc = crc32(covered);
+    end
+    if ({bytes[bytes.size() - 4], bytes[bytes.size() - 3], bytes[bytes.size() - 2], bytes[bytes.size() - 1]} != crc)
+      fail($sformatf("%s: egress CRC does not cover the frame", where));
+
+    // Keystream from counter 2 on
+    for (int block = 0; block * 16 < length; block++) begin
+      bit [127:0] keystream;
+      keystream = aes256_encrypt(frame.rows, {frame.salt, 32'h0, sequence_number, 32'(block + 2)});
+      for (int i = 0; i < 16 && block * 16 + i < length; i++)
+        plain.push_back(bytes[40 + block * 16 + i] ^ keystream[127 - 8 * i -: 8]);
+    end
+
+    // ESP trailer
+    next_header = plain[length - 1];
+    pad = plain[length - 2];
+    if (pad > 3) begin
+      fail($sformatf("%s: pad length %0d", where, pad));
+      return;
+    end
+    sent_length = length - 2 - pad;
+    if (pad != (4 - (sent_length + 2) % 4) % 4)
+      fail($sformatf("%s: %0d pad bytes after %0d payload bytes", where, pad, sent_length));
+    for (int i = 0; i < pad; i++)
+      if (plain[sent_length + i] != i + 1)
+        fail($sformatf("%s: pad byte %0d is %02x", where, i, plain[sent_length + i]));
+    for (int i = 0; i < sent_length; i++)
+      sent.push_back(plain[i]);
+
+    if (next_header == 8'h3B) begin
+      if (sent != frame.payload)
+        fail($sformatf("%s: raw payload differs from the payload sent", where));
+    end else if (next_header == 8'h6C) begin
+      byte_q rebuilt;
+      string problem;
+      frames_compressed_seen++;
+      problem = decode_tokens(sent, rebuilt);
+      if (problem != "")
+        fail($sformatf("%s: compressed payload of %0d bytes does not decode: %s", where, sent_length, problem));
+      else if (rebuilt != frame.payload) begin
+        int first_difference;
+        first_difference = 0;
+        while (first_difference < rebuilt.size() && first_difference < frame.payload.size()
+               && rebuilt[first_difference] == frame.payload[first_difference])
+          first_difference++;
+        fail($sformatf("%s: decoder rebuilt %0d bytes, payload has %0d, first difference at %0d (%s/ %s)", where,
+                       rebuilt.size(), frame.payload.size(), first_difference,
+                       hex_bytes(rebuilt, first_difference, 8), hex_bytes(frame.payload, first_difference, 8)));
+      end
+      if (!frame.compress_enable || sent_length > 2048 || sent_length + frame.margin > frame.payload.size())
+        fail($sformatf("%s: sent compressed (%0d bytes) against CTRL (enable %0d, margin %0d)", where,
+                       sent_length, frame.compress_enable, frame.margin));
+    end else begin
+      fail($sformatf("%s: next header %02x", where, next_header));
+    end
+  endfunction
+
+  function automatic void egress_frame_done(byte_q bytes, bit error);
+    frame_record frame;
+    string where;
+    if (expected_frames.size() == 0) begin
+      fail($sformatf("egress frame of %0d bytes with none expected (%s...)", bytes.size(), hex_bytes(bytes, 0, 12)));
+      return;
+    end
+    frame = expected_frames.pop_front();
+    where = $sformatf("frame %0d (%s, SA %0d, clear %0d, L=%0d)", frame.index, frame.kind, frame.sa, frame.clear,
+                      frame.payload.size());
+    if (bytes != frame.expected) begin
+      int first_difference;
+      first_difference = 0;
+      while (first_difference < bytes.size() && first_difference < frame.expected.size()
+             && bytes[first_difference] == frame.expected[first_difference])
+        first_difference++;
+      fail($sformatf("%s: egress has %0d bytes, model %0d, first difference at byte %0d (%s/ %s)", where, bytes.size(),
+                     frame.expected.size(), first_difference, hex_bytes(bytes, first_difference, 8),
+                     hex_bytes(frame.expected, first_difference, 8)));
+    end
+    if (error != frame.expected_error)
+      fail($sformatf("%s: egress_error %0d, model %0d", where, error, frame.expected_error));
+    if (frame.outcome == OUT_CLEAR) begin
+      if (bytes != frame.ingress)
+        fail($sformatf("%s: clear frame changed", where));
+      if (error != frame.bad_crc)
+        fail($sformatf("%s: egress_error %0d on a clear frame whose CRC was %s", where, error,
+                       frame.bad_crc ? "wrong" : "good"));
+    end else begin
+      check_encrypted(frame, bytes);
+    end
+    frames_checked++;
+  endfunction
+
+  function automatic void egress_word();
+    if (!out_in_frame && egress_first !== 1'b1)
+      fail("egress frame starts without egress_first");
+    if (out_in_frame && egress_first === 1'b1)
+      fail("egress_first inside a frame");
+    if (egress_last !== 1'b1 && egress_keep !== 2'b11)
+      fail($sformatf("egress_keep %b before the last word", egress_keep));
+    if (egress_last === 1'b1 && egress_keep !== 2'b11 && egress_keep !== 2'b10)
+      fail($sformatf("egress_keep %b on the last word", egress_keep));
+    for (int i = 0; i < ((egress_last === 1'b1 && egress_keep == 2'b10) ? 4 : 8); i++)
+      out_bytes.push_back(egress_data[63 - 8 * i -: 8]);
+    out_in_frame = 1;
+    if (egress_last === 1'b1) begin
+      egress_frame_done(out_bytes, egress_error === 1'b1);
+      out_bytes.delete();
+      out_in_frame = 0;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (monitor_on && out_stalled && out_stalled_epoch == core_epoch && rst_n) begin
+      if (egress_valid !== 1'b1)
+        fail("egress_valid fell before its word was taken");
+      else if ({egress_data, egress_keep, egress_first, egress_last} !== out_stalled_word[68:1]
+               || (egress_last && egress_error !== out_stalled_word[0]))
+        fail("egress word changed before it was taken");
+    end
+
+    if (!rst_n)
+      egress_ready = 1'b1;
+    else
+      egress_ready = !egress_hold && egress_random.chance(egress_ready_percent);
+
+    if (monitor_on && egress_valid === 1'b1 && egress_ready)
+      egress_word();
+
+    out_stalled = egress_valid === 1'b1 && !egress_ready;
+    out_stalled_word = {egress_data, egress_keep, egress_first, egress_last, egress_error};
+    out_stalled_epoch = core_epoch;
+
+    if (checks_on && !rst_n && core_reset_edges + 1 >= RESET_QUIET_EDGE && egress_ready && egress_valid !== 1'b0)
+      fail($sformatf("egress word taken at clk edge %0d of rst_n", core_reset_edges + 1));
+  end
+
+  // Reset edges land away from both clocks' edges
+  function automatic bit near_edges();
+    real since_clk;
+    real into_pclk;
+    since_clk = $realtime - clk_edge_time;
+    into_pclk = $realtime - PCLK_OFFSET_NS;
+    into_pclk = into_pclk - (PCLK_PERIOD_NS / 2.0) * $floor(into_pclk / (PCLK_PERIOD_NS / 2.0));
+    return since_clk < 0.05 || since_clk > clk_high - 0.05 || into_pclk < 0.05 || into_pclk > PCLK_PERIOD_NS / 2.0 - 0.05;
+  endfunction
+
+  task automatic move_off_edges();
+    int guard;
+    guard = 0;
+    while (near_edges() && guard < 1000) begin
+      #0.01;
+      guard++;
+    end
+  endtask
+
+  // APB master. One process runs every access, so that the tasks that ask
+  // for one stay small. Signals change at the falling edge of pclk, or at
+  // the moment a reset is released, and never at a rising edge.
+  bit apb_request;
+  bit apb_request_write;
+  logic [11:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [31:0] apb_reply_data;
+  bit apb_reply_error;
+  int apb_reply_waits;
+  bit apb_reply_aborted;
+
+  initial begin
+    apb_request = 0;
+    forever begin
+      wait (apb_request == 1);
+      apb_reply_data = 0;
+      apb_reply_error = 0;
+      apb_reply_waits = 0;
+      apb_reply_aborted = 0;
+      if (!presetn) begin
+        apb_reply_aborted = 1;
+      end else begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = apb_request_write;
+        apb_paddr = apb_request_address;
+        apb_pwdata = apb_request_write ? apb_request_data : stimulus.next();
+        @(posedge pclk);
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        forever begin
+          if (!presetn) begin
+            apb_reply_aborted = 1;
+            break;
+          end
+          if (apb_pready === 1'b1)
+            break;
+          @(negedge pclk);
+          apb_reply_waits++;
+          if (apb_reply_waits > 200) begin
+            fail($sformatf("APB access to 0x%03x hung", apb_request_address));
+            apb_reply_aborted = 1;
+            break;
+          end
+        end
+        if (!apb_reply_aborted) begin
+          apb_reply_data = apb_prdata;
+          apb_reply_error = apb_pslverr === 1'b1;
+          @(posedge pclk);
+          @(negedge pclk);
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = stimulus.chance(50);
+        apb_paddr = 12'(stimulus.next());
+      end
+      apb_request = 0;
+    end
+  end
+
+  // Software and test sequences. They are class methods so that every call
+  // stays a call in the compiled bench.
+  class bench_sequence;
+    static task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output bit error, output int waits,
+                              output bit aborted);
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_data = write_data;
+      apb_request = 1;
+      wait (apb_request == 0);
+      read_data = apb_reply_data;
+      error = apb_reply_error;
+      waits = apb_reply_waits;
+      aborted = apb_reply_aborted;
+    endtask
+
+    static task automatic reg_write(input logic [11:0] address, input logic [31:0] data, output bit error);
+      logic [31:0] unused;
+      int waits;
+      bit aborted;
+      apb_access(1'b1, address, data, unused, error, waits, aborted);
+      if (aborted)
+        fail($sformatf("APB write to 0x%03x aborted", address));
+    endtask
+
+    static task automatic reg_read(input logic [11:0] address, output logic [31:0] data, output bit error);
+      int waits;
+      bit aborted;
+      apb_access(1'b0, address, 32'h0, data, error, waits, aborted);
+      if (aborted)
+        fail($sformatf("APB read of 0x%03x aborted", address));
+    endtask
+
+    static task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+      bit error;
+      reg_write(address, data, error);
+      if (error)
+        fail($sformatf("write of %08x to 0x%03x ended with pslverr", data, address));
+    endtask
+
+    static task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+      logic [31:0] data;
+      bit error;
+      reg_read(address, data, error);
+      if (error)
+        fail($sformatf("read of %s ended with pslverr", name));
+      else if (data !== expected)
+        fail($sformatf("%s reads %08x, expected %08x", name, data, expected));
+    endtask
+
+    // Software view of the SAs
+    static task automatic write_key_stage(input bit [127:0] row);
+      for (int i = 0; i < 4; i++)
+        write_ok(REG_KEY_STAGE0 + 12'(4 * i), row[127 - 32 * i -: 32]);
+      stage_key = row;
+    endtask
+
+    static task automatic write_context_stage(input bit [31:0] spi, input bit [31:0] salt, input bit [31:0] sequence_number);
+      write_ok(REG_SPI_STAGE, spi);
+      write_ok(REG_SALT_STAGE, salt);
+      write_ok(REG_SEQ_STAGE, sequence_number);
+      stage_spi = spi;
+      stage_salt = salt;
+      stage_seq = sequence_number;
+    endtask
+
+    static function automatic logic [31:0] command_word(int op, int sa, int row);
+      return {12'h0, 4'(row), 2'b00, 6'(sa), 6'b0, 2'(op)};
+    endfunction
+
+    // A command as the model sees it. Callers pass busy from what they know of
+    // the frames in flight.
+    static task automatic run_command(input int op, input int sa, input int row, input bit busy);
+      bit refused;
+      bit error;
+      refused = model.command(op, sa, row, stage_key, stage_spi, stage_salt, stage_seq, busy);
+      reg_write(REG_CMD, command_word(op, sa, row), error);
+      if (error != refused)
+        fail($sformatf("command %0d on SA %0d row %0d %s, model %s", op, sa, row, error ? "refused" : "accepted",
+                       refused ? "refuses" : "accepts"));
+      if (!error && op == OP_KEY_ROW)
+        sa_rows[sa][row] = stage_key;
+      if (!error && op == OP_ARM) begin
+        sa_spi[sa] = stage_spi;
+        sa_salt[sa] = stage_salt;
+      end
+    endtask
+
+    static task automatic load_key(input int sa, input bit [255:0] key);
+      bit [127:0] rows[16];
+      frame_builder::rows(key, rows);
+      for (int row = 0; row < 16; row++) begin
+        write_key_stage(rows[row]);
+        run_command(OP_KEY_ROW, sa, row, 0);
+      end
+    endtask
+
+    static task automatic arm_sa(input int sa, input bit [31:0] spi, input bit [31:0] salt, input bit [31:0] sequence_number);
+      write_context_stage(spi, salt, sequence_number);
+      run_command(OP_ARM, sa, 0, 0);
+    endtask
+
+    static task automatic setup_sa(input int sa, input bit [31:0] sequence_number);
+      bit [255:0] key;
+      for (int i = 0; i < 8; i++)
+        key[32 * i +: 32] = 32'(stimulus.next());
+      load_key(sa, key);
+      arm_sa(sa, 32'h5A00_0000 | 32'(sa << 8) | 32'(stimulus.below(256)), 32'(stimulus.next()), sequence_number);
+    endtask
+
+    static task automatic write_ctrl(input int margin, input bit compress);
+      write_ok(REG_CTRL, {16'h0, 8'(margin), 7'h0, compress});
+      ctrl_margin = margin;
+      ctrl_compress = compress;
+      model.margin = 8'(margin);
+      model.compress_en = compress;
+    endtask
+
+    // Checks against the model
+    static task automatic check_counters(input string where);
+      logic [31:0] expected[7];
+      string names[7] = '{"FRAMES_IN", "FRAMES_ENCRYPTED", "FRAMES_COMPRESSED", "FRAMES_CLEAR", "CRC_ERRORS",
+                          "DROP_FORMAT", "DROP_SA"};
+      expected = '{model.frames_in, model.frames_encrypted, model.frames_compressed, model.frames_clear,
+                   model.crc_errors, model.drop_format, model.drop_sa};
+      for (int i = 0; i < 7; i++)
+        read_expect(REG_FRAMES_IN + 12'(4 * i), expected[i], {where, " ", names[i]});
+    endtask
+
+    static task automatic check_sa_maps(input string where);
+      logic [63:0] armed;
+      logic [63:0] exhausted;
+      for (int sa = 0; sa < 64; sa++) begin
+        armed[sa] = model.armed[sa];
+        exhausted[sa] = model.exhausted[sa];
+      end
+      read_expect(REG_SA_ARMED_LO, armed[31:0], {where, " SA_ARMED_LO"});
+      read_expect(REG_SA_ARMED_HI, armed[63:32], {where, " SA_ARMED_HI"});
+      read_expect(REG_SA_EXHAUSTED_LO, exhausted[31:0], {where, " SA_EXHAUSTED_LO"});
+      read_expect(REG_SA_EXHAUSTED_HI, exhausted[63:32], {where, " SA_EXHAUSTED_HI"});
+    endtask
+
+    static task automatic check_sequence(input int sa, input string where);
+      read_expect(REG_SA_SEQ + 12'(4 * sa), model.seq[sa], $sformatf("%s SA_SEQ[%0d]", where, sa));
+    endtask
+
+    static task automatic check_irq(input string where);
+      logic expected;
+      read_expect(REG_IRQ_STATUS, {31'h0, model.irq_status}, {where, " IRQ_STATUS"});
+      expected = model.irq_status && irq_enable;
+      repeat (4)
+        @(negedge pclk);
+      if (apb_irq !== expected)
+        fail($sformatf("%s: apb_irq is %b, IRQ_STATUS %0d and IRQ_ENABLE %0d", where, apb_irq, model.irq_status,
+                       irq_enable));
+    endtask
+
+    // Waits for every frame sent to leave or be dropped
+    static task automatic wait_idle(input string where);
+      int guard;
+      logic [31:0] status;
+      logic [31:0] busy_low;
+      logic [31:0] busy_high;
+      bit error;
+      guard = 0;
+      while (send_queue.size() != 0 || in_frame != null || expected_frames.size() != 0) begin
+        @(negedge clk);
+        guard++;
+        if (guard > 400000) begin
+          fail($sformatf("%s: traffic did not drain, %0d frames queued and %0d expected at egress", where,
+                         send_queue.size(), expected_frames.size()));
+          finish_bench();
+        end
+      end
+      for (int poll = 0; poll < 50; poll++) begin
+        reg_read(REG_STATUS, status, error);
+        if (status[11:8] == 0)
+          break;
+        if (poll == 49)
+          fail($sformatf("%s: STATUS shows %0d frames in flight with all frames out", where, status[11:8]));
+      end
+      reg_read(REG_SA_BUSY_LO, busy_low, error);
+      reg_read(REG_SA_BUSY_HI, busy_high, error);
+      if ({busy_high, busy_low} != 0)
+        fail($sformatf("%s: SA_BUSY %08x_%08x with no frame in flight", where, busy_high, busy_low));
+    endtask
+
+    static task automatic wait_sa_idle(input int sa);
+      logic [31:0] busy;
+      bit error;
+      for (int poll = 0; poll < 2000; poll++) begin
+        reg_read(sa < 32 ? REG_SA_BUSY_LO : REG_SA_BUSY_HI, busy, error);
+        if (!busy[sa % 32])
+          return;
+      end
+      fail($sformatf("SA %0d stays busy", sa));
+    endtask
+
+    // Resets
+    static function automatic void core_reset_seen();
+      expected_frames.delete();
+      out_bytes.delete();
+      out_in_frame = 0;
+      out_stalled = 0;
+      model.core_reset();
+      ctrl_margin = 8;
+      ctrl_compress = 1;
+      irq_enable = 0;
+    endfunction
+
+    static function automatic void apb_reset_seen();
+      stage_key = 0;
+      stage_spi = 0;
+      stage_salt = 0;
+      stage_seq = 0;
+    endfunction
+
+    // Asserts rst_n for a length at a phase away from both clocks. With an
+    // access after it, a core read starts at the release itself.
+    static task automatic pulse_core_reset(input real length_ns, input bit access_after);
+      move_off_edges();
+      rst_n = 1'b0;
+      #(length_ns);
+      move_off_edges();
+      rst_n = 1'b1;
+      core_reset_seen();
+      if (access_after && presetn) begin
+        logic [31:0] data;
+        bit error;
+        reg_read(REG_CTRL, data, error);
+        if (error)
+          fail("core read started at the release of rst_n ended with pslverr");
+        else if (data !== CTRL_RESET)
+          fail($sformatf("CTRL reads %08x right after rst_n", data));
+      end
+    endtask
+
+    static task automatic pulse_apb_reset(input real length_ns);
+      move_off_edges();
+      presetn = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_reset_seen();
+      #(length_ns);
+      move_off_edges();
+      presetn = 1'b1;
+    endtask
+
+    static task automatic wait_scrub();
+      int guard;
+      guard = 0;
+      while (ingress_ready !== 1'b1) begin
+        @(negedge clk);
+        guard++;
+        if (guard > 4 * SCRUB_CYCLES) begin
+          fail("ingress_ready did not rise after the core reset");
+          finish_bench();
+        end
+      end
+    endtask
+
+    // Power-on: both resets from time zero, outputs judged once they have acted
+    static task automatic start_up();
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #60;
+      checks_on = 1;
+      #40;
+      pulse_release_both();
+      wait_scrub();
+    endtask
+
+    static task automatic pulse_release_both();
+      move_off_edges();
+      presetn = 1'b1;
+      apb_reset_seen();
+      #3.1;
+      move_off_edges();
+      rst_n = 1'b1;
+      core_reset_seen();
+      ingress_on = 1;
+      monitor_on = 1;
+    endtask
+
+    // Traffic helpers
+    static function automatic frame_record data_frame(string kind, int sa, int length, bit compressible);
+      byte_q payload;
+      payload = compressible ? stimulus.compressible(length) : stimulus.bytes(length);
+      return frame_builder::make(stimulus, kind, sa, 1'b0, payload, 1'b0);
+    endfunction
+
+    static function automatic void send(frame_record frame);
+      send_queue.push_back(frame);
+    endfunction
+
+    static function automatic int random_length(int low, int high);
+      return 4 * stimulus.range(low / 4, high / 4);
+    endfunction
+
+    static function automatic frame_record mixed_frame(int index, int kind_choice);
+      int sa;
+      sa = stimulus.range(0, 2);
+      case (kind_choice)
+        0: return frame_builder::make(stimulus, "clear", sa, 1'b1, stimulus.bytes(random_length(0, 300)), 1'b0);
+        1: return frame_builder::make(stimulus, "clear bad CRC", sa, 1'b1, stimulus.compressible(random_length(0, 200)), 1'b1);
+        2: return frame_builder::make(stimulus, "bad CRC", sa, 1'b0, stimulus.compressible(random_length(0, 200)), 1'b1);
+        3: return frame_builder::make(stimulus, "empty", sa, 1'b0, stimulus.bytes(0), 1'b0);
+        4: return frame_builder::make_short(stimulus, sa, stimulus.chance(50), random_length(4, 24));
+        5: return frame_builder::make(stimulus, "over 2048", sa, 1'b0, stimulus.compressible(random_length(2052, 2112)), 1'b0);
+        6: return frame_builder::make(stimulus, "clear over 2112", sa, 1'b1, stimulus.bytes(random_length(2116, 2160)), 1'b0);
+        7: return frame_builder::make(stimulus, "unarmed SA", 3, 1'b0, stimulus.compressible(random_length(4, 120)), 1'b0);
+        8: return data_frame("long", sa, random_length(1024, 2048), stimulus.chance(50));
+        default: return data_frame("data", sa, random_length(0, 256), stimulus.chance(60));
+      endcase
+    endfunction
+
+    // Runs
+    static task automatic test_workload();
+      int base;
+      real rate;
+      start_up();
+      for (int sa = 0; sa < 3; sa++)
+        setup_sa(sa, 32'(stimulus.below(1000)));
+      egress_ready_percent = 100;
+      ingress_gap_percent = 0;
+      base = started_frames.size();
+      for (int i = 0; i < 24; i++)
+        send(data_frame((i % 2 == 0) ? "compressible" : "random", i % 3, 2048, i % 2 == 0));
+      wait_idle("workload");
+
+      // Steady part: from the 5th frame's first word to the 21st's
+      rate = 16.0 * 2048.0 / ((started_frames[base + 20].first_time - started_frames[base + 4].first_time) / 1000.0);
+      $display("FIGURE ingress_mbyte_per_s %0d", int'(rate));
+      if (rate < 3200.0)
+        fail($sformatf("ingress payload rate %0.1f MB/s is below 3200", rate));
+      if (frames_compressed_seen == 0)
+        fail("no workload frame went compressed");
+      check_counters("workload");
+    endtask
+
+    static task automatic test_mixed();
+      start_up();
+      for (int sa = 0; sa < 3; sa++)
+        setup_sa(sa, 32'(stimulus.next()) & 32'h7FFF_FFFF);
+      write_ctrl(stimulus.range(0, 24), 1'b1);
+      egress_ready_percent = 60;
+      ingress_gap_percent = 30;
+
+      // Every kind once, then a random mix
+      for (int kind = 0; kind < 10; kind++)
+        send(mixed_frame(kind, kind));
+      for (int i = 0; i < 40; i++) begin
+        int choice;
+        choice = stimulus.range(0, 39);
+        send(mixed_frame(i, choice < 10 ? choice : 9));
+      end
+      wait_idle("mixed");
+      check_counters("mixed");
+      for (int sa = 0; sa < 4; sa++)
+        check_sequence(sa, "mixed");
+      check_sa_maps("mixed");
+    endtask
+
+    // Short repeats at distances 1 to 7, and frames sent right after one whose
+    // bytes, shifted by the distance, would extend a stale comparison
+    static task automatic test_close_match();
+      int compressed_before;
+      start_up();
+      setup_sa(0, 32'h10);
+      write_ctrl(0, 1'b1);
+      egress_ready_percent = 90;
+      ingress_gap_percent = 10;
+      for (int distance = 1; distance <= 7; distance++) begin
+        byte_q current;
+        byte_q previous;
+        current = stimulus.close_repeats(random_length(64, 200), distance);
+        send(frame_builder::make(stimulus, $sformatf("repeats at %0d", distance), 0, 1'b0, current, 1'b0));
+        current = stimulus.close_repeats(random_length(64, 200), distance);
+        for (int i = 0; i < current.size(); i++)
+          previous.push_back((i + distance < current.size()) ? current[i + distance] : stimulus.any_byte());
+        send(frame_builder::make(stimulus, $sformatf("shifted by %0d", distance), 0, 1'b0, previous, 1'b0));
+        send(frame_builder::make(stimulus, $sformatf("repeats at %0d after shifted copy", distance), 0, 1'b0, current, 1'b0));
+      end
+
+      // WXYZ WXYZ QQQQ at 96 after a frame with QQQQ at 100
+      begin
+        byte_q current;
+        byte_q previous;
+        current = stimulus.compressible(160);
+        previous = stimulus.bytes(160);
+        for (int i = 0; i < 4; i++) begin
+          current[96 + i] = 8'h57 + byte'(i);
+          current[100 + i] = 8'h57 + byte'(i);
+          current[104 + i] = 8'h51;
+          previous[100 + i] = 8'h51;
+        end
+        send(frame_builder::make(stimulus, "QQQQ at 100", 0, 1'b0, previous, 1'b0));
+        send(frame_builder::make(stimulus, "WXYZ WXYZ QQQQ at 96", 0, 1'b0, current, 1'b0));
+      end
+      wait_idle("close_match");
+      if (frames_compressed_seen < 12)
+        fail($sformatf("only %0d close-match frames went compressed", frames_compressed_seen));
+      check_counters("close_match");
+    endtask
+
+    static task automatic test_seq_wrap();
+      logic [31:0] data;
+      bit error;
+      start_up();
+      setup_sa(5, 32'hFFFF_FFFB);
+      setup_sa(6, 32'h0000_0100);
+      write_ok(REG_IRQ_ENABLE, 32'h1);
+      irq_enable = 1;
+      egress_ready_percent = 80;
+      check_irq("before the wrap");
+
+      for (int i = 0; i < 3; i++)
+        send(data_frame("near the wrap", 5, random_length(0, 64), 1'b1));
+      send(data_frame("other SA", 6, 64, 1'b1));
+      wait_idle("near the wrap");
+      check_sequence(5, "near the wrap");
+      check_irq("near the wrap");
+
+      // The frame with sequence number 0xFFFFFFFE exhausts the SA
+      send(data_frame("last sequence number", 5, 32, 1'b1));
+      wait_idle("exhausting");
+      check_sequence(5, "exhausted");
+      check_sa_maps("exhausted");
+      check_irq("exhausted");
+      for (int i = 0; i < 2; i++)
+        send(data_frame("after exhaustion", 5, 48, 1'b1));
+      send(data_frame("other SA after exhaustion", 6, 48, 1'b1));
+      wait_idle("after exhaustion");
+      check_counters("after exhaustion");
+      check_sequence(5, "after exhaustion");
+
+      // Interrupt enable and clear
+      write_ok(REG_IRQ_ENABLE, 32'h0);
+      irq_enable = 0;
+      check_irq("interrupt disabled");
+      write_ok(REG_IRQ_ENABLE, 32'h1);
+      irq_enable = 1;
+      check_irq("interrupt enabled again");
+      write_ok(REG_IRQ_STATUS, 32'h1);
+      model.irq_status = 0;
+      check_irq("interrupt cleared");
+
+      // ARM clears exhausted
+      arm_sa(5, sa_spi[5], sa_salt[5], 32'h0000_0040);
+      check_sa_maps("re-armed");
+      send(data_frame("re-armed", 5, 40, 1'b1));
+      wait_idle("re-armed");
+      check_sequence(5, "re-armed");
+
+      // A core reset leaves every SA unarmed, keys kept
+      pulse_core_reset(CORE_RESET_NS, 1'b1);
+      wait_scrub();
+      check_sa_maps("after core reset");
+      read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after core reset");
+      check_irq("after core reset");
+      for (int i = 0; i < 4; i++)
+        send(data_frame("unarmed after reset", (i % 2 == 0) ? 5 : 6, random_length(0, 80), 1'b1));
+      wait_idle("unarmed after reset");
+      check_counters("unarmed after reset");
+      for (int sa = 5; sa <= 6; sa++)
+        check_sequence(sa, "unarmed after reset");
+
+      arm_sa(5, sa_spi[5], sa_salt[5], 32'h0000_1000);
+      arm_sa(6, sa_spi[6], sa_salt[6], 32'hFFFF_FFFD);
+      for (int i = 0; i < 4; i++)
+        send(data_frame("armed again", (i % 2 == 0) ? 5 : 6, random_length(0, 80), 1'b1));
+      wait_idle("armed again");
+      check_counters("armed again");
+      check_sa_maps("armed again");
+      reg_read(REG_IRQ_STATUS, data, error);
+      check_irq("second exhaustion");
+    endtask
+
+    // Payloads that share their bytes, so a table entry that outlives a reset
+    // would find a match
+    static function automatic byte_q pooled_payload(byte_q pool[$], int length);
+      byte_q payload;
+      byte_q source;
+      source = pool[stimulus.below(pool.size())];
+      for (int i = 0; i < length; i++)
+        payload.push_back(source[i % source.size()]);
+      repeat (stimulus.range(0, 3))
+        if (length > 0)
+          payload[stimulus.below(length)] = stimulus.any_byte();
+      return payload;
+    endfunction
+
+    static task automatic test_core_reset();
+      byte_q pool[$];
+      start_up();
+      setup_sa(0, 32'h100);
+      setup_sa(1, 32'h200);
+      for (int i = 0; i < 6; i++)
+        pool.push_back(stimulus.compressible(2048));
+      egress_ready_percent = 70;
+      ingress_gap_percent = 20;
+
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 10; i++)
+          send(frame_builder::make(stimulus, "before reset", i % 2, 1'b0,
+                          pooled_payload(pool, (i == 4) ? 2048 : random_length(0, 400)), 1'b0));
+        repeat (stimulus.range(600, 1800))
+          @(negedge clk);
+
+        // Cut the traffic. The queue offers a clear frame from the release on.
+        move_off_edges();
+        rst_n = 1'b0;
+        send_queue.delete();
+        send(frame_builder::make(stimulus, "first after reset", 63, 1'b1, stimulus.bytes(32), 1'b0));
+        #(CORE_RESET_NS);
+        move_off_edges();
+        rst_n = 1'b1;
+        core_reset_seen();
+        begin
+          logic [31:0] data;
+          bit error;
+          reg_read(REG_STATUS, data, error);
+          if (error)
+            fail("core read started at the release of rst_n ended with pslverr");
+        end
+        wait_idle("first after reset");
+        check_counters("first after reset");
+        check_sa_maps("after core reset");
+        arm_sa(0, sa_spi[0], sa_salt[0], 32'h1000 * (round + 1));
+        arm_sa(1, sa_spi[1], sa_salt[1], 32'h2000 * (round + 1));
+      end
+
+      for (int i = 0; i < 64; i++)
+        send(frame_builder::make(stimulus, "after reset", i % 2, 1'b0, pooled_payload(pool, random_length(0, 192)), 1'b0));
+      wait_idle("after reset");
+      check_counters("after reset");
+      check_sequence(0, "after reset");
+      check_sequence(1, "after reset");
+    endtask
+
+    static task automatic test_apb_reset();
+      start_up();
+      setup_sa(0, 32'h300);
+      setup_sa(1, 32'h400);
+      write_ctrl(4, 1'b1);
+      egress_ready_percent = 80;
+      ingress_gap_percent = 20;
+      for (int i = 0; i < 30; i++)
+        send(data_frame("during APB resets", i % 2, random_length(0, 320), stimulus.chance(60)));
+
+      for (int round = 0; round < 6; round++) begin
+        logic [31:0] data;
+        bit error;
+        write_key_stage({4{32'hA5A5_0000 | 32'(round)}});
+        write_context_stage(32'h1111_0000 | 32'(round), 32'h2222_0000, 32'h3333_0000);
+
+        // An access cut by presetn: a crossing read, a harmless command or a
+        // staging write
+        fork
+          begin
+            logic [31:0] unused;
+            int waits;
+            bit aborted;
+            case (round % 3)
+              0: apb_access(1'b0, REG_FRAMES_IN, 32'h0, unused, error, waits, aborted);
+              1: apb_access(1'b1, REG_CMD, command_word(OP_DISARM, 20, 0), unused, error, waits, aborted);
+              default: apb_access(1'b1, REG_SPI_STAGE, 32'hDEAD_0000, unused, error, waits, aborted);
+            endcase
+          end
+          begin
+            repeat (stimulus.range(0, 9))
+              @(posedge pclk);
+            #(stimulus.range(500, 9500) / 1000.0);
+            pulse_apb_reset(APB_RESET_NS);
+          end
+        join
+
+        // First access right at the release goes to the core
+        reg_read(REG_CTRL, data, error);
+        if (error)
+          fail("core read started at the release of presetn ended with pslverr");
+        else if (data !== {16'h0, 8'(ctrl_margin), 7'h0, ctrl_compress})
+          fail($sformatf("CTRL reads %08x right after presetn", data));
+        for (int i = 0; i < 4; i++)
+          read_expect(REG_KEY_STAGE0 + 12'(4 * i), 32'h0, "KEY_STAGE after presetn");
+        read_expect(REG_SPI_STAGE, 32'h0, "SPI_STAGE after presetn");
+        read_expect(REG_SALT_STAGE, 32'h0, "SALT_STAGE after presetn");
+        read_expect(REG_SEQ_STAGE, 32'h0, "SEQ_STAGE after presetn");
+        check_sa_maps("after presetn");
+        read_expect(REG_ID, ID_VALUE, "ID after presetn");
+        if (apb_irq !== 1'b0)
+          fail("apb_irq high after presetn with IRQ_ENABLE clear");
+      end
+      wait_idle("apb_reset");
+      check_counters("apb_reset");
+    endtask
+
+    static task automatic test_reset_pair();
+      // Run from whatever state the registers started in
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      repeat (stimulus.range(20, 200))
+        @(negedge clk);
+      move_off_edges();
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      #(CORE_RESET_NS);
+      checks_on = 1;
+      pulse_release_both();
+      wait_scrub();
+      setup_sa(0, 32'h10);
+      egress_ready_percent = 70;
+
+      // Both resets at their minimum lengths, alone and together
+      for (int round = 0; round < 6; round++) begin
+        int choice;
+        choice = round < 3 ? round : stimulus.range(0, 2);
+        send(data_frame("before reset", 0, random_length(0, 600), 1'b1));
+        send(frame_builder::make(stimulus, "clear", 9, 1'b1, stimulus.bytes(random_length(0, 100)), 1'b0));
+        repeat (stimulus.range(50, 500))
+          @(negedge clk);
+        case (choice)
+          0: pulse_core_reset(CORE_RESET_NS, 1'b1);
+          1: pulse_apb_reset(APB_RESET_NS);
+          default: begin
+            fork
+              pulse_core_reset(CORE_RESET_NS, 1'b0);
+              begin
+                #(stimulus.range(0, 30000) / 1000.0);
+                pulse_apb_reset(APB_RESET_NS);
+              end
+            join
+          end
+        endcase
+        wait_idle("after resets");
+        read_expect(REG_ID, ID_VALUE, "ID after resets");
+        read_expect(REG_CTRL, CTRL_RESET, "CTRL after resets");
+        check_sa_maps("after resets");
+        if (!model.armed[0])
+          arm_sa(0, sa_spi[0], sa_salt[0], 32'(stimulus.below(4096)));
+        send(data_frame("after resets", 0, random_length(0, 200), 1'b1));
+        wait_idle("after resets");
+        check_counters("after resets");
+      end
+
+      // The core reset in each cycle of one crossing: the access ends, and the
+      // command is not run again after the release
+      for (int cycle = 0; cycle < 12; cycle++) begin
+        write_context_stage(32'hC0DE_0000 | 32'(cycle), 32'h5A17, 32'h77);
+        fork
+          begin
+            logic [31:0] unused;
+            bit error;
+            int waits;
+            bit aborted;
+            apb_access(1'b1, REG_CMD, command_word(OP_ARM, 3, 0), unused, error, waits, aborted);
+            if (aborted)
+              fail("ARM aborted without presetn");
+          end
+          begin
+            repeat (cycle)
+              @(posedge pclk);
+            #(stimulus.range(500, 9500) / 1000.0);
+            pulse_core_reset(CORE_RESET_NS, 1'b0);
+          end
+        join
+        wait_scrub();
+        repeat (20)
+          @(negedge pclk);
+        check_sa_maps($sformatf("core reset %0d cycles into ARM", cycle));
+        arm_sa(3, 32'hC0DE_0000 | 32'(cycle), 32'h5A17, 32'h77);
+        check_sa_maps("ARM after the crossing");
+        run_command(OP_DISARM, 3, 0, 0);
+      end
+
+      // Core accesses during a long core reset end at once with pslverr
+      move_off_edges();
+      rst_n = 1'b0;
+      #(CORE_RESET_NS);
+      begin
+        logic [31:0] data;
+        bit error;
+        int waits;
+        bit aborted;
+        logic [11:0] core_addresses[6] = '{REG_CTRL, REG_CMD, REG_STATUS, REG_FRAMES_IN, REG_SA_SEQ + 12'h0C, REG_IRQ_ENABLE};
+        foreach (core_addresses[i]) begin
+          for (int write = 0; write < 2; write++) begin
+            apb_access(write[0], core_addresses[i], command_word(OP_ARM, 0, 0), data, error, waits, aborted);
+            if (!error || waits != 0 || (!write && data !== 32'h0))
+              fail($sformatf("%s of 0x%03x in core reset: pslverr %0d after %0d wait states, data %08x",
+                             write ? "write" : "read", core_addresses[i], error, waits, data));
+          end
+        end
+        apb_access(1'b0, REG_ID, 32'h0, data, error, waits, aborted);
+        if (error || waits != 0 || data !== ID_VALUE)
+          fail("ID read during core reset");
+        write_key_stage(128'h0123_4567_89AB_CDEF_0011_2233_4455_6677);
+        read_expect(REG_KEY_STAGE0 + 12'h4, 32'h89AB_CDEF, "KEY_STAGE1 during core reset");
+      end
+      move_off_edges();
+      rst_n = 1'b1;
+      core_reset_seen();
+      wait_scrub();
+      repeat (20)
+        @(negedge pclk);
+      read_expect(REG_CTRL, CTRL_RESET, "CTRL after writes in core reset");
+      check_sa_maps("after accesses in core reset");
+      check_counters("after accesses in core reset");
+    endtask
+
+    static task automatic test_keys();
+      bit [255:0] key;
+      start_up();
+      for (int sa = 0; sa < 4; sa++)
+        setup_sa(sa, 32'(sa * 1000));
+      egress_ready_percent = 100;
+      for (int i = 0; i < 8; i++)
+        send(data_frame("four keys", i % 4, random_length(0, 256), stimulus.chance(50)));
+      wait_idle("four keys");
+
+      // New key for SA 1 while the other SAs carry traffic
+      for (int i = 0; i < 12; i++)
+        send(data_frame("other SAs during rekey", (i % 3 == 0) ? 0 : (i % 3 == 1) ? 2 : 3, random_length(64, 512), 1'b1));
+      run_command(OP_DISARM, 1, 0, 0);
+      send(data_frame("disarmed", 1, 64, 1'b1));
+      send(data_frame("disarmed", 1, 32, 1'b0));
+      wait_sa_idle(1);
+      for (int i = 0; i < 8; i++)
+        key[32 * i +: 32] = 32'(stimulus.next());
+      load_key(1, key);
+      arm_sa(1, 32'hBEEF_0001, 32'h0BAD_CAFE, 32'h0000_0007);
+      for (int i = 0; i < 4; i++)
+        send(data_frame("new key", 1, random_length(0, 256), stimulus.chance(50)));
+      wait_idle("rekey");
+      check_counters("rekey");
+
+      // Commands on a busy SA: a frame held at egress keeps SA 2 busy
+      egress_hold = 1;
+      send(data_frame("held at egress", 2, 96, 1'b1));
+      while (egress_valid !== 1'b1)
+        @(negedge clk);
+      read_expect(REG_SA_BUSY_LO, 32'h4, "SA_BUSY_LO with a frame held");
+      write_context_stage(32'hFEED_0002, 32'h1234_5678, 32'h0000_0100);
+      run_command(OP_ARM, 2, 0, 1);
+      write_key_stage(128'h1);
+      run_command(OP_KEY_ROW, 2, 4, 1);
+      run_command(OP_KEY_ROW, 3, 4, 0);
+      write_context_stage(32'hFEED_0003, 32'h8765_4321, 32'h0000_0200);
+      run_command(OP_ARM, 3, 0, 0);
+      run_command(OP_DISARM, 2, 0, 1);
+      send(data_frame("after DISARM", 2, 64, 1'b1));
+      repeat (200)
+        @(negedge clk);
+      run_command(OP_KEY_ROW, 2, 4, 1);
+      check_sa_maps("SA 2 busy");
+      egress_hold = 0;
+      wait_idle("busy SA");
+
+      // SA 2 idle and unarmed takes new rows
+      for (int i = 0; i < 8; i++)
+        key[32 * i +: 32] = 32'(stimulus.next());
+      load_key(2, key);
+      arm_sa(2, 32'hFEED_0022, 32'h1357_9BDF, 32'h0000_0300);
+      run_command(OP_KEY_ROW, 0, 0, 0);
+      run_command(OP_RESERVED, 0, 0, 0);
+      for (int i = 0; i < 8; i++)
+        send(data_frame("after key changes", i % 4, random_length(0, 256), stimulus.chance(50)));
+      wait_idle("after key changes");
+      check_counters("keys");
+      check_sa_maps("keys");
+      for (int sa = 0; sa < 4; sa++)
+        check_sequence(sa, "keys");
+    endtask
+
+    static task automatic test_config();
+      logic [31:0] data;
+      bit error;
+      int waits;
+      bit aborted;
+      logic [11:0] unmapped[10] = '{12'h004, 12'h00C, 12'h02C, 12'h0FC, 12'h114, 12'h118, 12'h138, 12'h15C, 12'h300, 12'hFFC};
+      start_up();
+
+      // ID and pclk registers answer with no wait state
+      apb_access(1'b0, REG_ID, 32'h0, data, error, waits, aborted);
+      if (data !== ID_VALUE || error || waits != 0)
+        fail($sformatf("ID reads %08x, pslverr %0d, %0d wait states", data, error, waits));
+      read_expect(12'h003, ID_VALUE, "ID at byte address 3");
+      write_ok(REG_ID, 32'h0);
+      read_expect(REG_ID, ID_VALUE, "ID after a write");
+      foreach (unmapped[i]) begin
+        for (int write = 0; write < 2; write++) begin
+          apb_access(write[0], unmapped[i], 32'hFFFF_FFFF, data, error, waits, aborted);
+          if (!error || waits != 0)
+            fail($sformatf("%s of unmapped 0x%03x: pslverr %0d after %0d wait states", write ? "write" : "read",
+                           unmapped[i], error, waits));
+        end
+      end
+      write_key_stage(128'hDEAD_BEEF_0BAD_F00D_CAFE_BABE_1234_5678);
+      write_context_stage(32'h0102_0304, 32'h0506_0708, 32'h090A_0B0C);
+      for (int i = 0; i < 4; i++)
+        read_expect(REG_KEY_STAGE0 + 12'(4 * i), stage_key[127 - 32 * i -: 32], "KEY_STAGE readback");
+      read_expect(REG_SPI_STAGE, stage_spi, "SPI_STAGE readback");
+      read_expect(REG_SALT_STAGE, stage_salt, "SALT_STAGE readback");
+      read_expect(REG_SEQ_STAGE, stage_seq, "SEQ_STAGE readback");
+
+      // Core registers at reset
+      read_expect(REG_CTRL, CTRL_RESET, "CTRL at reset");
+      read_expect(REG_STATUS, 32'h0, "STATUS when idle");
+      read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS at reset");
+      read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE at reset");
+      foreach (model.seq[sa])
+        if (sa % 9 == 0 || sa == 63)
+          check_sequence(sa, "at reset");
+      check_counters("at reset");
+      check_sa_maps("at reset");
+
+      // Writes to read-only core registers change nothing and raise no error
+      write_ok(REG_STATUS, 32'hFFFF_FFFF);
+      write_ok(REG_FRAMES_IN, 32'h1234);
+      write_ok(REG_SA_ARMED_LO, 32'hFFFF_FFFF);
+      write_ok(REG_SA_SEQ + 12'h8, 32'h55);
+      read_expect(REG_STATUS, 32'h0, "STATUS after a write");
+      check_counters("after read-only writes");
+      check_sa_maps("after read-only writes");
+      check_sequence(2, "after read-only writes");
+      write_ok(REG_IRQ_ENABLE, 32'h1);
+      read_expect(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE readback");
+      write_ok(REG_IRQ_ENABLE, 32'h0);
+
+      // SAs in both halves of the maps
+      setup_sa(2, 32'h0000_0020);
+      setup_sa(40, 32'h7FFF_0000);
+      check_sa_maps("two SAs armed");
+      run_command(OP_RESERVED, 2, 0, 0);
+      egress_ready_percent = 90;
+
+      // Compression disabled, a large margin and no margin
+      for (int setting = 0; setting < 4; setting++) begin
+        case (setting)
+          0: write_ctrl(8, 1'b0);
+          1: write_ctrl(255, 1'b1);
+          2: write_ctrl(0, 1'b1);
+          default: write_ctrl(8, 1'b1);
+        endcase
+        read_expect(REG_CTRL, {16'h0, 8'(ctrl_margin), 7'h0, ctrl_compress}, "CTRL readback");
+        for (int i = 0; i < 4; i++)
+          send(data_frame($sformatf("CTRL setting %0d", setting), (i % 2 == 0) ? 2 : 40, random_length(16, 600),
+                          i != 3));
+        wait_idle("CTRL setting");
+      end
+      check_counters("config");
+      check_sequence(2, "config");
+      check_sequence(40, "config");
+    endtask
+
+    static task automatic test_backpressure();
+      start_up();
+      for (int sa = 0; sa < 4; sa++)
+        setup_sa(sa, 32'(stimulus.below(1 << 20)));
+      egress_ready_percent = 15;
+      ingress_gap_percent = 50;
+      for (int i = 0; i < 20; i++) begin
+        int choice;
+        choice = stimulus.range(0, 19);
+        send(mixed_frame(i, choice == 0 ? 0 : choice == 1 ? 2 : choice == 2 ? 8 : 9));
+      end
+      wait_idle("sparse egress");
+
+      // Egress stopped while ingress keeps offering
+      egress_ready_percent = 100;
+      ingress_gap_percent = 0;
+      for (int i = 0; i < 10; i++)
+        send(data_frame("egress stopped", i % 4, random_length(256, 1024), stimulus.chance(50)));
+      egress_hold = 1;
+      repeat (3000)
+        @(negedge clk);
+      egress_hold = 0;
+      wait_idle("egress stopped");
+      check_counters("backpressure");
+    endtask
+
+    static task automatic test_limits();
+      int base;
+      real rate;
+      byte_q payload;
+      int compressed_length;
+      start_up();
+      setup_sa(0, 32'h0);
+      setup_sa(1, 32'h8000_0000);
+      egress_ready_percent = 100;
+
+      // Lengths at each limit
+      send(data_frame("L=0", 0, 0, 1'b0));
+      send(data_frame("L=4", 1, 4, 1'b0));
+      send(data_frame("L=2044", 0, 2044, 1'b0));
+      send(data_frame("L=2048 raw", 1, 2048, 1'b0));
+      send(data_frame("L=2048 compressible", 0, 2048, 1'b1));
+      send(data_frame("L=2052", 1, 2052, 1'b1));
+      send(data_frame("L=2112", 0, 2112, 1'b0));
+      send(frame_builder::make(stimulus, "clear L=2112", 0, 1'b1, stimulus.bytes(2112), 1'b0));
+      send(frame_builder::make(stimulus, "clear L=2112 bad CRC", 1, 1'b1, stimulus.bytes(2112), 1'b1));
+      send(frame_builder::make(stimulus, "clear L=2116", 0, 1'b1, stimulus.bytes(2116), 1'b0));
+      send(frame_builder::make(stimulus, "clear L=0", 1, 1'b1, stimulus.bytes(0), 1'b0));
+      send(frame_builder::make_short(stimulus, 0, 1'b1, 24));
+      send(frame_builder::make_short(stimulus, 1, 1'b0, 24));
+      send(frame_builder::make_short(stimulus, 0, 1'b1, 4));
+      send(frame_builder::make_short(stimulus, 1, 1'b0, 20));
+      wait_idle("limits");
+
+      // Margin at the length monitor's boundary
+      payload = stimulus.compressible(256);
+      compressed_length = model.lz_compress(payload).size();
+      if (compressed_length < 1 || 256 - compressed_length > 255) begin
+        fail($sformatf("margin case: payload compresses to %0d bytes", compressed_length));
+      end else begin
+        write_ctrl(256 - compressed_length, 1'b1);
+        send(frame_builder::make(stimulus, "margin met exactly", 0, 1'b0, payload, 1'b0));
+        wait_idle("margin met");
+        write_ctrl(256 - compressed_length + 1, 1'b1);
+        send(frame_builder::make(stimulus, "margin missed by one", 0, 1'b0, payload, 1'b0));
+        wait_idle("margin missed");
+        write_ctrl(8, 1'b1);
+      end
+
+      // Back-to-back empty payloads
+      base = started_frames.size();
+      for (int i = 0; i < 32; i++)
+        send(data_frame("minimum", i % 2, 0, 1'b0));
+      wait_idle("minimum frames");
+      rate = 24.0 / ((started_frames[base + 28].first_time - started_frames[base + 4].first_time) / 1000.0);
+      $display("FIGURE minimum_frames_per_us %0.1f", rate);
+      check_counters("limits");
+      check_sa_maps("limits");
+    endtask
+  endclass
+
+  // Main
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    ingress_valid = 1'b0;
+    ingress_data = 64'h0;
+    ingress_keep = 2'b11;
+    ingress_first = 1'b0;
+    ingress_last = 1'b0;
+    ingress_sa = 6'h0;
+    ingress_clear = 1'b0;
+    egress_ready = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h0;
+    apb_pwdata = 32'h0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 16'h0;
+    errors = 0;
+    checks_on = 0;
+    ingress_on = 0;
+    monitor_on = 0;
+    ingress_gap_percent = 0;
+    egress_ready_percent = 100;
+    egress_hold = 0;
+    clk_edge_time = 0.0;
+    pclk_edge_time = 0.0;
+    core_reset_edges = 0;
+    apb_reset_edges = 0;
+    core_epoch = 0;
+    cycles_since_release = 0;
+    in_frame = null;
+    in_word = 0;
+    in_offered = 0;
+    in_take = 0;
+    frame_count = 0;
+    frames_checked = 0;
+    frames_compressed_seen = 0;
+    out_in_frame = 0;
+    out_stalled = 0;
+    out_stalled_word = 0;
+    out_stalled_epoch = 0;
+    stage_key = 0;
+    stage_spi = 0;
+    stage_salt = 0;
+    stage_seq = 0;
+    ctrl_margin = 8;
+    ctrl_compress = 1;
+    irq_enable = 0;
+    for (int sa = 0; sa < 64; sa++) begin
+      sa_spi[sa] = 0;
+      sa_salt[sa] = 0;
+      for (int row = 0; row < 16; row++)
+        sa_rows[sa][row] = 0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    clk_period = 0.909;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.909;
+    clk_low = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    clk_high = clk_period - clk_low;
+    stimulus = new(longint'(seed) * 1000 + 1);
+    ingress_random = new(longint'(seed) * 1000 + 2);
+    egress_random = new(longint'(seed) * 1000 + 3);
+    model = new(0);
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+
+    begin
+      byte_q check;
+      string digits;
+      digits = "123456789";
+      for (int i = 0; i < 9; i++)
+        check.push_back(digits[i]);
+      if (crc32(check) != 32'hCBF4_3926)
+        fail("model CRC-32 of 123456789 is not CBF43926");
+    end
+
+    fork
+      begin
+        #(test_name == "workload" ? 60000.0 : 250000.0);
+        fail("watchdog: the run did not finish in time");
+        finish_bench();
+      end
+    join_none
+
+    case (test_name)
+      "workload": bench_sequence::test_workload();
+      "mixed": bench_sequence::test_mixed();
+      "close_match": bench_sequence::test_close_match();
+      "seq_wrap": bench_sequence::test_seq_wrap();
+      "core_reset": bench_sequence::test_core_reset();
+      "apb_reset": bench_sequence::test_apb_reset();
+      "reset_pair": bench_sequence::test_reset_pair();
+      "keys": bench_sequence::test_keys();
+      "config": bench_sequence::test_config();
+      "backpressure": bench_sequence::test_backpressure();
+      "limits": bench_sequence::test_limits();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (send_queue.size() != 0 || expected_frames.size() != 0)
+      fail("run ended with frames outstanding");
+    finish_bench();
+  end
+endmodule
