@@ -53,3 +53,21 @@ xprop-bad:
 	@grep 'egress_valid unknown' $(CHECK_BUILD)/xprop_bad.log \
 		|| { tail -20 $(CHECK_BUILD)/xprop_bad.log; echo "xprop-bad: not failed on egress_valid" >&2; exit 1; }
 	@echo "xprop-bad: fails as it must"
+
+# Clock trees after the tree stage (CLOCKS_STAGE=cts) or after routing (CLOCKS_STAGE=final)
+CLOCKS_STAGE ?= cts
+CLOCKS_DEF := $(BUILD)/$(CLOCKS_STAGE).def
+CLOCKS_DATABASE := $(BUILD)/$(if $(filter final,$(CLOCKS_STAGE)),route,$(CLOCKS_STAGE)).odb
+CLOCK_SLEW_TT_PS ?= 60
+CLOCKS_RUN = env CHECK_TIMER=tools/layout_query.sh $(CHECK_PYTHON) checks/clocks/run.py --def $(CLOCKS_DEF)
+
+clocks: $(CLOCKS_DATABASE)
+	$(CLOCKS_RUN) --typical-slew-ps $(CLOCK_SLEW_TT_PS) --work $(CHECK_BUILD)/clocks_$(CLOCKS_STAGE)
+
+# With the typical limit at 20 ps, under the register clock pins' slew, the check must fail on those pins.
+clocks-bad: $(CLOCKS_DATABASE)
+	@if $(CLOCKS_RUN) --typical-slew-ps 20 --work $(CHECK_BUILD)/clocks_bad > $(CHECK_BUILD)/clocks_bad.log 2>&1; then \
+		echo "clocks-bad: the check passed a 20 ps slew limit" >&2; exit 1; fi
+	@grep -E '^clocks: func tt clk: [0-9]+ pins over 20 ps' $(CHECK_BUILD)/clocks_bad.log \
+		|| { tail -20 $(CHECK_BUILD)/clocks_bad.log; echo "clocks-bad: not failed on the slew limit" >&2; exit 1; }
+	@echo "clocks-bad: fails as it must"

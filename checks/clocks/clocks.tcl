@@ -1,0 +1,100 @@
+# Clock tree figures of one mode at one corner, written as one line per pin for checks/clocks/run.py:
+#   register CLOCK PIN ARRIVAL SLEW, sram CLOCK PIN ARRIVAL SLEW, tree CLOCK PIN SLEW KIND
+# Arrivals are of the rising edge, midway between early and late, in ps, or none where no rising edge arrives; slews
+# are the worst transition at the pin.
+source flow/libraries.tcl
+source flow/settings.tcl
+set mode $::env(CLOCKS_MODE)
+set corner $::env(CLOCKS_CORNER)
+set out [open $::env(CLOCKS_OUT) w]
+
+# Libraries of the corner
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+set corner_tag [dict get {ss SS ff FF tt TT} $corner]
+foreach lib [concat [asap7_libs RVT $corner_tag] [asap7_libs SLVT $corner_tag] $macro_libs] { read_liberty $lib }
+read_def $::env(CLOCKS_DEF)
+set block [ord::get_db_block]
+
+# Wires: extracted where the DEF is routed, estimated from placement otherwise
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {M2 M3 M4 M5}
+set_wire_rc -clock -layer M5
+set routed 0
+foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { set routed 1; break } }
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $extraction_rules
+} else {
+    estimate_parasitics -placement
+}
+
+# Mode
+# func.sdc holds scan_en and test_mode at 0 unless the flow leaves them free, which it is not asked to here.
+read_sdc [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode]
+set_propagated_clock [all_clocks]
+puts $out "parasitics [expr {$routed ? {extracted} : {placement}}]"
+
+# The clock trees, from each clock port through buffers, inverters, gates and muxes to the sinks
+proc is_sink {master} {
+    expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]}
+}
+
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+proc slew {name} {
+    set value [get_property [get_pins $name] slew_max]
+    if {$value eq "" || ![string is double $value]} { error "clocks: no slew at $name" }
+    return $value
+}
+
+proc arrival {name} {
+    set pin [get_pins $name]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} { error "clocks: no arrival at $name" }
+    # A pin that the timer reaches with no rising edge reads as infinite.
+    if {abs($late) > 1e6 || abs($early) > 1e6} { return none }
+    format %.3f [expr {($late + $early) / 2}]
+}
+
+foreach clock {clk pclk} {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "clocks: no clock port $clock" }
+    set queue [list [$port getNet]]
+    set seen [dict create [[$port getNet] getName] 1]
+    set sinks 0
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set name [pin_name $iterm]
+            if {[is_sink $master]} {
+                set kind [expr {[$master isBlock] ? "sram" : "register"}]
+                puts $out [format "%s %s %s %s %.3f" $kind $clock $name [arrival $name] [slew $name]]
+                incr sinks
+                continue
+            }
+            set kind [expr {[string match ICG* [$master getName]] ? "gate" : "buffer"}]
+            puts $out [format "tree %s %s %.3f %s" $clock $name [slew $name] $kind]
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                puts $out [format "tree %s %s %.3f %s" $clock [pin_name $output] [slew [pin_name $output]] $kind]
+                set next [$output getNet]
+                if {![dict exists $seen [$next getName]]} {
+                    dict set seen [$next getName] 1
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    if {!$sinks} { error "clocks: $clock reaches no register" }
+}
+
+puts $out "done $mode $corner"
+close $out
