@@ -105,6 +105,8 @@ package galaxite_ice_bench_pkg;
     bit clear;
     bit bad_crc;
     bit started;
+    bit stray;
+    int inner_first = -1;
 
     // Reference model's answer, taken when the first word goes in
     outcome_e outcome;
@@ -377,6 +379,8 @@ module galaxite_ice_tb;
   int ingress_gap_percent;
   int egress_ready_percent;
   bit egress_hold;
+  bit resume_cut_frames;
+  int apb_release_edges;
 
   realtime clk_edge_time;
   realtime pclk_edge_time;
@@ -406,6 +410,7 @@ module galaxite_ice_tb;
   bit in_offered;
   bit in_take;
   int frame_count;
+  int words_moved;
   int frames_checked;
   int frames_compressed_seen;
   byte_q out_bytes;
@@ -415,7 +420,12 @@ module galaxite_ice_tb;
   int out_stalled_epoch;
 
   // Errors
+  bit finished;
+
   task automatic finish_bench();
+    if (finished)
+      return;
+    finished = 1;
     if (errors == 0) begin
       $display("[%0.3f ns] %0d frames compared, %0d of them decompressed by the bench", $realtime,
                frames_checked, frames_compressed_seen);
@@ -427,9 +437,12 @@ module galaxite_ice_tb;
   endtask
 
   function automatic void fail(string message);
+    if (finished)
+      return;
     errors++;
     $display("[%0.3f ns] ERROR %s", $realtime, message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= MAX_ERRORS && !finished) begin
+      finished = 1;
       $display("BENCH FAIL: %0d errors", errors);
       $finish;
     end
@@ -466,8 +479,10 @@ module galaxite_ice_tb;
     cycles_since_release = rst_n ? cycles_since_release + 1 : 0;
   end
 
-  always @(posedge pclk)
+  always @(posedge pclk) begin
     apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+    apb_release_edges = presetn ? apb_release_edges + 1 : 0;
+  end
 
   always @(negedge rst_n)
     core_epoch++;
@@ -487,6 +502,11 @@ module galaxite_ice_tb;
   always @(negedge pclk)
     if (checks_on && !presetn && apb_reset_edges + 1 >= RESET_QUIET_EDGE && apb_pready !== 1'b0)
       fail($sformatf("apb_pready=%b at pclk edge %0d of presetn", apb_pready, apb_reset_edges + 1));
+
+  // Nor before the APB logic has left reset
+  always @(negedge pclk)
+    if (checks_on && presetn && apb_release_edges >= 1 && apb_release_edges <= 3 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready=%b after pclk edge %0d from the release of presetn", apb_pready, apb_release_edges));
 
   // Ingress driver. Words are offered at the falling edge, so a word whose
   // ready is high then is taken at the next rising edge.
@@ -524,10 +544,12 @@ module galaxite_ice_tb;
     ingress_valid = 1'b1;
     ingress_data = data;
     ingress_keep = (base + 8 <= frame.ingress.size()) ? 2'b11 : 2'b10;
-    ingress_first = (word == 0);
+    ingress_first = (word == 0 && !frame.stray) || word == frame.inner_first;
     ingress_last = (word == frame.words() - 1);
-    ingress_sa = (word == 0) ? 6'(frame.sa) : 6'(ingress_random.below(64));
-    ingress_clear = (word == 0) ? frame.clear : ingress_random.chance(50);
+    ingress_sa = (word == 0 && !frame.stray) ? 6'(frame.sa) : 6'(ingress_random.below(64));
+    ingress_clear = (word == 0 && !frame.stray) ? frame.clear : ingress_random.chance(50);
+    if (frame.stray)
+      ingress_last = ingress_random.chance(50);
   endfunction
 
   function automatic void offer_junk(bit valid);
@@ -543,7 +565,7 @@ module galaxite_ice_tb;
   always @(negedge clk) begin
     if (in_take && in_frame != null) begin
       in_offered = 0;
-      if (in_word == 0)
+      if (in_word == 0 && !in_frame.stray)
         frame_started(in_frame);
       if (in_word == in_frame.words() - 1) begin
         in_frame.last_time = $realtime;
@@ -556,7 +578,7 @@ module galaxite_ice_tb;
 
     if (!ingress_on) begin
       offer_junk(1'b0);
-    end else if (!rst_n) begin
+    end else if (!rst_n && !resume_cut_frames) begin
       // A frame cut by the core reset is lost. A first word stays offered
       // during the reset, so a port that takes it is seen.
       in_frame = null;
@@ -580,6 +602,7 @@ module galaxite_ice_tb;
     end
 
     in_take = ingress_valid && ingress_ready;
+    words_moved += in_take;
 
     if (checks_on && !rst_n && core_reset_edges + 1 >= RESET_QUIET_EDGE && ingress_valid && ingress_ready !== 1'b0)
       fail($sformatf("ingress word taken at clk edge %0d of rst_n", core_reset_edges + 1));
@@ -647,7 +670,7 @@ module galaxite_ice_tb;
     for (int i = 0; i < sent_length; i++)
       sent.push_back(plain[i]);
 
-    if (next_header == 8'h3B) begin
+    if (next_header == 8'hFD) begin
       if (sent != frame.payload)
         fail($sformatf("%s: raw payload differs from the payload sent", where));
     end else if (next_header == 8'h6C) begin
@@ -742,8 +765,10 @@ module galaxite_ice_tb;
     else
       egress_ready = !egress_hold && egress_random.chance(egress_ready_percent);
 
-    if (monitor_on && egress_valid === 1'b1 && egress_ready)
+    if (monitor_on && egress_valid === 1'b1 && egress_ready) begin
       egress_word();
+      words_moved++;
+    end
 
     out_stalled = egress_valid === 1'b1 && !egress_ready;
     out_stalled_word = {egress_data, egress_keep, egress_first, egress_last, egress_error};
@@ -954,13 +979,13 @@ module galaxite_ice_tb;
 
     // Checks against the model
     static task automatic check_counters(input string where);
-      logic [31:0] expected[7];
-      string names[7] = '{"FRAMES_IN", "FRAMES_ENCRYPTED", "FRAMES_COMPRESSED", "FRAMES_CLEAR", "CRC_ERRORS",
-                          "DROP_FORMAT", "DROP_SA"};
-      expected = '{model.frames_in, model.frames_encrypted, model.frames_compressed, model.frames_clear,
-                   model.crc_errors, model.drop_format, model.drop_sa};
-      for (int i = 0; i < 7; i++)
-        read_expect(REG_FRAMES_IN + 12'(4 * i), expected[i], {where, " ", names[i]});
+      read_expect(REG_FRAMES_IN, model.frames_in, {where, " FRAMES_IN"});
+      read_expect(REG_FRAMES_ENCRYPTED, model.frames_encrypted, {where, " FRAMES_ENCRYPTED"});
+      read_expect(REG_FRAMES_COMPRESSED, model.frames_compressed, {where, " FRAMES_COMPRESSED"});
+      read_expect(REG_FRAMES_CLEAR, model.frames_clear, {where, " FRAMES_CLEAR"});
+      read_expect(REG_CRC_ERRORS, model.crc_errors, {where, " CRC_ERRORS"});
+      read_expect(REG_DROP_FORMAT, model.drop_format, {where, " DROP_FORMAT"});
+      read_expect(REG_DROP_SA, model.drop_sa, {where, " DROP_SA"});
     endtask
 
     static task automatic check_sa_maps(input string where);
@@ -998,13 +1023,20 @@ module galaxite_ice_tb;
       logic [31:0] busy_low;
       logic [31:0] busy_high;
       bit error;
+      // A deadlock shows as no word moving at either port for a while
       guard = 0;
       while (send_queue.size() != 0 || in_frame != null || expected_frames.size() != 0) begin
+        int moved;
+        moved = words_moved;
         @(negedge clk);
-        guard++;
-        if (guard > 400000) begin
-          fail($sformatf("%s: traffic did not drain, %0d frames queued and %0d expected at egress", where,
-                         send_queue.size(), expected_frames.size()));
+        guard = (words_moved == moved) ? guard + 1 : 0;
+        if (guard > 20000) begin
+          string offered;
+          offered = "none offered";
+          if (in_frame != null)
+            offered = $sformatf("word %0d of frame '%s' offered", in_word, in_frame.kind);
+          fail($sformatf("%s: no word moved for %0d cycles, %0d frames queued, %s, %0d expected at egress", where,
+                         guard, send_queue.size(), offered, expected_frames.size()));
           finish_bench();
         end
       end
@@ -1060,15 +1092,29 @@ module galaxite_ice_tb;
       move_off_edges();
       rst_n = 1'b1;
       core_reset_seen();
-      if (access_after && presetn) begin
-        logic [31:0] data;
-        bit error;
-        reg_read(REG_CTRL, data, error);
-        if (error)
-          fail("core read started at the release of rst_n ended with pslverr");
-        else if (data !== CTRL_RESET)
-          fail($sformatf("CTRL reads %08x right after rst_n", data));
-      end
+      if (access_after && presetn)
+        access_after_core_reset();
+    endtask
+
+    // A CTRL write at the release itself may still meet the pclk copy of the
+    // reset, and then changes nothing. From the third pclk cycle on, core
+    // registers answer.
+    static task automatic access_after_core_reset();
+      realtime release_time;
+      logic [31:0] data;
+      bit write_error;
+      bit error;
+      release_time = $realtime;
+      reg_write(REG_CTRL, 32'h0000_2201, write_error);
+      while ($realtime < release_time + 3.0 * PCLK_PERIOD_NS)
+        @(negedge pclk);
+      reg_read(REG_CTRL, data, error);
+      if (error)
+        fail("CTRL read three pclk cycles after the release of rst_n ended with pslverr");
+      else if (data !== (write_error ? CTRL_RESET : 32'h0000_2201))
+        fail($sformatf("CTRL reads %08x after a write at the release of rst_n that %s", data,
+                       write_error ? "ended with pslverr" : "was taken"));
+      write_ctrl(8, 1'b1);
     endtask
 
     static task automatic pulse_apb_reset(input real length_ns);
@@ -1174,6 +1220,33 @@ module galaxite_ice_tb;
       check_counters("workload");
     endtask
 
+    // Words without ingress_first between frames
+    static function automatic frame_record stray_words(int words);
+      frame_record frame;
+      frame = frame_builder::make_short(stimulus, 0, 1'b0, 8 * words);
+      frame.kind = "stray words";
+      frame.stray = 1;
+      return frame;
+    endfunction
+
+    // The first words of a frame, then a whole frame: one frame to the block
+    static function automatic frame_record cut_frame(bit clear);
+      frame_record cut;
+      frame_record next;
+      int words;
+      words = stimulus.range(2, 6);
+      cut = data_frame("cut", 0, 8 * words + 32, 1'b1);
+      next = data_frame("after a cut", 0, random_length(0, 64), 1'b1);
+      cut.kind = clear ? "clear cut by a first word" : "cut by a first word";
+      cut.clear = clear;
+      cut.inner_first = words;
+      cut.bad_crc = 1;
+      cut.ingress = cut.ingress[0:8 * words - 1];
+      cut.ingress = {cut.ingress, next.ingress};
+      cut.payload = cut.ingress[24:cut.ingress.size() - 5];
+      return cut;
+    endfunction
+
     static task automatic test_mixed();
       start_up();
       for (int sa = 0; sa < 3; sa++)
@@ -1190,6 +1263,18 @@ module galaxite_ice_tb;
         choice = stimulus.range(0, 39);
         send(mixed_frame(i, choice < 10 ? choice : 9));
       end
+
+      // The largest frames, an oversized one, stray words between frames and
+      // frames cut by the next one's first word
+      send(data_frame("largest encrypted", 0, 2048, 1'b0));
+      send(frame_builder::make(stimulus, "largest clear", 1, 1'b1, stimulus.bytes(2112), 1'b0));
+      send(frame_builder::make(stimulus, "oversized", 2, 1'b0, stimulus.compressible(8200), 1'b0));
+      send(stray_words(3));
+      send(data_frame("after stray words", 1, 64, 1'b1));
+      send(cut_frame(1'b0));
+      send(cut_frame(1'b1));
+      send(stray_words(1));
+      send(data_frame("last", 2, 64, 1'b1));
       wait_idle("mixed");
       check_counters("mixed");
       for (int sa = 0; sa < 4; sa++)
@@ -1281,8 +1366,10 @@ module galaxite_ice_tb;
       model.irq_status = 0;
       check_irq("interrupt cleared");
 
-      // ARM clears exhausted
+      // ARM needs a fresh key, and clears exhausted
       arm_sa(5, sa_spi[5], sa_salt[5], 32'h0000_0040);
+      check_sa_maps("ARM without a fresh key");
+      setup_sa(5, 32'h0000_0040);
       check_sa_maps("re-armed");
       send(data_frame("re-armed", 5, 40, 1'b1));
       wait_idle("re-armed");
@@ -1302,7 +1389,9 @@ module galaxite_ice_tb;
         check_sequence(sa, "unarmed after reset");
 
       arm_sa(5, sa_spi[5], sa_salt[5], 32'h0000_1000);
-      arm_sa(6, sa_spi[6], sa_salt[6], 32'hFFFF_FFFD);
+      check_sa_maps("ARM after core reset without a fresh key");
+      setup_sa(5, 32'h0000_1000);
+      setup_sa(6, 32'hFFFF_FFFD);
       for (int i = 0; i < 4; i++)
         send(data_frame("armed again", (i % 2 == 0) ? 5 : 6, random_length(0, 80), 1'b1));
       wait_idle("armed again");
@@ -1310,6 +1399,17 @@ module galaxite_ice_tb;
       check_sa_maps("armed again");
       reg_read(REG_IRQ_STATUS, data, error);
       check_irq("second exhaustion");
+
+      // ARM at 0xFFFFFFFF arms the SA exhausted, and raises no interrupt
+      write_ok(REG_IRQ_STATUS, 32'h1);
+      model.irq_status = 0;
+      setup_sa(7, 32'hFFFF_FFFF);
+      check_sa_maps("ARM at 0xFFFFFFFF");
+      check_sequence(7, "ARM at 0xFFFFFFFF");
+      check_irq("ARM at 0xFFFFFFFF");
+      send(data_frame("SA armed exhausted", 7, 32, 1'b1));
+      wait_idle("SA armed exhausted");
+      check_counters("SA armed exhausted");
     endtask
 
     // Payloads that share their bytes, so a table entry that outlives a reset
@@ -1336,14 +1436,16 @@ module galaxite_ice_tb;
       egress_ready_percent = 70;
       ingress_gap_percent = 20;
 
+      // First round: the queue goes on with the cut frame's tail after the
+      // release. Second round: it drops the frame and starts a new one.
       for (int round = 0; round < 2; round++) begin
+        resume_cut_frames = round == 0;
         for (int i = 0; i < 10; i++)
           send(frame_builder::make(stimulus, "before reset", i % 2, 1'b0,
-                          pooled_payload(pool, (i == 4) ? 2048 : random_length(0, 400)), 1'b0));
+                                   pooled_payload(pool, (i == 4) ? 2048 : random_length(0, 400)), 1'b0));
         repeat (stimulus.range(600, 1800))
           @(negedge clk);
 
-        // Cut the traffic. The queue offers a clear frame from the release on.
         move_off_edges();
         rst_n = 1'b0;
         send_queue.delete();
@@ -1352,22 +1454,18 @@ module galaxite_ice_tb;
         move_off_edges();
         rst_n = 1'b1;
         core_reset_seen();
-        begin
-          logic [31:0] data;
-          bit error;
-          reg_read(REG_STATUS, data, error);
-          if (error)
-            fail("core read started at the release of rst_n ended with pslverr");
-        end
+        access_after_core_reset();
         wait_idle("first after reset");
         check_counters("first after reset");
         check_sa_maps("after core reset");
-        arm_sa(0, sa_spi[0], sa_salt[0], 32'h1000 * (round + 1));
-        arm_sa(1, sa_spi[1], sa_salt[1], 32'h2000 * (round + 1));
+        setup_sa(0, 32'h1000 * (round + 1));
+        setup_sa(1, 32'h2000 * (round + 1));
       end
+      resume_cut_frames = 0;
 
       for (int i = 0; i < 64; i++)
-        send(frame_builder::make(stimulus, "after reset", i % 2, 1'b0, pooled_payload(pool, random_length(0, 192)), 1'b0));
+        send(frame_builder::make(stimulus, "after reset", i % 2, 1'b0, pooled_payload(pool, random_length(0, 192)),
+                                 1'b0));
       wait_idle("after reset");
       check_counters("after reset");
       check_sequence(0, "after reset");
@@ -1473,7 +1571,7 @@ module galaxite_ice_tb;
         read_expect(REG_CTRL, CTRL_RESET, "CTRL after resets");
         check_sa_maps("after resets");
         if (!model.armed[0])
-          arm_sa(0, sa_spi[0], sa_salt[0], 32'(stimulus.below(4096)));
+          setup_sa(0, 32'(stimulus.below(4096)));
         send(data_frame("after resets", 0, random_length(0, 200), 1'b1));
         wait_idle("after resets");
         check_counters("after resets");
@@ -1482,6 +1580,7 @@ module galaxite_ice_tb;
       // The core reset in each cycle of one crossing: the access ends, and the
       // command is not run again after the release
       for (int cycle = 0; cycle < 12; cycle++) begin
+        load_key(3, {8{32'(stimulus.next())}});
         write_context_stage(32'hC0DE_0000 | 32'(cycle), 32'h5A17, 32'h77);
         fork
           begin
@@ -1504,7 +1603,7 @@ module galaxite_ice_tb;
         repeat (20)
           @(negedge pclk);
         check_sa_maps($sformatf("core reset %0d cycles into ARM", cycle));
-        arm_sa(3, 32'hC0DE_0000 | 32'(cycle), 32'h5A17, 32'h77);
+        setup_sa(3, 32'h77);
         check_sa_maps("ARM after the crossing");
         run_command(OP_DISARM, 3, 0, 0);
       end
@@ -1518,7 +1617,8 @@ module galaxite_ice_tb;
         bit error;
         int waits;
         bit aborted;
-        logic [11:0] core_addresses[6] = '{REG_CTRL, REG_CMD, REG_STATUS, REG_FRAMES_IN, REG_SA_SEQ + 12'h0C, REG_IRQ_ENABLE};
+        logic [11:0] core_addresses[$];
+        core_addresses = {REG_CTRL, REG_CMD, REG_STATUS, REG_FRAMES_IN, REG_SA_SEQ + 12'h0C, REG_IRQ_ENABLE};
         foreach (core_addresses[i]) begin
           for (int write = 0; write < 2; write++) begin
             apb_access(write[0], core_addresses[i], command_word(OP_ARM, 0, 0), data, error, waits, aborted);
@@ -1560,6 +1660,8 @@ module galaxite_ice_tb;
       run_command(OP_DISARM, 1, 0, 0);
       send(data_frame("disarmed", 1, 64, 1'b1));
       send(data_frame("disarmed", 1, 32, 1'b0));
+      while (send_queue.size() != 0 || in_frame != null)
+        @(negedge clk);
       wait_sa_idle(1);
       for (int i = 0; i < 8; i++)
         key[32 * i +: 32] = 32'(stimulus.next());
@@ -1592,9 +1694,23 @@ module galaxite_ice_tb;
       egress_hold = 0;
       wait_idle("busy SA");
 
+      // Rows out of order leave the key stale
+      begin
+        bit [127:0] rows[16];
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        frame_builder::rows(key, rows);
+        for (int row = 0; row < 16; row++) begin
+          int written;
+          written = (row == 8) ? 9 : (row == 9) ? 8 : row;
+          write_key_stage(rows[written]);
+          run_command(OP_KEY_ROW, 2, written, 0);
+        end
+        arm_sa(2, 32'hFEED_0021, 32'h1357_9BDF, 32'h0000_0300);
+        check_sa_maps("rows out of order");
+      end
+
       // SA 2 idle and unarmed takes new rows
-      for (int i = 0; i < 8; i++)
-        key[32 * i +: 32] = 32'(stimulus.next());
       load_key(2, key);
       arm_sa(2, 32'hFEED_0022, 32'h1357_9BDF, 32'h0000_0300);
       run_command(OP_KEY_ROW, 0, 0, 0);
@@ -1613,7 +1729,8 @@ module galaxite_ice_tb;
       bit error;
       int waits;
       bit aborted;
-      logic [11:0] unmapped[10] = '{12'h004, 12'h00C, 12'h02C, 12'h0FC, 12'h114, 12'h118, 12'h138, 12'h15C, 12'h300, 12'hFFC};
+      logic [11:0] unmapped[$];
+      unmapped = {12'h004, 12'h00C, 12'h02C, 12'h0FC, 12'h114, 12'h118, 12'h138, 12'h15C, 12'h300, 12'hFFC};
       start_up();
 
       // ID and pclk registers answer with no wait state
@@ -1791,12 +1908,15 @@ module galaxite_ice_tb;
     test_mode = 1'b0;
     scan_in = 16'h0;
     errors = 0;
+    finished = 0;
     checks_on = 0;
     ingress_on = 0;
     monitor_on = 0;
     ingress_gap_percent = 0;
     egress_ready_percent = 100;
     egress_hold = 0;
+    resume_cut_frames = 0;
+    apb_release_edges = 100;
     clk_edge_time = 0.0;
     pclk_edge_time = 0.0;
     core_reset_edges = 0;
@@ -1808,6 +1928,7 @@ module galaxite_ice_tb;
     in_offered = 0;
     in_take = 0;
     frame_count = 0;
+    words_moved = 0;
     frames_checked = 0;
     frames_compressed_seen = 0;
     out_in_frame = 0;
@@ -1855,7 +1976,7 @@ module galaxite_ice_tb;
 
     fork
       begin
-        #(test_name == "workload" ? 60000.0 : 250000.0);
+        #(150000.0);
         fail("watchdog: the run did not finish in time");
         finish_bench();
       end
