@@ -2,9 +2,11 @@
 """Clock tree report of a database after the tree is built: insertion delay and skew per clock, mode and corner, the
 SRAM clock offset against the planned one, and the slew at every pin of the trees against the limit."""
 import argparse
+import hashlib
 import os
 import re
 import shlex
+import shutil
 import statistics
 import subprocess
 import sys
@@ -34,6 +36,11 @@ for path in [arguments.layout, arguments.settings, *arguments.sdc]:
 os.makedirs(arguments.work, exist_ok=True)
 here = os.path.dirname(os.path.abspath(__file__))
 
+# Every session reads one copy, so that a layout stage that writes the DEF meanwhile can't mix two databases.
+snapshot = os.path.join(arguments.work, "layout.def")
+shutil.copyfile(arguments.layout, snapshot)
+digest = hashlib.sha256(open(snapshot, "rb").read()).hexdigest()[:12]
+
 settings = open(arguments.settings).read()
 planned = {}
 for name in ("sram_clock_offset_ff", "clock_max_skew"):
@@ -61,7 +68,7 @@ for mode in MODES:
         log = os.path.join(arguments.work, f"{mode}_{corner}.log")
         if os.path.exists(out):
             os.remove(out)
-        environment = dict(os.environ, CLOCKS_MODE=mode, CLOCKS_CORNER=corner, CLOCKS_DEF=arguments.layout,
+        environment = dict(os.environ, CLOCKS_MODE=mode, CLOCKS_CORNER=corner, CLOCKS_DEF=snapshot,
                            CLOCKS_OUT=out)
         with open(log, "w") as log_file:
             status = subprocess.run(shlex.split(arguments.timer) + [os.path.join(here, "clocks.tcl")],
@@ -87,7 +94,7 @@ for mode in MODES:
             fail(f"{mode} {corner}: registers of clk or pclk or SRAM clock pins missing")
         data[(mode, corner)] = (lines[0], records)
 
-report = [f"database {arguments.layout}, wires from {data[(MODES[0], CORNERS[0])][0].split()[1]}",
+report = [f"database {arguments.layout} (sha256 {digest}), wires from {data[(MODES[0], CORNERS[0])][0].split()[1]}",
           "arrival: rising edge at the clock pin, midway between early and late, in ps", ""]
 problems = []
 
