@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 // Stimulus, frame records and the testbench's own token decoder
 package galaxite_ice_bench_pkg;
@@ -288,7 +288,9 @@ module galaxite_ice_tb;
   localparam int RESET_QUIET_EDGE = 4;
 
   localparam real PCLK_PERIOD_NS = 10.0;
-  localparam real PCLK_OFFSET_NS = 3.217;
+  // The half picosecond keeps every pclk edge off the clk edges, which lie
+  // on whole picoseconds, so that no crossing depends on event order
+  localparam real PCLK_OFFSET_NS = 3.2175;
   localparam int MAX_ERRORS = 5;
 
   // Ports
@@ -369,6 +371,7 @@ module galaxite_ice_tb;
   bench_random stimulus;
   bench_random ingress_random;
   bench_random egress_random;
+  bench_random apb_random;
   ice_model model;
 
   // Bench state
@@ -824,7 +827,7 @@ module galaxite_ice_tb;
         apb_penable = 1'b0;
         apb_pwrite = apb_request_write;
         apb_paddr = apb_request_address;
-        apb_pwdata = apb_request_write ? apb_request_data : stimulus.next();
+        apb_pwdata = apb_request_write ? apb_request_data : apb_random.next();
         @(posedge pclk);
         @(negedge pclk);
         apb_penable = 1'b1;
@@ -851,8 +854,8 @@ module galaxite_ice_tb;
         end
         apb_psel = 1'b0;
         apb_penable = 1'b0;
-        apb_pwrite = stimulus.chance(50);
-        apb_paddr = 12'(stimulus.next());
+        apb_pwrite = apb_random.chance(50);
+        apb_paddr = 12'(apb_random.next());
       end
       apb_request = 0;
     end
@@ -861,6 +864,13 @@ module galaxite_ice_tb;
   // Software and test sequences. They are class methods so that every call
   // stays a call in the compiled bench.
   class bench_sequence;
+    // The sequence acts just after a falling edge of clk, never at it, so
+    // that the drivers, which run at that edge, see its changes in one order
+    static task automatic clk_step();
+      @(negedge clk);
+      #0.1;
+    endtask
+
     static task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                               output logic [31:0] read_data, output bit error, output int waits,
                               output bit aborted);
@@ -961,12 +971,18 @@ module galaxite_ice_tb;
       run_command(OP_ARM, sa, 0, 0);
     endtask
 
+    // Random numbers are drawn one per statement, because simulators
+    // evaluate the arguments of one call in different orders
     static task automatic setup_sa(input int sa, input bit [31:0] sequence_number);
       bit [255:0] key;
+      bit [31:0] spi;
+      bit [31:0] salt;
       for (int i = 0; i < 8; i++)
         key[32 * i +: 32] = 32'(stimulus.next());
       load_key(sa, key);
-      arm_sa(sa, 32'h5A00_0000 | 32'(sa << 8) | 32'(stimulus.below(256)), 32'(stimulus.next()), sequence_number);
+      spi = 32'h5A00_0000 | 32'(sa << 8) | 32'(stimulus.below(256));
+      salt = 32'(stimulus.next());
+      arm_sa(sa, spi, salt, sequence_number);
     endtask
 
     static task automatic write_ctrl(input int margin, input bit compress);
@@ -1028,7 +1044,7 @@ module galaxite_ice_tb;
       while (send_queue.size() != 0 || in_frame != null || expected_frames.size() != 0) begin
         int moved;
         moved = words_moved;
-        @(negedge clk);
+        clk_step();
         guard = (words_moved == moved) ? guard + 1 : 0;
         if (guard > 20000) begin
           string offered;
@@ -1132,7 +1148,7 @@ module galaxite_ice_tb;
       int guard;
       guard = 0;
       while (ingress_ready !== 1'b1) begin
-        @(negedge clk);
+        clk_step();
         guard++;
         if (guard > 4 * SCRUB_CYCLES) begin
           fail("ingress_ready did not rise after the core reset");
@@ -1171,6 +1187,14 @@ module galaxite_ice_tb;
       return frame_builder::make(stimulus, kind, sa, 1'b0, payload, 1'b0);
     endfunction
 
+    static function automatic frame_record random_frame(string kind, int sa, int low, int high, int percent);
+      int length;
+      bit compressible;
+      length = random_length(low, high);
+      compressible = stimulus.chance(percent);
+      return data_frame(kind, sa, length, compressible);
+    endfunction
+
     static function automatic void send(frame_record frame);
       send_queue.push_back(frame);
     endfunction
@@ -1187,12 +1211,16 @@ module galaxite_ice_tb;
         1: return frame_builder::make(stimulus, "clear bad CRC", sa, 1'b1, stimulus.compressible(random_length(0, 200)), 1'b1);
         2: return frame_builder::make(stimulus, "bad CRC", sa, 1'b0, stimulus.compressible(random_length(0, 200)), 1'b1);
         3: return frame_builder::make(stimulus, "empty", sa, 1'b0, stimulus.bytes(0), 1'b0);
-        4: return frame_builder::make_short(stimulus, sa, stimulus.chance(50), random_length(4, 24));
+        4: begin
+          bit clear;
+          clear = stimulus.chance(50);
+          return frame_builder::make_short(stimulus, sa, clear, random_length(4, 24));
+        end
         5: return frame_builder::make(stimulus, "over 2048", sa, 1'b0, stimulus.compressible(random_length(2052, 2112)), 1'b0);
         6: return frame_builder::make(stimulus, "clear over 2112", sa, 1'b1, stimulus.bytes(random_length(2116, 2160)), 1'b0);
         7: return frame_builder::make(stimulus, "unarmed SA", 3, 1'b0, stimulus.compressible(random_length(4, 120)), 1'b0);
-        8: return data_frame("long", sa, random_length(1024, 2048), stimulus.chance(50));
-        default: return data_frame("data", sa, random_length(0, 256), stimulus.chance(60));
+        8: return random_frame("long", sa, 1024, 2048, 50);
+        default: return random_frame("data", sa, 0, 256, 60);
       endcase
     endfunction
 
@@ -1422,7 +1450,11 @@ module galaxite_ice_tb;
         payload.push_back(source[i % source.size()]);
       repeat (stimulus.range(0, 3))
         if (length > 0)
-          payload[stimulus.below(length)] = stimulus.any_byte();
+          begin
+            int position;
+            position = stimulus.below(length);
+            payload[position] = stimulus.any_byte();
+          end
       return payload;
     endfunction
 
@@ -1444,7 +1476,7 @@ module galaxite_ice_tb;
           send(frame_builder::make(stimulus, "before reset", i % 2, 1'b0,
                                    pooled_payload(pool, (i == 4) ? 2048 : random_length(0, 400)), 1'b0));
         repeat (stimulus.range(600, 1800))
-          @(negedge clk);
+          clk_step();
 
         move_off_edges();
         rst_n = 1'b0;
@@ -1473,6 +1505,8 @@ module galaxite_ice_tb;
     endtask
 
     static task automatic test_apb_reset();
+      int cycles;
+      real offset;
       start_up();
       setup_sa(0, 32'h300);
       setup_sa(1, 32'h400);
@@ -1480,7 +1514,7 @@ module galaxite_ice_tb;
       egress_ready_percent = 80;
       ingress_gap_percent = 20;
       for (int i = 0; i < 30; i++)
-        send(data_frame("during APB resets", i % 2, random_length(0, 320), stimulus.chance(60)));
+        send(random_frame("during APB resets", i % 2, 0, 320, 60));
 
       for (int round = 0; round < 6; round++) begin
         logic [31:0] data;
@@ -1489,7 +1523,10 @@ module galaxite_ice_tb;
         write_context_stage(32'h1111_0000 | 32'(round), 32'h2222_0000, 32'h3333_0000);
 
         // An access cut by presetn: a crossing read, a harmless command or a
-        // staging write
+        // staging write. Random numbers are drawn before the fork, whose
+        // branches start in an order that each simulator picks.
+        cycles = stimulus.range(0, 9);
+        offset = stimulus.range(500, 9500) / 1000.0;
         fork
           begin
             logic [31:0] unused;
@@ -1502,9 +1539,9 @@ module galaxite_ice_tb;
             endcase
           end
           begin
-            repeat (stimulus.range(0, 9))
+            repeat (cycles)
               @(posedge pclk);
-            #(stimulus.range(500, 9500) / 1000.0);
+            #(offset);
             pulse_apb_reset(APB_RESET_NS);
           end
         join
@@ -1530,11 +1567,13 @@ module galaxite_ice_tb;
     endtask
 
     static task automatic test_reset_pair();
+      real offset;
+      bit [255:0] key;
       // Run from whatever state the registers started in
       rst_n = 1'b1;
       presetn = 1'b1;
       repeat (stimulus.range(20, 200))
-        @(negedge clk);
+        clk_step();
       move_off_edges();
       rst_n = 1'b0;
       presetn = 1'b0;
@@ -1552,15 +1591,16 @@ module galaxite_ice_tb;
         send(data_frame("before reset", 0, random_length(0, 600), 1'b1));
         send(frame_builder::make(stimulus, "clear", 9, 1'b1, stimulus.bytes(random_length(0, 100)), 1'b0));
         repeat (stimulus.range(50, 500))
-          @(negedge clk);
+          clk_step();
         case (choice)
           0: pulse_core_reset(CORE_RESET_NS, 1'b1);
           1: pulse_apb_reset(APB_RESET_NS);
           default: begin
+            offset = stimulus.range(0, 30000) / 1000.0;
             fork
               pulse_core_reset(CORE_RESET_NS, 1'b0);
               begin
-                #(stimulus.range(0, 30000) / 1000.0);
+                #(offset);
                 pulse_apb_reset(APB_RESET_NS);
               end
             join
@@ -1580,8 +1620,11 @@ module galaxite_ice_tb;
       // The core reset in each cycle of one crossing: the access ends, and the
       // command is not run again after the release
       for (int cycle = 0; cycle < 12; cycle++) begin
-        load_key(3, {8{32'(stimulus.next())}});
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        load_key(3, key);
         write_context_stage(32'hC0DE_0000 | 32'(cycle), 32'h5A17, 32'h77);
+        offset = stimulus.range(500, 9500) / 1000.0;
         fork
           begin
             logic [31:0] unused;
@@ -1595,7 +1638,7 @@ module galaxite_ice_tb;
           begin
             repeat (cycle)
               @(posedge pclk);
-            #(stimulus.range(500, 9500) / 1000.0);
+            #(offset);
             pulse_core_reset(CORE_RESET_NS, 1'b0);
           end
         join
@@ -1651,7 +1694,7 @@ module galaxite_ice_tb;
         setup_sa(sa, 32'(sa * 1000));
       egress_ready_percent = 100;
       for (int i = 0; i < 8; i++)
-        send(data_frame("four keys", i % 4, random_length(0, 256), stimulus.chance(50)));
+        send(random_frame("four keys", i % 4, 0, 256, 50));
       wait_idle("four keys");
 
       // New key for SA 1 while the other SAs carry traffic
@@ -1661,14 +1704,14 @@ module galaxite_ice_tb;
       send(data_frame("disarmed", 1, 64, 1'b1));
       send(data_frame("disarmed", 1, 32, 1'b0));
       while (send_queue.size() != 0 || in_frame != null)
-        @(negedge clk);
+        clk_step();
       wait_sa_idle(1);
       for (int i = 0; i < 8; i++)
         key[32 * i +: 32] = 32'(stimulus.next());
       load_key(1, key);
       arm_sa(1, 32'hBEEF_0001, 32'h0BAD_CAFE, 32'h0000_0007);
       for (int i = 0; i < 4; i++)
-        send(data_frame("new key", 1, random_length(0, 256), stimulus.chance(50)));
+        send(random_frame("new key", 1, 0, 256, 50));
       wait_idle("rekey");
       check_counters("rekey");
 
@@ -1676,7 +1719,7 @@ module galaxite_ice_tb;
       egress_hold = 1;
       send(data_frame("held at egress", 2, 96, 1'b1));
       while (egress_valid !== 1'b1)
-        @(negedge clk);
+        clk_step();
       read_expect(REG_SA_BUSY_LO, 32'h4, "SA_BUSY_LO with a frame held");
       write_context_stage(32'hFEED_0002, 32'h1234_5678, 32'h0000_0100);
       run_command(OP_ARM, 2, 0, 1);
@@ -1688,7 +1731,7 @@ module galaxite_ice_tb;
       run_command(OP_DISARM, 2, 0, 1);
       send(data_frame("after DISARM", 2, 64, 1'b1));
       repeat (200)
-        @(negedge clk);
+        clk_step();
       run_command(OP_KEY_ROW, 2, 4, 1);
       check_sa_maps("SA 2 busy");
       egress_hold = 0;
@@ -1716,7 +1759,7 @@ module galaxite_ice_tb;
       run_command(OP_KEY_ROW, 0, 0, 0);
       run_command(OP_RESERVED, 0, 0, 0);
       for (int i = 0; i < 8; i++)
-        send(data_frame("after key changes", i % 4, random_length(0, 256), stimulus.chance(50)));
+        send(random_frame("after key changes", i % 4, 0, 256, 50));
       wait_idle("after key changes");
       check_counters("keys");
       check_sa_maps("keys");
@@ -1823,10 +1866,10 @@ module galaxite_ice_tb;
       egress_ready_percent = 100;
       ingress_gap_percent = 0;
       for (int i = 0; i < 10; i++)
-        send(data_frame("egress stopped", i % 4, random_length(256, 1024), stimulus.chance(50)));
+        send(random_frame("egress stopped", i % 4, 256, 1024, 50));
       egress_hold = 1;
       repeat (3000)
-        @(negedge clk);
+        clk_step();
       egress_hold = 0;
       wait_idle("egress stopped");
       check_counters("backpressure");
@@ -1961,6 +2004,7 @@ module galaxite_ice_tb;
     stimulus = new(longint'(seed) * 1000 + 1);
     ingress_random = new(longint'(seed) * 1000 + 2);
     egress_random = new(longint'(seed) * 1000 + 3);
+    apb_random = new(longint'(seed) * 1000 + 4);
     model = new(0);
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
 
