@@ -39,9 +39,17 @@ foreach {group count} [list table_banks 4 windows 8 key_macros 4 buffers 4] {
     if {[llength [set $group]] != $count} { error "floorplan: found [llength [set $group]] $group, expected $count" }
 }
 # Macro pins lie on M4 at 0.012 um past a multiple of 0.048 from the macro's origin, as the M4 tracks do from the
-# die's, so the origin goes on the 0.048 um grid or the router finds no way into the pins.
+# die's, so the origin goes on the 0.048 um grid or the router finds no way into the pins. The pins are 0.024 um
+# wide at the macro's edge. A turned macro on the grid of two sites has no M3 or M5 track through them, and the
+# router enters them along M4 from the channel. An unturned one would have an M3 track through each pin, and the
+# router then left markers against the macro's M4 obstruction, so its origin goes 0.128 um past a multiple of
+# 0.144 um, where its pins sit between the tracks as a turned macro's do.
 proc place {inst x y orientation} {
-    set x [expr {ceil($x / 0.108 - 1e-6) * 0.108}]
+    if {$orientation eq "R0"} {
+        set x [expr {0.128 + ceil(($x - 0.128) / 0.144 - 1e-6) * 0.144}]
+    } else {
+        set x [expr {ceil($x / 0.108 - 1e-6) * 0.108}]
+    }
     set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
