@@ -174,6 +174,11 @@ unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 detailed_placement
 estimate_parasitics -placement
+
+# Hold buffers can drive far loads past the slew limit.
+repair_design
+detailed_placement
+estimate_parasitics -placement
 bound_slvt $slvt_limit
 repair_timing -setup -skip_pin_swap -skip_vt_swap
 detailed_placement

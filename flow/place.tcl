@@ -14,7 +14,9 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 
+# A buffer at every port that switches, so that no port meets logic directly
 estimate_parasitics -placement
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 detailed_placement
 estimate_parasitics -placement

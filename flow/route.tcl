@@ -23,6 +23,7 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $hold_margin
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
+repair_design
 detailed_placement
 bound_slvt $slvt_limit
 global_route -start_incremental
