@@ -85,9 +85,15 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
 set_input_delay {*}$clk_reference 0 [get_ports rst_n]
 set_input_delay {*}$pclk_reference 0 [get_ports presetn]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+    # Functional mode: no hold check from the asynchronous reset pins
+    set_false_path -hold -from [get_ports rst_n]
+    # Functional mode: no hold check from the asynchronous reset pins
+    set_false_path -hold -from [get_ports presetn]
+}
+# The flow keeps both hold checks, because shift.sdc times the pins like scan inputs and the flow repairs hold
+# with this file alone.
 
 # Crossings between pclk and clk
 # Every crossing is a request or acknowledge through sync_2ff with its data held in the source register until the
