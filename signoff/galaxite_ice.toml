@@ -62,6 +62,12 @@ scheme = "qualified"
 from = ["u_regs.core_rdata*", "u_regs.core_error"]
 reason = "read data and error held in clk until the request falls; taken in pclk under the synchronized acknowledge"
 
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "ingress_keep[1]"]
+reason = "APB addresses are byte addresses whose bits 1:0 are ignored, and ingress_keep is 11 on every word but the last, where 10 and 11 are its only values, so its bit 1 is always set"
+
 # Static configuration pin
 [[crossing]]
 scheme = "static"
