@@ -566,7 +566,7 @@ Where requests meet
    * - A core access from APB while ``rst_n`` is asserted
      - Ends at once with ``apb_pslverr``; a request already sent to the core is withdrawn
    * - An APB access while ``presetn`` is asserted
-     - ``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls, so no access completes from then on
+     - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls, so no access completes from then on. An access that is still waiting when the APB side leaves reset is answered then
 
 Resets
 ------
@@ -574,11 +574,13 @@ Resets
 Each reset acts on its own domain alone. The assertion and the release of each
 reset are both synchronized to its clock by two flip-flops, so every output
 changes only at a clock edge. Counting from the first rising edge of the
-domain's clock after the reset input falls as edge 1, the port's ready or valid
-output is low from edge 3 and the logic behind it is reset from edge 4. A word
-taken at edge 1, 2 or 3 is taken by logic that is still running and is lost
-with the rest of the frame. On release the same two edges pass before the logic
-leaves reset, and the port's ready or valid output can rise one edge later.
+domain's clock after the reset input falls as edge 1, the two synchronizer
+flip-flops take edges 1 and 2, a hold register rises at edge 3, the port's
+ready or valid register is low from edge 4, and the logic behind it is reset
+from edge 5. A word taken at edges 1 to 4 is taken by logic that is still
+running and is lost with the rest of the frame. On release, counted the same
+way, the logic leaves reset at edge 4 and the port's ready or valid output can
+rise from edge 5.
 
 .. list-table::
    :header-rows: 1
@@ -587,22 +589,23 @@ leaves reset, and the port's ready or valid output can rise one edge later.
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 40 ns and 8 ``clk`` cycles
+     - 60 ns and 8 ``clk`` cycles
      - Clears the core: frames in flight are lost (an egress frame is cut short), every SA is disarmed, counters and ``CTRL`` take their reset values. The key rows keep their contents. After the release the hash table is scrubbed for 128 cycles, with ``ingress_ready`` low
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Clears the APB side: staging registers, the access in progress and the interrupt output. A command that had reached the core before it still runs there, and its result is dropped
 
-At power-up both resets must be asserted together, and ``presetn`` must reach its
-minimum length before ``rst_n`` is released, because until then the APB side's
-request register holds a random value that the core would take as a command.
-After that either reset can be asserted alone at any time.
-
-The 40 ns of ``rst_n`` cover two ``pclk`` cycles of synchronizer and the cycle that
-aborts a waiting APB access, with margin. After ``rst_n`` is released, the first
+At power-up both resets are asserted together. Until the APB side's reset acts,
+its request register holds a random value that the core would take as a command,
+so ``rst_n`` must stay asserted until that register is cleared and the core has
+seen it. With both resets falling together that is the fifth ``pclk`` edge (up
+to 50 ns) and two ``clk`` edges more, which sets the 60 ns of ``rst_n``. After
+power-up either reset can be asserted alone at any time. The 60 ns also cover
+the two ``pclk`` cycles in which the core reset reaches the APB side and the
+cycle that aborts a waiting access. After ``rst_n`` is released, the first
 egress frame starts with ``egress_first`` and a MAC treats the earlier, cut frame
 as aborted. The first ingress word can be taken in the cycle in which
-``ingress_ready`` rises. ``apb_pready`` can rise from the fourth ``pclk`` edge
+``ingress_ready`` rises. ``apb_pready`` can rise from the fifth ``pclk`` edge
 after ``presetn`` rises. The ``pclk`` copy of the core reset lags ``rst_n`` by up
 to three ``pclk`` edges, so an access to a core register ends with
 ``apb_pslverr`` until three ``pclk`` cycles after ``rst_n`` rises.

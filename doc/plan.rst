@@ -325,9 +325,12 @@ have none.
 The core reset is also synchronized into ``pclk``. While it is seen there, an
 APB access to a core register ends at once with ``apb_pslverr`` and clears any
 request that is waiting. The minimum lengths in ``interface.rst`` follow from
-these chains: ``rst_n`` must cover two ``pclk`` synchronizer cycles and one
-abort cycle (30 ns) with margin, and eight ``clk`` cycles cover the core's
-synchronizer, gating and reset stages.
+these chains. When both resets fall together, the APB side's request register
+is cleared at the fifth ``pclk`` edge (up to 50 ns) and the core sees it two
+``clk`` edges later, so ``rst_n`` lasts at least 60 ns. Eight ``clk`` cycles
+cover the core's synchronizer, hold and reset stages. A four-state run of the
+placed netlist with a 40 ns ``rst_n`` showed the core's access machine taking
+the request while it was still unknown, which set the longer minimum.
 
 Crossings between ``pclk`` and ``clk`` use a request and acknowledge pair, each
 through ``sync_2ff``, with the data held in the source register until the
