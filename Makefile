@@ -9,6 +9,7 @@ BUILD := build/$(TOP)
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include checks/checks.mk
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/config.mk flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl tools/tools.mk
