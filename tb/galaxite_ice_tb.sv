@@ -279,19 +279,22 @@ module galaxite_ice_tb;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0801;
 
   // Minimum reset lengths and the scrub after a core reset
-  localparam real CORE_RESET_NS = 40.0;
+  localparam real CORE_RESET_NS = 60.0;
+  localparam int CORE_RESET_CYCLES = 8;
   localparam real APB_RESET_NS = 40.0;
   localparam int SCRUB_CYCLES = 128;
 
-  // Edges after a reset input falls by which its ports must be idle: two
-  // synchronizer stages, then the cycle that clears the ready and valid registers
-  localparam int RESET_QUIET_EDGE = 4;
+  // Edge counts of both resets. Two synchronizer stages and the hold register
+  // take edges 1 to 3, the ready and valid registers fall at edge 4, so the
+  // first edge that can take no transfer is edge 5. On release the logic runs
+  // from edge 4 and the ports can rise from edge 5.
+  localparam int RESET_QUIET_EDGE = 5;
+  localparam int RELEASE_READY_EDGE = 5;
 
   localparam real PCLK_PERIOD_NS = 10.0;
   // The half picosecond keeps every pclk edge off the clk edges, which lie
   // on whole picoseconds, so that no crossing depends on event order
   localparam real PCLK_OFFSET_NS = 3.2175;
-  localparam int MAX_ERRORS = 5;
 
   // Ports
   logic clk;
@@ -368,6 +371,7 @@ module galaxite_ice_tb;
   real clk_period;
   real clk_low;
   real clk_high;
+  real core_reset_length;
   bench_random stimulus;
   bench_random ingress_random;
   bench_random egress_random;
@@ -376,6 +380,7 @@ module galaxite_ice_tb;
 
   // Bench state
   int errors;
+  int max_errors;
   bit checks_on;
   bit ingress_on;
   bit monitor_on;
@@ -444,7 +449,7 @@ module galaxite_ice_tb;
       return;
     errors++;
     $display("[%0.3f ns] ERROR %s", $realtime, message);
-    if (errors >= MAX_ERRORS && !finished) begin
+    if (errors >= max_errors && !finished) begin
       finished = 1;
       $display("BENCH FAIL: %0d errors", errors);
       $finish;
@@ -508,7 +513,7 @@ module galaxite_ice_tb;
 
   // Nor before the APB logic has left reset
   always @(negedge pclk)
-    if (checks_on && presetn && apb_release_edges >= 1 && apb_release_edges <= 3 && apb_pready !== 1'b0)
+    if (checks_on && presetn && apb_release_edges >= 1 && apb_release_edges < RELEASE_READY_EDGE && apb_pready !== 1'b0)
       fail($sformatf("apb_pready=%b after pclk edge %0d from the release of presetn", apb_pready, apb_release_edges));
 
   // Ingress driver. Words are offered at the falling edge, so a word whose
@@ -802,7 +807,11 @@ module galaxite_ice_tb;
 
   // APB master. One process runs every access, so that the tasks that ask
   // for one stay small. Signals change at the falling edge of pclk, or at
-  // the moment a reset is released, and never at a rising edge.
+  // the moment a reset is released, and never at a rising edge. The master
+  // is normally reset with the APB side and drops its access. With
+  // apb_keep_through_reset it stays outside that reset, so an access can
+  // start or wait while presetn is asserted and must be answered after it.
+  bit apb_keep_through_reset;
   bit apb_request;
   bit apb_request_write;
   logic [11:0] apb_request_address;
@@ -811,8 +820,10 @@ module galaxite_ice_tb;
   bit apb_reply_error;
   int apb_reply_waits;
   bit apb_reply_aborted;
+  bit apb_reply_after_reset;
 
   initial begin
+    bit seen_reset;
     apb_request = 0;
     forever begin
       wait (apb_request == 1);
@@ -820,7 +831,9 @@ module galaxite_ice_tb;
       apb_reply_error = 0;
       apb_reply_waits = 0;
       apb_reply_aborted = 0;
-      if (!presetn) begin
+      apb_reply_after_reset = 0;
+      seen_reset = !presetn;
+      if (!presetn && !apb_keep_through_reset) begin
         apb_reply_aborted = 1;
       end else begin
         apb_psel = 1'b1;
@@ -832,12 +845,15 @@ module galaxite_ice_tb;
         @(negedge pclk);
         apb_penable = 1'b1;
         forever begin
-          if (!presetn) begin
+          if (!presetn && !apb_keep_through_reset) begin
             apb_reply_aborted = 1;
             break;
           end
-          if (apb_pready === 1'b1)
+          seen_reset |= !presetn;
+          if (apb_pready === 1'b1) begin
+            apb_reply_after_reset = seen_reset && presetn;
             break;
+          end
           @(negedge pclk);
           apb_reply_waits++;
           if (apb_reply_waits > 200) begin
@@ -1136,8 +1152,10 @@ module galaxite_ice_tb;
     static task automatic pulse_apb_reset(input real length_ns);
       move_off_edges();
       presetn = 1'b0;
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+      if (!apb_keep_through_reset) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
       apb_reset_seen();
       #(length_ns);
       move_off_edges();
@@ -1157,22 +1175,28 @@ module galaxite_ice_tb;
       end
     endtask
 
-    // Power-on: both resets from time zero, outputs judged once they have acted
+    // Power-up: both resets from time zero
     static task automatic start_up();
       rst_n = 1'b0;
       presetn = 1'b0;
-      #60;
-      checks_on = 1;
-      #40;
-      pulse_release_both();
+      release_both(0.0);
       wait_scrub();
     endtask
 
-    static task automatic pulse_release_both();
+    // Both resets fell together at fall_time, as at power-up. Each is released
+    // at its own minimum length, so presetn goes first. Outputs are judged
+    // from the edge at which the APB port registers are cleared.
+    static task automatic release_both(input realtime fall_time);
+      while (apb_reset_edges < RESET_QUIET_EDGE - 1)
+        @(negedge pclk);
+      checks_on = 1;
+      if (fall_time + APB_RESET_NS > $realtime)
+        #(fall_time + APB_RESET_NS - $realtime);
       move_off_edges();
       presetn = 1'b1;
       apb_reset_seen();
-      #3.1;
+      if (fall_time + core_reset_length > $realtime)
+        #(fall_time + core_reset_length - $realtime);
       move_off_edges();
       rst_n = 1'b1;
       core_reset_seen();
@@ -1404,7 +1428,7 @@ module galaxite_ice_tb;
       check_sequence(5, "re-armed");
 
       // A core reset leaves every SA unarmed, keys kept
-      pulse_core_reset(CORE_RESET_NS, 1'b1);
+      pulse_core_reset(core_reset_length, 1'b1);
       wait_scrub();
       check_sa_maps("after core reset");
       read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after core reset");
@@ -1482,7 +1506,7 @@ module galaxite_ice_tb;
         rst_n = 1'b0;
         send_queue.delete();
         send(frame_builder::make(stimulus, "first after reset", 63, 1'b1, stimulus.bytes(32), 1'b0));
-        #(CORE_RESET_NS);
+        #(core_reset_length);
         move_off_edges();
         rst_n = 1'b1;
         core_reset_seen();
@@ -1516,37 +1540,76 @@ module galaxite_ice_tb;
       for (int i = 0; i < 30; i++)
         send(random_frame("during APB resets", i % 2, 0, 320, 60));
 
-      for (int round = 0; round < 6; round++) begin
+      // Each kind of access (a crossing read, a harmless command, a staging
+      // write) three ways: dropped by a master reset with the APB side, kept
+      // waiting by a master outside that reset, and started while presetn is
+      // asserted. A kept access must be answered once the APB side is out of
+      // reset, and normally, since no rule refuses it. Kept accesses meet the
+      // reset in their first cycle, so that a crossing is still waiting when
+      // the port stops answering.
+      for (int round = 0; round < 9; round++) begin
         logic [31:0] data;
         bit error;
+        int kind;
+        int mode;
+        int unsigned counted_before;
+        bit access_error;
+        bit aborted;
+        bit after_reset;
+        logic [31:0] access_data;
+        kind = round % 3;
+        mode = round / 3;
         write_key_stage({4{32'hA5A5_0000 | 32'(round)}});
         write_context_stage(32'h1111_0000 | 32'(round), 32'h2222_0000, 32'h3333_0000);
 
-        // An access cut by presetn: a crossing read, a harmless command or a
-        // staging write. Random numbers are drawn before the fork, whose
-        // branches start in an order that each simulator picks.
+        // Random numbers are drawn before the fork, whose branches start in
+        // an order that each simulator picks
         cycles = stimulus.range(0, 9);
         offset = stimulus.range(500, 9500) / 1000.0;
+        apb_keep_through_reset = mode != 0;
+        counted_before = frames_checked;
         fork
           begin
-            logic [31:0] unused;
             int waits;
-            bit aborted;
-            case (round % 3)
-              0: apb_access(1'b0, REG_FRAMES_IN, 32'h0, unused, error, waits, aborted);
-              1: apb_access(1'b1, REG_CMD, command_word(OP_DISARM, 20, 0), unused, error, waits, aborted);
-              default: apb_access(1'b1, REG_SPI_STAGE, 32'hDEAD_0000, unused, error, waits, aborted);
+            if (mode == 2) begin
+              wait (!presetn);
+              while (apb_reset_edges < RESET_QUIET_EDGE - 1 + cycles % 3)
+                @(negedge pclk);
+            end
+            case (kind)
+              0: apb_access(1'b0, REG_FRAMES_IN, 32'h0, access_data, access_error, waits, aborted);
+              1: apb_access(1'b1, REG_CMD, command_word(OP_DISARM, 20, 0), access_data, access_error, waits, aborted);
+              default: apb_access(1'b1, REG_SPI_STAGE, 32'hDEAD_0000, access_data, access_error, waits, aborted);
             endcase
+            after_reset = apb_reply_after_reset;
           end
           begin
-            repeat (cycles)
-              @(posedge pclk);
+            if (mode == 0)
+              repeat (cycles)
+                @(posedge pclk);
+            else if (mode == 1)
+              repeat (cycles % 2)
+                @(posedge pclk);
             #(offset);
-            pulse_apb_reset(APB_RESET_NS);
+            pulse_apb_reset(mode == 2 ? 2.0 * APB_RESET_NS : APB_RESET_NS);
           end
         join
+        apb_keep_through_reset = 0;
 
-        // First access right at the release goes to the core
+        if (mode != 0 && !aborted) begin
+          if (mode == 2 && !after_reset)
+            fail($sformatf("APB access %0d started in presetn ended before its release", kind));
+          if (after_reset && access_error)
+            fail($sformatf("APB access %0d waiting through presetn answered with pslverr", kind));
+          if (after_reset && !access_error && kind == 0
+              && (access_data < counted_before || access_data > model.frames_in))
+            fail($sformatf("FRAMES_IN read waiting through presetn gave %0d, outside %0d to %0d", access_data,
+                           counted_before, model.frames_in));
+          if (after_reset && !access_error && kind == 2)
+            stage_spi = 32'hDEAD_0000;
+        end
+
+        // After a dropped access this read starts at the release itself
         reg_read(REG_CTRL, data, error);
         if (error)
           fail("core read started at the release of presetn ended with pslverr");
@@ -1554,7 +1617,7 @@ module galaxite_ice_tb;
           fail($sformatf("CTRL reads %08x right after presetn", data));
         for (int i = 0; i < 4; i++)
           read_expect(REG_KEY_STAGE0 + 12'(4 * i), 32'h0, "KEY_STAGE after presetn");
-        read_expect(REG_SPI_STAGE, 32'h0, "SPI_STAGE after presetn");
+        read_expect(REG_SPI_STAGE, stage_spi, "SPI_STAGE after presetn");
         read_expect(REG_SALT_STAGE, 32'h0, "SALT_STAGE after presetn");
         read_expect(REG_SEQ_STAGE, 32'h0, "SEQ_STAGE after presetn");
         check_sa_maps("after presetn");
@@ -1577,9 +1640,7 @@ module galaxite_ice_tb;
       move_off_edges();
       rst_n = 1'b0;
       presetn = 1'b0;
-      #(CORE_RESET_NS);
-      checks_on = 1;
-      pulse_release_both();
+      release_both($realtime);
       wait_scrub();
       setup_sa(0, 32'h10);
       egress_ready_percent = 70;
@@ -1593,12 +1654,12 @@ module galaxite_ice_tb;
         repeat (stimulus.range(50, 500))
           clk_step();
         case (choice)
-          0: pulse_core_reset(CORE_RESET_NS, 1'b1);
+          0: pulse_core_reset(core_reset_length, 1'b1);
           1: pulse_apb_reset(APB_RESET_NS);
           default: begin
             offset = stimulus.range(0, 30000) / 1000.0;
             fork
-              pulse_core_reset(CORE_RESET_NS, 1'b0);
+              pulse_core_reset(core_reset_length, 1'b0);
               begin
                 #(offset);
                 pulse_apb_reset(APB_RESET_NS);
@@ -1639,7 +1700,7 @@ module galaxite_ice_tb;
             repeat (cycle)
               @(posedge pclk);
             #(offset);
-            pulse_core_reset(CORE_RESET_NS, 1'b0);
+            pulse_core_reset(core_reset_length, 1'b0);
           end
         join
         wait_scrub();
@@ -1654,7 +1715,7 @@ module galaxite_ice_tb;
       // Core accesses during a long core reset end at once with pslverr
       move_off_edges();
       rst_n = 1'b0;
-      #(CORE_RESET_NS);
+      #(core_reset_length);
       begin
         logic [31:0] data;
         bit error;
@@ -1960,6 +2021,7 @@ module galaxite_ice_tb;
     egress_hold = 0;
     resume_cut_frames = 0;
     apb_release_edges = 100;
+    apb_keep_through_reset = 0;
     clk_edge_time = 0.0;
     pclk_edge_time = 0.0;
     core_reset_edges = 0;
@@ -1996,11 +2058,16 @@ module galaxite_ice_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors))
+      max_errors = 5;
     clk_period = 0.909;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 0.909;
     clk_low = $floor(clk_period * 500.0 + 0.5) / 1000.0;
     clk_high = clk_period - clk_low;
+    core_reset_length = CORE_RESET_NS;
+    if (CORE_RESET_CYCLES * clk_period > core_reset_length)
+      core_reset_length = CORE_RESET_CYCLES * clk_period;
     stimulus = new(longint'(seed) * 1000 + 1);
     ingress_random = new(longint'(seed) * 1000 + 2);
     egress_random = new(longint'(seed) * 1000 + 3);
