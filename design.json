@@ -64,9 +64,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=mixed +seed=1",
+      "+test=close_match +seed=1",
+      "+test=seq_wrap +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=apb_reset +seed=1",
+      "+test=reset_pair +seed=1",
+      "+test=keys +seed=1",
+      "+test=config +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=limits +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1544,9 +1544,10 @@ module galaxite_ice_tb;
       // write) three ways: dropped by a master reset with the APB side, kept
       // waiting by a master outside that reset, and started while presetn is
       // asserted. A kept access must be answered once the APB side is out of
-      // reset, and normally, since no rule refuses it. Kept accesses meet the
-      // reset in their first cycle, so that a crossing is still waiting when
-      // the port stops answering.
+      // reset. The interface leaves open whether that answer refuses it, so
+      // only an answer without pslverr is held to the register's contents.
+      // Kept accesses meet the reset in their first cycle, so that a crossing
+      // is still waiting when the port stops answering.
       for (int round = 0; round < 9; round++) begin
         logic [31:0] data;
         bit error;
@@ -1599,8 +1600,6 @@ module galaxite_ice_tb;
         if (mode != 0 && !aborted) begin
           if (mode == 2 && !after_reset)
             fail($sformatf("APB access %0d started in presetn ended before its release", kind));
-          if (after_reset && access_error)
-            fail($sformatf("APB access %0d waiting through presetn answered with pslverr", kind));
           if (after_reset && !access_error && kind == 0
               && (access_data < counted_before || access_data > model.frames_in))
             fail($sformatf("FRAMES_IN read waiting through presetn gave %0d, outside %0d to %0d", access_data,
