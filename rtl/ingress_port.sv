@@ -3,6 +3,8 @@
 // four-word FIFO, and a frame stage takes words from it one half-word a cycle
 // for the compressor (full words for headers and clear frames). The last
 // payload half is held back until the next half shows whether it was the last.
+// The port looks at ingress_first only between frames: a word there without it
+// is taken and dropped before the FIFO, and inside a frame the flag is ignored.
 module ingress_port (
   input  logic                clk,
   input  logic                rst,
@@ -54,6 +56,8 @@ module ingress_port (
 
   // port registers
   logic        take;
+  logic        frame_open;
+  logic        frame_word;
   logic        port_valid;
   logic [63:0] port_data;
   logic [1:0]  port_keep;
@@ -63,21 +67,28 @@ module ingress_port (
   logic        port_clear_word;
 
   assign take = ingress_valid & ingress_ready;
+  assign frame_word = frame_open | ingress_first;
 
   always_ff @(posedge clk) begin
     port_data <= ingress_data;
     port_keep <= ingress_keep;
-    port_first <= ingress_first;
+    port_first <= ingress_first & ~frame_open;
     port_last <= ingress_last;
     port_sa_word <= ingress_sa;
     port_clear_word <= ingress_clear;
   end
 
+  // A word taken between frames without ingress_first never reaches the port
+  // register's valid, so the tail of a frame cut by a reset leaves no trace.
   always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
+      frame_open <= 1'b0;
     end else begin
-      port_valid <= take;
+      port_valid <= take & frame_word;
+      if (take) begin
+        frame_open <= frame_word & ~ingress_last;
+      end
     end
   end
 
@@ -85,7 +96,6 @@ module ingress_port (
   // the port register, so the ready path sees only valid, first and last.
   logic [1:0] port_count;
   logic       port_clear;
-  logic       port_active;
   logic       port_wait;
   logic [5:0] port_sa;
   logic       index_past_header;
@@ -96,19 +106,17 @@ module ingress_port (
 
   assign index_past_header = port_valid ? (~port_first & (port_count >= 2'd2)) : (port_count == 2'd3);
   assign clear_now = (port_valid & port_first) ? port_clear_word : port_clear;
-  assign payload_taken = take & ~ingress_first & ~ingress_last & index_past_header & ~clear_now;
-  assign port_wait_next = (port_wait & ~desc_push) | (take & ingress_last);
+  assign payload_taken = take & frame_open & ~ingress_last & index_past_header & ~clear_now;
+  assign port_wait_next = (port_wait & ~desc_push) | (take & frame_word & ingress_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_count <= '0;
       port_clear <= 1'b0;
-      port_active <= 1'b0;
       port_wait <= 1'b0;
     end else begin
       port_wait <= port_wait_next;
       if (port_valid) begin
-        port_active <= ~port_last;
         if (port_first) begin
           port_count <= 2'd1;
           port_clear <= port_clear_word;
@@ -182,7 +190,7 @@ module ingress_port (
     if (rst) begin
       frame_in <= 1'b0;
     end else begin
-      frame_in <= take & ingress_last;
+      frame_in <= take & frame_word & ingress_last;
     end
   end
 
@@ -476,7 +484,7 @@ module ingress_port (
   assign {desc_header, desc_clear, desc_len, desc_short, desc_crc_ok, desc_rx_crc, desc_raw_start, desc_raw_words} = pop_data;
 
   // busy tracking
-  assign busy_sa_valid = {queue_valid, (port_valid & port_first) | port_active | port_wait};
+  assign busy_sa_valid = {queue_valid, (port_valid & port_first) | frame_open | port_wait};
   assign busy_sa = {queue_sa, (port_valid & port_first) ? port_sa_word : port_sa};
 
 endmodule
