@@ -89,7 +89,10 @@ module apb_regs (
   logic [9:0]  apb_word;
   logic        is_pclk_reg;
   logic        is_core_reg;
+  logic        selected;
   logic        start;
+  logic        resumed;
+  logic        access_open;
   logic        waiting;
   logic        req;
   logic        ack_pclk;
@@ -163,8 +166,12 @@ module apb_regs (
     endcase
   end
 
-  // A new access starts in its setup phase
-  assign start = apb_psel && !apb_penable && !waiting && !apb_hold;
+  // An access is taken in its setup phase, or in its access phase when that
+  // began while this side was in reset. The one cycle with apb_pready high
+  // ends the access, so nothing is taken then.
+  assign selected = apb_psel && !waiting && !apb_pready && !apb_hold && !apb_rst;
+  assign start = selected && !access_open;
+  assign resumed = selected && access_open;
 
   // Response of this cycle
   always_comb begin
@@ -179,6 +186,9 @@ module apb_regs (
       respond = 1'b1;
       respond_error = 1'b1;
     end else if (waiting && core_rst_seen_in_pclk) begin
+      respond = 1'b1;
+      respond_error = 1'b1;
+    end else if (resumed) begin
       respond = 1'b1;
       respond_error = 1'b1;
     end else if (waiting && req && ack_pclk) begin
@@ -217,6 +227,18 @@ module apb_regs (
       held_word <= apb_word;
       held_write <= apb_pwrite;
       held_wdata <= apb_pwdata;
+    end
+  end
+
+  // An access taken and not yet answered. It has no reset, so that an access
+  // still selected through a reset of this side is answered with an error
+  // afterwards and is never sent to the core a second time. Any cycle with
+  // apb_psel low clears it.
+  always_ff @(posedge pclk) begin
+    if (!apb_psel || (respond && !apb_hold && !apb_rst)) begin
+      access_open <= 1'b0;
+    end else if (start) begin
+      access_open <= 1'b1;
     end
   end
 

@@ -1,5 +1,6 @@
 // Reset cases of the register crossing: presetn and rst_n land at every offset
-// of a command write, and each command must run at most once and no access may hang.
+// of a command write, also with a master that holds its access through
+// presetn, and each command must run at most once and no access may hang.
 `timescale 1ns / 1ps
 
 module apb_regs_tb;
@@ -194,6 +195,63 @@ module apb_regs_tb;
     apb_penable = 1'b0;
   endtask
 
+  // One access from a master outside the APB reset, whose setup phase starts
+  // six pclk edges in. presetn falls at reset_ns and lasts five pclk cycles,
+  // and the access waits through it. setup_edge is the edge of presetn at
+  // which the setup phase was sampled, 0 when presetn was high then.
+  int presetn_edges = 0;
+
+  always @(posedge pclk) begin
+    presetn_edges <= presetn ? 0 : presetn_edges + 1;
+  end
+
+  task automatic apb_access_held(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                                 input real reset_ns, output logic [31:0] rdata, output logic error,
+                                 output logic ended, output int setup_edge);
+    int cycles = 0;
+    ended = 1'b0;
+    @(posedge pclk);
+    #1;
+    fork
+      begin
+        #(reset_ns);
+        presetn = 1'b0;
+        repeat (5) @(posedge pclk);
+        #2;
+        presetn = 1'b1;
+      end
+      begin
+        repeat (6) @(posedge pclk);
+        #1;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = addr;
+        apb_pwdata = wdata;
+        @(posedge pclk);
+        setup_edge = presetn ? 0 : presetn_edges + 1;
+        #1;
+        apb_penable = 1'b1;
+        forever begin
+          @(posedge pclk);
+          if (apb_pready) begin
+            ended = 1'b1;
+            break;
+          end
+          cycles++;
+          if (cycles > 100 + int'((response_cycles + 20) * clk_half / 5.0)) begin
+            break;
+          end
+        end
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+    join
+  endtask
+
   task automatic check_alive(input string when);
     logic [31:0] rdata;
     logic error;
@@ -250,6 +308,42 @@ module apb_regs_tb;
         $display("APB FAIL: presetn at %0d ns ran the command %0d times", offset, commands_run - runs_before);
         errors++;
       end
+    end
+
+    // An access that waits through presetn, with the reset at every offset
+    // from before its setup phase to late in its crossing. It must end, run
+    // at most once, and run normally when its setup phase came after the
+    // APB side had stopped taking accesses (the fourth edge of presetn on).
+    response_cycles = 2;
+    for (int offset = 0; offset < 200; offset += 3) begin
+      int setup_edge;
+      logic write;
+      write = (offset % 2) == 0;
+      runs_before = commands_run;
+      apb_access_held(write, write ? 12'h104 : 12'h100, 32'h0000_0502, 2.0 + offset * 1.0,
+                      rdata, error, ended, setup_edge);
+      repeat (3) @(posedge pclk);
+      if (!ended) begin
+        $display("APB FAIL: %s held through presetn at %0d ns never ended (setup at presetn edge %0d)",
+                 write ? "command" : "CTRL read", offset + 2, setup_edge);
+        errors++;
+      end else if (write && commands_run - runs_before > 1) begin
+        $display("APB FAIL: command held through presetn at %0d ns ran %0d times", offset + 2,
+                 commands_run - runs_before);
+        errors++;
+      end else if (write && !error && commands_run - runs_before != 1) begin
+        $display("APB FAIL: command held through presetn at %0d ns ended without error but ran %0d times",
+                 offset + 2, commands_run - runs_before);
+        errors++;
+      end else if (!write && !error && rdata[15:0] !== ctrl_expected()) begin
+        $display("APB FAIL: CTRL read held through presetn at %0d ns gave %08h", offset + 2, rdata);
+        errors++;
+      end else if (setup_edge >= 4 && error) begin
+        $display("APB FAIL: %s with its setup at presetn edge %0d ended with pslverr",
+                 write ? "command" : "CTRL read", setup_edge);
+        errors++;
+      end
+      check_alive($sformatf("after an access held through presetn at %0d ns", offset + 2));
     end
 
     // rst_n at every offset of a key row write
