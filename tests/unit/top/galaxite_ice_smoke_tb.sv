@@ -155,6 +155,17 @@ module galaxite_ice_smoke_tb;
     end
   endtask
 
+  // Key rows 0 to 15 of the SA, fixed values
+  task automatic load_key();
+    for (int row = 0; row < 16; row++) begin
+      apb_write(12'h010, {4{8'(row)}});
+      apb_write(12'h014, {4{8'(row + 16)}});
+      apb_write(12'h018, {4{8'(row + 32)}});
+      apb_write(12'h01C, {4{8'(row + 48)}});
+      apb_write(12'h104, {12'd0, 4'(row), 2'd0, 6'(SA), 6'd0, 2'd0});
+    end
+  endtask
+
   // CRC-32 of IEEE 802.3, reflected
   function automatic logic [31:0] crc32(input byte unsigned bytes[$]);
     logic [31:0] crc = 32'hFFFF_FFFF;
@@ -276,14 +287,7 @@ module galaxite_ice_smoke_tb;
     apb_expect(12'h100, 32'h0000_0801, "CTRL");
     apb_write(12'h800, 32'd0, 1'b1);
 
-    // Key rows 0 to 15 of the SA, fixed values
-    for (int row = 0; row < 16; row++) begin
-      apb_write(12'h010, {4{8'(row)}});
-      apb_write(12'h014, {4{8'(row + 16)}});
-      apb_write(12'h018, {4{8'(row + 32)}});
-      apb_write(12'h01C, {4{8'(row + 48)}});
-      apb_write(12'h104, {12'd0, 4'(row), 2'd0, 6'(SA), 6'd0, 2'd0});
-    end
+    load_key();
 
     // Arm; a key row write on an armed SA is refused, so is op 3
     apb_write(12'h020, SPI);
@@ -413,10 +417,14 @@ module galaxite_ice_smoke_tb;
     apb_expect(12'h120, 32'd0, "SA_BUSY_LO");
 
     // Exhaustion: the last sequence number is sent, the next frame is dropped,
-    // and the interrupt follows IRQ_STATUS and IRQ_ENABLE
+    // and the interrupt follows IRQ_STATUS and IRQ_ENABLE. ARM consumed the
+    // key, so the SA is armed again only after a fresh one.
     apb_write(12'h110, 32'd1);
-    apb_write(12'h028, 32'hFFFF_FFFE);
     apb_write(12'h104, {18'd0, 6'(SA), 6'd0, 2'd2});
+    load_key();
+    apb_write(12'h020, SPI);
+    apb_write(12'h024, SALT);
+    apb_write(12'h028, 32'hFFFF_FFFE);
     apb_write(12'h104, {18'd0, 6'(SA), 6'd0, 2'd1});
     send_frame(payload, 1'b0, 6'(SA));
     wait_frames(5);

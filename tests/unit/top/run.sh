@@ -10,4 +10,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v \
   $files tests/unit/top/galaxite_ice_smoke_tb.sv > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 "$out/smoke" | tee "$out/run.log"
-tail -1 "$out/run.log" | grep -q "SMOKE PASS"
+grep -v "^- " "$out/run.log" | tail -1 | grep -qx "SMOKE PASS"
