@@ -566,7 +566,7 @@ Where requests meet
    * - A core access from APB while ``rst_n`` is asserted
      - Ends at once with ``apb_pslverr``; a request already sent to the core is withdrawn
    * - An APB access while ``presetn`` is asserted
-     - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls, so no access completes from then on. An access that is still waiting when the APB side leaves reset is answered then
+     - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls, so no access completes from then on. An access that is still waiting when the APB side leaves reset is answered then: with ``apb_pslverr`` if it had already been taken before the reset (it may have run once), and normally if the reset kept it from being taken
 
 Resets
 ------

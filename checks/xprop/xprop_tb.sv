@@ -7,7 +7,7 @@ module xprop_tb;
   localparam real CLK_HALF_NS = 0.4545;
   localparam real PCLK_HALF_NS = 5.0;
   localparam real PCLK_PHASE_NS = 3.3;
-  localparam real RST_N_LOW_NS = 40.0;
+  localparam real RST_N_LOW_NS = 60.0;
   localparam int RST_N_LOW_CYCLES = 8;
   localparam int PRESETN_LOW_CYCLES = 4;
   localparam int SCRUB_WAIT_CYCLES = 200;
