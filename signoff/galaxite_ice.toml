@@ -83,28 +83,70 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Power: bumps on a regular array over the M9 straps (written by flow/bumps.py)
-# Each fakeram_256x128 clock pin takes 2 x 1.345 pJ a cycle by its Liberty view, 2.96 mW at 1.1 GHz, so 0.04 mW
-# brings it to the floor of 3 mW. A fakeregfile_128x64 has two clock pins, 5.9 mW, over its floor of 2 mW.
+# Power: bumps on a regular array over the M9 straps (written by flow/bumps.py from the routed DEF of route-03)
+# The SRAMs' Liberty views already give more than the floors of 3 and 2 mW (route-02: 3.09 mW for each
+# fakeram_256x128, 6.06 mW for each fakeregfile_128x64, whose two clock pins take 2.96 mW each), so no
+# power.macro_mw is added.
 [power]
-macro_mw.fakeram_256x128 = 0.04
 sources.VDD = [
-    ["M9", 27.76, 21.27], ["M9", 27.76, 27.27], ["M9", 27.76, 33.27], ["M9", 27.76, 107.67],
-    ["M9", 27.76, 113.67], ["M9", 27.76, 119.67], ["M9", 70.96, 64.47], ["M9", 70.96, 70.47],
-    ["M9", 70.96, 76.47], ["M9", 70.96, 150.87], ["M9", 70.96, 156.87], ["M9", 70.96, 162.87],
-    ["M9", 114.16, 21.27], ["M9", 114.16, 27.27], ["M9", 114.16, 33.27], ["M9", 114.16, 107.67],
-    ["M9", 114.16, 113.67], ["M9", 114.16, 119.67], ["M9", 157.36, 64.47], ["M9", 157.36, 70.47],
-    ["M9", 157.36, 76.47], ["M9", 157.36, 150.87], ["M9", 157.36, 156.87], ["M9", 157.36, 162.87],
-    ["M9", 200.56, 107.67], ["M9", 200.56, 113.67], ["M9", 200.56, 119.67], ["M9", 243.76, 150.87],
-    ["M9", 243.76, 156.87], ["M9", 243.76, 162.87],
+    ["M9", 17.960, 10.47], ["M9", 17.960, 16.47], ["M9", 17.960, 22.47], ["M9", 17.960, 53.67],
+    ["M9", 17.960, 59.67], ["M9", 17.960, 65.67], ["M9", 17.960, 96.87], ["M9", 17.960, 102.87],
+    ["M9", 17.960, 108.87], ["M9", 17.960, 140.07], ["M9", 17.960, 146.07], ["M9", 17.960, 152.07],
+    ["M9", 39.560, 32.07], ["M9", 39.560, 38.07], ["M9", 39.560, 44.07], ["M9", 39.560, 75.27],
+    ["M9", 39.560, 81.27], ["M9", 39.560, 87.27], ["M9", 39.560, 118.47], ["M9", 39.560, 124.47],
+    ["M9", 39.560, 130.47], ["M9", 39.560, 161.67], ["M9", 39.560, 167.67], ["M9", 39.560, 173.67],
+    ["M9", 61.160, 10.47], ["M9", 61.160, 16.47], ["M9", 61.160, 22.47], ["M9", 61.160, 53.67],
+    ["M9", 61.160, 59.67], ["M9", 61.160, 65.67], ["M9", 61.160, 96.87], ["M9", 61.160, 102.87],
+    ["M9", 61.160, 108.87], ["M9", 61.160, 140.07], ["M9", 61.160, 146.07], ["M9", 61.160, 152.07],
+    ["M9", 82.760, 32.07], ["M9", 82.760, 38.07], ["M9", 82.760, 44.07], ["M9", 82.760, 75.27],
+    ["M9", 82.760, 81.27], ["M9", 82.760, 87.27], ["M9", 82.760, 118.47], ["M9", 82.760, 124.47],
+    ["M9", 82.760, 130.47], ["M9", 82.760, 161.67], ["M9", 82.760, 167.67], ["M9", 82.760, 173.67],
+    ["M9", 104.360, 10.47], ["M9", 104.360, 16.47], ["M9", 104.360, 22.47], ["M9", 104.360, 53.67],
+    ["M9", 104.360, 59.67], ["M9", 104.360, 65.67], ["M9", 104.360, 96.87], ["M9", 104.360, 102.87],
+    ["M9", 104.360, 108.87], ["M9", 104.360, 140.07], ["M9", 104.360, 146.07], ["M9", 104.360, 152.07],
+    ["M9", 125.960, 32.07], ["M9", 125.960, 38.07], ["M9", 125.960, 44.07], ["M9", 125.960, 75.27],
+    ["M9", 125.960, 81.27], ["M9", 125.960, 87.27], ["M9", 125.960, 118.47], ["M9", 125.960, 124.47],
+    ["M9", 125.960, 130.47], ["M9", 125.960, 161.67], ["M9", 125.960, 167.67], ["M9", 125.960, 173.67],
+    ["M9", 147.560, 10.47], ["M9", 147.560, 16.47], ["M9", 147.560, 22.47], ["M9", 147.560, 53.67],
+    ["M9", 147.560, 59.67], ["M9", 147.560, 65.67], ["M9", 147.560, 96.87], ["M9", 147.560, 102.87],
+    ["M9", 147.560, 108.87], ["M9", 147.560, 140.07], ["M9", 147.560, 146.07], ["M9", 147.560, 152.07],
+    ["M9", 169.160, 118.47], ["M9", 169.160, 124.47], ["M9", 169.160, 130.47], ["M9", 169.160, 161.67],
+    ["M9", 169.160, 167.67], ["M9", 169.160, 173.67], ["M9", 190.760, 96.87], ["M9", 190.760, 102.87],
+    ["M9", 190.760, 108.87], ["M9", 190.760, 140.07], ["M9", 190.760, 146.07], ["M9", 190.760, 152.07],
+    ["M9", 212.360, 118.47], ["M9", 212.360, 124.47], ["M9", 212.360, 130.47], ["M9", 212.360, 161.67],
+    ["M9", 212.360, 167.67], ["M9", 212.360, 173.67], ["M9", 233.960, 96.87], ["M9", 233.960, 102.87],
+    ["M9", 233.960, 108.87], ["M9", 233.960, 140.07], ["M9", 233.960, 146.07], ["M9", 233.960, 152.07],
+    ["M9", 255.560, 118.47], ["M9", 255.560, 124.47], ["M9", 255.560, 130.47], ["M9", 255.560, 161.67],
+    ["M9", 255.560, 167.67], ["M9", 255.560, 173.67],
 ]
 sources.VSS = [
-    ["M9", 25.76, 64.47], ["M9", 25.76, 70.47], ["M9", 25.76, 76.47], ["M9", 25.76, 150.87],
-    ["M9", 25.76, 156.87], ["M9", 25.76, 162.87], ["M9", 68.96, 21.27], ["M9", 68.96, 27.27],
-    ["M9", 68.96, 33.27], ["M9", 68.96, 107.67], ["M9", 68.96, 113.67], ["M9", 68.96, 119.67],
-    ["M9", 112.16, 64.47], ["M9", 112.16, 70.47], ["M9", 112.16, 76.47], ["M9", 112.16, 150.87],
-    ["M9", 112.16, 156.87], ["M9", 112.16, 162.87], ["M9", 155.36, 21.27], ["M9", 155.36, 27.27],
-    ["M9", 155.36, 33.27], ["M9", 155.36, 107.67], ["M9", 155.36, 113.67], ["M9", 155.36, 119.67],
-    ["M9", 198.56, 150.87], ["M9", 198.56, 156.87], ["M9", 198.56, 162.87], ["M9", 241.76, 107.67],
-    ["M9", 241.76, 113.67], ["M9", 241.76, 119.67],
+    ["M9", 14.960, 32.07], ["M9", 14.960, 38.07], ["M9", 14.960, 44.07], ["M9", 14.960, 75.27],
+    ["M9", 14.960, 81.27], ["M9", 14.960, 87.27], ["M9", 14.960, 118.47], ["M9", 14.960, 124.47],
+    ["M9", 14.960, 130.47], ["M9", 14.960, 161.67], ["M9", 14.960, 167.67], ["M9", 14.960, 173.67],
+    ["M9", 36.560, 10.47], ["M9", 36.560, 16.47], ["M9", 36.560, 22.47], ["M9", 36.560, 53.67],
+    ["M9", 36.560, 59.67], ["M9", 36.560, 65.67], ["M9", 36.560, 96.87], ["M9", 36.560, 102.87],
+    ["M9", 36.560, 108.87], ["M9", 36.560, 140.07], ["M9", 36.560, 146.07], ["M9", 36.560, 152.07],
+    ["M9", 58.160, 32.07], ["M9", 58.160, 38.07], ["M9", 58.160, 44.07], ["M9", 58.160, 75.27],
+    ["M9", 58.160, 81.27], ["M9", 58.160, 87.27], ["M9", 58.160, 118.47], ["M9", 58.160, 124.47],
+    ["M9", 58.160, 130.47], ["M9", 58.160, 161.67], ["M9", 58.160, 167.67], ["M9", 58.160, 173.67],
+    ["M9", 79.760, 10.47], ["M9", 79.760, 16.47], ["M9", 79.760, 22.47], ["M9", 79.760, 53.67],
+    ["M9", 79.760, 59.67], ["M9", 79.760, 65.67], ["M9", 79.760, 96.87], ["M9", 79.760, 102.87],
+    ["M9", 79.760, 108.87], ["M9", 79.760, 140.07], ["M9", 79.760, 146.07], ["M9", 79.760, 152.07],
+    ["M9", 101.360, 32.07], ["M9", 101.360, 38.07], ["M9", 101.360, 44.07], ["M9", 101.360, 75.27],
+    ["M9", 101.360, 81.27], ["M9", 101.360, 87.27], ["M9", 101.360, 118.47], ["M9", 101.360, 124.47],
+    ["M9", 101.360, 130.47], ["M9", 101.360, 161.67], ["M9", 101.360, 167.67], ["M9", 101.360, 173.67],
+    ["M9", 122.960, 10.47], ["M9", 122.960, 16.47], ["M9", 122.960, 22.47], ["M9", 122.960, 53.67],
+    ["M9", 122.960, 59.67], ["M9", 122.960, 65.67], ["M9", 122.960, 96.87], ["M9", 122.960, 102.87],
+    ["M9", 122.960, 108.87], ["M9", 122.960, 140.07], ["M9", 122.960, 146.07], ["M9", 122.960, 152.07],
+    ["M9", 144.560, 32.07], ["M9", 144.560, 38.07], ["M9", 144.560, 44.07], ["M9", 144.560, 75.27],
+    ["M9", 144.560, 81.27], ["M9", 144.560, 87.27], ["M9", 144.560, 118.47], ["M9", 144.560, 124.47],
+    ["M9", 144.560, 130.47], ["M9", 144.560, 161.67], ["M9", 144.560, 167.67], ["M9", 144.560, 173.67],
+    ["M9", 166.160, 96.87], ["M9", 166.160, 102.87], ["M9", 166.160, 108.87], ["M9", 166.160, 140.07],
+    ["M9", 166.160, 146.07], ["M9", 166.160, 152.07], ["M9", 187.760, 118.47], ["M9", 187.760, 124.47],
+    ["M9", 187.760, 130.47], ["M9", 187.760, 161.67], ["M9", 187.760, 167.67], ["M9", 187.760, 173.67],
+    ["M9", 209.360, 96.87], ["M9", 209.360, 102.87], ["M9", 209.360, 108.87], ["M9", 209.360, 140.07],
+    ["M9", 209.360, 146.07], ["M9", 209.360, 152.07], ["M9", 230.960, 118.47], ["M9", 230.960, 124.47],
+    ["M9", 230.960, 130.47], ["M9", 230.960, 161.67], ["M9", 230.960, 167.67], ["M9", 230.960, 173.67],
+    ["M9", 252.560, 96.87], ["M9", 252.560, 102.87], ["M9", 252.560, 108.87], ["M9", 252.560, 140.07],
+    ["M9", 252.560, 146.07], ["M9", 252.560, 152.07],
 ]
