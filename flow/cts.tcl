@@ -62,9 +62,10 @@ while {[llength $queue]} {
     }
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed from a tap of the tree within 30 um, so that the tree nets take only a short wire and one buffer's input. The first tap is the one whose arrival at FF lies
-# the offset and 15 ps of buffer and wire ahead of the mean; a second and third round correct by what each
-# branch missed.
+# Each SRAM gets a buffer of its own beside its clock pins, fed from a tap of the tree within 30 um, or 60 um
+# where no tap so near lies within 8 ps of the aim, so that the tree nets take only a short wire and one
+# buffer's input. The first tap is the one whose arrival at FF lies the offset and 35 ps of branch (wire, buffer
+# and the macros' 25 fF clock pins) ahead of the mean; a second round corrects by what each branch missed.
 proc time_taps {} {
     set ::timed_taps {}
     foreach tap $::taps {
@@ -78,11 +79,10 @@ proc time_taps {} {
 }
 time_taps
 
-# The tap within 30 um (or twice that where none lies so near) closest in time to the target
 proc nearest_tap {target px py} {
     set best ""
     set best_cost 1e18
-    for {set reach 30.0} {$best eq ""} {set reach [expr {2 * $reach}]} {
+    foreach reach {30.0 60.0} {
         foreach tap $::timed_taps {
             lassign $tap at x y net
             set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
@@ -90,6 +90,7 @@ proc nearest_tap {target px py} {
             set cost [expr {abs($at - $target) + 0.1 * $distance}]
             if {$cost < $best_cost} { set best_cost $cost; set best $tap }
         }
+        if {$best ne "" && abs([lindex $best 0] - $target) < 8} break
     }
     return $best
 }
@@ -101,7 +102,7 @@ set branches {}
 dict for {name pins} $sram_clocks {
     set macro [$block findInst $name]
     lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found px py
-    set tap [nearest_tap [expr {$aim - 15}] $px $py]
+    set tap [nearest_tap [expr {$aim - 35}] $px $py]
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$count"]
     set branch [odb::dbNet_create $block "sram_clock_$count"]
     $branch setSigType CLOCK
