@@ -19,3 +19,7 @@ SIM := poppy
 EQUIV := eqcheck
 EQUIV_WALL_S := 1200
 equiv_run = tools/equiv.sh $(1) $(2) $(TOP) $(THREADS) $(EQUIV_WALL_S) "$(RTL_FILES)"
+
+# Cells of each unit, from a synthesis that keeps the units apart
+unit_cells_run = env UNIT_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	$(SYNTH) tools/unit_cells.tcl > $(1)/unit_cells.log 2>&1 || (tail -20 $(1)/unit_cells.log; exit 1)
