@@ -121,3 +121,11 @@ unit:
 ci: function unit ci-flow
 
 .PHONY: function unit ci
+
+# Cell count and area of each unit of the plan
+unit-cells:
+	mkdir -p build/unit_cells
+	$(call unit_cells_run,build/unit_cells)
+	python3 flow/unit_table.py build/unit_cells/units.v
+
+.PHONY: unit-cells

@@ -74,47 +74,47 @@ Units
    * - Unit
      - Job
      - Macros
-     - Cells (estimate)
+     - Cells
    * - ``ingress_port``
      - Stream slice, CRC-32 check, header queue
      -
-     - 3,500
+     - 5,200
    * - ``lz_compressor``
      - Four ``lz_lane``, ``lz_table``, ``lz_window`` per lane, ``lz_advance``, ``lz_encoder``, ``length_monitor``
      - 12 two-port 128x64
-     - 14,000
+     - 12,700
    * - ``payload_buffer``
      - Raw and compressed rings of 16-byte words over two macros each
      - 4 single-port 256x128
-     - 1,500
+     - 550
    * - ``esp_framer``
      - Frame assembly, keystream XOR, trailer, tag, CRC-32, egress slice
      -
-     - 6,000
+     - 6,600
    * - ``aes_ring``
      - Four ``aes_round_unit``, counter scheduler, ``key_store``
      - 4 single-port 256x128
-     - 17,000
+     - 17,500
    * - ``ghash``
      - 128 x 32 digit-serial multiply into a 128-bit accumulator
      -
-     - 6,000
+     - 9,200
    * - ``sa_context``
      - SPI, salt, sequence number and state for 64 SAs in clock-gated registers
      -
-     - 9,000
+     - 14,900
    * - ``apb_regs``
      - APB slave, staging, counters, crossings into ``clk``
      -
-     - 2,500
+     - 3,500
 
-The sum is about 60,000 cells before scan and repair, above the 46,000 of the
-statement of work. The hash lane count is four in this revision. A flag byte
-covers eight positions, exactly two windows of four, which keeps the encoder's
-grouping fixed. Three lanes give the same format but a group that straddles
-windows, and 3.3 GB/s against 4.4. The first synthesis replaces these estimates
-with counted cells (``runs/``), and the lane count is weighed against them
-there.
+The counts come from a synthesis that keeps the units apart (``runs/synth-01.rst``), about 70,700
+cells and 9,900 um2 of standard cells before the scan swap. The statement of work planned about
+46,000 cells. The plan's own estimates had already reached 50,000 to 58,000, and the SA table
+(14,900 cells for 64 entries and their read selects) and GHASH (9,200 for the 128 x 32 product) came
+out larger still. Three hash lanes would save only about 2,500 cells and take the rate to 3.3 GB/s,
+so the lane count stays at four and the planned size is corrected to this table. A flag byte
+covers eight positions, exactly two windows of four, which keeps the encoder's grouping fixed.
 
 Wrappers hide every special cell: ``sram_2p_128x64`` (fakeregfile_128x64),
 ``sram_sp_256x128`` (fakeram_256x128), ``sync_2ff`` and ``reset_sync``. Clock
