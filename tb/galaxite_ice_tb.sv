@@ -291,6 +291,10 @@ module galaxite_ice_tb;
   localparam int RESET_QUIET_EDGE = 5;
   localparam int RELEASE_READY_EDGE = 5;
 
+  // The pclk copy of the core reset is seen by the third pclk edge, and a
+  // waiting core access then ends at once, so it completes by the fifth
+  localparam int CORE_ABORT_EDGE = 5;
+
   localparam real PCLK_PERIOD_NS = 10.0;
   // The half picosecond keeps every pclk edge off the clk edges, which lie
   // on whole picoseconds, so that no crossing depends on event order
@@ -395,6 +399,8 @@ module galaxite_ice_tb;
   int core_reset_edges;
   int apb_reset_edges;
   int core_epoch;
+  realtime core_fall_time;
+  int pclk_edges_since_core_fall;
   int cycles_since_release;
 
   // Shadow of what software wrote
@@ -492,8 +498,14 @@ module galaxite_ice_tb;
     apb_release_edges = presetn ? apb_release_edges + 1 : 0;
   end
 
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     core_epoch++;
+    core_fall_time = $realtime;
+    pclk_edges_since_core_fall = 0;
+  end
+
+  always @(posedge pclk)
+    pclk_edges_since_core_fall++;
 
   // Outputs change only at their own clock's rising edge, reset or not
   always @(ingress_ready or egress_valid or egress_data or egress_keep or egress_first or egress_last or egress_error)
@@ -513,7 +525,8 @@ module galaxite_ice_tb;
 
   // Nor before the APB logic has left reset
   always @(negedge pclk)
-    if (checks_on && presetn && apb_release_edges >= 1 && apb_release_edges < RELEASE_READY_EDGE && apb_pready !== 1'b0)
+    if (checks_on && !test_mode && presetn && apb_release_edges >= 1 && apb_release_edges < RELEASE_READY_EDGE
+        && apb_pready !== 1'b0)
       fail($sformatf("apb_pready=%b after pclk edge %0d from the release of presetn", apb_pready, apb_release_edges));
 
   // Ingress driver. Words are offered at the falling edge, so a word whose
@@ -821,6 +834,7 @@ module galaxite_ice_tb;
   int apb_reply_waits;
   bit apb_reply_aborted;
   bit apb_reply_after_reset;
+  int apb_reply_core_edges;
 
   initial begin
     bit seen_reset;
@@ -867,11 +881,13 @@ module galaxite_ice_tb;
           apb_reply_error = apb_pslverr === 1'b1;
           @(posedge pclk);
           @(negedge pclk);
+          apb_reply_core_edges = pclk_edges_since_core_fall;
         end
         apb_psel = 1'b0;
         apb_penable = 1'b0;
         apb_pwrite = apb_random.chance(50);
         apb_paddr = 12'(apb_random.next());
+        apb_pwdata = apb_random.next();
       end
       apb_request = 0;
     end
@@ -1083,6 +1099,17 @@ module galaxite_ice_tb;
       reg_read(REG_SA_BUSY_HI, busy_high, error);
       if ({busy_high, busy_low} != 0)
         fail($sformatf("%s: SA_BUSY %08x_%08x with no frame in flight", where, busy_high, busy_low));
+    endtask
+
+    // While frames of some SAs are in flight, no other SA reads busy
+    static task automatic check_busy_within(input logic [63:0] allowed, input string where);
+      logic [31:0] busy_low;
+      logic [31:0] busy_high;
+      bit error;
+      reg_read(REG_SA_BUSY_LO, busy_low, error);
+      reg_read(REG_SA_BUSY_HI, busy_high, error);
+      if (({busy_high, busy_low} & ~allowed) != 0)
+        fail($sformatf("%s: SA_BUSY %08x_%08x, only %016x may be busy", where, busy_high, busy_low, allowed));
     endtask
 
     static task automatic wait_sa_idle(input int sa);
@@ -1691,9 +1718,16 @@ module galaxite_ice_tb;
             bit error;
             int waits;
             bit aborted;
+            realtime started;
+            started = $realtime;
             apb_access(1'b1, REG_CMD, command_word(OP_ARM, 3, 0), unused, error, waits, aborted);
             if (aborted)
               fail("ARM aborted without presetn");
+            else if (rst_n && core_fall_time > started)
+              fail($sformatf("ARM met by a core reset %0d cycles in ended only after the release", cycle));
+            else if (core_fall_time > started && apb_reply_core_edges > CORE_ABORT_EDGE)
+              fail($sformatf("ARM met by a core reset %0d cycles in ended at pclk edge %0d of the reset", cycle,
+                             apb_reply_core_edges));
           end
           begin
             repeat (cycle)
@@ -1709,6 +1743,46 @@ module galaxite_ice_tb;
         setup_sa(3, 32'h77);
         check_sa_maps("ARM after the crossing");
         run_command(OP_DISARM, 3, 0, 0);
+      end
+
+      // A core access that is waiting when the pclk copy of the core reset is
+      // seen ends no later than one whose setup phase starts then, since both
+      // end at once. The setup edge steps through the first five pclk edges.
+      begin
+        int first_refused;
+        int finished_at[6];
+        first_refused = 0;
+        for (int setup = 1; setup <= 5; setup++) begin
+          logic [31:0] data;
+          bit error;
+          int waits;
+          bit aborted;
+          realtime fall_time;
+          move_off_edges();
+          rst_n = 1'b0;
+          fall_time = $realtime;
+          if (setup > 1) begin
+            repeat (setup - 1)
+              @(posedge pclk);
+            @(negedge pclk);
+          end
+          apb_access(1'b0, REG_STATUS, 32'h0, data, error, waits, aborted);
+          finished_at[setup] = apb_reply_core_edges;
+          if (first_refused == 0 && error && waits == 0 && apb_reply_core_edges == setup + 1)
+            first_refused = setup;
+          if (fall_time + core_reset_length > $realtime)
+            #(fall_time + core_reset_length - $realtime);
+          move_off_edges();
+          rst_n = 1'b1;
+          core_reset_seen();
+          wait_scrub();
+        end
+        if (first_refused == 0)
+          fail("no core access started in the first five pclk edges of a core reset ended at once");
+        for (int setup = 1; setup < first_refused; setup++)
+          if (finished_at[setup] > first_refused + 1)
+            fail($sformatf("core access set up at pclk edge %0d of a core reset ended at edge %0d, after one set up at edge %0d",
+                           setup, finished_at[setup], first_refused));
       end
 
       // Core accesses during a long core reset end at once with pslverr
@@ -1758,8 +1832,12 @@ module galaxite_ice_tb;
       wait_idle("four keys");
 
       // New key for SA 1 while the other SAs carry traffic
-      for (int i = 0; i < 12; i++)
-        send(data_frame("other SAs during rekey", (i % 3 == 0) ? 0 : (i % 3 == 1) ? 2 : 3, random_length(64, 512), 1'b1));
+      for (int i = 0; i < 24; i++)
+        send(data_frame("other SAs during rekey", (i % 3 == 0) ? 0 : (i % 3 == 1) ? 2 : 3, random_length(64, 2048), 1'b1));
+      for (int i = 0; i < 6; i++)
+        check_busy_within(64'hF, "SAs 0 to 3 carry traffic");
+      setup_sa(21, 32'h0000_2100);
+      check_busy_within(64'hF, "SA 21 armed during traffic");
       run_command(OP_DISARM, 1, 0, 0);
       send(data_frame("disarmed", 1, 64, 1'b1));
       send(data_frame("disarmed", 1, 32, 1'b0));
@@ -1883,10 +1961,11 @@ module galaxite_ice_tb;
       read_expect(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE readback");
       write_ok(REG_IRQ_ENABLE, 32'h0);
 
-      // SAs in both halves of the maps
+      // SAs in both halves of the maps, one with most sequence bits set
       setup_sa(2, 32'h0000_0020);
       setup_sa(40, 32'h7FFF_0000);
-      check_sa_maps("two SAs armed");
+      setup_sa(62, 32'h3FFF_FFC0);
+      check_sa_maps("three SAs armed");
       run_command(OP_RESERVED, 2, 0, 0);
       egress_ready_percent = 90;
 
@@ -1900,12 +1979,13 @@ module galaxite_ice_tb;
         endcase
         read_expect(REG_CTRL, {16'h0, 8'(ctrl_margin), 7'h0, ctrl_compress}, "CTRL readback");
         for (int i = 0; i < 4; i++)
-          send(data_frame($sformatf("CTRL setting %0d", setting), (i % 2 == 0) ? 2 : 40, random_length(16, 600),
-                          i != 3));
+          send(data_frame($sformatf("CTRL setting %0d", setting), (i == 3) ? 62 : (i % 2 == 0) ? 2 : 40,
+                          random_length(16, 600), i != 3));
         wait_idle("CTRL setting");
       end
       check_counters("config");
-      check_sequence(2, "config");
+      foreach (model.seq[sa])
+        check_sequence(sa, "config");
       check_sequence(40, "config");
     endtask
 
@@ -1933,6 +2013,52 @@ module galaxite_ice_tb;
       egress_hold = 0;
       wait_idle("egress stopped");
       check_counters("backpressure");
+    endtask
+
+    // Capture in test mode with scan_en low: each reset input drives its
+    // domain directly, so the release edge counts of func do not apply, and
+    // the block must work as in func
+    static task automatic test_test_mode();
+      test_mode = 1'b1;
+      start_up();
+      read_expect(REG_ID, ID_VALUE, "ID in test mode");
+      write_context_stage(32'h7E57_0001, 32'h0BAD_0001, 32'h0000_0010);
+      read_expect(REG_SALT_STAGE, stage_salt, "SALT_STAGE in test mode");
+      read_expect(REG_CTRL, CTRL_RESET, "CTRL in test mode");
+      setup_sa(0, 32'h0000_0010);
+      setup_sa(33, 32'h0100_0000);
+      egress_ready_percent = 80;
+      ingress_gap_percent = 10;
+      for (int i = 0; i < 8; i++)
+        send(random_frame("test mode", (i % 2 == 0) ? 0 : 33, 0, 400, 50));
+      wait_idle("test mode");
+      check_counters("test mode");
+
+      // Each reset alone in mid-traffic, then traffic again
+      for (int i = 0; i < 8; i++)
+        send(random_frame("test mode, cut by the core reset", (i % 2 == 0) ? 0 : 33, 0, 400, 50));
+      repeat (stimulus.range(100, 600))
+        clk_step();
+      move_off_edges();
+      rst_n = 1'b0;
+      send_queue.delete();
+      #(core_reset_length);
+      move_off_edges();
+      rst_n = 1'b1;
+      core_reset_seen();
+      access_after_core_reset();
+      wait_scrub();
+      check_sa_maps("test mode, after the core reset");
+      check_counters("test mode, after the core reset");
+      pulse_apb_reset(APB_RESET_NS);
+      read_expect(REG_SEQ_STAGE, 32'h0, "SEQ_STAGE in test mode after presetn");
+      read_expect(REG_ID, ID_VALUE, "ID in test mode after presetn");
+      setup_sa(0, 32'h0000_0100);
+      for (int i = 0; i < 4; i++)
+        send(random_frame("test mode, after both resets", 0, 0, 400, 50));
+      wait_idle("test mode, after both resets");
+      check_counters("test mode, after both resets");
+      check_sequence(0, "test mode");
     endtask
 
     static task automatic test_limits();
@@ -2026,6 +2152,8 @@ module galaxite_ice_tb;
     core_reset_edges = 0;
     apb_reset_edges = 0;
     core_epoch = 0;
+    core_fall_time = 0.0;
+    pclk_edges_since_core_fall = 0;
     cycles_since_release = 0;
     in_frame = null;
     in_word = 0;
@@ -2104,6 +2232,7 @@ module galaxite_ice_tb;
       "config": bench_sequence::test_config();
       "backpressure": bench_sequence::test_backpressure();
       "limits": bench_sequence::test_limits();
+      "test_mode": bench_sequence::test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (send_queue.size() != 0 || expected_frames.size() != 0)

@@ -19,7 +19,7 @@ trap 'rm -f "$list"' EXIT
         echo "$file"
     done
 } > "$list"
-runs=${*:-"workload mixed close_match seq_wrap core_reset apb_reset reset_pair keys config backpressure limits"}
+runs=${*:-"workload mixed close_match seq_wrap core_reset apb_reset reset_pair keys config backpressure limits test_mode"}
 failed=""
 for run in $runs; do
     log=$(mktemp)
