@@ -76,7 +76,8 @@
       "+test=keys +seed=1",
       "+test=config +seed=1",
       "+test=backpressure +seed=1",
-      "+test=limits +seed=1"
+      "+test=limits +seed=1",
+      "+test=test_mode +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,7 +10,7 @@ B0_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 A0_SOURCES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
 	print(" ".join(d["files"] + d["inc"] + b["files"] + b["inc"] + b["data"] + [d["model"]]))' $(DESIGN_JSON))
 
-.PHONY: b0-src b0-synth b0-floorplan b0-place b0-cts b0-route b0-gds b0-signoff b0-check-frozen b0-check-frozen-bad
+.PHONY: b0-src b0-synth b0-unit-cells b0-floorplan b0-place b0-cts b0-route b0-gds b0-signoff b0-check-floorplan b0-check-frozen b0-check-frozen-bad
 
 define b0_inputs_rule
 $(B0_BUILD)/$(1).inputs: $(2) FORCE
@@ -42,6 +42,14 @@ $(B0_BUILD)/synth.v: private RTL_FILES = $(B0_RTL_FILES)
 $(B0_BUILD)/synth.v: $(B0_BUILD)/synth.inputs
 	rm -rf $(B0_BUILD)/synth && mkdir -p $(B0_BUILD)/synth
 	$(call synth_run,$(B0_BUILD)/synth,$(B0_BUILD)/synth.v)
+
+# Cells of each unit, as A0's unit-cells target counts them
+b0-unit-cells: private THREADS := $(B0_THREADS)
+b0-unit-cells: private RTL_FILES = $(B0_RTL_FILES)
+b0-unit-cells: $(B0_SRC)/applied
+	mkdir -p $(B0_BUILD)/unit_cells
+	$(call unit_cells_run,$(B0_BUILD)/unit_cells)
+	python3 flow/unit_table.py $(B0_BUILD)/unit_cells/units.v
 
 # Floorplan: A0's die, rows, tracks, pins, macros, taps and power grid from its floorplan DEF, then B0's netlist
 # and the scan swap. Nothing of the floorplan is computed again.
@@ -76,6 +84,12 @@ b0-gds: $(B0_BUILD)/final.gds
 $(B0_BUILD)/final.gds: $(B0_BUILD)/gds.inputs
 	$(PYTHON) flow/gds.py $(B0_BUILD)/final.def $(B0_BUILD)/final.gds > $(B0_BUILD)/gds.log 2>&1 || (tail -5 $(B0_BUILD)/gds.log; exit 1)
 	@tail -1 $(B0_BUILD)/gds.log
+
+# A0's floorplan and scan checks on B0's placed DEF
+b0-check-floorplan: $(B0_BUILD)/place.odb
+	env CHECK_DEF=$(B0_BUILD)/place.def openroad -no_init -exit flow/check_floorplan.tcl > $(B0_BUILD)/check_floorplan.log 2>&1 \
+		|| (tail -20 $(B0_BUILD)/check_floorplan.log; exit 1)
+	@grep '^check' $(B0_BUILD)/check_floorplan.log
 
 # Macros, rows and power grid of a B0 DEF against A0's routed DEF (B0_CHECK_STAGE=place or final)
 B0_CHECK_STAGE ?= final

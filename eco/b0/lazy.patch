@@ -11,7 +11,7 @@
    input  logic        rst_n,
 --- a/tb/galaxite_ice_tb.sv
 +++ b/tb/galaxite_ice_tb.sv
-@@ -2071,7 +2071,7 @@
+@@ -2199,7 +2199,7 @@
      ingress_random = new(longint'(seed) * 1000 + 2);
      egress_random = new(longint'(seed) * 1000 + 3);
      apb_random = new(longint'(seed) * 1000 + 4);

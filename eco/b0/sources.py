@@ -31,8 +31,9 @@ for key, b0_files in listed(b0).items():
 for key in ("top", "clocks", "reset", "more_resets", "macros", "platform", "spec", "flow"):
     if a0.get(key) != b0.get(key):
         problems.append(f"{key}: {b0_path} differs from {a0_path}")
-if a0["bench"]["top"] != b0["bench"]["top"]:
-    problems.append(f"bench top: {b0_path} differs from {a0_path}")
+for key in ("top", "seconds", "plusargs"):
+    if a0["bench"].get(key) != b0["bench"].get(key):
+        problems.append(f"bench {key}: {b0_path} differs from {a0_path}")
 if problems:
     sys.exit("sources: " + "\n  ".join(problems))
 
