@@ -416,13 +416,27 @@ module esp_framer (
   assign offset_ahead = unit_offset + 13'd4;
   assign text_last_use = text_needed & ((unit_lane == 2'd3) | ~offset_ahead[12]);
   assign next_header = back_compressed ? NEXT_COMPRESSED : NEXT_RAW;
-  assign key_unit = ks_block[ks_read_index][127 - 32 * unit_lane -: 32];
+
+  // 32-bit lane of the current block, as a select of constant slices
+  always_comb begin
+    case (unit_lane)
+      2'd0: key_unit = ks_block[ks_read_index][127:96];
+      2'd1: key_unit = ks_block[ks_read_index][95:64];
+      2'd2: key_unit = ks_block[ks_read_index][63:32];
+      default: key_unit = ks_block[ks_read_index][31:0];
+    endcase
+  end
 
   // Bytes past the payload are the trailer: pad bytes 1, 2, 3, the pad length
   // and the next header.
   always_comb begin
     logic [31:0] text_unit;
-    text_unit = text_current[127 - 32 * unit_lane -: 32];
+    case (unit_lane)
+      2'd0: text_unit = text_current[127:96];
+      2'd1: text_unit = text_current[95:64];
+      2'd2: text_unit = text_current[63:32];
+      default: text_unit = text_current[31:0];
+    endcase
     for (int index = 0; index < 4; index++) begin
       logic [12:0] position;
       logic [2:0]  trailer_index;
@@ -509,8 +523,13 @@ module esp_framer (
     if (ks_take & (ks_state == KS_STREAM)) begin
       ks_block[ks_write_index] <= ks_data;
     end
-    if (unit_go) begin
-      ks_block[ks_read_index][127 - 32 * unit_lane -: 32] <= cipher_unit;
+    // The ciphertext lane replaces the keystream lane that made it. The store
+    // is written as constant slices because a variable part-select into a
+    // memory word was read wrongly by the mutation tool's front end.
+    for (int lane = 0; lane < 4; lane++) begin
+      if (unit_go && unit_lane == 2'(lane)) begin
+        ks_block[ks_read_index][127 - 32 * lane -: 32] <= cipher_unit;
+      end
     end
   end
 
