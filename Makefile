@@ -109,7 +109,7 @@ clean:
 	rm -rf $(BUILD)
 
 # Function checks: lock, design description, the testbench on the RTL and mutants
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff_function
 
