@@ -15,6 +15,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global route
 global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Port budgets count from the mean arrival, which follows the wires: the SDC is read again on each new set.
+proc read_again {} {
+    read_constraints constraints/func.sdc
+    set_propagated_clock [all_clocks]
+}
+read_again
 puts "timing: global route, before repair: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 # Repair on global-route wires: setup at SS, then hold at SS and FF with RVT buffers only
@@ -35,14 +42,27 @@ write_db $build/groute.odb
 # Detailed route
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Markers the route left, mostly at the two-port macros' pin edges
+# Markers the route left
 set markers [finish_route]
 puts "route: $markers markers left"
+
+# ECO on extracted wires: the misses that estimates hid are repaired, routed and extracted again, the hold
+# margin kept as before.
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_again
+puts "timing: routed, before the ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+bound_slvt $slvt_limit
+set markers [finish_route]
+puts "route: $markers markers left after the ECO"
 
 # Fill
 filler_placement $fill_masters
 global_connect
 check_placement
+set markers [finish_route]
+puts "route: $markers markers left after fill"
 
 # Antennas: ASAP7's technology LEF has no rules, so a count of zero is expected.
 set antenna_violations [check_antennas -report_file $build/antenna.rpt]
@@ -52,15 +72,14 @@ lassign [slvt_share] slvt total
 puts [format "slvt: %.1f%% of %d cells" [expr {100.0 * $slvt / $total}] $total]
 report_zones
 
+# The database and DEF are written before the last extraction, which drops the router's patches.
 write_db $build/route.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-# Routed timing on extracted wires, or on global-route estimates where shorts stop the extraction
-if {[catch {extract_parasitics -ext_model_file $extraction_rules} message]} {
-    puts "timing: no extraction ($message), estimates from the global route"
-    estimate_parasitics -global_routing
-}
+# Routed timing on extracted wires
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_again
 report_clock_skew -digits 1
 source flow/report_timing.tcl
 puts "timing: routed hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, both corners"
