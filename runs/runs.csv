@@ -6,3 +6,4 @@ place-04,place,276x184,17.8,0.0,-7.6,0.0996,,12024,45.8,RTL of the day; all floo
 place-05,place,276x184,36.0,0.0,-10.5,,,12829,48.8,RTL as it stood uncommitted in the work tree; 82249 cells; zone check fails at 56.3%; SLVT 23.9% after repair
 route-01,signoff,276x184,2.9,0.0,-2.3,0,22,12330,,clock gates inferred; 22 router markers at the unturned two-port macros' pins; testbench workload failing then; signoff_a0_01
 route-02,signoff,276x184,7.9,0.0,6.7,0,0,12464,48.4,26 checks pass; IR drop 8.4% (VDD) and 6.7% (VSS) in the two-port cluster; mutant run fails on the RTL as Yosys reads it; signoff_a0_02
+route-03,signoff,276x184,20.0,0.0,-7.9,0,0,12333,,IR drop 2.2% after wider M8/M9 and a 21.6 um bump array; scan_in[0] hold miss at FF; apb_penable unread in the RTL; signoff_a0_03
