@@ -14,7 +14,7 @@ include checks/checks.mk
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/config.mk flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds signoff ci-flow equiv early check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: all synth floorplan place cts route gds signoff ci-flow equiv early check-floorplan check-floorplan-bad picture picture-routed clean FORCE
 all: place
 
 # Input lists
@@ -104,6 +104,12 @@ picture: $(BUILD)/place.odb
 	env PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(BUILD)/place.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/place.png -resize 1100x -colors 32 doc/layout_placed.png
+
+# Picture of the routed design
+picture-routed: $(BUILD)/final.gds
+	env PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
+	convert $(BUILD)/final.png -resize 1000x -colors 24 doc/layout.png
 
 clean:
 	rm -rf $(BUILD)
