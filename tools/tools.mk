@@ -10,7 +10,8 @@ synth_run = env SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_NETLIST=$(2) SYNTH_THREADS
 
 # Place and route
 PNR := laypnr
-pnr_run = env BUILD_DIR=$(BUILD) $(PNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+PNR_STEPS := tools/pnr_steps.tcl
+pnr_run = env BUILD_DIR=$(BUILD) PNR_STEPS=$(PNR_STEPS) $(PNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 
 # Simulation
 SIM := poppy

@@ -1,0 +1,20 @@
+# laypnr's versions of the steps in flow/steps.tcl
+# Its tree builder spends skew on timing unless -max_skew bounds it.
+proc build_clock_trees {} {
+    clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers -max_skew $::clock_max_skew \
+        -max_sink_slew $::clock_sink_slew -no_inverters
+}
+
+proc mend_routes {} {
+    return [finish_route]
+}
+
+# extract_parasitics hands its result to the timer only with -for_timing.
+proc time_extracted {} {
+    extract_parasitics -ext_model_file $::extraction_rules -for_timing
+}
+
+proc repair_extracted {} {
+    repair_routed_timing -hold_margin $::hold_margin -extract_args [list -ext_model_file $::extraction_rules] \
+        -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+}
