@@ -12,7 +12,7 @@ include tools/tools.mk
 include checks/checks.mk
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-FLOW_COMMON := flow/config.mk flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl tools/tools.mk
+FLOW_COMMON := flow/config.mk flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl flow/steps.tcl $(PNR_STEPS) tools/tools.mk
 
 .PHONY: all synth floorplan place cts route gds signoff ci-flow equiv early check-floorplan check-floorplan-bad picture picture-routed clean FORCE
 all: place

@@ -7,6 +7,7 @@ read_constraints constraints/func.sdc
 source flow/query.tcl
 source flow/outline.tcl
 source flow/slvt.tcl
+source flow/steps.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -24,8 +25,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength [concat {*}[dict values $sram_clocks]]] clock pins of [dict size $sram_clocks] SRAMs taken off the clock net"
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -max_sink_slew $clock_sink_slew -no_inverters
+build_clock_trees
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

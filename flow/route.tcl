@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 source flow/query.tcl
 source flow/outline.tcl
 source flow/slvt.tcl
+source flow/steps.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -43,25 +44,24 @@ write_db $build/groute.odb
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Markers the route left
-set markers [finish_route]
+set markers [mend_routes]
 puts "route: $markers markers left"
 
 # ECO on extracted wires: the misses that estimates hid are repaired, routed and extracted again, the hold
 # margin kept as before.
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+time_extracted
 read_again
 puts "timing: routed, before the ECO: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+repair_extracted
 bound_slvt $slvt_limit
-set markers [finish_route]
+set markers [mend_routes]
 puts "route: $markers markers left after the ECO"
 
 # Fill
 filler_placement $fill_masters
 global_connect
 check_placement
-set markers [finish_route]
+set markers [mend_routes]
 puts "route: $markers markers left after fill"
 
 # Antennas: ASAP7's technology LEF has no rules, so a count of zero is expected.
@@ -78,7 +78,7 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # Routed timing on extracted wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+time_extracted
 read_again
 report_clock_skew -digits 1
 source flow/report_timing.tcl

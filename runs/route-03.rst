@@ -41,5 +41,5 @@ tap the tree up to 60 um away. The sign-off run (``build/signoff_a0_03``, 32 min
 The hold miss is a port path. The routing stage had read the SDC before any wire was estimated, so the
 reference pin of the port budgets came from a tree without wires, and its last timing report still
 used the global route's estimates. The stage now reads the SDC again on each new set of wires and ends
-with a timing ECO on extracted wires (``repair_routed_timing``). ``apb_penable`` became unread with the
+with a timing ECO on extracted wires, which routes its changes and extracts again. ``apb_penable`` became unread with the
 RTL of that day, which takes an access in its access phase without looking at ``apb_penable``.
