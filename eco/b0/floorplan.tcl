@@ -9,8 +9,8 @@ source flow/query.tcl
 source flow/outline.tcl
 
 # A0's floorplan without its netlist
-# The copy keeps every section but the nets, and of the components only the placed ones: macros and taps. A0's
-# unplaced cells would otherwise land on B0's cells of the same generated names.
+# The copy keeps every section but the nets, and of the components only the placed ones: macros and taps. B0's
+# netlist reuses A0's generated names for other cells and nets, so A0's cells and nets must stay out.
 set a0_def $::env(A0_FLOORPLAN_DEF)
 set floorplan_def $build/a0_floorplan.def
 set source [open $a0_def]
