@@ -71,6 +71,15 @@ at B0 and 244 ps at A0, since repair sized it up. The decision rows come from a 
 paths into ``lz_advance``'s registers on the placed and routed databases, as the flow's timing report
 gives only the loop through ``carry``.
 
+A second placement of both, after A0's floorplan and scripts changed at 21:34 (B0 at commit 02bdb40,
+through placement only), turned the order round::
+
+    A0  timing: setup WNS 16.3 ps, TNS 0.0 ps   decision loop 402.1 ps   decision to carry[2]  89.3 ps
+    B0  timing: setup WNS 24.6 ps, TNS 0.0 ps   decision loop 327.9 ps   decision to carry[1]  93.4 ps
+
+So the 20 ps between A0's and B0's decision paths is the spread of placement and repair, and not the
+term that B0 adds. A0's 89.3 ps in this run is 2 ps under the plan's 10%.
+
 Frozen floorplan
 ----------------
 
