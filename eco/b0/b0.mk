@@ -29,7 +29,7 @@ $(eval $(call b0_inputs_rule,src,$(B0_SRC_INPUTS)))
 b0-src: $(B0_SRC)/applied
 $(B0_SRC)/applied: $(B0_BUILD)/src.inputs
 	python3 eco/b0/sources.py $(DESIGN_JSON) $(B0_DESIGN_JSON) $(B0_SRC)
-	patch -p1 --no-backup-if-mismatch -d $(B0_SRC) < eco/b0/lazy.patch
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(B0_SRC) < eco/b0/lazy.patch
 	touch $@
 $(B0_SRC)/%: $(B0_SRC)/applied ;
 
