@@ -41,12 +41,12 @@ First review
      - A0 sized to 50% on synthesized area left B0 at 54.35% before repair
      - Critical
      - The outline is fixed at RTL freeze from A0's routed area, so A0 rounds to 50% and B0's estimate to 54% or less
-     - Open: the utilization script on A0's routed database at freeze
+     - Open: the routed A0 reads 48.6% by the plan's definition (``route-04``), and the two-port cluster's zone is already at 55.4%, so the outline has not been shrunk to round to 50%
    * - R5
      - Unwritten table banks gave X into the decision, and a reset in mid-frame left entries that came back within 32 frames
      - Major
      - The banks are scrubbed empty in 128 cycles after every core reset release, with ``ingress_ready`` low
-     - ``core_reset`` (64 frames compared after a mid-frame reset), and the four-state run after reset (open)
+     - ``core_reset`` (64 frames compared after a mid-frame reset), and the four-state run after reset (``make xprop``)
    * - R6
      - With synchronous resets and registered ready, a reset arriving mid-cycle let a port complete one more transfer
      - Critical
@@ -71,12 +71,12 @@ First review
      - The grid assumed 48 mW of macros, while the macros' Liberty charges 53 to 71 mW for twelve busy two-port macros
      - Major
      - Macro power from sign-off's workload figure, with the specification's 3 mW and 2 mW as a floor
-     - Open: sign-off's power and IR on the workload
+     - Sign-off's power and IR on the workload: 127 mW with the SRAMs at 97.6 mW, and 8.4% drop on the first grid (``route-02``), 2.2% after wider M8 and M9 straps and a 21.6 um bump array (``route-03``, ``route-04``)
    * - R11
      - The decision loop as first drawn held about 27 gate levels against about 20 that fit, and FF hold at the SRAMs was near -2 ps
      - Major
      - Work for every possible advance moved a cycle earlier, B0's comparison registered in the lanes
-     - Placed timing of the decision loop with its 10% reserve (``runs/``); SRAM input hold at FF open
+     - Decision loop slack at placement 349 ps against the 91 ps reserve (``place-04``), B0's 93 ps against A0's 89 ps in one placement (``b0-route-01``); hold at FF, SRAM inputs included, +12.4 ps at sign-off (``route-04``)
 
 Second review
 -------------
