@@ -76,7 +76,7 @@ First review
      - The decision loop as first drawn held about 27 gate levels against about 20 that fit, and FF hold at the SRAMs was near -2 ps
      - Major
      - Work for every possible advance moved a cycle earlier, B0's comparison registered in the lanes
-     - Decision loop slack at placement 349 ps against the 91 ps reserve (``place-04``), B0's 93 ps against A0's 89 ps in one placement (``b0-route-01``); hold at FF, SRAM inputs included, +12.4 ps at sign-off (``route-04``)
+     - The loop through the carry has over 330 ps of slack; the decision path from the lanes' registers to the carry has 244 ps at A0 and 260 ps at B0 after routing, against the 91 ps reserve, though one placement left A0 at 89 ps before repair (``b0-route-01``); hold at FF, SRAM inputs included, +12.4 ps at sign-off (``route-04``)
 
 Second review
 -------------
