@@ -75,6 +75,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "ingress_keep[1]"]
 reason = "APB addresses are byte addresses whose bits 1:0 are ignored, and ingress_keep is 11 on every word but the last, where 10 and 11 are its only values, so its bit 1 is always set"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave takes an access in its setup or its access phase alike and ends it with apb_pready, so an access whose setup fell in the APB side's reset is still answered; the phase flag carries nothing that it needs"
+
 # Static configuration pin
 [[crossing]]
 scheme = "static"
