@@ -7,10 +7,14 @@ built as an ECO on A0's floorplan: ``eco/b0/lazy.patch`` is applied to a copy of
 macros, taps and power grid) under B0's netlist before the scan swap. Placement, the clock tree and
 routing are A0's scripts on B0's databases. The make targets are in ``eco/b0/b0.mk``.
 
-This run took A0's databases as they stood (floorplan of 20:51, routed DEF of 20:52, both from the
-flow at commit d19007f), at 4 threads. The route stage ran the route script as it stood uncommitted in
-the work tree, with its ECO on extracted wires. A0's routed DEF came from the script before that ECO,
-so the routed rows of the table below are not like for like.
+B0 was placed three times at 4 threads, each time on A0's floorplan DEF of 20:51 or 21:34, which
+hold the same floorplan. The first placement (21:01) was on the RTL of commit 3ad30d9. The second
+(21:26), on the RTL with the framer change of fe3d3a5, went on through the clock tree, routing and
+sign-off. Its route stage ran the route script as it stood uncommitted in the work tree, with its ECO
+on extracted wires. The third (22:17, commit 02bdb40) repeated the second exactly, and its tree and
+route (22:45) ran the committed scripts of 920f53f. The table sets each B0 run beside the A0 run of
+the same scripts (A0's place of 20:51 and its route of 20:52 before the routed ECO, its place of 21:34
+and route of 21:38 with it).
 
 Size and timing
 ---------------
@@ -19,8 +23,8 @@ Size and timing
    :header-rows: 1
 
    * - Figure
-     - A0
-     - B0
+     - A0, place 20:51, route 20:52
+     - B0, place 21:01, route 21:29
    * - Synthesized cells, flat (incl. 20 macros)
      - 70,753
      - 70,435
@@ -55,6 +59,8 @@ Size and timing
      - +244.0 ps
      - +259.9 ps
 
+The routed rows of B0 come from the second placement, whose placed figures follow below.
+
 B0 adds about 120 cells and 4 registers to the compressor, 0.2% of the design, where the plan expects
 about 4,000 cells. The RTL already carries the lanes' stage that holds the neighbour's length and the
 distance at A0, and B0 adds only a 5-bit comparison per lane (``defer``) and one more term in each
@@ -71,14 +77,17 @@ at B0 and 244 ps at A0, since repair sized it up. The decision rows come from a 
 paths into ``lz_advance``'s registers on the placed and routed databases, as the flow's timing report
 gives only the loop through ``carry``.
 
-A second placement of both, after A0's floorplan and scripts changed at 21:34 (B0 at commit 02bdb40,
-through placement only), turned the order round::
+The second placement turned the order round::
 
-    A0  timing: setup WNS 16.3 ps, TNS 0.0 ps   decision loop 402.1 ps   decision to carry[2]  89.3 ps
-    B0  timing: setup WNS 24.6 ps, TNS 0.0 ps   decision loop 327.9 ps   decision to carry[1]  93.4 ps
+    A0 (21:34)  timing: setup WNS 16.3 ps, TNS 0.0 ps   decision loop 402.1 ps   decision to carry[2]  89.3 ps
+    B0 (21:26)  timing: setup WNS 24.6 ps, TNS 0.0 ps   decision loop 327.9 ps   decision to carry[1]  93.4 ps
+    A0 (21:34)  check utilization  46.0% (12088 um2 of cells in 26269 um2)
+    B0 (21:26)  check utilization  45.9% (12065 um2 of cells in 26269 um2)
 
 So the 20 ps between A0's and B0's decision paths is the spread of placement and repair, and not the
-term that B0 adds. A0's 89.3 ps in this run is 2 ps under the plan's 10%.
+term that B0 adds. A0's 89.3 ps in this run is 2 ps under the plan's 10%. With the routed ECO in both,
+A0's route of 21:38 ended at setup +5.3 ps, hold +13.6 ps and 96,419 cells, and B0's route of 22:45 at
+setup +6.0 ps, hold +12.7 ps and 96,818 cells, with the loop through ``carry`` at 397.3 and 336.4 ps.
 
 Frozen floorplan
 ----------------
@@ -133,14 +142,16 @@ sign-off run (``build/signoff_a0_03``, on the same A0 routed DEF)::
      - 2.18%, 127.7 mW
 
 The frozen check kept A0's pins, pin order and outline, with 12,355 cells added, 8,360 removed and
-75,907 moved. ``apb_penable`` is unread in A0's run too, so that miss lies in the APB RTL and not in
+75,907 moved. ``apb_penable`` was unread in A0's run too, so that miss lay in the APB RTL and not in
 B0. The hold miss is the same kind as A0's (0.4 ps at ``scan_in[0]``): a scan input with no input
 delay into the first flop of its chain. The record check needs a ``--record`` run of B0, a second
 whole sign-off run, which was not made.
 
-The placed cell count (88,273) is 4,000 over A0's. After the clock tree the two differed by 291
-cells (91,465 and 91,174 with taps), and the rest came in B0's route stage, whose script as it stood
-in the work tree repairs on extracted wires. A0's routed DEF predates that repair. The utilization by the plan's rule
+The placed cell count (88,273) is 4,000 over A0's in ``signoff_a0_03``, whose routed DEF predates
+the routed ECO. A0's later run with that ECO (``signoff_a0_05``, routed DEF of 21:38, SIGNOFF PASS)
+counted 87,642. Since then A0's configuration allows ``apb_penable`` unread, and B0's follows it.
+
+The utilization by the plan's rule
 (taps in, fill out) was 48.9% for B0 and 47.9% for A0, read from ``flow/check_floorplan.tcl`` on the
 routed DEFs, which then stopped at its routing-layer check (an OpenROAD wire method that it calls is
 missing). On those DEFs its zone check reported 55.4% and 55.8% for B0's two-port cluster and
