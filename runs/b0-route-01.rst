@@ -11,8 +11,9 @@ B0 was placed three times at 4 threads, each time on A0's floorplan DEF of 20:51
 hold the same floorplan. The first placement (21:01) was on the RTL of commit 3ad30d9. The second
 (21:26), on the RTL with the framer change of fe3d3a5, went on through the clock tree, routing and
 sign-off. Its route stage ran the route script as it stood uncommitted in the work tree, with its ECO
-on extracted wires. The third (22:17, commit 02bdb40) repeated the second exactly, and its tree and
-route (22:45) ran the committed scripts of 920f53f. The table sets each B0 run beside the A0 run of
+on extracted wires. The third (22:17, commit 02bdb40) repeated the second, as far as the clock tree
+stage shows (the same figures to 0.1 ps after the tree), and its tree and route (22:45) ran the
+committed scripts of 920f53f. The table sets each B0 run beside the A0 run of
 the same scripts (A0's place of 20:51 and its route of 20:52 before the routed ECO, its place of 21:34
 and route of 21:38 with it).
 
