@@ -135,3 +135,6 @@ unit-cells:
 	python3 flow/unit_table.py build/unit_cells/units.v
 
 .PHONY: unit-cells
+
+# B0, the lazy-matching revision, built in A0's floorplan
+include eco/b0/b0.mk

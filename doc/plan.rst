@@ -207,7 +207,11 @@ the next carry. A window is decided every cycle, so the window base always
 advances by four and the loop that has to close in one cycle holds only the
 carry. The table read and insert addresses are set a cycle earlier and do not
 wait on the decision. B0's neighbour comparison is registered in the lanes'
-stage, so it adds one select level to the decision and about 4,000 cells.
+stage, so it adds one term to each position's match flag ahead of the parse.
+The earlier plan counted about 4,000 cells for it, but A0 already registers
+each lane's length in that stage, so B0 adds a 5-bit comparison a lane, about
+120 cells and 4 registers (``runs/b0-route-01.rst``), and its routed
+utilization in A0's outline is 48.9%.
 
 Each lane has a 2 KB copy of the frame in two two-port macros, even and odd
 8-byte words, so any unaligned 8 bytes take one read of each. The four copies
