@@ -77,5 +77,5 @@ At FF, 18 of the 20 SRAM clock branches lead the registers' mean by 18 to 64 ps 
 to 64 ps, the two-port macros about 35, the key macros 18 to 29). The branches of the lane 0 and lane 1
 odd windows, on the north row of the two-port cluster, lead by -19.4 and +7.2 ps, because no tap of the
 tree near them arrives early enough; hold into those macros is met by buffers. On the routed database
-the two-port cluster zone holds 55.4% (51.7% placed), over the 55% limit. Both stand in
+the two-port cluster zone holds 55.4% (52.1% placed), over the 55% limit. Both stand in
 ``signoff/pending``.
