@@ -9,3 +9,4 @@ route-02,signoff,276x184,7.9,0.0,6.7,0,0,12464,48.4,26 checks pass; IR drop 8.4%
 route-03,signoff,276x184,20.0,0.0,-7.9,0,0,12333,,IR drop 2.2% after wider M8/M9 and a 21.6 um bump array; scan_in[0] hold miss at FF; apb_penable unread in the RTL; signoff_a0_03
 route-04,signoff,276x184,11.9,0.0,12.4,0,0,12502,48.6,timing ECO on extracted wires; 27 checks pass; apb_penable unread in the RTL; SLVT 15.7%; IR 2.2%; 127.1 mW; signoff_a0_04
 route-05,signoff,276x184,11.9,0.0,12.4,0,0,12502,48.6,route-04 database rebuilt byte for byte; SIGNOFF PASS (28 checks); signoff_a0_05
+checks-01,checks,276x184,,,,,,,,own checks on route-04: scan shift and four-state reset pass; clock check fails on 12 SRAM branch buffer pins over 60 ps at TT and on shift mode
