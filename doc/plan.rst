@@ -418,6 +418,15 @@ through M7, and M5 straps cross every macro's M4 supply pins. The IR limit is 3%
 per rail, with 3 mW for each 256x128 macro and 2 mW for each 128x64 macro as
 the floor of each macro's power.
 
+The macros' own views give more than that floor. Each two-port macro charges
+about 2.7 pJ a cycle on each of its two clock pins, 6.06 mW at 1.1 GHz, so the
+twelve in the north-west corner draw 73 mW, and each 256x128 macro 3.09 mW. The
+workload's power is 127 mW at TT, of which the SRAMs take 98 mW and the clock
+tree 12 mW (``runs/route-04.rst``). A first grid with 1.6 um M8 and M9 straps
+every 21.6 um and bumps on a 43.2 um array dropped 8.4% in that corner. With the
+straps at their widest, 2 um every 10.8 um, and bumps on a 21.6 um array, VDD
+and VSS alternating, the worst drop is 2.2% (15.3 mV), inside the 3% limit.
+
 Verification
 ------------
 
