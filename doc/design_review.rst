@@ -150,3 +150,66 @@ Second review
      - Minor
      - The limit is stated for the data field: 2,084 bytes encrypted, 2,112 clear
      - ``mixed`` (largest clear and encrypted frames)
+
+Third review
+------------
+
+The plan was reviewed a third time, the same way, after the changes that the
+runs forced: the S-box split between the round unit's stages, clock gates
+inferred by synthesis, the reset edges and the 60 ns core reset, ingress framing,
+the corrected size, the power grid and the fresh-key rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan let a block that only passes a unit skip stage B's map and MixColumns but not stage A's ShiftRows and inversion, which would corrupt it
+     - Major
+     - Text: such a block skips the whole round; H does not enter the ring
+     - The ring's unit bench (FIPS 197 C.3, GCM test case 14 through ring and GHASH) and every bench run's byte comparison
+   * - T2
+     - Issue into every free slot bunches eight blocks into eight cycles after idle, and a plain four-cycle spacing gives 4.5 cycles a block
+     - Major
+     - Text: the issue rule that gives gaps of 4, 5, 4, 5, 4, 5, 4 and 1 a turn
+     - Ring unit bench: four 130-block jobs in 2,081 cycles; ``workload`` at 4,349 MB/s
+   * - T3
+     - A four-entry output queue with no stop into the ring would lose blocks while the MAC holds ``egress_ready`` low
+     - Major
+     - Text: the ring stops when a leaving block would meet a full queue
+     - ``backpressure`` and ``mixed`` (random egress back-pressure)
+   * - T4
+     - Inferred clock gates could keep the gated-clock race in netlist simulation
+     - Major
+     - None needed: sign-off's gate-level runs of the synthesized and routed netlists pass the bench with the 2,070 inferred gates
+     - ``gatesim`` in ``route-05``
+   * - T5
+     - B0's lane 3 needs the next window's lane 0, which the lanes' stage does not have yet
+     - Major
+     - Text: the comparison has a stage of its own and the decision waits one window
+     - B0's bench runs against the lazy model (``b0-route-01``), and the model's hand-worked deferral vectors
+   * - T6
+     - The 2.2% drop rests on bumps 21.6 um apart; at 43.2 um the same straps would drop about 4.3% by scaling
+     - Major
+     - The integration notes ask for that pitch over the block; the drop at the chip's real bump pitch is open
+     - Open
+   * - T7
+     - With ``pclk`` starting 30 ns after both resets fall, a 60 ns ``rst_n`` ends before the APB side's request is cleared
+     - Major
+     - Text: the power-up times count from the moment both clocks run
+     - Open: the bench starts both clocks before the resets
+   * - T8
+     - After ``presetn``, an access taken before the reset could not be told from a new one without a flag that survives the reset
+     - Minor
+     - Text: the flag needs no reset and is cleared with ``apb_psel`` low
+     - ``apb_reset``, ``reset_pair`` and the APB unit bench (67 reset offsets)
+   * - T9
+     - After a complete key, a partial rewrite of rows 0 to 7 left the SA fresh, so ``ARM`` would take a mixed key
+     - Minor
+     - Open: any accepted ``KEY_ROW`` other than the next row in order must clear freshness; not changed in the frozen RTL
+     - Open

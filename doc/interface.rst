@@ -515,8 +515,9 @@ Commands
      - Nothing
 
 An SA's key is fresh once ``KEY_ROW`` has written its rows 0 to 15 in that
-order, with no other ``KEY_ROW`` between them, and stays fresh until the next
-``ARM`` or core reset. ``ARM`` consumes it. A core reset, an exhaustion or a
+order, with no other accepted ``KEY_ROW`` between them, and stays fresh until
+the next ``ARM`` or core reset. A refused ``KEY_ROW`` does not count, an accepted
+one of another SA breaks the order, and row 0 starts it again. ``ARM`` consumes it. A core reset, an exhaustion or a
 ``DISARM`` can therefore be followed only by a new key, never by a sequence
 number restarted under the old one, which would repeat a GCM nonce.
 
@@ -566,7 +567,7 @@ Where requests meet
    * - A core access from APB while ``rst_n`` is asserted
      - Ends at once with ``apb_pslverr``; a request already sent to the core is withdrawn
    * - An APB access while ``presetn`` is asserted
-     - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls, so no access completes from then on. An access that is still waiting when the APB side leaves reset is answered then: with ``apb_pslverr`` if it had already been taken before the reset (it may have run once), and normally if the reset kept it from being taken
+     - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls, so no access completes from then on. An access that is still waiting when the APB side leaves reset is answered then: with ``apb_pslverr`` if it had already been taken before the reset (it may have run once), and normally if the reset kept it from being taken. The APB side keeps the flag that tells the two apart through ``presetn``, since it needs no reset: it is set when an access is taken and cleared in any cycle with ``apb_psel`` low
 
 Resets
 ------
@@ -595,7 +596,8 @@ rise from edge 5.
      - 4 ``pclk`` cycles
      - Clears the APB side: staging registers, the access in progress and the interrupt output. A command that had reached the core before it still runs there, and its result is dropped
 
-At power-up both resets are asserted together. Until the APB side's reset acts,
+At power-up both resets are asserted together, and the times below count from
+the moment both clocks run. Until the APB side's reset acts,
 its request register holds a random value that the core would take as a command,
 so ``rst_n`` must stay asserted until that register is cleared and the core has
 seen it. With both resets falling together that is the fifth ``pclk`` edge (up

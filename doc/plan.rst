@@ -206,8 +206,10 @@ registered deferral flags) and the carry, and gives the one-hot token starts and
 the next carry. A window is decided every cycle, so the window base always
 advances by four and the loop that has to close in one cycle holds only the
 carry. The table read and insert addresses are set a cycle earlier and do not
-wait on the decision. B0's neighbour comparison is registered in the lanes'
-stage, so it adds one term to each position's match flag ahead of the parse.
+wait on the decision. B0's neighbour comparison is registered in a stage of its
+own after the lanes' lengths, where window k's lane 3 meets window k + 1's lane
+0, so the decision of window k waits one window and the loop still holds only
+the carry. It adds one term to each position's match flag ahead of the parse.
 The earlier plan counted about 4,000 cells for it, but A0 already registers
 each lane's length in that stage, so B0 adds a 5-bit comparison a lane, about
 120 cells and 4 registers (``runs/b0-route-01.rst``), and its routed
@@ -240,15 +242,21 @@ the affine step folded in), MixColumns (skipped in round 14 by a select) and
 adds the registered key. The SRAM access is therefore never in series with the
 S-box. The first trial synthesis put the whole S-box in stage A and missed the
 period by about 50 ps, so its output map moved into stage B, which was short.
-Blocks that are only loaded or passed through skip both the map and
-MixColumns.
+A block that is only loaded at a unit, or passes it between its rounds, skips
+the whole round by a select at each stage's output, so neither ShiftRows nor
+the inversion touches it. H does not pass through the ring at all: it goes from
+its macro to a two-entry queue in front of the output.
 
 The counter scheduler takes a job (SA, nonce, number of blocks) from the framer,
-issues J0 and then counters 2, 3 and so on into free slots, and returns the
-encrypted blocks in order: first H, then E(K, J0), then the keystream. Eight
-slots with a 32-cycle turn give one block every four cycles on average, in
-gaps of 4 and 5 cycles with an occasional 1, and a four-entry output queue
-evens them out. A key row write takes its macro's read slot at a cycle in which
+issues J0 and then counters 2, 3 and so on, and returns the encrypted blocks in
+order: first H, then E(K, J0), then the keystream. Eight slots with a 32-cycle
+turn give one block every four cycles. A slot that comes back empty is refilled
+at once, and an idle ring starts four cycles after its last issue, so a busy ring
+settles into issue gaps of 4, 5, 4, 5, 4, 5, 4 and 1 in each turn, and a
+four-entry output queue evens them out. Greedy issue into every free slot would
+bunch eight blocks into eight cycles. The whole ring stops in any cycle in which
+its output queue could not take a block that leaves unit 1, judged on the
+queue's registered count, so back-pressure from the framer loses no block. A key row write takes its macro's read slot at a cycle in which
 the ring moves, and the ring then stops for one cycle while that read is
 repeated, because the macro's read data is undefined after a write.
 
