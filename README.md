@@ -65,6 +65,9 @@ Open, each with its figure in `signoff/pending` or in the table above:
   edge through the clock gates, so shift skew is not measured by it. The scan
   shift check and the four-state reset check pass on the routed netlist.
 - Five surviving mutants have no test yet (`runs/function-02.rst`).
+- The third plan review left three cases open (`doc/design_review.rst`, T6, T7
+  and T9): the drop at the chip's real bump pitch, power-up with a late `pclk`,
+  and a partial key rewrite after a complete one, which leaves the SA fresh.
 - B0's sign-off: the structure item is mended in its configuration, and a hold
   miss of 0.7 ps and the record row wait for a second run.
 
