@@ -10,12 +10,13 @@ PCS. A0 is the greedy parse; B0 adds lazy matching inside A0's outline.
 
 ![Routed A0](doc/layout.png)
 
-**Status.** A0's routed database passes the sign-off command (`SIGNOFF PASS`, run
-`route-05`, database of `route-04`, RTL frozen at `fe3d3a5`). The design is **not
-signed off** as a whole: two targets of the plan and the project's own clock check
-are still missed, and B0 has had one failing sign-off run. The figures below come
-from the runs named, built from commit `90bab6d` or, for B0, `d01afc0`;
-`runs/runs.csv` lists every run.
+**Status.** A0's and B0's routed databases both pass the sign-off command
+(`SIGNOFF PASS`, runs `route-05` and `b0-route-02`, RTL frozen at `fe3d3a5`, B0 in
+A0's frozen outline, pins and macro placement). The design is **not signed off**
+as a whole: targets of the statement of work and the plan that the command does
+not judge, and the project's own clock check, are still missed (below). The
+figures come from the runs named, built from commit `90bab6d` (A0) and `d01afc0`
+(B0); `runs/runs.csv` lists every run.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ from the runs named, built from commit `90bab6d` or, for B0, `d01afc0`;
 | Coverage of the RTL | 90% of lines and branches | 99.5% and 99.0% | function-01 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function-02 |
 | Sign-off command, A0 | SIGNOFF PASS | PASS, 28 checks | route-05 |
-| Sign-off command, B0 | SIGNOFF PASS | FAIL (structure, hold -0.7 ps, record) | b0-route-01 |
+| Sign-off command, B0 | SIGNOFF PASS | PASS, 29 checks, frozen included | b0-route-02 |
 
 Power on the workload is 127 mW at TT, of which the SRAMs take 98 mW. The
 synthesized netlist holds about 70,700 cells (`runs/synth-01.rst`), against the
@@ -46,7 +47,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with both design
 reviews (`doc/design_review.rst`), the reference model and its self-test, the RTL
 of every unit at full size, the self-checking testbench (twelve runs), the
 constraints of both modes, the flow from RTL to GDS with scan, clock tree, grid
-and routing, A0's sign-off run, and B0's sources and flow in A0's frozen
+and routing, and the passing sign-off runs of A0 and of B0 in A0's frozen
 floorplan. RTL freeze is declared at commit `fe3d3a5`; after it an RTL change
 needs a reason from a report, a review or a failing test.
 
@@ -68,8 +69,8 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - The third plan review left three cases open (`doc/design_review.rst`, T6, T7
   and T9): the drop at the chip's real bump pitch, power-up with a late `pclk`,
   and a partial key rewrite after a complete one, which leaves the SA fresh.
-- B0's sign-off: the structure item is mended in its configuration, and a hold
-  miss of 0.7 ps and the record row wait for a second run.
+- The project's own scan, reset and clock checks take A0's build folder only and
+  have not been run on B0.
 
 ## Use
 
