@@ -516,7 +516,8 @@ Commands
 
 An SA's key is fresh once ``KEY_ROW`` has written its rows 0 to 15 in that
 order, with no other accepted ``KEY_ROW`` between them, and stays fresh until
-the next ``ARM`` or core reset. A refused ``KEY_ROW`` does not count, an accepted
+the next ``ARM``, the next accepted ``KEY_ROW`` of that SA, or core reset. A
+partial rewrite of a complete key therefore leaves it stale. A refused ``KEY_ROW`` does not count, an accepted
 one of another SA breaks the order, and row 0 starts it again. ``ARM`` consumes it. A core reset, an exhaustion or a
 ``DISARM`` can therefore be followed only by a new key, never by a sequence
 number restarted under the old one, which would repeat a GCM nonce.

@@ -323,6 +323,7 @@ package ice_model_pkg;
             return 1'b1;
           end
           key_row[s][row & 15] = key_stage;
+          key_fresh[s] = 1'b0;
 
           // fresh key: rows 0 to 15 of one SA in order
           if ((row & 15) == 0) begin

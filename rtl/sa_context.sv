@@ -70,7 +70,8 @@ module sa_context (
 
   // Key load tracking. An SA's key is fresh once rows 0 to 15 of that SA were
   // written in order, and ARM consumes it, so a sequence number can never
-  // restart under a key that already carried it.
+  // restart under a key that already carried it. Any other accepted row of
+  // that SA clears it, so a partial rewrite never arms a mixed key.
   logic       load_valid;
   logic [5:0] load_sa;
   logic [3:0] load_row;
@@ -97,8 +98,8 @@ module sa_context (
     if (rst) begin
       key_fresh <= '0;
     end else begin
-      if (key_run && cmd_row == 4'd15 && load_valid && load_sa == cmd_sa && load_row == 4'd15) begin
-        key_fresh[cmd_sa] <= 1'b1;
+      if (key_run) begin
+        key_fresh[cmd_sa] <= cmd_row == 4'd15 && load_valid && load_sa == cmd_sa && load_row == 4'd15;
       end
       if (arm_run) begin
         key_fresh[cmd_sa] <= 1'b0;
