@@ -29,7 +29,10 @@ for {set i 0} {$i < [$points size]} {incr i} {
     lappend polygon [list [microns [$point getX]] [microns [$point getY]]]
 }
 if {[lindex $polygon 0] eq [lindex $polygon end]} { set polygon [lrange $polygon 0 end-1] }
-set has_notch [expr {[lsearch -exact $polygon [list $notch_x $notch_y]] >= 0}]
+set has_notch 0
+foreach point $polygon {
+    if {abs([lindex $point 0] - $notch_x) < 0.0005 && abs([lindex $point 1] - $notch_y) < 0.0005} { set has_notch 1 }
+}
 check outline [expr {abs($die_width / $die_height - 1.5) < 0.01 && [llength $polygon] == 6 && $has_notch}] \
     [format "%.2f x %.2f um, %d corners, inside corner at %.2f %.2f" $die_width $die_height [llength $polygon] $notch_x $notch_y]
 
