@@ -62,9 +62,9 @@ while {[llength $queue]} {
     }
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed from a tap of the tree within 30 um, or 60 um
-# where no tap so near lies within 8 ps of the aim, so that the tree nets take only a short wire and one
-# buffer's input. The first tap is the one whose arrival at FF lies the offset and 35 ps of branch (wire, buffer
+# Each SRAM gets a buffer of its own beside its clock pins, fed from a tap of the tree within 30 um, or 60 or
+# 120 um where no tap so near lies within 8 ps of the aim, so that the tree nets take only a short wire and one
+# buffer's input. The north row of the two-port cluster has only late leaf taps within 60 um. The first tap is the one whose arrival at FF lies the offset and 35 ps of branch (wire, buffer
 # and the macros' 25 fF clock pins) ahead of the mean; a second round corrects by what each branch missed.
 proc time_taps {} {
     set ::timed_taps {}
@@ -82,7 +82,7 @@ time_taps
 proc nearest_tap {target px py} {
     set best ""
     set best_cost 1e18
-    foreach reach {30.0 60.0} {
+    foreach reach {30.0 60.0 120.0} {
         foreach tap $::timed_taps {
             lassign $tap at x y net
             set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
@@ -97,49 +97,81 @@ proc nearest_tap {target px py} {
 
 set aim [expr {$mean_ff - $sram_clock_offset_ff}]
 set buffer_master [$db findMaster $sram_clock_buffer]
+
+# A tap more than 30 um away feeds the SRAM's buffer through a second buffer beside the tap, so that the tree net
+# carries no long wire. A long wire there slowed every register under that tap by 20 ps and skewed the tree.
+proc hang {name tap} {
+    global block buffer_master branches
+    lassign [dict get $branches $name] buffer old_tap feed px py
+    set input [$buffer findITerm A]
+    $input disconnect
+    if {$feed ne ""} {
+        set feed_net [[$feed findITerm Y] getNet]
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $feed_net
+        set feed ""
+    }
+    lassign $tap at x y net
+    if {[microns [expr {abs($x - $px) + abs($y - $py)}]] <= 30} {
+        $input connect $net
+    } else {
+        set index [string range [$buffer getName] [string length sram_clock_buffer_] end]
+        set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
+        set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
+        $feed_net setSigType CLOCK
+        [$feed findITerm A] connect $net
+        [$feed findITerm Y] connect $feed_net
+        $input connect $feed_net
+        $feed setLocation $x $y
+        $feed setPlacementStatus PLACED
+    }
+    dict set branches $name [list $buffer $tap $feed $px $py]
+}
+
 set count 0
 set branches {}
 dict for {name pins} $sram_clocks {
     set macro [$block findInst $name]
     lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found px py
-    set tap [nearest_tap [expr {$aim - 35}] $px $py]
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$count"]
     set branch [odb::dbNet_create $block "sram_clock_$count"]
     $branch setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $tap 3]
     [$buffer findITerm Y] connect $branch
     foreach pin $pins { [$macro findITerm $pin] connect $branch }
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
-    dict set branches $name [list $buffer $tap $px $py]
+    dict set branches $name [list $buffer {} {} $px $py]
+    hang $name [nearest_tap [expr {$aim - 35}] $px $py]
     incr count
 }
 detailed_placement
 
-for {set round 0} {$round < 2} {incr round} {
+# The feeds load the tree a little, so the mean, the aim and the taps are timed again each round.
+for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
+    set mean_ff [mean_clock_arrival clk ff]
+    set aim [expr {$mean_ff - $sram_clock_offset_ff}]
+    time_taps
     set moved 0
     dict for {name branch} $branches {
-        lassign $branch buffer tap px py
+        lassign $branch buffer tap feed px py
         set late [tcl::mathfunc::max {*}[lmap pin [dict get $sram_clocks $name] { arrival [get_pins "$name/$pin"] ff }]]
         set miss [expr {$late - $aim}]
         if {abs($miss) < 4} continue
         set better [nearest_tap [expr {[lindex $tap 0] - $miss}] $px $py]
         if {[lindex $better 3] eq [lindex $tap 3]} continue
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [lindex $better 3]
-        dict set branches $name [list $buffer $better $px $py]
+        hang $name $better
         incr moved
     }
+    detailed_placement
     puts "cts: SRAM branch round $round, $moved buffers moved to another tap"
     if {!$moved} break
 }
 dict for {name branch} $branches {
-    lassign $branch buffer tap
+    lassign $branch buffer tap feed
     set late [tcl::mathfunc::max {*}[lmap pin [dict get $sram_clocks $name] { arrival [get_pins "$name/$pin"] ff }]]
-    puts [format "cts: %s from %s (%.1f ps), clock pin at %.1f ps at FF, offset %.1f ps" $name [[lindex $tap 3] getName] \
-        [lindex $tap 0] $late [expr {$mean_ff - $late}]]
+    puts [format "cts: %s from %s (%.1f ps)%s, clock pin at %.1f ps at FF, offset %.1f ps" $name [[lindex $tap 3] getName] \
+        [lindex $tap 0] [expr {$feed eq "" ? "" : " through [$feed getName]"}] $late [expr {$mean_ff - $late}]]
 }
 estimate_parasitics -placement
 

@@ -1,8 +1,8 @@
 # Galaxite-ICE layout settings, by stage
 
 # Outline: bounding box of the L in um, 1.5:1. The MAC and PCS take the southeast corner.
-set die_width 276.0
-set die_height 184.0
+set die_width 274.0
+set die_height 182.52
 set notch_width_share 0.35
 set notch_height_share 0.45
 set core_margin 2.16
@@ -18,7 +18,7 @@ set pin_layer_vertical M5
 # occupancy. Edges without pins keep only a halo for the rows' end and the macro grid.
 set macro_track_share 0.5
 set macro_halo 2.16
-set macro_row_halo 1.08
+set macro_row_halo 0.54
 
 # Macro groups, by master and hierarchical name
 set two_port_master fakeregfile_128x64
@@ -54,7 +54,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30
 set clock_sink_slew 60
-set sram_clock_buffer BUFx6f_ASAP7_75t_R
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_offset_ff 50
 
 # Repair
