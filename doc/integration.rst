@@ -8,7 +8,7 @@ beyond ``interface.rst``, which stays the reference for ports and registers.
 Placement and pins
 ------------------
 
-The block is an L whose bounding box is 276 x 184 um at 1.5:1, with the
+The block is an L whose bounding box is 274.0 x 182.52 um at 1.5:1, with the
 south-east corner (35% of the width, 45% of the height) left open for the MAC
 and PCS next to their SerDes. Pins are placed by edge:
 

@@ -413,12 +413,47 @@ halos, about 160 um. Egress registers sit along both notch edges near the inside
 corner. The floorplan script finds objects by query and reports each zone's
 density, which stays at 55% or less.
 
+A zone's density is its cells over the rows that lie in it, while utilization
+divides by the whole core less the macros, halos included. Around twenty macros
+a 1.08 um halo took 10% of that area out of the rows, so at 50% utilization the
+rows on average would be 55.7% full and every zone would break its limit. The
+halo is therefore 0.54 um, the end cap and one site of clearance, and the rows
+then hold 95% of the area. Routed, A0 reads 49.9% with zones of 51 to 54%
+(``route-06``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 274.0 x 182.52 um (1.501:1)
+   * - Inside corner of the notch
+     - x 178.09 um, y 82.08 um
+   * - Core
+     - 2.16 um inside the outline, 40,184 um2, of which the macros take 14,607
+   * - Macro halo
+     - 0.54 um, and 1.08 um between macros on edges without pins
+   * - Utilization, A0 routed
+     - 49.9% (12,770 um2 of cells and taps in 25,578 um2)
+   * - Utilization, B0 estimate
+     - 50.2% (A0 and about 70 um2 of lazy matching)
+
 Clock and power
 ---------------
 
 One ``clk`` tree starts at the south pin, with gated branches for the SA context,
 the key staging and idle units. The SRAM clock pins hang on their own branch at
 the planned offset. ``pclk`` has its own small tree.
+
+The SRAM branch is built after the tree. Each macro gets a BUFx12f beside its
+clock pins, fed from the tap of the tree whose arrival at FF puts the pins the
+offset ahead of the registers' mean. A tap more than 30 um away feeds it through
+a second buffer beside the tap, because a long wire on a tree net delayed every
+register under it by about 20 ps. The taps near the two-port cluster's north
+row are all late leaves, so taps up to 120 um away are allowed. Four rounds
+retime the tree and move a branch to a better tap, and the SRAM clock pins then
+lead by 26 to 64 ps at FF (``route-06``).
 
 Signals route on M1 to M7. M8 and M9 carry only power, a mesh fed at bump sites
 on a regular array. Rails are on M1 and M2, straps on M5 and M6, via stacks
