@@ -138,3 +138,6 @@ unit-cells:
 
 # B0, the lazy-matching revision, built in A0's floorplan
 include eco/b0/b0.mk
+
+# Views for the chip's top level
+include flow/views.mk

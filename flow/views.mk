@@ -1,0 +1,61 @@
+# Views of a routed build for the chip's top level, in BUILD/views. Included by the Makefile after B0's rules.
+#
+#   make views                              A0, from $(BUILD)/route.odb
+#   make b0-views                           B0, from $(B0_BUILD)/route.odb
+#   make views-bad, b0-views-bad            the views check on damaged copies, which must fail
+
+VIEWS_THREADS := 4
+VIEWS_MODELS := func_ss func_ff func_tt shift_ss shift_ff
+VIEWS_MODES := func shift
+VIEWS_CHECK = python3 flow/check_views.py --tech-lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	--top $(TOP) --models $(VIEWS_MODELS)
+VIEWS_INPUTS = flow/views.tcl flow/clip_abstract.py flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
+	$(foreach mode,$(VIEWS_MODES),constraints/$(mode).sdc) tools/tools.mk
+
+.PHONY: views views-bad b0-views b0-views-bad
+
+# Rules for one build folder: $(1) the folder, $(2) the target's name
+define views_rules
+$(1)/views.inputs: $(1)/route.odb $(1)/final.def $(VIEWS_INPUTS) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(1)/route.odb $(1)/final.def $(VIEWS_INPUTS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/views/%: private BUILD := $(1)
+$(1)/views/%: private THREADS := $(VIEWS_THREADS)
+
+# Abstract, netlist and parasitics; the abstract's obstructions are then cut to the L outline.
+$(1)/views/$(TOP).lef: $(1)/views.inputs
+	rm -rf $(1)/views && mkdir -p $(1)/views/work
+	env VIEWS_STEP=layout $$(call pnr_run,flow/views.tcl,$(1)/views/work/layout.log)
+	python3 flow/clip_abstract.py $(1)/views/work/abstract.lef $(1)/final.def $$@
+$(1)/views/$(TOP).v $(1)/views/$(TOP).spef: $(1)/views/$(TOP).lef ;
+
+# Constraints of each mode as signed off, with ss and ff loaded
+$(1)/views/$(TOP)_%.sdc: $(1)/views/$(TOP).lef
+	env VIEWS_STEP=sdc VIEWS_MODE=$$* $$(call pnr_run,flow/views.tcl,$(1)/views/work/sdc_$$*.log)
+
+# Timing models, one corner a session
+$(1)/views/$(TOP)_%.lib: $(1)/views/$(TOP).lef
+	env VIEWS_STEP=model VIEWS_MODE=$$(word 1,$$(subst _, ,$$*)) VIEWS_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+		$$(call pnr_run,flow/views.tcl,$(1)/views/work/model_$$*.log)
+	@grep '^views:' $(1)/views/work/model_$$*.log
+
+$(2): $(foreach mode,$(VIEWS_MODES),$(1)/views/$(TOP)_$(mode).sdc) $(foreach model,$(VIEWS_MODELS),$(1)/views/$(TOP)_$(model).lib)
+	$(VIEWS_CHECK) --def $(1)/final.def --views $(1)/views > $(1)/views/work/check.log 2>&1 || { cat $(1)/views/work/check.log; exit 1; }
+	@cat $(1)/views/work/check.log
+
+# A copy with one pin left out of the abstract and the slow corner's clock-to-output in the fast model must fail
+# on those two.
+$(2)-bad: $(2)
+	rm -rf $(1)/views_bad && cp -r $(1)/views $(1)/views_bad
+	python3 tests/cases/views_damaged.py $(1)/views $(1)/views_bad $(TOP)
+	@if $(VIEWS_CHECK) --def $(1)/final.def --views $(1)/views_bad > $(1)/views_bad/check.log 2>&1; then echo "$(2)-bad: the check passed damaged views" >&2; exit 1; fi
+	@grep -E '^views (lef_pins|corners func) +FAIL' $(1)/views_bad/check.log
+	@test "$$$$(grep -c ' FAIL ' $(1)/views_bad/check.log)" -eq 2 \
+		|| { cat $(1)/views_bad/check.log; echo "$(2)-bad: not failed on the pin and the corner alone" >&2; exit 1; }
+	@echo "$(2)-bad: fails as it must"
+endef
+
+$(eval $(call views_rules,$(BUILD),views))
+$(eval $(call views_rules,$(B0_BUILD),b0-views))
