@@ -973,9 +973,9 @@ module galaxite_ice_tb;
 
     // A command as the model sees it. Callers pass busy from what they know of
     // the frames in flight.
-    static task automatic run_command(input int op, input int sa, input int row, input bit busy);
+    static task automatic command_result(input int op, input int sa, input int row, input bit busy,
+                                         output bit error);
       bit refused;
-      bit error;
       refused = model.command(op, sa, row, stage_key, stage_spi, stage_salt, stage_seq, busy);
       reg_write(REG_CMD, command_word(op, sa, row), error);
       if (error != refused)
@@ -987,6 +987,51 @@ module galaxite_ice_tb;
         sa_spi[sa] = stage_spi;
         sa_salt[sa] = stage_salt;
       end
+    endtask
+
+    static task automatic run_command(input int op, input int sa, input int row, input bit busy);
+      bit error;
+      command_result(op, sa, row, busy, error);
+    endtask
+
+    // The refusal that the interface gives for this case, checked on its own
+    // as well as against the model
+    static task automatic expect_command(input int op, input int sa, input int row, input bit busy,
+                                         input bit refusal, input string where);
+      bit error;
+      command_result(op, sa, row, busy, error);
+      if (error != refusal)
+        fail($sformatf("%s: command %0d on SA %0d row %0d ended %s pslverr", where, op, sa, row,
+                       error ? "with" : "without"));
+    endtask
+
+    static task automatic expect_armed(input int sa, input bit armed, input string where);
+      logic [31:0] data;
+      bit error;
+      reg_read(sa < 32 ? REG_SA_ARMED_LO : REG_SA_ARMED_HI, data, error);
+      if (error || data[sa % 32] !== armed)
+        fail($sformatf("%s: SA_ARMED bit of SA %0d is %b, expected %0d", where, sa, data[sa % 32], armed));
+    endtask
+
+    // Accepted key rows first to last of one SA, from a full set of rows
+    static task automatic write_rows(input int sa, input bit [127:0] rows[16], input int first, input int last,
+                                     input string where);
+      for (int row = first; row <= last; row++) begin
+        write_key_stage(rows[row]);
+        expect_command(OP_KEY_ROW, sa, row, 0, 1'b0, where);
+      end
+    endtask
+
+    static task automatic arm_expect(input int sa, input bit [31:0] sequence_number, input bit refusal,
+                                     input string where);
+      bit [31:0] spi;
+      bit [31:0] salt;
+      spi = 32'h7E90_0000 | 32'(sa << 8) | 32'(stimulus.below(256));
+      salt = 32'(stimulus.next());
+      write_context_stage(spi, salt, sequence_number);
+      expect_command(OP_ARM, sa, 0, 0, refusal, where);
+      expect_armed(sa, !refusal, where);
+      check_sa_maps(where);
     endtask
 
     static task automatic load_key(input int sa, input bit [255:0] key);
@@ -1049,8 +1094,10 @@ module galaxite_ice_tb;
       read_expect(REG_SA_EXHAUSTED_HI, exhausted[63:32], {where, " SA_EXHAUSTED_HI"});
     endtask
 
+    // SA_SEQ reads 0 while the SA is not armed
     static task automatic check_sequence(input int sa, input string where);
-      read_expect(REG_SA_SEQ + 12'(4 * sa), model.seq[sa], $sformatf("%s SA_SEQ[%0d]", where, sa));
+      read_expect(REG_SA_SEQ + 12'(4 * sa), model.armed[sa] ? model.seq[sa] : 32'h0,
+                  $sformatf("%s SA_SEQ[%0d]", where, sa));
     endtask
 
     static task automatic check_irq(input string where);
@@ -1899,9 +1946,73 @@ module galaxite_ice_tb;
       for (int i = 0; i < 8; i++)
         send(random_frame("after key changes", i % 4, 0, 256, 50));
       wait_idle("after key changes");
+
+      // Fresh-key rule on SAs 4 and 5, idle and unarmed
+      begin
+        bit [127:0] first_rows[16];
+        bit [127:0] second_rows[16];
+        bit [127:0] third_rows[16];
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        frame_builder::rows(key, first_rows);
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        frame_builder::rows(key, second_rows);
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        frame_builder::rows(key, third_rows);
+
+        // Partial rewrites of a complete key
+        write_rows(4, first_rows, 0, 15, "first key");
+        write_rows(4, second_rows, 0, 7, "rows 0 to 7 rewritten");
+        arm_expect(4, 32'h40, 1'b1, "ARM after rows 0 to 7 rewritten");
+        write_rows(4, second_rows, 0, 15, "second key");
+        write_rows(4, second_rows, 5, 5, "row 5 rewritten");
+        arm_expect(4, 32'h40, 1'b1, "ARM after row 5 rewritten with its own value");
+        write_rows(4, second_rows, 0, 15, "second key again");
+        write_rows(4, second_rows, 15, 15, "row 15 rewritten");
+        arm_expect(4, 32'h40, 1'b1, "ARM after row 15 rewritten");
+        send(data_frame("SA with a stale key", 4, 64, 1'b1));
+        wait_idle("SA with a stale key");
+
+        // An accepted row of another SA inside the load breaks the order
+        write_rows(4, third_rows, 0, 7, "third key, rows 0 to 7");
+        write_key_stage(first_rows[0]);
+        expect_command(OP_KEY_ROW, 5, 0, 0, 1'b0, "SA 5 row 0 inside SA 4's load");
+        write_rows(4, third_rows, 8, 15, "third key, rows 8 to 15");
+        arm_expect(4, 32'h40, 1'b1, "ARM after another SA's row inside the load");
+        arm_expect(5, 32'h50, 1'b1, "ARM of SA 5 after its row 0 alone");
+
+        // Refused rows inside the load do not count: SA 4 busy with a clear
+        // frame held at egress, and SA 0 armed
+        write_rows(4, third_rows, 0, 7, "third key again, rows 0 to 7");
+        egress_hold = 1;
+        send(frame_builder::make(stimulus, "clear on SA 4", 4, 1'b1, stimulus.bytes(40), 1'b0));
+        while (egress_valid !== 1'b1)
+          clk_step();
+        write_key_stage(third_rows[8]);
+        expect_command(OP_KEY_ROW, 4, 8, 1, 1'b1, "row 8 of busy SA 4");
+        egress_hold = 0;
+        wait_idle("clear on SA 4");
+        write_key_stage(first_rows[3]);
+        expect_command(OP_KEY_ROW, 0, 3, 0, 1'b1, "row 3 of armed SA 0 inside SA 4's load");
+        write_rows(4, third_rows, 8, 15, "third key again, rows 8 to 15");
+
+        // A complete load of SA 5 after it leaves SA 4 fresh
+        write_rows(5, first_rows, 0, 15, "SA 5 key");
+        arm_expect(4, 32'h400, 1'b0, "ARM of SA 4 after a complete load");
+        arm_expect(5, 32'h500, 1'b0, "ARM of SA 5 after a complete load");
+        for (int i = 0; i < 8; i++)
+          send(random_frame("after a complete reload", 4 + i % 2, 0, 256, 50));
+        wait_idle("after a complete reload");
+
+        // ARM consumes the key
+        expect_command(OP_DISARM, 5, 0, 0, 1'b0, "DISARM of SA 5");
+        arm_expect(5, 32'h600, 1'b1, "second ARM of SA 5 with no new key");
+      end
       check_counters("keys");
       check_sa_maps("keys");
-      for (int sa = 0; sa < 4; sa++)
+      for (int sa = 0; sa < 6; sa++)
         check_sequence(sa, "keys");
     endtask
 
