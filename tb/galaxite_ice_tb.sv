@@ -376,6 +376,8 @@ module galaxite_ice_tb;
   real clk_low;
   real clk_high;
   real core_reset_length;
+  real pclk_late_ns;
+  realtime pclk_start_time;
   bench_random stimulus;
   bench_random ingress_random;
   bench_random egress_random;
@@ -475,9 +477,12 @@ module galaxite_ice_tb;
     end
   end
 
+  // A run may start pclk late by whole periods, so its edges keep their phase
   initial begin
     pclk = 1'b0;
-    #(PCLK_OFFSET_NS);
+    wait (clk_period > 0.0);
+    #(PCLK_OFFSET_NS + pclk_late_ns);
+    pclk_start_time = $realtime;
     forever begin
       pclk_edge_time = $realtime;
       pclk = 1'b1;
@@ -1257,6 +1262,27 @@ module galaxite_ice_tb;
       wait_scrub();
     endtask
 
+    // Power-up with pclk starting late. Both resets are asserted from time
+    // zero, and their minimum lengths count from the first pclk edge, when
+    // both clocks run. Port edges are judged from the first clk edge on,
+    // so a pclk-domain output that moves before pclk runs is seen.
+    static task automatic start_up_late_pclk();
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      @(posedge clk);
+      #0.1;
+      checks_on = 1;
+      wait (pclk_start_time > 0.0);
+      if (pclk_start_time < 3.0 * PCLK_PERIOD_NS)
+        fail($sformatf("pclk started at %0.3f ns, not late", pclk_start_time));
+      if (ingress_ready !== 1'b0 || egress_valid !== 1'b0)
+        fail($sformatf("ingress_ready=%b egress_valid=%b in core reset before pclk runs", ingress_ready, egress_valid));
+      release_both(pclk_start_time);
+      if ($realtime - pclk_start_time < core_reset_length)
+        fail($sformatf("rst_n released %0.3f ns after pclk started", $realtime - pclk_start_time));
+      wait_scrub();
+    endtask
+
     // Both resets fell together at fall_time, as at power-up. Each is released
     // at its own minimum length, so presetn goes first. Outputs are judged
     // from the edge at which the APB port registers are cleared.
@@ -2023,7 +2049,7 @@ module galaxite_ice_tb;
       bit aborted;
       logic [11:0] unmapped[$];
       unmapped = {12'h004, 12'h00C, 12'h02C, 12'h0FC, 12'h114, 12'h118, 12'h138, 12'h15C, 12'h300, 12'hFFC};
-      start_up();
+      start_up_late_pclk();
 
       // ID and pclk registers answer with no wait state
       apb_access(1'b0, REG_ID, 32'h0, data, error, waits, aborted);
@@ -2260,6 +2286,7 @@ module galaxite_ice_tb;
     apb_keep_through_reset = 0;
     clk_edge_time = 0.0;
     pclk_edge_time = 0.0;
+    pclk_start_time = 0.0;
     core_reset_edges = 0;
     apb_reset_edges = 0;
     core_epoch = 0;
@@ -2294,6 +2321,7 @@ module galaxite_ice_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    pclk_late_ns = (test_name == "config") ? 4.0 * PCLK_PERIOD_NS : 0.0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("max_errors=%d", max_errors))
