@@ -41,6 +41,143 @@ queue's side, the egress ports 320 ps to the MAC's side and the APB ports 5 ns.
 ``pclk`` is asynchronous to ``clk``, and the block's own crossings need no
 constraint outside it.
 
+Views
+-----
+
+The block ships with its own views for the chip's top level. ``make views``
+writes A0's into ``build/galaxite_ice/views`` from its routed database, and
+``make b0-views`` writes B0's into ``build/galaxite_ice_b0/views``. Each view is
+written by the router in a session of its own on four threads, and a whole set
+takes about two minutes. The stage is redone only when the database, the DEF,
+the constraints or the scripts change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``galaxite_ice.lef``
+     - Abstract, 276.048 x 184.14 um, signal pins on M4 and M5, ``VDD`` and
+       ``VSS`` on the M9 straps, every layer obstructed over the L
+   * - ``galaxite_ice.v``
+     - Routed netlist, the same as ``final.v``
+   * - ``galaxite_ice.spef``
+     - Parasitics of the routed wires. The extraction rules have a single
+       process corner, so one file serves SS, TT and FF
+   * - ``galaxite_ice_func.sdc``, ``galaxite_ice_shift.sdc``
+     - Constraints of each mode as signed off, written back by the timer with
+       the SS and FF libraries loaded. Every port budget names its reference
+       register, so the files need no script from outside
+   * - ``galaxite_ice_func_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing model of the functional mode at SS, TT and FF
+   * - ``galaxite_ice_shift_ss.lib``, ``_ff.lib``
+     - Timing model of scan shift at SS and FF
+
+The abstract writer obstructs the whole bounding box, which would close the
+notch to the MAC and PCS. We cut the obstructions back to the L. The notch edges
+do not fall on the M4 and M5 tracks, so the 71 egress pins there stand 48 nm
+inside the outline, while the pins on the outer edges touch it. In front of
+each of these pins the abstract leaves a slot of the pin's layer open up to the
+edge, one track pitch wider than the pin on both sides. The top's wire to such
+a pin must run its last 48 nm inside the block's outline, where the routed DEF
+has no metal of another net.
+
+Each timing model is written in a session that loads its own corner's
+libraries alone, from a copy of the mode's SDC without ``set_driving_cell``.
+The arcs are measured from the ``clk`` and ``pclk`` pins and include the
+block's clock insertion (377 ps at SS and 211 ps at FF), which is why the hold
+arcs of the inputs are large. The port budgets assume that the neighbours are
+clocked like the block's registers, so the top's clock tree must reach the
+block's clock pins earlier than its own registers by about that insertion.
+Setup and hold arcs carry the derates of the SDC. Clock-to-output arcs do not,
+so the top's own derates apply to them as to any cell. Clock uncertainty is in
+no port arc, only in the minimum period. Unread inputs (``apb_paddr[1:0]``,
+``apb_penable``, ``ingress_keep[1]``) and the test controls held by the mode
+have no arcs. In the functional models the scan inputs have hold arcs only, and
+``rst_n`` and ``presetn`` setup arcs only, as the SDC asks.
+
+The figures below come from runs ``views-01`` (A0, the signed-off ``route-04``
+database) and ``b0-views-01`` (B0, the ``b0-route-02`` database), functional
+mode, at the least clock slew and load of each table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - A0 SS
+     - A0 TT
+     - A0 FF
+     - B0 SS
+     - B0 TT
+     - B0 FF
+   * - ``clk`` to outputs
+     - 495 to 795
+     - 355 to 551
+     - 273 to 411
+     - 502 to 823
+     - 358 to 572
+     - 275 to 429
+   * - ``pclk`` to outputs
+     - 320 to 619
+     - 220 to 410
+     - 164 to 292
+     - 306 to 490
+     - 216 to 337
+     - 165 to 249
+   * - ``egress_valid``, clock to output
+     - 574 to 613
+     - 404 to 428
+     - 306 to 322
+     - 565 to 619
+     - 402 to 432
+     - 307 to 328
+   * - ``ingress_valid``, setup and hold
+     - -10, 271
+     - -33, 206
+     - -39, 168
+     - -92, 278
+     - -80, 205
+     - -67, 164
+   * - Minimum period of ``clk``
+     - 916
+     - 662
+     - 530
+     - 907
+     - 661
+     - 545
+
+Every model has all 268 signal ports. The functional ones have 122 setup, 136
+hold and 122 clock-to-output arcs, and the shift ones 138, 138 and 122.
+
+Some of the views are estimates. The SRAM macros have only the typical Liberty
+of the kit, so every model times them with that view and the SDC's 10% derate.
+No port arc runs through a macro, but the minimum periods do. The models carry
+no power. The views' extraction takes the via resistances that the router
+guesses from the via sizes. On it the SS session times A0's worst functional
+path (``u_regs.core_word[1]`` to ``u_regs.core_rdata[28]``) at -7.5 ps, where
+sign-off has +11.9 ps, so A0's SS model gives ``clk`` a minimum period of 916
+ps, over the 909 ps period. Sign-off's figure stands. The port arcs come from
+the same extraction and have not been compared with sign-off's timing.
+
+``flow/check_views.py`` compares each set with the routed DEF. It passes on both
+builds (17 checks) and checks the following:
+
+- the abstract's size against the DEF's outline, with no obstruction outside the L
+- every pin's layer, shape and direction against the DEF, and its edge
+- a free approach to each pin inside the outline, in the abstract and in the DEF
+- the netlist's ports and the SDC's clocks and ports
+- in every model, each port and an arc for each clocked input and output on its own clock
+- clock-to-output and minimum period falling from SS through TT to FF
+
+It reports PASS or FAIL for each and exits non-zero on a failure or on a
+missing or unparsed file. ``make views-bad`` drops ``egress_valid`` from a copy
+of the abstract and puts the SS cell under the FF model's header, and the check
+must then fail on those two alone. In a trial on A0 with SS and FF loaded
+together, the FF model came out with the SS minimum period of ``clk`` (916 ps
+for 530) while its clock-to-output arcs stayed right, and the check failed it on
+that period. A model written in the same trial with ``set_driving_cell`` kept
+came out equal to the one without it.
+
 Resets and start-up
 -------------------
 
