@@ -74,5 +74,6 @@ The sessions time without input drivers, so their SS hold figure is lower than s
 SDC as it stands, A0's SS session gave +38.7 ps. Its SS setup figure is 19 ps worse than sign-off's on the same
 path (``u_regs.core_word[1]`` to ``u_regs.core_rdata[28]``), and the SS model's minimum period of 916 ps comes
 from it. The extraction here uses the via resistances that the router guesses from the via sizes, and it was
-not compared net by net with sign-off's. The port arcs have not been checked against sign-off's timing, and no
+not compared net by net with sign-off's. A0's abstract and its five models read without error into the open
+place-and-route tool from a scratch script (270 pins, 151 obstructions). The port arcs have not been checked against sign-off's timing, and no
 top level has read the views yet.
