@@ -1,5 +1,6 @@
 # Clock tree figures of one mode at one corner, written as one line per pin for checks/clocks/run.py:
-#   register CLOCK PIN ARRIVAL SLEW, sram CLOCK PIN ARRIVAL SLEW, tree CLOCK PIN SLEW KIND
+#   register CLOCK PIN ARRIVAL SLEW, sram CLOCK PIN ARRIVAL SLEW, tree CLOCK PIN SLEW KIND,
+#   freed PORT GATES PINS (shift: the gates whose test enable went free, and the pins that kept the value)
 # Arrivals are of the rising edge, midway between early and late, in ps, or none where no rising edge arrives; slews
 # are the worst transition at the pin.
 source flow/libraries.tcl
@@ -35,12 +36,71 @@ read_sdc [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode
 set_propagated_clock [all_clocks]
 puts $out "parasitics [expr {$routed ? {extracted} : {placement}}]"
 
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc is_gate {master} { string match ICG* [$master getName] }
+proc is_buffer {master} { regexp {^(BUF|HB|INV|CKINV)} [$master getName] }
+
+# Clock gates' test enable
+# A clock gate whose test enable is held at 1 passes no rising edge in the timer, although the gate's one rising
+# arc from CLK to GCLK carries no condition on its enables. In shift, the port that holds the test enables loses its
+# case analysis, and every other pin that it reaches through buffers gets its value back, so only the gates' test
+# enables go free.
+proc driving_port {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+        if {$driver eq "" || ![is_buffer [[$driver getInst] getMaster]]} { return "" }
+        set iterm [[$driver getInst] findITerm A]
+        if {$iterm eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+set gates [lmap inst [$block getInsts] { if {![is_gate [$inst getMaster]]} continue; set inst }]
+if {$mode eq "shift"} {
+    set ports {}
+    foreach gate $gates {
+        set test_enable [$gate findITerm SE]
+        if {[sta::pin_sim_logic_value [get_pins [pin_name $test_enable]]] ne "1"} continue
+        set port [driving_port $test_enable]
+        if {$port eq ""} { error "clocks: no port drives [pin_name $test_enable] through buffers" }
+        dict incr ports $port
+    }
+    dict for {port count} $ports {
+        set held {}
+        set queue [list [[$block findBTerm $port] getNet]]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[is_buffer $master]} {
+                    lappend queue [[[$iterm getInst] findITerm Y] getNet]
+                } elseif {![is_gate $master] || [[$iterm getMTerm] getName] ne "SE"} {
+                    set pin [get_pins [pin_name $iterm]]
+                    dict lappend held [sta::pin_sim_logic_value $pin] $pin
+                }
+            }
+        }
+        unset_case_analysis [get_ports $port]
+        set restored 0
+        foreach value {0 1} {
+            if {![dict exists $held $value]} continue
+            set_case_analysis $value [dict get $held $value]
+            incr restored [llength [dict get $held $value]]
+        }
+        puts $out "freed $port $count $restored"
+    }
+}
+
 # The clock trees, from each clock port through buffers, inverters, gates and muxes to the sinks
 proc is_sink {master} {
     expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]}
 }
-
-proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 
 proc slew {name} {
     set value [get_property [get_pins $name] slew_max]
@@ -80,7 +140,7 @@ foreach clock {clk pclk} {
                 incr sinks
                 continue
             }
-            set kind [expr {[string match ICG* [$master getName]] ? "gate" : "buffer"}]
+            set kind [expr {[is_gate $master] ? "gate" : "buffer"}]
             puts $out [format "tree %s %s %.3f %s" $clock $name [slew $name] $kind]
             foreach output [$inst getITerms] {
                 if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Clock tree report of a database after the tree is built: insertion delay and skew per clock, mode and corner, the
-SRAM clock offset against the planned one, and the slew at every pin of the trees against the limit."""
+SRAM clock offset of each macro clock pin against the planned one, and the slew at every pin of the trees against the
+limit."""
 import argparse
+import concurrent.futures
 import hashlib
 import os
 import re
@@ -27,6 +29,7 @@ parser.add_argument("--settings", default="flow/settings.tcl")
 parser.add_argument("--sdc", nargs="+", default=["constraints/func.sdc", "constraints/shift.sdc"])
 parser.add_argument("--typical-slew-ps", type=float, default=60.0)
 parser.add_argument("--timer", default=os.environ.get("CHECK_TIMER", ""))
+parser.add_argument("--jobs", type=int, default=1)
 arguments = parser.parse_args()
 if not arguments.timer:
     fail("no timer command (CHECK_TIMER)")
@@ -60,39 +63,49 @@ for path in arguments.sdc:
             sdc_limits.append(float(value.group(1)))
 limits = {corner: min(sdc_limits) for corner in CORNERS} if sdc_limits else {"tt": arguments.typical_slew_ps}
 
-# One session for each mode and corner, one after the other
+# One session for each mode and corner, each on one thread
+def session(mode, corner):
+    out = os.path.join(arguments.work, f"{mode}_{corner}.pins")
+    log = os.path.join(arguments.work, f"{mode}_{corner}.log")
+    if os.path.exists(out):
+        os.remove(out)
+    environment = dict(os.environ, CLOCKS_MODE=mode, CLOCKS_CORNER=corner, CLOCKS_DEF=snapshot, CLOCKS_OUT=out)
+    with open(log, "w") as log_file:
+        status = subprocess.run(shlex.split(arguments.timer) + [os.path.join(here, "clocks.tcl")],
+                                env=environment, stdout=log_file, stderr=subprocess.STDOUT).returncode
+    return out, log, status
+
+
+sessions = [(mode, corner) for mode in MODES for corner in CORNERS]
+with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+    finished = dict(zip(sessions, pool.map(lambda pair: session(*pair), sessions)))
+
 data = {}
-for mode in MODES:
-    for corner in CORNERS:
-        out = os.path.join(arguments.work, f"{mode}_{corner}.pins")
-        log = os.path.join(arguments.work, f"{mode}_{corner}.log")
-        if os.path.exists(out):
-            os.remove(out)
-        environment = dict(os.environ, CLOCKS_MODE=mode, CLOCKS_CORNER=corner, CLOCKS_DEF=snapshot,
-                           CLOCKS_OUT=out)
-        with open(log, "w") as log_file:
-            status = subprocess.run(shlex.split(arguments.timer) + [os.path.join(here, "clocks.tcl")],
-                                    env=environment, stdout=log_file, stderr=subprocess.STDOUT).returncode
-        lines = open(out).read().splitlines() if os.path.exists(out) else []
-        if status != 0 or not lines or lines[-1] != f"done {mode} {corner}":
-            print(open(log).read()[-2000:])
-            fail(f"the {mode} {corner} session ended with {status} and {len(lines)} lines (log {log})")
-        records = {"register": {}, "sram": {}, "tree": {}}
-        for line in lines[1:-1]:
-            fields = line.split()
-            try:
-                if fields[0] in ("register", "sram") and len(fields) == 5:
-                    arrival = None if fields[3] == "none" else float(fields[3])
-                    records[fields[0]].setdefault(fields[1], []).append((fields[2], arrival, float(fields[4])))
-                elif fields[0] == "tree" and len(fields) == 5:
-                    records["tree"].setdefault(fields[1], []).append((fields[2], float(fields[3]), fields[4]))
-                else:
-                    raise ValueError
-            except ValueError:
-                fail(f"unparsed line in {out}: {line}")
-        if not records["register"].get("clk") or not records["register"].get("pclk") or not records["sram"].get("clk"):
-            fail(f"{mode} {corner}: registers of clk or pclk or SRAM clock pins missing")
-        data[(mode, corner)] = (lines[0], records)
+freed = {}
+for mode, corner in sessions:
+    out, log, status = finished[(mode, corner)]
+    lines = open(out).read().splitlines() if os.path.exists(out) else []
+    if status != 0 or not lines or lines[-1] != f"done {mode} {corner}":
+        print(open(log).read()[-2000:])
+        fail(f"the {mode} {corner} session ended with {status} and {len(lines)} lines (log {log})")
+    records = {"register": {}, "sram": {}, "tree": {}}
+    for line in lines[1:-1]:
+        fields = line.split()
+        try:
+            if fields[0] in ("register", "sram") and len(fields) == 5:
+                arrival = None if fields[3] == "none" else float(fields[3])
+                records[fields[0]].setdefault(fields[1], []).append((fields[2], arrival, float(fields[4])))
+            elif fields[0] == "tree" and len(fields) == 5:
+                records["tree"].setdefault(fields[1], []).append((fields[2], float(fields[3]), fields[4]))
+            elif fields[0] == "freed" and len(fields) == 4 and mode == "shift":
+                freed.setdefault(corner, []).append((fields[1], int(fields[2]), int(fields[3])))
+            else:
+                raise ValueError
+        except ValueError:
+            fail(f"unparsed line in {out}: {line}")
+    if not records["register"].get("clk") or not records["register"].get("pclk") or not records["sram"].get("clk"):
+        fail(f"{mode} {corner}: registers of clk or pclk or SRAM clock pins missing")
+    data[(mode, corner)] = (lines[0], records)
 
 report = [f"database {arguments.layout} (sha256 {digest}), wires from {data[(MODES[0], CORNERS[0])][0].split()[1]}",
           "arrival: rising edge at the clock pin, midway between early and late, in ps", ""]
@@ -118,6 +131,16 @@ for (mode, corner), (_, records) in data.items():
                       f"{statistics.fmean(arrivals):>9.1f}{max(arrivals):>9.1f}{max(arrivals) - min(arrivals):>8.1f}"
                       f"  {missing}")
 
+# Shift: the clock gates whose test enable the timer took free of the mode's case analysis
+if "shift" in MODES:
+    report.append("")
+    for corner in CORNERS:
+        for port, gates, held in freed.get(corner, []):
+            report.append(f"shift {corner}: the test enable of {gates} clock gates timed free of {port}'s case analysis,"
+                          f" {held} other pins of {port} held at their value")
+        if not freed.get(corner):
+            report.append(f"shift {corner}: no clock gate's test enable held at 1")
+
 # SRAM clock offset: how far the SRAM clock pins run ahead of the registers' mean
 # The plan's offset is set at FF; each pin must lie within the tree's own skew bound of it.
 target = planned["sram_clock_offset_ff"]
@@ -142,6 +165,22 @@ for (mode, corner), (_, records) in data.items():
                         f" {target + band:.0f} ps")
         for name in outside:
             report.append(f"    {name} {offsets[name]:.1f}")
+
+# The offset of each SRAM clock pin at every corner, outside the band at FF marked
+columns = list(data)
+report += ["", "SRAM clock offset at each pin, in ps; * outside the band at FF",
+           f"{'pin':<64}" + "".join(f"{mode + ' ' + corner:>11}" for mode, corner in columns)]
+for name in sorted({name for _, (_, records) in data.items() for name, _, _ in records["sram"]["clk"]}):
+    cells = ""
+    for mode, corner in columns:
+        arrival = next((arrival for pin, arrival, _ in data[(mode, corner)][1]["sram"]["clk"] if pin == name), None)
+        if arrival is None or (mode, corner, "clk") not in means:
+            cells += f"{'-':>11}"
+            continue
+        offset = means[(mode, corner, "clk")] - arrival
+        mark = "*" if corner == "ff" and abs(offset - target) > band else " "
+        cells += f"{offset:>10.1f}{mark}"
+    report.append(f"{name:<64}{cells}")
 
 # Slew at every pin of the trees
 report += ["", "Clock slew, worst at each kind of pin, in ps; limit "
