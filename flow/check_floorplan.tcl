@@ -1,5 +1,5 @@
-# Holds a placed DEF and the flow settings to the floorplan and scan targets. Prints one line per check and
-# exits 1 if any fails.
+# Holds a placed or routed DEF and the flow settings to the floorplan and scan targets. Prints one line per check
+# and a summary that ends in PASS or FAIL, and exits 1 if any fails.
 source flow/libraries.tcl
 source flow/settings.tcl
 read_lef $tech_lef
@@ -43,8 +43,20 @@ foreach inst $macros { set macro_area [expr {$macro_area + [area $inst]}] }
 set cell_area 0.0
 foreach inst $cells { set cell_area [expr {$cell_area + [area $inst]}] }
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-check utilization [expr {$utilization <= 0.50}] [format "%.1f%% (%.0f um2 of cells in %.0f um2), at most 50%%" \
-    [expr {100 * $utilization}] $cell_area [expr {$core_area - $macro_area}]]
+# CHECK_UTILIZATION holds the rule and the target in percent: at_most 50 (the default), rounds_to 50 or
+# rounds_at_most 54, the last two on the figure rounded to a whole percent.
+set rule [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : "at_most 50"}]
+if {[llength $rule] != 2 || [lindex $rule 0] ni {at_most rounds_to rounds_at_most} || ![string is double -strict [lindex $rule 1]]} {
+    error "check_floorplan: unparsed CHECK_UTILIZATION '$rule'"
+}
+lassign $rule kind target
+set percent [expr {100 * $utilization}]
+set rounded [expr {round($percent)}]
+set ok [dict get [list at_most [expr {$percent <= $target}] rounds_to [expr {$rounded == $target}] \
+    rounds_at_most [expr {$rounded <= $target}]] $kind]
+set wanted [dict get {at_most "at most %g%%" rounds_to "must round to %g%%" rounds_at_most "must round to %g%% or less"} $kind]
+check utilization $ok [format "%.1f%% (%.0f um2 of cells in %.0f um2), $wanted" $percent $cell_area \
+    [expr {$core_area - $macro_area}] $target]
 
 # Zone densities
 set worst 0
@@ -191,17 +203,22 @@ check scan_chains [expr {$chains == $scan_chains && ![llength $problems]}] \
     "$chains of $scan_chains chains whole, one clock each, $chained flops, $synchronizer_flops plain synchronizer flops [lrange $problems 0 3]"
 
 # Routing layers: signals to M7, only supplies above
-set high_signals 0
+# A routed net counts once if any of its wires or vias reaches above M7.
+set high_pins 0
+set high_nets 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     foreach bterm [$net getBTerms] {
         foreach pin [$bterm getBPins] {
-            foreach box [$pin getBoxes] { if {[[$box getTechLayer] getRoutingLevel] > 7} { incr high_signals } }
+            foreach box [$pin getBoxes] { if {[[$box getTechLayer] getRoutingLevel] > 7} { incr high_pins } }
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] { if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { incr high_signals } }
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        if {[[$decoder getLayer] getRoutingLevel] > 7} { incr high_nets; break }
     }
 }
 set supply_layers {}
@@ -212,8 +229,8 @@ foreach net [$block getNets] {
     }
 }
 set mesh [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]}]
-check routing_layers [expr {$high_signals == 0 && [lindex [split $signal_layers -] end] eq "M7" && $mesh}] \
-    "signal layers $signal_layers, $high_signals signal shapes above M7, supply layers [lsort [dict keys $supply_layers]]"
+check routing_layers [expr {$high_pins + $high_nets == 0 && [lindex [split $signal_layers -] end] eq "M7" && $mesh}] \
+    "signal layers $signal_layers, $high_nets signal nets and $high_pins pin shapes above M7, supply layers [lsort [dict keys $supply_layers]]"
 
 # SLVT share of the cells
 set slvt 0
@@ -222,5 +239,5 @@ set share [expr {double($slvt) / [llength $cells]}]
 check slvt_share [expr {$share <= 0.25}] [format "%.1f%% of %d cells, at most 25%%" [expr {100 * $share}] [llength $cells]]
 
 set failed [llength [lmap result $results { if {[lindex $result 1]} continue; set result }]]
-puts "check summary: [expr {[llength $results] - $failed}] passed, $failed failed"
+puts "check summary: [expr {[llength $results] - $failed}] passed, $failed failed [expr {$failed ? "FAIL" : "PASS"}]"
 if {$failed} { exit 1 }
