@@ -4,6 +4,13 @@
 package galaxite_ice_bench_pkg;
   import ice_model_pkg::*;
 
+  // Hash of the four bytes from position p: bank in bits 1:0, row in bits 8:2
+  function automatic int position_hash(byte_q bytes, int p);
+    bit [10:0] v;
+    v = 11'(bytes[p]) ^ (11'(bytes[p + 1]) << 1) ^ (11'(bytes[p + 2]) << 2) ^ (11'(bytes[p + 3]) << 3);
+    return int'(v[8:0] ^ {7'h0, v[10:9]});
+  endfunction
+
   // Own generator, so that a seed gives the same stimulus in every simulator
   class bench_random;
     bit [63:0] state;
@@ -74,6 +81,56 @@ package galaxite_ice_bench_pkg;
       end
       while (result.size() > count)
         void'(result.pop_back());
+      return result;
+    endfunction
+
+    // Copies of one 8-byte string whose first position hashes into row 0 of
+    // the given bank, apart by 9 to 20 bytes. No other position hashes into
+    // row 0 of any bank, so each copy's lookup finds the copy before it.
+    function byte_q bucket_repeats(int count, int bank);
+      byte_q result;
+      byte_q pattern;
+      bit start[$];
+      bit fixed[$];
+      pattern = {byte'(bank), 8'h0, 8'h0, 8'h0};
+      repeat (4)
+        pattern.push_back(any_byte());
+      repeat (range(1, 7)) begin
+        result.push_back(any_byte() | 8'h80);
+        start.push_back(0);
+        fixed.push_back(0);
+      end
+      while (result.size() < count) begin
+        foreach (pattern[i]) begin
+          result.push_back(pattern[i]);
+          start.push_back(i == 0);
+          fixed.push_back(1);
+        end
+        repeat (range(9, 20)) begin
+          result.push_back(any_byte());
+          start.push_back(0);
+          fixed.push_back(0);
+        end
+      end
+      while (result.size() > count)
+        void'(result.pop_back());
+
+      // Other positions that hash into a row 0 get a new filler byte
+      for (int pass = 0; pass < 64; pass++) begin
+        bit clean;
+        clean = 1;
+        for (int p = 0; p + 3 < result.size(); p++)
+          if (!start[p] && position_hash(result, p) < 4) begin
+            clean = 0;
+            for (int change = p; change <= p + 3; change++)
+              if (!fixed[change]) begin
+                result[change] = any_byte();
+                break;
+              end
+          end
+        if (clean)
+          break;
+      end
       return result;
     endfunction
 
@@ -1470,6 +1527,13 @@ module galaxite_ice_tb;
         send(frame_builder::make(stimulus, "QQQQ at 100", 0, 1'b0, previous, 1'b0));
         send(frame_builder::make(stimulus, "WXYZ WXYZ QQQQ at 96", 0, 1'b0, current, 1'b0));
       end
+
+      // Copies found through row 0 of each table bank
+      for (int bank = 0; bank < 4; bank++) begin
+        byte_q copies;
+        copies = stimulus.bucket_repeats(random_length(160, 400), bank);
+        send(frame_builder::make(stimulus, $sformatf("copies in row 0 of bank %0d", bank), 0, 1'b0, copies, 1'b0));
+      end
       wait_idle("close_match");
       if (frames_compressed_seen < 12)
         fail($sformatf("only %0d close-match frames went compressed", frames_compressed_seen));
@@ -2149,6 +2213,26 @@ module galaxite_ice_tb;
         clk_step();
       egress_hold = 0;
       wait_idle("egress stopped");
+
+      // Egress held on a compressed frame whose copy takes 126 words, while
+      // random 2,048-byte frames queue behind it and fill the compressed ring
+      // as far as the framer and compressor let them
+      begin
+        byte_q payload;
+        payload = stimulus.bytes(2048);
+        for (int p = 40; p + 8 < 2048; p += 40)
+          for (int i = 0; i < 8; i++)
+            payload[p + i] = payload[p - 20 + i];
+        write_ctrl(0, 1'b1);
+        egress_hold = 1;
+        send(frame_builder::make(stimulus, "compressed, held at egress", 1, 1'b0, payload, 1'b0));
+        for (int i = 0; i < 5; i++)
+          send(data_frame("queued behind a held frame", i % 4, 2048, 1'b0));
+        repeat (4000)
+          clk_step();
+        egress_hold = 0;
+      end
+      wait_idle("held compressed frame");
       check_counters("backpressure");
     endtask
 

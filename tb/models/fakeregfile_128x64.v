@@ -25,4 +25,27 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // Read and write of one row in one cycle. The design never issues it, and
+  // the macro's read data would be undefined. Checking starts after four idle
+  // cycles, so a netlist run from a random state is judged only once reset
+  // has stopped both ports.
+  integer idle_cycles;
+  reg collision_check;
+
+  initial begin
+    idle_cycles = 0;
+    collision_check = 1'b0;
+  end
+
+  always @(posedge rclk) begin
+    if (collision_check && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in)
+      $error("%m: read and write of row %0d in one cycle", raddr_in);
+    if (ren_in === 1'b0 && wen_in === 1'b0)
+      idle_cycles = idle_cycles + 1;
+    else
+      idle_cycles = 0;
+    if (idle_cycles >= 4)
+      collision_check = 1'b1;
+  end
+
 endmodule
