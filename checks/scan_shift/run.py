@@ -28,6 +28,7 @@ parser.add_argument("--cells", required=True)
 parser.add_argument("--macros", nargs="+", required=True)
 parser.add_argument("--settings", required=True)
 parser.add_argument("--work", required=True)
+parser.add_argument("--top", default="galaxite_ice")
 parser.add_argument("--sim", default=os.environ.get("CHECK_SIM", ""))
 arguments = parser.parse_args()
 if not arguments.sim:
@@ -51,6 +52,8 @@ pclk_chain = values["scan_pclk_chain"]
 if chain_count != 16:
     fail(f"{chain_count} chains in the settings, the testbench has 16")
 
+if not re.search(rf"^module {re.escape(arguments.top)}\b", open(arguments.netlist).read(), re.M):
+    fail(f"no module {arguments.top} in {arguments.netlist}")
 design = netlist_reader.Netlist(arguments.netlist)
 flops = design.instances(r"SDFH")
 by_clock = {"clk": 0, "pclk": 0}
@@ -113,6 +116,7 @@ with open(stream_path, "w") as stream_file:
 list_path = os.path.join(arguments.work, "files.f")
 with open(list_path, "w") as file_list:
     file_list.write("--top-module scan_shift_tb\n")
+    file_list.write(f"+define+CHECK_TOP={arguments.top}\n")
     for path in [arguments.cells, *arguments.macros, arguments.netlist, os.path.join(here, "scan_shift_tb.sv")]:
         file_list.write(os.path.abspath(path) + "\n")
 observed_path = os.path.join(arguments.work, "observed.txt")

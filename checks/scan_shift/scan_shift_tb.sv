@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// Top of the design, named by the run script
+`ifndef CHECK_TOP
+`define CHECK_TOP galaxite_ice
+`endif
+
 // Shifts a prepared stream into every scan input and records every scan output, with one clock running at a
 // time: first clk for clk_cycles, then pclk for pclk_cycles. A chain that mixes clocks can't shift in either.
 module scan_shift_tb;
@@ -26,7 +31,7 @@ module scan_shift_tb;
   wire        apb_irq;
 
   // Shift mode: scan_en and test_mode high, both resets released, the other inputs held low
-  galaxite_ice dut (
+  `CHECK_TOP dut (
     .clk           (clk),
     .rst_n         (1'b1),
     .ingress_valid (1'b0),

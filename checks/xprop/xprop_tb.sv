@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// Top of the design, named by the run script
+`ifndef CHECK_TOP
+`define CHECK_TOP galaxite_ice
+`endif
+
 // Both resets for their minimum lengths from an unknown start, the table scrub, then idle inputs and one APB read
 // of STATUS. Every control output is sampled at each falling edge of its clock from the end of the scrub on and
 // must never be X or Z.
@@ -38,7 +43,7 @@ module xprop_tb;
   wire        apb_irq;
   wire [15:0] scan_out;
 
-  galaxite_ice dut (
+  `CHECK_TOP dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .ingress_valid (1'b0),
