@@ -126,14 +126,14 @@ signoff-checks signoff-checks-bad:
 	echo "result: $@ $(CHECK_DESIGN_BUILD) PASS"
 
 # B0: the same checks on B0's build folder and patched sources, with B0's utilization target
-B0_CHECK_BUILD ?= $(B0_BUILD)
-B0_CHECK_RTL_ROOT ?= $(B0_SRC)
-B0_CHECK_RTL_FILES ?= $(patsubst $(B0_SRC)/%,$(B0_CHECK_RTL_ROOT)/%,$(B0_RTL_FILES))
-B0_CHECK_SETTINGS = CHECK_DESIGN_BUILD=$(B0_CHECK_BUILD) CHECK_RTL_ROOT=$(B0_CHECK_RTL_ROOT) \
-	CHECK_RTL_FILES="$(B0_CHECK_RTL_FILES)" CHECK_UTILIZATION="rounds_at_most 54"
-B0_CHECKS := checks checks-bad scan-shift scan-shift-bad xprop xprop-bad clocks clocks-bad check-floorplan-final \
+CHECK_B0_BUILD ?= $(B0_BUILD)
+CHECK_B0_RTL_ROOT ?= $(B0_SRC)
+CHECK_B0_RTL_FILES ?= $(patsubst $(B0_SRC)/%,$(CHECK_B0_RTL_ROOT)/%,$(B0_RTL_FILES))
+CHECK_B0_SETTINGS = CHECK_DESIGN_BUILD=$(CHECK_B0_BUILD) CHECK_RTL_ROOT=$(CHECK_B0_RTL_ROOT) \
+	CHECK_RTL_FILES="$(CHECK_B0_RTL_FILES)" CHECK_UTILIZATION="rounds_at_most 54"
+CHECK_B0_TARGETS := checks checks-bad scan-shift scan-shift-bad xprop xprop-bad clocks clocks-bad check-floorplan-final \
 	check-floorplan-final-bad signoff-checks signoff-checks-bad
 
-.PHONY: $(addprefix b0-,$(B0_CHECKS))
-$(addprefix b0-,$(B0_CHECKS)):
-	@$(MAKE) --no-print-directory $(patsubst b0-%,%,$@) $(B0_CHECK_SETTINGS)
+.PHONY: $(addprefix b0-,$(CHECK_B0_TARGETS))
+$(addprefix b0-,$(CHECK_B0_TARGETS)):
+	@$(MAKE) --no-print-directory $(patsubst b0-%,%,$@) $(CHECK_B0_SETTINGS)
