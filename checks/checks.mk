@@ -38,6 +38,7 @@ scan-shift: $(call check_database,$(SCAN_STAGE)) $(CHECK_CELLS)
 
 # A copy with two links of one chain swapped must fail on that chain alone.
 scan-shift-bad: $(call check_database,$(SCAN_STAGE)) $(CHECK_CELLS)
+	@mkdir -p $(CHECK_BUILD)
 	$(CHECK_PYTHON) tests/cases/swap_scan_links.py $(SCAN_NETLIST) $(CHECK_BUILD)/swapped_links.v
 	@if $(CHECK_RESULT) "$(SCAN_NAME) swapped links" $(CHECK_BUILD)/scan_shift_bad.log '^' '^scan_shift: PASS' \
 		$(SCAN_RUN) --netlist $(CHECK_BUILD)/swapped_links.v --work $(CHECK_BUILD)/scan_shift_bad > $(CHECK_BUILD)/scan_shift_bad.result; then \
@@ -59,6 +60,7 @@ xprop: $(call check_database,$(XPROP_STAGE)) $(CHECK_CELLS) $(CHECK_RTL_FILES)
 
 # The RTL with the reset of egress_valid removed must fail on egress_valid.
 xprop-bad: $(CHECK_RTL_FILES)
+	@mkdir -p $(CHECK_BUILD)
 	@if $(CHECK_RESULT) "xprop $(CHECK_DESIGN_BUILD) rtl without the egress_valid reset" $(CHECK_BUILD)/xprop_bad.log '^' \
 		'^xprop rtl: PASS' $(XPROP_RUN) rtl $(CHECK_BUILD)/xprop_bad tests/cases/xprop_egress_valid_no_reset.patch \
 		> $(CHECK_BUILD)/xprop_bad.result; then \
@@ -82,6 +84,7 @@ clocks: $(call check_database,$(CLOCKS_STAGE))
 
 # With the typical limit at 20 ps, under the register clock pins' slew, the check must fail on those pins.
 clocks-bad: $(call check_database,$(CLOCKS_STAGE))
+	@mkdir -p $(CHECK_BUILD)
 	@if $(CHECK_RESULT) "$(CLOCKS_NAME) at 20 ps" $(CHECK_BUILD)/clocks_bad.log '^' '^clocks: PASS' \
 		$(CLOCKS_RUN) --typical-slew-ps 20 --work $(CHECK_BUILD)/clocks_bad > $(CHECK_BUILD)/clocks_bad.result; then \
 		echo "clocks-bad: the check passed a 20 ps slew limit" >&2; exit 1; fi
@@ -102,6 +105,7 @@ check-floorplan-final: $(call check_database,final)
 
 # A copy with one signal wire lifted to M8 must fail on the routing layers.
 check-floorplan-final-bad: $(call check_database,final)
+	@mkdir -p $(CHECK_BUILD)
 	$(CHECK_PYTHON) tests/cases/signal_wire_on_m8.py $(CHECK_DESIGN_BUILD)/final.def $(CHECK_BUILD)/wire_on_m8.def
 	@if $(CHECK_RESULT) "$(FLOORPLAN_NAME) wire on M8" $(CHECK_BUILD)/check_floorplan_final_bad.log '^check ' \
 		'^check summary: .* PASS$$' env CHECK_DEF=$(CHECK_BUILD)/wire_on_m8.def $(FLOORPLAN_RUN) \
