@@ -37,7 +37,18 @@ check outline [expr {abs($die_width / $die_height - 1.5) < 0.01 && [llength $pol
     [format "%.2f x %.2f um, %d corners, inside corner at %.2f %.2f" $die_width $die_height [llength $polygon] $notch_x $notch_y]
 
 # Utilization: standard cells (taps in, fill and decap out) over the L-shaped core less the macros
-set core_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - ($width - $notch_x) * $notch_y}]
+# The core is the database's outline drawn in by the core margin, not the settings' outline, so that a database
+# built to other settings is measured as it is. For a rectilinear outline of area A and perimeter P that is
+# A - P m + 4 m^2.
+set twice_area 0.0
+set perimeter 0.0
+for {set i 0} {$i < [llength $polygon]} {incr i} {
+    lassign [lindex $polygon $i] x0 y0
+    lassign [lindex $polygon [expr {($i + 1) % [llength $polygon]}]] x1 y1
+    set twice_area [expr {$twice_area + $x0 * $y1 - $x1 * $y0}]
+    set perimeter [expr {$perimeter + abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+set core_area [expr {abs($twice_area) / 2 - $perimeter * $core_margin + 4 * $core_margin ** 2}]
 set macro_area 0.0
 foreach inst $macros { set macro_area [expr {$macro_area + [area $inst]}] }
 set cell_area 0.0
