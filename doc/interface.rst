@@ -514,13 +514,22 @@ Commands
      - Always
      - Nothing
 
-An SA's key is fresh once ``KEY_ROW`` has written its rows 0 to 15 in that
-order, with no other accepted ``KEY_ROW`` between them, and stays fresh until
-the next ``ARM``, the next accepted ``KEY_ROW`` of that SA, or core reset. A
-partial rewrite of a complete key therefore leaves it stale. A refused ``KEY_ROW`` does not count, an accepted
-one of another SA breaks the order, and row 0 starts it again. ``ARM`` consumes it. A core reset, an exhaustion or a
-``DISARM`` can therefore be followed only by a new key, never by a sequence
-number restarted under the old one, which would repeat a GCM nonce.
+The block follows one key load at a time. An accepted ``KEY_ROW`` of row 0
+starts a load for its SA, and each later accepted ``KEY_ROW`` must be the next
+row of that SA. Any other accepted ``KEY_ROW`` ends the load, and a row 0 starts
+a new one. A refused ``KEY_ROW`` does not count. Row 15 of a load that reached
+it in order makes the SA's key fresh. The key stays fresh until an accepted
+``ARM`` of that SA, any other accepted ``KEY_ROW`` of that SA, or a core reset,
+which also ends a load in progress. A partial rewrite of a complete key
+therefore leaves it stale, and ``ARM`` is refused until all 16 rows are written
+again in order. After an APB reset that may have cut a command short, software
+starts the load again at row 0.
+
+Because an accepted ``ARM`` consumes freshness, a core reset, an exhaustion or a
+``DISARM`` can be followed only by a new load. Freshness counts writes, not
+values, so loading the same 16 rows again and arming with the same salt and
+first sequence number would repeat GCM nonces. Software must give every ``ARM``
+a new key or a new salt.
 
 An SA is busy while any of its frames is in flight, clear frames included: from
 the cycle after its first word is taken at ingress to the cycle in which its

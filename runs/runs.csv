@@ -10,6 +10,6 @@ route-03,signoff,276x184,20.0,0.0,-7.9,0,0,12333,,IR drop 2.2% after wider M8/M9
 route-04,signoff,276x184,11.9,0.0,12.4,0,0,12502,48.6,timing ECO on extracted wires; 27 checks pass; apb_penable unread in the RTL; SLVT 15.7%; IR 2.2%; 127.1 mW; signoff_a0_04
 route-05,signoff,276x184,11.9,0.0,12.4,0,0,12502,48.6,route-04 database rebuilt byte for byte; SIGNOFF PASS (28 checks); signoff_a0_05
 checks-01,checks,276x184,,,,,,,,own checks on route-04: scan shift and four-state reset pass; clock check fails on 12 SRAM branch buffer pins over 60 ps at TT and on shift mode
-b0-route-02,signoff,276x184,14.9,0.0,12.2,0,0,12569,48.9,B0 in A0's frozen floorplan; SIGNOFF PASS (29 checks, frozen included); signoff_galaxite_ice_b0_02
+b0-route-02,signoff,276x184,14.9,0.0,12.2,0,0,12569,48.9,B0 in A0's frozen floorplan; SIGNOFF PASS (29 checks with frozen); signoff_galaxite_ice_b0_02
 views-01,views,276x184,,,,,,,,A0's route-04 database: abstract cut to the L with slots to the 71 notch pins; netlist; SPEF; func and shift SDC; models func SS TT FF and shift SS FF; views check 17 pass; SS model minimum period 916 ps on the router's extraction
 b0-views-01,views,276x184,,,,,,,,B0's b0-route-02 database: the same set; views check 17 pass; SS model minimum period 907 ps
