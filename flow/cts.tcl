@@ -62,8 +62,8 @@ while {[llength $queue]} {
     }
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed from a tap of the tree within 30 um, or 60 or
-# 120 um where no tap so near lies within 8 ps of the aim, so that the tree nets take only a short wire and one
+# Each SRAM gets a buffer of its own beside its clock pins, fed from a tap of the tree within 30 um, or 60, 120 or
+# 160 um where no tap so near lies within 8 ps of the aim, so that the tree nets take only a short wire and one
 # buffer's input. The north row of the two-port cluster has only late leaf taps within 60 um. The first tap is the one whose arrival at FF lies the offset and 35 ps of branch (wire, buffer
 # and the macros' 25 fF clock pins) ahead of the mean; a second round corrects by what each branch missed.
 proc time_taps {} {
@@ -79,18 +79,22 @@ proc time_taps {} {
 }
 time_taps
 
-proc nearest_tap {target px py} {
+# Best tap for a macro: the one whose arrival plus the branch's delay (direct, or through a feed beyond 30 um)
+# comes nearest the aim, with 0.1 ps charged for each um of wire.
+proc nearest_tap {aim px py direct_delay feed_delay} {
     set best ""
     set best_cost 1e18
-    foreach reach {30.0 60.0 120.0} {
+    set best_error 1e18
+    foreach reach {30.0 60.0 120.0 160.0} {
         foreach tap $::timed_taps {
             lassign $tap at x y net
             set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
             if {$distance > $reach} continue
-            set cost [expr {abs($at - $target) + 0.1 * $distance}]
-            if {$cost < $best_cost} { set best_cost $cost; set best $tap }
+            set error [expr {abs($at + ($distance > 30 ? $feed_delay : $direct_delay) - $aim)}]
+            set cost [expr {$error + 0.1 * $distance}]
+            if {$cost < $best_cost} { set best_cost $cost; set best_error $error; set best $tap }
         }
-        if {$best ne "" && abs([lindex $best 0] - $target) < 8} break
+        if {$best ne "" && $best_error < 8} break
     }
     return $best
 }
@@ -128,8 +132,12 @@ proc hang {name tap} {
     dict set branches $name [list $buffer $tap $feed $px $py]
 }
 
+# A branch takes about 30 ps at FF from the tap, or 55 ps through a feed. Each round measures the branch as
+# built, keeps that figure for its kind, and moves it to a better tap. The best tap seen is kept at the end.
 set count 0
 set branches {}
+set branch_delay {}
+set best_taps {}
 dict for {name pins} $sram_clocks {
     set macro [$block findInst $name]
     lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found px py
@@ -141,13 +149,22 @@ dict for {name pins} $sram_clocks {
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
     dict set branches $name [list $buffer {} {} $px $py]
-    hang $name [nearest_tap [expr {$aim - 35}] $px $py]
+    dict set branch_delay $name [list 30.0 55.0]
+    hang $name [nearest_tap $aim $px $py 30.0 55.0]
     incr count
 }
 detailed_placement
 
+proc sram_late {name} {
+    tcl::mathfunc::max {*}[lmap pin [dict get $::sram_clocks $name] { arrival [get_pins "$name/$pin"] ff }]
+}
+proc tap_arrival {net} {
+    foreach tap $::timed_taps { if {[lindex $tap 3] eq $net} { return [lindex $tap 0] } }
+    error "cts: tap [$net getName] not timed"
+}
+
 # The feeds load the tree a little, so the mean, the aim and the taps are timed again each round.
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
     set mean_ff [mean_clock_arrival clk ff]
     set aim [expr {$mean_ff - $sram_clock_offset_ff}]
@@ -155,10 +172,17 @@ for {set round 0} {$round < 4} {incr round} {
     set moved 0
     dict for {name branch} $branches {
         lassign $branch buffer tap feed px py
-        set late [tcl::mathfunc::max {*}[lmap pin [dict get $sram_clocks $name] { arrival [get_pins "$name/$pin"] ff }]]
+        set at [tap_arrival [lindex $tap 3]]
+        set late [sram_late $name]
         set miss [expr {$late - $aim}]
+        if {![dict exists $best_taps $name] || abs($miss) < [lindex [dict get $best_taps $name] 0]} {
+            dict set best_taps $name [list [expr {abs($miss)}] $tap]
+        }
+        lassign [dict get $branch_delay $name] direct_delay feed_delay
+        if {$feed eq ""} { set direct_delay [expr {$late - $at}] } else { set feed_delay [expr {$late - $at}] }
+        dict set branch_delay $name [list $direct_delay $feed_delay]
         if {abs($miss) < 4} continue
-        set better [nearest_tap [expr {[lindex $tap 0] - $miss}] $px $py]
+        set better [nearest_tap $aim $px $py $direct_delay $feed_delay]
         if {[lindex $better 3] eq [lindex $tap 3]} continue
         hang $name $better
         incr moved
@@ -167,6 +191,22 @@ for {set round 0} {$round < 4} {incr round} {
     puts "cts: SRAM branch round $round, $moved buffers moved to another tap"
     if {!$moved} break
 }
+
+estimate_parasitics -placement
+set mean_ff [mean_clock_arrival clk ff]
+set aim [expr {$mean_ff - $sram_clock_offset_ff}]
+set restored 0
+dict for {name branch} $branches {
+    lassign $branch buffer tap
+    lassign [dict get $best_taps $name] best_miss best_tap
+    if {abs([sram_late $name] - $aim) > $best_miss + 2 && [lindex $best_tap 3] ne [lindex $tap 3]} {
+        hang $name $best_tap
+        incr restored
+    }
+}
+if {$restored} { detailed_placement }
+estimate_parasitics -placement
+puts "cts: SRAM branches, $restored put back on the best tap seen"
 dict for {name branch} $branches {
     lassign $branch buffer tap feed
     set late [tcl::mathfunc::max {*}[lmap pin [dict get $sram_clocks $name] { arrival [get_pins "$name/$pin"] ff }]]
