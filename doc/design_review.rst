@@ -41,7 +41,7 @@ First review
      - A0 sized to 50% on synthesized area left B0 at 54.35% before repair
      - Critical
      - The outline is fixed at RTL freeze from A0's routed area, so A0 rounds to 50% and B0's estimate to 54% or less
-     - Open: the routed A0 reads 48.6% by the plan's definition (``route-04``), and the two-port cluster's zone is already at 55.4%, so the outline has not been shrunk to round to 50%
+     - The routed A0 reads 50.1% at 274.0 x 182.52 um with every zone at 54.5% or less (``route-07``), after the halo went from 1.08 to 0.54 um (U2, U3); B0 reads B0_UTIL (``b0-route-03``)
    * - R5
      - Unwritten table banks gave X into the decision, and a reset in mid-frame left entries that came back within 32 frames
      - Major
@@ -202,7 +202,7 @@ the corrected size, the power grid and the fresh-key rule.
      - With ``pclk`` starting 30 ns after both resets fall, a 60 ns ``rst_n`` ends before the APB side's request is cleared
      - Major
      - Text: the power-up times count from the moment both clocks run
-     - Open: the bench starts both clocks before the resets
+     - ``config`` starts ``pclk`` 40 ns after ``clk`` and holds both resets by the rule counted from the first ``pclk`` edge. A variant that breaks the rule (``rst_n`` released 35 ns after ``pclk`` starts) also passed, so the run shows the rule works but would not catch its breach
    * - T8
      - After ``presetn``, an access taken before the reset could not be told from a new one without a flag that survives the reset
      - Minor
@@ -211,5 +211,82 @@ the corrected size, the power grid and the fresh-key rule.
    * - T9
      - After a complete key, a partial rewrite of rows 0 to 7 left the SA fresh, so ``ARM`` would take a mixed key
      - Minor
-     - Open: any accepted ``KEY_ROW`` other than the next row in order must clear freshness; not changed in the frozen RTL
-     - Open
+     - Any accepted ``KEY_ROW`` of an SA clears its freshness unless it completes an in-order load (RTL change after freeze, ``025b76f``)
+     - ``keys``: rewrites of rows 0 to 7, of row 5 and of row 15 after a complete key, and another SA's row inside a load, each make ``ARM`` end with ``apb_pslverr``; the run fails on the RTL before the change
+
+Fourth review
+-------------
+
+The plan was reviewed a fourth time, the same way, after the changes for RTL
+freeze: the outline of 274.0 x 182.52 um, the 0.54 um halo, the SRAM clock
+branch with feed buffers and the exact fresh-key rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The plan still gave B0's 48.9% from the old outline, below A0's new 49.9%, which B0 cannot be since it only adds cells
+     - Major
+     - The figure comes from B0 routed in the frozen outline
+     - ``b0-route-03``
+   * - U2
+     - Zones had no stated extent, and at B0's 54% target the rows would average 57%, over the zone limit everywhere
+     - Major
+     - Zone extents, rows and both revisions' densities are tabulated; B0's 54% stays open because B0 adds about 120 cells
+     - ``route-07`` and ``b0-route-03`` zone reports, and the floorplan check on the routed DEF
+   * - U3
+     - The halo's stated basis did not give 0.54 um, and 390 pins of each 256x128 macro had to escape past cells 0.54 um away
+     - Major
+     - Text: the halo is ten sites and two rows; the pins keep their channels and enter along M4
+     - ``route-07``: no router marker and sign-off's DRC passed at 0.54 um
+   * - U4
+     - The notch's inside corner at 82.08 um gave the MAC 44.97% of the height
+     - Minor
+     - The notch snaps outward: 82.62 um (45.3%)
+     - The floorplan check's outline item (``route-07``)
+   * - U5
+     - The halo share was stated as 10% where drawn halos give 11.4%, and the wording read as though halos were taken from the free area
+     - Minor
+     - Text: measured shares (10.2% before, 5.4% after) and the wording of the definition
+     - ``route-04``, ``route-07``
+   * - U6
+     - The budget table used one offset, while the lead is 23 to 54 ps at FF and up to 105 ps at SS
+     - Major
+     - The table gives the lead at SS for both SRAM paths; short leads at FF are met by hold buffers
+     - Sign-off's setup and hold at SS and FF, and the own clock check's lead for each macro pin (``route-07``)
+   * - U7
+     - A tap up to 120 um away could lie behind a clock gate, which would clock a macro only when that gate opens
+     - Major
+     - Text: taps are buffers reached from the ``clk`` pin through buffers alone, as the flow's search is written
+     - The search in the tree stage, and sign-off's gate-level runs of the bench on the routed netlist (``route-07``)
+   * - U8
+     - The feed buffer's size and slew at its far end were not stated
+     - Minor
+     - Text: BUFx12f for both buffers of a branch
+     - The own clock check's slew at TT on every clock pin (``checks-02``)
+   * - U9
+     - "Until the next ARM" could be read as any SA's ``ARM``, or a refused one
+     - Major
+     - Text: an accepted ``ARM`` of that SA
+     - ``keys`` (a second ``ARM`` without a new key is refused, another SA's load leaves SA 4 fresh)
+   * - U10
+     - An out-of-order row of the same SA inside a load was not said to end it
+     - Major
+     - Text: any accepted ``KEY_ROW`` other than the next row of that SA ends the load, as the RTL does
+     - ``keys`` covers another SA's row inside a load; a same-SA row out of order inside a load has no bench case yet
+   * - U11
+     - A reset in the middle of a key load left its state unstated
+     - Minor
+     - Text: a core reset ends a load, and software starts again at row 0 after either reset
+     - No bench case
+   * - U12
+     - Rewriting the same key and arming with the same salt and sequence number repeats GCM nonces, which freshness cannot see
+     - Minor
+     - Text: software gives every ``ARM`` a new key or a new salt
+     - A software rule; the block cannot check it

@@ -368,9 +368,9 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps setup and
    * - Register to register
      - 909 - 27 = 882 ps, less about 5% OCV: about 840 ps of logic and wire
    * - SRAM read to register
-     - 882 - 240 - offset gain: about 600 ps of logic
+     - 882 - 240 + the lead at SS (at least 50 ps): about 690 ps of logic
    * - Register to SRAM input
-     - 882 - 50 (SRAM setup) - offset: about 790 ps
+     - 882 - 50 (SRAM setup) - the lead at SS (at most 105 ps): about 730 ps
    * - Ingress ports
      - 455 ps outside, 909 - 455 - 27 = 427 ps inside
    * - Egress ports
@@ -413,13 +413,57 @@ halos, about 160 um. Egress registers sit along both notch edges near the inside
 corner. The floorplan script finds objects by query and reports each zone's
 density, which stays at 55% or less.
 
-A zone's density is its cells over the rows that lie in it, while utilization
-divides by the whole core less the macros, halos included. Around twenty macros
-a 1.08 um halo took 10% of that area out of the rows, so at 50% utilization the
-rows on average would be 55.7% full and every zone would break its limit. The
-halo is therefore 0.54 um, the end cap and one site of clearance, and the rows
-then hold 95% of the area. Routed, A0 reads 49.9% with zones of 51 to 54%
-(``route-06``).
+Utilization counts the halos as free area, since it divides by the core less the
+macro footprints, but a zone's density is its cells over the rows that lie in
+it. With a 1.08 um halo round each of the twenty macros, 10.2% of the free area
+had no rows (``route-04``), so at 50% utilization the rows would average 55.7%
+and every zone would pass its limit. The halo is therefore 0.54 um, ten sites
+across and two rows high, which keeps the rows' end caps and the first cells
+off the macro's edge. The pins still have their channels, so the router enters
+them along M4 as before, and the routed A0 at this halo left no router marker
+and passed sign-off's DRC (``route-07``). The rows then hold 94.6% of the free
+area. Rows cut at a macro's top or bottom edge lose up to one row more, because
+the macros are not a whole number of rows high, and the figure is measured with
+that loss.
+
+The zones follow the drawing above and are found from the placed macros, so
+they move with the floorplan. The north and south parts split at the notch's
+height, the north part at the two-port cluster's east edge plus the halo, and
+the south part at the payload buffers' pin channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Extent (um)
+     - Rows (um2)
+     - A0 routed
+     - B0 routed
+   * - Two-port cluster
+     - x 0 to 107.24, y 82.62 to 182.52
+     - 6,096
+     - 53.4%
+     - B0_CLUSTER
+   * - Key tier
+     - x 107.24 to 274.0, y 82.62 to 182.52
+     - 9,815
+     - 52.6%
+     - B0_KEY
+   * - Payload buffers
+     - x 0 to 122.89, y 0 to 82.62
+     - 3,978
+     - 54.5%
+     - B0_PAYLOAD
+   * - Framer
+     - x 122.89 to 178.09, y 0 to 82.62
+     - 4,268
+     - 51.6%
+     - B0_FRAMER
+
+A0's fullest zone has 0.5 points left under 55%, and B0's lazy matching adds
+about 70 um2 to the two-port cluster, where it moves that zone by about one
+point. B0's own target of 54% utilization cannot be reached by B0's logic and
+is kept open with its figure, and the zone limit is held at 55% for both.
 
 .. list-table::
    :header-rows: 1
@@ -429,15 +473,15 @@ then hold 95% of the area. Routed, A0 reads 49.9% with zones of 51 to 54%
    * - Bounding box
      - 274.0 x 182.52 um (1.501:1)
    * - Inside corner of the notch
-     - x 178.09 um, y 82.08 um
+     - x 178.09 um (35.0% of the width left), y 82.62 um (45.3% of the height), each snapped outward
    * - Core
-     - 2.16 um inside the outline, 40,184 um2, of which the macros take 14,607
+     - 2.16 um inside the outline, 40,133 um2 by the plan's count, of which the macros take 14,607
    * - Macro halo
      - 0.54 um, and 1.08 um between macros on edges without pins
    * - Utilization, A0 routed
-     - 49.9% (12,770 um2 of cells and taps in 25,578 um2)
-   * - Utilization, B0 estimate
-     - 50.2% (A0 and about 70 um2 of lazy matching)
+     - 50.1% (12,788 um2 of cells and taps in 25,526 um2, ``route-07``)
+   * - Utilization, B0 routed
+     - B0_UTIL
 
 Clock and power
 ---------------
@@ -447,13 +491,21 @@ the key staging and idle units. The SRAM clock pins hang on their own branch at
 the planned offset. ``pclk`` has its own small tree.
 
 The SRAM branch is built after the tree. Each macro gets a BUFx12f beside its
-clock pins, fed from the tap of the tree whose arrival at FF puts the pins the
-offset ahead of the registers' mean. A tap more than 30 um away feeds it through
-a second buffer beside the tap, because a long wire on a tree net delayed every
-register under it by about 20 ps. The taps near the two-port cluster's north
-row are all late leaves, so taps up to 120 um away are allowed. Four rounds
-retime the tree and move a branch to a better tap, and the SRAM clock pins then
-lead by 26 to 64 ps at FF (``route-06``).
+clock pins, fed from a tap of the tree: the output of a buffer that the search
+reaches from the ``clk`` pin through buffers alone, so no tap lies behind a
+clock gate. The tap is the one whose arrival at FF, plus the branch's own delay,
+puts the pins the offset ahead of the registers' mean. A tap more than 30 um away
+feeds the macro's buffer through a second BUFx12f beside the tap, because a long
+wire on a tree net delayed every register under it by about 20 ps. Near the
+two-port cluster's north row the tree has only late leaves, so taps up to 160
+um away are allowed. Up to five rounds retime the tree, measure each branch and
+move it to a better tap, and each macro ends on the best tap seen.
+
+The aim is 50 ps at FF. The branches land between 23 and 54 ps at FF, and
+between 50 and 105 ps at SS, where the registers' deeper tree slows more than
+the two-buffer branch (``route-07``). A path into a macro whose lead is short of
+its 50 ps hold gets hold buffers, and the register-to-SRAM paths absorb the
+larger lead at SS. Sign-off times both at every corner.
 
 Signals route on M1 to M7. M8 and M9 carry only power, a mesh fed at bump sites
 on a regular array. Rails are on M1 and M2, straps on M5 and M6, via stacks

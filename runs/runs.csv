@@ -13,3 +13,4 @@ checks-01,checks,276x184,,,,,,,,own checks on route-04: scan shift and four-stat
 b0-route-02,signoff,276x184,14.9,0.0,12.2,0,0,12569,48.9,B0 in A0's frozen floorplan; SIGNOFF PASS (29 checks with frozen); signoff_galaxite_ice_b0_02
 views-01,views,276x184,,,,,,,,A0's route-04 database: abstract cut to the L with slots to the 71 notch pins; netlist; SPEF; func and shift SDC; models func SS TT FF and shift SS FF; views check 17 pass; SS model minimum period 916 ps on the router's extraction
 b0-views-01,views,276x184,,,,,,,,B0's b0-route-02 database: the same set; views check 17 pass; SS model minimum period 907 ps
+route-06,signoff,274.0x182.52,20.1,0.0,13.2,0,0,12517,49.9,halo 0.54 um and the freeze outline; SRAM branches on BUFx12f with feed buffers; SIGNOFF PASS (29 checks); notch 44.97% of the height; signoff_a0_06
