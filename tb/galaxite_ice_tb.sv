@@ -1683,13 +1683,33 @@ module galaxite_ice_tb;
       end
       resume_cut_frames = 0;
 
+      // Core reset inside a key load
+      begin
+        bit [255:0] key;
+        bit [127:0] rows[16];
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        frame_builder::rows(key, rows);
+        write_rows(2, rows, 0, 7, "SA 2 rows 0 to 7 before the core reset");
+        pulse_core_reset(core_reset_length, 1'b1);
+        wait_scrub();
+        check_sa_maps("core reset inside a key load");
+        write_rows(2, rows, 8, 15, "SA 2 rows 8 to 15 after the core reset");
+        arm_expect(2, 32'h3000, 1'b1, "ARM of SA 2 after a core reset inside its load");
+
+        write_rows(2, rows, 0, 15, "SA 2 rows 0 to 15 after the core reset");
+        arm_expect(2, 32'h3000, 1'b0, "ARM of SA 2 after a load from row 0");
+        setup_sa(0, 32'h4000);
+        setup_sa(1, 32'h5000);
+      end
+
       for (int i = 0; i < 64; i++)
-        send(frame_builder::make(stimulus, "after reset", i % 2, 1'b0, pooled_payload(pool, random_length(0, 192)),
+        send(frame_builder::make(stimulus, "after reset", i % 3, 1'b0, pooled_payload(pool, random_length(0, 192)),
                                  1'b0));
       wait_idle("after reset");
       check_counters("after reset");
-      check_sequence(0, "after reset");
-      check_sequence(1, "after reset");
+      for (int sa = 0; sa < 3; sa++)
+        check_sequence(sa, "after reset");
     endtask
 
     static task automatic test_apb_reset();
@@ -2100,9 +2120,30 @@ module galaxite_ice_tb;
         expect_command(OP_DISARM, 5, 0, 0, 1'b0, "DISARM of SA 5");
         arm_expect(5, 32'h600, 1'b1, "second ARM of SA 5 with no new key");
       end
+
+      // An earlier row of the same SA inside the load ends it, even when the
+      // rows after it go on in order from where the load had reached
+      begin
+        bit [127:0] rows[16];
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        frame_builder::rows(key, rows);
+        write_rows(6, rows, 0, 9, "SA 6 rows 0 to 9");
+        write_rows(6, rows, 3, 3, "SA 6 row 3 again after row 9");
+        write_rows(6, rows, 10, 15, "SA 6 rows 10 to 15 after row 3 again");
+        arm_expect(6, 32'h6000, 1'b1, "ARM of SA 6 after its own row 3 inside the load");
+        send(data_frame("SA 6 refused", 6, 64, 1'b1));
+        wait_idle("SA 6 refused");
+
+        write_rows(6, rows, 0, 15, "SA 6 rows 0 to 15 in order");
+        arm_expect(6, 32'h6000, 1'b0, "ARM of SA 6 after a load in order");
+        for (int i = 0; i < 6; i++)
+          send(random_frame("SA 6 after a load in order", 6, 0, 256, 50));
+        wait_idle("SA 6 after a load in order");
+      end
       check_counters("keys");
       check_sa_maps("keys");
-      for (int sa = 0; sa < 6; sa++)
+      for (int sa = 0; sa < 7; sa++)
         check_sequence(sa, "keys");
     endtask
 
