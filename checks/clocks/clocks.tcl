@@ -23,9 +23,44 @@ set_wire_rc -signal -layers {M2 M3 M4 M5}
 set_wire_rc -clock -layer M5
 set routed 0
 foreach net [$block getNets] { if {[$net getWire] ne "NULL"} { set routed 1; break } }
+# The extraction reaches the timer only through a SPEF, so it is written and read back. The SPEF reader takes a '/'
+# in a name for hierarchy, so the synchronizers' cells, whose names hold one, are renamed first in this session.
+# Every driver with a load must then carry its parasitics, or the check stops.
 if {$routed} {
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        if {[string first / [$object getName]] >= 0} { $object rename [string map {/ .} [$object getName]] }
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $extraction_rules
+    set spef "$::env(CLOCKS_OUT).spef"
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> count listed partial]} {
+        error "clocks: annotation report not read"
+    }
+    if {$partial > 0} { error "clocks: $partial drivers have parasitics on only some of their pins" }
+    set loaded {}
+    foreach driver [split [string trim $listed] \n] {
+        set driver [string trim $driver]
+        set bterm [$block findBTerm $driver]
+        if {$bterm ne "NULL"} {
+            set net [$bterm getNet]
+        } else {
+            set slash [string last / $driver]
+            set inst [$block findInst [string range $driver 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "clocks: unannotated driver $driver not found" }
+            set net [[$inst findITerm [string range $driver [expr {$slash + 1}] end]] getNet]
+        }
+        if {$net eq "NULL"} continue
+        set loads [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { incr loads } }
+        if {$loads} { lappend loaded $driver }
+    }
+    if {[llength $loaded]} { error "clocks: [llength $loaded] drivers with loads have no parasitics: [lrange $loaded 0 4]" }
+    puts "clocks: $count drivers without parasitics, none with a load"
+    puts $out "parasitics extracted"
 } else {
     estimate_parasitics -placement
 }
@@ -34,7 +69,7 @@ if {$routed} {
 # func.sdc holds scan_en and test_mode at 0 unless the flow leaves them free, which it is not asked to here.
 read_sdc [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode]
 set_propagated_clock [all_clocks]
-puts $out "parasitics [expr {$routed ? {extracted} : {placement}}]"
+if {!$routed} { puts $out "parasitics placement" }
 
 proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 proc is_gate {master} { string match ICG* [$master getName] }
