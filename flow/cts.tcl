@@ -81,13 +81,16 @@ time_taps
 
 # Best tap for a macro: the one whose arrival plus the branch's delay (direct, or through a feed beyond 30 um)
 # comes nearest the aim, with 0.1 ps charged for each um of wire.
-proc nearest_tap {aim px py direct_delay feed_delay} {
+# A tap net takes at most sram_clock_tap_loads branches, since eleven feed buffers on one level-2 net raised the
+# slew at its level-3 buffers to 89 ps at TT.
+proc nearest_tap {aim px py direct_delay feed_delay {current ""}} {
     set best ""
     set best_cost 1e18
     set best_error 1e18
     foreach reach {30.0 60.0 120.0 160.0} {
         foreach tap $::timed_taps {
             lassign $tap at x y net
+            if {$net ne $current && [dict exists $::tap_loads $net] && [dict get $::tap_loads $net] >= $::sram_clock_tap_loads} continue
             set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
             if {$distance > $reach} continue
             set error [expr {abs($at + ($distance > 30 ? $feed_delay : $direct_delay) - $aim)}]
@@ -109,6 +112,8 @@ proc hang {name tap} {
     lassign [dict get $branches $name] buffer old_tap feed px py
     set input [$buffer findITerm A]
     $input disconnect
+    if {$old_tap ne ""} { dict incr ::tap_loads [lindex $old_tap 3] -1 }
+    dict incr ::tap_loads [lindex $tap 3]
     if {$feed ne ""} {
         set feed_net [[$feed findITerm Y] getNet]
         odb::dbInst_destroy $feed
@@ -136,6 +141,7 @@ proc hang {name tap} {
 # built, keeps that figure for its kind, and moves it to a better tap. The best tap seen is kept at the end.
 set count 0
 set branches {}
+set tap_loads {}
 set branch_delay {}
 set best_taps {}
 dict for {name pins} $sram_clocks {
@@ -182,7 +188,7 @@ for {set round 0} {$round < 5} {incr round} {
         if {$feed eq ""} { set direct_delay [expr {$late - $at}] } else { set feed_delay [expr {$late - $at}] }
         dict set branch_delay $name [list $direct_delay $feed_delay]
         if {abs($miss) < 4} continue
-        set better [nearest_tap $aim $px $py $direct_delay $feed_delay]
+        set better [nearest_tap $aim $px $py $direct_delay $feed_delay [lindex $tap 3]]
         if {[lindex $better 3] eq [lindex $tap 3]} continue
         hang $name $better
         incr moved
@@ -199,7 +205,9 @@ set restored 0
 dict for {name branch} $branches {
     lassign $branch buffer tap
     lassign [dict get $best_taps $name] best_miss best_tap
-    if {abs([sram_late $name] - $aim) > $best_miss + 2 && [lindex $best_tap 3] ne [lindex $tap 3]} {
+    set best_net [lindex $best_tap 3]
+    if {abs([sram_late $name] - $aim) > $best_miss + 2 && $best_net ne [lindex $tap 3] && \
+        (![dict exists $tap_loads $best_net] || [dict get $tap_loads $best_net] < $sram_clock_tap_loads)} {
         hang $name $best_tap
         incr restored
     }

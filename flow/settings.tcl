@@ -56,6 +56,7 @@ set clock_max_skew 30
 set clock_sink_slew 60
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_offset_ff 50
+set sram_clock_tap_loads 4
 
 # Repair
 # Hold is repaired 10 ps past zero, for the difference between estimated and extracted wires at FF. SLVT is held
