@@ -114,25 +114,39 @@ proc hang {name tap} {
     $input disconnect
     if {$old_tap ne ""} { dict incr ::tap_loads [lindex $old_tap 3] -1 }
     dict incr ::tap_loads [lindex $tap 3]
-    if {$feed ne ""} {
-        set feed_net [[$feed findITerm Y] getNet]
-        odb::dbInst_destroy $feed
-        odb::dbNet_destroy $feed_net
-        set feed ""
+    set index [string range [$buffer getName] [string length sram_clock_buffer_] end]
+    foreach part [list $feed [$block findInst "sram_clock_relay_$index"]] {
+        if {$part eq "" || $part eq "NULL"} continue
+        set part_net [[$part findITerm Y] getNet]
+        odb::dbInst_destroy $part
+        odb::dbNet_destroy $part_net
     }
+    set feed ""
     lassign $tap at x y net
-    if {[microns [expr {abs($x - $px) + abs($y - $py)}]] <= 30} {
+    set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
+    if {$distance <= 30} {
         $input connect $net
     } else {
-        set index [string range [$buffer getName] [string length sram_clock_buffer_] end]
         set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
         set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
         $feed_net setSigType CLOCK
         [$feed findITerm A] connect $net
         [$feed findITerm Y] connect $feed_net
-        $input connect $feed_net
         $feed setLocation $x $y
         $feed setPlacementStatus PLACED
+
+        # A feed over 100 um gets a relay halfway, since the wire alone left 65 to 80 ps of slew at TT at its end.
+        if {$distance > 100} {
+            set relay [odb::dbInst_create $block $buffer_master "sram_clock_relay_$index"]
+            set relay_net [odb::dbNet_create $block "sram_clock_relay_net_$index"]
+            $relay_net setSigType CLOCK
+            [$relay findITerm A] connect $feed_net
+            [$relay findITerm Y] connect $relay_net
+            $relay setLocation [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]
+            $relay setPlacementStatus PLACED
+            set feed_net $relay_net
+        }
+        $input connect $feed_net
     }
     dict set branches $name [list $buffer $tap $feed $px $py]
 }
