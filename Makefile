@@ -72,9 +72,13 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds > $(BUILD)/gds.log 2>&1 || (tail -5 $(BUILD)/gds.log; exit 1)
 	@tail -1 $(BUILD)/gds.log
 
-# Sign-off of the routed design, both modes at SS and FF, in a folder of its own
+# Sign-off of the routed design, both modes at SS and FF, in a folder of its own, then the own checks on it
+# Both always run, and either one's failure fails the target.
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff_$(TOP)
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff_$(TOP) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/place.odb
