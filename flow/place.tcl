@@ -17,6 +17,13 @@ global_placement -incremental -timing_driven -density $place_density
 # A buffer at every port that switches, so that no port meets logic directly
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# Repair after the tree once moved a port buffer's loads back onto the port's own net, so those nets are fixed.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk pclk}} continue
+    $net setDoNotTouch 1
+}
 repair_design
 detailed_placement
 estimate_parasitics -placement
