@@ -28,17 +28,20 @@ module fakeregfile_128x64 (
   // Read and write of one row in one cycle. The design never issues it, and
   // the macro's read data would be undefined. Checking starts after four idle
   // cycles, so a netlist run from a random state is judged only once reset
-  // has stopped both ports.
+  // has stopped both ports. A scan shift drives the macro pins with whatever
+  // the chains hold, so its run turns the check off (+no_macro_collision_check).
   integer idle_cycles;
   reg collision_check;
+  reg collision_check_off;
 
   initial begin
     idle_cycles = 0;
     collision_check = 1'b0;
+    collision_check_off = $test$plusargs("no_macro_collision_check");
   end
 
   always @(posedge rclk) begin
-    if (collision_check && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in)
+    if (!collision_check_off && collision_check && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in)
       $error("%m: read and write of row %0d in one cycle", raddr_in);
     if (ren_in === 1'b0 && wen_in === 1'b0)
       idle_cycles = idle_cycles + 1;
