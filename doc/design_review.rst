@@ -41,7 +41,7 @@ First review
      - A0 sized to 50% on synthesized area left B0 at 54.35% before repair
      - Critical
      - The outline is fixed at RTL freeze from A0's routed area, so A0 rounds to 50% and B0's estimate to 54% or less
-     - The routed A0 reads 50.1% at 274.0 x 182.52 um with every zone at 54.5% or less (``route-07``), after the halo went from 1.08 to 0.54 um (U2, U3); B0 reads B0_UTIL (``b0-route-03``)
+     - The routed A0 reads 50.0% at 274.0 x 182.52 um with every zone at 54.5% or less (``route-10``), after the halo went from 1.08 to 0.54 um (U2, U3); B0 reads 49.7% (``b0-route-03``), and its own 54% stays open because it adds about 120 cells
    * - R5
      - Unwritten table banks gave X into the decision, and a reset in mid-frame left entries that came back within 32 frames
      - Major
@@ -239,37 +239,37 @@ branch with feed buffers and the exact fresh-key rule.
      - Zones had no stated extent, and at B0's 54% target the rows would average 57%, over the zone limit everywhere
      - Major
      - Zone extents, rows and both revisions' densities are tabulated; B0's 54% stays open because B0 adds about 120 cells
-     - ``route-07`` and ``b0-route-03`` zone reports, and the floorplan check on the routed DEF
+     - ``route-10`` and ``b0-route-03`` zone reports, and the floorplan check on the routed DEF
    * - U3
      - The halo's stated basis did not give 0.54 um, and 390 pins of each 256x128 macro had to escape past cells 0.54 um away
      - Major
      - Text: the halo is ten sites and two rows; the pins keep their channels and enter along M4
-     - ``route-07``: no router marker and sign-off's DRC passed at 0.54 um
+     - ``route-06`` and ``route-10``: no router marker, and sign-off's DRC passed at 0.54 um
    * - U4
      - The notch's inside corner at 82.08 um gave the MAC 44.97% of the height
      - Minor
      - The notch snaps outward: 82.62 um (45.3%)
-     - The floorplan check's outline item (``route-07``)
+     - The floorplan check's outline item (``route-10``)
    * - U5
      - The halo share was stated as 10% where drawn halos give 11.4%, and the wording read as though halos were taken from the free area
      - Minor
      - Text: measured shares (10.2% before, 5.4% after) and the wording of the definition
-     - ``route-04``, ``route-07``
+     - ``route-04``, ``route-10``
    * - U6
-     - The budget table used one offset, while the lead is 23 to 54 ps at FF and up to 105 ps at SS
+     - The budget table used one offset, while the lead is 23 to 54 ps at FF and up to 105 ps at SS in the changed plan
      - Major
      - The table gives the lead at SS for both SRAM paths; short leads at FF are met by hold buffers
-     - Sign-off's setup and hold at SS and FF, and the own clock check's lead for each macro pin (``route-07``)
+     - Sign-off's setup and hold at SS and FF, and the own clock check's lead for each macro pin: 33 to 55 ps at FF, 63 to 104 ps at SS (``route-10``)
    * - U7
      - A tap up to 120 um away could lie behind a clock gate, which would clock a macro only when that gate opens
      - Major
      - Text: taps are buffers reached from the ``clk`` pin through buffers alone, as the flow's search is written
-     - The search in the tree stage, and sign-off's gate-level runs of the bench on the routed netlist (``route-07``)
+     - The search in the tree stage, and sign-off's gate-level runs of the bench on the routed netlist (``route-10``)
    * - U8
      - The feed buffer's size and slew at its far end were not stated
      - Minor
      - Text: BUFx12f for both buffers of a branch
-     - The own clock check's slew at TT on every clock pin (``checks-02``)
+     - The own clock check's slew at TT on every clock-tree pin: no SRAM branch pin over 60 ps after a relay went on feeds over 100 um (``route-10``)
    * - U9
      - "Until the next ARM" could be read as any SA's ``ARM``, or a refused one
      - Major
@@ -279,12 +279,12 @@ branch with feed buffers and the exact fresh-key rule.
      - An out-of-order row of the same SA inside a load was not said to end it
      - Major
      - Text: any accepted ``KEY_ROW`` other than the next row of that SA ends the load, as the RTL does
-     - ``keys`` covers another SA's row inside a load; a same-SA row out of order inside a load has no bench case yet
+     - ``keys``: rows 0 to 9 of SA 6, row 3 again, rows 10 to 15, then ``ARM`` is refused; the run fails on a tracker that keeps the load
    * - U11
      - A reset in the middle of a key load left its state unstated
      - Minor
      - Text: a core reset ends a load, and software starts again at row 0 after either reset
-     - No bench case
+     - ``core_reset``: rows 0 to 7, a core reset, rows 8 to 15, then ``ARM`` is refused; no case resets the core while a row is crossing, or applies an APB reset inside a load
    * - U12
      - Rewriting the same key and arming with the same salt and sequence number repeats GCM nonces, which freshness cannot see
      - Minor

@@ -212,8 +212,9 @@ own after the lanes' lengths, where window k's lane 3 meets window k + 1's lane
 the carry. It adds one term to each position's match flag ahead of the parse.
 The earlier plan counted about 4,000 cells for it, but A0 already registers
 each lane's length in that stage, so B0 adds a 5-bit comparison a lane, about
-120 cells and 4 registers (``runs/b0-route-01.rst``), and its routed
-utilization in A0's outline is 48.9%.
+120 cells and 4 registers (``runs/b0-route-01.rst``). Routed in A0's frozen
+outline, B0 reads 49.7% (``b0-route-03``), a little under A0's 50.0%, because
+repair after the tree and routing varies by more than those 120 cells.
 
 Each lane has a 2 KB copy of the frame in two two-port macros, even and odd
 8-byte words, so any unaligned 8 bytes take one read of each. The four copies
@@ -421,7 +422,7 @@ and every zone would pass its limit. The halo is therefore 0.54 um, ten sites
 across and two rows high, which keeps the rows' end caps and the first cells
 off the macro's edge. The pins still have their channels, so the router enters
 them along M4 as before, and the routed A0 at this halo left no router marker
-and passed sign-off's DRC (``route-07``). The rows then hold 94.6% of the free
+and passed sign-off's DRC (``route-10``). The rows then hold 94.6% of the free
 area. Rows cut at a macro's top or bottom edge lose up to one row more, because
 the macros are not a whole number of rows high, and the figure is measured with
 that loss.
@@ -442,27 +443,26 @@ the south part at the payload buffers' pin channel.
    * - Two-port cluster
      - x 0 to 107.24, y 82.62 to 182.52
      - 6,096
-     - 53.4%
-     - B0_CLUSTER
+     - 53.5%
+     - 53.8%
    * - Key tier
      - x 107.24 to 274.0, y 82.62 to 182.52
      - 9,815
+     - 52.2%
      - 52.6%
-     - B0_KEY
    * - Payload buffers
      - x 0 to 122.89, y 0 to 82.62
      - 3,978
      - 54.5%
-     - B0_PAYLOAD
+     - 51.9%
    * - Framer
      - x 122.89 to 178.09, y 0 to 82.62
      - 4,268
-     - 51.6%
-     - B0_FRAMER
+     - 51.5%
+     - 51.4%
 
-A0's fullest zone has 0.5 points left under 55%, and B0's lazy matching adds
-about 70 um2 to the two-port cluster, where it moves that zone by about one
-point. B0's own target of 54% utilization cannot be reached by B0's logic and
+A0's fullest zone has 0.5 points left under 55%. B0's lazy matching adds about
+70 um2 to the two-port cluster, where it moved that zone by 0.3 points. B0's own target of 54% utilization cannot be reached by B0's logic and
 is kept open with its figure, and the zone limit is held at 55% for both.
 
 .. list-table::
@@ -479,9 +479,9 @@ is kept open with its figure, and the zone limit is held at 55% for both.
    * - Macro halo
      - 0.54 um, and 1.08 um between macros on edges without pins
    * - Utilization, A0 routed
-     - 50.1% (12,788 um2 of cells and taps in 25,526 um2, ``route-07``)
+     - 50.0% (12,752 um2 of cells and taps in 25,526 um2, ``route-10``)
    * - Utilization, B0 routed
-     - B0_UTIL
+     - 49.7% (12,697 um2, ``b0-route-03``)
 
 Clock and power
 ---------------
@@ -498,12 +498,14 @@ puts the pins the offset ahead of the registers' mean. A tap more than 30 um awa
 feeds the macro's buffer through a second BUFx12f beside the tap, because a long
 wire on a tree net delayed every register under it by about 20 ps. Near the
 two-port cluster's north row the tree has only late leaves, so taps up to 160
-um away are allowed. Up to five rounds retime the tree, measure each branch and
-move it to a better tap, and each macro ends on the best tap seen.
+um away are allowed, and a feed over 100 um gets a relay buffer halfway to keep
+its far end under 60 ps of slew at TT. A tap net takes at most four branches.
+Up to five rounds retime the tree, measure each branch and move it to a better
+tap, and each macro ends on the best tap seen.
 
-The aim is 50 ps at FF. The branches land between 23 and 54 ps at FF, and
-between 50 and 105 ps at SS, where the registers' deeper tree slows more than
-the two-buffer branch (``route-07``). A path into a macro whose lead is short of
+The aim is 50 ps at FF. The branches land between 33 and 55 ps at FF, and
+between 63 and 104 ps at SS, where the registers' deeper tree slows more than
+the branch (``route-10``, the own clock check). A path into a macro whose lead is short of
 its 50 ps hold gets hold buffers, and the register-to-SRAM paths absorb the
 larger lead at SS. Sign-off times both at every corner.
 

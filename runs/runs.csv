@@ -14,3 +14,7 @@ b0-route-02,signoff,276x184,14.9,0.0,12.2,0,0,12569,48.9,B0 in A0's frozen floor
 views-01,views,276x184,,,,,,,,A0's route-04 database: abstract cut to the L with slots to the 71 notch pins; netlist; SPEF; func and shift SDC; models func SS TT FF and shift SS FF; views check 17 pass; SS model minimum period 916 ps on the router's extraction
 b0-views-01,views,276x184,,,,,,,,B0's b0-route-02 database: the same set; views check 17 pass; SS model minimum period 907 ps
 route-06,signoff,274.0x182.52,20.1,0.0,13.2,0,0,12517,49.9,halo 0.54 um and the freeze outline; SRAM branches on BUFx12f with feed buffers; SIGNOFF PASS (29 checks); notch 44.97% of the height; signoff_a0_06
+route-07,signoff,274.0x182.52,9.6,0.0,13.7,0,0,12535,50.1,notch snapped outward; SIGNOFF PASS (29 checks); one SRAM branch led by 3.4 ps; signoff_a0_07
+route-08,route,274.0x182.52,1.2,0.0,14.9,0,0,,50.1,at most four SRAM branches a tap net; own clock check with extracted wires: 9 tree pins over 60 ps at TT
+route-09,signoff,274.0x182.52,8.8,0.0,13.1,0,0,12495,49.9,relay halfway on feeds over 100 um; electrical fails: apb_paddr[3] meets logic; signoff_a0_09
+route-10,signoff,274.0x182.52,17.4,0.0,12.9,0,0,12499,50.0,port nets fixed after buffering; SIGNOFF PASS (28 checks with record); own clock check: 2 tree pins over 60 ps at TT; signoff_a0_10
