@@ -35,7 +35,7 @@ Timing at the boundary
 ----------------------
 
 Every port meets a register directly. The budgets in the constraints count from
-the mean clock arrival at the block's registers (about 377 ps after the
+the mean clock arrival at the block's registers (about 376 ps after the
 ``clk`` pin at SS on the routed database). The ingress ports leave 455 ps to the
 queue's side, the egress ports 320 ps to the MAC's side and the APB ports 5 ns.
 ``pclk`` is asynchronous to ``clk``, and the block's own crossings need no
@@ -85,7 +85,7 @@ has no metal of another net.
 Each timing model is written in a session that loads its own corner's
 libraries alone, from a copy of the mode's SDC without ``set_driving_cell``.
 The arcs are measured from the ``clk`` and ``pclk`` pins and include the
-block's clock insertion (377 ps at SS and 211 ps at FF), which is why the hold
+block's clock insertion (376 ps at SS and 209 ps at FF on ``route-10``), which is why the hold
 arcs of the inputs are large. The port budgets assume that the neighbours are
 clocked like the block's registers, so the top's clock tree must reach the
 block's clock pins earlier than its own registers by about that insertion.
@@ -146,6 +146,34 @@ mode, at the least clock slew and load of each table.
      - 661
      - 545
 
+The views of the builds now signed off, ``route-10`` for A0 (``views-02``) and
+``b0-route-03`` for B0 (``b0-views-02``), give these figures in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - A0 SS
+     - A0 TT
+     - A0 FF
+     - B0 SS
+     - B0 TT
+     - B0 FF
+   * - Clock to outputs, both clocks
+     - 284 to 823
+     - 198 to 570
+     - 149 to 428
+     - 336 to 730
+     - 231 to 508
+     - 171 to 383
+   * - Minimum period of ``clk``
+     - 912
+     - 661
+     - 534
+     - 900
+     - 659
+     - 542
+
 Every model has all 268 signal ports. The functional ones have 122 setup, 136
 hold and 122 clock-to-output arcs, and the shift ones 138, 138 and 122.
 
@@ -154,9 +182,10 @@ of the kit, so every model times them with that view and the SDC's 10% derate.
 No port arc runs through a macro, but the minimum periods do. The models carry
 no power. The views' extraction takes the via resistances that the router
 guesses from the via sizes. On it the SS session times A0's worst functional
-path (``u_regs.core_word[1]`` to ``u_regs.core_rdata[28]``) at -7.5 ps, where
-sign-off has +11.9 ps, so A0's SS model gives ``clk`` a minimum period of 916
-ps, over the 909 ps period. Sign-off's figure stands. The port arcs come from
+path at -7.5 ps on ``route-04`` and -3.4 ps on ``route-10``, where sign-off has
++11.9 and +17.4 ps, so A0's SS model gives ``clk`` a minimum period of 916 and
+912 ps, over the 909 ps period. Sign-off's figure stands, and the miss of the
+model is kept open. The port arcs come from
 the same extraction and have not been compared with sign-off's timing.
 
 ``flow/check_views.py`` compares each set with the routed DEF. It passes on both

@@ -18,3 +18,5 @@ route-07,signoff,274.0x182.52,9.6,0.0,13.7,0,0,12535,50.1,notch snapped outward;
 route-08,route,274.0x182.52,1.2,0.0,14.9,0,0,,50.1,at most four SRAM branches a tap net; own clock check with extracted wires: 9 tree pins over 60 ps at TT
 route-09,signoff,274.0x182.52,8.8,0.0,13.1,0,0,12495,49.9,relay halfway on feeds over 100 um; electrical fails: apb_paddr[3] meets logic; signoff_a0_09
 route-10,signoff,274.0x182.52,17.4,0.0,12.9,0,0,12499,50.0,port nets fixed after buffering; SIGNOFF PASS (28 checks with record); own clock check: 2 tree pins over 60 ps at TT; signoff_a0_10
+views-02,views,274.0x182.52,,,,,,,,A0's route-10 database; views check 17 pass; SS model minimum period of clk 912 ps on the views' extraction (setup -3.4 ps there)
+b0-views-02,views,274.0x182.52,,,,,,,,B0's b0-route-03 database; views check 17 pass; SS model minimum period 900 ps
