@@ -37,7 +37,10 @@ add ``-o build/galaxite_ice/floorplan.odb -o build/galaxite_ice/route.odb``.
      - The same check on a copy with a moved macro, a turned macro and a shifted M5 strap, which must
        fail on macros and grid (``tests/cases/b0_frozen_moved.py``)
    * - ``b0-signoff``
-     - ``b0-check-frozen`` on the routed DEF, then ``signoff/galaxite_ice_b0.toml``
+     - ``b0-check-frozen`` on the routed DEF, then ``signoff/galaxite_ice_b0.toml`` and the own checks
+       (``b0-signoff-checks``)
+   * - ``b0-views``
+     - The abstract, netlist, SPEF, SDC and timing models of B0's routed build
 
 The sign-off configuration freezes pins, pin order and outline against A0's routed DEF. Sign-off has
 no item for macro placement or the power grid of a changed netlist, so ``check_frozen.py`` holds those.
