@@ -91,6 +91,14 @@ clocks-bad: $(call check_database,$(CLOCKS_STAGE))
 	@grep -E '^clocks: func tt clk: [0-9]+ pins over 20 ps' $(CHECK_BUILD)/clocks_bad.log \
 		&& grep -q '^result: .* FAIL$$' $(CHECK_BUILD)/clocks_bad.result \
 		|| { tail -20 $(CHECK_BUILD)/clocks_bad.log; echo "clocks-bad: not failed on the slew limit" >&2; exit 1; }
+	$(CHECK_PYTHON) tests/cases/unrouted_clock_net.py $(CHECK_DESIGN_BUILD)/$(CLOCKS_STAGE).def $(CHECK_BUILD)/unrouted_clock.def sram_clock_0
+	@if $(CHECK_RESULT) "$(CLOCKS_NAME) with sram_clock_0 unrouted" $(CHECK_BUILD)/clocks_unrouted.log '^' '^clocks: PASS' \
+		env CHECK_TIMER=tools/layout_query.sh $(CHECK_PYTHON) checks/clocks/run.py --def $(CHECK_BUILD)/unrouted_clock.def \
+		--jobs $(CLOCKS_JOBS) --typical-slew-ps $(CLOCK_SLEW_TT_PS) --work $(CHECK_BUILD)/clocks_unrouted \
+		> $(CHECK_BUILD)/clocks_unrouted.result; then \
+		echo "clocks-bad: the check passed a clock net without wires" >&2; exit 1; fi
+	@grep -q 'drivers with loads have no parasitics: .*sram_clock_buffer_0/Y' $(CHECK_BUILD)/clocks_unrouted/*.log \
+		|| { tail -20 $(CHECK_BUILD)/clocks_unrouted.log; echo "clocks-bad: not failed on the unannotated net" >&2; exit 1; }
 	@echo "clocks-bad: fails as it must"
 
 # Floorplan of the routed design: the placed check's items on final.def, fill left out
