@@ -12,8 +12,11 @@ PCS. A0 is the greedy parse; B0 adds lazy matching inside A0's outline.
 
 **Status.** A0's and B0's routed databases both pass the sign-off command
 (`SIGNOFF PASS`, runs `route-10` and `b0-route-03`, B0 in A0's frozen outline,
-pins and macro placement). The outline for RTL freeze is 274.0 x 182.52 um, and
-A0 reads 50.0% in it by the plan's definition. The design is **not signed off**
+pins and macro placement). The outline for RTL freeze is an L with a bounding box
+of 274.0 x 182.52 um and its inside corner at x 178.09, y 82.62 um; the core lies
+2.16 um inside it (269.68 x 178.20 um across, 40,133 um2 of L, of which the
+macros take 14,607 um2). A0 reads 50.0% in it by the plan's definition, and B0
+49.7%. The design is **not signed off**
 as a whole: a few targets that the command does not judge, and one item of the
 project's own clock check, are still missed (below). A0's figures come from
 commit `be96303`, B0's from `B0_COMMIT`; `runs/runs.csv` lists every run.
