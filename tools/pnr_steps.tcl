@@ -18,3 +18,10 @@ proc repair_extracted {} {
     repair_routed_timing -hold_margin $::hold_margin -extract_args [list -ext_model_file $::extraction_rules] \
         -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
+
+# follow_edits places the changed cells, routes the changed nets and extracts them.
+proc follow_clock_edits {} {
+    follow_edits -detailed -route_args {-bottom_routing_layer M2 -top_routing_layer M7} \
+        -extract_args [list -ext_model_file $::extraction_rules]
+    time_extracted
+}

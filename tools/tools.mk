@@ -11,7 +11,16 @@ synth_run = env SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_NETLIST=$(2) SYNTH_THREADS
 # Place and route
 PNR := laypnr
 PNR_STEPS := tools/pnr_steps.tcl
+pnr_run_in = env BUILD_DIR=$(BUILD) PNR_STEPS=$(PNR_STEPS) $(PNR)
 pnr_run = env BUILD_DIR=$(BUILD) PNR_STEPS=$(PNR_STEPS) $(PNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+
+# Clock ECO: the clock check's TT session on the routed DEF, then the edits in the layout tool
+clock_eco_run = rm -rf $(1)/clock_eco && mkdir -p $(1)/clock_eco && \
+	{ env CLOCKS_MODE=func CLOCKS_CORNER=tt CLOCKS_DEF=$(1)/route.def CLOCKS_OUT=$(1)/clock_eco/func_tt.pins \
+		tools/layout_query.sh checks/clocks/clocks.tcl > $(1)/clock_eco/func_tt.log 2>&1 \
+		|| { tail -20 $(1)/clock_eco/func_tt.log; exit 1; }; } && \
+	{ env CLOCK_ECO_PINS=$(1)/clock_eco/func_tt.pins $(pnr_run_in) -threads $(THREADS) -no_init -exit flow/clock_eco.tcl \
+		> $(1)/clock_eco.log 2>&1 || { tail -20 $(1)/clock_eco.log; exit 1; }; }
 
 # Simulation
 SIM := poppy
