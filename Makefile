@@ -14,7 +14,7 @@ include checks/checks.mk
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/config.mk flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl flow/steps.tcl $(PNR_STEPS) tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds signoff ci-flow equiv early check-floorplan check-floorplan-bad picture picture-routed clean FORCE
+.PHONY: all synth floorplan place cts route clock-eco gds signoff ci-flow equiv early check-floorplan check-floorplan-bad picture picture-routed clean FORCE
 all: place
 
 # Input lists
@@ -35,8 +35,11 @@ CTS_INPUTS = $(BUILD)/place.odb constraints/func.sdc $(FLOW_COMMON) flow/read_co
 $(eval $(call inputs_rule,place,$(PLACE_INPUTS)))
 ROUTE_INPUTS = $(BUILD)/cts.odb constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/route.tcl flow/slvt.tcl flow/report_timing.tcl
 $(eval $(call inputs_rule,cts,$(CTS_INPUTS)))
-GDS_INPUTS = $(BUILD)/route.odb flow/gds.py
+CLOCK_ECO_INPUTS = $(BUILD)/route.odb constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/clock_eco.tcl \
+	flow/clock_slew.tcl flow/slvt.tcl flow/report_timing.tcl checks/clocks/clocks.tcl tools/layout_query.sh
+GDS_INPUTS = $(BUILD)/final.odb flow/gds.py
 $(eval $(call inputs_rule,route,$(ROUTE_INPUTS)))
+$(eval $(call inputs_rule,clock_eco,$(CLOCK_ECO_INPUTS)))
 $(eval $(call inputs_rule,gds,$(GDS_INPUTS)))
 
 # Synthesis
@@ -64,6 +67,12 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/route.inputs
 	$(call pnr_run,flow/route.tcl,$(BUILD)/route.log)
+
+# Clock ECO: the routed DEF's clock-tree slews at TT from the clock check's own session, then the edits of the
+# nets over the limit, with their routing, timing repair and fill (flow/clock_eco.tcl)
+clock-eco: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/clock_eco.inputs
+	$(call clock_eco_run,$(BUILD))
 
 # GDS: the routed DEF merged with the cells' layouts
 PYTHON ?= python3

@@ -12,7 +12,7 @@ CHECK_PYTHON ?= python3
 CHECK_MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
 CHECK_CELLS = $(CHECK_BUILD)/cells.v
 CHECK_RESULT := checks/result.sh
-check_database = $(CHECK_DESIGN_BUILD)/$(if $(filter final,$(1)),route,$(1)).odb
+check_database = $(CHECK_DESIGN_BUILD)/$(1).odb
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad xprop xprop-bad clocks clocks-bad check-floorplan-final \
 	check-floorplan-final-bad signoff-checks signoff-checks-bad

@@ -74,8 +74,8 @@ report_zones
 
 # The database and DEF are written before the last extraction, which drops the router's patches.
 write_db $build/route.odb
-write_def $build/final.def
-write_verilog $build/final.v
+write_def $build/route.def
+write_verilog $build/route.v
 
 # Routed timing on extracted wires
 time_extracted

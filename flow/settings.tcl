@@ -57,6 +57,9 @@ set clock_sink_slew 60
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_offset_ff 50
 set sram_clock_tap_loads 4
+# Clock ECO after routing: a tree net with a pin over this slew at TT is split. The project holds every clock-tree
+# pin to 60 ps at TT; 3 ps are kept for the edits' own effect on the nets around them.
+set clock_eco_slew_tt 57
 
 # Repair
 # Hold is repaired 10 ps past zero, for the difference between estimated and extracted wires at FF. SLVT is held

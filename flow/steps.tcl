@@ -25,4 +25,12 @@ proc repair_extracted {} {
     time_extracted
 }
 
+# Cells added or moved after detailed routing: placed, routed and extracted
+proc follow_clock_edits {} {
+    detailed_placement
+    global_route
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+    time_extracted
+}
+
 if {[info exists ::env(PNR_STEPS)]} { source $::env(PNR_STEPS) }

@@ -1,7 +1,7 @@
 # Views of a routed build for the chip's top level, in BUILD/views. Included by the Makefile after B0's rules.
 #
-#   make views                              A0, from $(BUILD)/route.odb
-#   make b0-views                           B0, from $(B0_BUILD)/route.odb
+#   make views                              A0, from $(BUILD)/final.odb
+#   make b0-views                           B0, from $(B0_BUILD)/final.odb
 #   make views-bad, b0-views-bad            the views check on damaged copies, which must fail
 
 VIEWS_THREADS := 4
@@ -16,9 +16,9 @@ VIEWS_INPUTS = flow/views.tcl flow/clip_abstract.py flow/libraries.tcl flow/sett
 
 # Rules for one build folder: $(1) the folder, $(2) the target's name
 define views_rules
-$(1)/views.inputs: $(1)/route.odb $(1)/final.def $(VIEWS_INPUTS) FORCE
+$(1)/views.inputs: $(1)/final.odb $(1)/final.def $(VIEWS_INPUTS) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(1)/route.odb $(1)/final.def $(VIEWS_INPUTS) > $$@.new
+	@sha256sum $(1)/final.odb $(1)/final.def $(VIEWS_INPUTS) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(1)/views/%: private BUILD := $(1)

@@ -12,7 +12,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 # Layout: abstract, netlist and parasitics
 # The rules hold one process corner, so one SPEF serves every timing corner.
 if {$step eq "layout"} {
-    read_db $build/route.odb
+    read_db $build/final.odb
     set design_name [[ord::get_db_block] getName]
     write_abstract_lef -bloat_occupied_layers $views/work/abstract.lef
     write_verilog $views/$design_name.v
@@ -38,7 +38,7 @@ foreach corner $corners {
     }
 }
 
-read_db $build/route.odb
+read_db $build/final.odb
 set design_name [[ord::get_db_block] getName]
 read_spef $views/$design_name.spef
 

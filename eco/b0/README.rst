@@ -11,11 +11,12 @@ still rebuilds A0's databases. B0 is built from them as follows:
 2. Synthesis runs A0's script on the copy.
 3. ``floorplan.tcl`` reads A0's floorplan DEF (die, rows, tracks, pins, macros, taps and power grid)
    under B0's netlist, then runs A0's scan swap. Nothing of the floorplan is computed again.
-4. Placement, the clock tree, routing and the GDS merge are A0's scripts on B0's databases.
+4. Placement, the clock tree, routing, the clock ECO and the GDS merge are A0's scripts on B0's
+   databases.
 
 The targets come from ``b0.mk``, which the Makefile includes at its end. Every B0 target depends on
 A0's databases, so make rebuilds A0 first where A0's inputs have changed. To take A0 as it is built,
-add ``-o build/galaxite_ice/floorplan.odb -o build/galaxite_ice/route.odb``.
+add ``-o build/galaxite_ice/floorplan.odb -o build/galaxite_ice/final.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +25,7 @@ add ``-o build/galaxite_ice/floorplan.odb -o build/galaxite_ice/route.odb``.
      - Result
    * - ``b0-src``
      - Patched copy of the sources
-   * - ``b0-synth``, ``b0-floorplan``, ``b0-place``, ``b0-cts``, ``b0-route``, ``b0-gds``
+   * - ``b0-synth``, ``b0-floorplan``, ``b0-place``, ``b0-cts``, ``b0-route``, ``b0-clock-eco``, ``b0-gds``
      - ``build/galaxite_ice_b0/synth.v`` to ``final.gds``, at ``B0_THREADS`` (4)
    * - ``b0-unit-cells``
      - Cells of each unit, as ``unit-cells`` counts them for A0

@@ -10,7 +10,7 @@ B0_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 A0_SOURCES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
 	print(" ".join(d["files"] + d["inc"] + b["files"] + b["inc"] + b["data"] + [d["model"]]))' $(DESIGN_JSON))
 
-.PHONY: b0-src b0-synth b0-unit-cells b0-floorplan b0-place b0-cts b0-route b0-gds b0-signoff b0-check-floorplan b0-check-frozen b0-check-frozen-bad
+.PHONY: b0-src b0-synth b0-unit-cells b0-floorplan b0-place b0-cts b0-route b0-clock-eco b0-gds b0-signoff b0-check-floorplan b0-check-frozen b0-check-frozen-bad
 
 define b0_inputs_rule
 $(B0_BUILD)/$(1).inputs: $(2) FORCE
@@ -21,7 +21,7 @@ endef
 
 # A0's DEFs come with its databases.
 $(A0_BUILD)/floorplan.def: $(A0_BUILD)/floorplan.odb ;
-$(A0_BUILD)/final.def: $(A0_BUILD)/route.odb ;
+$(A0_BUILD)/final.def: $(A0_BUILD)/final.odb ;
 
 # Sources: a fresh copy of A0's, patched
 B0_SRC_INPUTS = $(DESIGN_JSON) $(B0_DESIGN_JSON) $(A0_SOURCES) eco/b0/lazy.patch eco/b0/sources.py
@@ -66,19 +66,23 @@ $(B0_BUILD)/floorplan.odb: $(B0_BUILD)/floorplan.inputs
 $(eval $(call b0_inputs_rule,place,$(B0_BUILD)/floorplan.odb $(filter-out $(A0_BUILD)/%,$(PLACE_INPUTS))))
 $(eval $(call b0_inputs_rule,cts,$(B0_BUILD)/place.odb $(filter-out $(A0_BUILD)/%,$(CTS_INPUTS))))
 $(eval $(call b0_inputs_rule,route,$(B0_BUILD)/cts.odb $(filter-out $(A0_BUILD)/%,$(ROUTE_INPUTS))))
-$(eval $(call b0_inputs_rule,gds,$(B0_BUILD)/route.odb $(filter-out $(A0_BUILD)/%,$(GDS_INPUTS))))
+$(eval $(call b0_inputs_rule,clock_eco,$(B0_BUILD)/route.odb $(filter-out $(A0_BUILD)/%,$(CLOCK_ECO_INPUTS))))
+$(eval $(call b0_inputs_rule,gds,$(B0_BUILD)/final.odb $(filter-out $(A0_BUILD)/%,$(GDS_INPUTS))))
 
 b0-place: $(B0_BUILD)/place.odb
 b0-cts: $(B0_BUILD)/cts.odb
 b0-route: $(B0_BUILD)/route.odb
-$(B0_BUILD)/place.odb $(B0_BUILD)/cts.odb $(B0_BUILD)/route.odb: private BUILD := $(B0_BUILD)
-$(B0_BUILD)/place.odb $(B0_BUILD)/cts.odb $(B0_BUILD)/route.odb: private THREADS := $(B0_THREADS)
+b0-clock-eco: $(B0_BUILD)/final.odb
+$(B0_BUILD)/place.odb $(B0_BUILD)/cts.odb $(B0_BUILD)/route.odb $(B0_BUILD)/final.odb: private BUILD := $(B0_BUILD)
+$(B0_BUILD)/place.odb $(B0_BUILD)/cts.odb $(B0_BUILD)/route.odb $(B0_BUILD)/final.odb: private THREADS := $(B0_THREADS)
 $(B0_BUILD)/place.odb: $(B0_BUILD)/place.inputs
 	$(call pnr_run,flow/place.tcl,$(B0_BUILD)/place.log)
 $(B0_BUILD)/cts.odb: $(B0_BUILD)/cts.inputs
 	$(call pnr_run,flow/cts.tcl,$(B0_BUILD)/cts.log)
 $(B0_BUILD)/route.odb: $(B0_BUILD)/route.inputs
 	$(call pnr_run,flow/route.tcl,$(B0_BUILD)/route.log)
+$(B0_BUILD)/final.odb: $(B0_BUILD)/clock_eco.inputs
+	$(call clock_eco_run,$(B0_BUILD))
 
 b0-gds: $(B0_BUILD)/final.gds
 $(B0_BUILD)/final.gds: $(B0_BUILD)/gds.inputs
@@ -94,7 +98,7 @@ b0-check-floorplan: $(B0_BUILD)/place.odb
 # Macros, rows and power grid of a B0 DEF against A0's routed DEF (B0_CHECK_STAGE=place or final)
 B0_CHECK_STAGE ?= final
 B0_CHECK_DEF := $(B0_BUILD)/$(B0_CHECK_STAGE).def
-B0_CHECK_DATABASE := $(B0_BUILD)/$(if $(filter final,$(B0_CHECK_STAGE)),route,$(B0_CHECK_STAGE)).odb
+B0_CHECK_DATABASE := $(B0_BUILD)/$(B0_CHECK_STAGE).odb
 B0_CHECK_RUN = python3 eco/b0/check_frozen.py --reference $(A0_BUILD)/final.def --design $(B0_DESIGN_JSON)
 
 b0-check-frozen: $(B0_CHECK_DATABASE) $(A0_BUILD)/final.def

@@ -1,0 +1,73 @@
+# Clock ECO on the routed database: tree nets whose pins are over the slew limit at TT are split
+# (flow/clock_slew.tcl), placed, routed and extracted, then timing is repaired as in routing, and fill is laid again.
+# The TT figures come from the clock check's own session on the routed DEF, so the stage edits what that check
+# judges: CLOCK_ECO_PINS names its pin list.
+source flow/setup.tcl
+read_db $build/route.odb
+set flow_scan_free 1
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+source flow/query.tcl
+source flow/outline.tcl
+source flow/slvt.tcl
+source flow/steps.tcl
+source flow/clock_slew.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc read_again {} {
+    read_constraints constraints/func.sdc
+    set_propagated_clock [all_clocks]
+}
+proc timing_line {label} {
+    puts "timing: $label: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
+
+set nets [tree_nets_over $::env(CLOCK_ECO_PINS) $clock_eco_slew_tt]
+puts "clock_eco: [llength $nets] tree nets over $clock_eco_slew_tt ps at TT"
+if {[llength $nets]} {
+    time_extracted
+    read_again
+    timing_line "routed, before the clock ECO"
+    remove_fillers
+    set index 0
+    foreach net $nets {
+        puts "clock_eco: [$net getName]: [split_tree_net $net $index]"
+        incr index
+    }
+    follow_clock_edits
+    read_again
+    timing_line "clock edits routed"
+
+    # Repair on extracted wires, as after routing, with the hold margin kept
+    repair_extracted
+    bound_slvt $slvt_limit
+    set markers [mend_routes]
+    puts "route: $markers markers left after the clock ECO"
+
+    filler_placement $fill_masters
+    global_connect
+    check_placement
+    set markers [mend_routes]
+    puts "route: $markers markers left after fill"
+}
+
+set antenna_violations [check_antennas -report_file $build/antenna_final.rpt]
+puts "antenna: $antenna_violations violations"
+lassign [slvt_share] slvt total
+puts [format "slvt: %.1f%% of %d cells" [expr {100.0 * $slvt / $total}] $total]
+report_zones
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Final timing on extracted wires
+time_extracted
+read_again
+report_clock_skew -digits 1
+source flow/report_timing.tcl
+puts "timing: final hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, both corners"
+report_checks -path_delay min -group_path_count 3 -digits 1 -format end

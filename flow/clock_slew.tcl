@@ -1,0 +1,141 @@
+# Slew on the clock trees' own nets: the edits of the clock ECO stage (flow/clock_eco.tcl)
+#
+# The tree builder balances arrival, not the slew at the inputs of its own buffers. On route-10 two inputs of tree
+# buffers read 65.0 and 63.5 ps at TT, over the 60 ps that the project holds every clock-tree pin to: one net took
+# eleven buffers up to 74 um from its driver, and the root's net one buffer 116 um away. A tree net gets one of two
+# edits:
+#   - a single load: a relay buffer halfway along, which delays every register of the clock alike;
+#   - several loads: a copy of the driver, on the same input net, takes the cluster of loads that lies farthest
+#     from the driver, so both halves keep about the driver's delay and the tree stays balanced.
+# The new cells are placed at their aim and left to the stage's placement, routing and repair. Needs flow/query.tcl.
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# Two clusters of the loads: seeded with the load farthest from the driver and the driver itself, then moved to
+# their centroids until no load changes side. Returns the far cluster.
+proc far_cluster {driver loads} {
+    lassign [iterm_xy $driver] dx dy
+    set far ""
+    set far_distance -1
+    foreach iterm $loads {
+        lassign [iterm_xy $iterm] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > $far_distance} { set far_distance $distance; set far $iterm }
+    }
+    lassign [iterm_xy $far] fx fy
+    set near_centre [list $dx $dy]
+    set far_centre [list $fx $fy]
+    set cluster {}
+    for {set round 0} {$round < 20} {incr round} {
+        set new_cluster {}
+        set rest {}
+        foreach iterm $loads {
+            lassign [iterm_xy $iterm] x y
+            set to_far [expr {abs($x - [lindex $far_centre 0]) + abs($y - [lindex $far_centre 1])}]
+            set to_near [expr {abs($x - [lindex $near_centre 0]) + abs($y - [lindex $near_centre 1])}]
+            if {$to_far < $to_near} { lappend new_cluster $iterm } else { lappend rest $iterm }
+        }
+        if {$new_cluster eq $cluster} break
+        set cluster $new_cluster
+        set far_centre [centroid $cluster]
+        # The driver keeps its own place among the near loads.
+        set near_centre [centroid $rest $driver]
+    }
+    return $cluster
+}
+
+proc centroid {iterms {extra ""}} {
+    if {$extra ne ""} { lappend iterms $extra }
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [iterm_xy $iterm] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set n [llength $iterms]
+    return [list [expr {round(double($sx) / $n)}] [expr {round(double($sy) / $n)}]]
+}
+
+# A buffer of the tree's own kind on input_net, driving a new clock net, at x y in database units
+proc new_tree_buffer {master name x y input_net} {
+    set inst [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+# One edit for a tree net: a relay before a single load, or a copy of the driver for the far cluster of loads
+proc split_tree_net {net index} {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads]} { error "clock_slew: [$net getName] has no driver or no loads" }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} { error "clock_slew: [$net getName] is driven by [$master getName]" }
+    lassign [iterm_xy $driver] dx dy
+    if {[llength $loads] == 1} {
+        set load [lindex $loads 0]
+        lassign [iterm_xy $load] lx ly
+        set name "clock_slew_relay_$index"
+        $load disconnect
+        set new_net [new_tree_buffer $master $name [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] $net]
+        $load connect $new_net
+        return "relay $name halfway to [[$load getInst] getName]"
+    }
+    set cluster [far_cluster $driver $loads]
+    if {![llength $cluster] || [llength $cluster] == [llength $loads]} { error "clock_slew: no split of [$net getName] found" }
+    lassign [centroid $cluster] cx cy
+    set name "clock_slew_copy_$index"
+    set new_net [new_tree_buffer $master $name $cx $cy [[$inst findITerm A] getNet]]
+    foreach load $cluster {
+        $load disconnect
+        $load connect $new_net
+    }
+    return "$name copies [$inst getName] for [llength $cluster] of its [llength $loads] loads"
+}
+
+# Tree nets with a pin over limit (ps) in a pin list of the clock check's session (checks/clocks/clocks.tcl:
+# 'tree CLOCK PIN SLEW KIND' lines), in the order first met. A line that can't be read, or a pin that the
+# database lacks, stops the stage.
+proc tree_nets_over {pins_file limit} {
+    set source [open $pins_file]
+    set nets {}
+    set lines 0
+    while {[gets $source line] >= 0} {
+        if {[lindex $line 0] ne "tree"} continue
+        incr lines
+        if {[llength $line] != 5 || ![string is double -strict [lindex $line 3]]} {
+            error "clock_slew: unread line in $pins_file: $line"
+        }
+        lassign $line - clock pin slew kind
+        if {$slew <= $limit} continue
+        set slash [string last / $pin]
+        set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "clock_slew: $pin of $pins_file is not in the database" }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL"} { error "clock_slew: $pin of $pins_file is on no net" }
+        if {$net ni $nets} {
+            lappend nets $net
+            puts [format "clock_slew: %s over %.1f ps at %s (%.1f ps)" [$net getName] $limit $pin $slew]
+        }
+    }
+    close $source
+    if {!$lines} { error "clock_slew: no tree pins in $pins_file" }
+    return $nets
+}
