@@ -1,7 +1,6 @@
-# Clock ECO on the routed database: tree nets whose pins are over the slew limit at TT are split
-# (flow/clock_slew.tcl), placed, routed and extracted, then timing is repaired as in routing, and fill is laid again.
-# The TT figures come from the clock check's own session on the routed DEF, so the stage edits what that check
-# judges: CLOCK_ECO_PINS names its pin list.
+# Clock ECO on the routed database
+# The TT slews come from the clock check's own session on route.def (CLOCK_ECO_PINS), so the edits aim at what that
+# check judges.
 source flow/setup.tcl
 read_db $build/route.odb
 set flow_scan_free 1

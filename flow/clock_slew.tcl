@@ -1,13 +1,4 @@
-# Slew on the clock trees' own nets: the edits of the clock ECO stage (flow/clock_eco.tcl)
-#
-# The tree builder balances arrival, not the slew at the inputs of its own buffers. On route-10 two inputs of tree
-# buffers read 65.0 and 63.5 ps at TT, over the 60 ps that the project holds every clock-tree pin to: one net took
-# eleven buffers up to 74 um from its driver, and the root's net one buffer 116 um away. A tree net gets one of two
-# edits:
-#   - a single load: a relay buffer halfway along, which delays every register of the clock alike;
-#   - several loads: a copy of the driver, on the same input net, takes the cluster of loads that lies farthest
-#     from the driver, so both halves keep about the driver's delay and the tree stays balanced.
-# The new cells are placed at their aim and left to the stage's placement, routing and repair. Needs flow/query.tcl.
+# Splits of clock-tree nets for the clock ECO
 
 proc iterm_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -77,7 +68,9 @@ proc new_tree_buffer {master name x y input_net} {
     return $net
 }
 
-# One edit for a tree net: a relay before a single load, or a copy of the driver for the far cluster of loads
+# The tree builder balances arrival, not the slew at its own buffers' inputs, and left nets with eleven buffers
+# up to 74 um away, or one buffer 116 um away. A single load gets a relay halfway, which delays the whole clock
+# alike. Several loads keep the balance better with a copy of the driver, on the same input net, for the far ones.
 proc split_tree_net {net index} {
     set driver ""
     set loads {}
