@@ -290,3 +290,50 @@ branch with feed buffers and the exact fresh-key rule.
      - Minor
      - Text: software gives every ``ARM`` a new key or a new salt
      - A software rule; the block cannot check it
+
+Fifth review
+------------
+
+The plan was reviewed a fifth time after the clock repair stage was added, by
+two reviewers who had only the requirements and the changed plan. Their
+findings overlap and are merged below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The repair reads slews at TT, while the requirements ask for the tree to meet a clock-path limit at the slow corner, and the plan did not say which limit applies
+     - Major
+     - Text: the SDC sets no clock-path limit, so the requirement's slow-corner rule does not apply. The project's own rule is 60 ps at TT on every tree pin, read in both modes at SS, FF and TT
+     - The own clock check on the final database (``route-11``, ``b0-route-04``), which also prints every corner's worst pin
+   * - V2
+     - A relay on a one-load net other than the root's delays only that subtree, and could push an SRAM lead out of its band or past the 105 ps that the budget table takes at SS
+     - Major
+     - Text: a relay elsewhere delays its subtree only, and the clock check judges the leads again after the repair
+     - The own clock check after the repair: leads of 34 to 56 ps at FF and 63 to 105 ps at SS (``route-11``); sign-off's setup and hold
+   * - V3
+     - A copied driver could be a clock gate, whose enable and test enable the plan left unconnected, so a chain would lose its shift clock
+     - Major
+     - Text: only buffers are split, and a net driven by a clock gate or a port stops the stage
+     - The stage's own stop; both runs split buffer-driven nets only
+   * - V4
+     - The copy's place and loads, and the 3 ps margin, were undefined, and a long input wire to the copy could slow the other loads of the parent net with no second reading
+     - Minor
+     - Text: the copy sits at the far cluster's centroid, and the clock check on the final database is that second reading
+     - The own clock check (``route-11``: worst tree pin 54.7 ps at TT)
+   * - V5
+     - The plan did not say whether B0 runs the stage, or whether sign-off and the views take its output
+     - Minor
+     - Text: the stage is part of both flows, and sign-off, the own checks and the views take its database
+     - ``b0-route-04`` and the views runs after it
+   * - V6
+     - The added cells were not budgeted against A0's 50% and the zones' 55%
+     - Minor
+     - Utilization and zone density are measured on the final database
+     - The floorplan check on the final DEF (``route-11``, ``b0-route-04``)

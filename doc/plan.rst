@@ -503,9 +503,32 @@ its far end under 60 ps of slew at TT. A tap net takes at most four branches.
 Up to five rounds retime the tree, measure each branch and move it to a better
 tap, and each macro ends on the best tap seen.
 
-The aim is 50 ps at FF. The branches land between 33 and 55 ps at FF, and
-between 63 and 104 ps at SS, where the registers' deeper tree slows more than
-the branch (``route-10``, the own clock check). A path into a macro whose lead is short of
+The SDC sets no slew limit on clock paths. We hold every pin of both trees
+(buffers, gates and clock pins) to ASAP7's 60 ps at TT, and the own clock check
+reads every pin in both modes at SS, FF and TT and fails a pin over 60 ps at TT.
+
+The tree builder balances arrival but not the slew at its own buffers' inputs.
+On ``route-10`` it left one net with eleven buffers up to 74 um from its driver
+(65.0 ps at TT at the far end) and the root's net with a single buffer 116 um
+away. A clock repair stage (``clock-eco``) therefore follows routing in the flow
+of both A0 and B0. It reads the clock check's TT slews on the routed design and
+splits every tree net with a pin over 57 ps, which leaves 3 ps of the limit for
+the edits' effect on neighbouring nets. A net with one load gets a relay buffer
+halfway. On the root's net this delays the whole clock alike, and elsewhere it
+delays only that subtree. A net with several loads gets a copy of its driver on
+the same input net, placed at the centroid of the cluster of loads farthest from
+the driver, which it then drives. Only buffers are split. A net driven by a
+clock gate or a port stops the stage. The new buffers are placed, routed and
+extracted, timing is repaired as after routing, and fill is laid again.
+Sign-off, the own checks and the views all take this stage's database, and the
+clock check judges its slews and SRAM leads once more. On ``route-11`` the stage
+added a relay on the root's net and one copy, which took three of the eleven
+buffers. The worst tree pin fell from 65.0 to 54.7 ps at TT, and the register
+skew at SS rose from 37 to 45 ps.
+
+The aim is 50 ps at FF. The branches land between 34 and 56 ps at FF, and
+between 63 and 105 ps at SS, where the registers' deeper tree slows more than
+the branch (``route-11``, the own clock check after the clock repair). A path into a macro whose lead is short of
 its 50 ps hold gets hold buffers, and the register-to-SRAM paths absorb the
 larger lead at SS. Sign-off times both at every corner.
 

@@ -20,3 +20,8 @@ route-09,signoff,274.0x182.52,8.8,0.0,13.1,0,0,12495,49.9,relay halfway on feeds
 route-10,signoff,274.0x182.52,17.4,0.0,12.9,0,0,12499,50.0,port nets fixed after buffering; SIGNOFF PASS (28 checks with record); own clock check: 2 tree pins over 60 ps at TT; signoff_a0_10
 views-02,views,274.0x182.52,,,,,,,,A0's route-10 database; views check 17 pass; SS model minimum period of clk 912 ps on the views' extraction (setup -3.4 ps there)
 b0-views-02,views,274.0x182.52,,,,,,,,B0's b0-route-03 database; views check 17 pass; SS model minimum period 900 ps
+b0-route-03,route,274.0x182.52,10.9,0.0,14.0,0,0,,49.7,B0 in A0's freeze outline (route-10 floorplan); flow figures; own checks: clocks fail on one tree pin (64.0 ps at TT); its sign-off run was cut off by a machine stop and not repeated
+route-10r,signoff,274.0x182.52,17.4,0.0,12.9,0,0,12499,50.0,route-10 rebuilt from a clean build folder at 0645644; SIGNOFF PASS with figures equal to route-10's (signoff_a0_11)
+route-11,signoff,274.0x182.52,17.1,0.0,13.6,0,0,12554,50.2,clock repair after routing: a relay on the root's net and a copy of one tree driver; SIGNOFF PASS (28 checks with record); own checks all pass (tree pins at most 56.0 ps at TT); signoff_a0_12
+views-03,views,274.0x182.52,,,,,,,,A0's route-11 database; views check 17 pass; SS model minimum period of clk 912 ps on the views' extraction
+b0-views-03,views,274.0x182.52,,,,,,,,B0's b0-route-04 database; views check 17 pass; SS model minimum period 900 ps
