@@ -85,7 +85,7 @@ has no metal of another net.
 Each timing model is written in a session that loads its own corner's
 libraries alone, from a copy of the mode's SDC without ``set_driving_cell``.
 The arcs are measured from the ``clk`` and ``pclk`` pins and include the
-block's clock insertion (376 ps at SS and 209 ps at FF on ``route-10``), which is why the hold
+block's clock insertion (387 ps at SS and 212 ps at FF on ``route-11``), which is why the hold
 arcs of the inputs are large. The port budgets assume that the neighbours are
 clocked like the block's registers, so the top's clock tree must reach the
 block's clock pins earlier than its own registers by about that insertion.
@@ -146,8 +146,8 @@ mode, at the least clock slew and load of each table.
      - 661
      - 545
 
-The views of the builds now signed off, ``route-10`` for A0 (``views-02``) and
-``b0-route-03`` for B0 (``b0-views-02``), give these figures in functional mode.
+The views of the builds now signed off, ``route-11`` for A0 (``views-03``) and
+``b0-route-04`` for B0 (``b0-views-03``), give these figures in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -160,12 +160,12 @@ The views of the builds now signed off, ``route-10`` for A0 (``views-02``) and
      - B0 TT
      - B0 FF
    * - Clock to outputs, both clocks
-     - 284 to 823
-     - 198 to 570
-     - 149 to 428
-     - 336 to 730
-     - 231 to 508
-     - 171 to 383
+     - 284 to 838
+     - 198 to 578
+     - 149 to 433
+     - 336 to 750
+     - 231 to 521
+     - 171 to 392
    * - Minimum period of ``clk``
      - 912
      - 661
@@ -182,9 +182,9 @@ of the kit, so every model times them with that view and the SDC's 10% derate.
 No port arc runs through a macro, but the minimum periods do. The models carry
 no power. The views' extraction takes the via resistances that the router
 guesses from the via sizes. On it the SS session times A0's worst functional
-path at -7.5 ps on ``route-04`` and -3.4 ps on ``route-10``, where sign-off has
-+11.9 and +17.4 ps, so A0's SS model gives ``clk`` a minimum period of 916 and
-912 ps, over the 909 ps period. Sign-off's figure stands, and the miss of the
+path at -7.5 ps on ``route-04`` and -3.4 ps on ``route-10`` and ``route-11``, where
+sign-off has +11.9, +17.4 and +17.1 ps, so A0's SS model gives ``clk`` a minimum
+period of 916 and 912 ps, over the 909 ps period. Sign-off's figure stands, and the miss of the
 model is kept open. The port arcs come from
 the same extraction and have not been compared with sign-off's timing.
 

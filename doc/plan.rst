@@ -213,8 +213,9 @@ the carry. It adds one term to each position's match flag ahead of the parse.
 The earlier plan counted about 4,000 cells for it, but A0 already registers
 each lane's length in that stage, so B0 adds a 5-bit comparison a lane, about
 120 cells and 4 registers (``runs/b0-route-01.rst``). Routed in A0's frozen
-outline, B0 reads 49.7% (``b0-route-03``), a little under A0's 50.0%, because
-repair after the tree and routing varies by more than those 120 cells.
+outline, B0 reads 49.7% (``b0-route-04``), a little under A0's 50.2%
+(``route-11``), because repair after the tree and routing varies by more than
+those 120 cells.
 
 Each lane has a 2 KB copy of the frame in two two-port macros, even and odd
 8-byte words, so any unaligned 8 bytes take one read of each. The four copies
@@ -443,25 +444,26 @@ the south part at the payload buffers' pin channel.
    * - Two-port cluster
      - x 0 to 107.24, y 82.62 to 182.52
      - 6,096
-     - 53.5%
+     - 53.7%
      - 53.8%
    * - Key tier
      - x 107.24 to 274.0, y 82.62 to 182.52
      - 9,815
-     - 52.2%
+     - 52.4%
      - 52.6%
    * - Payload buffers
      - x 0 to 122.89, y 0 to 82.62
      - 3,978
-     - 54.5%
+     - 55.0%
      - 51.9%
    * - Framer
      - x 122.89 to 178.09, y 0 to 82.62
      - 4,268
-     - 51.5%
+     - 51.6%
      - 51.4%
 
-A0's fullest zone has 0.5 points left under 55%. B0's lazy matching adds about
+A0's fullest zone, the payload buffers, reaches the 55% limit exactly after the
+clock repair's hold buffers (``route-11``), so it has no room left. B0's lazy matching adds about
 70 um2 to the two-port cluster, where it moved that zone by 0.3 points. B0's own target of 54% utilization cannot be reached by B0's logic and
 is kept open with its figure, and the zone limit is held at 55% for both.
 
@@ -479,9 +481,9 @@ is kept open with its figure, and the zone limit is held at 55% for both.
    * - Macro halo
      - 0.54 um, and 1.08 um between macros on edges without pins
    * - Utilization, A0 routed
-     - 50.0% (12,752 um2 of cells and taps in 25,526 um2, ``route-10``)
+     - 50.2% (12,808 um2 of cells and taps in 25,526 um2, ``route-11``)
    * - Utilization, B0 routed
-     - 49.7% (12,697 um2, ``b0-route-03``)
+     - 49.7% (12,698 um2, ``b0-route-04``)
 
 Clock and power
 ---------------
