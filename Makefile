@@ -149,6 +149,12 @@ unit-cells:
 
 .PHONY: unit-cells
 
+# Cells and area of each unit in the routed netlist, after scan, the tree and repair
+unit-cells-routed: $(BUILD)/final.odb
+	python3 flow/unit_table_routed.py $(BUILD)/final.v
+
+.PHONY: unit-cells-routed
+
 # B0, the lazy-matching revision, built in A0's floorplan
 include eco/b0/b0.mk
 

@@ -41,7 +41,7 @@ First review
      - A0 sized to 50% on synthesized area left B0 at 54.35% before repair
      - Critical
      - The outline is fixed at RTL freeze from A0's routed area, so A0 rounds to 50% and B0's estimate to 54% or less
-     - The routed A0 reads 50.0% at 274.0 x 182.52 um with every zone at 54.5% or less (``route-10``), after the halo went from 1.08 to 0.54 um (U2, U3); B0 reads 49.7% (``b0-route-03``), and its own 54% stays open because it adds about 120 cells
+     - The routed A0 reads 50.2% at 274.0 x 182.52 um with every zone at 55.0% or less (``route-11``, after the clock repair; 50.0% and 54.5% on ``route-10``), after the halo went from 1.08 to 0.54 um (U2, U3). B0 reads 49.7% (``b0-route-04``), and its own 54% stays open because it adds about 120 cells
    * - R5
      - Unwritten table banks gave X into the decision, and a reset in mid-frame left entries that came back within 32 frames
      - Major
@@ -61,12 +61,12 @@ First review
      - The 84 um macros of the key tier and the payload buffers overlapped by 13 um where they shared columns
      - Critical
      - Each 84 um group has columns of its own and the height is at least about 160 um
-     - The floorplan script's macro legality and zone density report (``runs/``)
+     - The floorplan check on the routed DEF: 20 macros in their orientations, no cell in a halo or the notch, zones at 55.0% or less (``route-11``, ``b0-route-04``)
    * - R9
      - The unit estimates gave far more cells than the planned 46,000, and the scan swap adds area after sizing
      - Major
      - Per-unit estimates in ``plan.rst``, the outline sized on scan-swapped, tapped area
-     - The first synthesis's per-unit cell table (``runs/``)
+     - The per-unit cell table of the first synthesis (``synth-01``) and of the routed netlist after scan, tree and repair (``route-11``, ``make unit-cells-routed``)
    * - R10
      - The grid assumed 48 mW of macros, while the macros' Liberty charges 53 to 71 mW for twelve busy two-port macros
      - Major

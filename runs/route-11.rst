@@ -68,3 +68,26 @@ The relay adds about 11 ps to every register's clock at SS, and the copy's three
 the rest, so the register skew at SS rose by 8 ps. The payload-buffer zone reaches the 55.0% limit exactly, with
 the hold buffers. The views (``views-03``) were written from this database, and the SS model's minimum period of
 ``clk`` is still 912 ps on the views' own extraction.
+
+Cells of each unit after scan, the tree and routing (``make unit-cells-routed``, review case R9). Registers and
+macros keep their unit in the flat netlist. Every other cell is counted with the first unit whose register or
+macro input it reaches going back through the logic, so a select that one unit's module holds but another
+unit registers counts with the second (the SA table's read selects into the framer, for example)::
+
+    unit                             cells registers  area um2
+    u_context                        11900      6350    2714.0
+    u_ring                           19418      2676    2520.8
+    u_compressor                     15546      2575    1889.4
+    u_framer                         14537      1705    1690.3
+    u_ghash                          10360       356    1051.4
+    u_ingress                         5774      1978    1018.0
+    clock tree and gates              3259         0     834.4
+    u_regs                            5900       818     710.5
+    ports, ties and gate enables       832         0      62.8
+    u_buffer                           634        40      58.7
+    (three reset synchronizers)         28        10       4.2
+    total                            88188     16508   12554.4
+
+The total equals sign-off's cell area, 27% above the 9,916 um2 of ``synth-01`` (before the scan swap, without
+the tree or repair). The clock tree and gates take 834 um2 of the difference. Unit by unit the two tables
+compare only loosely, since synthesis with the units kept apart counts shared logic by module.

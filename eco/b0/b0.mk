@@ -10,7 +10,7 @@ B0_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 A0_SOURCES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
 	print(" ".join(d["files"] + d["inc"] + b["files"] + b["inc"] + b["data"] + [d["model"]]))' $(DESIGN_JSON))
 
-.PHONY: b0-src b0-synth b0-unit-cells b0-floorplan b0-place b0-cts b0-route b0-clock-eco b0-gds b0-signoff b0-check-floorplan b0-check-frozen b0-check-frozen-bad
+.PHONY: b0-src b0-synth b0-unit-cells b0-unit-cells-routed b0-floorplan b0-place b0-cts b0-route b0-clock-eco b0-gds b0-signoff b0-check-floorplan b0-check-frozen b0-check-frozen-bad
 
 define b0_inputs_rule
 $(B0_BUILD)/$(1).inputs: $(2) FORCE
@@ -50,6 +50,9 @@ b0-unit-cells: $(B0_SRC)/applied
 	mkdir -p $(B0_BUILD)/unit_cells
 	$(call unit_cells_run,$(B0_BUILD)/unit_cells)
 	python3 flow/unit_table.py $(B0_BUILD)/unit_cells/units.v
+
+b0-unit-cells-routed: $(B0_BUILD)/final.odb
+	python3 flow/unit_table_routed.py $(B0_BUILD)/final.v
 
 # Floorplan: A0's die, rows, tracks, pins, macros, taps and power grid from its floorplan DEF, then B0's netlist
 # and the scan swap. Nothing of the floorplan is computed again.
