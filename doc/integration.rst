@@ -57,13 +57,15 @@ the constraints or the scripts change.
    * - File
      - Contents
    * - ``galaxite_ice.lef``
-     - Abstract, 276.048 x 184.14 um, signal pins on M4 and M5, ``VDD`` and
+     - Abstract, 274.0 x 182.52 um, signal pins on M4 and M5, ``VDD`` and
        ``VSS`` on the M9 straps, every layer obstructed over the L
    * - ``galaxite_ice.v``
      - Routed netlist, the same as ``final.v``
    * - ``galaxite_ice.spef``
-     - Parasitics of the routed wires. The extraction rules have a single
-       process corner, so one file serves SS, TT and FF
+     - Parasitics of the routed wires, from the extractor and rules that
+       sign-off uses. The rules have a single process corner, so one file
+       serves SS, TT and FF. The divider is ``|``, because the synchronizers'
+       flat instance names contain a ``/``
    * - ``galaxite_ice_func.sdc``, ``galaxite_ice_shift.sdc``
      - Constraints of each mode as signed off, written back by the timer with
        the SS and FF libraries loaded. Every port budget names its reference
@@ -146,8 +148,8 @@ mode, at the least clock slew and load of each table.
      - 661
      - 545
 
-The views of the builds now signed off, ``route-11`` for A0 (``views-03``) and
-``b0-route-04`` for B0 (``b0-views-03``), give these figures in functional mode.
+The views of the builds now signed off, ``route-11`` for A0 (``views-04``) and
+``b0-route-04`` for B0 (``b0-views-04``), give these figures in functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -160,19 +162,19 @@ The views of the builds now signed off, ``route-11`` for A0 (``views-03``) and
      - B0 TT
      - B0 FF
    * - Clock to outputs, both clocks
-     - 284 to 838
-     - 198 to 578
-     - 149 to 433
-     - 336 to 750
-     - 231 to 521
-     - 171 to 392
+     - 279 to 798
+     - 194 to 544
+     - 146 to 401
+     - 326 to 722
+     - 224 to 496
+     - 165 to 369
    * - Minimum period of ``clk``
-     - 912
-     - 661
-     - 534
-     - 900
-     - 659
-     - 542
+     - 888
+     - 636
+     - 506
+     - 891
+     - 617
+     - 499
 
 Every model has all 268 signal ports. The functional ones have 122 setup, 136
 hold and 122 clock-to-output arcs, and the shift ones 138, 138 and 122.
@@ -180,13 +182,14 @@ hold and 122 clock-to-output arcs, and the shift ones 138, 138 and 122.
 Some of the views are estimates. The SRAM macros have only the typical Liberty
 of the kit, so every model times them with that view and the SDC's 10% derate.
 No port arc runs through a macro, but the minimum periods do. The models carry
-no power. The views' extraction takes the via resistances that the router
-guesses from the via sizes. On it the SS session times A0's worst functional
-path at -7.5 ps on ``route-04`` and -3.4 ps on ``route-10`` and ``route-11``, where
-sign-off has +11.9, +17.4 and +17.1 ps, so A0's SS model gives ``clk`` a minimum
-period of 916 and 912 ps, over the 909 ps period. Sign-off's figure stands, and the miss of the
-model is kept open. The port arcs come from
-the same extraction and have not been compared with sign-off's timing.
+no power. Up to ``views-03`` the SPEF came from the router's own extraction,
+which guesses via resistances from the via sizes. On it the SS session timed
+A0's worst functional path at -3.4 ps on ``route-11``, where sign-off has +17.1
+ps, and A0's SS model gave ``clk`` a minimum period of 912 ps, over the 909 ps
+period. The SPEF now comes from sign-off's extractor and rules, and the same
+session reads +20.9 ps. The port arcs have not been compared with sign-off's
+timing. A model session stops if a driver with loads has no parasitics in the
+SPEF (``make views-bad`` takes ``sram_clock_0``'s out to see it stop).
 
 ``flow/check_views.py`` compares each set with the routed DEF. It passes on both
 builds (17 checks) and checks the following:

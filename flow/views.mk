@@ -9,7 +9,7 @@ VIEWS_MODELS := func_ss func_ff func_tt shift_ss shift_ff
 VIEWS_MODES := func shift
 VIEWS_CHECK = python3 flow/check_views.py --tech-lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	--top $(TOP) --models $(VIEWS_MODELS)
-VIEWS_INPUTS = flow/views.tcl flow/clip_abstract.py flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
+VIEWS_INPUTS = flow/views.tcl flow/views_spef.tcl tools/layout_query.sh flow/clip_abstract.py flow/libraries.tcl flow/settings.tcl flow/read_constraints.tcl \
 	$(foreach mode,$(VIEWS_MODES),constraints/$(mode).sdc) tools/tools.mk
 
 .PHONY: views views-bad b0-views b0-views-bad
@@ -25,9 +25,16 @@ $(1)/views/%: private BUILD := $(1)
 $(1)/views/%: private THREADS := $(VIEWS_THREADS)
 
 # Abstract, netlist and parasitics; the abstract's obstructions are then cut to the L outline.
+# The parasitics are extracted as sign-off extracts them. The SPEF's divider becomes '|', since the synchronizers'
+# flat names hold a '/', which a reader would take for hierarchy; the design is flat, so no name needs a divider.
 $(1)/views/$(TOP).lef: $(1)/views.inputs
 	rm -rf $(1)/views && mkdir -p $(1)/views/work
 	env VIEWS_STEP=layout $$(call pnr_run,flow/views.tcl,$(1)/views/work/layout.log)
+	env VIEWS_DEF=$(1)/final.def VIEWS_SPEF=$(1)/views/work/extracted.spef tools/layout_query.sh flow/views_spef.tcl \
+		> $(1)/views/work/spef.log 2>&1 || { tail -20 $(1)/views/work/spef.log; exit 1; }
+	sed '0,/^\*DIVIDER \//s//*DIVIDER |/' $(1)/views/work/extracted.spef > $(1)/views/$(TOP).spef
+	grep -q '^\*DIVIDER |$$$$' $(1)/views/$(TOP).spef || { echo "views: SPEF divider not set" >&2; exit 1; }
+	rm $(1)/views/work/extracted.spef
 	python3 flow/clip_abstract.py $(1)/views/work/abstract.lef $(1)/final.def $$@
 $(1)/views/$(TOP).v $(1)/views/$(TOP).spef: $(1)/views/$(TOP).lef ;
 
@@ -46,8 +53,17 @@ $(2): $(foreach mode,$(VIEWS_MODES),$(1)/views/$(TOP)_$(mode).sdc) $(foreach mod
 	@cat $(1)/views/work/check.log
 
 # A copy with one pin left out of the abstract and the slow corner's clock-to-output in the fast model must fail
-# on those two.
+# on those two, and a model session on a SPEF without sram_clock_0's parasitics must stop.
+$(2)-bad: private BUILD := $(1)/views_bad_spef
+$(2)-bad: private THREADS := $(VIEWS_THREADS)
 $(2)-bad: $(2)
+	rm -rf $(1)/views_bad_spef && mkdir -p $(1)/views_bad_spef/views/work
+	ln -s $$(abspath $(1)/final.odb) $(1)/views_bad_spef/final.odb
+	python3 tests/cases/spef_without_net.py $(1)/views/$(TOP).spef $(1)/views_bad_spef/views/$(TOP).spef sram_clock_0
+	@if env VIEWS_STEP=model VIEWS_MODE=func VIEWS_CORNER=ff $$(call pnr_run,flow/views.tcl,$(1)/views_bad_spef/model.log) \
+		> /dev/null; then echo "$(2)-bad: a model was written from a SPEF without sram_clock_0" >&2; exit 1; fi
+	@grep '^views: 1 drivers with loads' $(1)/views_bad_spef/model.log \
+		|| { tail -5 $(1)/views_bad_spef/model.log; echo "$(2)-bad: not stopped on the missing parasitics" >&2; exit 1; }
 	rm -rf $(1)/views_bad && cp -r $(1)/views $(1)/views_bad
 	python3 tests/cases/views_damaged.py $(1)/views $(1)/views_bad $(TOP)
 	@if $(VIEWS_CHECK) --def $(1)/final.def --views $(1)/views_bad > $(1)/views_bad/check.log 2>&1; then echo "$(2)-bad: the check passed damaged views" >&2; exit 1; fi

@@ -9,15 +9,12 @@ file mkdir $views/work
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 
-# Layout: abstract, netlist and parasitics
-# The rules hold one process corner, so one SPEF serves every timing corner.
+# Layout: abstract and netlist; the parasitics come from flow/views_spef.tcl
 if {$step eq "layout"} {
     read_db $build/final.odb
     set design_name [[ord::get_db_block] getName]
     write_abstract_lef -bloat_occupied_layers $views/work/abstract.lef
     write_verilog $views/$design_name.v
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $views/$design_name.spef
     exit
 }
 
@@ -39,8 +36,39 @@ foreach corner $corners {
 }
 
 read_db $build/final.odb
-set design_name [[ord::get_db_block] getName]
+set block [ord::get_db_block]
+set design_name [$block getName]
 read_spef $views/$design_name.spef
+
+# Every driver with a load must have its parasitics from the SPEF; unread inputs and unused outputs have none.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> count listed partial]} {
+    puts "views: annotation report not read"
+    exit 1
+}
+set loaded {}
+foreach driver [split [string trim $listed] \n] {
+    set driver [string trim $driver]
+    set bterm [$block findBTerm $driver]
+    if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+    } else {
+        set slash [string last / $driver]
+        set inst [$block findInst [string range $driver 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            puts "views: unannotated driver $driver not found"
+            exit 1
+        }
+        set net [[$inst findITerm [string range $driver [expr {$slash + 1}] end]] getNet]
+    }
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { lappend loaded $driver; break } }
+}
+if {$partial > 0 || [llength $loaded]} {
+    puts "views: [llength $loaded] drivers with loads and $partial partly without parasitics: [lrange $loaded 0 9]"
+    exit 1
+}
+puts "views: parasitics on every loaded driver, $count drivers without loads left out"
 
 # Constraints
 # The models are written from a copy of the mode's SDC without set_driving_cell, so that no arc counts the driver

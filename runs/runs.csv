@@ -25,3 +25,5 @@ route-10r,signoff,274.0x182.52,17.4,0.0,12.9,0,0,12499,50.0,route-10 rebuilt fro
 route-11,signoff,274.0x182.52,17.1,0.0,13.6,0,0,12554,50.2,clock repair after routing: a relay on the root's net and a copy of one tree driver; SIGNOFF PASS (28 checks with record); own checks all pass (tree pins at most 56.0 ps at TT); signoff_a0_12
 views-03,views,274.0x182.52,,,,,,,,A0's route-11 database; views check 17 pass; SS model minimum period of clk 912 ps on the views' extraction
 b0-views-03,views,274.0x182.52,,,,,,,,B0's b0-route-04 database; views check 17 pass; SS model minimum period 900 ps
+views-04,views,274.0x182.52,,,,,,,,A0's route-11 database with the SPEF from sign-off's extractor and rules; views check 17 pass; SS model minimum period of clk 888 ps (912 on the router's extraction); views-bad stops on a SPEF without sram_clock_0
+b0-views-04,views,274.0x182.52,,,,,,,,B0's b0-route-04 database, SPEF as views-04; views check 17 pass; SS model minimum period 891 ps; b0-views-bad stops as A0's
