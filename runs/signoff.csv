@@ -16,16 +16,16 @@ galaxite_ice,timed_endpoints,74363
 galaxite_ice,wire_length_um,727507
 galaxite_ice_b0,bench_ingress_mbyte_per_s,4349
 galaxite_ice_b0,bench_minimum_frames_per_us,38.8
-galaxite_ice_b0,cell_area_um2,12569
-galaxite_ice_b0,core_area_um2,48862.1
-galaxite_ice_b0,die_area_um2,50831.5
+galaxite_ice_b0,cell_area_um2,12444.3
+galaxite_ice_b0,core_area_um2,48056.3
+galaxite_ice_b0,die_area_um2,50009.7
 galaxite_ice_b0,excepted_endpoints,1188
 galaxite_ice_b0,exceptions,18
-galaxite_ice_b0,hold_slack_ns,0.012238
+galaxite_ice_b0,hold_slack_ns,0.012049
 galaxite_ice_b0,max_delays_ns,10.909
 galaxite_ice_b0,period_ns,0.909
-galaxite_ice_b0,power_mw,127.667
-galaxite_ice_b0,setup_slack_ns,0.014915
-galaxite_ice_b0,synth_cells,70681
+galaxite_ice_b0,power_mw,127.467
+galaxite_ice_b0,setup_slack_ns,0.016812
+galaxite_ice_b0,synth_cells,70566
 galaxite_ice_b0,timed_endpoints,74381
-galaxite_ice_b0,wire_length_um,715551
+galaxite_ice_b0,wire_length_um,740473
