@@ -27,8 +27,8 @@ add ``-o build/galaxite_ice/floorplan.odb -o build/galaxite_ice/final.odb``.
      - Patched copy of the sources
    * - ``b0-synth``, ``b0-floorplan``, ``b0-place``, ``b0-cts``, ``b0-route``, ``b0-clock-eco``, ``b0-gds``
      - ``build/galaxite_ice_b0/synth.v`` to ``final.gds``, at ``B0_THREADS`` (4)
-   * - ``b0-unit-cells``
-     - Cells of each unit, as ``unit-cells`` counts them for A0
+   * - ``b0-unit-cells``, ``b0-unit-cells-routed``
+     - Cells of each unit, as ``unit-cells`` and ``unit-cells-routed`` count them for A0
    * - ``b0-check-floorplan``
      - A0's floorplan and scan checks on B0's placed DEF
    * - ``b0-check-frozen``
