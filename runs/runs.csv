@@ -28,3 +28,4 @@ b0-views-03,views,274.0x182.52,,,,,,,,B0's b0-route-04 database; views check 17 
 views-04,views,274.0x182.52,,,,,,,,A0's route-11 database with the SPEF from sign-off's extractor and rules; views check 17 pass; SS model minimum period of clk 888 ps (912 on the router's extraction); views-bad stops on a SPEF without sram_clock_0
 b0-views-04,views,274.0x182.52,,,,,,,,B0's b0-route-04 database, SPEF as views-04; views check 17 pass; SS model minimum period 891 ps; b0-views-bad stops as A0's
 b0-route-04,signoff,274.0x182.52,16.8,0.0,12.0,0,0,12444,49.7,B0 in A0's freeze outline with the clock repair (a relay on the root's net); SIGNOFF PASS (29 checks with frozen and record); own checks all pass (tree pins at most 54.2 ps at TT); signoff_b0_04
+clean-01,signoff,274.0x182.52,17.1,0.0,13.6,0,0,12554,50.2,make signoff in a fresh clone of d205e34 with an empty HOME (45 minutes): A0 rebuilt to GDS with final.def identical to route-11's; SIGNOFF PASS (29 checks; record: 17 figures equal to those recorded); own checks all pass

@@ -19,7 +19,9 @@ of 274.0 x 182.52 um and its inside corner at x 178.09, y 82.62 um; the core lie
 macros take 14,607 um2). A0 reads 50.2% in it by the plan's definition, and B0
 49.7%. The design is **not signed off** as a whole: B0's 54% and the drop at the
 chip's real bump pitch are still open (below). The figures of both revisions come
-from builds of commit `83e505e`; `runs/runs.csv` lists every run.
+from builds of commit `83e505e`, and `make signoff` in a fresh clone of `d205e34`
+rebuilt A0 to the same final DEF and passed again (`clean-01`); `runs/runs.csv`
+lists every run.
 
 ## Targets and results
 
