@@ -61,3 +61,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_ingress_mbyte_per_s"
 min = 3200
+
+# Outline frozen at RTL freeze: the L in a 274.0 x 182.52 um box, 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 50010
