@@ -14,7 +14,7 @@ include checks/checks.mk
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/config.mk flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl flow/steps.tcl $(PNR_STEPS) tools/tools.mk
 
-.PHONY: all synth floorplan place cts route clock-eco gds signoff ci-flow equiv early check-floorplan check-floorplan-bad picture picture-routed clean FORCE
+.PHONY: all synth floorplan place cts route clock-eco gds signoff a0-signoff ci-flow equiv early check-floorplan check-floorplan-bad picture picture-routed clean FORCE
 all: place
 
 # Input lists
@@ -81,9 +81,21 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds > $(BUILD)/gds.log 2>&1 || (tail -5 $(BUILD)/gds.log; exit 1)
 	@tail -1 $(BUILD)/gds.log
 
-# Sign-off of the routed design, both modes at SS and FF, in a folder of its own, then the own checks on it
-# Both always run, and either one's failure fails the target.
-signoff: $(BUILD)/final.gds
+# Sign-off of both revisions: A0 to GDS, its sign-off and own checks, then B0 from its patch with the frozen
+# floorplan check, its sign-off and own checks. Every step runs after a failure, and any failure fails the target.
+SIGNOFF_STEPS := a0-signoff b0-signoff
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "signoff: $$step started $$(date -u +%H:%M:%S)"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		echo "signoff: $$step ended $$(date -u +%H:%M:%S)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; \
+	echo "signoff: A0 and B0 passed sign-off and the own checks"
+
+# A0: both modes at SS and FF in a folder of its own, then the own checks on the routed build
+a0-signoff: $(BUILD)/final.gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff_$(TOP) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
