@@ -434,6 +434,7 @@ module galaxite_ice_tb;
   real clk_high;
   real core_reset_length;
   real pclk_late_ns;
+  real power_up_core_ns;
   realtime pclk_start_time;
   bench_random stimulus;
   bench_random ingress_random;
@@ -1334,6 +1335,20 @@ module galaxite_ice_tb;
         fail($sformatf("pclk started at %0.3f ns, not late", pclk_start_time));
       if (ingress_ready !== 1'b0 || egress_valid !== 1'b0)
         fail($sformatf("ingress_ready=%b egress_valid=%b in core reset before pclk runs", ingress_ready, egress_valid));
+
+      // Only the power-up breach target releases rst_n early, to show that
+      // the register checks after power-up see the stray request
+      if (power_up_core_ns < core_reset_length)
+        fork
+          begin
+            if (pclk_start_time + power_up_core_ns > $realtime)
+              #(pclk_start_time + power_up_core_ns - $realtime);
+            move_off_edges();
+            rst_n = 1'b1;
+            $display("[%0.3f ns] rst_n released %0.3f ns after pclk started, against the power-up rule", $realtime,
+                     $realtime - pclk_start_time);
+          end
+        join_none
       release_both(pclk_start_time);
       if ($realtime - pclk_start_time < core_reset_length)
         fail($sformatf("rst_n released %0.3f ns after pclk started", $realtime - pclk_start_time));
@@ -2147,6 +2162,32 @@ module galaxite_ice_tb;
         check_sequence(sa, "keys");
     endtask
 
+    // Every core register against its reset value, before any access that
+    // writes one. A command left in the APB side's request register at
+    // power-up runs in the core if rst_n ends too soon, and a stray write
+    // shows here as CTRL or IRQ_ENABLE off its reset value. A stray KEY_ROW
+    // or ARM would leave no mark, since ARM needs a whole load from row 0.
+    static task automatic check_power_up_state();
+      read_expect(REG_CTRL, CTRL_RESET, "CTRL after power-up");
+      read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after power-up");
+      read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after power-up");
+      read_expect(REG_STATUS, 32'h0, "STATUS after power-up");
+      read_expect(REG_SA_BUSY_LO, 32'h0, "SA_BUSY_LO after power-up");
+      read_expect(REG_SA_BUSY_HI, 32'h0, "SA_BUSY_HI after power-up");
+      check_sa_maps("after power-up");
+      check_counters("after power-up");
+      foreach (model.seq[sa])
+        if (sa % 9 == 0 || sa == 63)
+          check_sequence(sa, "after power-up");
+      for (int i = 0; i < 4; i++)
+        read_expect(REG_KEY_STAGE0 + 12'(4 * i), 32'h0, "KEY_STAGE after power-up");
+      read_expect(REG_SPI_STAGE, 32'h0, "SPI_STAGE after power-up");
+      read_expect(REG_SALT_STAGE, 32'h0, "SALT_STAGE after power-up");
+      read_expect(REG_SEQ_STAGE, 32'h0, "SEQ_STAGE after power-up");
+      if (apb_irq !== 1'b0)
+        fail("apb_irq high after power-up");
+    endtask
+
     static task automatic test_config();
       logic [31:0] data;
       bit error;
@@ -2155,6 +2196,7 @@ module galaxite_ice_tb;
       logic [11:0] unmapped[$];
       unmapped = {12'h004, 12'h00C, 12'h02C, 12'h0FC, 12'h114, 12'h118, 12'h138, 12'h15C, 12'h300, 12'hFFC};
       start_up_late_pclk();
+      check_power_up_state();
 
       // ID and pclk registers answer with no wait state
       apb_access(1'b0, REG_ID, 32'h0, data, error, waits, aborted);
@@ -2178,17 +2220,6 @@ module galaxite_ice_tb;
       read_expect(REG_SPI_STAGE, stage_spi, "SPI_STAGE readback");
       read_expect(REG_SALT_STAGE, stage_salt, "SALT_STAGE readback");
       read_expect(REG_SEQ_STAGE, stage_seq, "SEQ_STAGE readback");
-
-      // Core registers at reset
-      read_expect(REG_CTRL, CTRL_RESET, "CTRL at reset");
-      read_expect(REG_STATUS, 32'h0, "STATUS when idle");
-      read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS at reset");
-      read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE at reset");
-      foreach (model.seq[sa])
-        if (sa % 9 == 0 || sa == 63)
-          check_sequence(sa, "at reset");
-      check_counters("at reset");
-      check_sa_maps("at reset");
 
       // Writes to read-only core registers change nothing and raise no error
       write_ok(REG_STATUS, 32'hFFFF_FFFF);
@@ -2459,6 +2490,9 @@ module galaxite_ice_tb;
     core_reset_length = CORE_RESET_NS;
     if (CORE_RESET_CYCLES * clk_period > core_reset_length)
       core_reset_length = CORE_RESET_CYCLES * clk_period;
+    power_up_core_ns = core_reset_length;
+    if ($value$plusargs("power_up_release_ns=%f", power_up_core_ns) && test_name != "config")
+      fail("power_up_release_ns is taken by the config run alone");
     stimulus = new(longint'(seed) * 1000 + 1);
     ingress_random = new(longint'(seed) * 1000 + 2);
     egress_random = new(longint'(seed) * 1000 + 3);
