@@ -651,7 +651,36 @@ def check_corners():
                            for corner in present))
 
 
+def check_sessions():
+    faults, dropped = [], {}
+    for model in arguments.models:
+        mode, corner = model.split("_", 1)
+        with open(f"{views}/work/model_{model}.log") as reading:
+            lines = [line.strip() for line in reading if line.startswith("views: ")]
+        loaded = [line.split(":", 2)[2].split() for line in lines if line.startswith("views: corners in this session:")]
+        timed = [line for line in lines if line.startswith(f"views: {mode} {corner} setup WNS ")]
+        left_out = [re.match(r"views: (\d+) set_driving_cell lines left out of constraints/(\w+)\.sdc$", line)
+                    for line in lines if "set_driving_cell" in line]
+        if loaded != [[corner]]:
+            faults.append(f"{model} loaded {' and '.join(' '.join(names) for names in loaded) or 'no corner line'}")
+        if len(timed) != 1:
+            faults.append(f"{model} has {len(timed)} timing lines of its own mode and corner")
+        if len(left_out) != 1 or not left_out[0] or left_out[0].group(2) != mode:
+            faults.append(f"{model} does not say that its SDC lost set_driving_cell")
+        else:
+            dropped[mode] = int(left_out[0].group(1))
+    for mode in modes:
+        with open(f"{views}/work/{mode}_no_driver.sdc") as reading:
+            drivers = [line for line in reading if re.match(r"\s*set_driving_cell\b", line)]
+        if drivers:
+            faults.append(f"{mode}_no_driver.sdc still has {len(drivers)} set_driving_cell lines")
+    report("sessions", not faults, "; ".join(faults[:4]) if faults else
+           f"{len(arguments.models)} models, each in a session with its own corner alone; models' SDCs without "
+           + ", ".join(f"the {count} set_driving_cell lines of {mode}" for mode, count in sorted(dropped.items())))
+
+
 check("files", check_files)
+check("sessions", check_sessions)
 check("layout", check_layout)
 if "ports" in state:
     check("netlist", check_netlist)

@@ -52,8 +52,8 @@ $(2): $(foreach mode,$(VIEWS_MODES),$(1)/views/$(TOP)_$(mode).sdc) $(foreach mod
 	$(VIEWS_CHECK) --def $(1)/final.def --views $(1)/views > $(1)/views/work/check.log 2>&1 || { cat $(1)/views/work/check.log; exit 1; }
 	@cat $(1)/views/work/check.log
 
-# A copy with one pin left out of the abstract and the slow corner's clock-to-output in the fast model must fail
-# on those two, and a model session on a SPEF without sram_clock_0's parasitics must stop.
+# A copy with one pin left out of the abstract, the slow corner's clock-to-output in the fast model and a driving
+# cell in the functional models' SDC must fail on those three, and a model session on a SPEF without sram_clock_0's parasitics must stop.
 $(2)-bad: private BUILD := $(1)/views_bad_spef
 $(2)-bad: private THREADS := $(VIEWS_THREADS)
 $(2)-bad: $(2)
@@ -67,11 +67,13 @@ $(2)-bad: $(2)
 	rm -rf $(1)/views_bad && cp -r $(1)/views $(1)/views_bad
 	python3 tests/cases/views_damaged.py $(1)/views $(1)/views_bad $(TOP)
 	@if $(VIEWS_CHECK) --def $(1)/final.def --views $(1)/views_bad > $(1)/views_bad/check.log 2>&1; then echo "$(2)-bad: the check passed damaged views" >&2; exit 1; fi
-	@grep -E '^views (lef_pins|corners func) +FAIL' $(1)/views_bad/check.log
-	@test "$$$$(grep -c ' FAIL ' $(1)/views_bad/check.log)" -eq 2 \
-		|| { cat $(1)/views_bad/check.log; echo "$(2)-bad: not failed on the pin and the corner alone" >&2; exit 1; }
+	@grep -E '^views (sessions|lef_pins|corners func) +FAIL' $(1)/views_bad/check.log
+	@test "$$$$(grep -cE '^views (sessions|lef_pins|corners func) +FAIL' $(1)/views_bad/check.log)" -eq 3 \
+		&& test "$$$$(grep -c ' FAIL ' $(1)/views_bad/check.log)" -eq 3 \
+		|| { cat $(1)/views_bad/check.log; echo "$(2)-bad: not failed on the SDC, the pin and the corner alone" >&2; exit 1; }
 	@echo "$(2)-bad: fails as it must"
 endef
 
 $(eval $(call views_rules,$(BUILD),views))
 $(eval $(call views_rules,$(B0_BUILD),b0-views))
+

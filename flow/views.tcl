@@ -34,6 +34,7 @@ foreach corner $corners {
         read_liberty -corner $corner $lib
     }
 }
+puts "views: corners in this session: [lmap loaded [sta::corners] { $loaded name }]"
 
 read_db $build/final.odb
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
-"""Bad input for the views check: in a copy of a build's views, the abstract loses its pin egress_valid, and the
+"""Bad input for the views check: in a copy of a build's views, the abstract loses its pin egress_valid, the
 fast functional model takes the slow one's cell under its own library header, as a session with both corners
-loaded can give it."""
+loaded can give it, and the functional models' SDC gets a set_driving_cell line back."""
 import re
 import sys
 
@@ -25,4 +25,7 @@ if not fast_cell or not slow_cell:
     sys.exit(f"views_damaged: no cell {top} in the functional models")
 with open(f"{target}/{top}_func_ff.lib", "w") as writing:
     writing.write(fast[:fast_cell.start()] + slow[slow_cell.start():])
-print(f"views_damaged: {target} has no egress_valid in its abstract and the slow cell in {top}_func_ff.lib")
+with open(f"{target}/work/func_no_driver.sdc", "a") as writing:
+    writing.write("set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports clk]\n")
+print(f"views_damaged: {target} has no egress_valid in its abstract, the slow cell in {top}_func_ff.lib and a driving "
+      "cell in work/func_no_driver.sdc")
