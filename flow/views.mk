@@ -3,6 +3,8 @@
 #   make views                              A0, from $(BUILD)/final.odb
 #   make b0-views                           B0, from $(B0_BUILD)/final.odb
 #   make views-bad, b0-views-bad            the views check on damaged copies, which must fail
+#   make handoff                            GDS and views of both revisions in build/handoff, with manifests
+#   make handoff-bad                        the manifest step on a folder with a missing and a changed file
 
 VIEWS_THREADS := 4
 VIEWS_MODELS := func_ss func_ff func_tt shift_ss shift_ff
@@ -53,7 +55,8 @@ $(2): $(foreach mode,$(VIEWS_MODES),$(1)/views/$(TOP)_$(mode).sdc) $(foreach mod
 	@cat $(1)/views/work/check.log
 
 # A copy with one pin left out of the abstract, the slow corner's clock-to-output in the fast model and a driving
-# cell in the functional models' SDC must fail on those three, and a model session on a SPEF without sram_clock_0's parasitics must stop.
+# cell in the functional models' SDC must fail on those three, and a model session on a SPEF without
+# sram_clock_0's parasitics must stop.
 $(2)-bad: private BUILD := $(1)/views_bad_spef
 $(2)-bad: private THREADS := $(VIEWS_THREADS)
 $(2)-bad: $(2)
@@ -77,3 +80,41 @@ endef
 $(eval $(call views_rules,$(BUILD),views))
 $(eval $(call views_rules,$(B0_BUILD),b0-views))
 
+# Hand-off of both revisions: GDS and views copied from the build folders once their check and its bad inputs have
+# run, and a manifest of each folder
+HANDOFF := build/handoff
+HANDOFF_RUN ?=
+HANDOFF_VIEWS = $(TOP).lef $(TOP).v $(TOP).spef $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc) \
+	$(foreach model,$(VIEWS_MODELS),$(TOP)_$(model).lib)
+HANDOFF_FILES = $(TOP).gds=$(1)/final.gds $(foreach name,$(HANDOFF_VIEWS),$(name)=$(1)/views/$(name))
+HANDOFF_MANIFEST = python3 flow/manifest.py --top $(TOP) --run "$(HANDOFF_RUN)" --build $(1) --check-log $(1)/views/work/check.log
+
+.PHONY: handoff handoff-bad handoff-a0 handoff-b0
+
+# Rules for one revision: $(1) the build folder, $(2) the revision, $(3) its views target
+define handoff_rules
+handoff-$(2): $(1)/final.gds $(3)-bad
+	rm -rf $(HANDOFF)/$(2) && mkdir -p $(HANDOFF)/$(2)
+	cp $(1)/final.gds $(HANDOFF)/$(2)/$(TOP).gds
+	cp $(addprefix $(1)/views/,$(HANDOFF_VIEWS)) $(HANDOFF)/$(2)/
+	$(call HANDOFF_MANIFEST,$(1)) --folder $(HANDOFF)/$(2) --revision $(2) $(call HANDOFF_FILES,$(1))
+endef
+
+$(eval $(call handoff_rules,$(BUILD),a0,views))
+$(eval $(call handoff_rules,$(B0_BUILD),b0,b0-views))
+
+# A0's folder linked without its SPEF and with a changed SDC: the manifest must refuse it and name both.
+handoff-bad: handoff-a0
+	rm -rf $(HANDOFF)/bad && mkdir -p $(HANDOFF)/bad
+	ln $(addprefix $(HANDOFF)/a0/,$(filter-out $(TOP).spef $(TOP)_func.sdc,$(TOP).gds $(HANDOFF_VIEWS))) $(HANDOFF)/bad/
+	sed '1s/^/# changed\n/' $(HANDOFF)/a0/$(TOP)_func.sdc > $(HANDOFF)/bad/$(TOP)_func.sdc
+	@if $(call HANDOFF_MANIFEST,$(BUILD)) --folder $(HANDOFF)/bad --revision bad $(call HANDOFF_FILES,$(BUILD)) \
+		> $(HANDOFF)/bad.log 2>&1; then echo "handoff-bad: a manifest was written for a bad folder" >&2; exit 1; fi
+	@cat $(HANDOFF)/bad.log
+	@grep -q '$(TOP).spef: missing' $(HANDOFF)/bad.log && grep -q '$(TOP)_func.sdc: differs from its source' $(HANDOFF)/bad.log \
+		&& test ! -e $(HANDOFF)/bad/manifest.txt \
+		|| { echo "handoff-bad: not refused for the missing SPEF and the changed SDC" >&2; exit 1; }
+	@echo "handoff-bad: fails as it must"
+
+handoff: handoff-a0 handoff-b0 handoff-bad
+	@for revision in a0 b0; do sed -n '/^run/,/^check/p' $(HANDOFF)/$$revision/manifest.txt; done
