@@ -673,7 +673,7 @@ def check_sessions():
         with open(f"{views}/work/{mode}_no_driver.sdc") as reading:
             drivers = [line for line in reading if re.match(r"\s*set_driving_cell\b", line)]
         if drivers:
-            faults.append(f"{mode}_no_driver.sdc still has set_driving_cell ({len(drivers)} lines)")
+            faults.append(f"{mode}_no_driver.sdc still sets a driving cell: {drivers[0].strip()}")
     report("sessions", not faults, "; ".join(faults[:4]) if faults else
            f"{len(arguments.models)} models, each in a session with its own corner alone; set_driving_cell lines "
            "left out of the models' SDC: " + ", ".join(f"{mode} {count}" for mode, count in sorted(dropped.items())))
