@@ -522,8 +522,10 @@ it in order makes the SA's key fresh. The key stays fresh until an accepted
 ``ARM`` of that SA, any other accepted ``KEY_ROW`` of that SA, or a core reset,
 which also ends a load in progress. A partial rewrite of a complete key
 therefore leaves it stale, and ``ARM`` is refused until all 16 rows are written
-again in order. After an APB reset that may have cut a command short, software
-starts the load again at row 0.
+again in order. An APB reset neither ends a load nor makes a key stale,
+because both are kept in the core, but a ``KEY_ROW`` that it cuts short runs
+once or not at all (see Where requests meet). Software cannot tell which, so it
+starts the load again at row 0 after either reset.
 
 Because an accepted ``ARM`` consumes freshness, a core reset, an exhaustion or a
 ``DISARM`` can be followed only by a new load. Freshness counts writes, not
@@ -574,6 +576,10 @@ Where requests meet
      - The frame counts as started after the command, so ``ARM`` is accepted and the frame uses the new context
    * - ``DISARM``, and the framer's read of that SA's context, in one cycle
      - The framer's read goes first and its frame is sent; the command runs in the next cycle
+   * - A ``KEY_ROW`` on its way to the core when ``rst_n`` falls
+     - Ends with ``apb_pslverr`` unless it was answered first, and may have written its row. The load ends, and ``ARM`` of the SA is refused until all 16 rows are written again from row 0
+   * - A ``KEY_ROW`` on its way to the core when ``presetn`` falls
+     - Runs in the core once if its request had reached the core, and otherwise not at all. Its answer is dropped and the load is kept
    * - A core access from APB while ``rst_n`` is asserted
      - Ends at once with ``apb_pslverr``; a request already sent to the core is withdrawn
    * - An APB access while ``presetn`` is asserted
@@ -604,7 +610,7 @@ rise from edge 5.
      - Clears the core: frames in flight are lost (an egress frame is cut short), every SA is disarmed, counters and ``CTRL`` take their reset values. The key rows keep their contents. After the release the hash table is scrubbed for 128 cycles, with ``ingress_ready`` low
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - Clears the APB side: staging registers, the access in progress and the interrupt output. A command that had reached the core before it still runs there, and its result is dropped
+     - Clears the APB side: staging registers, the access in progress and the interrupt output. A command that had reached the core before it still runs there, once, and its result is dropped. A key load in progress is kept
 
 At power-up both resets are asserted together, and the times below count from
 the moment both clocks run. Until the APB side's reset acts,
