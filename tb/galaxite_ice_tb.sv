@@ -1312,6 +1312,52 @@ module galaxite_ice_tb;
       end
     endtask
 
+    // A KEY_ROW with a reset of one domain falling a delay after the
+    // access's setup edge, or just before that edge for a negative delay.
+    // A row that ends without pslverr is given to the model at once, ahead of
+    // a core reset's release.
+    static task automatic key_row_with_reset(input int sa, input int row, input bit apb, input real delay,
+                                             output bit error, output bit aborted, output realtime setup_time,
+                                             output realtime end_time, output realtime fall_time);
+      setup_time = 0.0;
+      fall_time = 0.0;
+      fork
+        begin
+          logic [31:0] unused;
+          int waits;
+          apb_access(1'b1, REG_CMD, command_word(OP_KEY_ROW, sa, row), unused, error, waits, aborted);
+          end_time = $realtime;
+          if (!error && !aborted) begin
+            if (model.command(OP_KEY_ROW, sa, row, stage_key, stage_spi, stage_salt, stage_seq, 0))
+              fail($sformatf("KEY_ROW %0d of SA %0d taken, model refuses it", row, sa));
+            sa_rows[sa][row] = stage_key;
+          end
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          if (delay >= 0.0) begin
+            @(posedge pclk);
+            setup_time = $realtime;
+            #(delay);
+          end
+          move_off_edges();
+          fall_time = $realtime;
+          if (apb)
+            pulse_apb_reset(APB_RESET_NS);
+          else
+            pulse_core_reset(core_reset_length, 1'b0);
+        end
+      join
+      if (delay < 0.0)
+        setup_time = (pclk_edge_time > fall_time) ? pclk_edge_time : fall_time + PCLK_PERIOD_NS;
+    endtask
+
+    // Rows first to last of one SA, all from the key stage as it stands
+    static task automatic same_rows(input int sa, input int first, input int last, input string where);
+      for (int row = first; row <= last; row++)
+        expect_command(OP_KEY_ROW, sa, row, 0, 1'b0, where);
+    endtask
+
     // Power-up: both resets from time zero
     static task automatic start_up();
       rst_n = 1'b0;
@@ -1698,6 +1744,85 @@ module galaxite_ice_tb;
       end
       resume_cut_frames = 0;
 
+      // Core reset in each cycle of a KEY_ROW crossing: row 0 of SA 7, met by
+      // a reset that falls in each clk cycle of the first 20 ns after the setup
+      // edge, where the request reaches the core and runs, then once in each
+      // pclk cycle to the end of the access. After the release, rows 1 to 15
+      // must leave ARM refused whether row 0 was taken or not, so a row 0 run
+      // again after the release shows as an armed SA.
+      begin
+        bit [127:0] row_value;
+        bit [255:0] key;
+        real delays[$];
+        bit error;
+        bit aborted;
+        realtime setup_time;
+        realtime end_time;
+        realtime fall_time;
+        int taken;
+        row_value[127:64] = stimulus.next();
+        row_value[63:0] = stimulus.next();
+        write_context_stage(32'h7E90_0700, 32'h0707_0707, 32'h700);
+        write_key_stage(row_value);
+        fork
+          expect_command(OP_KEY_ROW, 7, 0, 0, 1'b0, "row 0 of SA 7 with no reset");
+          begin
+            wait (apb_psel === 1'b1);
+            @(posedge pclk);
+            setup_time = $realtime;
+          end
+        join
+        end_time = $realtime;
+        for (int step = 0; step * clk_period < 20.0; step++)
+          delays.push_back(0.3 + step * clk_period);
+        for (int cycle = 0; cycle * PCLK_PERIOD_NS < end_time - setup_time; cycle++)
+          delays.push_back(cycle * PCLK_PERIOD_NS + stimulus.range(500, 9500) / 1000.0);
+
+        taken = 0;
+        foreach (delays[i]) begin
+          string where;
+          where = $sformatf("core reset %0.3f ns into row 0 of SA 7", delays[i]);
+          write_key_stage(row_value);
+          key_row_with_reset(7, 0, 1'b0, delays[i], error, aborted, setup_time, end_time, fall_time);
+          taken += !error;
+          $display("[%0.3f ns] %s: pslverr %0d", $realtime, where, error);
+          if (aborted)
+            fail($sformatf("%s: access aborted without presetn", where));
+          else if (error && fall_time > end_time)
+            fail($sformatf("%s: ended with pslverr before the reset fell", where));
+          else if (fall_time < end_time && end_time > fall_time + core_reset_length)
+            fail($sformatf("%s: ended only after the release", where));
+          else if (fall_time < end_time && apb_reply_core_edges > CORE_ABORT_EDGE)
+            fail($sformatf("%s: ended at pclk edge %0d of the reset", where, apb_reply_core_edges));
+          wait_scrub();
+          check_sa_maps(where);
+          same_rows(7, 1, 15, where);
+          expect_command(OP_ARM, 7, 0, 0, 1'b1, {where, ", ARM after rows 1 to 15"});
+          expect_armed(7, 1'b0, where);
+          if (i % 4 == 3) begin
+            same_rows(7, 0, 15, where);
+            expect_command(OP_ARM, 7, 0, 0, 1'b0, {where, ", ARM after a load from row 0"});
+            expect_armed(7, 1'b1, where);
+            run_command(OP_DISARM, 7, 0, 0);
+          end
+        end
+        $display("[%0.3f ns] core reset in %0d places of a KEY_ROW crossing, row taken in %0d", $realtime,
+                 delays.size(), taken);
+        if (taken == 0 || taken == delays.size())
+          fail("core resets in a KEY_ROW crossing: the row was taken in none or in all");
+
+        // A load from row 0 after the last of them carries frames
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        load_key(7, key);
+        arm_sa(7, 32'h7E90_0701, 32'h0707_0708, 32'h800);
+        expect_armed(7, 1'b1, "SA 7 after the resets in its crossings");
+        for (int i = 0; i < 3; i++)
+          send(random_frame("after resets in a crossing", 7, 0, 256, 50));
+        wait_idle("after resets in a crossing");
+        run_command(OP_DISARM, 7, 0, 0);
+      end
+
       // Core reset inside a key load
       begin
         bit [255:0] key;
@@ -1822,6 +1947,96 @@ module galaxite_ice_tb;
         read_expect(REG_ID, ID_VALUE, "ID after presetn");
         if (apb_irq !== 1'b0)
           fail("apb_irq high after presetn with IRQ_ENABLE clear");
+      end
+
+      // APB reset between two rows of a load: the load goes on
+      begin
+        bit [127:0] row_value;
+        int last;
+        row_value[127:64] = stimulus.next();
+        row_value[63:0] = stimulus.next();
+        last = stimulus.range(2, 12);
+        write_key_stage(row_value);
+        same_rows(8, 0, last, "SA 8 rows before presetn");
+        pulse_apb_reset(APB_RESET_NS);
+        write_key_stage(row_value);
+        same_rows(8, last + 1, 15, "SA 8 rows after presetn");
+        arm_expect(8, 32'h800, 1'b0, $sformatf("ARM of SA 8 after presetn between rows %0d and %0d", last, last + 1));
+        run_command(OP_DISARM, 8, 0, 0);
+      end
+
+      // APB reset in each pclk cycle of a KEY_ROW crossing, from just before
+      // the setup edge to the end of the access. The master drops the access.
+      // Row 15 of SA 8 after rows 0 to 14 runs in the core once or not at all:
+      // once makes ARM take the key, and not at all leaves the load waiting
+      // for row 15. A row run twice would leave ARM refused both ways.
+      begin
+        bit [127:0] row_value;
+        real delays[$];
+        bit error;
+        bit aborted;
+        realtime setup_time;
+        realtime end_time;
+        realtime fall_time;
+        int ran;
+        row_value[127:64] = stimulus.next();
+        row_value[63:0] = stimulus.next();
+        write_key_stage(row_value);
+        same_rows(8, 0, 14, "SA 8 rows 0 to 14");
+        fork
+          expect_command(OP_KEY_ROW, 8, 15, 0, 1'b0, "row 15 of SA 8 with no reset");
+          begin
+            wait (apb_psel === 1'b1);
+            @(posedge pclk);
+            setup_time = $realtime;
+          end
+        join
+        end_time = $realtime;
+        arm_expect(8, 32'h800, 1'b0, "ARM of SA 8 after rows 0 to 15");
+        run_command(OP_DISARM, 8, 0, 0);
+        delays.push_back(-1.0);
+        for (int cycle = 0; cycle * PCLK_PERIOD_NS < end_time - setup_time; cycle++)
+          delays.push_back(cycle * PCLK_PERIOD_NS + stimulus.range(500, 9500) / 1000.0);
+
+        ran = 0;
+        foreach (delays[i]) begin
+          string where;
+          bit arm_error;
+          where = (delays[i] < 0.0) ? "presetn before the setup edge of row 15 of SA 8"
+                                    : $sformatf("presetn %0.3f ns into row 15 of SA 8", delays[i]);
+          write_key_stage(row_value);
+          same_rows(8, 0, 14, where);
+          key_row_with_reset(8, 15, 1'b1, delays[i], error, aborted, setup_time, end_time, fall_time);
+          write_context_stage(32'h7E90_0800 | 32'(i), 32'h0808_0808, 32'h800);
+          reg_write(REG_CMD, command_word(OP_ARM, 8, 0), arm_error);
+          if (!arm_error) begin
+            // Row 15 ran once: the model takes it now, then the ARM
+            ran++;
+            if (aborted && model.command(OP_KEY_ROW, 8, 15, row_value, stage_spi, stage_salt, stage_seq, 0))
+              fail($sformatf("%s: model refuses row 15", where));
+            if (model.command(OP_ARM, 8, 0, stage_key, stage_spi, stage_salt, stage_seq, 0))
+              fail($sformatf("%s: ARM taken, model refuses it", where));
+            sa_spi[8] = stage_spi;
+            sa_salt[8] = stage_salt;
+            if (fall_time < setup_time)
+              fail($sformatf("%s: row 15 ran though presetn fell before its setup edge", where));
+          end else begin
+            // Not run: the load still waits for row 15
+            if (!aborted)
+              fail($sformatf("%s: ARM refused after row 15 was answered", where));
+            write_key_stage(row_value);
+            expect_command(OP_KEY_ROW, 8, 15, 0, 1'b0, where);
+            expect_command(OP_ARM, 8, 0, 0, 1'b0, {where, ", ARM after row 15 again"});
+          end
+          if (arm_error)
+            $display("[%0.3f ns] %s: row 15 not run", $realtime, where);
+          else
+            $display("[%0.3f ns] %s: row 15 ran", $realtime, where);
+          expect_armed(8, 1'b1, where);
+          run_command(OP_DISARM, 8, 0, 0);
+        end
+        if (ran == 0 || ran == delays.size())
+          fail("APB resets in a KEY_ROW crossing: row 15 ran in none or in all");
       end
       wait_idle("apb_reset");
       check_counters("apb_reset");
