@@ -14,7 +14,7 @@ include checks/checks.mk
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/config.mk flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl flow/steps.tcl $(PNR_STEPS) tools/tools.mk
 
-.PHONY: all synth floorplan place cts route clock-eco gds signoff a0-signoff ci-flow equiv early check-floorplan check-floorplan-bad picture picture-routed clean FORCE
+.PHONY: all synth floorplan place cts route clock-eco gds signoff a0-signoff ir-study ci-flow equiv early check-floorplan check-floorplan-bad picture picture-routed clean FORCE
 all: place
 
 # Input lists
@@ -100,6 +100,20 @@ a0-signoff: $(BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff_$(TOP) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
+
+# Drop against the bump pitch: sign-off's IR check on the routed A0 with the bumps on coarser arrays, and fed
+# over every M9 strap (runs/power-01.rst). A failing drop is a result here, so only an unfinished check fails.
+IR_STUDY := build/ir_study
+IR_PITCHES := 21.6 32.4 43.2 64.8
+IR_STUDY_RUNS := $(foreach pitch,$(IR_PITCHES),pitch_$(pitch)) all_straps
+$(IR_STUDY)/%/report.json: $(BUILD)/final.gds flow/bumps.py signoff/$(TOP).toml
+	mkdir -p $(IR_STUDY)
+	python3 flow/bumps.py $(BUILD)/final.def $(if $(filter all_straps,$*),--all-straps,--pitch $(patsubst pitch_%,%,$*)) \
+		--config signoff/$(TOP).toml --out $(IR_STUDY)/$*.toml
+	signoff run $(IR_STUDY)/$*.toml --only ir -j 2 --out $(IR_STUDY)/$* > $(IR_STUDY)/$*.log 2>&1 || true
+	test -f $@ || { cat $(IR_STUDY)/$*.log; exit 1; }
+ir-study: $(foreach run,$(IR_STUDY_RUNS),$(IR_STUDY)/$(run)/report.json)
+	python3 flow/ir_table.py $^
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/place.odb
