@@ -1,160 +1,449 @@
 Integration notes
 =================
 
-Galaxite-ICE sits between a port's fabric egress queue and its MAC, and the port
-ASIC carries eight copies. This page collects what the chip's integrators need
-beyond ``interface.rst``, which stays the reference for ports and registers.
+Galaxite-ICE is the transmit-side engine of a 32GFC inter-switch link. It takes
+frames from the port's fabric egress queue, compresses each payload, encrypts it
+under ESP with AES-256-GCM and hands the frame to the MAC. It is one flat block,
+``galaxite_ice``, in ASAP7 at 909 ps, with 20 SRAM macros, and the port ASIC
+carries eight copies. ``interface.rst`` stays the reference for ports, registers
+and resets, and ``plan.rst`` for how the block works. These notes give what the
+chip's top level needs beyond them.
 
-Placement and pins
-------------------
+The block and its revisions
+---------------------------
 
-The block is an L whose bounding box is 274.0 x 182.52 um at 1.5:1, with the
-south-east corner (35% of the width, 45% of the height) left open for the MAC
-and PCS next to their SerDes. Pins are placed by edge:
+The outline is an L in a bounding box of 274.0 x 182.52 um. Its south-east
+corner, from x 178.09 um and below y 82.62 um, is left to the MAC and PCS next
+to their SerDes. Two revisions are delivered. A0 parses greedily. B0 adds lazy
+matching and is built as a change on A0's database, inside A0's frozen outline,
+pins, pin order, macro placement and power grid, so the top can take either one
+(see `Replacing A0 with B0`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0
+     - B0
+   * - Parse
+     - Greedy
+     - Lazy matching
+   * - Routed build, sign-off run
+     - ``route-11``, ``signoff_a0_12``
+     - ``b0-route-04``, ``signoff_b0_04``
+   * - Sign-off result
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks with the frozen items
+   * - Setup at SS, hold at FF
+     - +17.1 ps, +13.6 ps
+     - +16.8 ps, +12.0 ps
+   * - Cell area, utilization
+     - 12,554 um2, 50.2%
+     - 12,444 um2, 49.7%
+   * - Power at TT on the workload (estimate)
+     - 127.5 mW
+     - 127.5 mW
+
+Both sign-off runs fed the grid from bumps on a 21.6 um array. The block now
+asks the chip for a 32.4 um array, and its drop there is given under
+`Power delivery`_.
+
+Pins and port budgets
+---------------------
+
+Every port meets a register directly, so no slice is needed on either stream.
+Signal pins are 24 x 192 nm shapes on M4 (west edge and the notch's east-facing
+edge) and M5 (the other edges). ``VDD`` and ``VSS`` are pins on the M9 straps.
+The counts below were read from the routed DEF of ``route-11``
+(``final.def``), and ``b0-route-04``'s DEF gives the same pins in the same places.
+The views check's pin-side item reports the same counts on both builds
+(``views-05``, ``b0-views-05``).
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Span (um)
+     - Layer
+     - Pins
      - Ports
-   * - West
+     - Budget outside the block
+   * - West (x = 0)
+     - y 4.7 to 85.7
+     - M4
+     - 77
      - ``ingress_*``
-   * - Both notch edges, near the inside corner
-     - ``egress_*``
-   * - North
+     - 455 ps in and out
+   * - Notch, east-facing (x = 178.09)
+     - y 43.1 to 81.1
+     - M4
+     - 39
+     - ``egress_data[63:32]``, ``egress_valid``, ``egress_ready``,
+       ``egress_keep``, ``egress_first``, ``egress_last``, ``egress_error``
+     - 320 ps in and out
+   * - Notch, south-facing (y = 82.62)
+     - x 179.2 to 188.0
+     - M5
+     - 32
+     - ``egress_data[31:0]``
+     - 320 ps out
+   * - North (y = 182.52)
+     - x 6.7 to 102.1
+     - M5
+     - 84
      - ``apb_*``, ``pclk``, ``presetn``
-   * - South
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 5 ns in and out, in the 10 ns ``pclk`` period
+   * - South (y = 0)
+     - x 123.6 to 175.2
+     - M5
+     - 36
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - None in functional mode
 
-Signals use M1 to M7. M8 and M9 carry the block's power mesh, which is fed from
-bumps on a 21.6 um array, VDD and VSS alternating. The chip's bump plan must
-keep that pitch over the block, because the two-port macros in the north-west
-draw about 73 mW in one corner and the 3% drop limit was met only at that pitch.
+The 268 signal pins match the netlist's ports. With the 27 ps setup uncertainty,
+the ingress budget leaves 427 ps inside the block and the egress budget 562 ps.
+``rst_n`` and ``presetn`` are asynchronous. The constraints only bound each to
+909 ps from the pin to its synchronizer. The scan ports and the resets are timed
+in the shift mode (see `Scan`_).
 
-Timing at the boundary
+The notch edges do not fall on the M4 and M5 tracks, so the 71 egress pins there
+stand 48 nm inside the outline, while the pins on the outer edges touch it. The
+router's abstract writer obstructs the whole bounding box, which would close the
+notch, so the flow cuts the obstructions back to the L (151 obstructions, none
+outside it). In front of each notch pin the abstract leaves a slot of the pin's
+layer open up to the edge, one track pitch wider than the pin on both sides. The
+top's wire to such a pin must run its last 48 nm inside the block's outline,
+where the routed DEF has no metal of another net. The views check confirms a free
+approach to each of the 71 pins in the abstract and in the DEF.
+
+Clocks
+------
+
+``clk`` enters on the south edge and ``pclk`` on the north edge, and each has
+its own tree inside the block. ``pclk`` is asynchronous to ``clk``. The
+crossings between them are all inside the block, through two-flop synchronizers
+with held data, so the top needs no constraint between the two clocks on the
+block's behalf.
+
+The port budgets count from the mean clock arrival at the block's registers, not
+from the clock pins. The figures below come from the clock check on the final
+databases after the clock repair (``build/galaxite_ice/checks`` and
+``build/galaxite_ice_b0/checks``, ``clocks_final.log``). Arrivals are of the
+rising edge at each register's clock pin, midway between early and late, with a
+BUFx2 driving the clock port as the constraints assume for all inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build, corner
+     - ``clk`` mean (ps)
+     - ``clk`` earliest to latest (ps)
+     - ``clk`` skew (ps)
+     - ``pclk`` mean (ps)
+     - SRAM clock lead (ps)
+   * - A0 (``route-11``), SS
+     - 387.1
+     - 361.9 to 406.8
+     - 44.9
+     - 170.1
+     - 63.4 to 104.9
+   * - A0, TT
+     - 274.9
+     - 259.0 to 289.1
+     - 30.1
+     - 125.2
+     - 44.0 to 72.0
+   * - A0, FF
+     - 212.1
+     - 198.6 to 224.3
+     - 25.7
+     - 98.9
+     - 33.7 to 55.7
+   * - B0 (``b0-route-04``), SS
+     - 389.8
+     - 378.8 to 410.2
+     - 31.4
+     - 184.2
+     - 51.7 to 120.5
+   * - B0, TT
+     - 279.2
+     - 269.1 to 292.6
+     - 23.5
+     - 131.9
+     - 37.7 to 82.7
+   * - B0, FF
+     - 216.9
+     - 206.0 to 230.6
+     - 24.6
+     - 102.2
+     - 30.2 to 62.4
+
+The constraints written with the views name a reference register for each clock,
+the one nearest the mean at all three corners. For A0 these are
+``u_compressor.g_lane[1].u_lane.u_window.offset[3]`` for ``clk`` (387.0, 275.1
+and 212.1 ps at SS, TT and FF) and ``u_regs.salt_stage[15]`` for ``pclk``. For B0
+they are ``u_context.g_entry[41].seq[2]`` (389.7, 278.9 and 216.8 ps) and
+``u_regs.held_write``. The budgets assume that the queue, the MAC and the APB
+master are clocked at that point. The top's tree must therefore reach the
+block's ``clk`` pin earlier than the neighbours' registers by about the mean
+insertion, 387 ps at SS and 212 ps at FF on A0. Any difference from that comes
+out of the port budgets. The two revisions differ by 2.7 to 4.8 ps in ``clk``
+insertion.
+
+The timing models carry the insertion as clock-tree path arcs on ``clk`` and
+``pclk``. Read at the least input slew of their tables (``views-05``,
+``b0-views-05``), they give the spread from the earliest to the latest clock
+pin, SRAM clock pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model corner
+     - A0 ``clk`` (ps)
+     - A0 ``pclk`` (ps)
+     - B0 ``clk`` (ps)
+     - B0 ``pclk`` (ps)
+   * - SS
+     - 262.1 to 406.6
+     - 143.9 to 158.1
+     - 249.3 to 406.3
+     - 144.3 to 158.0
+   * - TT
+     - 188.8 to 287.4
+     - 106.4 to 118.7
+     - 183.1 to 291.7
+     - 107.0 to 117.0
+   * - FF
+     - 146.6 to 224.6
+     - 84.2 to 95.8
+     - 144.9 to 230.1
+     - 84.8 to 93.4
+
+The two sets are not measured alike. The model sessions time the clock port
+without a driver and give early and late bounds, while the clock check drives
+the port with the BUFx2 and takes each pin midway. They differ by up to 23 ps
+(the earliest ``pclk`` pin at SS), which was not traced further. The budgets
+count from the clock check's means.
+
+The SRAM macros are clocked ahead of the registers' mean so that their 50 ps
+input hold is met. The plan aims at 50 ps at FF, and the clock check holds each
+macro clock pin within 20 to 80 ps there. A0 lands at 34 to 56 ps and B0 at 30
+to 62 ps. The lead grows at SS, where the registers' deeper tree slows more than
+the SRAM branch, to 105 ps on A0 and 120.5 ps on B0. B0's figure is beyond the
+105 ps that the plan's budget for register-to-SRAM paths takes, and sign-off's
+setup at SS passes on it all the same (``b0-route-04``). The lead is internal and
+reaches no port, but it is part of the minimum period in the models.
+
+All clock-tree pins stay under the 60 ps slew that we hold the trees to at TT.
+The worst is 54.7 ps on ``clk`` and 56.0 ps on ``pclk`` for A0, and 54.2 and
+50.0 ps for B0.
+
+Resets and power-up
+-------------------
+
+Each reset acts on its own domain alone. Both are synchronized inside the block,
+assertion and release, so the neighbours see ``ingress_ready``, ``egress_valid``
+and ``apb_pready`` change only at their clock edges, and no port accepts a
+transfer while the logic behind it is in reset. The reset inputs need no
+synchronizer at the top. In ``test_mode`` the raw reset inputs drive their
+domains directly, so scan controls them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect seen at the top
+   * - ``rst_n``
+     - 60 ns and 8 ``clk`` cycles
+     - Frames in flight are lost and an egress frame is cut short. All SAs are
+       disarmed. The hash table is scrubbed for 128 cycles after the release,
+       with ``ingress_ready`` low
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - The APB side is cleared. A command that had reached the core still runs
+       there once, and its answer is dropped
+
+At power-up both resets are asserted together, and ``rst_n`` must stay low for
+60 ns and 8 ``clk`` cycles counted from the first ``pclk`` edge with both clocks
+running. Until the APB side's reset acts, its request register holds a random
+value that the core would take as a command. With both resets falling together
+that register is cleared at the fifth ``pclk`` edge (up to 50 ns), and the core
+sees it two ``clk`` edges later. The bench keeps a breach of this rule as a bad
+input: from a start whose request register holds a ``CTRL`` write, releasing
+``rst_n`` 35 ns after ``pclk`` starts must make the run fail on ``CTRL``
+(``tests/bench/power_up_breach.sh``). After power-up either reset may be asserted
+alone at any time.
+
+A core reset cuts an egress frame short. The next frame starts with
+``egress_first``, and the MAC must end the cut frame as aborted. The queue may go
+on offering the rest of a frame that the reset cut. The block takes those words
+and discards them until the next ``ingress_first``. An APB access to a core
+register ends at once with ``apb_pslverr`` while the core reset is seen on the
+APB side, which lasts until three ``pclk`` cycles after ``rst_n`` rises.
+
+A ``KEY_ROW`` command can be on its way to the core when either reset falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome of the ``KEY_ROW``
+   * - ``rst_n``
+     - Ends with ``apb_pslverr`` unless it was answered first, and may have
+       written its row. The key load ends, and ``ARM`` of the SA is refused
+       until all 16 rows are written again from row 0
+   * - ``presetn``
+     - Runs in the core once if its request had reached the core, and otherwise
+       not at all. Its answer is dropped and the load is kept
+
+Software cannot tell these cases apart, so after either reset it starts a key
+load again at row 0.
+
+Power delivery
+--------------
+
+Signals route on M2 to M7. M8 and M9 carry only the block's power mesh, 2 um
+straps of each rail every 10.8 um, fed from bumps. The block meets its 3% static
+drop per rail only with bumps close together, so the chip must give it this
+array:
+
+- a square array of 32.4 um, VDD and VSS alternating like a checkerboard, so
+  each rail's bumps are 45.8 um apart
+- pads 16 um across, each landing on every M9 strap of its net that runs under it
+- the first VDD bump at (23.60, 10.26) um in the block's coordinates
+- 20 VDD and 19 VSS bumps over the L
+
+Each copy must be placed so that its bumps fall on these sites. The sign-off
+configurations of both revisions list the feed points, and
+``flow/bumps.py --pitch 32.4`` writes them from the routed DEF.
+
+The block's 3% counts from the bumps. The drop ahead of them, in the package,
+the bumps and the chip's grid, belongs to the chip and adds to the block's. The
+chip may add 2% (14 mV) at TT on the block's workload, so that no cell sees more
+than 5% of the supply in all.
+
+The array was chosen from sign-off's IR check on the routed A0 with the bumps
+moved to coarser arrays (``power-01``). Each figure is the worst static drop of
+VDD and VSS at TT on the workload, an estimate because the macros' power comes
+from their views alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump array (um)
+     - Present grid, VDD and VSS
+     - M8 and M9 at 2 um every 6.0 um
+   * - 21.6
+     - 2.47%, 1.73%
+     - Not run
+   * - 32.4
+     - 2.77%, 2.67%
+     - 2.41%, 1.78%
+   * - 43.2
+     - 6.11%, 4.34%
+     - 3.52%, 2.29%
+   * - 64.8
+     - 6.61%, 9.76%
+     - 3.23%, 5.72%
+   * - Fed over every M9 strap
+     - 1.89%, 1.34%
+     - Not run
+
+The worst point is always in the two-port cluster, at the supply pin of table
+bank 1's macro. The grid keeps its present straps, and B0 keeps A0's grid and
+takes the same array. At the chosen array sign-off's IR check reads A0_IR on A0
+(``a0_p32``) and B0_IR on B0 (``b0_p32``). Arrays with another phase against the
+block, or not square, were not run, and an array shifted by half a pitch may
+read differently. That is why the sites are fixed in the block's coordinates.
+
+Macros and their power
 ----------------------
 
-Every port meets a register directly. The budgets in the constraints count from
-the mean clock arrival at the block's registers (about 376 ps after the
-``clk`` pin at SS on the routed database). The ingress ports leave 455 ps to the
-queue's side, the egress ports 320 ps to the MAC's side and the APB ports 5 ns.
-``pclk`` is asynchronous to ``clk``, and the block's own crossings need no
-constraint outside it.
-
-Views
------
-
-The block ships with its own views for the chip's top level. ``make views``
-writes A0's into ``build/galaxite_ice/views`` from its routed database, and
-``make b0-views`` writes B0's into ``build/galaxite_ice_b0/views``. Each view is
-written by the router in a session of its own on four threads, and a whole set
-takes about two minutes. The stage is redone only when the database, the DEF,
-the constraints or the scripts change.
+The block holds 20 SRAM macros of two kinds, placed by the floorplan and frozen
+with it for B0.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Contents
-   * - ``galaxite_ice.lef``
-     - Abstract, 274.0 x 182.52 um, signal pins on M4 and M5, ``VDD`` and
-       ``VSS`` on the M9 straps, every layer obstructed over the L
-   * - ``galaxite_ice.v``
-     - Routed netlist, the same as ``final.v``
-   * - ``galaxite_ice.spef``
-     - Parasitics of the routed wires, from the extractor and rules that
-       sign-off uses. The rules have a single process corner, so one file
-       serves SS, TT and FF. The divider is ``|``, because the synchronizers'
-       flat instance names contain a ``/``
-   * - ``galaxite_ice_func.sdc``, ``galaxite_ice_shift.sdc``
-     - Constraints of each mode as signed off, written back by the timer with
-       the SS and FF libraries loaded. Every port budget names its reference
-       register, so the files need no script from outside
-   * - ``galaxite_ice_func_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - Timing model of the functional mode at SS, TT and FF
-   * - ``galaxite_ice_shift_ss.lib``, ``_ff.lib``
-     - Timing model of scan shift at SS and FF
+   * - Macro
+     - Count
+     - Size (um)
+     - Place
+     - Floor (specification)
+     - Each at TT (A0)
+     - All at TT, A0 and B0
+   * - ``fakeregfile_128x64``
+     - 12
+     - 8.36 x 33.6
+     - North-west, two high (lane windows and table banks)
+     - 2 mW
+     - 6.06 to 6.07 mW
+     - 72.7 mW, 72.7 mW
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84
+     - Four on the south edge (payload buffers), four on the north edge (keys)
+     - 3 mW
+     - 3.09 to 3.19 mW
+     - 24.9 mW, 25.3 mW
 
-The abstract writer obstructs the whole bounding box, which would close the
-notch to the MAC and PCS. We cut the obstructions back to the L. The notch edges
-do not fall on the M4 and M5 tracks, so the 71 egress pins there stand 48 nm
-inside the outline, while the pins on the outer edges touch it. In front of
-each of these pins the abstract leaves a slot of the pin's layer open up to the
-edge, one track pitch wider than the pin on both sides. The top's wire to such
-a pin must run its last 48 nm inside the block's outline, where the routed DEF
-has no metal of another net.
+Sign-off's power check on the workload gives 127.5 mW at TT for the block, of
+which the macros take 97.6 mW on A0 (``signoff_a0_12``) and 98.0 mW on B0
+(``signoff_b0_04``), summed by macro type from each run's per-instance report.
+Each macro is above the specification's floor, so the sign-off configurations
+add no power to them. Each two-port macro charges about 2.7 pJ a cycle on each
+of its two clock pins. The SRAM clock branch has no clock gate, so in these
+views the macros draw this power whenever ``clk`` runs. The twelve two-port
+macros put 73 mW into the north-west corner, which is what sets the bump array.
+All these figures rest on the macros' Liberty views alone and are estimates.
 
-Each timing model is written in a session that loads its own corner's
-libraries alone, from a copy of the mode's SDC without ``set_driving_cell``.
-The arcs are measured from the ``clk`` and ``pclk`` pins and include the
-block's clock insertion (387 ps at SS and 212 ps at FF on ``route-11``), which is why the hold
-arcs of the inputs are large. The port budgets assume that the neighbours are
-clocked like the block's registers, so the top's clock tree must reach the
-block's clock pins earlier than its own registers by about that insertion.
-Setup and hold arcs carry the derates of the SDC. Clock-to-output arcs do not,
-so the top's own derates apply to them as to any cell. Clock uncertainty is in
-no port arc, only in the minimum period. Unread inputs (``apb_paddr[1:0]``,
-``apb_penable``, ``ingress_keep[1]``) and the test controls held by the mode
-have no arcs. In the functional models the scan inputs have hold arcs only, and
-``rst_n`` and ``presetn`` setup arcs only, as the SDC asks.
+Timing models
+-------------
 
-The figures below come from runs ``views-01`` (A0, the signed-off ``route-04``
-database) and ``b0-views-01`` (B0, the ``b0-route-02`` database), functional
-mode, at the least clock slew and load of each table.
+The models are Liberty views of the routed block, one for each mode and corner.
+``make views`` writes A0's into ``build/galaxite_ice/views`` with the abstract,
+netlist, SPEF and constraints, and ``make b0-views`` writes B0's into
+``build/galaxite_ice_b0/views``. Each model is written in a session that loads
+its corner's libraries alone, reads the single SPEF and a copy of the mode's
+constraints without ``set_driving_cell``. All models have the 268 signal ports.
+The functional ones have 122 setup, 136 hold and 122 clock-to-output arcs, and
+the shift ones 138, 138 and 122.
 
-.. list-table::
-   :header-rows: 1
+The arcs are measured from the ``clk`` and ``pclk`` pins and include the block's
+clock insertion, which is why the hold arcs of the inputs are large and their
+setup arcs negative. Setup and hold arcs carry the constraints' derates.
+Clock-to-output arcs do not, so the top's derates apply to them as to any
+cell. Clock uncertainty is in no port arc, only in the minimum period. Unread
+inputs (``apb_paddr[1:0]``, ``apb_penable``, ``ingress_keep[1]``) and the test
+controls held by the mode have no arcs. In the functional models the scan inputs
+have hold arcs only, and ``rst_n`` and ``presetn`` setup arcs only, as the
+constraints ask. Each model session warns that path exceptions with ``-through``
+or ``-to`` are left out, so a model may be tighter than the constraints. That
+was not followed up.
 
-   * - Figure (ps)
-     - A0 SS
-     - A0 TT
-     - A0 FF
-     - B0 SS
-     - B0 TT
-     - B0 FF
-   * - ``clk`` to outputs
-     - 495 to 795
-     - 355 to 551
-     - 273 to 411
-     - 502 to 823
-     - 358 to 572
-     - 275 to 429
-   * - ``pclk`` to outputs
-     - 320 to 619
-     - 220 to 410
-     - 164 to 292
-     - 306 to 490
-     - 216 to 337
-     - 165 to 249
-   * - ``egress_valid``, clock to output
-     - 574 to 613
-     - 404 to 428
-     - 306 to 322
-     - 565 to 619
-     - 402 to 432
-     - 307 to 328
-   * - ``ingress_valid``, setup and hold
-     - -10, 271
-     - -33, 206
-     - -39, 168
-     - -92, 278
-     - -80, 205
-     - -67, 164
-   * - Minimum period of ``clk``
-     - 916
-     - 662
-     - 530
-     - 907
-     - 661
-     - 545
+Every figure in the models is an estimate, for two reasons. The SRAM macros have
+only the typical Liberty view of the kit, so all models, the SS and FF ones
+included, time the macros with that view and the constraints' 10% derate. No
+port arc runs through a macro, but the minimum periods do. The models are also
+timed in separate sessions, not in sign-off's. Since ``views-05`` the SPEF is
+extracted with sign-off's rules and cut resistances, and it equals the SPEF of
+``signoff_a0_12`` and of ``signoff_b0_04`` but for its date and divider. ASAP7
+has one set of extraction rules, so one SPEF serves SS, TT and FF, as it does in
+sign-off. The models carry no power.
 
-The views of the builds now signed off, ``route-11`` for A0 (``views-04``) and
-``b0-route-04`` for B0 (``b0-views-04``), give these figures in functional mode.
+The figures below are from ``views-05`` (A0, ``route-11``) and ``b0-views-05``
+(B0, ``b0-route-04``), functional mode, at the least clock slew and load of each
+table. The ``ingress_valid`` arcs and the clock-tree paths above were read from
+the same models for these notes. The ``ingress_valid`` figures are the larger
+of the rising and falling constraints, and the clock-tree paths are those of the
+rising edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ps)
+   * - Figure (ps, estimates)
      - A0 SS
      - A0 TT
      - A0 FF
@@ -162,73 +451,186 @@ The views of the builds now signed off, ``route-11`` for A0 (``views-04``) and
      - B0 TT
      - B0 FF
    * - Clock to outputs, both clocks
-     - 279 to 798
-     - 194 to 544
-     - 146 to 401
-     - 326 to 722
-     - 224 to 496
-     - 165 to 369
+     - 281.9 to 813.0
+     - 197.7 to 559.7
+     - 148.8 to 417.0
+     - 329.5 to 736.0
+     - 227.4 to 510.2
+     - 168.9 to 382.5
+   * - ``egress_valid``, clock to output
+     - 583.5 to 639.8
+     - Not read
+     - 305.2 to 323.6
+     - 613.0 to 655.2
+     - Not read
+     - 321.3 to 339.4
+   * - ``ingress_valid``, setup and hold
+     - -57, 277
+     - -52, 201
+     - -47, 160
+     - -42, 249
+     - -48, 184
+     - -52, 153
    * - Minimum period of ``clk``
-     - 888
-     - 636
-     - 506
-     - 891
-     - 617
-     - 499
+     - 892
+     - 645
+     - 516
+     - 892
+     - 638
+     - 519
+   * - Minimum period of ``pclk``
+     - 574
+     - 407
+     - 317
+     - 641
+     - 449
+     - 344
 
-Every model has all 268 signal ports. The functional ones have 122 setup, 136
-hold and 122 clock-to-output arcs, and the shift ones 138, 138 and 122.
+Both SS models give ``clk`` 892 ps, under the 909 ps period. The SS sessions
+read the same setup slack as sign-off (+17.1 ps on A0, +16.8 ps on B0). Their
+hold figures are at or below sign-off's, because they time without input
+drivers (at FF, A0 reads +9.1 ps against +13.6 ps and B0 +12.0 ps against
++12.0 ps). Their TT and FF setup figures are 3 to 8 ps above sign-off's, which
+was not looked into. The port arcs have not been compared with sign-off's
+timing.
 
-Some of the views are estimates. The SRAM macros have only the typical Liberty
-of the kit, so every model times them with that view and the SDC's 10% derate.
-No port arc runs through a macro, but the minimum periods do. The models carry
-no power. Up to ``views-03`` the SPEF came from the router's own extraction,
-which guesses via resistances from the via sizes. On it the SS session timed
-A0's worst functional path at -3.4 ps on ``route-11``, where sign-off has +17.1
-ps, and A0's SS model gave ``clk`` a minimum period of 912 ps, over the 909 ps
-period. The SPEF now comes from sign-off's extractor and rules, and the same
-session reads +20.9 ps. The port arcs have not been compared with sign-off's
-timing. A model session stops if a driver with loads has no parasitics in the
-SPEF (``make views-bad`` takes ``sram_clock_0``'s out to see it stop).
+``flow/check_views.py`` compares each set with its routed DEF, in 18 items, and
+passes on both revisions (``views-05``, ``b0-views-05``). It checks the
+abstract's size and its obstructions against the L, each pin's layer, shape,
+direction and edge, a free approach to each pin inside the outline, the
+netlist's ports, the constraints' clocks and ports, the arcs of each model,
+clock-to-output and minimum period falling from SS through TT to FF, and that
+each model's session loaded only its corner with no driving cell left in
+its constraints. It exits non-zero on a failure or on a missing or unparsed
+file. ``make views-bad`` damages a copy of the set (a dropped pin, the SS cell
+under the FF model's header and a driving cell added to the functional
+constraints), and the check must fail on those three items alone. The same
+target also takes ``sram_clock_0``'s parasitics out of a copy of the SPEF, and a
+model session must stop on it, since a session writes no model while a driver
+with loads has no parasitics.
 
-``flow/check_views.py`` compares each set with the routed DEF. It passes on both
-builds (17 checks) and checks the following:
+Hand-off set
+~~~~~~~~~~~~
 
-- the abstract's size against the DEF's outline, with no obstruction outside the L
-- every pin's layer, shape and direction against the DEF, and its edge
-- a free approach to each pin inside the outline, in the abstract and in the DEF
-- the netlist's ports and the SDC's clocks and ports
-- in every model, each port and an arc for each clocked input and output on its own clock
-- clock-to-output and minimum period falling from SS through TT to FF
+``make handoff`` copies the views of both revisions into ``build/handoff/a0``
+and ``build/handoff/b0``. It depends on each revision's GDS and on the views
+check and its bad inputs, so from a clean checkout it builds everything from
+synthesis on.
 
-It reports PASS or FAIL for each and exits non-zero on a failure or on a
-missing or unparsed file. ``make views-bad`` drops ``egress_valid`` from a copy
-of the abstract and puts the SS cell under the FF model's header, and the check
-must then fail on those two alone. In a trial on A0 with SS and FF loaded
-together, the FF model came out with the SS minimum period of ``clk`` (916 ps
-for 530) while its clock-to-output arcs stayed right, and the check failed it on
-that period. A model written in the same trial with ``set_driving_cell`` kept
-came out equal to the one without it.
+.. list-table::
+   :header-rows: 1
 
-Resets and start-up
--------------------
+   * - File
+     - Contents
+   * - ``galaxite_ice.gds``
+     - Layout, the build's ``final.gds``
+   * - ``galaxite_ice.lef``
+     - Abstract, 274.0 x 182.52 um, cut to the L, pins by edge, obstructions
+   * - ``galaxite_ice.v``
+     - Routed netlist
+   * - ``galaxite_ice.spef``
+     - Parasitics, the only SPEF, read by all models. The divider is ``|``,
+       because the synchronizers' flat instance names contain a ``/``
+   * - ``galaxite_ice_func.sdc``, ``galaxite_ice_shift.sdc``
+     - Constraints of each mode as signed off, written back with the SS and FF
+       libraries loaded. Every port budget names its reference register, so the
+       files need no script from outside
+   * - ``galaxite_ice_func_{ss,tt,ff}.lib``, ``galaxite_ice_shift_{ss,ff}.lib``
+     - Timing models, estimates
+   * - ``manifest.txt``
+     - Size, sha256, source, date and kind of each file, with the commit, the
+       state of the tracked tree, the run, the views check's verdict and the
+       notes on extraction and estimates
 
-Both resets are synchronized inside the block, assertion included, so the
-neighbours see ``ingress_ready``, ``egress_valid`` and ``apb_pready`` change only
-at their own clock edges. At power-up both resets must be asserted together and
-``rst_n`` held for at least 60 ns. After that either reset may be pulsed alone.
-A core reset cuts an egress frame short: the next frame starts with
-``egress_first``, and the MAC must end the cut frame as aborted. The queue may
-offer the rest of a frame that the reset cut; the block takes and discards words
-until the next ``ingress_first``.
+The manifest step checks each copy against its source and writes nothing if a
+file is missing, empty, changed or not on the list, or if the views check did
+not pass. ``make handoff-bad`` gives it a copy of A0's folder without its SPEF
+and with a changed constraints file, and the step must refuse it. In
+``views-05`` the set of both revisions took 4 min 50 s with the views written
+again, and about a minute once they were up to date. Each folder holds about
+295 MB.
 
-Software
---------
+Scan
+----
 
-Software expands each SA's AES-256 key (the 15 round keys and H) and writes the
-16 rows in order with ``KEY_ROW``, then loads SPI, salt and first sequence
-number and ends with ``ARM``. An SA cannot be armed again without a new key,
-after a core reset or after it exhausted its sequence numbers, so a GCM nonce is
-never repeated under one key. To change an SA in use, software disarms it,
-stops the queue's traffic on it, waits until its ``SA_BUSY`` bit is 0 and then
-loads the new key. ``apb_irq`` reports an exhausted SA.
+The block has full scan in 16 chains that never mix clocks. Chains 0 to 14 hold
+the ``clk`` flops, stitched by location, and chain 15 holds the ``pclk`` flops.
+The 16 synchronizer flops stay off the chains. Every scan flop is an SDFH, which
+has only a QN output, so each flop inverts and a chain of odd length inverts
+from ``scan_in`` to ``scan_out``. Repair adds only buffers or inverter pairs to
+a chain. The lengths below come from the scan shift check on the final netlists
+(``scan_shift_final.log`` of both builds), which shifted a walking one, a
+walking zero and 256 random bits through each chain and found each stream
+returned after its length and at no other delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Flops
+     - ``clk`` chains of 1,081 flops, inverting
+     - ``clk`` chains of 1,080 flops, not inverting
+     - Chain 15 (``pclk``)
+   * - A0 (``route-11``)
+     - 16,492
+     - 1, 4, 7, 10, 13
+     - The other ten
+     - 287, inverting
+   * - B0 (``b0-route-04``)
+     - 16,496
+     - 0, 2, 4, 5, 7, 9, 10, 12, 14
+     - The other six
+     - 287, inverting
+
+Shift runs at 100 MHz (10 ns) on both clocks, with ``scan_en`` and
+``test_mode`` high. ``test_mode`` opens the clock gates and passes ``rst_n`` and
+``presetn`` straight to their domains. In the shift constraints the scan ports
+and both resets have 2.5 ns budgets from the registers' mean arrival, the stream
+ports are held by the tester under 2.5 ns budgets, and the APB ports keep 5 ns.
+The shift models cover SS and FF. The check shifted each clock's chains with that
+clock alone running, so shifting both clocks together was not simulated.
+
+In functional mode the top must hold ``scan_en`` and ``test_mode`` at 0, as the
+functional constraints assume. ``scan_in`` has no effect then and can be tied to
+0 or driven by the chip's test logic. The functional constraints keep its hold
+check. ``scan_out`` can be left open or taken to the test logic. The RTL drives
+``scan_out`` to 0, because the chains are stitched only in the netlist, so a
+simulation of the top with the block's RTL sees zeros there.
+
+Replacing A0 with B0
+--------------------
+
+B0 takes A0's place with no change at the top. Its database was built on A0's
+floorplan DEF, and these are held to A0's routed DEF:
+
+- the outline, the pins and the pin order, by sign-off's frozen items (3 of 3,
+  ``signoff_b0_04``)
+- the 20 macros' places and orientations, the rows and all wires and vias of the
+  supply nets, by ``make b0-check-frozen`` (4 of 4, ``b0-route-04``)
+- the bump array, since both sign-off configurations list the same feed points
+
+B0's abstract is the same file as A0's, with the same sha256 (``views-05``), and
+its pins in the DEF have the same names, layers and places. B0's views are in
+``build/handoff/b0``.
+
+What differs is inside the block. The netlist, GDS, SPEF and timing models are
+B0's, with the figures given above. B0's constraints name other reference
+registers for the port budgets, each the one nearest B0's mean arrival. The
+``clk`` insertion is 2.7 to 4.8 ps later than A0's, and the SRAM clock lead at
+SS reaches 120.5 ps where A0's reaches 105 ps. At SS, B0's clock-to-output
+spread is 329.5 to 736.0 ps against A0's 281.9 to 813.0 ps, and ``pclk``'s
+minimum period rises from 574 to 641 ps. Both still give ``clk`` 892 ps at SS.
+The scan chains have the same ports and clocks, but four more flops and other
+lengths and polarities, so the test program needs B0's chain table.
+
+Not checked
+-----------
+
+No top level has read the hand-off set, and the GDS is checked only as a copy of
+the build's. The port arcs of the models were not compared with sign-off's
+timing, and the difference between the models' clock-tree paths and the clock
+check's arrivals was not traced further. The drop at the chosen bump array rests
+on the runs named in `Power delivery`_. The pin counts and spans, the
+``ingress_valid`` arcs and the clock-tree paths in these notes were read from the
+routed DEFs and the models with short scripts that are not part of the
+repository.
