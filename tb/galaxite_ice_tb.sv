@@ -2377,11 +2377,9 @@ module galaxite_ice_tb;
         check_sequence(sa, "keys");
     endtask
 
-    // Every core register against its reset value, before any access that
-    // writes one. A command left in the APB side's request register at
-    // power-up runs in the core if rst_n ends too soon, and a stray write
-    // shows here as CTRL or IRQ_ENABLE off its reset value. A stray KEY_ROW
-    // or ARM would leave no mark, since ARM needs a whole load from row 0.
+    // Registers at their reset values before any other access. A command left
+    // in the APB request register at power-up runs if rst_n ends too soon, and
+    // shows here as CTRL or IRQ_ENABLE written.
     static task automatic check_power_up_state();
       read_expect(REG_CTRL, CTRL_RESET, "CTRL after power-up");
       read_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after power-up");

@@ -1,7 +1,5 @@
 #!/bin/sh
-# Bad input for the power-up rule. From a start whose request register holds
-# a CTRL write, the config run must fail when rst_n is released 35 ns after
-# pclk starts, and pass when it is held by the rule. Exits 0 only then.
+# Power-up rule's bad input: exits 0 only if the config run fails on it and passes under the rule
 set -eu
 cd "$(dirname "$0")/../.."
 out=${OUT:-build/power_up_breach}

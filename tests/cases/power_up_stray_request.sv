@@ -1,10 +1,8 @@
 `timescale 1ns/100fs
 
-// The bench with a power-up state in which the APB side's request register
-// holds a CTRL write that has not been withdrawn, and the APB reset
-// synchronizer last saw presetn high. Any flop can power up this way, but
-// the simulator's zero start never does, so the state is set here before
-// the first pclk edge.
+// The bench from a power-up state whose APB request register holds a CTRL write.
+// Any flops can power up this way, but the simulator's zero start never does,
+// so the state is set before the first pclk edge.
 module power_up_stray_request_tb;
 
   galaxite_ice_tb bench ();
