@@ -110,6 +110,8 @@ On ``27f465d``, with the RTL:
 * Sign-off's bench check (``--only design,bench``): 16 of 16 items, 43 s with the build, the twelve runs
   7.3 s together.
 * ``tests/bench/run.sh`` with the four-state simulator (``tools/sim_four_state.sh``): all twelve pass, 8.9 s.
+* Sign-off's coverage and mutants checks (``--only coverage,mutants``): both pass, in 52 and 396 s, with the
+  same three survivors as in ``function-03`` (5, 25 and 90).
 
 Gate-level, on the lead's routed builds of ``route-11`` and ``b0-route-04`` (read only):
 
@@ -153,5 +155,4 @@ Not checked
   from row 0 writes every row again.
 * A stray ``KEY_ROW`` of row 0 at power-up, which would show only through rows 1 to 15 of its SA, and a stray
   ``KEY_ROW`` of another row, which leaves no mark.
-* Coverage and mutants were not run on the new bench.
 * ``power_up_breach.sh`` is not yet called by ``make ci``.
