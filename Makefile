@@ -101,15 +101,16 @@ a0-signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
-# Drop against the bump pitch: sign-off's IR check on the routed A0 with the bumps on coarser arrays, and fed
-# over every M9 strap (runs/power-01.rst). A failing drop is a result here, so only an unfinished check fails.
+# Drop against the bump pitch: sign-off's IR check on the routed A0 with the bumps on coarser arrays, fed over
+# every M9 strap, and on the chosen array as the configuration gives it (runs/power-01.rst). A failing drop is a
+# result here, so only an unfinished check fails.
 IR_STUDY := build/ir_study
 IR_PITCHES := 21.6 32.4 43.2 64.8
-IR_STUDY_RUNS := $(foreach pitch,$(IR_PITCHES),pitch_$(pitch)) all_straps
+IR_STUDY_RUNS := $(foreach pitch,$(IR_PITCHES),pitch_$(pitch)) all_straps chosen
 $(IR_STUDY)/%/report.json: $(BUILD)/final.gds flow/bumps.py signoff/$(TOP).toml
 	mkdir -p $(IR_STUDY)
-	python3 flow/bumps.py $(BUILD)/final.def $(if $(filter all_straps,$*),--all-straps,--pitch $(patsubst pitch_%,%,$*)) \
-		--config signoff/$(TOP).toml --out $(IR_STUDY)/$*.toml
+	$(if $(filter chosen,$*),cp signoff/$(TOP).toml $(IR_STUDY)/$*.toml,python3 flow/bumps.py $(BUILD)/final.def \
+		$(if $(filter all_straps,$*),--all-straps,--pitch $(patsubst pitch_%,%,$*)) --config signoff/$(TOP).toml --out $(IR_STUDY)/$*.toml)
 	signoff run $(IR_STUDY)/$*.toml --only ir -j 2 --out $(IR_STUDY)/$* > $(IR_STUDY)/$*.log 2>&1 || true
 	test -f $@ || { cat $(IR_STUDY)/$*.log; exit 1; }
 ir-study: $(foreach run,$(IR_STUDY_RUNS),$(IR_STUDY)/$(run)/report.json)

@@ -31,7 +31,7 @@ First review
      - Serial descriptor, context and keystream start held back-to-back 2,048-byte frames at about 4,100 MB/s, and short frames fell behind the link
      - Major
      - Headers, tag and CRC at 8 bytes a cycle, the next descriptor taken early, a per-unit cycle budget
-     - ``workload`` prints ``ingress_mbyte_per_s`` (goal at least 3,200)
+     - ``workload`` prints ``ingress_mbyte_per_s`` (goal at least 3,200), and ``limits`` holds 24 back-to-back minimum frames to 684 cycles at egress (38.6 frames/us at 909 ps, against the link's 33.3, ``function-05``)
    * - R3
      - Sequence wrap, and a core reset that restarted sequence numbers under a kept key, repeated GCM nonces
      - Critical
@@ -56,7 +56,7 @@ First review
      - An APB access to core state hung while the core was held in reset, or replayed after its release
      - Major
      - The core reset is synchronized into ``pclk``; core accesses then end at once with ``apb_pslverr`` and a waiting request is withdrawn
-     - ``reset_pair`` (core reset in each cycle of one crossing)
+     - ``reset_pair`` (core reset in each cycle of one crossing) and ``core_reset`` (``rst_n`` in each ``clk`` cycle of a ``KEY_ROW`` crossing's first 20 ns and in each ``pclk`` cycle after it, 29 places, ``function-04``)
    * - R8
      - The 84 um macros of the key tier and the payload buffers overlapped by 13 um where they shared columns
      - Critical
@@ -196,13 +196,13 @@ the corrected size, the power grid and the fresh-key rule.
    * - T6
      - The 2.2% drop rests on bumps 21.6 um apart; at 43.2 um the same straps would drop about 4.3% by scaling
      - Major
-     - The integration notes ask for that pitch over the block; the drop at the chip's real bump pitch is open
-     - Open
+     - Text: the specification states the array as a requirement on the chip (32.4 um, checkerboard, sites in the block's coordinates) and the 2% that the chip may add ahead of the bumps. The densest M8 and M9 mesh that the rules allow missed 3% at 43.2 um, so the grid stays
+     - ``power-01``: sign-off's IR check at 21.6, 32.4, 43.2 and 64.8 um on both grids; at the chosen array A0 2.77% and 2.14%, B0 2.77% and 2.34%
    * - T7
      - With ``pclk`` starting 30 ns after both resets fall, a 60 ns ``rst_n`` ends before the APB side's request is cleared
      - Major
      - Text: the power-up times count from the moment both clocks run
-     - ``config`` starts ``pclk`` 40 ns after ``clk`` and holds both resets by the rule counted from the first ``pclk`` edge. A variant that breaks the rule (``rst_n`` released 35 ns after ``pclk`` starts) also passed, so the run shows the rule works but would not catch its breach
+     - ``config`` starts ``pclk`` 40 ns after ``clk``, holds both resets by the rule counted from the first ``pclk`` edge, and reads every core register against its reset value straight after power-up. ``tests/bench/power_up_breach.sh``: from a start whose request register holds a ``CTRL`` write, ``rst_n`` released 35 ns after ``pclk`` starts fails the run (``CTRL`` reads 00002200) and the rule passes; the write lands for releases up to 37.6 ns (``function-04``)
    * - T8
      - After ``presetn``, an access taken before the reset could not be told from a new one without a flag that survives the reset
      - Minor
@@ -283,8 +283,8 @@ branch with feed buffers and the exact fresh-key rule.
    * - U11
      - A reset in the middle of a key load left its state unstated
      - Minor
-     - Text: a core reset ends a load, and software starts again at row 0 after either reset
-     - ``core_reset``: rows 0 to 7, a core reset, rows 8 to 15, then ``ARM`` is refused; no case resets the core while a row is crossing, or applies an APB reset inside a load
+     - Text: a core reset ends a load, and software starts again at row 0 after either reset, and the outcome of a ``KEY_ROW`` met by either reset on its way to the core (``ed19019``)
+     - ``core_reset``: rows 0 to 7, a core reset, rows 8 to 15, then ``ARM`` is refused; ``rst_n`` in 29 places of a ``KEY_ROW`` crossing, each followed by rows 1 to 15 and a refused ``ARM``. ``apb_reset``: ``presetn`` between rows keeps the load, and ``presetn`` in each ``pclk`` cycle of row 15's crossing leaves the row run once or not at all (``function-04``)
    * - U12
      - Rewriting the same key and arming with the same salt and sequence number repeats GCM nonces, which freshness cannot see
      - Minor

@@ -545,9 +545,68 @@ about 2.7 pJ a cycle on each of its two clock pins, 6.06 mW at 1.1 GHz, so the
 twelve in the north-west corner draw 73 mW, and each 256x128 macro 3.09 mW. The
 workload's power is 127 mW at TT, of which the SRAMs take 98 mW and the clock
 tree 12 mW (``runs/route-04.rst``). A first grid with 1.6 um M8 and M9 straps
-every 21.6 um and bumps on a 43.2 um array dropped 8.4% in that corner. With the
-straps at their widest, 2 um every 10.8 um, and bumps on a 21.6 um array, VDD
-and VSS alternating, the worst drop is 2.2% (15.3 mV), inside the 3% limit.
+every 21.6 um and bumps on a 43.2 um array dropped 8.4% in that corner. The
+straps are now at the layers' maximum width, 2 um of each rail every 10.8 um.
+
+Power delivery
+~~~~~~~~~~~~~~
+
+The block meets its 3% only with bumps close together, so the specification
+states the array that the figure rests on, and the chip must give the block that
+array. The bumps stand on a square array of 32.4 um, VDD and VSS alternating like
+a checkerboard, so each rail's bumps are 45.8 um apart. Each pad is 16 um across
+and lands on the two M9 straps of its net that run under it. In the block's own
+coordinates the first VDD bump is at (21.96, 10.26) um, and the array covers
+the L with 20 VDD and 19 VSS bumps. Centred on the block, the array would put
+the VSS pads over one strap each, so it stands 1.64 um west of centre, where
+every pad covers two. The sign-off configuration lists the feed points, and
+``flow/bumps.py --pitch 32.4 --align`` writes them from the routed DEF. The chip
+places every copy so that its bumps fall on these sites. At this array sign-off
+reads 2.77% on VDD and 2.14% on VSS for A0, and 2.77% and 2.34% for B0
+(``power-01``).
+
+The block's 3% counts from the bumps. The drop ahead of them, in the package,
+the bumps and the chip's own grid, belongs to the chip and adds to the block's.
+The chip may add 2% (14 mV) at TT on the block's workload, so that no cell sees
+more than 5% of the supply in all, which is sign-off's own limit for a whole
+supply.
+
+We chose the array from sign-off's IR check on the routed A0 with the bumps
+moved to coarser arrays (``runs/power-01.rst``). Each figure is the worst
+static drop of VDD and VSS at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array pitch (um)
+     - Present grid
+     - M8 and M9 at 2 um every 6.0 um
+   * - 21.6
+     - 2.47%, 1.73%
+     - not run
+   * - 32.4, centred
+     - 2.77%, 2.67%
+     - 2.41%, 1.78%
+   * - 32.4, 1.64 um west
+     - 2.77%, 2.14%
+     - not run
+   * - 43.2
+     - 6.11%, 4.34%
+     - 3.52%, 2.29%
+   * - 64.8
+     - 6.61%, 9.76%
+     - 3.23%, 5.72%
+   * - Fed over every M9 strap
+     - 1.89%, 1.34%
+     - not run
+
+The worst point is always in the two-port cluster, at the supply pin of table
+bank 1's macro. Fed over every M9 strap the cluster already drops 1.89%, which
+leaves about 1% of the limit for the spread from the bumps through M8 and M9.
+Those layers have 0.401 ohm a square, and their straps can be neither wider than
+2 um nor closer than 1 um. The densest mesh that the rules allow, 2 um of each
+rail every 6.0 um, held 3% at no array coarser than 32.4 um, so the grid stays as
+it is. B0 keeps A0's grid and takes the same array.
 
 Verification
 ------------

@@ -11,6 +11,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--pitch", type=float, default=21.6)
+parser.add_argument("--align", action="store_true", help="shift the array so that every pad covers two straps")
 parser.add_argument("--all-straps", action="store_true", help="no sources: the nets are fed over all their M9 pins")
 parser.add_argument("--config", help="configuration whose [power] sources are replaced")
 parser.add_argument("--out", help="where the changed configuration goes")
@@ -43,27 +44,43 @@ def inside(x, y):
         return False
     return not (x > notch_x - low and y < notch_y + low)
 
-sources = {"VDD": [], "VSS": []}
-bumps = {"VDD": 0, "VSS": 0}
+def sites(x_first, y_first):
+    for i in range(columns):
+        for j in range(rows):
+            x, y = x_first + i * pitch, y_first + j * pitch
+            if inside(x, y):
+                yield x, y, "VDD" if (i + j) % 2 == 0 else "VSS"
+
+# The pad lands on every strap of its net that lies wholly under it.
+def under(x, y, net):
+    return [strap for strap in straps[net]
+            if strap[1] <= y - pad / 2 and y + pad / 2 <= strap[2] and abs(strap[0] - x) <= (pad - strap[3]) / 2]
+
 columns = int((width - 2 * core_margin - pad) // pitch) + 1
 rows = int((height - 2 * core_margin - pad) // pitch) + 1
 x_first = (width - (columns - 1) * pitch) / 2
 y_first = (height - (rows - 1) * pitch) / 2
-for i in range(columns):
-    for j in range(rows):
-        x, y = x_first + i * pitch, y_first + j * pitch
-        if not inside(x, y):
-            continue
-        net = "VDD" if (i + j) % 2 == 0 else "VSS"
-        bumps[net] += 1
-        # The pad lands on every strap of its net that lies wholly under it.
-        under = [strap for strap in straps[net]
-                 if strap[1] <= y - pad / 2 and y + pad / 2 <= strap[2] and abs(strap[0] - x) <= (pad - strap[3]) / 2]
-        if not under:
-            sys.exit(f"bumps: no {net} strap under the bump at {x:.2f} {y:.2f}")
-        for strap in under:
-            for dy in (-6.0, 0.0, 6.0):
-                sources[net].append(f'["M9", {strap[0]:.3f}, {y + dy:.2f}]')
+
+# Centred on the bounding box, a pad may cover one strap of its net or two. With --align, the array moves
+# sideways by the least amount, in 10 nm steps, that puts two straps of its net under every pad.
+if arguments.align:
+    shifts = sorted((step / 100 for step in range(-1080, 1081)), key=abs)
+    fits = [shift for shift in shifts
+            if all(len(under(x, y, net)) >= 2 for x, y, net in sites(x_first + shift, y_first))]
+    if not fits:
+        sys.exit("bumps: no shift puts two straps of its net under every pad")
+    x_first += fits[0]
+
+sources = {"VDD": [], "VSS": []}
+bumps = {"VDD": 0, "VSS": 0}
+for x, y, net in sites(x_first, y_first):
+    bumps[net] += 1
+    straps_under = under(x, y, net)
+    if not straps_under:
+        sys.exit(f"bumps: no {net} strap under the bump at {x:.2f} {y:.2f}")
+    for strap in straps_under:
+        for dy in (-6.0, 0.0, 6.0):
+            sources[net].append(f'["M9", {strap[0]:.3f}, {y + dy:.2f}]')
 
 lines = []
 for net, points in sources.items():
@@ -89,4 +106,5 @@ with open(arguments.out, "w") as out:
         sys.exit(0)
     out.write(f"# {arguments.config} with bumps on a {pitch} um array (flow/bumps.py --pitch {pitch})\n")
     out.write(base[:found.start()] + block + base[found.end():])
-print(f"bumps: pitch {pitch} um, {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps")
+print(f"bumps: pitch {pitch} um, {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, first VDD bump at "
+      f"({x_first:.2f}, {y_first:.2f}), {len(sources['VDD'])} and {len(sources['VSS'])} feed points")

@@ -88,70 +88,73 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Power: bumps on a regular array over the M9 straps (written by flow/bumps.py from the routed DEF of route-03)
+# Power: bumps on the 32.4 um array that the chip must give the block, VDD and VSS alternating, fed at three
+# points on each M9 strap of its net under each 16 um pad (flow/bumps.py --pitch 32.4 --align on route-11's DEF).
+# The bump-pitch study is in runs/power-01.rst.
 # The SRAMs' Liberty views already give more than the floors of 3 and 2 mW (route-02: 3.09 mW for each
 # fakeram_256x128, 6.06 mW for each fakeregfile_128x64, whose two clock pins take 2.96 mW each), so no
 # power.macro_mw is added.
 [power]
 sources.VDD = [
-    ["M9", 17.960, 10.47], ["M9", 17.960, 16.47], ["M9", 17.960, 22.47], ["M9", 17.960, 53.67],
-    ["M9", 17.960, 59.67], ["M9", 17.960, 65.67], ["M9", 17.960, 96.87], ["M9", 17.960, 102.87],
-    ["M9", 17.960, 108.87], ["M9", 17.960, 140.07], ["M9", 17.960, 146.07], ["M9", 17.960, 152.07],
-    ["M9", 39.560, 32.07], ["M9", 39.560, 38.07], ["M9", 39.560, 44.07], ["M9", 39.560, 75.27],
-    ["M9", 39.560, 81.27], ["M9", 39.560, 87.27], ["M9", 39.560, 118.47], ["M9", 39.560, 124.47],
-    ["M9", 39.560, 130.47], ["M9", 39.560, 161.67], ["M9", 39.560, 167.67], ["M9", 39.560, 173.67],
-    ["M9", 61.160, 10.47], ["M9", 61.160, 16.47], ["M9", 61.160, 22.47], ["M9", 61.160, 53.67],
-    ["M9", 61.160, 59.67], ["M9", 61.160, 65.67], ["M9", 61.160, 96.87], ["M9", 61.160, 102.87],
-    ["M9", 61.160, 108.87], ["M9", 61.160, 140.07], ["M9", 61.160, 146.07], ["M9", 61.160, 152.07],
-    ["M9", 82.760, 32.07], ["M9", 82.760, 38.07], ["M9", 82.760, 44.07], ["M9", 82.760, 75.27],
-    ["M9", 82.760, 81.27], ["M9", 82.760, 87.27], ["M9", 82.760, 118.47], ["M9", 82.760, 124.47],
-    ["M9", 82.760, 130.47], ["M9", 82.760, 161.67], ["M9", 82.760, 167.67], ["M9", 82.760, 173.67],
-    ["M9", 104.360, 10.47], ["M9", 104.360, 16.47], ["M9", 104.360, 22.47], ["M9", 104.360, 53.67],
-    ["M9", 104.360, 59.67], ["M9", 104.360, 65.67], ["M9", 104.360, 96.87], ["M9", 104.360, 102.87],
-    ["M9", 104.360, 108.87], ["M9", 104.360, 140.07], ["M9", 104.360, 146.07], ["M9", 104.360, 152.07],
-    ["M9", 125.960, 32.07], ["M9", 125.960, 38.07], ["M9", 125.960, 44.07], ["M9", 125.960, 75.27],
-    ["M9", 125.960, 81.27], ["M9", 125.960, 87.27], ["M9", 125.960, 118.47], ["M9", 125.960, 124.47],
-    ["M9", 125.960, 130.47], ["M9", 125.960, 161.67], ["M9", 125.960, 167.67], ["M9", 125.960, 173.67],
-    ["M9", 147.560, 10.47], ["M9", 147.560, 16.47], ["M9", 147.560, 22.47], ["M9", 147.560, 53.67],
-    ["M9", 147.560, 59.67], ["M9", 147.560, 65.67], ["M9", 147.560, 96.87], ["M9", 147.560, 102.87],
-    ["M9", 147.560, 108.87], ["M9", 147.560, 140.07], ["M9", 147.560, 146.07], ["M9", 147.560, 152.07],
-    ["M9", 169.160, 118.47], ["M9", 169.160, 124.47], ["M9", 169.160, 130.47], ["M9", 169.160, 161.67],
-    ["M9", 169.160, 167.67], ["M9", 169.160, 173.67], ["M9", 190.760, 96.87], ["M9", 190.760, 102.87],
-    ["M9", 190.760, 108.87], ["M9", 190.760, 140.07], ["M9", 190.760, 146.07], ["M9", 190.760, 152.07],
-    ["M9", 212.360, 118.47], ["M9", 212.360, 124.47], ["M9", 212.360, 130.47], ["M9", 212.360, 161.67],
-    ["M9", 212.360, 167.67], ["M9", 212.360, 173.67], ["M9", 233.960, 96.87], ["M9", 233.960, 102.87],
-    ["M9", 233.960, 108.87], ["M9", 233.960, 140.07], ["M9", 233.960, 146.07], ["M9", 233.960, 152.07],
-    ["M9", 255.560, 118.47], ["M9", 255.560, 124.47], ["M9", 255.560, 130.47], ["M9", 255.560, 161.67],
-    ["M9", 255.560, 167.67], ["M9", 255.560, 173.67],
+    ["M9", 28.760, 4.26], ["M9", 28.760, 10.26], ["M9", 28.760, 16.26], ["M9", 17.960, 4.26],
+    ["M9", 17.960, 10.26], ["M9", 17.960, 16.26], ["M9", 28.760, 69.06], ["M9", 28.760, 75.06],
+    ["M9", 28.760, 81.06], ["M9", 17.960, 69.06], ["M9", 17.960, 75.06], ["M9", 17.960, 81.06],
+    ["M9", 28.760, 133.86], ["M9", 28.760, 139.86], ["M9", 28.760, 145.86], ["M9", 17.960, 133.86],
+    ["M9", 17.960, 139.86], ["M9", 17.960, 145.86], ["M9", 61.160, 36.66], ["M9", 61.160, 42.66],
+    ["M9", 61.160, 48.66], ["M9", 50.360, 36.66], ["M9", 50.360, 42.66], ["M9", 50.360, 48.66],
+    ["M9", 61.160, 101.46], ["M9", 61.160, 107.46], ["M9", 61.160, 113.46], ["M9", 50.360, 101.46],
+    ["M9", 50.360, 107.46], ["M9", 50.360, 113.46], ["M9", 61.160, 166.26], ["M9", 61.160, 172.26],
+    ["M9", 61.160, 178.26], ["M9", 50.360, 166.26], ["M9", 50.360, 172.26], ["M9", 50.360, 178.26],
+    ["M9", 93.560, 4.26], ["M9", 93.560, 10.26], ["M9", 93.560, 16.26], ["M9", 82.760, 4.26],
+    ["M9", 82.760, 10.26], ["M9", 82.760, 16.26], ["M9", 93.560, 69.06], ["M9", 93.560, 75.06],
+    ["M9", 93.560, 81.06], ["M9", 82.760, 69.06], ["M9", 82.760, 75.06], ["M9", 82.760, 81.06],
+    ["M9", 93.560, 133.86], ["M9", 93.560, 139.86], ["M9", 93.560, 145.86], ["M9", 82.760, 133.86],
+    ["M9", 82.760, 139.86], ["M9", 82.760, 145.86], ["M9", 125.960, 36.66], ["M9", 125.960, 42.66],
+    ["M9", 125.960, 48.66], ["M9", 115.160, 36.66], ["M9", 115.160, 42.66], ["M9", 115.160, 48.66],
+    ["M9", 125.960, 101.46], ["M9", 125.960, 107.46], ["M9", 125.960, 113.46], ["M9", 115.160, 101.46],
+    ["M9", 115.160, 107.46], ["M9", 115.160, 113.46], ["M9", 125.960, 166.26], ["M9", 125.960, 172.26],
+    ["M9", 125.960, 178.26], ["M9", 115.160, 166.26], ["M9", 115.160, 172.26], ["M9", 115.160, 178.26],
+    ["M9", 158.360, 4.26], ["M9", 158.360, 10.26], ["M9", 158.360, 16.26], ["M9", 147.560, 4.26],
+    ["M9", 147.560, 10.26], ["M9", 147.560, 16.26], ["M9", 158.360, 69.06], ["M9", 158.360, 75.06],
+    ["M9", 158.360, 81.06], ["M9", 147.560, 69.06], ["M9", 147.560, 75.06], ["M9", 147.560, 81.06],
+    ["M9", 158.360, 133.86], ["M9", 158.360, 139.86], ["M9", 158.360, 145.86], ["M9", 147.560, 133.86],
+    ["M9", 147.560, 139.86], ["M9", 147.560, 145.86], ["M9", 190.760, 101.46], ["M9", 190.760, 107.46],
+    ["M9", 190.760, 113.46], ["M9", 179.960, 101.46], ["M9", 179.960, 107.46], ["M9", 179.960, 113.46],
+    ["M9", 190.760, 166.26], ["M9", 190.760, 172.26], ["M9", 190.760, 178.26], ["M9", 179.960, 166.26],
+    ["M9", 179.960, 172.26], ["M9", 179.960, 178.26], ["M9", 223.160, 133.86], ["M9", 223.160, 139.86],
+    ["M9", 223.160, 145.86], ["M9", 212.360, 133.86], ["M9", 212.360, 139.86], ["M9", 212.360, 145.86],
+    ["M9", 255.560, 101.46], ["M9", 255.560, 107.46], ["M9", 255.560, 113.46], ["M9", 244.760, 101.46],
+    ["M9", 244.760, 107.46], ["M9", 244.760, 113.46], ["M9", 255.560, 166.26], ["M9", 255.560, 172.26],
+    ["M9", 255.560, 178.26], ["M9", 244.760, 166.26], ["M9", 244.760, 172.26], ["M9", 244.760, 178.26],
 ]
 sources.VSS = [
-    ["M9", 14.960, 32.07], ["M9", 14.960, 38.07], ["M9", 14.960, 44.07], ["M9", 14.960, 75.27],
-    ["M9", 14.960, 81.27], ["M9", 14.960, 87.27], ["M9", 14.960, 118.47], ["M9", 14.960, 124.47],
-    ["M9", 14.960, 130.47], ["M9", 14.960, 161.67], ["M9", 14.960, 167.67], ["M9", 14.960, 173.67],
-    ["M9", 36.560, 10.47], ["M9", 36.560, 16.47], ["M9", 36.560, 22.47], ["M9", 36.560, 53.67],
-    ["M9", 36.560, 59.67], ["M9", 36.560, 65.67], ["M9", 36.560, 96.87], ["M9", 36.560, 102.87],
-    ["M9", 36.560, 108.87], ["M9", 36.560, 140.07], ["M9", 36.560, 146.07], ["M9", 36.560, 152.07],
-    ["M9", 58.160, 32.07], ["M9", 58.160, 38.07], ["M9", 58.160, 44.07], ["M9", 58.160, 75.27],
-    ["M9", 58.160, 81.27], ["M9", 58.160, 87.27], ["M9", 58.160, 118.47], ["M9", 58.160, 124.47],
-    ["M9", 58.160, 130.47], ["M9", 58.160, 161.67], ["M9", 58.160, 167.67], ["M9", 58.160, 173.67],
-    ["M9", 79.760, 10.47], ["M9", 79.760, 16.47], ["M9", 79.760, 22.47], ["M9", 79.760, 53.67],
-    ["M9", 79.760, 59.67], ["M9", 79.760, 65.67], ["M9", 79.760, 96.87], ["M9", 79.760, 102.87],
-    ["M9", 79.760, 108.87], ["M9", 79.760, 140.07], ["M9", 79.760, 146.07], ["M9", 79.760, 152.07],
-    ["M9", 101.360, 32.07], ["M9", 101.360, 38.07], ["M9", 101.360, 44.07], ["M9", 101.360, 75.27],
-    ["M9", 101.360, 81.27], ["M9", 101.360, 87.27], ["M9", 101.360, 118.47], ["M9", 101.360, 124.47],
-    ["M9", 101.360, 130.47], ["M9", 101.360, 161.67], ["M9", 101.360, 167.67], ["M9", 101.360, 173.67],
-    ["M9", 122.960, 10.47], ["M9", 122.960, 16.47], ["M9", 122.960, 22.47], ["M9", 122.960, 53.67],
-    ["M9", 122.960, 59.67], ["M9", 122.960, 65.67], ["M9", 122.960, 96.87], ["M9", 122.960, 102.87],
-    ["M9", 122.960, 108.87], ["M9", 122.960, 140.07], ["M9", 122.960, 146.07], ["M9", 122.960, 152.07],
-    ["M9", 144.560, 32.07], ["M9", 144.560, 38.07], ["M9", 144.560, 44.07], ["M9", 144.560, 75.27],
-    ["M9", 144.560, 81.27], ["M9", 144.560, 87.27], ["M9", 144.560, 118.47], ["M9", 144.560, 124.47],
-    ["M9", 144.560, 130.47], ["M9", 144.560, 161.67], ["M9", 144.560, 167.67], ["M9", 144.560, 173.67],
-    ["M9", 166.160, 96.87], ["M9", 166.160, 102.87], ["M9", 166.160, 108.87], ["M9", 166.160, 140.07],
-    ["M9", 166.160, 146.07], ["M9", 166.160, 152.07], ["M9", 187.760, 118.47], ["M9", 187.760, 124.47],
-    ["M9", 187.760, 130.47], ["M9", 187.760, 161.67], ["M9", 187.760, 167.67], ["M9", 187.760, 173.67],
-    ["M9", 209.360, 96.87], ["M9", 209.360, 102.87], ["M9", 209.360, 108.87], ["M9", 209.360, 140.07],
-    ["M9", 209.360, 146.07], ["M9", 209.360, 152.07], ["M9", 230.960, 118.47], ["M9", 230.960, 124.47],
-    ["M9", 230.960, 130.47], ["M9", 230.960, 161.67], ["M9", 230.960, 167.67], ["M9", 230.960, 173.67],
-    ["M9", 252.560, 96.87], ["M9", 252.560, 102.87], ["M9", 252.560, 108.87], ["M9", 252.560, 140.07],
-    ["M9", 252.560, 146.07], ["M9", 252.560, 152.07],
+    ["M9", 25.760, 36.66], ["M9", 25.760, 42.66], ["M9", 25.760, 48.66], ["M9", 14.960, 36.66],
+    ["M9", 14.960, 42.66], ["M9", 14.960, 48.66], ["M9", 25.760, 101.46], ["M9", 25.760, 107.46],
+    ["M9", 25.760, 113.46], ["M9", 14.960, 101.46], ["M9", 14.960, 107.46], ["M9", 14.960, 113.46],
+    ["M9", 25.760, 166.26], ["M9", 25.760, 172.26], ["M9", 25.760, 178.26], ["M9", 14.960, 166.26],
+    ["M9", 14.960, 172.26], ["M9", 14.960, 178.26], ["M9", 58.160, 4.26], ["M9", 58.160, 10.26],
+    ["M9", 58.160, 16.26], ["M9", 47.360, 4.26], ["M9", 47.360, 10.26], ["M9", 47.360, 16.26],
+    ["M9", 58.160, 69.06], ["M9", 58.160, 75.06], ["M9", 58.160, 81.06], ["M9", 47.360, 69.06],
+    ["M9", 47.360, 75.06], ["M9", 47.360, 81.06], ["M9", 58.160, 133.86], ["M9", 58.160, 139.86],
+    ["M9", 58.160, 145.86], ["M9", 47.360, 133.86], ["M9", 47.360, 139.86], ["M9", 47.360, 145.86],
+    ["M9", 90.560, 36.66], ["M9", 90.560, 42.66], ["M9", 90.560, 48.66], ["M9", 79.760, 36.66],
+    ["M9", 79.760, 42.66], ["M9", 79.760, 48.66], ["M9", 90.560, 101.46], ["M9", 90.560, 107.46],
+    ["M9", 90.560, 113.46], ["M9", 79.760, 101.46], ["M9", 79.760, 107.46], ["M9", 79.760, 113.46],
+    ["M9", 90.560, 166.26], ["M9", 90.560, 172.26], ["M9", 90.560, 178.26], ["M9", 79.760, 166.26],
+    ["M9", 79.760, 172.26], ["M9", 79.760, 178.26], ["M9", 122.960, 4.26], ["M9", 122.960, 10.26],
+    ["M9", 122.960, 16.26], ["M9", 112.160, 4.26], ["M9", 112.160, 10.26], ["M9", 112.160, 16.26],
+    ["M9", 122.960, 69.06], ["M9", 122.960, 75.06], ["M9", 122.960, 81.06], ["M9", 112.160, 69.06],
+    ["M9", 112.160, 75.06], ["M9", 112.160, 81.06], ["M9", 122.960, 133.86], ["M9", 122.960, 139.86],
+    ["M9", 122.960, 145.86], ["M9", 112.160, 133.86], ["M9", 112.160, 139.86], ["M9", 112.160, 145.86],
+    ["M9", 155.360, 36.66], ["M9", 155.360, 42.66], ["M9", 155.360, 48.66], ["M9", 144.560, 36.66],
+    ["M9", 144.560, 42.66], ["M9", 144.560, 48.66], ["M9", 155.360, 101.46], ["M9", 155.360, 107.46],
+    ["M9", 155.360, 113.46], ["M9", 144.560, 101.46], ["M9", 144.560, 107.46], ["M9", 144.560, 113.46],
+    ["M9", 155.360, 166.26], ["M9", 155.360, 172.26], ["M9", 155.360, 178.26], ["M9", 144.560, 166.26],
+    ["M9", 144.560, 172.26], ["M9", 144.560, 178.26], ["M9", 187.760, 133.86], ["M9", 187.760, 139.86],
+    ["M9", 187.760, 145.86], ["M9", 176.960, 133.86], ["M9", 176.960, 139.86], ["M9", 176.960, 145.86],
+    ["M9", 220.160, 101.46], ["M9", 220.160, 107.46], ["M9", 220.160, 113.46], ["M9", 209.360, 101.46],
+    ["M9", 209.360, 107.46], ["M9", 209.360, 113.46], ["M9", 220.160, 166.26], ["M9", 220.160, 172.26],
+    ["M9", 220.160, 178.26], ["M9", 209.360, 166.26], ["M9", 209.360, 172.26], ["M9", 209.360, 178.26],
+    ["M9", 252.560, 133.86], ["M9", 252.560, 139.86], ["M9", 252.560, 145.86], ["M9", 241.760, 133.86],
+    ["M9", 241.760, 139.86], ["M9", 241.760, 145.86],
 ]
