@@ -341,6 +341,12 @@ module galaxite_ice_tb;
   localparam real APB_RESET_NS = 40.0;
   localparam int SCRUB_CYCLES = 128;
 
+  // Rates and buffering. Empty payloads leave two frames every 57 cycles, and
+  // with egress held the frame at egress and two more are taken whole.
+  localparam int MINIMUM_PAIR_CYCLES = 57;
+  localparam real LINK_MINIMUM_FRAMES_PER_US = 3200.0 / 96.0;
+  localparam int HELD_EGRESS_FRAMES = 3;
+
   // Edge counts of both resets. Two synchronizer stages and the hold register
   // take edges 1 to 3, the ready and valid registers fall at edge 4, so the
   // first edge that can take no transfer is edge 5. On release the logic runs
@@ -1405,6 +1411,29 @@ module galaxite_ice_tb;
       endcase
     endfunction
 
+    // Cycles from the last word of the skip-th egress frame after the call to
+    // that of the frames-th frame after it
+    static task automatic egress_frame_cycles(input int skip, input int frames, output int cycles);
+      int seen;
+      int cycle;
+      int start;
+      seen = 0;
+      cycle = 0;
+      start = 0;
+      while (seen < skip + frames && cycle <= 1000 * (skip + frames)) begin
+        clk_step();
+        cycle++;
+        if (egress_valid === 1'b1 && egress_ready && egress_last === 1'b1) begin
+          seen++;
+          if (seen == skip)
+            start = cycle;
+        end
+      end
+      if (seen < skip + frames)
+        fail($sformatf("only %0d of %0d egress frames left in %0d cycles", seen, skip + frames, cycle));
+      cycles = cycle - start;
+    endtask
+
     // Runs
     static task automatic test_workload();
       int base;
@@ -2324,7 +2353,7 @@ module galaxite_ice_tb;
     endtask
 
     static task automatic test_limits();
-      int base;
+      int cycles;
       real rate;
       byte_q payload;
       int compressed_length;
@@ -2366,13 +2395,44 @@ module galaxite_ice_tb;
         write_ctrl(8, 1'b1);
       end
 
-      // Back-to-back empty payloads
-      base = started_frames.size();
+      // Back-to-back empty payloads, timed at egress from the 8th frame on
       for (int i = 0; i < 32; i++)
         send(data_frame("minimum", i % 2, 0, 1'b0));
+      egress_frame_cycles(8, 24, cycles);
       wait_idle("minimum frames");
-      rate = 24.0 / ((started_frames[base + 28].first_time - started_frames[base + 4].first_time) / 1000.0);
+      rate = 24.0 / (cycles * clk_period / 1000.0);
       $display("FIGURE minimum_frames_per_us %0.1f", rate);
+      if (2 * cycles > 24 * MINIMUM_PAIR_CYCLES)
+        fail($sformatf("24 minimum frames took %0d cycles, more than %0d", cycles, 12 * MINIMUM_PAIR_CYCLES));
+      if (rate < LINK_MINIMUM_FRAMES_PER_US)
+        fail($sformatf("%0.1f minimum frames per us is below the link's %0.1f", rate, LINK_MINIMUM_FRAMES_PER_US));
+
+      // Egress held on a frame: two more 2,048-byte frames go in whole, and
+      // ingress stops inside the next. Random payloads give copies of 128
+      // words, so the compressed ring holds its most.
+      begin
+        frame_record held[$];
+        int whole;
+        bit next_started;
+        egress_hold = 1;
+        for (int i = 0; i < 5; i++) begin
+          held.push_back(data_frame("behind held egress", i % 2, 2048, 1'b0));
+          send(held[i]);
+        end
+        repeat (4000)
+          clk_step();
+        whole = 0;
+        foreach (held[i])
+          whole += (held[i].last_time != 0.0);
+        next_started = whole < held.size() && held[whole].started;
+        if (whole != HELD_EGRESS_FRAMES)
+          fail($sformatf("with egress held, %0d frames of 2,048 bytes were taken whole, not %0d", whole,
+                         HELD_EGRESS_FRAMES));
+        else if (!next_started)
+          fail("with egress held, the frame after the whole ones was not started");
+        egress_hold = 0;
+      end
+      wait_idle("held egress");
       check_counters("limits");
       check_sa_maps("limits");
     endtask
