@@ -329,6 +329,20 @@ length 8 at distance 4 at position 4, which covers positions 4 to 11. The first
 group is ``08 41 42 43 44 80 04`` (flag 0x08 marks position 4) and the second,
 positions 8 to 11, is the single byte ``00``.
 
+Rates and buffering
+-------------------
+
+With ``egress_ready`` high, back-to-back encrypted frames with an empty
+payload leave at two every 57 cycles, 38.6 frames/us at 909 ps. Each takes 96
+bytes on a 32GFC link with its delimiters and the Idles before the next, so the
+link carries at most 33.3 of them per us and the block keeps ahead of it.
+
+While ``egress_ready`` is held low, the block goes on taking frames until its
+buffers fill. Behind an encrypted frame whose words wait at egress it takes
+two more encrypted frames with 2,048-byte payloads whole, and holds
+``ingress_ready`` low inside the next one. The framer keeps one frame's
+compressed copy, and the compressor stops while two more wait for the framer.
+
 Registers
 ---------
 

@@ -65,6 +65,61 @@ starts the next J0 before the last tag leaves. The slowest unit sets about 528
 cycles a frame with its hand-overs, 2,048 bytes in 528 cycles of 909 ps, or
 about 4,270 MB/s. The bench measures it on its sustained run.
 
+Minimum frames
+~~~~~~~~~~~~~~
+
+An encrypted frame with an empty payload still carries 4 bytes of ciphertext
+(two pad bytes, the pad length and the next header), so it leaves as 64 bytes.
+Each unit's work on it is small:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cycles
+     - Work
+   * - ``ingress_port``
+     - 4
+     - 3 header words and the CRC word
+   * - ``aes_ring``
+     - 8
+     - J0 and one counter block
+   * - ``ghash``
+     - 12
+     - Additional data, one ciphertext block and the length block
+   * - ``esp_framer``
+     - 9
+     - 5 header chunks, the ciphertext chunk, 2 tag chunks and the CRC, in 8 egress words
+
+The rate is set instead by a loop through the framer's two stages and the
+ring. The front stage holds one frame, so it decides the next frame in the
+cycle after the back stage takes the current one, and the back stage takes an
+encrypted frame only when the last word of the frame before has left. Each J0
+therefore overlaps one pass of the back stage, and two frames take 57 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Front stage decides the next frame, the ring takes its job and issues J0
+     - 3
+   * - J0 from its issue to the ring's output queue: the rest of unit 1, unit 2 (load and K0), unit 3, and 14 rounds of two cycles
+     - 33
+   * - E(K, J0) to the back stage's next take: the keystream block 4 cycles behind it, the ciphertext chunk, GHASH's ciphertext and length blocks, the tag and CRC chunks, and the chunk and egress registers
+     - 21
+   * - Two frames
+     - 57
+
+The header chunks and GHASH's first block go out while the back stage waits for
+H, so they add nothing. A frame takes 28.5 cycles, which is 38.6 frames/us at
+909 ps. On the link each such frame also takes its SOF and EOF (4 bytes each)
+and at least six Idles before the next, 96 bytes in all, so 32GFC's 3,200 MB/s
+carries at most 33.3 of them per us. The block stays 16% above that, so
+back-to-back minimum frames do not fall behind the link (``design_review.rst``,
+R2). The bench's ``limits`` run times 24 of them at egress and fails above 684
+cycles, twelve turns of the loop.
+
 Units
 -----
 
@@ -291,10 +346,15 @@ Each buffer is a ring of 512 words of 16 bytes over two single-port macros,
 even words in one and odd words in the other, so a read and a write in one cycle
 pass together when they fall in different macros. When they meet in one macro
 the read goes first and the write waits a cycle in the writer's register. The
-raw ring holds three frames with a 2,112-byte payload (132 words each), and the
-compressed ring four copies of up to 128 words, so compression of one frame
-overlaps encryption of the one before it. A frame's words are freed when the
-framer has sent or dropped it.
+raw ring holds three frames with a 2,112-byte payload (132 words each). The
+compressed ring has room for four copies of up to 128 words but holds at most
+three: the copy of the frame in the framer's back stage, and those of the two
+frames whose results wait in the encoder's two-entry result queue, which stops
+the compressor when full. At most 384 of its 512 words are therefore in use,
+and compression of one frame still overlaps encryption of the one before it.
+A frame's words are freed when the framer has sent or dropped it. With egress
+held, ingress stops inside the third 2,048-byte frame behind the one at egress,
+which the bench's ``limits`` run checks.
 
 Clocks, resets and modes
 ------------------------
