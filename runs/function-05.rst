@@ -73,8 +73,12 @@ Runs
 
 All twelve runs pass on the RTL (``tests/bench/run.sh`` with Verilator, warnings not fatal, as sign-off
 builds the bench). The runs themselves take about 8.8 s together, and ``limits`` went from 0.3 to 0.5 s.
+Sign-off's design and bench checks pass on the same commit (``--only design,bench``, 31 s)::
+
+    figures: bench_ingress_mbyte_per_s=4349 bench_minimum_frames_per_us=38.6
+
 B0's sources from ``eco/b0/lazy.patch`` also pass ``limits`` with 38.6 frames/us. The bench was not run
-on netlists.
+on netlists, and coverage was not measured.
 
 Mutants (sign-off's mutants check on the bench as committed, ``a692ab0``, 360 s with 4 jobs)::
 
