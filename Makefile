@@ -163,10 +163,14 @@ function:
 unit:
 	SIM=tools/verilator_run.sh tests/model/run.sh
 
-# Landing checks: function checks, then the flow through global placement with its own checks
-ci: function unit ci-flow
+# The power-up rule's bad input: the config run must fail on an early core reset release and pass under the rule
+power-up-breach:
+	OUT=build/power_up_breach tests/bench/power_up_breach.sh
 
-.PHONY: function unit ci
+# Landing checks: function checks, then the flow through global placement with its own checks
+ci: function unit power-up-breach ci-flow
+
+.PHONY: function unit power-up-breach ci
 
 # Cell count and area of each unit of the plan
 unit-cells:
