@@ -44,8 +44,8 @@ pins, pin order, macro placement and power grid, so the top can take either one
      - 127.5 mW
      - 127.5 mW
 
-Both sign-off runs fed the grid from bumps on a 21.6 um array. The block now
-asks the chip for a 32.4 um array, and its drop there is given under
+Both sign-off runs named above fed the grid from bumps on a 21.6 um array. The
+block now asks the chip for a 32.4 um array, and its drop there is given under
 `Power delivery`_.
 
 Pins and port budgets
@@ -311,13 +311,14 @@ array:
 
 - a square array of 32.4 um, VDD and VSS alternating like a checkerboard, so
   each rail's bumps are 45.8 um apart
-- pads 16 um across, each landing on every M9 strap of its net that runs under it
-- the first VDD bump at (23.60, 10.26) um in the block's coordinates
+- pads 16 um across, each landing on the two M9 straps of its net that run under it
+- the first VDD bump at (21.96, 10.26) um in the block's coordinates, which puts
+  the array 1.64 um west of the block's centre line
 - 20 VDD and 19 VSS bumps over the L
 
 Each copy must be placed so that its bumps fall on these sites. The sign-off
 configurations of both revisions list the feed points, and
-``flow/bumps.py --pitch 32.4`` writes them from the routed DEF.
+``flow/bumps.py --pitch 32.4 --align`` writes them from the routed DEF.
 
 The block's 3% counts from the bumps. The drop ahead of them, in the package,
 the bumps and the chip's grid, belongs to the chip and adds to the block's. The
@@ -338,9 +339,12 @@ from their views alone.
    * - 21.6
      - 2.47%, 1.73%
      - Not run
-   * - 32.4
+   * - 32.4, centred
      - 2.77%, 2.67%
      - 2.41%, 1.78%
+   * - 32.4, 1.64 um west (chosen)
+     - 2.77%, 2.14%
+     - Not run
    * - 43.2
      - 6.11%, 4.34%
      - 3.52%, 2.29%
@@ -353,10 +357,12 @@ from their views alone.
 
 The worst point is always in the two-port cluster, at the supply pin of table
 bank 1's macro. The grid keeps its present straps, and B0 keeps A0's grid and
-takes the same array. At the chosen array sign-off's IR check reads A0_IR on A0
-(``a0_p32``) and B0_IR on B0 (``b0_p32``). Arrays with another phase against the
-block, or not square, were not run, and an array shifted by half a pitch may
-read differently. That is why the sites are fixed in the block's coordinates.
+takes the same array. At the chosen array sign-off's IR check reads 2.77% on
+VDD and 2.14% on VSS for A0, and 2.77% and 2.34% for B0 (``power-01``). Centred,
+the VSS pads covered one strap each, and B0's VSS read 2.88%. Other phases
+against the block, and arrays that are not square, were not run, and an array
+shifted by half a pitch may read differently. That is why the sites are fixed in
+the block's coordinates.
 
 Macros and their power
 ----------------------
