@@ -1,6 +1,6 @@
 name,figure,value
 galaxite_ice,bench_ingress_mbyte_per_s,4349
-galaxite_ice,bench_minimum_frames_per_us,38.8
+galaxite_ice,bench_minimum_frames_per_us,38.6
 galaxite_ice,cell_area_um2,12554.4
 galaxite_ice,core_area_um2,48056.3
 galaxite_ice,die_area_um2,50009.7
@@ -15,7 +15,7 @@ galaxite_ice,synth_cells,70878
 galaxite_ice,timed_endpoints,74363
 galaxite_ice,wire_length_um,727507
 galaxite_ice_b0,bench_ingress_mbyte_per_s,4349
-galaxite_ice_b0,bench_minimum_frames_per_us,38.8
+galaxite_ice_b0,bench_minimum_frames_per_us,38.6
 galaxite_ice_b0,cell_area_um2,12444.3
 galaxite_ice_b0,core_area_um2,48056.3
 galaxite_ice_b0,die_area_um2,50009.7
