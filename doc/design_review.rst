@@ -337,3 +337,61 @@ findings overlap and are merged below.
      - Minor
      - Utilization and zone density are measured on the final database
      - The floorplan check on the final DEF (``route-11``, ``b0-route-04``)
+
+Sixth review
+------------
+
+The plan was reviewed a sixth time after the closure changes, by a reviewer who
+had only the requirements and the changed specification: the bump array that
+the chip must give the block, the minimum-frame rate and the compressed ring's
+bound, and the outcome of a ``KEY_ROW`` met by either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V7
+     - The chip's 2% was added to "5% of the supply in all", but VDD and VSS drops add across a cell: A0 already loses 2.77% plus 2.14%, B0 2.77% plus 2.34%
+     - Major
+     - Text: every share is per rail (block 3%, chip 2%, 5% a rail), and the loss between a cell's supply pins is given (A0 34 mV, B0 36 mV, up to 64 mV with the chip's share)
+     - ``power-01`` (both rails of both revisions at the chosen array)
+   * - V8
+     - Two copies abutted east to west sit 8.46 pitches apart, so the second copy's sites miss the chip's array by 14.8 um
+     - Minor
+     - Text: origins differ by (32.4a, 32.4b) um with a + b even; 324.0 or 291.6 um spacings; mirrored copies take the mirrored sites, 3.28 um east in phase
+     - Arithmetic in the text; no run
+   * - V9
+     - 32GFC's line carries 3,400 MB/s of transmission words, 35.4 minimum frames/us, so the 16% headroom over 33.3 is overstated
+     - Minor
+     - Text: the statement of work's 3,200 MB/s stays the link's rate, and the headroom over the line's 35.4 (9%) is given too
+     - ``limits`` (38.6 frames/us, ``function-05``)
+   * - V10
+     - The rate was stated as exact and the bench's interval was undefined, so a 58-cycle loop (37.9 frames/us) fails ``limits`` and a 56-cycle one breaks the text
+     - Minor
+     - Text: at least two frames every 57 cycles; the interval is the first frame's ``egress_first`` to the 24th's ``egress_last``; the limit has no margin
+     - ``limits`` (``function-05``)
+   * - V11
+     - If the front stage's frame left the encoder's result queue, egress held behind frame A would keep four compressed copies (512 words)
+     - Minor
+     - Text: a result leaves the queue only when the back stage takes its frame (the RTL pops the queue on the back stage's take), so three copies and 384 words stand
+     - ``limits`` (two frames whole behind the held one, ingress stopped inside the next; the ring read 384 words on an instrumented copy, ``function-05``)
+   * - V12
+     - A ``KEY_ROW`` waiting in the core behind a ring stopped by held egress outlives a 4-cycle ``presetn``, and software's new load from row 0 could take its late answer or be ended by it
+     - Major
+     - Text: the cut command runs in the core once it can, on the staging taken when its request arrived, before any later access, and gets no answer (the RTL's withdrawn flag), so the new load follows it undisturbed
+     - ``apb_reset``: the row-5 ``KEY_ROW`` held by stopped egress, ``presetn``, a new load from row 0, ``ARM`` accepted and frames under the new key (``function-06``)
+   * - V13
+     - A ``KEY_ROW`` issued while ``presetn`` is asserted is taken after the release and writes the cleared staging registers without an error
+     - Minor
+     - Text: such an access runs on the staging as ``presetn`` left it (zero), and software writes the staging registers again after ``presetn`` before a command
+     - None: the rule is on software; no bench case issues a command during ``presetn``
+   * - V14
+     - A ``KEY_ROW`` cut by the core reset ends with ``apb_pslverr`` after writing its row, while the registers section said such an access does nothing
+     - Minor
+     - Text: "does nothing" holds for an access that starts during the core reset; an error on a cut access may come with a change
+     - ``core_reset`` (``rst_n`` in 29 places of a ``KEY_ROW`` crossing, ``function-04``)

@@ -316,14 +316,23 @@ array:
   the array 1.64 um west of the block's centre line
 - 20 VDD and 19 VSS bumps over the L
 
-Each copy must be placed so that its bumps fall on these sites. The sign-off
-configurations of both revisions list the feed points, and
-``flow/bumps.py --pitch 32.4 --align`` writes them from the routed DEF.
+Each copy must be placed so that its bumps fall on these sites. Copies that are
+not mirrored need origins that differ by (32.4a, 32.4b) um with a + b even, so
+that VDD bumps land on VDD sites. Two copies abutted east to west (274.0 um
+apart) cannot share one array; the nearest legal spacing is 324.0 um, or 291.6
+um with the next copy one pitch north or south. A copy mirrored about its
+north-south axis takes the mirror image of the sites, whose array stands 3.28 um
+east of an unmirrored copy's phase. The sign-off configurations of both
+revisions list the feed points, and ``flow/bumps.py --pitch 32.4 --align``
+writes them from the routed DEF.
 
-The block's 3% counts from the bumps. The drop ahead of them, in the package,
-the bumps and the chip's grid, belongs to the chip and adds to the block's. The
-chip may add 2% (14 mV) at TT on the block's workload, so that no cell sees more
-than 5% of the supply in all.
+The block's 3% counts from the bumps, on each rail. The drop ahead of them, in
+the package, the bumps and the chip's grid, belongs to the chip and adds to the
+block's. The chip may add 2% (14 mV) on each rail at TT on the block's workload,
+so that no rail drops more than 5% in all. The rails' drops add across a cell:
+in the two-port cluster A0 loses 34 mV between its supply pins (4.9%) and B0 36
+mV (5.1%), and with the chip's share on both rails a cell there sees up to 64 mV
+(9.1%) less than the supply.
 
 The array was chosen from sign-off's IR check on the routed A0 with the bumps
 moved to coarser arrays (``power-01``). Each figure is the worst static drop of

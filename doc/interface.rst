@@ -333,24 +333,35 @@ Rates and buffering
 -------------------
 
 With ``egress_ready`` high, back-to-back encrypted frames with an empty
-payload leave at two every 57 cycles, 38.6 frames/us at 909 ps. Each takes 96
-bytes on a 32GFC link with its delimiters and the Idles before the next, so the
-link carries at most 33.3 of them per us and the block keeps ahead of it.
+payload leave at least two every 57 cycles, 38.6 frames/us at 909 ps. The bench
+counts from the cycle in which the first of 24 such frames leaves with
+``egress_first`` to the one in which the 24th leaves with ``egress_last``, and
+allows at most 684 cycles (24 times 28.5, with no margin, so a loop that took
+one cycle more would fail). Each frame takes 96 bytes on a 32GFC link with its
+delimiters and the Idles before the next, so at the statement of work's 3,200
+MB/s the link carries at most 33.3 of them per us. Counted at the line's 3,400
+MB/s of transmission words it carries 35.4, and the block still keeps ahead.
 
 While ``egress_ready`` is held low, the block goes on taking frames until its
 buffers fill. Behind an encrypted frame whose words wait at egress it takes
 two more encrypted frames with 2,048-byte payloads whole, and holds
 ``ingress_ready`` low inside the next one. The framer keeps one frame's
 compressed copy, and the compressor stops while two more wait for the framer.
+A result leaves the compressor's two-entry queue only when the framer's back
+stage takes its frame, so the frame that the front stage has decided still
+holds its entry, and at most three compressed copies (384 of the ring's 512
+words) are ever kept.
 
 Registers
 ---------
 
 The address space is 4 KB. Registers in the ``pclk`` domain answer with no wait
 state. Registers marked core live in the ``clk`` domain: their accesses cross
-into the core and take about 8 ``pclk`` cycles, and while the core reset is
-asserted they end at once with ``apb_pslverr`` (a read then returns 0, and a
-write does nothing). An access to an address that is not listed ends at once
+into the core and take about 8 ``pclk`` cycles, and an access that starts while
+the core reset is asserted ends at once with ``apb_pslverr`` (a read then
+returns 0, and a write does nothing). An access that the core reset cuts short
+also ends with ``apb_pslverr``, but it may already have run (see Where requests
+meet), so there the error does not mean that nothing changed. An access to an address that is not listed ends at once
 with ``apb_pslverr``. Writes to read-only registers are ignored without an
 error. Reset values are given for the register's own reset: ``presetn`` for
 ``pclk`` registers and ``rst_n`` for core registers.
@@ -593,11 +604,11 @@ Where requests meet
    * - A ``KEY_ROW`` on its way to the core when ``rst_n`` falls
      - Ends with ``apb_pslverr`` unless it was answered first, and may have written its row. The load ends, and ``ARM`` of the SA is refused until all 16 rows are written again from row 0
    * - A ``KEY_ROW`` on its way to the core when ``presetn`` falls
-     - Runs in the core once if its request had reached the core, and otherwise not at all. Its answer is dropped and the load is kept
+     - Runs in the core once if its request had reached the core, and otherwise not at all. Its answer is dropped and the load is kept. A command that had reached the core runs there as soon as the core can take it, even long after ``presetn`` ends (a ``KEY_ROW`` waits while the ring is stopped by a held ``egress_ready``), on the staging registers that the core took when the request arrived, and before any later access. It gets no answer, so a load that software starts again at row 0 after ``presetn`` follows it and is not disturbed by it
    * - A core access from APB while ``rst_n`` is asserted
      - Ends at once with ``apb_pslverr``; a request already sent to the core is withdrawn
    * - An APB access while ``presetn`` is asserted
-     - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls, so no access completes from then on. An access that is still waiting when the APB side leaves reset is answered then: with ``apb_pslverr`` if it had already been taken before the reset (it may have run once), and normally if the reset kept it from being taken. The APB side keeps the flag that tells the two apart through ``presetn``, since it needs no reset: it is set when an access is taken and cleared in any cycle with ``apb_psel`` low
+     - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls, so no access completes from then on. An access that is still waiting when the APB side leaves reset is answered then: with ``apb_pslverr`` if it had already been taken before the reset (it may have run once), and normally if the reset kept it from being taken. The APB side keeps the flag that tells the two apart through ``presetn``, since it needs no reset: it is set when an access is taken and cleared in any cycle with ``apb_psel`` low. An access answered normally after the reset runs on the staging registers as ``presetn`` left them (zero), so a ``KEY_ROW`` or ``SET_CONTEXT`` issued while ``presetn`` may be asserted writes zeros. Software must write the staging registers again after ``presetn`` before it issues a command
 
 Resets
 ------

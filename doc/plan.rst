@@ -115,10 +115,14 @@ The header chunks and GHASH's first block go out while the back stage waits for
 H, so they add nothing. A frame takes 28.5 cycles, which is 38.6 frames/us at
 909 ps. On the link each such frame also takes its SOF and EOF (4 bytes each)
 and at least six Idles before the next, 96 bytes in all, so 32GFC's 3,200 MB/s
-carries at most 33.3 of them per us. The block stays 16% above that, so
+carries at most 33.3 of them per us. The block stays 16% above that, and 9%
+above the 35.4 that the line's 3,400 MB/s of transmission words would carry, so
 back-to-back minimum frames do not fall behind the link (``design_review.rst``,
-R2). The bench's ``limits`` run times 24 of them at egress and fails above 684
-cycles, twelve turns of the loop.
+R2). The rate is a floor: at least two frames every 57 cycles. The bench's
+``limits`` run counts from the first of 24 frames leaving with ``egress_first``
+to the 24th leaving with ``egress_last`` and fails above 684 cycles, twelve
+turns of the loop. The limit has no margin, so a change that adds a cycle to
+the loop fails it until this section is updated.
 
 Units
 -----
@@ -350,7 +354,9 @@ raw ring holds three frames with a 2,112-byte payload (132 words each). The
 compressed ring has room for four copies of up to 128 words but holds at most
 three: the copy of the frame in the framer's back stage, and those of the two
 frames whose results wait in the encoder's two-entry result queue, which stops
-the compressor when full. At most 384 of its 512 words are therefore in use,
+the compressor when full. A result leaves that queue only when the back stage
+takes its frame, so the frame that the front stage has already decided still
+holds its entry. At most 384 of its 512 words are therefore in use,
 and compression of one frame still overlaps encryption of the one before it.
 A frame's words are freed when the framer has sent or dropped it. With egress
 held, ingress stops inside the third 2,048-byte frame behind the one at egress,
@@ -625,11 +631,23 @@ places every copy so that its bumps fall on these sites. At this array sign-off
 reads 2.77% on VDD and 2.14% on VSS for A0, and 2.77% and 2.34% for B0
 (``power-01``).
 
-The block's 3% counts from the bumps. The drop ahead of them, in the package,
-the bumps and the chip's own grid, belongs to the chip and adds to the block's.
-The chip may add 2% (14 mV) at TT on the block's workload, so that no cell sees
-more than 5% of the supply in all, which is sign-off's own limit for a whole
-supply.
+The block's 3% counts from the bumps, on each rail. The drop ahead of them, in
+the package, the bumps and the chip's own grid, belongs to the chip and adds to
+the block's. The chip may add 2% (14 mV) on each rail at TT on the block's
+workload, so that no rail drops more than 5% of the supply in all, which is
+sign-off's own limit for each supply net. The two rails' drops also add across
+a cell: in the two-port cluster A0 loses 2.77% on VDD and 2.14% on VSS, 4.9%
+(34 mV) between its supply pins, B0 5.1% (36 mV), and with the chip's share on
+both rails a cell there sees up to 9.1% (64 mV) less than the supply. The
+cells' timing at SS is characterized at 0.63 V, 10% under the 0.7 V supply.
+
+The chip places every copy on its array. Copies that are not mirrored must have
+origins that differ by (32.4a, 32.4b) um with a + b even, so that VDD bumps fall
+on VDD sites; abutted copies (274.0 um apart) cannot share one array, and the
+nearest legal spacing east to west is 324.0 um, or 291.6 um with the next copy
+one pitch north or south. A copy mirrored about its north-south axis takes the
+mirror image of the sites, whose array stands 3.28 um east of an unmirrored
+copy's phase.
 
 We chose the array from sign-off's IR check on the routed A0 with the bumps
 moved to coarser arrays (``runs/power-01.rst``). Each figure is the worst
