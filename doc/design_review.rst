@@ -373,7 +373,7 @@ bound, and the outcome of a ``KEY_ROW`` met by either reset.
    * - V10
      - The rate was stated as exact and the bench's interval was undefined, so a 58-cycle loop (37.9 frames/us) fails ``limits`` and a 56-cycle one breaks the text
      - Minor
-     - Text: at least two frames every 57 cycles; the interval is the first frame's ``egress_first`` to the 24th's ``egress_last``; the limit has no margin
+     - Text: at least two frames every 57 cycles; of 32 frames the interval runs from the 8th's last egress word to the 32nd's; the limit has no margin
      - ``limits`` (``function-05``)
    * - V11
      - If the front stage's frame left the encoder's result queue, egress held behind frame A would keep four compressed copies (512 words)

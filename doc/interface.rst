@@ -333,11 +333,10 @@ Rates and buffering
 -------------------
 
 With ``egress_ready`` high, back-to-back encrypted frames with an empty
-payload leave at least two every 57 cycles, 38.6 frames/us at 909 ps. The bench
-counts from the cycle in which the first of 24 such frames leaves with
-``egress_first`` to the one in which the 24th leaves with ``egress_last``, and
-allows at most 684 cycles (24 times 28.5, with no margin, so a loop that took
-one cycle more would fail). Each frame takes 96 bytes on a 32GFC link with its
+payload leave at least two every 57 cycles, 38.6 frames/us at 909 ps. Of 32
+such frames the bench counts the cycles from the last word of the 8th to the
+last word of the 32nd, 24 frames in steady flow, and allows at most 684 (24
+times 28.5, with no margin, so a loop that took one cycle more would fail). Each frame takes 96 bytes on a 32GFC link with its
 delimiters and the Idles before the next, so at the statement of work's 3,200
 MB/s the link carries at most 33.3 of them per us. Counted at the line's 3,400
 MB/s of transmission words it carries 35.4, and the block still keeps ahead.

@@ -119,9 +119,8 @@ carries at most 33.3 of them per us. The block stays 16% above that, and 9%
 above the 35.4 that the line's 3,400 MB/s of transmission words would carry, so
 back-to-back minimum frames do not fall behind the link (``design_review.rst``,
 R2). The rate is a floor: at least two frames every 57 cycles. The bench's
-``limits`` run counts from the first of 24 frames leaving with ``egress_first``
-to the 24th leaving with ``egress_last`` and fails above 684 cycles, twelve
-turns of the loop. The limit has no margin, so a change that adds a cycle to
+``limits`` run sends 32 such frames, counts from the last word of the 8th to
+the last word of the 32nd and fails above 684 cycles, twelve turns of the loop. The limit has no margin, so a change that adds a cycle to
 the loop fails it until this section is updated.
 
 Units
