@@ -23,7 +23,8 @@ chip's bump array comes from `power-01`; `runs/runs.csv` lists every run.
 
 ## Release 1.0
 
-Release 1.0 is the commit that first carries this section. It holds the RTL of
+Release 1.0 is cut from the commit that `runs/release-1.0.rst` names, which
+also records its build from a fresh clone. It holds the RTL of
 A0 and B0's patch, the testbench, the constraints of both modes, the flow from
 RTL to GDS with scan, clock tree, grid, routing and the clock repair, the sign-off
 configurations, and `make handoff`, which builds each revision's GDS, abstract,
@@ -31,8 +32,7 @@ routed netlist, SPEF, SDC and timing models with a manifest. It meets every
 target of the table below except B0's 54%, and the mutant bars pass with two
 survivors that stay listed. Both revisions give `SIGNOFF PASS`, but the design is
 not signed off while those two items stand in `signoff/pending`, so
-`signoff run --release` fails on them. The build of the release from a fresh
-clone is recorded in `runs/release-1.0.rst`.
+`signoff run --release` fails on them.
 
 ## Targets and results
 
