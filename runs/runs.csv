@@ -29,3 +29,8 @@ views-04,views,274.0x182.52,,,,,,,,A0's route-11 database with the SPEF from sig
 b0-views-04,views,274.0x182.52,,,,,,,,B0's b0-route-04 database, SPEF as views-04; views check 17 pass; SS model minimum period 891 ps; b0-views-bad stops as A0's
 b0-route-04,signoff,274.0x182.52,16.8,0.0,12.0,0,0,12444,49.7,B0 in A0's freeze outline with the clock repair (a relay on the root's net); SIGNOFF PASS (29 checks with frozen and record); own checks all pass (tree pins at most 54.2 ps at TT); signoff_b0_04
 clean-01,signoff,274.0x182.52,17.1,0.0,13.6,0,0,12554,50.2,make signoff in a fresh clone of d205e34 with an empty HOME (45 minutes): A0 rebuilt to GDS with final.def identical to route-11's; SIGNOFF PASS (29 checks; record: 17 figures equal to those recorded); own checks all pass
+views-05,views,274.0x182.52,,,,,,,,A0's route-11 database; SPEF with sign-off's cut resistances equal to sign-off's; views check 18 pass; SS model minimum period of clk 892 ps; make handoff writes build/handoff/a0 with its manifest
+b0-views-05,views,274.0x182.52,,,,,,,,B0's b0-route-04 database, SPEF as views-05; views check 18 pass; SS model minimum period 892 ps; build/handoff/b0
+function-04,function,,,,,,,,,bench: T7's power-up breach seen (CTRL 00002200) and kept as make power-up-breach; rst_n in 29 places of a KEY_ROW crossing; presetn inside a load; gatesim 24 of 24 on A0 and B0 routed netlists
+function-05,function,,,,,,,,,bench: minimum frames held to 684 cycles for 24 (38.6 frames/us) and the compressed ring's bound at the ports; mutants 28 of 30 and 20 of 20 (90 caught; 5 and 25 survive)
+power-01,ir,274.0x182.52,,,,,,,,sign-off's IR check on route-11 at bump arrays of 21.6 to 64.8 um and with the densest legal M8/M9 mesh; no grid holds 3% beyond 32.4 um; chosen array 32.4 um 1.64 um west: A0 2.77%/2.14%, B0 2.77%/2.34%
