@@ -904,6 +904,7 @@ module galaxite_ice_tb;
   bit apb_reply_aborted;
   bit apb_reply_after_reset;
   int apb_reply_core_edges;
+  int apb_wait_limit;
 
   initial begin
     bit seen_reset;
@@ -939,7 +940,7 @@ module galaxite_ice_tb;
           end
           @(negedge pclk);
           apb_reply_waits++;
-          if (apb_reply_waits > 200) begin
+          if (apb_reply_waits > apb_wait_limit) begin
             fail($sformatf("APB access to 0x%03x hung", apb_request_address));
             apb_reply_aborted = 1;
             break;
@@ -2069,6 +2070,109 @@ module galaxite_ice_tb;
       end
       wait_idle("apb_reset");
       check_counters("apb_reset");
+
+      // APB reset while a KEY_ROW waits in the core behind a stopped ring.
+      // Row 5 of SA 9 waits with egress held, presetn cuts it, and a new load
+      // from row 0 follows. The cut row still runs once the ring moves, ahead
+      // of the new row 0, and must not answer it: ARM then takes the new key.
+      begin
+        bit [255:0] old_key;
+        bit [255:0] new_key;
+        bit [127:0] old_rows[16];
+        bit [127:0] new_rows[16];
+        bit error;
+        bit aborted;
+        bit answered_held;
+        int low_cycles;
+        int guard;
+        realtime issue_time;
+        realtime release_time;
+        for (int i = 0; i < 8; i++)
+          old_key[32 * i +: 32] = 32'(stimulus.next());
+        for (int i = 0; i < 8; i++)
+          new_key[32 * i +: 32] = 32'(stimulus.next());
+        frame_builder::rows(old_key, old_rows);
+        frame_builder::rows(new_key, new_rows);
+
+        // Rows 0 to 4 with frames of SA 0 moving
+        for (int i = 0; i < 8; i++)
+          send(data_frame("behind a cut KEY_ROW", 0, 2048, 1'b0));
+        write_rows(9, old_rows, 0, 4, "SA 9 rows 0 to 4 before the held egress");
+
+        // Egress held until ingress stops, long after the ring has stopped
+        egress_hold = 1;
+        low_cycles = 0;
+        guard = 0;
+        while (low_cycles < 1000) begin
+          clk_step();
+          low_cycles = (ingress_ready === 1'b0 && in_frame != null) ? low_cycles + 1 : 0;
+          guard++;
+          if (guard > 20000) begin
+            fail("ingress did not stop with egress held");
+            finish_bench();
+          end
+        end
+        $display("[%0.3f ns] egress held, ingress stopped %0d cycles later", $realtime, guard - low_cycles);
+
+        // Row 5 must wait for the ring, then presetn cuts it
+        // The master's hang check is raised for the 4 us that row 5 is held
+        write_key_stage(old_rows[5]);
+        apb_wait_limit = 1000;
+        answered_held = 0;
+        fork
+          begin
+            logic [31:0] unused;
+            int waits;
+            apb_access(1'b1, REG_CMD, command_word(OP_KEY_ROW, 9, 5), unused, error, waits, aborted);
+          end
+          begin
+            wait (apb_psel === 1'b1);
+            issue_time = $realtime;
+            for (int cycle = 0; cycle < 400 && apb_request; cycle++)
+              @(negedge pclk);
+            answered_held = !apb_request;
+            $display("[%0.3f ns] KEY_ROW 5 of SA 9 %s after %0.1f ns with egress held, presetn falls",
+                     $realtime, answered_held ? "answered" : "still waiting", $realtime - issue_time);
+            pulse_apb_reset(APB_RESET_NS);
+          end
+        join
+        if (answered_held)
+          fail($sformatf("KEY_ROW 5 of SA 9 answered (pslverr %0d) with egress held and the ring stopped", error));
+        else if (!aborted)
+          fail("KEY_ROW 5 of SA 9 cut by presetn was answered");
+
+        // The cut row runs in the core before any later access
+        if (model.command(OP_KEY_ROW, 9, 5, old_rows[5], stage_spi, stage_salt, stage_seq, 0))
+          fail("model refuses the cut KEY_ROW 5 of SA 9");
+        sa_rows[9][5] = old_rows[5];
+
+        // New load from row 0, which waits too until egress is released
+        write_key_stage(new_rows[0]);
+        answered_held = 0;
+        fork
+          expect_command(OP_KEY_ROW, 9, 0, 0, 1'b0, "SA 9 row 0 after presetn cut row 5");
+          begin
+            wait (apb_psel === 1'b1);
+            repeat (100)
+              @(negedge pclk);
+            answered_held = !apb_request;
+            release_time = $realtime;
+            egress_hold = 0;
+          end
+        join
+        $display("[%0.3f ns] KEY_ROW 0 of SA 9 after presetn answered %0.1f ns after egress was released", $realtime,
+                 $realtime - release_time);
+        apb_wait_limit = 200;
+        if (answered_held)
+          fail("KEY_ROW 0 of SA 9 answered with egress held behind the cut row 5");
+        write_rows(9, new_rows, 1, 15, "SA 9 rows 1 to 15 after presetn cut row 5");
+        arm_expect(9, 32'h900, 1'b0, "ARM of SA 9 after presetn cut row 5");
+        for (int i = 0; i < 3; i++)
+          send(random_frame("SA 9 after a cut KEY_ROW", 9, 64, 512, 50));
+        wait_idle("apb_reset after the cut KEY_ROW");
+        check_counters("apb_reset after the cut KEY_ROW");
+        check_sequence(9, "apb_reset after the cut KEY_ROW");
+      end
     endtask
 
     static task automatic test_reset_pair();
@@ -2713,6 +2817,7 @@ module galaxite_ice_tb;
     resume_cut_frames = 0;
     apb_release_edges = 100;
     apb_keep_through_reset = 0;
+    apb_wait_limit = 200;
     clk_edge_time = 0.0;
     pclk_edge_time = 0.0;
     pclk_start_time = 0.0;
