@@ -34,3 +34,4 @@ b0-views-05,views,274.0x182.52,,,,,,,,B0's b0-route-04 database, SPEF as views-0
 function-04,function,,,,,,,,,bench: T7's power-up breach seen (CTRL 00002200) and kept as make power-up-breach; rst_n in 29 places of a KEY_ROW crossing; presetn inside a load; gatesim 24 of 24 on A0 and B0 routed netlists
 function-05,function,,,,,,,,,bench: minimum frames held to 684 cycles for 24 (38.6 frames/us) and the compressed ring's bound at the ports; mutants 28 of 30 and 20 of 20 (90 caught; 5 and 25 survive)
 power-01,ir,274.0x182.52,,,,,,,,sign-off's IR check on route-11 at bump arrays of 21.6 to 64.8 um and with the densest legal M8/M9 mesh; no grid holds 3% beyond 32.4 um; chosen array 32.4 um 1.64 um west: A0 2.77%/2.14%, B0 2.77%/2.34%
+function-06,function,,,,,,,,,bench: a KEY_ROW held in the core by a stopped ring and cut by presetn runs unanswered before the new load's row 0 (review V12); bench 16 of 16 and gatesim 24 of 24 on A0 and B0; make function at 9eed0d6: coverage 99.5% lines and 99.3% branches, mutants 28 of 30 and 20 of 20
