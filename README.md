@@ -16,53 +16,56 @@ pins, macro placement and grid. The outline is an L with a bounding box of 274.0
 x 182.52 um (50,009.7 um2, inside the locked 50,010) and its inside corner at
 x 178.09, y 82.62 um. A0 reads 50.2% in it by the plan's definition and B0 49.7%.
 The design is **not signed off** as a whole, because two items stay open: B0's
-54% and two surviving mutants (below). `make signoff` signs off both revisions
-from a clean checkout. The layout figures come from builds of commit `83e505e`
-(`route-11`, `b0-route-04`), whose layouts no later commit changes; the drop at the
-chip's bump array comes from `power-01`; `runs/runs.csv` lists every run.
+54% and two surviving mutants (below). Every figure below comes from the build
+of release 1.0 (commit `ff93a7f`) in a fresh clone (`runs/release-1.0.rst`),
+whose final DEFs equal those of `route-11` and `b0-route-04`; `runs/runs.csv`
+lists every run.
 
 ## Release 1.0
 
-Release 1.0 is cut from the commit that `runs/release-1.0.rst` names, which
-also records its build from a fresh clone. It holds the RTL of
-A0 and B0's patch, the testbench, the constraints of both modes, the flow from
-RTL to GDS with scan, clock tree, grid, routing and the clock repair, the sign-off
-configurations, and `make handoff`, which builds each revision's GDS, abstract,
-routed netlist, SPEF, SDC and timing models with a manifest. It meets every
-target of the table below except B0's 54%, and the mutant bars pass with two
-survivors that stay listed. Both revisions give `SIGNOFF PASS`, but the design is
-not signed off while those two items stand in `signoff/pending`, so
-`signoff run --release` fails on them.
+Release 1.0 is commit `ff93a7f`. It holds the RTL of A0 and B0's patch, the
+testbench, the constraints of both modes, the flow from RTL to GDS with scan,
+clock tree, grid, routing and the clock repair, the sign-off configurations, and
+`make handoff`, which builds each revision's GDS, abstract, routed netlist, SPEF,
+SDC and timing models with a manifest. In a fresh clone with an empty HOME,
+`make signoff` rebuilt and signed off both revisions in 98.5 minutes (A0 29
+checks passed, B0 30 with frozen, own checks passing, every recorded figure
+equal), and `make handoff` wrote both hand-off sets. It meets every target of the
+table below except B0's 54%, and the mutant bars pass with two survivors that
+stay listed. Both revisions give `SIGNOFF PASS`, but the design is not signed
+off while those two items stand in `signoff/pending`, and `signoff run --release`,
+which allows nothing open, is recorded in `runs/release-1.0.rst`.
+Later commits add records, the bench case for review finding V12
+(`runs/function-06.rst`) and documents, and change no layout.
 
 ## Targets and results
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack at least 0 | +17.1 ps, TNS 0 | +16.8 ps, TNS 0 | route-11, b0-route-04 |
-| Hold at SS and FF | at least 0 | +13.6 ps (FF) | +12.0 ps (FF) | route-11, b0-route-04 |
-| Sustained ingress rate | at least 3,200 MB/s | 4,349 MB/s | 4,349 MB/s | bench `workload` |
-| Minimum frames (plan) | 38.6 frames/us, link 33.3 | 38.6 | 38.6 | bench `limits` (function-05) |
-| Static IR drop at the chip's 32.4 um bump array | 3% per rail | 2.77% VDD, 2.14% VSS | 2.77% VDD, 2.34% VSS | power-01 |
-| SLVT share | at most 25% of cells | 17.4% | 16.5% | own floorplan check |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7 | own floorplan check |
-| Outline (locked) | die area at most 50,010 um2 | 50,009.7 um2 | 50,009.7 um2 | route-11, b0-route-04 |
-| Utilization at RTL freeze | 50% | 50.2% | | route-11 |
-| Utilization after B0 | 54% | | 49.7% (open) | b0-route-04 |
-| Zone density (plan) | at most 55% | 55.0% worst | 53.8% worst | own floorplan check |
-| SRAM clock lead at FF (plan) | 50 ps, own band 20 to 80 ps | 34 to 56 ps | 30 to 62 ps | own clock check |
-| Clock-pin slew at TT | 60 ps | 25.6 ps registers, 39.0 ps SRAMs | 29.3 ps registers, 40.0 ps SRAMs | own clock check |
-| Clock-tree pins at TT (own rule) | 60 ps | 56.0 ps worst | 54.2 ps worst | own clock check |
-| Coverage of the RTL | 90% of lines and branches | 99.5% and 99.1% | the same bench and RTL | `make function` at 742142c |
-| Mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | the same bench | function-05 |
-| Sign-off command | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks with frozen | route-11, b0-route-04 |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack at least 0 | +17.1 ps, TNS 0 | +16.8 ps, TNS 0 | release-1.0 |
+| Hold at SS and FF | at least 0 | +13.6 ps (FF) | +12.0 ps (FF) | release-1.0 |
+| Sustained ingress rate | at least 3,200 MB/s | 4,349 MB/s | 4,349 MB/s | release-1.0 (`workload`) |
+| Minimum frames (plan) | 38.6 frames/us, link 33.3 | 38.6 | 38.6 | release-1.0 (`limits`) |
+| Static IR drop at the chip's 32.4 um bump array | 3% per rail | 2.77% VDD, 2.14% VSS | 2.77% VDD, 2.34% VSS | release-1.0, power-01 |
+| SLVT share | at most 25% of cells | 17.4% | 16.5% | release-1.0 (own floorplan check) |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7 | release-1.0 (own floorplan check) |
+| Outline (locked) | die area at most 50,010 um2 | 50,009.7 um2 | 50,009.7 um2 | release-1.0 |
+| Utilization at RTL freeze | 50% | 50.2% | | release-1.0 |
+| Utilization after B0 | 54% | | 49.7% (open) | release-1.0 |
+| Zone density (plan) | at most 55% | 55.0% worst | 53.8% worst | release-1.0 (own floorplan check) |
+| SRAM clock lead at FF (plan) | 50 ps, own band 20 to 80 ps | 34 to 56 ps | 30 to 62 ps | release-1.0 (own clock check) |
+| Clock-pin slew at TT | 60 ps | 25.6 ps registers, 39.0 ps SRAMs | 29.3 ps registers, 40.0 ps SRAMs | release-1.0 (own clock check) |
+| Clock-tree pins at TT (own rule) | 60 ps | 56.0 ps worst | 54.2 ps worst | release-1.0 (own clock check) |
+| Coverage of the RTL | 90% of lines and branches | 99.5% and 99.1% | 99.5% and 99.1% | release-1.0 |
+| Mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | release-1.0 |
+| Sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks with frozen | release-1.0 |
 
 Power on the workload is 127.5 mW at TT for both, of which the SRAMs take about
 98 mW. The synthesized netlist holds about 70,900 cells (`runs/synth-01.rst`),
 against the statement of work's estimate of 46,000, and 88,188 cells after scan,
-the tree and repair (`runs/route-11.rst` has them by unit). The sign-off runs of
-`route-11` and `b0-route-04` fed the grid from the earlier 21.6 um bump array;
-at the 32.4 um array that the specification now requires, sign-off's IR check
-passes on both (`runs/power-01.rst`).
+the tree and repair (`runs/route-11.rst` has them by unit). Sign-off feeds the
+grid from the 32.4 um bump array that the specification requires of the chip
+(`runs/power-01.rst` has the study behind it).
 
 ## What is closed and open
 
@@ -73,8 +76,8 @@ constraints of both modes, the flow from RTL to GDS with scan, clock tree, grid,
 routing and a clock repair stage after routing, the freeze outline in the locked
 limits, the passing sign-off runs of A0 and of B0 in A0's frozen floorplan,
 `make signoff` over both revisions, the power delivery that the block requires of
-the chip (`doc/plan.rst`, `doc/integration.rst`), and the hand-off set of both
-revisions with the integration notes. RTL freeze was declared at commit `fe3d3a5`.
+the chip (`doc/plan.rst`, `doc/integration.rst`), the hand-off set of both
+revisions with the integration notes, and release 1.0. RTL freeze was declared at commit `fe3d3a5`.
 One RTL change came after it, with its reason: the SA context's fresh-key rule
 (`025b76f`, review case T9).
 
@@ -94,8 +97,17 @@ exactly at the 55% limit after the clock repair's hold buffers, so any later
 change there must take cells out first. Sign-off's equivalence check is not a
 full proof: 100 of 52,494 compare points rest on 20,000 random cycles. The
 minimum-frame bound of 57 cycles a pair equals what the design does today, so any
-change that adds a cycle to that loop fails `limits`. `tools/verilator_run.sh`
-serves `make unit` only; the bench runs as sign-off builds it.
+change that adds a cycle to that loop fails `limits`. With egress held, the
+`apb_reset` run's stimulus differs between a zero start and other start states
+from 4.97 us on, and the state behind it was not found (`runs/function-06.rst`).
+No bench case issues a command while `presetn` is asserted (review finding V13),
+nor checks whether a `KEY_ROW` cut by a reset wrote its row. The views' hold
+figures differ from sign-off's because the model sessions time without input
+drivers (`runs/views-05.rst`). The own clock check and the layout flow's own
+extraction do not set the cut resistances as sign-off and the views do, and
+whether the platform's values reach them was not checked.
+`tools/verilator_run.sh` serves `make unit` only; the bench runs as sign-off
+builds it.
 
 ## Use
 
