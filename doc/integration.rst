@@ -29,11 +29,11 @@ pins, pin order, macro placement and power grid, so the top can take either one
      - Greedy
      - Lazy matching
    * - Routed build, sign-off run
-     - ``route-11``, ``signoff_a0_12``
-     - ``b0-route-04``, ``signoff_b0_04``
-   * - Sign-off result
-     - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 29 checks with the frozen items
+     - ``route-11``, rebuilt and signed off in ``release-1.0``
+     - ``b0-route-04``, rebuilt and signed off in ``release-1.0``
+   * - Sign-off result (``release-1.0``)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks with the frozen items
    * - Setup at SS, hold at FF
      - +17.1 ps, +13.6 ps
      - +16.8 ps, +12.0 ps
@@ -44,9 +44,10 @@ pins, pin order, macro placement and power grid, so the top can take either one
      - 127.5 mW
      - 127.5 mW
 
-Both sign-off runs named above fed the grid from bumps on a 21.6 um array. The
-block now asks the chip for a 32.4 um array, and its drop there is given under
-`Power delivery`_.
+The release build's sign-off feeds the grid from the 32.4 um bump array that the
+block asks of the chip, and its drop there is given under `Power delivery`_.
+The earlier runs ``signoff_a0_12`` and ``signoff_b0_04`` fed it from a 21.6 um
+array and give the same timing, area and power.
 
 Pins and port budgets
 ---------------------
