@@ -297,7 +297,10 @@ A ``KEY_ROW`` command can be on its way to the core when either reset falls.
        until all 16 rows are written again from row 0
    * - ``presetn``
      - Runs in the core once if its request had reached the core, and otherwise
-       not at all. Its answer is dropped and the load is kept
+       not at all. Its answer is dropped and the load is kept. A row that waits
+       in the core while held egress stops the ring runs when the ring moves,
+       even long after ``presetn`` ends, and before any later access
+       (``function-06``)
 
 Software cannot tell these cases apart, so after either reset it starts a key
 load again at row 0.
