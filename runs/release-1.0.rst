@@ -88,7 +88,16 @@ failed as they must::
     b0-views-bad: fails as it must
     handoff-bad: fails as it must
 
-RELEASE_RESULT
+``signoff run --release`` then ran on each configuration in the same clone (A0 28 minutes, B0 46 minutes)::
+
+    SIGNOFF PASS galaxite_ice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS galaxite_ice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both reports carry ``release: true`` with the same figures as the runs above. The release bars count only the
+rows of ``signoff/pending`` whose keys name a check (``NAME:CHECK``), and the two rows left there are the
+project's own (``utilization_b0`` and ``mutant_survivors``), so they did not make the release runs fail. We
+still list them as open, and the README says that the design is not signed off as a whole while they stand.
+Start to end, the release build took 176 minutes.
 
 Not run in this record: ``make ci`` (it ran in a clean clone of ``3ce6780``, whose tested files equal the
 release's, in 8.5 minutes), the views' bad inputs beyond those that ``make handoff`` runs, and the V12 bench

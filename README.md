@@ -32,9 +32,11 @@ SDC and timing models with a manifest. In a fresh clone with an empty HOME,
 checks passed, B0 30 with frozen, own checks passing, every recorded figure
 equal), and `make handoff` wrote both hand-off sets. It meets every target of the
 table below except B0's 54%, and the mutant bars pass with two survivors that
-stay listed. Both revisions give `SIGNOFF PASS`, but the design is not signed
-off while those two items stand in `signoff/pending`, and `signoff run --release`,
-which allows nothing open, is recorded in `runs/release-1.0.rst`.
+stay listed. Both revisions give `SIGNOFF PASS`, and
+`signoff run --release` passes on both configurations too, because its bars read
+only the pending rows that name one of its checks. The two items stay listed in
+`signoff/pending` as the project's own, so we do not call the design signed off
+as a whole while they stand.
 Later commits add records, the bench case for review finding V12
 (`runs/function-06.rst`) and documents, and change no layout.
 
