@@ -39,7 +39,8 @@ add ``-o build/galaxite_ice/floorplan.odb -o build/galaxite_ice/final.odb``.
        fail on macros and grid (``tests/cases/b0_frozen_moved.py``)
    * - ``b0-signoff``
      - ``b0-check-frozen`` on the routed DEF, then ``signoff/galaxite_ice_b0.toml`` and the own checks
-       (``b0-signoff-checks``)
+       (``b0-signoff-checks``), each run after a failure of the one before; ``make signoff`` runs it
+       after A0's sign-off
    * - ``b0-views``
      - The abstract, netlist, SPEF, SDC and timing models of B0's routed build
 
