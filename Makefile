@@ -167,10 +167,14 @@ unit:
 power-up-breach:
 	OUT=build/power_up_breach tests/bench/power_up_breach.sh
 
-# Landing checks: function checks, then the flow through global placement with its own checks
-ci: function unit power-up-breach ci-flow
+# The SRAM wrapper's row check on a design that reads the row it writes
+row-collision:
+	OUT=build/row_collision tests/bench/row_collision.sh
 
-.PHONY: function unit power-up-breach ci
+# Landing checks: function checks, then the flow through global placement with its own checks
+ci: function unit power-up-breach row-collision ci-flow
+
+.PHONY: function unit power-up-breach row-collision ci
 
 # Cell count and area of each unit of the plan
 unit-cells:

@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_2p_128x64.sv",
     "rtl/sram_sp_256x128.sv",
     "rtl/crc32_step.sv",

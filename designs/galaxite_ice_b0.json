@@ -3,6 +3,7 @@
   "files": [
     "build/galaxite_ice_b0/src/rtl/sync_2ff.sv",
     "build/galaxite_ice_b0/src/rtl/reset_sync.sv",
+    "build/galaxite_ice_b0/src/rtl/clock_gate.sv",
     "build/galaxite_ice_b0/src/rtl/sram_2p_128x64.sv",
     "build/galaxite_ice_b0/src/rtl/sram_sp_256x128.sv",
     "build/galaxite_ice_b0/src/rtl/crc32_step.sv",

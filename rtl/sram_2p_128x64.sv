@@ -1,4 +1,4 @@
-// Two-port 128x64 register file, one clock for both ports
+// Two-port 128x64 register file, each port clocked only in the cycles that use it
 module sram_2p_128x64 (
   input  logic        clk,
   input  logic        rd_en,
@@ -9,17 +9,55 @@ module sram_2p_128x64 (
   input  logic [63:0] wr_data
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (rd_en),
+    .gated_clk (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (wr_en),
+    .gated_clk (write_clk)
+  );
+
   // Whole-word writes, so every mask bit is set
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (rd_en),
     .raddr_in  (rd_addr),
     .rdata_out (rd_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (wr_en),
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),
     .wmask_in  ({64{1'b1}})
   );
+
+  // The design never reads and writes one row in one cycle. The macro model's check of that counts idle cycles on
+  // rclk, which the read gate stops, so it never arms. This copy counts them on the core clock. It arms after four
+  // idle cycles, so that a netlist started from random states is judged only once reset has stopped both ports, and
+  // +no_macro_collision_check turns it off for scan shift.
+  // synthesis translate_off
+  int  idle_cycles = 0;
+  bit  collision_check = 1'b0;
+  bit  collision_check_off = 1'b0;
+
+  initial collision_check_off = $test$plusargs("no_macro_collision_check");
+
+  always @(posedge clk) begin
+    if (!collision_check_off && collision_check && rd_en === 1'b1 && wr_en === 1'b1 && rd_addr === wr_addr)
+      $error("%m: read and write of row %0d in one cycle", rd_addr);
+    if (rd_en === 1'b0 && wr_en === 1'b0)
+      idle_cycles = idle_cycles + 1;
+    else
+      idle_cycles = 0;
+    if (idle_cycles >= 4)
+      collision_check = 1'b1;
+  end
+  // synthesis translate_on
 
 endmodule

@@ -1,4 +1,4 @@
-// Single-port 256x128 SRAM
+// Single-port 256x128 SRAM, clocked only in the cycles that access it
 module sram_sp_256x128 (
   input  logic         clk,
   input  logic         en,
@@ -8,8 +8,16 @@ module sram_sp_256x128 (
   output logic [127:0] rd_data
 );
 
+  logic macro_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (en),
     .we_in   (wr),
     .addr_in (addr),

@@ -1,7 +1,8 @@
 #!/bin/sh
 # X check after reset. Usage: run.sh rtl WORK [PATCH], run.sh netlist WORK NETLIST CELLS or run.sh both WORK NETLIST CELLS
 # CHECK_SIM is the four-state simulator command, which takes a file list after -f. CHECK_TOP names the design's top,
-# and CHECK_RTL_FILES its RTL, under CHECK_RTL_ROOT where a patch applies.
+# and CHECK_RTL_FILES its RTL, under CHECK_RTL_ROOT where a patch applies. CHECK_CELL_MODELS gives the models of the
+# kit's cells that the RTL instantiates (the SRAM wrappers' clock gates).
 set -u
 cd "$(dirname "$0")/../.."
 mode=$1
@@ -38,6 +39,8 @@ case $mode in
 rtl)
     files=${CHECK_RTL_FILES:-}
     [ -n "$files" ] || fail "no RTL files (CHECK_RTL_FILES)"
+    [ -f "${CHECK_CELL_MODELS:-}" ] || fail "missing cell models (CHECK_CELL_MODELS)"
+    echo "$CHECK_CELL_MODELS" >> "$list"
     # A patch goes onto a copy of the RTL, whose paths it takes from CHECK_RTL_ROOT.
     if [ -n "${3:-}" ]; then
         [ -f "$3" ] || fail "missing $3"

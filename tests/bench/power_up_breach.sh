@@ -7,9 +7,12 @@ mkdir -p "$out"
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+# The SRAM wrappers' clock gates are cells of the kit, taken from its own models.
+python3 checks/cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog" "$out/cells.v" > /dev/null
+
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module power_up_stray_request_tb -Mdir "$out" -o bench \
-  model/ice_model_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v $files \
+  "$out/cells.v" model/ice_model_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v $files \
   tb/galaxite_ice_tb.sv tests/cases/power_up_stray_request.sv \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 

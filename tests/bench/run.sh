@@ -12,10 +12,13 @@ fi
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))')
 list=$(mktemp)
-trap 'rm -f "$list"' EXIT
+cells=$(mktemp --suffix=.v)
+trap 'rm -f "$list" "$cells"' EXIT
+# The SRAM wrappers' clock gates are cells of the kit, taken from its own models.
+python3 checks/cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog" "$cells" > /dev/null
 {
     echo "--top-module galaxite_ice_tb"
-    for file in model/ice_model_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v $files tb/galaxite_ice_tb.sv; do
+    for file in "$cells" model/ice_model_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeram_256x128.v $files tb/galaxite_ice_tb.sv; do
         echo "$file"
     done
 } > "$list"
