@@ -51,7 +51,7 @@ scan-shift-bad: $(call check_database,$(SCAN_STAGE)) $(CHECK_CELLS)
 # X after reset, on the RTL and on a netlist (XPROP_STAGE=place or final)
 XPROP_STAGE ?= place
 XPROP_NAME = xprop $(CHECK_DESIGN_BUILD) $(XPROP_STAGE)
-XPROP_RUN = env CHECK_SIM="$(CHECK_SIM)" CHECK_TOP=$(CHECK_TOP) CHECK_RTL_FILES="$(CHECK_RTL_FILES)" \
+XPROP_RUN = env CHECK_SIM="$(CHECK_SIM)" CHECK_TOP=$(CHECK_TOP) CHECK_RTL_FILES="$(CHECK_RTL_FILES)" CHECK_CELL_MODELS=$(CHECK_CELLS) \
 	CHECK_RTL_ROOT=$(CHECK_RTL_ROOT) checks/xprop/run.sh
 
 xprop: $(call check_database,$(XPROP_STAGE)) $(CHECK_CELLS) $(CHECK_RTL_FILES)
@@ -59,7 +59,7 @@ xprop: $(call check_database,$(XPROP_STAGE)) $(CHECK_CELLS) $(CHECK_RTL_FILES)
 		$(XPROP_RUN) both $(CHECK_BUILD)/xprop_$(XPROP_STAGE) $(CHECK_DESIGN_BUILD)/$(XPROP_STAGE).v $(CHECK_CELLS)
 
 # The RTL with the reset of egress_valid removed must fail on egress_valid.
-xprop-bad: $(CHECK_RTL_FILES)
+xprop-bad: $(CHECK_RTL_FILES) $(CHECK_CELLS)
 	@mkdir -p $(CHECK_BUILD)
 	@if $(CHECK_RESULT) "xprop $(CHECK_DESIGN_BUILD) rtl without the egress_valid reset" $(CHECK_BUILD)/xprop_bad.log '^' \
 		'^xprop rtl: PASS' $(XPROP_RUN) rtl $(CHECK_BUILD)/xprop_bad tests/cases/xprop_egress_valid_no_reset.patch \
@@ -97,7 +97,7 @@ clocks-bad: $(call check_database,$(CLOCKS_STAGE))
 		--jobs $(CLOCKS_JOBS) --typical-slew-ps $(CLOCK_SLEW_TT_PS) --work $(CHECK_BUILD)/clocks_unrouted \
 		> $(CHECK_BUILD)/clocks_unrouted.result; then \
 		echo "clocks-bad: the check passed a clock net without wires" >&2; exit 1; fi
-	@grep -q 'drivers with loads have no parasitics: .*sram_clock_buffer_0/Y' $(CHECK_BUILD)/clocks_unrouted/*.log \
+	@grep -q 'drivers with loads have no parasitics: .*_gate[.]u_icg/GCLK' $(CHECK_BUILD)/clocks_unrouted/*.log \
 		|| { tail -20 $(CHECK_BUILD)/clocks_unrouted.log; echo "clocks-bad: not failed on the unannotated net" >&2; exit 1; }
 	@echo "clocks-bad: fails as it must"
 

@@ -69,8 +69,9 @@ proc new_tree_buffer {master name x y input_net} {
 }
 
 # The tree builder balances arrival, not the slew at its own buffers' inputs, and left nets with eleven buffers
-# up to 74 um away, or one buffer 116 um away. A single load gets a relay halfway, which delays the whole clock
-# alike. Several loads keep the balance better with a copy of the driver, on the same input net, for the far ones.
+# up to 74 um away, or one buffer 116 um away. A single load, or loads in one place, get a relay halfway, which
+# delays the whole clock alike. Loads spread out keep the balance better with a copy of the driver, on the same input
+# net, for the far ones.
 proc split_tree_net {net index} {
     set driver ""
     set loads {}
@@ -82,17 +83,20 @@ proc split_tree_net {net index} {
     set master [$inst getMaster]
     if {![string match BUF* [$master getName]]} { error "clock_slew: [$net getName] is driven by [$master getName]" }
     lassign [iterm_xy $driver] dx dy
-    if {[llength $loads] == 1} {
-        set load [lindex $loads 0]
-        lassign [iterm_xy $load] lx ly
+    set cluster [expr {[llength $loads] == 1 ? $loads : [far_cluster $driver $loads]}]
+    if {![llength $cluster]} { error "clock_slew: no split of [$net getName] found" }
+
+    # Loads that stand together, such as an SRAM's two clock gates, get one relay halfway to them.
+    if {[llength $cluster] == [llength $loads]} {
+        lassign [centroid $loads] lx ly
         set name "clock_slew_relay_$index"
-        $load disconnect
         set new_net [new_tree_buffer $master $name [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] $net]
-        $load connect $new_net
-        return "relay $name halfway to [[$load getInst] getName]"
+        foreach load $loads {
+            $load disconnect
+            $load connect $new_net
+        }
+        return "relay $name halfway to [llength $loads] loads of [[[lindex $loads 0] getInst] getName]"
     }
-    set cluster [far_cluster $driver $loads]
-    if {![llength $cluster] || [llength $cluster] == [llength $loads]} { error "clock_slew: no split of [$net getName] found" }
     lassign [centroid $cluster] cx cy
     set name "clock_slew_copy_$index"
     set new_net [new_tree_buffer $master $name $cx $cy [[$inst findITerm A] getNet]]

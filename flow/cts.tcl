@@ -11,18 +11,26 @@ source flow/steps.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# SRAM clock pins off the tree
-# The tree builder would put the macros on a branch of their own, balanced to no aim, so they wait for it.
+# SRAM clock gates off the tree
+# Each macro clock pin is driven by its port's clock gate, which hangs on the SRAM branch instead of the tree. The
+# tree builder would put them on a branch of their own, balanced to no aim, so they wait for it.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [$inst getITerms] {
         if {[[$pin getMTerm] getName] ni {clk wclk rclk}} continue
+        set gate ""
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gate [$iterm getInst] }
+        }
+        if {$gate eq ""} { error "cts: [$inst getName]/[[$pin getMTerm] getName] has no clock gate of its own" }
         dict lappend sram_clocks [$inst getName] [[$pin getMTerm] getName]
-        $pin disconnect
+        dict lappend sram_gates [$inst getName] $gate
+        [$gate findITerm CLK] disconnect
     }
 }
-puts "cts: [llength [concat {*}[dict values $sram_clocks]]] clock pins of [dict size $sram_clocks] SRAMs taken off the clock net"
+puts "cts: [llength [concat {*}[dict values $sram_gates]]] clock gates of [dict size $sram_gates] SRAMs taken off the clock net"
 
 estimate_parasitics -placement
 build_clock_trees
@@ -62,38 +70,50 @@ while {[llength $queue]} {
     }
 }
 
-# Each SRAM gets a buffer of its own beside its clock pins, fed from a tap of the tree within 30 um, or 60, 120 or
-# 160 um where no tap so near lies within 8 ps of the aim, so that the tree nets take only a short wire and one
-# buffer's input. The north row of the two-port cluster has only late leaf taps within 60 um. The first tap is the one whose arrival at FF lies the offset and 35 ps of branch (wire, buffer
-# and the macros' 25 fF clock pins) ahead of the mean; a second round corrects by what each branch missed.
+# Each SRAM's clock gates stand beside the clock pins that they drive, and hang on a tap of the tree within 30 um,
+# or 60, 120 or 160 um where no tap so near lies within 8 ps of the aim, so that the tree nets take only a short wire
+# and the gates' inputs. The north row of the two-port cluster has only late leaf taps within 60 um. The tap is the
+# one whose arrival at FF lies the offset and the branch (wire, gate and the macros' 25 fF clock pins) ahead of the
+# mean, and whose lead at SS stays inside the SS band; a second round corrects by what each branch missed.
 proc time_taps {} {
     set ::timed_taps {}
     foreach tap $::taps {
         lassign $tap inst net
-        set at [arrival [get_pins "[$inst getName]/Y"] ff]
+        set pin [get_pins "[$inst getName]/Y"]
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        lappend ::timed_taps [list $at $x $y $net]
+        lappend ::timed_taps [list [arrival $pin ff] $x $y $net [arrival $pin ss]]
     }
 }
 time_taps
 
+# Cost of a branch's lead at SS outside the band, in ps of miss at FF
+proc ss_penalty {lead_ss} {
+    set low [expr {$::sram_clock_lead_ss_min + 5.0}]
+    set high [expr {$::sram_clock_lead_ss_max - 5.0}]
+    expr {2.0 * (max(0.0, $lead_ss - $high) + max(0.0, $low - $lead_ss))}
+}
+
 # Best tap for a macro: the one whose arrival plus the branch's delay (direct, or through a feed beyond 30 um)
-# comes nearest the aim, with 0.1 ps charged for each um of wire.
-# A tap net takes at most sram_clock_tap_loads branches, since eleven feed buffers on one level-2 net raised the
-# slew at its level-3 buffers to 89 ps at TT.
-proc nearest_tap {aim px py direct_delay feed_delay {current ""}} {
+# comes nearest the aim at FF, with the lead at SS kept in its band and 0.1 ps charged for each um of wire.
+# A tap net takes at most sram_clock_tap_loads inputs, a feed buffer's or a gate's, since eleven feed buffers on one
+# level-2 net raised the slew at its level-3 buffers to 89 ps at TT.
+proc nearest_tap {aim mean_ss px py delays gates {current ""}} {
+    lassign $delays direct_ff feed_ff direct_ss feed_ss
     set best ""
     set best_cost 1e18
     set best_error 1e18
     foreach reach {30.0 60.0 120.0 160.0} {
         foreach tap $::timed_taps {
-            lassign $tap at x y net
-            if {$net ne $current && [dict exists $::tap_loads $net] && [dict get $::tap_loads $net] >= $::sram_clock_tap_loads} continue
+            lassign $tap at x y net at_ss
             set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
             if {$distance > $reach} continue
-            set error [expr {abs($at + ($distance > 30 ? $feed_delay : $direct_delay) - $aim)}]
+            set feed [expr {$distance > 30}]
+            set load [expr {$feed ? 1 : $gates}]
+            if {$net ne $current && [dict exists $::tap_loads $net] && [dict get $::tap_loads $net] + $load > $::sram_clock_tap_loads} continue
+            set error [expr {abs($at + ($feed ? $feed_ff : $direct_ff) - $aim)}]
+            set error [expr {$error + [ss_penalty [expr {$mean_ss - $at_ss - ($feed ? $feed_ss : $direct_ss)}]]}]
             set cost [expr {$error + 0.1 * $distance}]
             if {$cost < $best_cost} { set best_cost $cost; set best_error $error; set best $tap }
         }
@@ -105,16 +125,13 @@ proc nearest_tap {aim px py direct_delay feed_delay {current ""}} {
 set aim [expr {$mean_ff - $sram_clock_offset_ff}]
 set buffer_master [$db findMaster $sram_clock_buffer]
 
-# A tap more than 30 um away feeds the SRAM's buffer through a second buffer beside the tap, so that the tree net
-# carries no long wire. A long wire there slowed every register under that tap by 20 ps and skewed the tree.
+# A tap more than 30 um away feeds the SRAM's gates through a buffer beside the tap, so that the tree net carries no
+# long wire. A long wire there slowed every register under that tap by 20 ps and skewed the tree.
 proc hang {name tap} {
     global block buffer_master branches
-    lassign [dict get $branches $name] buffer old_tap feed px py
-    set input [$buffer findITerm A]
-    $input disconnect
-    if {$old_tap ne ""} { dict incr ::tap_loads [lindex $old_tap 3] -1 }
-    dict incr ::tap_loads [lindex $tap 3]
-    set index [string range [$buffer getName] [string length sram_clock_buffer_] end]
+    lassign [dict get $branches $name] gates old_tap feed px py index
+    foreach gate $gates { [$gate findITerm CLK] disconnect }
+    if {$old_tap ne ""} { dict incr ::tap_loads [lindex $old_tap 3] [expr {$feed eq "" ? -[llength $gates] : -1}] }
     foreach part [list $feed [$block findInst "sram_clock_relay_$index"]] {
         if {$part eq "" || $part eq "NULL"} continue
         set part_net [[$part findITerm Y] getNet]
@@ -124,9 +141,8 @@ proc hang {name tap} {
     set feed ""
     lassign $tap at x y net
     set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
-    if {$distance <= 30} {
-        $input connect $net
-    } else {
+    dict incr ::tap_loads $net [expr {$distance > 30 ? 1 : [llength $gates]}]
+    if {$distance > 30} {
         set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
         set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
         $feed_net setSigType CLOCK
@@ -146,13 +162,15 @@ proc hang {name tap} {
             $relay setPlacementStatus PLACED
             set feed_net $relay_net
         }
-        $input connect $feed_net
+        set net $feed_net
     }
-    dict set branches $name [list $buffer $tap $feed $px $py]
+    foreach gate $gates { [$gate findITerm CLK] connect $net }
+    dict set branches $name [list $gates $tap $feed $px $py $index]
 }
 
-# A branch takes about 30 ps at FF from the tap, or 55 ps through a feed. Each round measures the branch as
-# built, keeps that figure for its kind, and moves it to a better tap. The best tap seen is kept at the end.
+# A branch takes about 30 ps at FF from the tap, or 55 ps through a feed, and about 1.85 times that at SS. Each
+# round measures the branch as built, keeps that figure for its kind, and moves it to a better tap. The best tap
+# seen is kept at the end. The gates' clock nets are named after the macro's index.
 set count 0
 set branches {}
 set tap_loads {}
@@ -160,80 +178,92 @@ set branch_delay {}
 set best_taps {}
 dict for {name pins} $sram_clocks {
     set macro [$block findInst $name]
-    lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found px py
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$count"]
-    set branch [odb::dbNet_create $block "sram_clock_$count"]
-    $branch setSigType CLOCK
-    [$buffer findITerm Y] connect $branch
-    foreach pin $pins { [$macro findITerm $pin] connect $branch }
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
-    dict set branches $name [list $buffer {} {} $px $py]
-    dict set branch_delay $name [list 30.0 55.0]
-    hang $name [nearest_tap $aim $px $py 30.0 55.0]
+    set gates [dict get $sram_gates $name]
+    set xs {}
+    set ys {}
+    foreach pin $pins gate $gates {
+        lassign [[$macro findITerm $pin] getAvgXY] found gx gy
+        $gate setLocation $gx $gy
+        $gate setPlacementStatus PLACED
+        [[$gate findITerm GCLK] getNet] rename [expr {[llength $xs] ? "sram_clock_${count}_1" : "sram_clock_$count"}]
+        lappend xs $gx
+        lappend ys $gy
+    }
+    set px [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set py [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    dict set branches $name [list $gates {} {} $px $py $count]
+    dict set branch_delay $name [list 30.0 55.0 56.0 102.0]
+    hang $name [nearest_tap $aim $mean_ss $px $py [dict get $branch_delay $name] [llength $gates]]
     incr count
 }
 detailed_placement
 
-proc sram_late {name} {
-    tcl::mathfunc::max {*}[lmap pin [dict get $::sram_clocks $name] { arrival [get_pins "$name/$pin"] ff }]
+proc sram_late {name corner} {
+    tcl::mathfunc::max {*}[lmap pin [dict get $::sram_clocks $name] { arrival [get_pins "$name/$pin"] $corner }]
 }
-proc tap_arrival {net} {
-    foreach tap $::timed_taps { if {[lindex $tap 3] eq $net} { return [lindex $tap 0] } }
+proc tap_arrival {net corner} {
+    foreach tap $::timed_taps { if {[lindex $tap 3] eq $net} { return [lindex $tap [expr {$corner eq "ff" ? 0 : 4}]] } }
     error "cts: tap [$net getName] not timed"
 }
 
-# The feeds load the tree a little, so the mean, the aim and the taps are timed again each round.
+# The feeds load the tree a little, so the means, the aim and the taps are timed again each round.
 for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
     set mean_ff [mean_clock_arrival clk ff]
+    set mean_ss [mean_clock_arrival clk ss]
     set aim [expr {$mean_ff - $sram_clock_offset_ff}]
     time_taps
     set moved 0
     dict for {name branch} $branches {
-        lassign $branch buffer tap feed px py
-        set at [tap_arrival [lindex $tap 3]]
-        set late [sram_late $name]
-        set miss [expr {$late - $aim}]
-        if {![dict exists $best_taps $name] || abs($miss) < [lindex [dict get $best_taps $name] 0]} {
-            dict set best_taps $name [list [expr {abs($miss)}] $tap]
+        lassign $branch gates tap feed px py
+        set late [sram_late $name ff]
+        set late_ss [sram_late $name ss]
+        set miss [expr {abs($late - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
+        if {![dict exists $best_taps $name] || $miss < [lindex [dict get $best_taps $name] 0]} {
+            dict set best_taps $name [list $miss $tap]
         }
-        lassign [dict get $branch_delay $name] direct_delay feed_delay
-        if {$feed eq ""} { set direct_delay [expr {$late - $at}] } else { set feed_delay [expr {$late - $at}] }
-        dict set branch_delay $name [list $direct_delay $feed_delay]
-        if {abs($miss) < 4} continue
-        set better [nearest_tap $aim $px $py $direct_delay $feed_delay [lindex $tap 3]]
+        lassign [dict get $branch_delay $name] direct_ff feed_ff direct_ss feed_ss
+        set delay_ff [expr {$late - [tap_arrival [lindex $tap 3] ff]}]
+        set delay_ss [expr {$late_ss - [tap_arrival [lindex $tap 3] ss]}]
+        if {$feed eq ""} { set direct_ff $delay_ff; set direct_ss $delay_ss } else { set feed_ff $delay_ff; set feed_ss $delay_ss }
+        dict set branch_delay $name [list $direct_ff $feed_ff $direct_ss $feed_ss]
+        if {$miss < 4} continue
+        set better [nearest_tap $aim $mean_ss $px $py [dict get $branch_delay $name] [llength $gates] [lindex $tap 3]]
         if {[lindex $better 3] eq [lindex $tap 3]} continue
         hang $name $better
         incr moved
     }
     detailed_placement
-    puts "cts: SRAM branch round $round, $moved buffers moved to another tap"
+    puts "cts: SRAM branch round $round, $moved branches moved to another tap"
     if {!$moved} break
 }
 
 estimate_parasitics -placement
 set mean_ff [mean_clock_arrival clk ff]
+set mean_ss [mean_clock_arrival clk ss]
 set aim [expr {$mean_ff - $sram_clock_offset_ff}]
 set restored 0
 dict for {name branch} $branches {
-    lassign $branch buffer tap
+    lassign $branch gates tap
     lassign [dict get $best_taps $name] best_miss best_tap
     set best_net [lindex $best_tap 3]
-    if {abs([sram_late $name] - $aim) > $best_miss + 2 && $best_net ne [lindex $tap 3] && \
-        (![dict exists $tap_loads $best_net] || [dict get $tap_loads $best_net] < $sram_clock_tap_loads)} {
+    set miss [expr {abs([sram_late $name ff] - $aim) + [ss_penalty [expr {$mean_ss - [sram_late $name ss]}]]}]
+    if {$miss > $best_miss + 2 && $best_net ne [lindex $tap 3] && \
+        (![dict exists $tap_loads $best_net] || [dict get $tap_loads $best_net] + [llength $gates] <= $sram_clock_tap_loads)} {
         hang $name $best_tap
         incr restored
     }
 }
 if {$restored} { detailed_placement }
 estimate_parasitics -placement
+set mean_ss [mean_clock_arrival clk ss]
 puts "cts: SRAM branches, $restored put back on the best tap seen"
 dict for {name branch} $branches {
-    lassign $branch buffer tap feed
-    set late [tcl::mathfunc::max {*}[lmap pin [dict get $sram_clocks $name] { arrival [get_pins "$name/$pin"] ff }]]
-    puts [format "cts: %s from %s (%.1f ps)%s, clock pin at %.1f ps at FF, offset %.1f ps" $name [[lindex $tap 3] getName] \
-        [lindex $tap 0] [expr {$feed eq "" ? "" : " through [$feed getName]"}] $late [expr {$mean_ff - $late}]]
+    lassign $branch gates tap feed
+    set late [sram_late $name ff]
+    puts [format "cts: %s from %s (%.1f ps)%s, clock pin at %.1f ps at FF, offset %.1f ps at FF and %.1f ps at SS" $name \
+        [[lindex $tap 3] getName] [lindex $tap 0] [expr {$feed eq "" ? "" : " through [$feed getName]"}] $late \
+        [expr {$mean_ff - $late}] [expr {$mean_ss - [sram_late $name ss]}]]
 }
 estimate_parasitics -placement
 

@@ -48,14 +48,19 @@ set decision_loop_pattern {*advance*carry*}
 set ghash_loop_pattern {*ghash*acc_q*}
 
 # Clock tree
-# BUFx12-class buffers on clocks costed on M5. The SRAM clock pins hang on their own buffers after the tree,
-# tapped where the tree runs the planned offset ahead of the registers' mean arrival at FF.
+# BUFx12-class buffers on clocks costed on M5. The SRAM clock pins are driven by their ports' clock gates, which
+# hang on the tree after it is built, tapped where it runs the planned offset ahead of the registers' mean arrival
+# at FF. A tap far from the gates feeds them through a buffer of their own.
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30
 set clock_sink_slew 60
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_offset_ff 50
+# The plan's band for the lead at SS, which the clock check judges. The tree step aims 5 ps inside each end, for
+# routing.
+set sram_clock_lead_ss_min 50
+set sram_clock_lead_ss_max 105
 set sram_clock_tap_loads 4
 # Clock ECO after routing: a tree net with a pin over this slew at TT is split. The project holds every clock-tree
 # pin to 60 ps at TT; 3 ps are kept for the edits' own effect on the nets around them.

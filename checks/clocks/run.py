@@ -46,7 +46,7 @@ digest = hashlib.sha256(open(snapshot, "rb").read()).hexdigest()[:12]
 
 settings = open(arguments.settings).read()
 planned = {}
-for name in ("sram_clock_offset_ff", "clock_max_skew"):
+for name in ("sram_clock_offset_ff", "clock_max_skew", "sram_clock_lead_ss_min", "sram_clock_lead_ss_max"):
     match = re.search(rf"^\s*set\s+{name}\s+([0-9.]+)", settings, re.M)
     if not match:
         fail(f"{name} not found in {arguments.settings}")
@@ -143,10 +143,13 @@ if "shift" in MODES:
 
 # SRAM clock offset: how far the SRAM clock pins run ahead of the registers' mean
 # The plan's offset is set at FF; each pin must lie within the tree's own skew bound of it.
+# At SS the lead must stay inside the plan's band for the paths into and out of the macros.
 target = planned["sram_clock_offset_ff"]
 band = planned["clock_max_skew"]
+bands = {"ff": (target - band, target + band),
+         "ss": (planned["sram_clock_lead_ss_min"], planned["sram_clock_lead_ss_max"])}
 report += ["", f"SRAM clock offset (register mean less SRAM pin arrival), planned {target:.0f} ps at FF,"
-           f" each pin within {band:.0f} ps of it"]
+           f" each pin within {band:.0f} ps of it, and {bands['ss'][0]:.0f} to {bands['ss'][1]:.0f} ps at SS"]
 report.append(f"{'mode':<6}{'corner':<7}{'pins':>5}{'mean':>9}{'min':>9}{'max':>9}  outside")
 for (mode, corner), (_, records) in data.items():
     pins = records["sram"]["clk"]
@@ -155,20 +158,22 @@ for (mode, corner), (_, records) in data.items():
         report.append(f"{mode:<6}{corner:<7}{len(pins):>5}{'-':>9}{'-':>9}{'-':>9}  not measured")
         continue
     offsets = {name: means[(mode, corner, "clk")] - arrival for name, arrival, _ in pins}
-    outside = sorted((name for name, offset in offsets.items() if abs(offset - target) > band), key=offsets.get)
-    judged = corner == "ff"
+    low, high = bands.get(corner, (None, None))
+    judged = low is not None
+    outside = sorted((name for name, offset in offsets.items() if judged and not low <= offset <= high),
+                     key=offsets.get)
     report.append(f"{mode:<6}{corner:<7}{len(offsets):>5}{statistics.fmean(offsets.values()):>9.1f}"
                   f"{min(offsets.values()):>9.1f}{max(offsets.values()):>9.1f}  "
                   + (f"{len(outside)}" if judged else "not judged"))
     if judged and outside:
-        problems.append(f"{mode} ff: {len(outside)} of {len(offsets)} SRAM clock pins outside {target - band:.0f} to"
-                        f" {target + band:.0f} ps")
+        problems.append(f"{mode} {corner}: {len(outside)} of {len(offsets)} SRAM clock pins outside {low:.0f} to"
+                        f" {high:.0f} ps")
         for name in outside:
             report.append(f"    {name} {offsets[name]:.1f}")
 
-# The offset of each SRAM clock pin at every corner, outside the band at FF marked
+# The offset of each SRAM clock pin at every corner, outside the band at FF or SS marked
 columns = list(data)
-report += ["", "SRAM clock offset at each pin, in ps; * outside the band at FF",
+report += ["", "SRAM clock offset at each pin, in ps; * outside the band at FF or SS",
            f"{'pin':<64}" + "".join(f"{mode + ' ' + corner:>11}" for mode, corner in columns)]
 for name in sorted({name for _, (_, records) in data.items() for name, _, _ in records["sram"]["clk"]}):
     cells = ""
@@ -178,7 +183,8 @@ for name in sorted({name for _, (_, records) in data.items() for name, _, _ in r
             cells += f"{'-':>11}"
             continue
         offset = means[(mode, corner, "clk")] - arrival
-        mark = "*" if corner == "ff" and abs(offset - target) > band else " "
+        low, high = bands.get(corner, (None, None))
+        mark = "*" if low is not None and not low <= offset <= high else " "
         cells += f"{offset:>10.1f}{mark}"
     report.append(f"{name:<64}{cells}")
 
