@@ -71,3 +71,10 @@ set slvt_limit 0.24
 # Fill cells go into every gap of the rows after detailed routing.
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Cut resistances in ohms, set on the technology before every extraction. The technology LEF gives none, and the
+# rules alone gave a via well under an ohm. Sign-off sets these same values before it extracts.
+set cut_resistances {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+proc set_cut_resistances {} {
+    foreach {layer ohms} $::cut_resistances { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+}

@@ -11,6 +11,7 @@ proc mend_routes {} {
 
 # Timing on extracted wires
 proc time_extracted {} {
+    set_cut_resistances
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $::build/route.spef
     read_spef $::build/route.spef
@@ -18,6 +19,7 @@ proc time_extracted {} {
 
 # Repair on extracted wires, with the changes routed
 proc repair_extracted {} {
+    set_cut_resistances
     repair_timing -setup -skip_pin_swap
     repair_timing -hold -hold_margin $::hold_margin
     detailed_placement

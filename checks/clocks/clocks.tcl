@@ -30,6 +30,8 @@ if {$routed} {
     foreach object [concat [$block getInsts] [$block getNets]] {
         if {[string first / [$object getName]] >= 0} { $object rename [string map {/ .} [$object getName]] }
     }
+    # The platform's set_layer_rc gives V1 to V8 these values already, but not V9.
+    set_cut_resistances
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $extraction_rules
     set spef "$::env(CLOCKS_OUT).spef"
