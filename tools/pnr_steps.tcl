@@ -11,10 +11,12 @@ proc mend_routes {} {
 
 # extract_parasitics hands its result to the timer only with -for_timing.
 proc time_extracted {} {
+    set_cut_resistances
     extract_parasitics -ext_model_file $::extraction_rules -for_timing
 }
 
 proc repair_extracted {} {
+    set_cut_resistances
     repair_routed_timing -hold_margin $::hold_margin -extract_args [list -ext_model_file $::extraction_rules] \
         -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
