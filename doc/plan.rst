@@ -450,6 +450,14 @@ of the registers' mean arrival. The offset is derived from hold at FF, where
 buffers are about 45% faster than at SS, and is checked at every corner.
 ``lz_advance`` keeps 10% of the period as slack at A0 for B0's extra select.
 
+The layout flow repairs hold past zero by what its own wires miss against
+sign-off's at FF: 7 ps on estimated wires, after the clock tree and at global
+route, and 5 ps on its own extraction after routing. On the endpoints that hold
+buffers feed in ``route-11``, sign-off read at most 4.7 ps less than that
+extraction, and near the margin the estimates moved by up to 2.1 ps (p99) once
+extracted (``runs/hold-01.rst``). The 10 ps used before had not been measured,
+and it left 7,040 hold buffers.
+
 Floorplan
 ---------
 

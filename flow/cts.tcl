@@ -264,7 +264,7 @@ foreach corner {ss ff} {
 # Repair: setup at SS, hold at SS and FF, SLVT bounded
 repair_timing -setup -skip_pin_swap
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_estimated
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 detailed_placement

@@ -28,7 +28,7 @@ puts "timing: global route, before repair: setup WNS [format %.1f [sta::time_sta
 # Repair on global-route wires: setup at SS, then hold at SS and FF with RVT buffers only
 repair_timing -setup -skip_pin_swap
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin_estimated
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 repair_design

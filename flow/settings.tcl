@@ -62,9 +62,11 @@ set sram_clock_tap_loads 4
 set clock_eco_slew_tt 57
 
 # Repair
-# Hold is repaired 10 ps past zero, for the difference between estimated and extracted wires at FF. SLVT is held
-# under 24% of the cells after each repair, a point under the limit of 25%.
-set hold_margin 10
+# Hold is repaired past zero by what the flow's own wires miss against sign-off's at FF: on estimated wires (the
+# tree and global route) by more, since these move again once routed. SLVT is held under 24% of the cells after
+# each repair, a point under the limit of 25%.
+set hold_margin_estimated 7
+set hold_margin_extracted 5
 set slvt_limit 0.24
 
 # Routing

@@ -21,7 +21,7 @@ proc time_extracted {} {
 proc repair_extracted {} {
     set_cut_resistances
     repair_timing -setup -skip_pin_swap
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $::hold_margin_extracted
     detailed_placement
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
     time_extracted
