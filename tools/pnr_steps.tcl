@@ -17,7 +17,7 @@ proc time_extracted {} {
 
 proc repair_extracted {} {
     set_cut_resistances
-    repair_routed_timing -hold_margin $::hold_margin -extract_args [list -ext_model_file $::extraction_rules] \
+    repair_routed_timing -hold_margin $::hold_margin_extracted -extract_args [list -ext_model_file $::extraction_rules] \
         -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
 
