@@ -184,7 +184,31 @@ unit-cells:
 unit-cells-routed: $(BUILD)/final.odb
 	python3 flow/unit_table_routed.py $(BUILD)/final.v
 
-.PHONY: unit-cells-routed
+# Hold study: the flow's hold slack at FF on each kind of its wires against sign-off's, on the endpoints that hold
+# buffers feed, and the buffers by stage, zone and cause (runs/hold-01.rst). Sign-off must have run on this build.
+HOLD_STUDY ?= $(BUILD)/hold_study
+HOLD_SIGNOFF ?= build/signoff_$(TOP)
+hold_study_run = env HOLD_DB=$(BUILD)/$(1).odb HOLD_WIRES=$(2) HOLD_OUT=$(HOLD_STUDY)/$(3) \
+	$(call pnr_run,flow/hold_study.tcl,$(HOLD_STUDY)/$(3).log)
+hold-study: $(BUILD)/final.odb
+	test -f $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv
+	rm -rf $(HOLD_STUDY) && mkdir -p $(HOLD_STUDY)
+	$(call hold_study_run,cts,none,cts)
+	$(call hold_study_run,groute,none,groute)
+	$(call hold_study_run,route,none,route)
+	$(call hold_study_run,cts,placement,cts_placement)
+	$(call hold_study_run,final,placement,final_placement)
+	$(call hold_study_run,final,global_route,final_global_route)
+	$(call hold_study_run,final,extracted_without_cuts,final_without_cuts)
+	$(call hold_study_run,final,extracted,final_extracted)
+	$(call hold_study_run,final,$(HOLD_SIGNOFF)/parasitics/FF.spef,final_signoff_spef)
+	python3 flow/hold_study.py --buffers $(HOLD_STUDY)/final_extracted.buffers --signoff $(HOLD_SIGNOFF) --extracted final_extracted \
+		$(foreach stage,cts groute route,--stage $(stage) $(HOLD_STUDY)/$(stage).buffers) \
+		$(foreach view,cts_placement final_placement final_global_route final_without_cuts final_extracted final_signoff_spef,\
+			--view $(view) $(HOLD_STUDY)/$(view).ff) > $(HOLD_STUDY)/report.txt
+	@cat $(HOLD_STUDY)/report.txt
+
+.PHONY: unit-cells-routed hold-study
 
 # B0, the lazy-matching revision, built in A0's floorplan
 include eco/b0/b0.mk
