@@ -93,8 +93,11 @@ Open, each with its figure in `signoff/pending`:
   the ring's 512 words in use, and the specification bounds the ring at 384,
   which the `limits` run checks at the ports (`runs/function-05.rst`).
 
-Noticed and left alone: the flow's own routed timing reads a few ps below
-sign-off's (+10.1 against +17.1 ps on `route-11`). A0's payload-buffer zone sits
+Noticed and left alone: the flow's own routed timing reads below sign-off's
+(+10.1 against +17.1 ps on `route-11`, and +2.1 ps on the same database since
+the flow extracts with the cut resistances), because the layout tool's extractor
+reads 8.4% more capacitance than sign-off's with the same rules
+(`runs/hold-01.rst`). A0's payload-buffer zone sits
 exactly at the 55% limit after the clock repair's hold buffers, so any later
 change there must take cells out first. Sign-off's equivalence check is not a
 full proof: 100 of 52,494 compare points rest on 20,000 random cycles. The
@@ -106,8 +109,10 @@ No bench case issues a command while `presetn` is asserted (review finding V13),
 nor checks whether a `KEY_ROW` cut by a reset wrote its row. The views' hold
 figures differ from sign-off's because the model sessions time without input
 drivers (`runs/views-05.rst`). The own clock check and the layout flow's own
-extraction do not set the cut resistances as sign-off and the views do, and
-whether the platform's values reach them was not checked.
+extraction now set the same cut resistances as sign-off and the views, and the
+clock check's SPEF equals sign-off's. Hold is repaired 7 ps past zero on
+estimated wires and 5 ps on extracted ones, as measured against sign-off in
+`runs/hold-01.rst`; the release build still carries the 10 ps of before.
 `tools/verilator_run.sh` serves `make unit` only; the bench runs as sign-off
 builds it.
 
