@@ -97,10 +97,13 @@ proc ss_penalty {lead_ss} {
 
 # Best tap for a macro: the one whose arrival plus the branch's delay (direct, or through a feed beyond 30 um)
 # comes nearest the aim at FF, with the lead at SS kept in its band and 0.1 ps charged for each um of wire.
-# A tap net takes at most sram_clock_tap_loads inputs, a feed buffer's or a gate's, since eleven feed buffers on one
-# level-2 net raised the slew at its level-3 buffers to 89 ps at TT.
-proc nearest_tap {aim mean_ss px py delays gates {current ""}} {
+# A tap net takes at most sram_clock_tap_loads branches, a feed buffer or a macro's gates, since eleven feed buffers
+# on one level-2 net raised the slew at its level-3 buffers to 89 ps at TT.
+# A branch that would come early may take a trim buffer beside its gates, about one buffer's delay more. The choice
+# is the tap with a flag for the trim.
+proc nearest_tap {aim mean_ss px py delays {current ""}} {
     lassign $delays direct_ff feed_ff direct_ss feed_ss
+    lassign $::sram_clock_trim_delay trim_ff trim_ss
     set best ""
     set best_cost 1e18
     set best_error 1e18
@@ -110,12 +113,14 @@ proc nearest_tap {aim mean_ss px py delays gates {current ""}} {
             set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
             if {$distance > $reach} continue
             set feed [expr {$distance > 30}]
-            set load [expr {$feed ? 1 : $gates}]
-            if {$net ne $current && [dict exists $::tap_loads $net] && [dict get $::tap_loads $net] + $load > $::sram_clock_tap_loads} continue
-            set error [expr {abs($at + ($feed ? $feed_ff : $direct_ff) - $aim)}]
-            set error [expr {$error + [ss_penalty [expr {$mean_ss - $at_ss - ($feed ? $feed_ss : $direct_ss)}]]}]
-            set cost [expr {$error + 0.1 * $distance}]
-            if {$cost < $best_cost} { set best_cost $cost; set best_error $error; set best $tap }
+            if {$net ne $current && [dict exists $::tap_loads $net] && [dict get $::tap_loads $net] >= $::sram_clock_tap_loads} continue
+            foreach trim {0 1} {
+                set late_ff [expr {$at + ($feed ? $feed_ff : $direct_ff) + $trim * $trim_ff}]
+                set late_ss [expr {$at_ss + ($feed ? $feed_ss : $direct_ss) + $trim * $trim_ss}]
+                set error [expr {abs($late_ff - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
+                set cost [expr {$error + 0.1 * $distance + 2.0 * $trim}]
+                if {$cost < $best_cost} { set best_cost $cost; set best_error $error; set best [list {*}$tap $trim] }
+            }
         }
         if {$best ne "" && $best_error < 8} break
     }
@@ -131,8 +136,8 @@ proc hang {name tap} {
     global block buffer_master branches
     lassign [dict get $branches $name] gates old_tap feed px py index
     foreach gate $gates { [$gate findITerm CLK] disconnect }
-    if {$old_tap ne ""} { dict incr ::tap_loads [lindex $old_tap 3] [expr {$feed eq "" ? -[llength $gates] : -1}] }
-    foreach part [list $feed [$block findInst "sram_clock_relay_$index"]] {
+    if {$old_tap ne ""} { dict incr ::tap_loads [lindex $old_tap 3] -1 }
+    foreach part [list $feed [$block findInst "sram_clock_relay_$index"] [$block findInst "sram_clock_trim_$index"]] {
         if {$part eq "" || $part eq "NULL"} continue
         set part_net [[$part findITerm Y] getNet]
         odb::dbInst_destroy $part
@@ -141,7 +146,7 @@ proc hang {name tap} {
     set feed ""
     lassign $tap at x y net
     set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
-    dict incr ::tap_loads $net [expr {$distance > 30 ? 1 : [llength $gates]}]
+    dict incr ::tap_loads $net
     if {$distance > 30} {
         set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
         set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
@@ -163,6 +168,16 @@ proc hang {name tap} {
             set feed_net $relay_net
         }
         set net $feed_net
+    }
+    if {[lindex $tap 5]} {
+        set trim [odb::dbInst_create $block $buffer_master "sram_clock_trim_$index"]
+        set trim_net [odb::dbNet_create $block "sram_clock_trim_net_$index"]
+        $trim_net setSigType CLOCK
+        [$trim findITerm A] connect $net
+        [$trim findITerm Y] connect $trim_net
+        $trim setLocation $px $py
+        $trim setPlacementStatus PLACED
+        set net $trim_net
     }
     foreach gate $gates { [$gate findITerm CLK] connect $net }
     dict set branches $name [list $gates $tap $feed $px $py $index]
@@ -193,7 +208,7 @@ dict for {name pins} $sram_clocks {
     set py [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     dict set branches $name [list $gates {} {} $px $py $count]
     dict set branch_delay $name [list 30.0 55.0 56.0 102.0]
-    hang $name [nearest_tap $aim $mean_ss $px $py [dict get $branch_delay $name] [llength $gates]]
+    hang $name [nearest_tap $aim $mean_ss $px $py [dict get $branch_delay $name]]
     incr count
 }
 detailed_placement
@@ -207,7 +222,7 @@ proc tap_arrival {net corner} {
 }
 
 # The feeds load the tree a little, so the means, the aim and the taps are timed again each round.
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set mean_ff [mean_clock_arrival clk ff]
     set mean_ss [mean_clock_arrival clk ss]
@@ -223,13 +238,14 @@ for {set round 0} {$round < 5} {incr round} {
             dict set best_taps $name [list $miss $tap]
         }
         lassign [dict get $branch_delay $name] direct_ff feed_ff direct_ss feed_ss
-        set delay_ff [expr {$late - [tap_arrival [lindex $tap 3] ff]}]
-        set delay_ss [expr {$late_ss - [tap_arrival [lindex $tap 3] ss]}]
+        lassign $sram_clock_trim_delay trim_ff trim_ss
+        set delay_ff [expr {$late - [tap_arrival [lindex $tap 3] ff] - [lindex $tap 5] * $trim_ff}]
+        set delay_ss [expr {$late_ss - [tap_arrival [lindex $tap 3] ss] - [lindex $tap 5] * $trim_ss}]
         if {$feed eq ""} { set direct_ff $delay_ff; set direct_ss $delay_ss } else { set feed_ff $delay_ff; set feed_ss $delay_ss }
         dict set branch_delay $name [list $direct_ff $feed_ff $direct_ss $feed_ss]
         if {$miss < 4} continue
-        set better [nearest_tap $aim $mean_ss $px $py [dict get $branch_delay $name] [llength $gates] [lindex $tap 3]]
-        if {[lindex $better 3] eq [lindex $tap 3]} continue
+        set better [nearest_tap $aim $mean_ss $px $py [dict get $branch_delay $name] [lindex $tap 3]]
+        if {[lindex $better 3] eq [lindex $tap 3] && [lindex $better 5] == [lindex $tap 5]} continue
         hang $name $better
         incr moved
     }
@@ -248,8 +264,9 @@ dict for {name branch} $branches {
     lassign [dict get $best_taps $name] best_miss best_tap
     set best_net [lindex $best_tap 3]
     set miss [expr {abs([sram_late $name ff] - $aim) + [ss_penalty [expr {$mean_ss - [sram_late $name ss]}]]}]
-    if {$miss > $best_miss + 2 && $best_net ne [lindex $tap 3] && \
-        (![dict exists $tap_loads $best_net] || [dict get $tap_loads $best_net] + [llength $gates] <= $sram_clock_tap_loads)} {
+    set same [expr {$best_net eq [lindex $tap 3] && [lindex $best_tap 5] == [lindex $tap 5]}]
+    if {$miss > $best_miss + 2 && !$same && ($best_net eq [lindex $tap 3] || \
+        ![dict exists $tap_loads $best_net] || [dict get $tap_loads $best_net] < $sram_clock_tap_loads)} {
         hang $name $best_tap
         incr restored
     }
@@ -261,8 +278,9 @@ puts "cts: SRAM branches, $restored put back on the best tap seen"
 dict for {name branch} $branches {
     lassign $branch gates tap feed
     set late [sram_late $name ff]
-    puts [format "cts: %s from %s (%.1f ps)%s, clock pin at %.1f ps at FF, offset %.1f ps at FF and %.1f ps at SS" $name \
-        [[lindex $tap 3] getName] [lindex $tap 0] [expr {$feed eq "" ? "" : " through [$feed getName]"}] $late \
+    puts [format "cts: %s from %s (%.1f ps)%s%s, clock pin at %.1f ps at FF, offset %.1f ps at FF and %.1f ps at SS" $name \
+        [[lindex $tap 3] getName] [lindex $tap 0] [expr {$feed eq "" ? "" : " through [$feed getName]"}] \
+        [expr {[lindex $tap 5] ? " with a trim" : ""}] $late \
         [expr {$mean_ff - $late}] [expr {$mean_ss - [sram_late $name ss]}]]
 }
 estimate_parasitics -placement

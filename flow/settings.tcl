@@ -62,9 +62,13 @@ set sram_clock_offset_ff 50
 set sram_clock_lead_ss_min 50
 set sram_clock_lead_ss_max 105
 set sram_clock_tap_loads 4
+# A trim buffer's delay at FF and SS, the first guess until a trimmed branch is measured
+set sram_clock_trim_delay {13.0 24.0}
 # Clock ECO after routing: a tree net with a pin over this slew at TT is split. The project holds every clock-tree
 # pin to 60 ps at TT; 3 ps are kept for the edits' own effect on the nets around them.
 set clock_eco_slew_tt 57
+# An SRAM clock gate whose pin is over that slew takes this larger gate.
+set clock_eco_gate ICGx8DC_ASAP7_75t_R
 
 # Repair
 # Hold is repaired past zero by what the flow's own wires miss against sign-off's at FF: on estimated wires (the
