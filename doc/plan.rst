@@ -175,16 +175,28 @@ so the lane count stays at four and the planned size is corrected to this table.
 covers eight positions, exactly two windows of four, which keeps the encoder's grouping fixed.
 
 Wrappers hide every special cell: ``sram_2p_128x64`` (fakeregfile_128x64),
-``sram_sp_256x128`` (fakeram_256x128), ``sync_2ff`` and ``reset_sync``. Clock
-gates (ICGx1) are inferred by synthesis from register enables, and the scan step
-ties every gate's test enable to ``scan_en``. An earlier version instantiated
-them in the RTL behind a ``clock_gate`` wrapper, but the sign-off simulator
-evaluates a register behind a gated clock after the ungated registers of the
-same edge, so the SA table took the next frame's sequence number one edge late. The platform's models of both
-macros have wrong ports or OR their writes, so the project has its own in
-``tb/models``. A read of either macro returns the addressed word after the
-clock edge and holds it until the next read; a write in the same cycle as a
-read of the same address on the two-port macro is never issued by the design.
+``sram_sp_256x128`` (fakeram_256x128), ``clock_gate``, ``sync_2ff`` and
+``reset_sync``. Register clock gates (ICGx1) are inferred by synthesis from
+register enables, and the scan step ties every gate's test enable to
+``scan_en``. An earlier version instantiated them in the RTL behind a
+``clock_gate`` wrapper, but the sign-off simulator of that time evaluated a
+register behind a gated clock after the ungated registers of the same edge, so
+the SA table took the next frame's sequence number one edge late. The SRAM
+wrappers now instantiate ``clock_gate`` (one ICGx5) for each macro clock pin,
+described under "Clock and power". The sign-off simulator models the gate as a
+latch and an AND in the same step as the clock's edge, and the bench passes with
+the gates in the RTL and in both netlists, so the macros sample their inputs of
+the edge as before. The platform's models of both macros have wrong ports or OR
+their writes, so the project has its own in ``tb/models``. A read of either
+macro returns the addressed word after the clock edge and holds it until the
+next read; a write in the same cycle as a read of the same address on the
+two-port macro is never issued by the design. The model's own check of that
+counts idle cycles on ``rclk``, which the read gate stops, so it never arms.
+``sram_2p_128x64`` therefore repeats the check on the core clock in simulation
+(four idle cycles, then every cycle, off under ``+no_macro_collision_check``),
+and ``make row-collision`` shows it failing a copy of ``lz_window`` that reads
+the row it writes. Gate-level runs have no such check, since the netlist keeps
+no simulation code.
 
 Compressor
 ----------
@@ -563,20 +575,56 @@ Clock and power
 
 One ``clk`` tree starts at the south pin, with gated branches for the SA context,
 the key staging and idle units. The SRAM clock pins hang on their own branch at
-the planned offset. ``pclk`` has its own small tree.
+the planned offset, each behind a clock gate of its own. ``pclk`` has its own
+small tree.
 
-The SRAM branch is built after the tree. Each macro gets a BUFx12f beside its
-clock pins, fed from a tap of the tree: the output of a buffer that the search
-reaches from the ``clk`` pin through buffers alone, so no tap lies behind a
-clock gate. The tap is the one whose arrival at FF, plus the branch's own delay,
-puts the pins the offset ahead of the registers' mean. A tap more than 30 um away
-feeds the macro's buffer through a second BUFx12f beside the tap, because a long
-wire on a tree net delayed every register under it by about 20 ps. Near the
-two-port cluster's north row the tree has only late leaves, so taps up to 160
-um away are allowed, and a feed over 100 um gets a relay buffer halfway to keep
-its far end under 60 ps of slew at TT. A tap net takes at most four branches.
-Up to five rounds retime the tree, measure each branch and move it to a better
-tap, and each macro ends on the best tap seen.
+Each macro clock pin is driven by a ``clock_gate`` (ICGx5) in the SRAM wrapper,
+which passes the clock edge only in the cycles in which that port is read or
+written. The macros' views charge every clock edge whatever the enables, so an
+ungated macro costs as much idle as in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock pin
+     - Enable
+   * - ``u_gate`` in ``sram_sp_256x128``
+     - ``clk`` of fakeram_256x128
+     - ``en``, the macro's chip enable (read or write)
+   * - ``u_read_gate`` in ``sram_2p_128x64``
+     - ``rclk`` of fakeregfile_128x64
+     - ``rd_en``
+   * - ``u_write_gate`` in ``sram_2p_128x64``
+     - ``wclk`` of fakeregfile_128x64
+     - ``wr_en``
+
+Each enable is the same signal as the macro's own enable pin, logic of
+registers of the same ``clk`` edge, so it settles within the cycle before the
+edge that it gates. The gate's latch is open while ``clk`` is low and closes at
+the rising edge, so the enable must settle before the gate's own clock edge,
+which runs the branch's delay ahead of the macro pin. Sign-off times that as a
+gating check at SS and FF in both modes. In ``shift`` the scan step ties every
+gate's test enable to ``scan_en``, so each macro gate then passes every clock
+edge and the macros see the clock as before the gates were added, with their
+enables driven from the chains. A macro whose enable is low keeps its read data,
+as it did with the clock running.
+
+The SRAM branch is built after the tree. Each macro's gates stand beside the
+clock pins that they drive and hang on a tap of the tree: the output of a buffer
+that the search reaches from the ``clk`` pin through buffers alone, so no tap
+lies behind a register clock gate. A tap more than 30 um away feeds the gates
+through a BUFx12f beside the tap, because a long wire on a tree net delayed
+every register under it by about 20 ps, and a feed over 100 um gets a relay
+halfway to keep its far end under 60 ps of slew at TT. A tap net takes at most
+four branches. The gates add about 25 ps at FF to the branch, so the taps come
+about one tree level earlier than without them, and the choice is coarse: one
+level apart is 25 to 30 ps at FF. A branch that would run early may therefore
+take a trim buffer (BUFx12f) beside its gates, about 13 ps more at FF. The tap
+and the trim are chosen for the aim at FF, with the lead at SS kept inside its
+band, since the lead at SS runs about 1.9 times the lead at FF. Up to eight
+rounds retime the tree, measure each branch and move it to a better tap, and
+each macro ends on the best choice seen.
 
 The SDC sets no slew limit on clock paths. We hold every pin of both trees
 (buffers, gates and clock pins) to ASAP7's 60 ps at TT, and the own clock check
@@ -588,12 +636,15 @@ On ``route-10`` it left one net with eleven buffers up to 74 um from its driver
 away. A clock repair stage (``clock-eco``) therefore follows routing in the flow
 of both A0 and B0. It reads the clock check's TT slews on the routed design and
 splits every tree net with a pin over 57 ps, which leaves 3 ps of the limit for
-the edits' effect on neighbouring nets. A net with one load gets a relay buffer
-halfway. On the root's net this delays the whole clock alike, and elsewhere it
-delays only that subtree. A net with several loads gets a copy of its driver on
-the same input net, placed at the centroid of the cluster of loads farthest from
-the driver, which it then drives. Only buffers are split. A net driven by a
-clock gate or a port stops the stage. The new buffers are placed, routed and
+the edits' effect on neighbouring nets. A net with one load, or with loads in
+one place such as an SRAM's two gates, gets a relay buffer halfway. On the
+root's net this delays the whole clock alike, and elsewhere it delays only that
+subtree. A net with loads spread out gets a copy of its driver on the same input
+net, placed at the centroid of the cluster of loads farthest from the driver,
+which it then drives. Only buffers are split. An SRAM gate whose macro pin is
+over the limit becomes an ICGx8DC, whose 6 fF clock input is kept off the
+branches unless needed. A net driven by a register clock gate or a port stops
+the stage. The new buffers are placed, routed and
 extracted, timing is repaired as after routing, and fill is laid again.
 Sign-off, the own checks and the views all take this stage's database, and the
 clock check judges its slews and SRAM leads once more. On ``route-11`` the stage
@@ -601,11 +652,14 @@ added a relay on the root's net and one copy, which took three of the eleven
 buffers. The worst tree pin fell from 65.0 to 54.7 ps at TT, and the register
 skew at SS rose from 37 to 45 ps.
 
-The aim is 50 ps at FF. The branches land between 34 and 56 ps at FF, and
-between 63 and 105 ps at SS, where the registers' deeper tree slows more than
-the branch (``route-11``, the own clock check after the clock repair). A path into a macro whose lead is short of
-its 50 ps hold gets hold buffers, and the register-to-SRAM paths absorb the
-larger lead at SS. Sign-off times both at every corner.
+The aim is 50 ps at FF, and the own clock check holds every SRAM clock pin to
+20 to 80 ps at FF and to the budgets' 50 to 105 ps at SS, where the registers'
+deeper tree slows more than the branch. A path into a macro whose lead is short
+of its 50 ps hold gets hold buffers, and the register-to-SRAM paths absorb the
+larger lead at SS. Sign-off times both at every corner. Before the gates the
+branches landed between 34 and 56 ps at FF and 63 and 105 ps at SS on A0
+(``route-11``), and B0's reached 120.5 ps at SS (``b0-route-04``), which no
+check then judged.
 
 Signals route on M1 to M7. M8 and M9 carry only power, a mesh fed at bump sites
 on a regular array. Rails are on M1 and M2, straps on M5 and M6, via stacks
