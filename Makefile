@@ -14,7 +14,7 @@ include checks/checks.mk
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/config.mk flow/libraries.tcl flow/settings.tcl flow/setup.tcl flow/query.tcl flow/outline.tcl flow/steps.tcl $(PNR_STEPS) tools/tools.mk
 
-.PHONY: all synth floorplan place cts route clock-eco gds signoff a0-signoff ir-study ci-flow equiv early check-floorplan check-floorplan-bad picture picture-routed clean FORCE
+.PHONY: all synth floorplan place cts route clock-eco gds signoff a0-signoff ir-study ci-flow equiv early check-floorplan check-floorplan-bad picture picture-routed clock-levels clean FORCE
 all: place
 
 # Input lists
@@ -150,6 +150,18 @@ picture-routed: $(BUILD)/final.gds
 	env PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/final.png PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture_final.log 2>&1
 	convert $(BUILD)/final.png -resize 1000x -colors 24 doc/layout.png
+
+# Clock tree of the routed design level by level, on sign-off's parasitics and instance power. It reads a
+# finished sign-off run; for B0 give CLOCK_LEVELS_BUILD=build/$(TOP)_b0 CLOCK_LEVELS_SIGNOFF=build/signoff_$(TOP)_b0.
+CLOCK_LEVELS_BUILD ?= $(BUILD)
+CLOCK_LEVELS_SIGNOFF ?= build/signoff_$(TOP)
+clock-levels:
+	env CLOCK_LEVELS_DEF=$(CLOCK_LEVELS_BUILD)/final.def CLOCK_LEVELS_POWER=$(CLOCK_LEVELS_SIGNOFF)/power/instances.tsv \
+		$(foreach corner,SS TT FF,CLOCK_LEVELS_SPEF_$(corner)=$(CLOCK_LEVELS_SIGNOFF)/parasitics/$(corner).spef) \
+		CLOCK_LEVELS_OUT=$(CLOCK_LEVELS_BUILD)/clock_levels.txt CLOCK_LEVELS_CELLS=$(CLOCK_LEVELS_BUILD)/clock_levels_cells.tsv \
+		openroad -no_init -exit flow/clock_levels.tcl > $(CLOCK_LEVELS_BUILD)/clock_levels.log 2>&1 \
+		|| (tail -20 $(CLOCK_LEVELS_BUILD)/clock_levels.log; exit 1)
+	@cat $(CLOCK_LEVELS_BUILD)/clock_levels.txt
 
 clean:
 	rm -rf $(BUILD)
