@@ -433,7 +433,7 @@ if {$cells_file ne ""} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         set driver_pin [lindex [sta::net_driver_pins [$input net]] 0]
-        set driver [expr {$driver_pin eq "" || [$driver_pin instance] eq "NULL" ? "port" : [pin_name [$driver_pin instance]]}]
+        set driver [expr {$driver_pin eq "" || [$driver_pin is_top_level_port] ? "port" : [pin_name [$driver_pin instance]]}]
         set figures {- - - -}
         set arrival -
         if {$net ne ""} {

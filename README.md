@@ -140,6 +140,8 @@ revisions (GDS, abstract, routed netlist, SPEF, SDC and timing models) in
 `build/handoff/a0` and `build/handoff/b0`, each with a `manifest.txt` of sizes,
 checksums and the commit (`doc/integration.rst`). `make ir-study` repeats the
 bump-pitch study, and `make unit-cells-routed` counts the routed cells by unit.
+After `make signoff`, `make clock-levels` reports the routed `clk` tree level by
+level with sign-off's parasitics and power (`runs/tree-01.rst`).
 
 ## Tools
 
