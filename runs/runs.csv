@@ -37,3 +37,4 @@ power-01,ir,274.0x182.52,,,,,,,,sign-off's IR check on route-11 at bump arrays o
 function-06,function,,,,,,,,,bench: a KEY_ROW held in the core by a stopped ring and cut by presetn runs unanswered before the new load's row 0 (review V12); bench 16 of 16 and gatesim 24 of 24 on A0 and B0; make function at 9eed0d6: coverage 99.5% lines and 99.3% branches, mutants 28 of 30 and 20 of 20
 release-1.0,signoff,274.0x182.52,17.1,0.0,13.6,0,0,12554,50.2,release commit ff93a7f in a fresh clone with an empty HOME: make signoff passed A0 (29 checks) and B0 (30 with frozen; +16.8/+12.0 ps; 49.7%) with own checks and record 17 of 17 each in 98.5 min; final DEFs equal route-11 and b0-route-04; make handoff passed; signoff run --release PASS on both
 hold-01,route,274.0x182.52,21.7,0.0,11.3,,,,,flow from route-11's place.odb with the cut resistances and hold margins of 7 ps (estimated wires) and 5 ps (extracted): 4675 hold buffers against 7040 (278 against 416 um2); zones 53.3/51.9/54.3/51.3%; sign-off slack electrical and parasitics pass (signoff_hold01); the rest of sign-off and the own checks not run
+tree-01,route,274.0x182.52,12.6,0.0,13.6,,,,,clk tree level report (flow/clock_levels.tcl) on route-11 gives sign-off's 387.1 ps mean and 44.9 ps skew at SS and 11.89 mW; SRAM feeds and relays as BUFx6f: mean and skew at SS 389.3 to 382.7 ps and 33.4 to 29.4 ps at the cts stage; routed with the clock repair 368.5 ps and 40.4 ps by the own clock check (which passes) and sign-off's slack check passes at +12.6/+13.6 ps (signoff_a3); no BUFx12f in the buffer list and two branches a tap dropped; gate copies stopped
