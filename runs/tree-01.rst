@@ -183,8 +183,9 @@ two columns are read the same way.
 The mean falls by 18.6 ps at SS and the skew by 4.5 ps, and sign-off's slack check passes (36 of 36 items,
 ``signoff_a3``). Most of that mean comes from the clock repair, not from A. The root's net ends at 55.1 ps at TT
 this time (58.2 ps on ``route-11``'s routing), under the repair's 57 ps, so it got no relay, and the level report
-on sign-off's SPEF shows the first split at 95.0 ps at SS against 107.7 ps behind ``route-11``'s relay. That depends on how the root's net is
-routed, and 6.6 ps is the part to count on. The timer puts the tree at 11.80 mW against 11.89 mW.
+on sign-off's SPEF shows the first split at 95.0 ps at SS against 107.7 ps behind ``route-11``'s relay. That
+depends on how the root's net is routed, and 6.6 ps is the part to count on. The timer puts the tree at 11.80 mW
+against 11.89 mW.
 
 The worst tree pin is now the far end of a BUFx6f feed, 56.3 ps against the 57 ps at which the clock repair
 would split it. Setup is 4.5 ps lower. A's worst path runs in the AES ring (``u_unit2`` to
