@@ -127,7 +127,8 @@ check-floorplan-bad: $(BUILD)/place.odb
 	@if env CHECK_DEF=$(BUILD)/bad_place.def openroad -no_init -exit flow/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed a bad placement" >&2; exit 1; fi
 	@grep -q 'check macro_orientation *FAIL' $(BUILD)/check_floorplan_bad.log && grep -q 'check pin_sides *FAIL' $(BUILD)/check_floorplan_bad.log \
-		|| { echo "check-floorplan-bad: not failed for the turned macro and the moved pin" >&2; exit 1; }
+		&& grep -q 'check gate_test_enables *FAIL.* 1 with a test enable off scan_en' $(BUILD)/check_floorplan_bad.log \
+		|| { echo "check-floorplan-bad: not failed for the turned macro, the moved pin and the cut test enable" >&2; exit 1; }
 	@echo "check-floorplan-bad: fails as it must"
 
 equiv: $(BUILD)/place.odb

@@ -213,6 +213,19 @@ if {$chained != $scan_flops} { lappend problems "$chained of $scan_flops scan fl
 check scan_chains [expr {$chains == $scan_chains && ![llength $problems]}] \
     "$chains of $scan_chains chains whole, one clock each, $chained flops, $synchronizer_flops plain synchronizer flops [lrange $problems 0 3]"
 
+# Clock gates: every test enable on scan_en, the SRAM wrappers' gates as well as those that synthesis inferred
+set gates 0
+set sram_gates 0
+set loose {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gates
+    if {[string match *_gate.u_icg [$inst getName]]} { incr sram_gates }
+    if {[clock_root [$inst findITerm SE]] ne "scan_en"} { lappend loose [$inst getName] }
+}
+check gate_test_enables [expr {$gates > 0 && $sram_gates > 0 && ![llength $loose]}] \
+    "$gates clock gates, $sram_gates of them at SRAM clock pins, [llength $loose] with a test enable off scan_en [lrange $loose 0 2]"
+
 # Routing layers: signals to M7, only supplies above
 # A routed net counts once if any of its wires or vias reaches above M7.
 set high_pins 0

@@ -24,7 +24,7 @@ proc timing_line {label} {
     puts "timing: $label: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 
-set nets [tree_nets_over $::env(CLOCK_ECO_PINS) $clock_eco_slew_tt]
+set nets [tree_nets_over $::env(CLOCK_ECO_PINS) $clock_eco_slew_tt $clock_eco_gate_slew_tt]
 puts "clock_eco: [llength $nets] tree nets over $clock_eco_slew_tt ps at TT"
 if {[llength $nets]} {
     time_extracted

@@ -72,6 +72,14 @@ proc new_tree_buffer {master name x y input_net} {
 # up to 74 um away, or one buffer 116 um away. A single load, or loads in one place, get a relay halfway, which
 # delays the whole clock alike. Loads spread out keep the balance better with a copy of the driver, on the same input
 # net, for the far ones.
+# True for a net that an SRAM clock gate drives to its macro pin
+proc sram_gate_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 proc split_tree_net {net index} {
     set driver ""
     set loads {}
@@ -120,7 +128,8 @@ proc split_tree_net {net index} {
 # Tree nets with a pin over limit (ps) in a pin list of the clock check's session (checks/clocks/clocks.tcl:
 # 'tree CLOCK PIN SLEW KIND' lines), in the order first met. A line that can't be read, or a pin that the
 # database lacks, stops the stage.
-proc tree_nets_over {pins_file limit} {
+# An SRAM gate's own net (gate to macro pin) is judged at the check's limit itself, since no edit changes its load.
+proc tree_nets_over {pins_file limit gate_limit} {
     set source [open $pins_file]
     set nets {}
     set lines 0
@@ -137,6 +146,7 @@ proc tree_nets_over {pins_file limit} {
         if {$inst eq "NULL"} { error "clock_slew: $pin of $pins_file is not in the database" }
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
         if {$net eq "NULL"} { error "clock_slew: $pin of $pins_file is on no net" }
+        if {[string match sram_clock_* [$net getName]] && [sram_gate_net $net] && $slew <= $gate_limit} continue
         if {$net ni $nets} {
             lappend nets $net
             puts [format "clock_slew: %s over %.1f ps at %s (%.1f ps)" [$net getName] $limit $pin $slew]

@@ -132,8 +132,8 @@ set buffer_master [$db findMaster $sram_clock_buffer]
 
 # A tap more than 30 um away feeds the SRAM's gates through a buffer beside the tap, so that the tree net carries no
 # long wire. A long wire there slowed every register under that tap by 20 ps and skewed the tree.
-proc hang {name tap} {
-    global block buffer_master branches
+proc cut_branch {name} {
+    global block branches
     lassign [dict get $branches $name] gates old_tap feed px py index
     foreach gate $gates { [$gate findITerm CLK] disconnect }
     if {$old_tap ne ""} { dict incr ::tap_loads [lindex $old_tap 3] -1 }
@@ -143,6 +143,12 @@ proc hang {name tap} {
         odb::dbInst_destroy $part
         odb::dbNet_destroy $part_net
     }
+}
+
+proc hang {name tap} {
+    global block buffer_master branches
+    cut_branch $name
+    lassign [dict get $branches $name] gates old_tap feed px py index
     set feed ""
     lassign $tap at x y net
     set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
@@ -272,15 +278,83 @@ dict for {name branch} $branches {
     }
 }
 if {$restored} { detailed_placement }
-estimate_parasitics -placement
-set mean_ss [mean_clock_arrival clk ss]
 puts "cts: SRAM branches, $restored put back on the best tap seen"
+
+# A branch still off its aim may share the branch of a macro that is on its own aim: its gates hang on the net that
+# drives that macro's gates, or ahead of that macro's trim, directly within 30 um or through a feed buffer beside
+# that macro's gates within 100 um, so that one early tap serves both where the taps near the two-port cluster run
+# out. The feed's wire is costed at 0.15 ps a um at FF and 0.28 at SS. A branch that another shares stays where it is, and a shared one serves no other.
+estimate_parasitics -placement
+set mean_ff [mean_clock_arrival clk ff]
+set mean_ss [mean_clock_arrival clk ss]
+set aim [expr {$mean_ff - $sram_clock_offset_ff}]
+set providers {}
+set sharing {}
+dict for {name branch} $branches {
+    if {$name in $providers} continue
+    lassign $branch gates tap feed px py index
+    set late_ff [sram_late $name ff]
+    set late_ss [sram_late $name ss]
+    set miss [expr {abs($late_ff - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
+    if {$miss < 8} continue
+    set gate_pin [get_pins "[[lindex $gates 0] getName]/CLK"]
+    set gate_ff [expr {$late_ff - [arrival $gate_pin ff]}]
+    set gate_ss [expr {$late_ss - [arrival $gate_pin ss]}]
+    set best ""
+    set best_miss [expr {$miss - 4}]
+    dict for {other other_branch} $branches {
+        if {$other eq $name || [dict exists $sharing $other]} continue
+        lassign $other_branch other_gates other_tap - ox oy other_index
+        set distance [microns [expr {abs($ox - $px) + abs($oy - $py)}]]
+        if {$distance > 100} continue
+        set fed [expr {$distance > 30}]
+        set wire_ff [expr {$fed * ([lindex $sram_clock_trim_delay 0] + 0.15 * $distance)}]
+        set wire_ss [expr {$fed * ([lindex $sram_clock_trim_delay 1] + 0.28 * $distance)}]
+        set other_miss [expr {abs([sram_late $other ff] - $aim) + [ss_penalty [expr {$mean_ss - [sram_late $other ss]}]]}]
+        if {$other_miss >= 8} continue
+        set points [list [[lindex $other_gates 0] findITerm CLK]]
+        set trim [$block findInst "sram_clock_trim_$other_index"]
+        if {$trim ne "NULL"} { lappend points [$trim findITerm A] }
+        foreach point $points {
+            set point_pin [get_pins "[[$point getInst] getName]/[[$point getMTerm] getName]"]
+            set at_ff [expr {[arrival $point_pin ff] + $gate_ff + $wire_ff}]
+            set at_ss [expr {[arrival $point_pin ss] + $gate_ss + $wire_ss}]
+            set point_miss [expr {abs($at_ff - $aim) + [ss_penalty [expr {$mean_ss - $at_ss}]] + 2.0 * $fed}]
+            if {$point_miss < $best_miss} { set best_miss $point_miss; set best [list $other [$point getNet] $fed $ox $oy] }
+        }
+    }
+    if {$best eq ""} continue
+    lassign $best best net fed ox oy
+    cut_branch $name
+    set feed ""
+    if {$fed} {
+        set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
+        set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
+        $feed_net setSigType CLOCK
+        [$feed findITerm A] connect $net
+        [$feed findITerm Y] connect $feed_net
+        $feed setLocation $ox $oy
+        $feed setPlacementStatus PLACED
+        set net $feed_net
+    }
+    foreach gate $gates { [$gate findITerm CLK] connect $net }
+    dict set branches $name [list $gates [lindex [dict get $branches $best] 1] $feed $px $py $index]
+    dict set sharing $name $best
+    lappend providers $best
+}
+if {[dict size $sharing]} { detailed_placement }
+puts "cts: SRAM branches, [dict size $sharing] sharing another's"
+
+estimate_parasitics -placement
+set mean_ff [mean_clock_arrival clk ff]
+set mean_ss [mean_clock_arrival clk ss]
 dict for {name branch} $branches {
     lassign $branch gates tap feed
     set late [sram_late $name ff]
+    set how [expr {[dict exists $sharing $name] ? " by [dict get $sharing $name]'s branch" : \
+        ([lindex $tap 5] ? " with a trim" : "")}]
     puts [format "cts: %s from %s (%.1f ps)%s%s, clock pin at %.1f ps at FF, offset %.1f ps at FF and %.1f ps at SS" $name \
-        [[lindex $tap 3] getName] [lindex $tap 0] [expr {$feed eq "" ? "" : " through [$feed getName]"}] \
-        [expr {[lindex $tap 5] ? " with a trim" : ""}] $late \
+        [[lindex $tap 3] getName] [lindex $tap 0] [expr {$feed eq "" ? "" : " through [$feed getName]"}] $how $late \
         [expr {$mean_ff - $late}] [expr {$mean_ss - [sram_late $name ss]}]]
 }
 estimate_parasitics -placement

@@ -91,10 +91,12 @@ load_ff = 5
 # Power: bumps on the 32.4 um array that the chip must give the block, VDD and VSS alternating, fed at three
 # points on each M9 strap of its net under each 16 um pad (flow/bumps.py --pitch 32.4 --align on route-11's DEF).
 # The bump-pitch study is in runs/power-01.rst.
-# The SRAMs' Liberty views already give more than the floors of 3 and 2 mW (route-02: 3.09 mW for each
-# fakeram_256x128, 6.06 mW for each fakeregfile_128x64, whose two clock pins take 2.96 mW each), so no
-# power.macro_mw is added.
+# The drop takes at least 3 mW for each fakeram_256x128 and 2 mW for each fakeregfile_128x64. With their clocks
+# gated the macros' views give less, down to 0.39 and 1.02 mW for the quietest copies on the workload (power-02),
+# so each copy gets that shortfall on top, and every copy counts at least its floor.
 [power]
+macro_mw.fakeram_256x128 = 2.62
+macro_mw.fakeregfile_128x64 = 0.99
 sources.VDD = [
     ["M9", 28.760, 4.26], ["M9", 28.760, 10.26], ["M9", 28.760, 16.26], ["M9", 17.960, 4.26],
     ["M9", 17.960, 10.26], ["M9", 17.960, 16.26], ["M9", 28.760, 69.06], ["M9", 28.760, 75.06],

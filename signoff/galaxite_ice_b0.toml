@@ -96,10 +96,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # Power: the bump sites of A0's configuration, the 32.4 um array, since B0 keeps A0's grid and M9 straps
-# The SRAMs' Liberty views already give more than the floors of 3 and 2 mW (route-02: 3.09 mW for each
-# fakeram_256x128, 6.06 mW for each fakeregfile_128x64, whose two clock pins take 2.96 mW each), so no
-# power.macro_mw is added.
+# The drop takes at least 3 mW for each fakeram_256x128 and 2 mW for each fakeregfile_128x64. With their clocks
+# gated the macros' views give less, down to 0.39 and 1.02 mW for the quietest copies on the workload (power-02),
+# so each copy gets that shortfall on top, and every copy counts at least its floor.
 [power]
+macro_mw.fakeram_256x128 = 2.62
+macro_mw.fakeregfile_128x64 = 0.99
 sources.VDD = [
     ["M9", 28.760, 4.26], ["M9", 28.760, 10.26], ["M9", 28.760, 16.26], ["M9", 17.960, 4.26],
     ["M9", 17.960, 10.26], ["M9", 17.960, 16.26], ["M9", 28.760, 69.06], ["M9", 28.760, 75.06],

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes a copy of a placed DEF with one key macro turned to face west and ingress_valid moved to the north
-edge. The floorplan check must fail on it."""
+"""Writes a copy of a placed DEF with one key macro turned to face west, ingress_valid moved to the north edge and
+one SRAM clock gate's test enable cut from scan_en. The floorplan check must fail on it."""
 import re
 import sys
 
@@ -14,4 +14,7 @@ if not turned or not pin:
 die = re.search(r"DIEAREA .*?\( (\d+) (\d+) \) ;", text)
 top = max(int(value) for value in re.findall(r"\( \d+ (\d+) \)", die.group(0)))
 text = text[:pin.start(1)] + f"{int(pin.group(1)) + 100000} {top - 96}" + text[pin.end(2):]
+text, cut = re.subn(r" \( u_ring\.u_keys\.g_macro\\\[0\\\]\.u_sram\.u_gate\.u_icg SE \)", "", text, count=1)
+if not cut:
+    sys.exit("bad_placement: the key macro's clock gate has no test enable to cut")
 open(target, "w").write(text)
