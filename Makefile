@@ -191,3 +191,6 @@ include eco/b0/b0.mk
 
 # Views for the chip's top level
 include flow/views.mk
+
+# SRAM duty and the block's own power at other loads
+include checks/activity/activity.mk
