@@ -33,9 +33,3 @@ equiv_run = tools/equiv.sh $(1) $(2) $(TOP) $(THREADS) $(EQUIV_WALL_S) "$(RTL_FI
 # Cells of each unit, from a synthesis that keeps the units apart
 unit_cells_run = env UNIT_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
 	$(SYNTH) tools/unit_cells.tcl > $(1)/unit_cells.log 2>&1 || (tail -20 $(1)/unit_cells.log; exit 1)
-
-# Activity studies: the bench in Verilator with sign-off's options (checks/activity)
-ACTIVITY_SIM := tools/activity_sim.sh
-ACTIVITY_THREADS ?= 4
-activity_sim_build = env SIM_SAIF=$(3) SIM_THREADS=$(ACTIVITY_THREADS) $(ACTIVITY_SIM) build $(1) galaxite_ice_tb $(2)
-activity_sim_run = $(ACTIVITY_SIM) run $(1) $(2) $(3)
