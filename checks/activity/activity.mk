@@ -1,6 +1,8 @@
 # SRAM duty on the RTL and the block's own power at TT on a routed build, for the workload run and its link and
 # idle variants (checks/activity/README.rst). Included by the Makefile after tools/tools.mk and checks/checks.mk.
 
+include tools/activity.mk
+
 ACTIVITY_BUILD ?= build/activity
 ACTIVITY_BENCH := $(ACTIVITY_BUILD)/bench.sv
 ACTIVITY_CELLS := $(ACTIVITY_BUILD)/cells.v
