@@ -50,36 +50,48 @@ set clock [get_clocks clk]
 set table [open $::env(POWER_ACTIVITY_PINS)]
 set moved 0
 set kept 0
+set inside 0
+set given {}
 while {[gets $table line] >= 0} {
     if {[string match "#*" $line]} {
         continue
     }
     lassign $line instance port activity duty density
-    set pin [get_pins -quiet $instance/$port]
-    if {[llength $pin] != 1} {
-        puts "own_power: pin $instance/$port not found"
+    if {[llength [get_cells -quiet $instance]] != 1} {
+        puts "own_power: cell $instance not found"
         exit 1
     }
+    # The cell models' own wires come with their ports, and no pin answers to them.
+    set pin [get_pins -quiet $instance/$port]
+    if {[llength $pin] != 1} {
+        incr inside
+        continue
+    }
     set_power_activity -pins $pin -activity $activity -duty $duty -clock $clock
+    lappend given $pin $density
+}
+close $table
+
+# Read back once all are set, since each reading after a change propagates the activity anew
+foreach {pin density} $given {
     lassign [get_property $pin activity] density_set duty_set origin
     if {$origin ne "user"} {
         incr kept
         continue
     }
     if {abs($density_set - $density) > 1e-3 * $density + 1.0} {
-        puts "own_power: $instance/$port was given $density transitions/s and holds $density_set"
+        puts "own_power: [get_full_name $pin] was given $density transitions/s and holds $density_set"
         exit 1
     }
     incr moved
 }
-close $table
-puts "own_power: $moved pins set from the table, $kept kept by the clock or a constant"
+puts "own_power: $moved pins set from the table, $kept kept by the clock or a constant, $inside model wires left out"
 
 set report [open $::env(POWER_REPORT) w]
 puts $report "def $::env(POWER_DEF)"
 puts $report "spef $::env(POWER_SPEF)"
 puts $report "activity $::env(POWER_ACTIVITY)"
-puts $report "pins from the table $moved, kept by the clock or a constant $kept"
+puts $report "pins from the table $moved, kept by the clock or a constant $kept, model wires left out $inside"
 close $report
 report_activity_annotation >> $::env(POWER_REPORT)
 report_power -digits 6 >> $::env(POWER_REPORT)

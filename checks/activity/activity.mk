@@ -90,7 +90,8 @@ $(POWER_OUT)/%.saif: $(POWER_OUT)/obj/bench checks/activity/saif_split.py
 	$(call activity_sim_run,$(POWER_OUT),$(POWER_OUT)/$*.log,$(call variant_plusargs,$*) \
 		+activity_file=$(POWER_OUT)/$*.raw.saif $(call power_from,$*))
 	@$(call bench_passed,$(POWER_OUT)/$*.log)
-	python3 checks/activity/saif_split.py $(POWER_OUT)/$*.raw.saif galaxite_ice_tb/dut 0.909 $@.new $(POWER_OUT)/$*.pins
+	python3 checks/activity/saif_split.py $(POWER_OUT)/$*.raw.saif galaxite_ice_tb/dut 0.909 \
+		$(if $(filter idle,$*),$(IDLE_FROM_NS),0) $@.new $(POWER_OUT)/$*.pins
 	rm $(POWER_OUT)/$*.raw.saif
 	mv $@.new $@
 

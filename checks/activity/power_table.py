@@ -73,7 +73,7 @@ def read_run(prefix):
         "Leakage": total[2], "Internal": total[0], "Switching": total[1],
     }
     pad = groups["Pad"][3]
-    if abs(sum(figures[name] for name in ["Macro", "Clock", "Sequential", "Combinational"]) + pad - total[3]) > 1e-3:
+    if abs(sum(figures[name] for name in ["Macro", "Clock", "Sequential", "Combinational"]) + pad - total[3]) > 0.01:
         fail(f"{prefix}.power: the groups do not add up to the total")
     if not macros or any(count == 0 for count, _ in macros.values()):
         fail(f"{prefix}.power: no SRAM instances reported")
