@@ -74,7 +74,15 @@ POWER_NETLIST ?= $(POWER_BUILD)/final.v
 POWER_DEF ?= $(POWER_BUILD)/final.def
 POWER_SPEF ?= $(POWER_SIGNOFF)/parasitics/TT.spef
 POWER_OUT ?= $(ACTIVITY_BUILD)/power_$(notdir $(POWER_BUILD))
-POWER_FILES = $(ACTIVITY_CELLS) $(POWER_NETLIST) $(ACTIVITY_MODELS) $(ACTIVITY_BENCH) checks/activity/activity_dump.sv
+# B0's bench and model come from its patched sources (designs/galaxite_ice_b0.json), since its model matches lazily.
+POWER_TB ?= tb/galaxite_ice_tb.sv
+POWER_MODEL ?= model/ice_model_pkg.sv
+POWER_BENCH := $(POWER_OUT)/bench.sv
+POWER_FILES = $(ACTIVITY_CELLS) $(POWER_NETLIST) $(POWER_MODEL) $(CHECK_MACRO_MODELS) $(POWER_BENCH) \
+	checks/activity/activity_dump.sv
+
+$(POWER_BENCH): $(POWER_TB) checks/activity/bench_variant.py
+	python3 checks/activity/bench_variant.py $(POWER_TB) $@
 $(eval $(call activity_inputs,$(POWER_OUT)/bench.inputs,$(POWER_FILES) tools/activity_sim.sh))
 
 $(POWER_OUT)/obj/bench: $(POWER_OUT)/bench.inputs
