@@ -36,3 +36,4 @@ function-05,function,,,,,,,,,bench: minimum frames held to 684 cycles for 24 (38
 power-01,ir,274.0x182.52,,,,,,,,sign-off's IR check on route-11 at bump arrays of 21.6 to 64.8 um and with the densest legal M8/M9 mesh; no grid holds 3% beyond 32.4 um; chosen array 32.4 um 1.64 um west: A0 2.77%/2.14%, B0 2.77%/2.34%
 function-06,function,,,,,,,,,bench: a KEY_ROW held in the core by a stopped ring and cut by presetn runs unanswered before the new load's row 0 (review V12); bench 16 of 16 and gatesim 24 of 24 on A0 and B0; make function at 9eed0d6: coverage 99.5% lines and 99.3% branches, mutants 28 of 30 and 20 of 20
 release-1.0,signoff,274.0x182.52,17.1,0.0,13.6,0,0,12554,50.2,release commit ff93a7f in a fresh clone with an empty HOME: make signoff passed A0 (29 checks) and B0 (30 with frozen; +16.8/+12.0 ps; 49.7%) with own checks and record 17 of 17 each in 98.5 min; final DEFs equal route-11 and b0-route-04; make handoff passed; signoff run --release PASS on both
+activity-01,power,274.0x182.52,,,,,,,,"SRAM duty on the RTL (link share 55%, 3,238 MB/s); own power at TT on route-11: workload 128.8 mW (sign-off 127.5), link 127.6, idle 122.7; B0 idle 121.8, B0 link not run (wrong bench model)"
