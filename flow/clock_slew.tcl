@@ -90,15 +90,6 @@ proc split_tree_net {net index} {
     set inst [$driver getInst]
     set master [$inst getMaster]
 
-    # An SRAM clock pin is driven by its own gate beside it, so the gate's drive alone sets the slew there.
-    if {[string match ICG* [$master getName]] && [llength $loads] == 1} {
-        set stronger [$::db findMaster $::clock_eco_gate]
-        if {$stronger eq "NULL" || [$master getName] eq $::clock_eco_gate} {
-            error "clock_slew: [$net getName] is driven by [$master getName], which can't be resized"
-        }
-        $inst swapMaster $stronger
-        return "[$inst getName] resized from [$master getName] to $::clock_eco_gate"
-    }
     if {![string match BUF* [$master getName]]} { error "clock_slew: [$net getName] is driven by [$master getName]" }
     lassign [iterm_xy $driver] dx dy
     set cluster [expr {[llength $loads] == 1 ? $loads : [far_cluster $driver $loads]}]

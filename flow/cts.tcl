@@ -107,7 +107,7 @@ proc nearest_tap {aim mean_ss px py delays {current ""}} {
     set best ""
     set best_cost 1e18
     set best_error 1e18
-    foreach reach {30.0 60.0 120.0 160.0} {
+    foreach reach {30.0 60.0 120.0 160.0 240.0} {
         foreach tap $::timed_taps {
             lassign $tap at x y net at_ss
             set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
@@ -137,7 +137,8 @@ proc cut_branch {name} {
     lassign [dict get $branches $name] gates old_tap feed px py index
     foreach gate $gates { [$gate findITerm CLK] disconnect }
     if {$old_tap ne ""} { dict incr ::tap_loads [lindex $old_tap 3] -1 }
-    foreach part [list $feed [$block findInst "sram_clock_relay_$index"] [$block findInst "sram_clock_trim_$index"]] {
+    foreach part [list $feed [$block findInst "sram_clock_relay_$index"] [$block findInst "sram_clock_relay_${index}_2"] \
+        [$block findInst "sram_clock_trim_$index"]] {
         if {$part eq "" || $part eq "NULL"} continue
         set part_net [[$part findITerm Y] getNet]
         odb::dbInst_destroy $part
@@ -162,14 +163,17 @@ proc hang {name tap} {
         $feed setLocation $x $y
         $feed setPlacementStatus PLACED
 
-        # A feed over 100 um gets a relay halfway, since the wire alone left 65 to 80 ps of slew at TT at its end.
-        if {$distance > 100} {
-            set relay [odb::dbInst_create $block $buffer_master "sram_clock_relay_$index"]
-            set relay_net [odb::dbNet_create $block "sram_clock_relay_net_$index"]
+        # A feed over 100 um gets relays at even steps, one over 100 um and two over 200 um, since the wire alone
+        # left 65 to 80 ps of slew at TT at its end.
+        set steps [expr {$distance > 200 ? 3 : ($distance > 100 ? 2 : 1)}]
+        for {set step 1} {$step < $steps} {incr step} {
+            set suffix [expr {$step == 1 ? "" : "_$step"}]
+            set relay [odb::dbInst_create $block $buffer_master "sram_clock_relay_$index$suffix"]
+            set relay_net [odb::dbNet_create $block "sram_clock_relay_net_$index$suffix"]
             $relay_net setSigType CLOCK
             [$relay findITerm A] connect $feed_net
             [$relay findITerm Y] connect $relay_net
-            $relay setLocation [expr {($x + $px) / 2}] [expr {($y + $py) / 2}]
+            $relay setLocation [expr {$x + ($px - $x) * $step / $steps}] [expr {$y + ($py - $y) * $step / $steps}]
             $relay setPlacementStatus PLACED
             set feed_net $relay_net
         }
@@ -280,69 +284,89 @@ dict for {name branch} $branches {
 if {$restored} { detailed_placement }
 puts "cts: SRAM branches, $restored put back on the best tap seen"
 
-# A branch still off its aim may share the branch of a macro that is on its own aim: its gates hang on the net that
-# drives that macro's gates, or ahead of that macro's trim, directly within 30 um or through a feed buffer beside
+# A branch still off its aim may share the branch of a macro inside both bands: its gates hang on the net that
+# drives that macro's gates, or ahead of that macro's trim, directly within 60 um or through a feed buffer beside
 # that macro's gates within 100 um, so that one early tap serves both where the taps near the two-port cluster run
-# out. The feed's wire is costed at 0.15 ps a um at FF and 0.28 at SS. A branch that another shares stays where it is, and a shared one serves no other.
-estimate_parasitics -placement
-set mean_ff [mean_clock_arrival clk ff]
-set mean_ss [mean_clock_arrival clk ss]
-set aim [expr {$mean_ff - $sram_clock_offset_ff}]
+# out. These nets carry no register, so a longer wire on them delays only the two branches. Wire is costed at 0.15 ps
+# a um at FF and 0.28 at SS. A branch that another shares stays where it
+# is, and a shared one serves no other.
 set providers {}
 set sharing {}
-dict for {name branch} $branches {
-    if {$name in $providers} continue
-    lassign $branch gates tap feed px py index
-    set late_ff [sram_late $name ff]
-    set late_ss [sram_late $name ss]
-    set miss [expr {abs($late_ff - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
-    if {$miss < 8} continue
-    set gate_pin [get_pins "[[lindex $gates 0] getName]/CLK"]
-    set gate_ff [expr {$late_ff - [arrival $gate_pin ff]}]
-    set gate_ss [expr {$late_ss - [arrival $gate_pin ss]}]
-    set best ""
-    set best_miss [expr {$miss - 4}]
-    dict for {other other_branch} $branches {
-        if {$other eq $name || [dict exists $sharing $other]} continue
-        lassign $other_branch other_gates other_tap - ox oy other_index
-        set distance [microns [expr {abs($ox - $px) + abs($oy - $py)}]]
-        if {$distance > 100} continue
-        set fed [expr {$distance > 30}]
-        set wire_ff [expr {$fed * ([lindex $sram_clock_trim_delay 0] + 0.15 * $distance)}]
-        set wire_ss [expr {$fed * ([lindex $sram_clock_trim_delay 1] + 0.28 * $distance)}]
-        set other_miss [expr {abs([sram_late $other ff] - $aim) + [ss_penalty [expr {$mean_ss - [sram_late $other ss]}]]}]
-        if {$other_miss >= 8} continue
-        set points [list [[lindex $other_gates 0] findITerm CLK]]
-        set trim [$block findInst "sram_clock_trim_$other_index"]
-        if {$trim ne "NULL"} { lappend points [$trim findITerm A] }
-        foreach point $points {
-            set point_pin [get_pins "[[$point getInst] getName]/[[$point getMTerm] getName]"]
-            set at_ff [expr {[arrival $point_pin ff] + $gate_ff + $wire_ff}]
-            set at_ss [expr {[arrival $point_pin ss] + $gate_ss + $wire_ss}]
-            set point_miss [expr {abs($at_ff - $aim) + [ss_penalty [expr {$mean_ss - $at_ss}]] + 2.0 * $fed}]
-            if {$point_miss < $best_miss} { set best_miss $point_miss; set best [list $other [$point getNet] $fed $ox $oy] }
+set predicted {}
+set corrections {}
+for {set pass 0} {$pass < 2} {incr pass} {
+    estimate_parasitics -placement
+    set mean_ff [mean_clock_arrival clk ff]
+    set mean_ss [mean_clock_arrival clk ss]
+    set aim [expr {$mean_ff - $sram_clock_offset_ff}]
+
+    # The second pass corrects each sharer's estimate through the same macro's branch by what the first one missed.
+    dict for {name guess} $predicted {
+        dict set corrections $name [list [dict get $sharing $name] [expr {[sram_late $name ff] - [lindex $guess 0]}] \
+            [expr {[sram_late $name ss] - [lindex $guess 1]}]]
+    }
+    set moved 0
+    dict for {name branch} $branches {
+        if {$name in $providers} continue
+        lassign $branch gates tap feed px py index
+        set late_ff [sram_late $name ff]
+        set late_ss [sram_late $name ss]
+        set miss [expr {abs($late_ff - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
+        if {$miss < 8} continue
+        set gate_pin [get_pins "[[lindex $gates 0] getName]/CLK"]
+        set gate_ff [expr {$late_ff - [arrival $gate_pin ff]}]
+        set gate_ss [expr {$late_ss - [arrival $gate_pin ss]}]
+        lassign [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : {"" 0.0 0.0}}] corrected error_ff error_ss
+        set best ""
+        set best_miss [expr {$miss - 4}]
+        dict for {other other_branch} $branches {
+            if {$other eq $name || [dict exists $sharing $other]} continue
+            lassign $other_branch other_gates other_tap - ox oy other_index
+            set distance [microns [expr {abs($ox - $px) + abs($oy - $py)}]]
+            if {$distance > 100} continue
+            set fed [expr {$distance > 60}]
+            set known [expr {$other eq $corrected}]
+            set wire_ff [expr {$fed * [lindex $sram_clock_trim_delay 0] + 0.15 * $distance + $known * $error_ff}]
+            set wire_ss [expr {$fed * [lindex $sram_clock_trim_delay 1] + 0.28 * $distance + $known * $error_ss}]
+            set other_ff [sram_late $other ff]
+            if {abs($other_ff - $aim) > 25 || [ss_penalty [expr {$mean_ss - [sram_late $other ss]}]] > 0} continue
+            set points [list [[lindex $other_gates 0] findITerm CLK]]
+            set trim [$block findInst "sram_clock_trim_$other_index"]
+            if {$trim ne "NULL"} { lappend points [$trim findITerm A] }
+            foreach point $points {
+                set point_pin [get_pins "[[$point getInst] getName]/[[$point getMTerm] getName]"]
+                set at_ff [expr {[arrival $point_pin ff] + $gate_ff + $wire_ff}]
+                set at_ss [expr {[arrival $point_pin ss] + $gate_ss + $wire_ss}]
+                set point_miss [expr {abs($at_ff - $aim) + [ss_penalty [expr {$mean_ss - $at_ss}]] + 2.0 * $fed}]
+                if {$point_miss < $best_miss} {
+                    set best_miss $point_miss
+                    set best [list $other [$point getNet] $fed $ox $oy [expr {$at_ff - $known * $error_ff}] [expr {$at_ss - $known * $error_ss}]]
+                }
+            }
         }
+        if {$best eq ""} continue
+        lassign $best best net fed ox oy guess_ff guess_ss
+        cut_branch $name
+        set feed ""
+        if {$fed} {
+            set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
+            set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
+            $feed_net setSigType CLOCK
+            [$feed findITerm A] connect $net
+            [$feed findITerm Y] connect $feed_net
+            $feed setLocation $ox $oy
+            $feed setPlacementStatus PLACED
+            set net $feed_net
+        }
+        foreach gate $gates { [$gate findITerm CLK] connect $net }
+        dict set branches $name [list $gates [lindex [dict get $branches $best] 1] $feed $px $py $index]
+        dict set sharing $name $best
+        dict set predicted $name [list $guess_ff $guess_ss]
+        lappend providers $best
+        incr moved
     }
-    if {$best eq ""} continue
-    lassign $best best net fed ox oy
-    cut_branch $name
-    set feed ""
-    if {$fed} {
-        set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
-        set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
-        $feed_net setSigType CLOCK
-        [$feed findITerm A] connect $net
-        [$feed findITerm Y] connect $feed_net
-        $feed setLocation $ox $oy
-        $feed setPlacementStatus PLACED
-        set net $feed_net
-    }
-    foreach gate $gates { [$gate findITerm CLK] connect $net }
-    dict set branches $name [list $gates [lindex [dict get $branches $best] 1] $feed $px $py $index]
-    dict set sharing $name $best
-    lappend providers $best
+    if {$moved} { detailed_placement }
 }
-if {[dict size $sharing]} { detailed_placement }
 puts "cts: SRAM branches, [dict size $sharing] sharing another's"
 
 estimate_parasitics -placement

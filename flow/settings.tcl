@@ -67,10 +67,9 @@ set sram_clock_trim_delay {13.0 24.0}
 # Clock ECO after routing: a tree net with a pin over this slew at TT is split. The project holds every clock-tree
 # pin to 60 ps at TT; 3 ps are kept for the edits' own effect on the nets around them.
 set clock_eco_slew_tt 57
-# An SRAM clock gate's own net is split at the limit itself, since no edit changes its load, and its gate then
-# takes this larger one.
+# An SRAM clock gate's own net is judged at the limit itself, since no edit changes its load. Over it, the stage
+# stops, as for any net that a gate drives.
 set clock_eco_gate_slew_tt 60
-set clock_eco_gate ICGx8DC_ASAP7_75t_R
 
 # Repair
 # Hold is repaired past zero by what the flow's own wires miss against sign-off's at FF: on estimated wires (the

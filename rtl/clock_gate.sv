@@ -6,7 +6,7 @@ module clock_gate (
 );
 
   // Synthesis ties the test enable low, and the scan step moves it to scan_en.
-  ICGx5_ASAP7_75t_R u_icg (
+  ICGx8DC_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (1'b0),
