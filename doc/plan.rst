@@ -182,7 +182,7 @@ register enables, and the scan step ties every gate's test enable to
 ``clock_gate`` wrapper, but the sign-off simulator of that time evaluated a
 register behind a gated clock after the ungated registers of the same edge, so
 the SA table took the next frame's sequence number one edge late. The SRAM
-wrappers now instantiate ``clock_gate`` (one ICGx5) for each macro clock pin,
+wrappers now instantiate ``clock_gate`` (one ICGx8DC) for each macro clock pin,
 described under "Clock and power". The sign-off simulator models the gate as a
 latch and an AND in the same step as the clock's edge, and the bench passes with
 the gates in the RTL and in both netlists, so the macros sample their inputs of
@@ -191,12 +191,15 @@ their writes, so the project has its own in ``tb/models``. A read of either
 macro returns the addressed word after the clock edge and holds it until the
 next read; a write in the same cycle as a read of the same address on the
 two-port macro is never issued by the design. The model's own check of that
-counts idle cycles on ``rclk``, which the read gate stops, so it never arms.
-``sram_2p_128x64`` therefore repeats the check on the core clock in simulation
-(four idle cycles, then every cycle, off under ``+no_macro_collision_check``),
-and ``make row-collision`` shows it failing a copy of ``lz_window`` that reads
-the row it writes. Gate-level runs have no such check, since the netlist keeps
-no simulation code.
+counts idle cycles on ``rclk``, which the read gate stops, so it never arms; the
+model is part of the locked testbench, and the check should count on ``wclk``
+or go at the next change of the bench. ``sram_2p_128x64`` therefore repeats the
+check on the core clock in simulation. It arms after four consecutive ``clk``
+cycles in which neither port is enabled, then checks every cycle, and
+``+no_macro_collision_check``, which only the own scan shift check passes, turns
+it off. ``make row-collision`` shows it failing a copy of ``lz_window`` that
+reads the row it writes. Gate-level runs have no such check, since the netlist
+keeps no simulation code.
 
 Compressor
 ----------
@@ -450,6 +453,8 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps setup and
      - 882 - 240 + the lead at SS (at least 50 ps): about 690 ps of logic
    * - Register to SRAM input
      - 882 - 50 (SRAM setup) - the lead at SS (at most 105 ps): about 730 ps
+   * - Register to SRAM clock gate enable
+     - 882 - 110 (the gate's setup at SS) - the lead at SS (at most 105 ps) - the gate's own delay at SS (about 40 ps): about 630 ps
    * - Ingress ports
      - 455 ps outside, 909 - 455 - 27 = 427 ps inside
    * - Egress ports
@@ -459,7 +464,9 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps setup and
 
 The SRAMs' 50 ps input hold is met by clocking the macros a planned offset ahead
 of the registers' mean arrival. The offset is derived from hold at FF, where
-buffers are about 45% faster than at SS, and is checked at every corner.
+buffers are about 45% faster than at SS, and is checked at every corner. The
+SRAM rows take their share of the 5% OCV from the part of the clock path that
+the macro and the registers do not share, which sign-off applies path by path.
 ``lz_advance`` keeps 10% of the period as slack at A0 for B0's extra select.
 
 The layout flow repairs hold past zero by what its own wires miss against
@@ -578,7 +585,7 @@ the key staging and idle units. The SRAM clock pins hang on their own branch at
 the planned offset, each behind a clock gate of its own. ``pclk`` has its own
 small tree.
 
-Each macro clock pin is driven by a ``clock_gate`` (ICGx5) in the SRAM wrapper,
+Each macro clock pin is driven by a ``clock_gate`` (ICGx8DC) in the SRAM wrapper,
 which passes the clock edge only in the cycles in which that port is read or
 written. The macros' views charge every clock edge whatever the enables, so an
 ungated macro costs as much idle as in use.
@@ -603,8 +610,13 @@ Each enable is the same signal as the macro's own enable pin, logic of
 registers of the same ``clk`` edge, so it settles within the cycle before the
 edge that it gates. The gate's latch is open while ``clk`` is low and closes at
 the rising edge, so the enable must settle before the gate's own clock edge,
-which runs the branch's delay ahead of the macro pin. Sign-off times that as a
-gating check at SS and FF in both modes. In ``shift`` the scan step ties every
+which runs the gate's own delay ahead of the macro pin, and the gate's setup at
+SS is about 110 ps. The budget table gives that path its own row. Sign-off times
+it as a gating check at SS and FF in both modes. The gate is an ICGx8DC, which
+drives the macro's 25 fF pin in about 29 ps at TT. An ICGx5 was tried first: its
+pin reached 57.7 ps of slew at TT on A0 and its slower edge left two-port macros
+of B0 as little as 1.5 ps ahead at FF. The ICGx8DC's clock input takes 6 fF, so
+two of them stand at the end of each feed and count as one branch on a tap. In ``shift`` the scan step ties every
 gate's test enable to ``scan_en``, so each macro gate then passes every clock
 edge and the macros see the clock as before the gates were added, with their
 enables driven from the chains. A macro whose enable is low keeps its read data,
@@ -622,9 +634,18 @@ about one tree level earlier than without them, and the choice is coarse: one
 level apart is 25 to 30 ps at FF. A branch that would run early may therefore
 take a trim buffer (BUFx12f) beside its gates, about 13 ps more at FF. The tap
 and the trim are chosen for the aim at FF, with the lead at SS kept inside its
-band, since the lead at SS runs about 1.9 times the lead at FF. Up to eight
-rounds retime the tree, measure each branch and move it to a better tap, and
-each macro ends on the best choice seen.
+band, since the lead at SS runs about 1.9 times the lead at FF. Taps lie at most
+160 um away, and a feed over 100 um has a relay halfway, so no wire runs more
+than 100 um. The taps are found once, before any branch is hung, so no feed,
+relay or trim is a tap. Up to eight rounds retime the tree, measure each branch
+and move it to a better tap, and each macro ends on the best choice seen. A
+branch still off its aim may then share the branch of a macro inside both bands,
+its gates hanging on the net that drives that macro's gates, or ahead of that
+macro's trim, directly within 30 um or through a feed buffer within 100 um. A
+second pass corrects each sharer by what the first one missed. A shared branch
+stays where it is, and a sharer serves no other. The tree stage does not stop
+on a branch outside a band. The own clock check judges every pin on the routed
+database, and ``make signoff`` fails there.
 
 The SDC sets no slew limit on clock paths. We hold every pin of both trees
 (buffers, gates and clock pins) to ASAP7's 60 ps at TT, and the own clock check
@@ -641,10 +662,9 @@ one place such as an SRAM's two gates, gets a relay buffer halfway. On the
 root's net this delays the whole clock alike, and elsewhere it delays only that
 subtree. A net with loads spread out gets a copy of its driver on the same input
 net, placed at the centroid of the cluster of loads farthest from the driver,
-which it then drives. Only buffers are split. An SRAM gate whose macro pin is
-over the limit becomes an ICGx8DC, whose 6 fF clock input is kept off the
-branches unless needed. A net driven by a register clock gate or a port stops
-the stage. The new buffers are placed, routed and
+which it then drives. Only buffers are split. An SRAM gate's own net, from the
+gate to its macro pin, is judged at the 60 ps limit itself, since no edit
+changes its load. A net driven by a clock gate or a port stops the stage. The new buffers are placed, routed and
 extracted, timing is repaired as after routing, and fill is laid again.
 Sign-off, the own checks and the views all take this stage's database, and the
 clock check judges its slews and SRAM leads once more. On ``route-11`` the stage
@@ -654,7 +674,10 @@ skew at SS rose from 37 to 45 ps.
 
 The aim is 50 ps at FF, and the own clock check holds every SRAM clock pin to
 20 to 80 ps at FF and to the budgets' 50 to 105 ps at SS, where the registers'
-deeper tree slows more than the branch. A path into a macro whose lead is short
+deeper tree slows more than the branch. With the lead at SS about 1.9 times that
+at FF, the SS band admits about 26 to 55 ps at FF, so the SS band decides. The FF
+band stays as the tree's own skew bound round the aim, and a lead under 26 ps at
+FF would cost hold buffers on most of a macro's inputs. A path into a macro whose lead is short
 of its 50 ps hold gets hold buffers, and the register-to-SRAM paths absorb the
 larger lead at SS. Sign-off times both at every corner. Before the gates the
 branches landed between 34 and 56 ps at FF and 63 and 105 ps at SS on A0
