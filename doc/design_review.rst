@@ -395,3 +395,78 @@ bound, and the outcome of a ``KEY_ROW`` met by either reset.
      - Minor
      - Text: "does nothing" holds for an access that starts during the core reset; an error on a cut access may come with a change
      - ``core_reset`` (``rst_n`` in 29 places of a ``KEY_ROW`` crossing, ``function-04``)
+
+Seventh review
+--------------
+
+The plan was reviewed a seventh time for release 1.1, by a reviewer who had
+only the requirements and the changed specification: the SRAM clock gates, the
+gated SRAM clock branch with its taps, trims and shared branches, the clock
+repair's rules for the gates' nets, and the hold margins measured against
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With its clock gated a raw payload macro is enabled in at most a quarter of the cycles, about 0.8 mW against the statement's 3 mW, so the drop would be judged on less macro power than the statement takes, and the 32.4 um array rested on ungated figures
+     - Major
+     - Sign-off's configuration adds to every copy of each macro the shortfall of its quietest copy on the workload, so each counts at least 3 or 2 mW; the drop and the array were measured again on the gated builds, and the ungated figures are marked as such
+     - Sign-off's IR check on release 1.1 at 32.4 and 43.2 um (``power-02``)
+   * - W2
+     - A gate's enable tied to 1, or the macro's own enable pin tied to 1 behind its gate, changes no output, so such mutants can't be caught
+     - Major
+     - Text: sign-off replaces a mutant that a proof shows changes no output (a power-saving enable) and sets aside one that only changes a RAM's pins while idle; the mutant draw on the gated RTL is recorded with its verdicts. No bench assertion counts macro clock edges, since the bench is locked
+     - ``mutants`` on the release-1.1 RTL (``power-02``)
+   * - W3
+     - A relay that the clock repair adds on a feed can move an SRAM lead out of its band after routing, and the stage neither retunes nor stops; the gate's limit (57 or 60 ps) and "loads in one place" were undefined
+     - Major
+     - Text: the gate's own net is judged at 60 ps and the stage stops on a gate-driven net over it; loads in one place are those that the clustering can't split; the stage does not retune, and the own clock check on the routed database fails ``make signoff`` on any lead outside its bands
+     - Own clock check on both routed release-1.1 builds; its bad input ``b0-route-04`` fails the SS band (``power-02``)
+   * - W4
+     - The budget table had no row for the path into a gate's enable, which is shorter than the data pins' by the gate's setup and delay; the text said the gate ran "the branch's delay" ahead of the pin
+     - Minor
+     - Table row "Register to SRAM clock gate enable" (about 630 ps); wording fixed to the gate's own delay; the SRAM rows' OCV share is stated
+     - Sign-off's gating checks at SS and FF in both modes (``release-1.1``)
+   * - W5
+     - At the stated SS/FF ratio of 1.9 the SS band admits only about 26 to 55 ps at FF, so the FF band of 20 to 80 ps never decides
+     - Minor
+     - Text: the SS band decides; the FF band stays as the tree's own skew bound round the aim
+     - Own clock check (``power-02``)
+   * - W6
+     - The payload-buffer zone was already at 55.0%, and the change adds gates, feeds and trims beside the payload macros
+     - Minor
+     - The measured hold margins take about a third of the hold buffers out, and the zones are given on the routed builds
+     - Own floorplan check on release 1.1 (``power-02``)
+   * - W7
+     - With taps one level earlier a north-row two-port macro may need a tap over 200 um away, where one relay halfway leaves two halves over 100 um; branch buffers could be taken for taps; a branch out of band after the rounds did not stop anything
+     - Minor
+     - A relay every 100 um and taps up to 240 um; taps are found once, before any branch is hung; the clock check, not the tree stage, stops the build
+     - Tree stage logs and the own clock check on both routed builds (``power-02``)
+   * - W8
+     - The hold margins rest on one ungated A0 sample with 0.3 ps to spare, and 5 + 2.1 ps exceeds the 7 ps on estimated wires
+     - Minor
+     - The margins were measured again on the gated A0 with ``make hold-study``; hold at SS had at least 42.9 ps at sign-off on ``route-11``, so FF sets them
+     - ``hold-01`` and ``make hold-study`` on release 1.1 (``power-02``)
+   * - W9
+     - The model's read-and-write row check can no longer arm, gate-level runs have none, and the arming rule of the wrapper's copy was undefined
+     - Minor
+     - Text: the arming rule; no run turns it off, since scan shift runs only on netlists; the locked model's check should count on ``wclk`` or go at the next change of the bench; gate-level runs stay without it
+     - ``make row-collision`` (``power-02``); listed in the README as open
+   * - W10
+     - "The bench passes with the gates" named no run, several delays were unmeasured, and the new SS band was never seen to fail
+     - Minor
+     - Runs named in the text; the clock check fails the SS band on ``b0-route-04``
+     - ``power-02``
+   * - W11
+     - The test enable of the gates that the RTL instantiates had no stated connection and no test: tied low and left so, a macro would be clocked in shift only when its chain-driven enable is 1
+     - Minor
+     - The scan step moves every gate's test enable, these included, to ``scan_en``; the floorplan check in CI now holds every clock gate's test enable to ``scan_en``, and its bad input cuts one
+     - ``make check-floorplan`` and ``check-floorplan-bad`` in CI
+

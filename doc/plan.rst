@@ -194,10 +194,9 @@ two-port macro is never issued by the design. The model's own check of that
 counts idle cycles on ``rclk``, which the read gate stops, so it never arms; the
 model is part of the locked testbench, and the check should count on ``wclk``
 or go at the next change of the bench. ``sram_2p_128x64`` therefore repeats the
-check on the core clock in simulation. It arms after four consecutive ``clk``
-cycles in which neither port is enabled, then checks every cycle, and
-``+no_macro_collision_check``, which only the own scan shift check passes, turns
-it off. ``make row-collision`` shows it failing a copy of ``lz_window`` that
+check on the core clock in RTL simulation. It arms after four consecutive
+``clk`` cycles in which neither port is enabled, then checks every cycle. Scan
+shift runs only on netlists, which keep none of this code. ``make row-collision`` shows it failing a copy of ``lz_window`` that
 reads the row it writes. Gate-level runs have no such check, since the netlist
 keeps no simulation code.
 

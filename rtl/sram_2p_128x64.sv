@@ -39,17 +39,14 @@ module sram_2p_128x64 (
 
   // The design never reads and writes one row in one cycle. The macro model's check of that counts idle cycles on
   // rclk, which the read gate stops, so it never arms. This copy counts them on the core clock. It arms after four
-  // idle cycles, so that a netlist started from random states is judged only once reset has stopped both ports, and
-  // +no_macro_collision_check turns it off for scan shift.
+  // idle cycles, so that a start from random states is judged only once reset has stopped both ports. Scan shift
+  // runs on netlists, which keep none of this.
   // synthesis translate_off
   int  idle_cycles = 0;
   bit  collision_check = 1'b0;
-  bit  collision_check_off = 1'b0;
-
-  initial collision_check_off = $test$plusargs("no_macro_collision_check");
 
   always @(posedge clk) begin
-    if (!collision_check_off && collision_check && rd_en === 1'b1 && wr_en === 1'b1 && rd_addr === wr_addr)
+    if (collision_check && rd_en === 1'b1 && wr_en === 1'b1 && rd_addr === wr_addr)
       $error("%m: read and write of row %0d in one cycle", rd_addr);
     if (rd_en === 1'b0 && wr_en === 1'b0)
       idle_cycles = idle_cycles + 1;
