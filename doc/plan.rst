@@ -626,23 +626,30 @@ clock pins that they drive and hang on a tap of the tree: the output of a buffer
 that the search reaches from the ``clk`` pin through buffers alone, so no tap
 lies behind a register clock gate. A tap more than 30 um away feeds the gates
 through a BUFx12f beside the tap, because a long wire on a tree net delayed
-every register under it by about 20 ps, and a feed over 100 um gets a relay
-halfway to keep its far end under 60 ps of slew at TT. A tap net takes at most
-four branches. The gates add about 25 ps at FF to the branch, so the taps come
+every register under it by about 20 ps, and a feed over 80 um gets a relay at
+even steps, two over 160 um, to keep its far end under 60 ps of slew at TT with
+the gates' 12 fF there. A tap net takes at most four branches. The gates add about 25 ps at FF to the branch, so the taps come
 about one tree level earlier than without them, and the choice is coarse: one
 level apart is 25 to 30 ps at FF. A branch that would run early may therefore
-take a trim buffer (BUFx12f) beside its gates, about 13 ps more at FF. The tap
+take a trim buffer (BUFx12f) beside its gates, about 13 ps more at FF. A fed
+branch always takes one, so that the far end of every feed carries one buffer's
+input and not the gates' 12 fF: without it the routed gates' inputs read 58 to
+91 ps of slew at TT, and the relays that the clock repair then added put six
+SRAM pins of A0 under the SS band. The tap
 and the trim are chosen for the aim at FF, with the lead at SS kept inside its
 band, since the lead at SS runs about 1.9 times the lead at FF. Taps lie at most
-160 um away, and a feed over 100 um has a relay halfway, so no wire runs more
-than 100 um. The taps are found once, before any branch is hung, so no feed,
+240 um away, so no wire of a feed runs more than 80 um. The taps are found once, before any branch is hung, so no feed,
 relay or trim is a tap. Up to eight rounds retime the tree, measure each branch
 and move it to a better tap, and each macro ends on the best choice seen. A
 branch still off its aim may then share the branch of a macro inside both bands,
-its gates hanging on the net that drives that macro's gates, or ahead of that
-macro's trim, directly within 30 um or through a feed buffer within 100 um. A
-second pass corrects each sharer by what the first one missed. A shared branch
-stays where it is, and a sharer serves no other. The tree stage does not stop
+its gates hanging on the net that drives that macro's gates, directly within 30
+um, or within 100 um through a feed buffer beside that macro's gates and a trim
+beside its own. Nothing hangs ahead of a trim, where it would load the far end
+of a feed. A second pass corrects each sharer by what the first one missed. A shared branch
+stays where it is and serves one sharer at most, and a sharer serves no other,
+since a routed run with shares up to 60 um direct left five loads on one relay's
+net and 91 ps of slew at TT there, which the clock repair then relayed and so
+put four SRAM pins under their band. The tree stage does not stop
 on a branch outside a band. The own clock check judges every pin on the routed
 database, and ``make signoff`` fails there.
 

@@ -92,15 +92,16 @@ time_taps
 proc ss_penalty {lead_ss} {
     set low [expr {$::sram_clock_lead_ss_min + 5.0}]
     set high [expr {$::sram_clock_lead_ss_max - 5.0}]
-    expr {2.0 * (max(0.0, $lead_ss - $high) + max(0.0, $low - $lead_ss))}
+    expr {4.0 * (max(0.0, $lead_ss - $high) + max(0.0, $low - $lead_ss))}
 }
 
 # Best tap for a macro: the one whose arrival plus the branch's delay (direct, or through a feed beyond 30 um)
 # comes nearest the aim at FF, with the lead at SS kept in its band and 0.1 ps charged for each um of wire.
 # A tap net takes at most sram_clock_tap_loads branches, a feed buffer or a macro's gates, since eleven feed buffers
 # on one level-2 net raised the slew at its level-3 buffers to 89 ps at TT.
-# A branch that would come early may take a trim buffer beside its gates, about one buffer's delay more. The choice
-# is the tap with a flag for the trim.
+# A branch that would come early may take a trim buffer beside its gates, about one buffer's delay more. A fed branch
+# always takes one, since the gates' 12 fF at the end of a feed's wire left 58 to 91 ps of slew at TT once routed,
+# and the clock repair's relays then put SRAM pins under their band. The choice is the tap with a flag for the trim.
 proc nearest_tap {aim mean_ss px py delays {current ""}} {
     lassign $delays direct_ff feed_ff direct_ss feed_ss
     lassign $::sram_clock_trim_delay trim_ff trim_ss
@@ -114,7 +115,7 @@ proc nearest_tap {aim mean_ss px py delays {current ""}} {
             if {$distance > $reach} continue
             set feed [expr {$distance > 30}]
             if {$net ne $current && [dict exists $::tap_loads $net] && [dict get $::tap_loads $net] >= $::sram_clock_tap_loads} continue
-            foreach trim {0 1} {
+            foreach trim [expr {$feed ? {1} : {0 1}}] {
                 set late_ff [expr {$at + ($feed ? $feed_ff : $direct_ff) + $trim * $trim_ff}]
                 set late_ss [expr {$at_ss + ($feed ? $feed_ss : $direct_ss) + $trim * $trim_ss}]
                 set error [expr {abs($late_ff - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
@@ -163,9 +164,9 @@ proc hang {name tap} {
         $feed setLocation $x $y
         $feed setPlacementStatus PLACED
 
-        # A feed over 100 um gets relays at even steps, one over 100 um and two over 200 um, since the wire alone
-        # left 65 to 80 ps of slew at TT at its end.
-        set steps [expr {$distance > 200 ? 3 : ($distance > 100 ? 2 : 1)}]
+        # A feed over 80 um gets relays at even steps, one over 80 um and two over 160 um, since a wire of 100 um
+        # left 65 to 80 ps of slew at TT at its end, and the gates' 12 fF at the end add to that.
+        set steps [expr {$distance > 160 ? 3 : ($distance > 80 ? 2 : 1)}]
         for {set step 1} {$step < $steps} {incr step} {
             set suffix [expr {$step == 1 ? "" : "_$step"}]
             set relay [odb::dbInst_create $block $buffer_master "sram_clock_relay_$index$suffix"]
@@ -285,10 +286,11 @@ if {$restored} { detailed_placement }
 puts "cts: SRAM branches, $restored put back on the best tap seen"
 
 # A branch still off its aim may share the branch of a macro inside both bands: its gates hang on the net that
-# drives that macro's gates, or ahead of that macro's trim, directly within 60 um or through a feed buffer beside
-# that macro's gates within 100 um, so that one early tap serves both where the taps near the two-port cluster run
-# out. These nets carry no register, so a longer wire on them delays only the two branches. Wire is costed at 0.15 ps
-# a um at FF and 0.28 at SS. A branch that another shares stays where it
+# drives that macro's gates, directly within 30 um or within 100 um through a feed buffer beside that macro's gates
+# and a trim beside its own, so that one early tap serves both where the taps near the two-port cluster run out.
+# Nothing hangs ahead of a trim, where it would load the far end of a feed: A0's routed feed to table bank 3 took
+# two more loads there, and the relay that the clock repair added put the bank under its band. Wire is costed at 0.15 ps a um at FF and 0.28 at SS. A routed run with shares up to 60 um direct left five
+# loads on one relay's net and 91 ps of slew at TT, so a branch serves at most one sharer. A branch that another shares stays where it
 # is, and a shared one serves no other.
 set providers {}
 set sharing {}
@@ -319,20 +321,19 @@ for {set pass 0} {$pass < 2} {incr pass} {
         lassign [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : {"" 0.0 0.0}}] corrected error_ff error_ss
         set best ""
         set best_miss [expr {$miss - 4}]
+        set mine [expr {[dict exists $sharing $name] ? [dict get $sharing $name] : ""}]
         dict for {other other_branch} $branches {
-            if {$other eq $name || [dict exists $sharing $other]} continue
+            if {$other eq $name || [dict exists $sharing $other] || ($other in $providers && $other ne $mine)} continue
             lassign $other_branch other_gates other_tap - ox oy other_index
             set distance [microns [expr {abs($ox - $px) + abs($oy - $py)}]]
             if {$distance > 100} continue
-            set fed [expr {$distance > 60}]
+            set fed [expr {$distance > 30}]
             set known [expr {$other eq $corrected}]
-            set wire_ff [expr {$fed * [lindex $sram_clock_trim_delay 0] + 0.15 * $distance + $known * $error_ff}]
-            set wire_ss [expr {$fed * [lindex $sram_clock_trim_delay 1] + 0.28 * $distance + $known * $error_ss}]
+            set wire_ff [expr {2 * $fed * [lindex $sram_clock_trim_delay 0] + 0.15 * $distance + $known * $error_ff}]
+            set wire_ss [expr {2 * $fed * [lindex $sram_clock_trim_delay 1] + 0.28 * $distance + $known * $error_ss}]
             set other_ff [sram_late $other ff]
             if {abs($other_ff - $aim) > 25 || [ss_penalty [expr {$mean_ss - [sram_late $other ss]}]] > 0} continue
             set points [list [[lindex $other_gates 0] findITerm CLK]]
-            set trim [$block findInst "sram_clock_trim_$other_index"]
-            if {$trim ne "NULL"} { lappend points [$trim findITerm A] }
             foreach point $points {
                 set point_pin [get_pins "[[$point getInst] getName]/[[$point getMTerm] getName]"]
                 set at_ff [expr {[arrival $point_pin ff] + $gate_ff + $wire_ff}]
@@ -356,7 +357,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
             [$feed findITerm Y] connect $feed_net
             $feed setLocation $ox $oy
             $feed setPlacementStatus PLACED
-            set net $feed_net
+            set trim [odb::dbInst_create $block $buffer_master "sram_clock_trim_$index"]
+            set trim_net [odb::dbNet_create $block "sram_clock_trim_net_$index"]
+            $trim_net setSigType CLOCK
+            [$trim findITerm A] connect $feed_net
+            [$trim findITerm Y] connect $trim_net
+            $trim setLocation $px $py
+            $trim setPlacementStatus PLACED
+            set net $trim_net
         }
         foreach gate $gates { [$gate findITerm CLK] connect $net }
         dict set branches $name [list $gates [lindex [dict get $branches $best] 1] $feed $px $py $index]
