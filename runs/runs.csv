@@ -36,3 +36,4 @@ function-05,function,,,,,,,,,bench: minimum frames held to 684 cycles for 24 (38
 power-01,ir,274.0x182.52,,,,,,,,sign-off's IR check on route-11 at bump arrays of 21.6 to 64.8 um and with the densest legal M8/M9 mesh; no grid holds 3% beyond 32.4 um; chosen array 32.4 um 1.64 um west: A0 2.77%/2.14%, B0 2.77%/2.34%
 function-06,function,,,,,,,,,bench: a KEY_ROW held in the core by a stopped ring and cut by presetn runs unanswered before the new load's row 0 (review V12); bench 16 of 16 and gatesim 24 of 24 on A0 and B0; make function at 9eed0d6: coverage 99.5% lines and 99.3% branches, mutants 28 of 30 and 20 of 20
 release-1.0,signoff,274.0x182.52,17.1,0.0,13.6,0,0,12554,50.2,release commit ff93a7f in a fresh clone with an empty HOME: make signoff passed A0 (29 checks) and B0 (30 with frozen; +16.8/+12.0 ps; 49.7%) with own checks and record 17 of 17 each in 98.5 min; final DEFs equal route-11 and b0-route-04; make handoff passed; signoff run --release PASS on both
+function-07,function,,,,,,,,,bench: apb_reset's start-state difference (851 against 848 cycles) comes from the bench's clk declared without a value; a start of 1 or X gives a falling edge at time 0 and puts the ingress generator one junk word ahead; with clk declared at 0 in a copy every run traces alike from zero and ones and three random seeds and X (A0 netlist 851 from five starts); no design state reaches a control output
