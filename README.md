@@ -99,9 +99,12 @@ exactly at the 55% limit after the clock repair's hold buffers, so any later
 change there must take cells out first. Sign-off's equivalence check is not a
 full proof: 100 of 52,494 compare points rest on 20,000 random cycles. The
 minimum-frame bound of 57 cycles a pair equals what the design does today, so any
-change that adds a cycle to that loop fails `limits`. With egress held, the
-`apb_reset` run's stimulus differs between a zero start and other start states
-from 4.97 us on, and the state behind it was not found (`runs/function-06.rst`).
+change that adds a cycle to that loop fails `limits`. Every bench run's stimulus
+differs between a zero start and a start in which the bench's `clk` is 1 or X,
+because `clk` is declared without a value and then falls at time 0, which puts
+the ingress driver's random draws one idle word ahead (`runs/function-07.rst`).
+Declaring it at 0 is left for the next change to the bench, and no design state
+was seen to reach the stimulus.
 No bench case issues a command while `presetn` is asserted (review finding V13),
 nor checks whether a `KEY_ROW` cut by a reset wrote its row. The views' hold
 figures differ from sign-off's because the model sessions time without input
