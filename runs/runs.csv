@@ -39,3 +39,4 @@ release-1.0,signoff,274.0x182.52,17.1,0.0,13.6,0,0,12554,50.2,release commit ff9
 hold-01,route,274.0x182.52,21.7,0.0,11.3,,,,,flow from route-11's place.odb with the cut resistances and hold margins of 7 ps (estimated wires) and 5 ps (extracted): 4675 hold buffers against 7040 (278 against 416 um2); zones 53.3/51.9/54.3/51.3%; sign-off slack electrical and parasitics pass (signoff_hold01); the rest of sign-off and the own checks not run
 tree-01,route,274.0x182.52,12.6,0.0,13.6,,,,,clk tree level report (flow/clock_levels.tcl) on route-11 gives sign-off's 387.1 ps mean and 44.9 ps skew at SS and 11.89 mW; SRAM feeds and relays as BUFx6f: mean and skew at SS 389.3 to 382.7 ps and 33.4 to 29.4 ps at the cts stage; routed with the clock repair 368.5 ps and 40.4 ps by the own clock check (which passes) and sign-off's slack check passes at +12.6/+13.6 ps (signoff_a3); no BUFx12f in the buffer list and two branches a tap dropped; gate copies stopped
 activity-01,power,274.0x182.52,,,,,,,,"SRAM duty on the RTL (link share 55%, 3,238 MB/s); own power at TT on route-11: workload 128.8 mW (sign-off 127.5), link 127.6, idle 122.7; B0 idle 121.8, B0 link not run (wrong bench model)"
+function-07,function,,,,,,,,,bench: apb_reset's start-state difference (851 against 848 cycles) comes from the bench's clk declared without a value; a start of 1 or X gives a falling edge at time 0 and puts the ingress generator one junk word ahead; with clk declared at 0 in a copy every run traces alike from zero and ones and three random seeds and X (A0 netlist 851 from five starts); no design state reaches a control output
