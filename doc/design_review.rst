@@ -447,7 +447,7 @@ sign-off.
    * - W7
      - With taps one level earlier a north-row two-port macro may need a tap over 200 um away, where one relay halfway leaves two halves over 100 um; branch buffers could be taken for taps; a branch out of band after the rounds did not stop anything
      - Minor
-     - A relay every 100 um and taps up to 240 um; taps are found once, before any branch is hung; the clock check, not the tree stage, stops the build
+     - A relay every 80 um and taps up to 240 um; taps are found once, before any branch is hung; the clock check, not the tree stage, stops the build
      - Tree stage logs and the own clock check on both routed builds (``power-02``)
    * - W8
      - The hold margins rest on one ungated A0 sample with 0.3 ps to spare, and 5 + 2.1 ps exceeds the 7 ps on estimated wires
