@@ -99,7 +99,8 @@ proc ss_penalty {lead_ss} {
 # comes nearest the aim at FF, with the lead at SS kept in its band and 0.1 ps charged for each um of wire.
 # A tap net takes at most sram_clock_tap_loads branches, a feed buffer or a macro's gates, since eleven feed buffers
 # on one level-2 net raised the slew at its level-3 buffers to 89 ps at TT.
-# A branch that would come early may take a trim buffer beside its gates, about one buffer's delay more. A fed branch
+# A branch that would come early may take one or two trim buffers beside its gates, each about one buffer's delay
+# more. A fed branch
 # always takes one, since the gates' 12 fF at the end of a feed's wire left 58 to 91 ps of slew at TT once routed,
 # and the clock repair's relays then put SRAM pins under their band. The choice is the tap with a flag for the trim.
 proc nearest_tap {aim mean_ss px py delays {current ""}} {
@@ -115,7 +116,7 @@ proc nearest_tap {aim mean_ss px py delays {current ""}} {
             if {$distance > $reach} continue
             set feed [expr {$distance > 30}]
             if {$net ne $current && [dict exists $::tap_loads $net] && [dict get $::tap_loads $net] >= $::sram_clock_tap_loads} continue
-            foreach trim [expr {$feed ? {1} : {0 1}}] {
+            foreach trim [expr {$feed ? {1 2} : {0 1 2}}] {
                 set late_ff [expr {$at + ($feed ? $feed_ff : $direct_ff) + $trim * $trim_ff}]
                 set late_ss [expr {$at_ss + ($feed ? $feed_ss : $direct_ss) + $trim * $trim_ss}]
                 set error [expr {abs($late_ff - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
@@ -139,7 +140,7 @@ proc cut_branch {name} {
     foreach gate $gates { [$gate findITerm CLK] disconnect }
     if {$old_tap ne ""} { dict incr ::tap_loads [lindex $old_tap 3] -1 }
     foreach part [list $feed [$block findInst "sram_clock_relay_$index"] [$block findInst "sram_clock_relay_${index}_2"] \
-        [$block findInst "sram_clock_trim_$index"]] {
+        [$block findInst "sram_clock_trim_$index"] [$block findInst "sram_clock_trim_${index}_2"]] {
         if {$part eq "" || $part eq "NULL"} continue
         set part_net [[$part findITerm Y] getNet]
         odb::dbInst_destroy $part
@@ -180,9 +181,10 @@ proc hang {name tap} {
         }
         set net $feed_net
     }
-    if {[lindex $tap 5]} {
-        set trim [odb::dbInst_create $block $buffer_master "sram_clock_trim_$index"]
-        set trim_net [odb::dbNet_create $block "sram_clock_trim_net_$index"]
+    for {set step 1} {$step <= [lindex $tap 5]} {incr step} {
+        set suffix [expr {$step == 1 ? "" : "_$step"}]
+        set trim [odb::dbInst_create $block $buffer_master "sram_clock_trim_$index$suffix"]
+        set trim_net [odb::dbNet_create $block "sram_clock_trim_net_$index$suffix"]
         $trim_net setSigType CLOCK
         [$trim findITerm A] connect $net
         [$trim findITerm Y] connect $trim_net
@@ -384,7 +386,7 @@ dict for {name branch} $branches {
     lassign $branch gates tap feed
     set late [sram_late $name ff]
     set how [expr {[dict exists $sharing $name] ? " by [dict get $sharing $name]'s branch" : \
-        ([lindex $tap 5] ? " with a trim" : "")}]
+        ([lindex $tap 5] ? " with [lindex $tap 5] trim" : "")}]
     puts [format "cts: %s from %s (%.1f ps)%s%s, clock pin at %.1f ps at FF, offset %.1f ps at FF and %.1f ps at SS" $name \
         [[lindex $tap 3] getName] [lindex $tap 0] [expr {$feed eq "" ? "" : " through [$feed getName]"}] $how $late \
         [expr {$mean_ff - $late}] [expr {$mean_ss - [sram_late $name ss]}]]
