@@ -121,7 +121,7 @@ proc nearest_tap {aim mean_ss px py delays {current ""}} {
                 set late_ss [expr {$at_ss + ($feed ? $feed_ss : $direct_ss) + $trim * $trim_ss}]
                 set error [expr {abs($late_ff - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
                 set cost [expr {$error + 0.1 * $distance + 2.0 * $trim}]
-                if {$cost < $best_cost} { set best_cost $cost; set best_error $error; set best [list {*}$tap $trim] }
+                if {$cost < $best_cost} { set best_cost $cost; set best_error $error; set best [list {*}$tap $trim $error] }
             }
         }
         if {$best ne "" && $best_error < 8} break
@@ -259,6 +259,10 @@ for {set round 0} {$round < 8} {incr round} {
         if {$miss < 4} continue
         set better [nearest_tap $aim $mean_ss $px $py [dict get $branch_delay $name] [lindex $tap 3]]
         if {[lindex $better 3] eq [lindex $tap 3] && [lindex $better 5] == [lindex $tap 5]} continue
+
+        # After two rounds a branch moves only for a clear gain, since moves change the tree's load and the others'
+        # timing, and B0's branches kept moving to the last round.
+        if {$round >= 2 && [lindex $better 3] ne [lindex $tap 3] && $miss - [lindex $better 6] < 8} continue
         hang $name $better
         incr moved
     }
