@@ -99,10 +99,10 @@ proc ss_penalty {lead_ss} {
 # comes nearest the aim at FF, with the lead at SS kept in its band and 0.1 ps charged for each um of wire.
 # A tap net takes at most sram_clock_tap_loads branches, a feed buffer or a macro's gates, since eleven feed buffers
 # on one level-2 net raised the slew at its level-3 buffers to 89 ps at TT.
-# A branch that would come early may take one or two trim buffers beside its gates, each about one buffer's delay
-# more. A fed branch
-# always takes one, since the gates' 12 fF at the end of a feed's wire left 58 to 91 ps of slew at TT once routed,
-# and the clock repair's relays then put SRAM pins under their band. The choice is the tap with a flag for the trim.
+# Every branch drives its gates through one or two buffers beside them (trims, each about one buffer's delay), so
+# that a tree net or the far end of a feed carries one buffer's input. The gates' 12 fF there left 58 to 91 ps of
+# slew at TT at the end of routed feeds, and 75 ps on a tree net that took two macros' gates directly on B0. The
+# choice is the tap with the count of trims.
 proc nearest_tap {aim mean_ss px py delays {current ""}} {
     lassign $delays direct_ff feed_ff direct_ss feed_ss
     lassign $::sram_clock_trim_delay trim_ff trim_ss
@@ -116,7 +116,7 @@ proc nearest_tap {aim mean_ss px py delays {current ""}} {
             if {$distance > $reach} continue
             set feed [expr {$distance > 30}]
             if {$net ne $current && [dict exists $::tap_loads $net] && [dict get $::tap_loads $net] >= $::sram_clock_tap_loads} continue
-            foreach trim [expr {$feed ? {1 2} : {0 1 2}}] {
+            foreach trim {1 2} {
                 set late_ff [expr {$at + ($feed ? $feed_ff : $direct_ff) + $trim * $trim_ff}]
                 set late_ss [expr {$at_ss + ($feed ? $feed_ss : $direct_ss) + $trim * $trim_ss}]
                 set error [expr {abs($late_ff - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
