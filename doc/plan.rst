@@ -663,12 +663,13 @@ On ``route-10`` it left one net with eleven buffers up to 74 um from its driver
 away. A clock repair stage (``clock-eco``) therefore follows routing in the flow
 of both A0 and B0. It reads the clock check's TT slews on the routed design and
 splits every tree net with a pin over 57 ps, which leaves 3 ps of the limit for
-the edits' effect on neighbouring nets. A net with one load, or with loads in
-one place such as an SRAM's two gates, gets a relay buffer halfway. On the
-root's net this delays the whole clock alike, and elsewhere it delays only that
-subtree. A net with loads spread out gets a copy of its driver on the same input
-net, placed at the centroid of the cluster of loads farthest from the driver,
-which it then drives. Only buffers are split. An SRAM gate's own net, from the
+the edits' effect on neighbouring nets. A net with one load, with loads in one
+place such as an SRAM's two gates, or with a single load far from the rest, gets
+a relay buffer halfway to them. On the root's net this delays the whole clock
+alike, and elsewhere it delays only that subtree. A net with a cluster of loads
+far from its driver gets a copy of its driver on the same input net, placed at
+the cluster's centroid, which it then drives. A copy for a single load would hang
+on the net above with a long wire to it, which left its input at 61.5 ps on B0. Only buffers are split. An SRAM gate's own net, from the
 gate to its macro pin, is judged at the 60 ps limit itself, since no edit
 changes its load. A net driven by a clock gate or a port stops the stage. The new buffers are placed, routed and
 extracted, timing is repaired as after routing, and fill is laid again.

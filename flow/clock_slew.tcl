@@ -95,16 +95,18 @@ proc split_tree_net {net index} {
     set cluster [expr {[llength $loads] == 1 ? $loads : [far_cluster $driver $loads]}]
     if {![llength $cluster]} { error "clock_slew: no split of [$net getName] found" }
 
-    # Loads that stand together, such as an SRAM's two clock gates, get one relay halfway to them.
-    if {[llength $cluster] == [llength $loads]} {
-        lassign [centroid $loads] lx ly
+    # Loads that stand together, such as an SRAM's two clock gates, or a single far load get one relay halfway to
+    # them on this net. A copy for one load would hang on the net above with a long wire to it, which left its
+    # input at 61.5 ps on B0.
+    if {[llength $cluster] == [llength $loads] || [llength $cluster] == 1} {
+        lassign [centroid $cluster] lx ly
         set name "clock_slew_relay_$index"
         set new_net [new_tree_buffer $master $name [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] $net]
-        foreach load $loads {
+        foreach load $cluster {
             $load disconnect
             $load connect $new_net
         }
-        return "relay $name halfway to [llength $loads] loads of [[[lindex $loads 0] getInst] getName]"
+        return "relay $name halfway to [llength $cluster] of [llength $loads] loads, [[[lindex $cluster 0] getInst] getName]"
     }
     lassign [centroid $cluster] cx cy
     set name "clock_slew_copy_$index"
