@@ -57,8 +57,8 @@ set clock_max_skew 30
 set clock_sink_slew 60
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_offset_ff 50
-# The plan's band for the lead at SS, which the clock check judges. The tree step aims 8 ps inside each end, for
-# routing, which moved A0's leads by up to 3 ps.
+# The plan's band for the lead at SS, which the clock check judges. The tree step aims 5 ps inside each end, for
+# routing.
 set sram_clock_lead_ss_min 50
 set sram_clock_lead_ss_max 105
 set sram_clock_tap_loads 4
