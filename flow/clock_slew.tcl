@@ -95,13 +95,15 @@ proc split_tree_net {net index} {
     set cluster [expr {[llength $loads] == 1 ? $loads : [far_cluster $driver $loads]}]
     if {![llength $cluster]} { error "clock_slew: no split of [$net getName] found" }
 
-    # Loads that stand together, such as an SRAM's two clock gates, or a single far load get one relay halfway to
-    # them on this net. A copy for one load would hang on the net above with a long wire to it, which left its
-    # input at 61.5 ps on B0.
+    # Loads that stand together, such as an SRAM's two clock gates, get one relay halfway to them on this net. A
+    # single far load among others gets one a third of the way, near the driver, since halfway its input read 61.8 ps
+    # on B0. A copy for one load would hang on the net above with a long wire to it, which left its input at 61.5 ps.
     if {[llength $cluster] == [llength $loads] || [llength $cluster] == 1} {
         lassign [centroid $cluster] lx ly
+        set share [expr {[llength $cluster] == [llength $loads] ? 0.5 : 1.0 / 3}]
         set name "clock_slew_relay_$index"
-        set new_net [new_tree_buffer $master $name [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}] $net]
+        set new_net [new_tree_buffer $master $name [expr {round($dx + ($lx - $dx) * $share)}] \
+            [expr {round($dy + ($ly - $dy) * $share)}] $net]
         foreach load $cluster {
             $load disconnect
             $load connect $new_net
