@@ -663,9 +663,10 @@ On ``route-10`` it left one net with eleven buffers up to 74 um from its driver
 away. A clock repair stage (``clock-eco``) therefore follows routing in the flow
 of both A0 and B0. It reads the clock check's TT slews on the routed design and
 splits every tree net with a pin over 57 ps, which leaves 3 ps of the limit for
-the edits' effect on neighbouring nets. A net with one load, with loads in one
-place such as an SRAM's two gates, or with a single load far from the rest, gets
-a relay buffer halfway to them. On the root's net this delays the whole clock
+the edits' effect on neighbouring nets. A net with one load, or with loads in
+one place such as an SRAM's two gates, gets a relay buffer halfway to them, and a
+single load far from the rest gets one a third of the way, near the driver,
+since halfway its input read 61.8 ps at TT on B0. On the root's net this delays the whole clock
 alike, and elsewhere it delays only that subtree. A net with a cluster of loads
 far from its driver gets a copy of its driver on the same input net, placed at
 the cluster's centroid, which it then drives. A copy for a single load would hang
