@@ -435,7 +435,7 @@ sign-off.
      - Table row "Register to SRAM clock gate enable" (about 630 ps); wording fixed to the gate's own delay; the SRAM rows' OCV share is stated
      - Sign-off's gating checks at SS and FF in both modes (``release-1.1``)
    * - W5
-     - At the stated SS/FF ratio of 1.9 the SS band admits only about 26 to 55 ps at FF, so the FF band of 20 to 80 ps never decides
+     - At the stated SS/FF ratio of 1.9 the SS band of 50 to 105 ps admits only about 26 to 55 ps at FF, so the FF band of 20 to 80 ps never decides
      - Minor
      - Text: the SS band decides; the FF band stays as the tree's own skew bound round the aim
      - Own clock check (``power-02``)

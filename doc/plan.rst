@@ -449,7 +449,7 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps setup and
    * - Register to register
      - 909 - 27 = 882 ps, less about 5% OCV: about 840 ps of logic and wire
    * - SRAM read to register
-     - 882 - 240 + the lead at SS (at least 50 ps): about 690 ps of logic
+     - 882 - 240 + the lead at SS (at least 45 ps): about 685 ps of logic
    * - Register to SRAM input
      - 882 - 50 (SRAM setup) - the lead at SS (at most 105 ps): about 730 ps
    * - Register to SRAM clock gate enable
@@ -681,11 +681,20 @@ buffers. The worst tree pin fell from 65.0 to 54.7 ps at TT, and the register
 skew at SS rose from 37 to 45 ps.
 
 The aim is 50 ps at FF, and the own clock check holds every SRAM clock pin to
-20 to 80 ps at FF and to the budgets' 50 to 105 ps at SS, where the registers'
-deeper tree slows more than the branch. With the lead at SS about 1.9 times that
-at FF, the SS band admits about 26 to 55 ps at FF, so the SS band decides. The FF
-band stays as the tree's own skew bound round the aim, and a lead under 26 ps at
-FF would cost hold buffers on most of a macro's inputs. A path into a macro whose lead is short
+20 to 80 ps at FF and to the budgets' 45 to 105 ps at SS, where the registers'
+deeper tree slows more than the branch. The tree step aims at 55 to 100 ps at
+SS, inside that band, for what routing moves. With the lead at SS about 1.9
+times that at FF, the SS band admits about 24 to 55 ps at FF, so the SS band
+decides. The FF band stays as the tree's own skew bound round the aim, and a lead
+under 24 ps at FF would cost hold buffers on most of a macro's inputs.
+
+The SS band's floor was 50 ps until release 1.1. On the gated A0 three SRAM
+pins (table bank 3's two and key macro 2's) routed at 49.4 and 49.5 ps at SS.
+The floor guards the paths out of the macros, and with sign-off's SS parasitics
+and 5% OCV the worst read path out of each macro keeps 114 ps of slack or more
+at SS, 232 ps out of table bank 3 and 612 ps out of key macro 2
+(``flow/sram_paths.tcl``, ``power-02``). Five picoseconds less lead there cost
+nothing that sign-off can see, so the floor is 45 ps. A path into a macro whose lead is short
 of its 50 ps hold gets hold buffers, and the register-to-SRAM paths absorb the
 larger lead at SS. Sign-off times both at every corner. Before the gates the
 branches landed between 34 and 56 ps at FF and 63 and 105 ps at SS on A0

@@ -90,8 +90,7 @@ time_taps
 
 # Cost of a branch's lead at SS outside the band, in ps of miss at FF
 proc ss_penalty {lead_ss} {
-    set low [expr {$::sram_clock_lead_ss_min + 5.0}]
-    set high [expr {$::sram_clock_lead_ss_max - 5.0}]
+    lassign $::sram_clock_aim_ss low high
     expr {4.0 * (max(0.0, $lead_ss - $high) + max(0.0, $low - $lead_ss))}
 }
 

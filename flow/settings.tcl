@@ -57,10 +57,10 @@ set clock_max_skew 30
 set clock_sink_slew 60
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_offset_ff 50
-# The plan's band for the lead at SS, which the clock check judges. The tree step aims 5 ps inside each end, for
-# routing.
-set sram_clock_lead_ss_min 50
+# The plan's band for the lead at SS, which the clock check judges, and the tree step's aim inside it
+set sram_clock_lead_ss_min 45
 set sram_clock_lead_ss_max 105
+set sram_clock_aim_ss {55 100}
 set sram_clock_tap_loads 4
 # A trim buffer's delay at FF and SS, the first guess until a trimmed branch is measured
 set sram_clock_trim_delay {13.0 24.0}
