@@ -470,3 +470,52 @@ sign-off.
      - The scan step moves every gate's test enable, these included, to ``scan_en``; the floorplan check in CI now holds every clock gate's test enable to ``scan_en``, and its bad input cuts one
      - ``make check-floorplan`` and ``check-floorplan-bad`` in CI
 
+The band change that followed the seventh review (the SS floor from 50 to 45 ps)
+was reviewed once more on its own, by a reviewer with only the requirements and
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The floor also sets hold into the macros at FF, and the reason gave only read slack: a payload macro at 46 ps SS would take hold buffers in a zone with no room
+     - Major
+     - Text: the hold into every macro at FF after repair is given (21.6 ps worst, 23.7 and 41.0 ps into the two low macros), and the zones are given on the routed builds
+     - ``flow/sram_paths.tcl`` at FF and the own floorplan check on release 1.1 (``power-02``)
+   * - X2
+     - A write clock pin launches no read, so read slack says nothing of table bank 3's ``wclk``
+     - Minor
+     - The paths into each macro (setup at SS, hold at FF) are given beside the reads, and they cover the ``wclk`` inputs
+     - ``flow/sram_paths.tcl`` (``power-02``)
+   * - X3
+     - With the gate's own delay the SS/FF ratio is nearer 1.9 times plus an offset, so a pin at 45 ps SS may sit under 20 ps at FF
+     - Minor
+     - None in the text: the clock check judges both bands on every routed pin, so such a pin fails there
+     - Own clock check on both routed builds (``power-02``)
+   * - X4
+     - The read row of the budget table takes no 5% OCV from the logic
+     - Minor
+     - None in this release; the row is a planning figure and sign-off times every read path with OCV
+     - Sign-off's ``slack``
+   * - X5
+     - The FF aim of 50 ps lands near the SS ceiling, which has little room, while the floor gained 5 ps
+     - Minor
+     - None: the tree step aims at 55 to 100 ps at SS and weighs a ps outside that four times a ps of FF miss; the routed leads are given
+     - Own clock check (``power-02``)
+   * - X6
+     - A share feed may run 100 um without a relay while feeds take one every 80 um
+     - Minor
+     - None in this release; no routed share feed was over the clock repair's limit on either build
+     - Clock repair logs and the own clock check on release 1.1
+   * - X7
+     - The floor applies to B0 on A0's evidence alone
+     - Minor
+     - The same read and hold figures are given for the gated B0
+     - ``flow/sram_paths.tcl`` on B0 (``power-02``)
+

@@ -689,12 +689,16 @@ decides. The FF band stays as the tree's own skew bound round the aim, and a lea
 under 24 ps at FF would cost hold buffers on most of a macro's inputs.
 
 The SS band's floor was 50 ps until release 1.1. On the gated A0 three SRAM
-pins (table bank 3's two and key macro 2's) routed at 49.4 and 49.5 ps at SS.
-The floor guards the paths out of the macros, and with sign-off's SS parasitics
-and 5% OCV the worst read path out of each macro keeps 114 ps of slack or more
-at SS, 232 ps out of table bank 3 and 612 ps out of key macro 2
-(``flow/sram_paths.tcl``, ``power-02``). Five picoseconds less lead there cost
-nothing that sign-off can see, so the floor is 45 ps. A path into a macro whose lead is short
+pins (table bank 3's ``rclk`` and ``wclk`` and key macro 2's ``clk``) routed at
+49.4 and 49.5 ps at SS. A shorter lead costs the paths out of a macro at SS and
+the hold of the paths into it at FF. With sign-off's parasitics and 5% OCV
+(``flow/sram_paths.tcl``, ``power-02``) the worst read path out of each macro
+keeps 114 ps of slack or more at SS (232 ps out of table bank 3, 612 ps out of
+key macro 2), and after hold repair the worst hold into any macro keeps 21.6 ps
+at FF (23.7 ps into table bank 3, 41.0 ps into key macro 2). The floor is
+therefore 45 ps. It is not derived from those slacks alone: it keeps the read
+row of the budget table within 5 ps of its planned figure, and the FF band,
+which the clock check judges as well, still holds hold's cost in check. A path into a macro whose lead is short
 of its 50 ps hold gets hold buffers, and the register-to-SRAM paths absorb the
 larger lead at SS. Sign-off times both at every corner. Before the gates the
 branches landed between 34 and 56 ps at FF and 63 and 105 ps at SS on A0
