@@ -49,6 +49,125 @@ block asks of the chip, and its drop there is given under `Power delivery`_.
 The earlier runs ``signoff_a0_12`` and ``signoff_b0_04`` fed it from a 21.6 um
 array and give the same timing, area and power.
 
+Release 1.1 for the chip
+------------------------
+
+Release 1.1 changes no port, register or timing budget. Every SRAM macro clock
+pin is now behind a clock gate on its port's enable, so a macro draws its clock
+power only in the cycles that access it, and the block's power and the bump array
+that it needs changed with it. The figures below come from sign-off's runs on
+the release-1.1 builds (``power-02``). The other sections keep release 1.0's
+figures where they say so, and the timing models and views are those of ``make
+handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at TT, workload
+     - A0 1.0
+     - A0 1.1
+     - B0 1.1
+   * - Block, macros' own views
+     - 127.5 mW
+     - 55.7 mW
+     - 57.7 mW
+   * - Macros
+     - 97.6 mW
+     - 26.9 mW
+     - 26.9 mW
+   * - Each 256x128 macro
+     - 3.09 to 3.19 mW
+     - 0.39 to 1.62 mW
+     - 0.39 to 1.63 mW
+   * - Each 128x64 macro
+     - 6.06 to 6.07 mW
+     - 1.02 to 2.27 mW
+     - 1.03 to 2.27 mW
+   * - Clock network
+     - 11.9 mW
+     - 10.9 mW
+     - 12.7 mW
+   * - Sign-off's power, each macro held to its floor
+     - 127.5 mW
+     - 88.5 mW
+     - 90.5 mW
+
+The drop is judged with each macro at no less than the statement's 3 mW
+(256x128) or 2 mW (128x64): sign-off adds to every copy the shortfall of the
+quietest copy, 2.62 and 0.99 mW. At the link's rate (3,200 MB/s) the ports are
+accessed in 16.9% of the cycles against 20.3% on the workload, and idle in none
+(``activity-01``, on the RTL), so the macros then take less than on the
+workload, down to their leakage when idle. The own power runs at the link's rate
+and idle were made on release 1.0 only (``activity-01``: 127.6 and 122.7 mW).
+
+The chip must give the block a square bump array of 43.2 um, VDD and VSS
+alternating like a checkerboard (each rail's bumps 61.1 um apart), pads 16 um
+across each landing on the two M9 straps of its net under it, with the first
+VDD bump at (32.57, 26.46) um in the block's coordinates: 10 VDD and 10 VSS
+bumps over the L. ``flow/bumps.py --pitch 43.2 --align`` writes the feed points
+from the routed DEF, and both sign-off configurations list them. Copies that are
+not mirrored need origins that differ by (43.2a, 43.2b) um with a + b even; the
+nearest legal spacing east to west is 345.6 um, or 302.4 um with the next copy
+one pitch north or south. At this array sign-off reads 2.92% on VDD and 2.05% on
+VSS for A0, and 2.88% and 2.00% for B0, with the macros at their floors. The
+32.4 um array of release 1.0 reads 1.46% and 1.49% (A0) and 1.39% and 1.44% (B0).
+The chip's own share of 2% per rail stands as in release 1.0, so a cell in the
+worst place sees up to 9.0% (63 mV) less than the supply.
+
+``clk`` insertion and skew at the registers, and the SRAM clock lead, from the
+clock check on the final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build, corner
+     - ``clk`` mean (ps)
+     - earliest to latest (ps)
+     - skew (ps)
+     - ``pclk`` mean (ps)
+     - SRAM clock lead (ps)
+   * - A0, SS
+     - 379.0
+     - 361.7 to 403.6
+     - 41.9
+     - 166.8
+     - 49.4 to 93.2
+   * - A0, TT
+     - 271.6
+     - 257.3 to 294.7
+     - 37.4
+     - 120.5
+     - 33.8 to 66.8
+   * - A0, FF
+     - 210.9
+     - 196.3 to 233.8
+     - 37.5
+     - 93.7
+     - 25.6 to 54.3
+   * - B0, SS
+     - 393.9
+     - 334.5 to 431.0
+     - 96.5
+     - 153.9
+     - 60.9 to 93.5
+   * - B0, TT
+     - 283.8
+     - 242.1 to 313.4
+     - 71.2
+     - 112.7
+     - 44.2 to 66.2
+   * - B0, FF
+     - 221.2
+     - 189.2 to 246.0
+     - 56.9
+     - 88.8
+     - 34.6 to 51.3
+
+The top's tree must reach the block's ``clk`` pin earlier than its neighbours'
+registers by about the mean insertion, 379 ps at SS on A0 and 394 ps on B0. The
+revisions now differ by 15 ps in mean insertion at SS, and B0's skew is wider,
+because B0's clock repair relayed and copied seven tree nets after routing.
+
 Pins and port budgets
 ---------------------
 
@@ -308,10 +427,11 @@ load again at row 0.
 Power delivery
 --------------
 
-Signals route on M2 to M7. M8 and M9 carry only the block's power mesh, 2 um
-straps of each rail every 10.8 um, fed from bumps. The block meets its 3% static
-drop per rail only with bumps close together, so the chip must give it this
-array:
+Release 1.1 needs the 43.2 um array given under `Release 1.1 for the chip`_.
+The rest of this section is release 1.0's. Signals route on M2 to M7. M8 and M9
+carry only the block's power mesh, 2 um straps of each rail every 10.8 um, fed
+from bumps. Release 1.0 met its 3% static drop per rail only with bumps close
+together, so the chip had to give it this array:
 
 - a square array of 32.4 um, VDD and VSS alternating like a checkerboard, so
   each rail's bumps are 45.8 um apart
@@ -408,9 +528,10 @@ with it for B0.
      - 3.09 to 3.19 mW
      - 24.9 mW, 25.3 mW
 
-Sign-off's power check on the workload gives 127.5 mW at TT for the block, of
-which the macros take 97.6 mW on A0 (``signoff_a0_12``) and 98.0 mW on B0
-(``signoff_b0_04``), summed by macro type from each run's per-instance report.
+In release 1.0 sign-off's power check on the workload gave 127.5 mW at TT for
+the block, of which the macros took 97.6 mW on A0 (``signoff_a0_12``) and 98.0 mW
+on B0 (``signoff_b0_04``), summed by macro type from each run's per-instance
+report; release 1.1's figures are under `Release 1.1 for the chip`_.
 Each macro is above the specification's floor, so the sign-off configurations
 add no power to them. Each two-port macro charges about 2.7 pJ a cycle on each
 of its two clock pins. The SRAM clock branch has no clock gate, so in these

@@ -711,20 +711,30 @@ through M7, and M5 straps cross every macro's M4 supply pins. The IR limit is 3%
 per rail, with 3 mW for each 256x128 macro and 2 mW for each 128x64 macro as
 the floor of each macro's power.
 
-The macros' own views give more than that floor. Each two-port macro charges
-about 2.7 pJ a cycle on each of its two clock pins, 6.06 mW at 1.1 GHz, so the
-twelve in the north-west corner draw 73 mW, and each 256x128 macro 3.09 mW. The
-workload's power is 127 mW at TT, of which the SRAMs take 98 mW and the clock
-tree 12 mW (``runs/route-04.rst``). A first grid with 1.6 um M8 and M9 straps
+Before the gates the macros' own views gave more than that floor. Each two-port
+macro charged about 2.7 pJ a cycle on each of its two clock pins, 6.06 mW at 1.1
+GHz, so the twelve in the north-west corner drew 73 mW, and each 256x128 macro
+3.09 mW; the workload's power was 127 mW at TT, of which the SRAMs took 98 mW and
+the clock tree 12 mW (``runs/route-04.rst``). With the gates the macros draw 0.39
+to 2.27 mW each and 27 mW in all, and the block 56 to 58 mW (``power-02``), so
+sign-off adds to every copy of a macro the shortfall of its quietest copy under
+the floor, 2.62 mW for the 256x128 and 0.99 mW for the 128x64, and the drop is
+judged at 88.5 mW (A0) and 90.5 mW (B0). A first grid with 1.6 um M8 and M9 straps
 every 21.6 um and bumps on a 43.2 um array dropped 8.4% in that corner. The
 straps are now at the layers' maximum width, 2 um of each rail every 10.8 um.
 
 Power delivery
 ~~~~~~~~~~~~~~
 
-The block meets its 3% only with bumps close together, so the specification
-states the array that the figure rests on, and the chip must give the block that
-array. The bumps stand on a square array of 32.4 um, VDD and VSS alternating like
+Since release 1.1 the chip must give the block a square array of 43.2 um, VDD
+and VSS alternating like a checkerboard, pads 16 um across on the two M9 straps
+of their net, with the first VDD bump at (32.57, 26.46) um in the block's
+coordinates (10 VDD and 10 VSS bumps). With the SRAM clocks gated and every
+macro counted at no less than its floor of 3 or 2 mW, sign-off's IR check reads
+2.92% on VDD and 2.05% on VSS for A0 there, and 2.88% and 2.00% for B0
+(``power-02``), and both configurations feed that array. The rest of this
+section is the study of release 1.0, when the block met its 3% only with bumps
+close together. The bumps then stood on a square array of 32.4 um, VDD and VSS alternating like
 a checkerboard, so each rail's bumps are 45.8 um apart. Each pad is 16 um across
 and lands on the two M9 straps of its net that run under it. In the block's own
 coordinates the first VDD bump is at (21.96, 10.26) um, and the array covers

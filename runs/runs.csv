@@ -40,3 +40,5 @@ hold-01,route,274.0x182.52,21.7,0.0,11.3,,,,,flow from route-11's place.odb with
 tree-01,route,274.0x182.52,12.6,0.0,13.6,,,,,clk tree level report (flow/clock_levels.tcl) on route-11 gives sign-off's 387.1 ps mean and 44.9 ps skew at SS and 11.89 mW; SRAM feeds and relays as BUFx6f: mean and skew at SS 389.3 to 382.7 ps and 33.4 to 29.4 ps at the cts stage; routed with the clock repair 368.5 ps and 40.4 ps by the own clock check (which passes) and sign-off's slack check passes at +12.6/+13.6 ps (signoff_a3); no BUFx12f in the buffer list and two branches a tap dropped; gate copies stopped
 activity-01,power,274.0x182.52,,,,,,,,"SRAM duty on the RTL (link share 55%, 3,238 MB/s); own power at TT on route-11: workload 128.8 mW (sign-off 127.5), link 127.6, idle 122.7; B0 idle 121.8, B0 link not run (wrong bench model)"
 function-07,function,,,,,,,,,bench: apb_reset's start-state difference (851 against 848 cycles) comes from the bench's clk declared without a value; a start of 1 or X gives a falling edge at time 0 and puts the ingress generator one junk word ahead; with clk declared at 0 in a copy every run traces alike from zero and ones and three random seeds and X (A0 netlist 851 from five starts); no design state reaches a control output
+power-02,signoff,274.0x182.52,14.7,0.0,10.2,0,0,12428,49.7,"A0 release 1.1 code: SRAM clock gates (ICGx8DC behind trims), hold margins 7/5 ps; SIGNOFF PASS 27 with record; power 127.5 to 55.7 mW (macros 97.6 to 26.9; sign-off power_mw 88.5 with floors); drop 2.92/2.05% at 43.2 um; leads FF 25.6..54.3 SS 49.4..93.2; own clock check PASS with the 45 ps floor"
+b0-power-02,signoff,274.0x182.52,7.5,0.0,11.5,0,0,12501,50.0,"B0 release 1.1 code in A0's frozen floorplan: SIGNOFF PASS 28 with frozen and record; power 57.7 mW (power_mw 90.5); drop 2.88/2.00% at 43.2 um; leads FF 34.6..51.3 SS 60.9..93.5; skew at SS 96.5 ps after seven clock-repair edits"

@@ -88,9 +88,9 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Power: bumps on the 32.4 um array that the chip must give the block, VDD and VSS alternating, fed at three
-# points on each M9 strap of its net under each 16 um pad (flow/bumps.py --pitch 32.4 --align on route-11's DEF).
-# The bump-pitch study is in runs/power-01.rst.
+# Power: bumps on the 43.2 um array that the chip must give the block, VDD and VSS alternating, fed at three
+# points on each M9 strap of its net under each 16 um pad (flow/bumps.py --pitch 43.2 --align on release 1.1's
+# DEF). The bump-pitch studies are in runs/power-01.rst and runs/power-02.rst.
 # The drop takes at least 3 mW for each fakeram_256x128 and 2 mW for each fakeregfile_128x64. With their clocks
 # gated the macros' views give less, down to 0.39 and 1.02 mW for the quietest copies on the workload (power-02),
 # so each copy gets that shortfall on top, and every copy counts at least its floor.
@@ -98,65 +98,36 @@ load_ff = 5
 macro_mw.fakeram_256x128 = 2.62
 macro_mw.fakeregfile_128x64 = 0.99
 sources.VDD = [
-    ["M9", 28.760, 4.26], ["M9", 28.760, 10.26], ["M9", 28.760, 16.26], ["M9", 17.960, 4.26],
-    ["M9", 17.960, 10.26], ["M9", 17.960, 16.26], ["M9", 28.760, 69.06], ["M9", 28.760, 75.06],
-    ["M9", 28.760, 81.06], ["M9", 17.960, 69.06], ["M9", 17.960, 75.06], ["M9", 17.960, 81.06],
-    ["M9", 28.760, 133.86], ["M9", 28.760, 139.86], ["M9", 28.760, 145.86], ["M9", 17.960, 133.86],
-    ["M9", 17.960, 139.86], ["M9", 17.960, 145.86], ["M9", 61.160, 36.66], ["M9", 61.160, 42.66],
-    ["M9", 61.160, 48.66], ["M9", 50.360, 36.66], ["M9", 50.360, 42.66], ["M9", 50.360, 48.66],
-    ["M9", 61.160, 101.46], ["M9", 61.160, 107.46], ["M9", 61.160, 113.46], ["M9", 50.360, 101.46],
-    ["M9", 50.360, 107.46], ["M9", 50.360, 113.46], ["M9", 61.160, 166.26], ["M9", 61.160, 172.26],
-    ["M9", 61.160, 178.26], ["M9", 50.360, 166.26], ["M9", 50.360, 172.26], ["M9", 50.360, 178.26],
-    ["M9", 93.560, 4.26], ["M9", 93.560, 10.26], ["M9", 93.560, 16.26], ["M9", 82.760, 4.26],
-    ["M9", 82.760, 10.26], ["M9", 82.760, 16.26], ["M9", 93.560, 69.06], ["M9", 93.560, 75.06],
-    ["M9", 93.560, 81.06], ["M9", 82.760, 69.06], ["M9", 82.760, 75.06], ["M9", 82.760, 81.06],
-    ["M9", 93.560, 133.86], ["M9", 93.560, 139.86], ["M9", 93.560, 145.86], ["M9", 82.760, 133.86],
-    ["M9", 82.760, 139.86], ["M9", 82.760, 145.86], ["M9", 125.960, 36.66], ["M9", 125.960, 42.66],
-    ["M9", 125.960, 48.66], ["M9", 115.160, 36.66], ["M9", 115.160, 42.66], ["M9", 115.160, 48.66],
-    ["M9", 125.960, 101.46], ["M9", 125.960, 107.46], ["M9", 125.960, 113.46], ["M9", 115.160, 101.46],
-    ["M9", 115.160, 107.46], ["M9", 115.160, 113.46], ["M9", 125.960, 166.26], ["M9", 125.960, 172.26],
-    ["M9", 125.960, 178.26], ["M9", 115.160, 166.26], ["M9", 115.160, 172.26], ["M9", 115.160, 178.26],
-    ["M9", 158.360, 4.26], ["M9", 158.360, 10.26], ["M9", 158.360, 16.26], ["M9", 147.560, 4.26],
-    ["M9", 147.560, 10.26], ["M9", 147.560, 16.26], ["M9", 158.360, 69.06], ["M9", 158.360, 75.06],
-    ["M9", 158.360, 81.06], ["M9", 147.560, 69.06], ["M9", 147.560, 75.06], ["M9", 147.560, 81.06],
-    ["M9", 158.360, 133.86], ["M9", 158.360, 139.86], ["M9", 158.360, 145.86], ["M9", 147.560, 133.86],
-    ["M9", 147.560, 139.86], ["M9", 147.560, 145.86], ["M9", 190.760, 101.46], ["M9", 190.760, 107.46],
-    ["M9", 190.760, 113.46], ["M9", 179.960, 101.46], ["M9", 179.960, 107.46], ["M9", 179.960, 113.46],
-    ["M9", 190.760, 166.26], ["M9", 190.760, 172.26], ["M9", 190.760, 178.26], ["M9", 179.960, 166.26],
-    ["M9", 179.960, 172.26], ["M9", 179.960, 178.26], ["M9", 223.160, 133.86], ["M9", 223.160, 139.86],
-    ["M9", 223.160, 145.86], ["M9", 212.360, 133.86], ["M9", 212.360, 139.86], ["M9", 212.360, 145.86],
-    ["M9", 255.560, 101.46], ["M9", 255.560, 107.46], ["M9", 255.560, 113.46], ["M9", 244.760, 101.46],
-    ["M9", 244.760, 107.46], ["M9", 244.760, 113.46], ["M9", 255.560, 166.26], ["M9", 255.560, 172.26],
-    ["M9", 255.560, 178.26], ["M9", 244.760, 166.26], ["M9", 244.760, 172.26], ["M9", 244.760, 178.26],
+    ["M9", 39.560, 20.46], ["M9", 39.560, 26.46], ["M9", 39.560, 32.46], ["M9", 28.760, 20.46],
+    ["M9", 28.760, 26.46], ["M9", 28.760, 32.46], ["M9", 39.560, 106.86], ["M9", 39.560, 112.86],
+    ["M9", 39.560, 118.86], ["M9", 28.760, 106.86], ["M9", 28.760, 112.86], ["M9", 28.760, 118.86],
+    ["M9", 82.760, 63.66], ["M9", 82.760, 69.66], ["M9", 82.760, 75.66], ["M9", 71.960, 63.66],
+    ["M9", 71.960, 69.66], ["M9", 71.960, 75.66], ["M9", 82.760, 150.06], ["M9", 82.760, 156.06],
+    ["M9", 82.760, 162.06], ["M9", 71.960, 150.06], ["M9", 71.960, 156.06], ["M9", 71.960, 162.06],
+    ["M9", 125.960, 20.46], ["M9", 125.960, 26.46], ["M9", 125.960, 32.46], ["M9", 115.160, 20.46],
+    ["M9", 115.160, 26.46], ["M9", 115.160, 32.46], ["M9", 125.960, 106.86], ["M9", 125.960, 112.86],
+    ["M9", 125.960, 118.86], ["M9", 115.160, 106.86], ["M9", 115.160, 112.86], ["M9", 115.160, 118.86],
+    ["M9", 169.160, 63.66], ["M9", 169.160, 69.66], ["M9", 169.160, 75.66], ["M9", 158.360, 63.66],
+    ["M9", 158.360, 69.66], ["M9", 158.360, 75.66], ["M9", 169.160, 150.06], ["M9", 169.160, 156.06],
+    ["M9", 169.160, 162.06], ["M9", 158.360, 150.06], ["M9", 158.360, 156.06], ["M9", 158.360, 162.06],
+    ["M9", 212.360, 106.86], ["M9", 212.360, 112.86], ["M9", 212.360, 118.86], ["M9", 201.560, 106.86],
+    ["M9", 201.560, 112.86], ["M9", 201.560, 118.86], ["M9", 255.560, 150.06], ["M9", 255.560, 156.06],
+    ["M9", 255.560, 162.06], ["M9", 244.760, 150.06], ["M9", 244.760, 156.06], ["M9", 244.760, 162.06],
 ]
 sources.VSS = [
-    ["M9", 25.760, 36.66], ["M9", 25.760, 42.66], ["M9", 25.760, 48.66], ["M9", 14.960, 36.66],
-    ["M9", 14.960, 42.66], ["M9", 14.960, 48.66], ["M9", 25.760, 101.46], ["M9", 25.760, 107.46],
-    ["M9", 25.760, 113.46], ["M9", 14.960, 101.46], ["M9", 14.960, 107.46], ["M9", 14.960, 113.46],
-    ["M9", 25.760, 166.26], ["M9", 25.760, 172.26], ["M9", 25.760, 178.26], ["M9", 14.960, 166.26],
-    ["M9", 14.960, 172.26], ["M9", 14.960, 178.26], ["M9", 58.160, 4.26], ["M9", 58.160, 10.26],
-    ["M9", 58.160, 16.26], ["M9", 47.360, 4.26], ["M9", 47.360, 10.26], ["M9", 47.360, 16.26],
-    ["M9", 58.160, 69.06], ["M9", 58.160, 75.06], ["M9", 58.160, 81.06], ["M9", 47.360, 69.06],
-    ["M9", 47.360, 75.06], ["M9", 47.360, 81.06], ["M9", 58.160, 133.86], ["M9", 58.160, 139.86],
-    ["M9", 58.160, 145.86], ["M9", 47.360, 133.86], ["M9", 47.360, 139.86], ["M9", 47.360, 145.86],
-    ["M9", 90.560, 36.66], ["M9", 90.560, 42.66], ["M9", 90.560, 48.66], ["M9", 79.760, 36.66],
-    ["M9", 79.760, 42.66], ["M9", 79.760, 48.66], ["M9", 90.560, 101.46], ["M9", 90.560, 107.46],
-    ["M9", 90.560, 113.46], ["M9", 79.760, 101.46], ["M9", 79.760, 107.46], ["M9", 79.760, 113.46],
-    ["M9", 90.560, 166.26], ["M9", 90.560, 172.26], ["M9", 90.560, 178.26], ["M9", 79.760, 166.26],
-    ["M9", 79.760, 172.26], ["M9", 79.760, 178.26], ["M9", 122.960, 4.26], ["M9", 122.960, 10.26],
-    ["M9", 122.960, 16.26], ["M9", 112.160, 4.26], ["M9", 112.160, 10.26], ["M9", 112.160, 16.26],
-    ["M9", 122.960, 69.06], ["M9", 122.960, 75.06], ["M9", 122.960, 81.06], ["M9", 112.160, 69.06],
-    ["M9", 112.160, 75.06], ["M9", 112.160, 81.06], ["M9", 122.960, 133.86], ["M9", 122.960, 139.86],
-    ["M9", 122.960, 145.86], ["M9", 112.160, 133.86], ["M9", 112.160, 139.86], ["M9", 112.160, 145.86],
-    ["M9", 155.360, 36.66], ["M9", 155.360, 42.66], ["M9", 155.360, 48.66], ["M9", 144.560, 36.66],
-    ["M9", 144.560, 42.66], ["M9", 144.560, 48.66], ["M9", 155.360, 101.46], ["M9", 155.360, 107.46],
-    ["M9", 155.360, 113.46], ["M9", 144.560, 101.46], ["M9", 144.560, 107.46], ["M9", 144.560, 113.46],
-    ["M9", 155.360, 166.26], ["M9", 155.360, 172.26], ["M9", 155.360, 178.26], ["M9", 144.560, 166.26],
-    ["M9", 144.560, 172.26], ["M9", 144.560, 178.26], ["M9", 187.760, 133.86], ["M9", 187.760, 139.86],
-    ["M9", 187.760, 145.86], ["M9", 176.960, 133.86], ["M9", 176.960, 139.86], ["M9", 176.960, 145.86],
-    ["M9", 220.160, 101.46], ["M9", 220.160, 107.46], ["M9", 220.160, 113.46], ["M9", 209.360, 101.46],
-    ["M9", 209.360, 107.46], ["M9", 209.360, 113.46], ["M9", 220.160, 166.26], ["M9", 220.160, 172.26],
-    ["M9", 220.160, 178.26], ["M9", 209.360, 166.26], ["M9", 209.360, 172.26], ["M9", 209.360, 178.26],
-    ["M9", 252.560, 133.86], ["M9", 252.560, 139.86], ["M9", 252.560, 145.86], ["M9", 241.760, 133.86],
-    ["M9", 241.760, 139.86], ["M9", 241.760, 145.86],
+    ["M9", 36.560, 63.66], ["M9", 36.560, 69.66], ["M9", 36.560, 75.66], ["M9", 25.760, 63.66],
+    ["M9", 25.760, 69.66], ["M9", 25.760, 75.66], ["M9", 36.560, 150.06], ["M9", 36.560, 156.06],
+    ["M9", 36.560, 162.06], ["M9", 25.760, 150.06], ["M9", 25.760, 156.06], ["M9", 25.760, 162.06],
+    ["M9", 79.760, 20.46], ["M9", 79.760, 26.46], ["M9", 79.760, 32.46], ["M9", 68.960, 20.46],
+    ["M9", 68.960, 26.46], ["M9", 68.960, 32.46], ["M9", 79.760, 106.86], ["M9", 79.760, 112.86],
+    ["M9", 79.760, 118.86], ["M9", 68.960, 106.86], ["M9", 68.960, 112.86], ["M9", 68.960, 118.86],
+    ["M9", 122.960, 63.66], ["M9", 122.960, 69.66], ["M9", 122.960, 75.66], ["M9", 112.160, 63.66],
+    ["M9", 112.160, 69.66], ["M9", 112.160, 75.66], ["M9", 122.960, 150.06], ["M9", 122.960, 156.06],
+    ["M9", 122.960, 162.06], ["M9", 112.160, 150.06], ["M9", 112.160, 156.06], ["M9", 112.160, 162.06],
+    ["M9", 166.160, 20.46], ["M9", 166.160, 26.46], ["M9", 166.160, 32.46], ["M9", 155.360, 20.46],
+    ["M9", 155.360, 26.46], ["M9", 155.360, 32.46], ["M9", 166.160, 106.86], ["M9", 166.160, 112.86],
+    ["M9", 166.160, 118.86], ["M9", 155.360, 106.86], ["M9", 155.360, 112.86], ["M9", 155.360, 118.86],
+    ["M9", 209.360, 150.06], ["M9", 209.360, 156.06], ["M9", 209.360, 162.06], ["M9", 198.560, 150.06],
+    ["M9", 198.560, 156.06], ["M9", 198.560, 162.06], ["M9", 252.560, 106.86], ["M9", 252.560, 112.86],
+    ["M9", 252.560, 118.86], ["M9", 241.760, 106.86], ["M9", 241.760, 112.86], ["M9", 241.760, 118.86],
 ]

@@ -14,110 +14,141 @@ PCS. A0 is the greedy parse; B0 adds lazy matching inside A0's outline.
 project's own scan, reset, clock and floorplan checks, B0 in A0's frozen outline,
 pins, macro placement and grid. The outline is an L with a bounding box of 274.0
 x 182.52 um (50,009.7 um2, inside the locked 50,010) and its inside corner at
-x 178.09, y 82.62 um. A0 reads 50.2% in it by the plan's definition and B0 49.7%.
+x 178.09, y 82.62 um. A0 reads 49.7% in it by the plan's definition and B0 50.0%.
 The design is **not signed off** as a whole, because two items stay open: B0's
-54% and two surviving mutants (below). Every figure below comes from the build
-of release 1.0 (commit `ff93a7f`) in a fresh clone (`runs/release-1.0.rst`),
-whose final DEFs equal those of `route-11` and `b0-route-04`; `runs/runs.csv`
-lists every run.
+54% and four surviving mutants (below). The figures below come from the
+release-1.1 builds (`runs/power-02.rst`, sign-off with `--record` in the work
+tree at the release's code); the rebuild in a fresh clone is recorded in
+`runs/release-1.1.rst` once it has run. `runs/runs.csv` lists every run.
+
+## Release 1.1
+
+Release 1.1 takes out the power that the function does not need and changes no
+function: every port and register shows what it showed in 1.0, cycle for cycle,
+and the bench's twelve runs give the same figures.
+
+- **SRAM clock gates.** Each macro clock pin has a clock gate on its port's enable
+  in the SRAM wrapper, so a macro is clocked only in the cycles that access it.
+  The macros' views charge every clock edge, so their power on the workload fell
+  from 97.6 to 26.9 mW on A0 (own Liberty figure of sign-off's power check), and
+  the block's from 127.5 to 55.7 mW. Sign-off's `power_mw` reads 88.5 mW because
+  its drop now adds to each macro the shortfall under the statement's 3 and 2 mW.
+- **The SRAM clock branch** hangs the gates on taps of the tree behind a trim
+  buffer, with feeds, shared branches and a relay every 80 um. Every SRAM pin of
+  both revisions is inside the plan's lead bands (A0 25.6 to 54.3 ps at FF and
+  49.4 to 93.2 ps at SS, B0 34.6 to 51.3 and 60.9 to 93.5 ps); B0's 120.5 ps at SS
+  of 1.0 is gone. The SS band's floor is now 45 ps, from sign-off's read and hold
+  paths (`doc/plan.rst`, reviewed in `doc/design_review.rst`).
+- **Hold repair at its need.** The flow's extraction and the clock check take
+  sign-off's cut resistances, and the hold margins (7 ps estimated, 5 ps
+  extracted) come from the measured difference (`runs/hold-01.rst`): A0 holds
+  5,284 hold buffers against 7,040, and its payload-buffer zone reads 53.7%
+  against 55.0%.
+- **The bump array.** With the gates the block holds 3% at a 43.2 um array, so
+  that is the array the chip must give (`doc/integration.rst`), and sign-off feeds
+  it for both revisions.
+- **The clock tree** was read level by level (`runs/tree-01.rst`, `make
+  clock-levels`): its depth is set by the 2,066 register gates and distance,
+  not by balancing. A0's insertion at SS fell from 387.1 to 379.0 ps and its skew
+  from 44.9 to 41.9 ps. B0's clock repair made seven edits, and its skew at SS
+  rose to 96.5 ps and its clock power to 12.7 mW (see Open).
+
+Release 1.0 (commit `ff93a7f`) stays a buildable release; `runs/release-1.0.rst`
+records its build.
 
 ## Release 1.0
 
-Release 1.0 is commit `ff93a7f`. It holds the RTL of A0 and B0's patch, the
-testbench, the constraints of both modes, the flow from RTL to GDS with scan,
-clock tree, grid, routing and the clock repair, the sign-off configurations, and
-`make handoff`, which builds each revision's GDS, abstract, routed netlist, SPEF,
-SDC and timing models with a manifest. In a fresh clone with an empty HOME,
-`make signoff` rebuilt and signed off both revisions in 98.5 minutes (A0 29
-checks passed, B0 30 with frozen, own checks passing, every recorded figure
-equal), and `make handoff` wrote both hand-off sets. It meets every target of the
-table below except B0's 54%, and the mutant bars pass with two survivors that
-stay listed. Both revisions give `SIGNOFF PASS`, and
-`signoff run --release` passes on both configurations too, because its bars read
-only the pending rows that name one of its checks. The two items stay listed in
-`signoff/pending` as the project's own, so we do not call the design signed off
-as a whole while they stand.
-Later commits add records, the bench case for review finding V12
-(`runs/function-06.rst`) and documents, and change no layout.
+Release 1.0 is commit `ff93a7f`. In a fresh clone with an empty HOME, `make
+signoff` rebuilt and signed off both revisions in 98.5 minutes and `make
+handoff` wrote both hand-off sets; `signoff run --release` passed on both.
 
 ## Targets and results
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack at least 0 | +17.1 ps, TNS 0 | +16.8 ps, TNS 0 | release-1.0 |
-| Hold at SS and FF | at least 0 | +13.6 ps (FF) | +12.0 ps (FF) | release-1.0 |
-| Sustained ingress rate | at least 3,200 MB/s | 4,349 MB/s | 4,349 MB/s | release-1.0 (`workload`) |
-| Minimum frames (plan) | 38.6 frames/us, link 33.3 | 38.6 | 38.6 | release-1.0 (`limits`) |
-| Static IR drop at the chip's 32.4 um bump array | 3% per rail | 2.77% VDD, 2.14% VSS | 2.77% VDD, 2.34% VSS | release-1.0, power-01 |
-| SLVT share | at most 25% of cells | 17.4% | 16.5% | release-1.0 (own floorplan check) |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7 | release-1.0 (own floorplan check) |
-| Outline (locked) | die area at most 50,010 um2 | 50,009.7 um2 | 50,009.7 um2 | release-1.0 |
-| Utilization at RTL freeze | 50% | 50.2% | | release-1.0 |
-| Utilization after B0 | 54% | | 49.7% (open) | release-1.0 |
-| Zone density (plan) | at most 55% | 55.0% worst | 53.8% worst | release-1.0 (own floorplan check) |
-| SRAM clock lead at FF (plan) | 50 ps, own band 20 to 80 ps | 34 to 56 ps | 30 to 62 ps | release-1.0 (own clock check) |
-| Clock-pin slew at TT | 60 ps | 25.6 ps registers, 39.0 ps SRAMs | 29.3 ps registers, 40.0 ps SRAMs | release-1.0 (own clock check) |
-| Clock-tree pins at TT (own rule) | 60 ps | 56.0 ps worst | 54.2 ps worst | release-1.0 (own clock check) |
-| Coverage of the RTL | 90% of lines and branches | 99.5% and 99.1% | 99.5% and 99.1% | release-1.0 |
-| Mutants caught | 85% of all, 70% of control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | release-1.0 |
-| Sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks with frozen | release-1.0 |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack at least 0 | +14.7 ps, TNS 0 | +7.5 ps, TNS 0 | power-02 |
+| Hold at SS and FF | at least 0 | +10.2 ps (FF) | +11.5 ps (FF) | power-02 |
+| Sustained ingress rate | at least 3,200 MB/s | 4,349 MB/s | 4,349 MB/s | power-02 (`workload`) |
+| Minimum frames (plan) | 38.6 frames/us, link 33.3 | 38.6 | 38.6 | power-02 (`limits`) |
+| Static IR drop at the chip's 43.2 um bump array | 3% per rail | 2.92% VDD, 2.05% VSS | 2.88% VDD, 2.00% VSS | power-02 |
+| SLVT share | at most 25% of cells | 12.5% | 17.9% | power-02 (own floorplan check) |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7 | power-02 (own floorplan check) |
+| Outline (locked) | die area at most 50,010 um2 | 50,009.7 um2 | 50,009.7 um2 | power-02 |
+| Utilization at RTL freeze | 50% | 49.7% | | power-02 |
+| Utilization after B0 | 54% | | 50.0% (open) | power-02 |
+| Zone density (plan) | at most 55% | 53.7% worst | 53.8% worst | power-02 (own floorplan check) |
+| SRAM clock lead (plan) | 20 to 80 ps at FF, 45 to 105 ps at SS | 25.6 to 54.3, 49.4 to 93.2 ps | 34.6 to 51.3, 60.9 to 93.5 ps | power-02 (own clock check) |
+| Clock-tree pins at TT (own rule) | 60 ps | 54.7 ps worst | 56.6 ps worst | power-02 (own clock check) |
+| Coverage of the RTL | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | power-02 |
+| Mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | power-02 |
+| Sign-off command | SIGNOFF PASS | PASS, 27 checks with record | PASS, 28 checks with frozen and record | power-02 |
 
-Power on the workload is 127.5 mW at TT for both, of which the SRAMs take about
-98 mW. The synthesized netlist holds about 70,900 cells (`runs/synth-01.rst`),
-against the statement of work's estimate of 46,000, and 88,188 cells after scan,
-the tree and repair (`runs/route-11.rst` has them by unit). Sign-off feeds the
-grid from the 32.4 um bump array that the specification requires of the chip
-(`runs/power-01.rst` has the study behind it).
+Power on the workload at TT, from sign-off's power check (A0, release 1.0 and
+1.1): 127.5 and 55.7 mW in the macros' own views, of which the macros take 97.6
+and 26.9 mW, the clock network 11.9 and 10.9 mW, registers 9.6 and 9.6 mW, logic
+8.4 and 8.2 mW and leakage 2.7 and 2.7 mW. B0 reads 57.7 mW (macros 26.9, clock
+12.7). Sign-off's `power_mw` adds each macro's shortfall under its floor for the
+drop, 88.5 mW on A0 and 90.5 mW on B0. The routed netlists hold 85,694 (A0) and
+86,088 (B0) cells after scan, the tree and repair; `runs/power-02.rst` has them
+by unit.
 
 ## What is closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with six reviews
-of the plan (`doc/design_review.rst`), the reference model and its self-test, the
-RTL of every unit at full size, the self-checking testbench (twelve runs), the
-constraints of both modes, the flow from RTL to GDS with scan, clock tree, grid,
-routing and a clock repair stage after routing, the freeze outline in the locked
-limits, the passing sign-off runs of A0 and of B0 in A0's frozen floorplan,
-`make signoff` over both revisions, the power delivery that the block requires of
-the chip (`doc/plan.rst`, `doc/integration.rst`), the hand-off set of both
-revisions with the integration notes, and release 1.0. RTL freeze was declared at commit `fe3d3a5`.
-One RTL change came after it, with its reason: the SA context's fresh-key rule
-(`025b76f`, review case T9).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with seven
+reviews of the plan and a review of the SRAM lead band's change
+(`doc/design_review.rst`), the reference model and its self-test, the RTL of
+every unit at full size, the self-checking testbench (twelve runs, locked since
+release 1.1), the constraints of both modes, the flow from RTL to GDS with scan,
+clock tree, the gated SRAM clock branch, grid, routing and a clock repair stage
+after routing, the freeze outline in the locked limits, the passing sign-off
+runs of A0 and of B0 in A0's frozen floorplan, `make signoff` over both
+revisions, the power delivery that the block requires of the chip, the hand-off
+set of both revisions with the integration notes, release 1.0 and the changes of
+release 1.1. RTL freeze was declared at commit `fe3d3a5`. Two RTL changes came
+after it, each with its reason: the SA context's fresh-key rule (`025b76f`,
+review case T9) and the SRAM clock gates of release 1.1, which change no port's
+behaviour.
 
 Open, each with its figure in `signoff/pending`:
 
 - B0's 54%. B0 adds about 120 cells, not the 4,000 that the plan assumed, so it
-  reads 49.7% in A0's outline. No logic is added to reach a size.
-- Two surviving mutants. Mutant 5 (a lost reset on an event whose counter is
-  reset on the same edges) shows only with `rst_n` shorter than its minimum.
-  Mutant 25 (the compressed ring's odd macro always enabled) would need 511 of
-  the ring's 512 words in use, and the specification bounds the ring at 384,
-  which the `limits` run checks at the ports (`runs/function-05.rst`).
+  reads 50.0% in A0's outline. No logic is added to reach a size.
+- Four surviving mutants (`runs/power-02.rst`). Mutant 5 (a lost reset on an
+  event whose counter is reset on the same edges) shows only with `rst_n`
+  shorter than its minimum. Mutants 16 and 21 tie an SRAM gate's enable, or the
+  macro's own enable behind its gate, to 1: the macro is then clocked in cycles
+  it does not use, which changes no port, and the locked bench counts no clock
+  edges. Mutant 96 removes the window's guard against reading the row it writes:
+  the two-port wrapper's row check catches exactly that change in RTL runs
+  (`make row-collision`), but the mutant runs drop simulation code, and the
+  model's own check cannot arm with a gated `rclk`.
 
-Noticed and left alone: the flow's own routed timing reads below sign-off's
-(+10.1 against +17.1 ps on `route-11`, and +2.1 ps on the same database since
-the flow extracts with the cut resistances), because the layout tool's extractor
-reads 8.4% more capacitance than sign-off's with the same rules
-(`runs/hold-01.rst`). A0's payload-buffer zone sits
-exactly at the 55% limit after the clock repair's hold buffers, so any later
-change there must take cells out first. Sign-off's equivalence check is not a
-full proof: 100 of 52,494 compare points rest on 20,000 random cycles. The
-minimum-frame bound of 57 cycles a pair equals what the design does today, so any
-change that adds a cycle to that loop fails `limits`. Every bench run's stimulus
-differs between a zero start and a start in which the bench's `clk` is 1 or X,
-because `clk` is declared without a value and then falls at time 0, which puts
-the ingress driver's random draws one idle word ahead (`runs/function-07.rst`).
-Declaring it at 0 is left for the next change to the bench, and no design state
-was seen to reach the stimulus.
-No bench case issues a command while `presetn` is asserted (review finding V13),
+Noticed and left alone: B0's clock repair made seven edits on its tree, and B0's
+register skew at SS rose from 31.4 to 96.5 ps and its clock power from 11.8 to
+12.7 mW, while its setup slack fell from +16.8 to +7.5 ps; sign-off and the own
+checks pass, and the repair was not changed again for release 1.1. A0's setup
+slack fell from +17.1 to +14.7 ps and its hold from +13.6 to +10.2 ps with the
+smaller hold margins. The bump array of 43.2 um holds 3% with 0.08% to spare on
+A0's VDD, with each macro counted at its floor. The model's row check can no
+longer arm, and gate-level runs have no row check at all; both wait for the next
+change to the locked bench. The own power figures at the link's rate and idle
+(`make own-power`) and the hold study (`make hold-study`) were run on release
+1.0 only (`runs/activity-01.rst`, `runs/hold-01.rst`). The flow's own routed
+timing reads below sign-off's, because the layout tool's extractor reads 8.4%
+more capacitance than sign-off's with the same rules (`runs/hold-01.rst`).
+Sign-off's equivalence check is not a full proof: 100 of about 52,000 compare
+points rest on 20,000 random cycles. The minimum-frame bound of 57 cycles a pair
+equals what the design does today, so any change that adds a cycle to that loop
+fails `limits`. Every bench run's stimulus differs between a zero start and a
+start in which the bench's `clk` is 1 or X, because `clk` is declared without a
+value and then falls at time 0, which puts the ingress driver's random draws one
+idle word ahead (`runs/function-07.rst`); declaring it at 0 is left for the next
+change to the bench, and no design state was seen to reach the stimulus. No
+bench case issues a command while `presetn` is asserted (review finding V13),
 nor checks whether a `KEY_ROW` cut by a reset wrote its row. The views' hold
 figures differ from sign-off's because the model sessions time without input
-drivers (`runs/views-05.rst`). The own clock check and the layout flow's own
-extraction now set the same cut resistances as sign-off and the views, and the
-clock check's SPEF equals sign-off's. Hold is repaired 7 ps past zero on
-estimated wires and 5 ps on extracted ones, as measured against sign-off in
-`runs/hold-01.rst`; the release build still carries the 10 ps of before.
-`tools/verilator_run.sh` serves `make unit` only; the bench runs as sign-off
-builds it.
+drivers (`runs/views-05.rst`). `tools/verilator_run.sh` serves `make unit` only;
+the bench runs as sign-off builds it.
 
 ## Use
 
@@ -127,7 +158,8 @@ The test command, which `.ci/run` calls on a clean checkout:
 
 It runs the sign-off command's function checks on the RTL (`make function`:
 lock, design, bench, coverage, mutants), the model self-test (`make unit`), the
-power-up rule's bad input (`make power-up-breach`) and the flow through global
+power-up rule's bad input (`make power-up-breach`), the SRAM wrapper's row check
+on its bad input (`make row-collision`) and the flow through global
 placement with its floorplan, scan, equivalence and early sign-off checks
 (`make ci-flow`).
 
