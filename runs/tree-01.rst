@@ -195,3 +195,8 @@ the ingress queue. The cause was not looked into.
 Not done: A's routed database had only the own clock check and sign-off's slack check, not the whole sign-off,
 the other own checks or B0's flow. The level report's power at the cts stage is the timer's with no activity
 file, a relative figure only. The script was not run on B0's placed tree.
+
+Change A did not go into release 1.1. There the SRAM clock gates replaced the per-macro branch buffers, each branch
+drives its gates through a BUFx12f trim beside them, and the feeds stay BUFx12f because their far ends now carry
+that trim's input over up to 80 um of wire (``power-02``). The level report on release 1.1 reads 379.0 ps of mean
+insertion and 41.9 ps of skew at SS on A0, and 10.92 mW of tree power from sign-off's table.
