@@ -97,8 +97,9 @@ The drop is judged with each macro at no less than the statement's 3 mW
 quietest copy, 2.62 and 0.99 mW. At the link's rate (3,200 MB/s) the ports are
 accessed in 16.9% of the cycles against 20.3% on the workload, and idle in none
 (``activity-01``, on the RTL), so the macros then take less than on the
-workload, down to their leakage when idle. The own power runs at the link's rate
-and idle were made on release 1.0 only (``activity-01``: 127.6 and 122.7 mW).
+workload, down to their leakage when idle. The block's own power on A0 at the link's rate
+is 52.2 mW and idle 26.7 mW (``release-1.1``, ``make own-power``), against 127.6
+and 122.7 mW on release 1.0 (``activity-01``); B0's was not measured.
 
 The chip must give the block a square bump array of 43.2 um, VDD and VSS
 alternating like a checkerboard (each rail's bumps 61.1 um apart), pads 16 um

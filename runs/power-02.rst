@@ -175,8 +175,9 @@ and the repair was not tuned again for this release.
 What was not run
 ----------------
 
-The own power figures at the link's rate and idle (``make own-power``) were not run on the gated builds; the gate
-simulation and its three runs take about 80 minutes a build. Their release-1.0 figures are in ``activity-01``. The
+The own power figures at the link's rate and idle (``make own-power``) were run on A0 only, after this record's
+runs: 52.2 mW at the link's rate and 26.7 mW idle (``release-1.1``), against 127.6 and 122.7 mW on release 1.0
+(``activity-01``). B0's were not run. The
 hold margins were not measured again on the gated builds (``make hold-study``). The model's own row check cannot
 arm with a gated ``rclk``, and gate-level runs have no row check at all; the bench is locked, so that waits for its
 next change.

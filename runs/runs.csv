@@ -42,3 +42,4 @@ activity-01,power,274.0x182.52,,,,,,,,"SRAM duty on the RTL (link share 55%, 3,2
 function-07,function,,,,,,,,,bench: apb_reset's start-state difference (851 against 848 cycles) comes from the bench's clk declared without a value; a start of 1 or X gives a falling edge at time 0 and puts the ingress generator one junk word ahead; with clk declared at 0 in a copy every run traces alike from zero and ones and three random seeds and X (A0 netlist 851 from five starts); no design state reaches a control output
 power-02,signoff,274.0x182.52,14.7,0.0,10.2,0,0,12428,49.7,"A0 release 1.1 code: SRAM clock gates (ICGx8DC behind trims), hold margins 7/5 ps; SIGNOFF PASS 27 with record; power 127.5 to 55.7 mW (macros 97.6 to 26.9; sign-off power_mw 88.5 with floors); drop 2.92/2.05% at 43.2 um; leads FF 25.6..54.3 SS 49.4..93.2; own clock check PASS with the 45 ps floor"
 b0-power-02,signoff,274.0x182.52,7.5,0.0,11.5,0,0,12501,50.0,"B0 release 1.1 code in A0's frozen floorplan: SIGNOFF PASS 28 with frozen and record; power 57.7 mW (power_mw 90.5); drop 2.88/2.00% at 43.2 um; leads FF 34.6..51.3 SS 60.9..93.5; skew at SS 96.5 ps after seven clock-repair edits"
+release-1.1,signoff,274.0x182.52,14.7,0.0,10.2,0,0,12428,49.7,"release commit 149e5d0 in a fresh clone with an empty HOME: make signoff passed A0 (29 checks, record 17 of 17) and B0 (30 with frozen) with own checks in 119 min; final DEFs equal power-02; signoff run --release PASS on both in the work tree; own power A0 link 52.2 mW, idle 26.7 mW"

@@ -17,9 +17,10 @@ x 182.52 um (50,009.7 um2, inside the locked 50,010) and its inside corner at
 x 178.09, y 82.62 um. A0 reads 49.7% in it by the plan's definition and B0 50.0%.
 The design is **not signed off** as a whole, because two items stay open: B0's
 54% and four surviving mutants (below). The figures below come from the
-release-1.1 builds (`runs/power-02.rst`, sign-off with `--record` in the work
-tree at the release's code); the rebuild in a fresh clone is recorded in
-`runs/release-1.1.rst` once it has run. `runs/runs.csv` lists every run.
+release-1.1 builds (`runs/power-02.rst`); release 1.1 is commit `149e5d0`, and
+`make signoff` rebuilt and signed off both revisions from a fresh clone of it
+with identical final DEFs (`runs/release-1.1.rst`). `runs/runs.csv` lists every
+run.
 
 ## Release 1.1
 
@@ -52,6 +53,12 @@ and the bench's twelve runs give the same figures.
   not by balancing. A0's insertion at SS fell from 387.1 to 379.0 ps and its skew
   from 44.9 to 41.9 ps. B0's clock repair made seven edits, and its skew at SS
   rose to 96.5 ps and its clock power to 12.7 mW (see Open).
+
+In a fresh clone of `149e5d0` with an empty HOME, `make signoff` passed both
+revisions with the own checks in 119 minutes (A0 29 checks, B0 30 with frozen,
+record 17 of 17 each), and `signoff run --release` passed both configurations
+(`runs/release-1.1.rst`). The block's own power at TT is 52.2 mW at the link's
+rate and 26.7 mW idle on A0, against 127.6 and 122.7 mW in release 1.0.
 
 Release 1.0 (commit `ff93a7f`) stays a buildable release; `runs/release-1.0.rst`
 records its build.
@@ -132,8 +139,9 @@ smaller hold margins. The bump array of 43.2 um holds 3% with 0.08% to spare on
 A0's VDD, with each macro counted at its floor. The model's row check can no
 longer arm, and gate-level runs have no row check at all; both wait for the next
 change to the locked bench. The own power figures at the link's rate and idle
-(`make own-power`) and the hold study (`make hold-study`) were run on release
-1.0 only (`runs/activity-01.rst`, `runs/hold-01.rst`). The flow's own routed
+(`make own-power`) were run on A0 of release 1.1 and not on its B0, and the hold
+study (`make hold-study`) on release 1.0 only (`runs/activity-01.rst`,
+`runs/hold-01.rst`). The flow's own routed
 timing reads below sign-off's, because the layout tool's extractor reads 8.4%
 more capacitance than sign-off's with the same rules (`runs/hold-01.rst`).
 Sign-off's equivalence check is not a full proof: 100 of about 52,000 compare
