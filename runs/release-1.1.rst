@@ -42,5 +42,5 @@ and idle (both clocks running, no frames, from 10 to 30 us)::
 On release 1.0 the same runs read 127.6 mW at the link's rate and 122.7 mW idle (``activity-01``).
 
 B0's own power at the link's rate and idle was not run on release 1.1 (about 80 minutes of gate simulation).
-``make handoff`` was started in the clone after ``make signoff``; its result is recorded below if it ended before
-this record was committed.
+``make handoff`` then wrote both hand-off sets in the clone, and its views check passed 18 of 18 items on each
+revision, with its bad inputs failing as they must (a manifest with a changed file fails on it).
