@@ -364,8 +364,8 @@ module galaxite_ice_tb;
   localparam real PCLK_OFFSET_NS = 3.2175;
 
   // Ports
-  logic clk;
-  logic rst_n;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
   logic ingress_valid;
   wire ingress_ready;
   logic [63:0] ingress_data;
@@ -381,8 +381,8 @@ module galaxite_ice_tb;
   wire egress_first;
   wire egress_last;
   wire egress_error;
-  logic pclk;
-  logic presetn;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
   logic apb_psel;
   logic apb_penable;
   logic apb_pwrite;
