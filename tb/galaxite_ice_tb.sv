@@ -1306,6 +1306,25 @@ module galaxite_ice_tb;
       presetn = 1'b1;
     endtask
 
+    // Egress held until ingress stops, long after the ring has stopped
+    static task automatic hold_egress();
+      int low_cycles;
+      int guard;
+      egress_hold = 1;
+      low_cycles = 0;
+      guard = 0;
+      while (low_cycles < 1000) begin
+        clk_step();
+        low_cycles = (ingress_ready === 1'b0 && in_frame != null) ? low_cycles + 1 : 0;
+        guard++;
+        if (guard > 20000) begin
+          fail("ingress did not stop with egress held");
+          finish_bench();
+        end
+      end
+      $display("[%0.3f ns] egress held, ingress stopped %0d cycles later", $realtime, guard - low_cycles);
+    endtask
+
     static task automatic wait_scrub();
       int guard;
       guard = 0;
@@ -1853,6 +1872,75 @@ module galaxite_ice_tb;
         run_command(OP_DISARM, 7, 0, 0);
       end
 
+      // Core reset in the row that ends a load: row 15 of SA 6 after rows 0 to
+      // 14, with rst_n falling once at 0.3 ns after the setup edge and then at a
+      // random point in each pclk cycle of the access. Whether or not the row
+      // ran, the reset ends the load and leaves the key stale, so ARM must be
+      // refused until a load from row 0, which then carries frames.
+      begin
+        bit [127:0] row_value;
+        bit [255:0] key;
+        real delays[$];
+        bit error;
+        bit aborted;
+        realtime setup_time;
+        realtime end_time;
+        realtime fall_time;
+        int answered;
+        row_value[127:64] = stimulus.next();
+        row_value[63:0] = stimulus.next();
+        write_context_stage(32'h7E90_0600, 32'h0606_0606, 32'h600);
+        write_key_stage(row_value);
+        same_rows(6, 0, 14, "SA 6 rows 0 to 14 with no reset");
+        fork
+          expect_command(OP_KEY_ROW, 6, 15, 0, 1'b0, "row 15 of SA 6 with no reset");
+          begin
+            wait (apb_psel === 1'b1);
+            @(posedge pclk);
+            setup_time = $realtime;
+          end
+        join
+        end_time = $realtime;
+        expect_command(OP_ARM, 6, 0, 0, 1'b0, "ARM of SA 6 after rows 0 to 15 with no reset");
+        run_command(OP_DISARM, 6, 0, 0);
+        delays.push_back(0.3);
+        for (int cycle = 0; cycle * PCLK_PERIOD_NS < end_time - setup_time; cycle++)
+          delays.push_back(cycle * PCLK_PERIOD_NS + stimulus.range(500, 9500) / 1000.0);
+
+        answered = 0;
+        foreach (delays[i]) begin
+          string where;
+          where = $sformatf("core reset %0.3f ns into row 15 of SA 6", delays[i]);
+          write_key_stage(row_value);
+          same_rows(6, 0, 14, where);
+          key_row_with_reset(6, 15, 1'b0, delays[i], error, aborted, setup_time, end_time, fall_time);
+          answered += !error;
+          if (aborted)
+            fail($sformatf("%s: access aborted without presetn", where));
+          else if (error && fall_time > end_time)
+            fail($sformatf("%s: ended with pslverr before the reset fell", where));
+          wait_scrub();
+          check_sa_maps(where);
+          write_context_stage(32'h7E90_0601, 32'h0606_0607, 32'h601);
+          expect_command(OP_ARM, 6, 0, 0, 1'b1, {where, ", ARM after the reset"});
+          expect_armed(6, 1'b0, where);
+        end
+        $display("[%0.3f ns] core reset in %0d places of the last KEY_ROW of a load, answered in %0d", $realtime,
+                 delays.size(), answered);
+        if (answered == delays.size())
+          fail("core resets in the last KEY_ROW of a load: every row was answered before the reset");
+
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        load_key(6, key);
+        arm_sa(6, 32'h7E90_0602, 32'h0606_0608, 32'h680);
+        expect_armed(6, 1'b1, "SA 6 after the resets in its last row");
+        for (int i = 0; i < 3; i++)
+          send(random_frame("after resets in the last row of a load", 6, 0, 256, 50));
+        wait_idle("after resets in the last row of a load");
+        run_command(OP_DISARM, 6, 0, 0);
+      end
+
       // Core reset inside a key load
       begin
         bit [255:0] key;
@@ -2083,8 +2171,6 @@ module galaxite_ice_tb;
         bit error;
         bit aborted;
         bit answered_held;
-        int low_cycles;
-        int guard;
         realtime issue_time;
         realtime release_time;
         for (int i = 0; i < 8; i++)
@@ -2099,20 +2185,7 @@ module galaxite_ice_tb;
           send(data_frame("behind a cut KEY_ROW", 0, 2048, 1'b0));
         write_rows(9, old_rows, 0, 4, "SA 9 rows 0 to 4 before the held egress");
 
-        // Egress held until ingress stops, long after the ring has stopped
-        egress_hold = 1;
-        low_cycles = 0;
-        guard = 0;
-        while (low_cycles < 1000) begin
-          clk_step();
-          low_cycles = (ingress_ready === 1'b0 && in_frame != null) ? low_cycles + 1 : 0;
-          guard++;
-          if (guard > 20000) begin
-            fail("ingress did not stop with egress held");
-            finish_bench();
-          end
-        end
-        $display("[%0.3f ns] egress held, ingress stopped %0d cycles later", $realtime, guard - low_cycles);
+        hold_egress();
 
         // Row 5 must wait for the ring, then presetn cuts it
         // The master's hang check is raised for the 4 us that row 5 is held
@@ -2172,6 +2245,125 @@ module galaxite_ice_tb;
         wait_idle("apb_reset after the cut KEY_ROW");
         check_counters("apb_reset after the cut KEY_ROW");
         check_sequence(9, "apb_reset after the cut KEY_ROW");
+      end
+
+      // The same cut with the load carried on. Row 5 of SA 12 waits behind the
+      // stopped ring and presetn cuts it, then row 6 follows on staging written
+      // after the reset. The cut row must run first, with the staging that the
+      // core took when its request arrived, so that rows 6 to 15 complete the
+      // load, ARM is accepted and frames under the whole key match the model.
+      begin
+        bit [255:0] key;
+        bit [127:0] rows[16];
+        bit error;
+        bit aborted;
+        bit answered_held;
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        frame_builder::rows(key, rows);
+        for (int i = 0; i < 8; i++)
+          send(data_frame("behind a cut KEY_ROW, load kept", 0, 2048, 1'b0));
+        write_rows(12, rows, 0, 4, "SA 12 rows 0 to 4 before the held egress");
+        hold_egress();
+
+        write_key_stage(rows[5]);
+        apb_wait_limit = 1000;
+        answered_held = 0;
+        fork
+          begin
+            logic [31:0] unused;
+            int waits;
+            apb_access(1'b1, REG_CMD, command_word(OP_KEY_ROW, 12, 5), unused, error, waits, aborted);
+          end
+          begin
+            wait (apb_psel === 1'b1);
+            for (int cycle = 0; cycle < 400 && apb_request; cycle++)
+              @(negedge pclk);
+            answered_held = !apb_request;
+            pulse_apb_reset(APB_RESET_NS);
+          end
+        join
+        if (answered_held)
+          fail($sformatf("KEY_ROW 5 of SA 12 answered (pslverr %0d) with egress held and the ring stopped", error));
+        else if (!aborted)
+          fail("KEY_ROW 5 of SA 12 cut by presetn was answered");
+        if (model.command(OP_KEY_ROW, 12, 5, rows[5], stage_spi, stage_salt, stage_seq, 0))
+          fail("model refuses the cut KEY_ROW 5 of SA 12");
+        sa_rows[12][5] = rows[5];
+
+        write_key_stage(rows[6]);
+        answered_held = 0;
+        fork
+          expect_command(OP_KEY_ROW, 12, 6, 0, 1'b0, "SA 12 row 6 after presetn cut row 5");
+          begin
+            wait (apb_psel === 1'b1);
+            repeat (100)
+              @(negedge pclk);
+            answered_held = !apb_request;
+            egress_hold = 0;
+          end
+        join
+        apb_wait_limit = 200;
+        if (answered_held)
+          fail("KEY_ROW 6 of SA 12 answered with egress held behind the cut row 5");
+        write_rows(12, rows, 7, 15, "SA 12 rows 7 to 15 after presetn cut row 5");
+        arm_expect(12, 32'hC00, 1'b0, "ARM of SA 12 after presetn cut row 5 of its load");
+        for (int i = 0; i < 3; i++)
+          send(random_frame("SA 12 after a cut KEY_ROW, load kept", 12, 64, 512, 50));
+        wait_idle("apb_reset after the cut KEY_ROW, load kept");
+        check_counters("apb_reset after the cut KEY_ROW, load kept");
+        check_sequence(12, "apb_reset after the cut KEY_ROW, load kept");
+      end
+
+      // A KEY_ROW issued while presetn is asserted. The master stays outside
+      // the reset and sets the access up once the APB port has stopped, so the
+      // reset keeps it from being taken. It must be answered without pslverr
+      // after the release and run on the staging as presetn left it: row 6 of
+      // SA 10 takes zeros, still counts in the load, and frames under the key
+      // with that row match the model.
+      begin
+        bit [255:0] key;
+        bit [127:0] rows[16];
+        bit error;
+        bit aborted;
+        bit after_reset;
+        for (int i = 0; i < 8; i++)
+          key[32 * i +: 32] = 32'(stimulus.next());
+        frame_builder::rows(key, rows);
+        write_rows(10, rows, 0, 5, "SA 10 rows 0 to 5 before presetn");
+        write_key_stage(rows[6]);
+        apb_keep_through_reset = 1;
+        fork
+          begin
+            logic [31:0] unused;
+            int waits;
+            wait (!presetn);
+            while (apb_reset_edges < RESET_QUIET_EDGE - 1)
+              @(negedge pclk);
+            apb_access(1'b1, REG_CMD, command_word(OP_KEY_ROW, 10, 6), unused, error, waits, aborted);
+            after_reset = apb_reply_after_reset;
+          end
+          pulse_apb_reset(2.0 * APB_RESET_NS);
+        join
+        apb_keep_through_reset = 0;
+        if (aborted || !after_reset)
+          fail("KEY_ROW 6 of SA 10 issued in presetn was not answered after the release");
+        else if (error)
+          fail("KEY_ROW 6 of SA 10 issued in presetn ended with pslverr");
+        else begin
+          if (model.command(OP_KEY_ROW, 10, 6, stage_key, stage_spi, stage_salt, stage_seq, 0))
+            fail("model refuses KEY_ROW 6 of SA 10 issued in presetn");
+          sa_rows[10][6] = stage_key;
+        end
+        for (int i = 0; i < 4; i++)
+          read_expect(REG_KEY_STAGE0 + 12'(4 * i), 32'h0, "KEY_STAGE after a KEY_ROW issued in presetn");
+        write_rows(10, rows, 7, 15, "SA 10 rows 7 to 15 after a KEY_ROW issued in presetn");
+        arm_expect(10, 32'hA00, 1'b0, "ARM of SA 10 after a KEY_ROW issued in presetn");
+        for (int i = 0; i < 3; i++)
+          send(random_frame("SA 10 with a row written in presetn", 10, 64, 512, 50));
+        wait_idle("apb_reset after a KEY_ROW issued in presetn");
+        check_counters("apb_reset after a KEY_ROW issued in presetn");
+        check_sequence(10, "apb_reset after a KEY_ROW issued in presetn");
       end
     endtask
 
