@@ -180,9 +180,10 @@ unit:
 power-up-breach:
 	OUT=build/power_up_breach tests/bench/power_up_breach.sh
 
-# The SRAM wrapper's row check on a design that reads the row it writes
+# The two-port macro model's row check on a design that reads the row it writes
 row-collision:
-	OUT=build/row_collision tests/bench/row_collision.sh
+	OUT=build/row_collision tests/bench/patched_run.sh row_collision tests/cases/window_read_on_write.patch \
+		close_match 'u_window.u_even.u_macro: read and write of row'
 
 # Landing checks: function checks, then the flow through global placement with its own checks
 ci: function unit power-up-breach row-collision ci-flow

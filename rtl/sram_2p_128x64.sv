@@ -37,24 +37,4 @@ module sram_2p_128x64 (
     .wmask_in  ({64{1'b1}})
   );
 
-  // The design never reads and writes one row in one cycle. The macro model's check of that counts idle cycles on
-  // rclk, which the read gate stops, so it never arms. This copy counts them on the core clock. It arms after four
-  // idle cycles, so that a start from random states is judged only once reset has stopped both ports. Scan shift
-  // runs on netlists, which keep none of this.
-  // synthesis translate_off
-  int  idle_cycles = 0;
-  bit  collision_check = 1'b0;
-
-  always @(posedge clk) begin
-    if (collision_check && rd_en === 1'b1 && wr_en === 1'b1 && rd_addr === wr_addr)
-      $error("%m: read and write of row %0d in one cycle", rd_addr);
-    if (rd_en === 1'b0 && wr_en === 1'b0)
-      idle_cycles = idle_cycles + 1;
-    else
-      idle_cycles = 0;
-    if (idle_cycles >= 4)
-      collision_check = 1'b1;
-  end
-  // synthesis translate_on
-
 endmodule

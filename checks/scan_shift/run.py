@@ -124,7 +124,7 @@ if os.path.exists(observed_path):
     os.remove(observed_path)
 command = shlex.split(arguments.sim) + ["-f", list_path, f"+stream={stream_path}", f"+observed={observed_path}",
                                         f"+clk_cycles={phases[0][2]}", f"+pclk_cycles={phases[1][2]}",
-                                        "+no_macro_collision_check"]
+                                        "+no_macro_checks"]
 log_path = os.path.join(arguments.work, "sim.log")
 with open(log_path, "w") as log:
     status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode

@@ -73,7 +73,8 @@ netlist)
 esac
 echo checks/xprop/xprop_tb.sv >> "$list"
 
-$CHECK_SIM -f "$list" > "$work/sim.log" 2>&1
+# The macro models check their clock edges too, which needs the period of xprop_tb's clk.
+$CHECK_SIM -f "$list" +period_ns=0.909 > "$work/sim.log" 2>&1
 status=$?
 grep '^xprop_tb:' "$work/sim.log"
 if [ $status -ne 0 ]; then

@@ -1,9 +1,13 @@
 #!/bin/sh
-# Bad input of the SRAM wrapper's row check: with the window's guard on its even read removed, the design reads the
-# row that it writes in the same cycle, and the close_match run must fail on that check
+# Bad input of a check in the macro models: one bench run on a copy of the RTL with a patch from tests/cases,
+# which must fail with a given message. Usage: patched_run.sh NAME PATCH RUN MESSAGE (OUT names the work folder).
 set -eu
 cd "$(dirname "$0")/../.."
-out=${OUT:-build/row_collision}
+name=$1
+patch=$2
+run=$3
+message=$4
+out=${OUT:-build/$name}
 rm -rf "$out"
 mkdir -p "$out/copy"
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"]))')
@@ -13,7 +17,7 @@ for file in $files; do
   mkdir -p "$out/copy/$(dirname "$file")"
   cp "$file" "$out/copy/$file"
 done
-patch -s -d "$out/copy" -p1 --fuzz=0 < tests/cases/window_read_on_write.patch
+patch -s -d "$out/copy" -p1 --fuzz=0 < "$patch"
 python3 checks/cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog" "$out/cells.v" > /dev/null
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
@@ -22,15 +26,15 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   $(for file in $files; do echo "$out/copy/$file"; done) tb/galaxite_ice_tb.sv \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
-"$out/obj/bench" +test=close_match +seed=1 +period_ns="$period" > "$out/run.log" 2>&1 || true
+"$out/obj/bench" +test="$run" +seed=1 +period_ns="$period" > "$out/run.log" 2>&1 || true
 if grep -v '^- ' "$out/run.log" | tail -1 | grep -qx 'BENCH PASS'; then
-  echo "row_collision: the close_match run passed with a read of the row being written" >&2
+  echo "$name: the $run run passed on $patch" >&2
   exit 1
 fi
-if ! grep -q 'u_window.u_even: read and write of row' "$out/run.log"; then
-  echo "row_collision: the close_match run failed, but not on the wrapper's row check" >&2
+if ! grep -q -- "$message" "$out/run.log"; then
+  echo "$name: the $run run failed on $patch, but not with '$message'" >&2
   grep -E 'Error|ERROR|BENCH' "$out/run.log" | head -5 >&2
   exit 1
 fi
-grep -m1 'read and write of row' "$out/run.log"
-echo "row_collision: the wrapper's row check fails the run on a read of the row being written"
+grep -m1 -- "$message" "$out/run.log"
+echo "$name: the $run run fails on $patch as it must"
