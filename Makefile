@@ -185,10 +185,15 @@ row-collision:
 	OUT=build/row_collision tests/bench/patched_run.sh row_collision tests/cases/window_read_on_write.patch \
 		close_match 'u_window.u_even.u_macro: read and write of row'
 
-# Landing checks: function checks, then the flow through global placement with its own checks
-ci: function unit power-up-breach row-collision ci-flow
+# The macro model's clock check on a design whose single-port macros are clocked in every cycle
+gate-enable:
+	OUT=build/gate_enable tests/bench/patched_run.sh gate_enable tests/cases/ram_gate_enable_tied.patch \
+		config 'u_sram.u_macro: clk rose with ce_in 0'
 
-.PHONY: function unit power-up-breach row-collision ci
+# Landing checks: function checks, then the flow through global placement with its own checks
+ci: function unit power-up-breach row-collision gate-enable ci-flow
+
+.PHONY: function unit power-up-breach row-collision gate-enable ci
 
 # Cell count and area of each unit of the plan
 unit-cells:
