@@ -45,8 +45,9 @@ $(ACTIVITY_CELLS): checks/cell_models.py
 
 # SRAM duty on the RTL: the workload on the locked bench, link and idle on the copy, each with the probe beside it
 DUTY_BUILD := $(ACTIVITY_BUILD)/duty
-DUTY_LOCKED_FILES = $(RTL_FILES) $(ACTIVITY_MODELS) tb/galaxite_ice_tb.sv checks/activity/macro_duty.sv
-DUTY_VARIANT_FILES = $(RTL_FILES) $(ACTIVITY_MODELS) $(ACTIVITY_BENCH) checks/activity/macro_duty.sv
+# The SRAM wrappers' clock gates are cells of the kit, so the RTL takes the cell models too.
+DUTY_LOCKED_FILES = $(ACTIVITY_CELLS) $(RTL_FILES) $(ACTIVITY_MODELS) tb/galaxite_ice_tb.sv checks/activity/macro_duty.sv
+DUTY_VARIANT_FILES = $(ACTIVITY_CELLS) $(RTL_FILES) $(ACTIVITY_MODELS) $(ACTIVITY_BENCH) checks/activity/macro_duty.sv
 $(eval $(call activity_inputs,$(DUTY_BUILD)/locked.inputs,$(DUTY_LOCKED_FILES) tools/activity_sim.sh))
 $(eval $(call activity_inputs,$(DUTY_BUILD)/variants.inputs,$(DUTY_VARIANT_FILES) tools/activity_sim.sh))
 
