@@ -389,7 +389,7 @@ bound, and the outcome of a ``KEY_ROW`` met by either reset.
      - A ``KEY_ROW`` issued while ``presetn`` is asserted is taken after the release and writes the cleared staging registers without an error
      - Minor
      - Text: such an access runs on the staging as ``presetn`` left it (zero), and software writes the staging registers again after ``presetn`` before a command
-     - None: the rule is on software; no bench case issues a command during ``presetn``
+     - ``apb_reset``: ``KEY_ROW`` 6 of SA 10 set up while ``presetn`` is asserted is answered without ``apb_pslverr`` after the release, and ``ARM`` after rows 7 to 15 and frames under the key with a zero row 6 show that it wrote zeros and counted in the load (``function-08``)
    * - V14
      - A ``KEY_ROW`` cut by the core reset ends with ``apb_pslverr`` after writing its row, while the registers section said such an access does nothing
      - Minor
@@ -423,7 +423,7 @@ sign-off.
      - A gate's enable tied to 1, or the macro's own enable pin tied to 1 behind its gate, changes no output, so such mutants can't be caught
      - Major
      - Text: sign-off replaces a mutant that a proof shows changes no output (a power-saving enable) and sets aside one that only changes a RAM's pins while idle; the mutant draw on the gated RTL is recorded with its verdicts. No bench assertion counts macro clock edges, since the bench is locked
-     - ``mutants`` on the release-1.1 RTL (``power-02``)
+     - ``mutants`` on the release-1.1 RTL (``power-02``); since ``function-08`` the macro models flag an edge on a port whose enable is low and a model that never arms, which catch both mutants, and ``make gate-enable`` is the first's bad input
    * - W3
      - A relay that the clock repair adds on a feed can move an SRAM lead out of its band after routing, and the stage neither retunes nor stops; the gate's limit (57 or 60 ps) and "loads in one place" were undefined
      - Major
@@ -458,7 +458,7 @@ sign-off.
      - The model's read-and-write row check can no longer arm, gate-level runs have none, and the arming rule of the wrapper's copy was undefined
      - Minor
      - Text: the arming rule; no run turns it off, since scan shift runs only on netlists; the locked model's check should count on ``wclk`` or go at the next change of the bench; gate-level runs stay without it
-     - ``make row-collision`` (``power-02``); listed in the README as open
+     - ``make row-collision`` (``power-02``). Since ``function-08`` the check is the model's own, armed on the enables in every run on the RTL, in mutant runs and on both netlists, and the wrapper's copy is gone
    * - W10
      - "The bench passes with the gates" named no run, several delays were unmeasured, and the new SS band was never seen to fail
      - Minor

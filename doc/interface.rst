@@ -601,13 +601,13 @@ Where requests meet
    * - ``DISARM``, and the framer's read of that SA's context, in one cycle
      - The framer's read goes first and its frame is sent; the command runs in the next cycle
    * - A ``KEY_ROW`` on its way to the core when ``rst_n`` falls
-     - Ends with ``apb_pslverr`` unless it was answered first, and may have written its row. The load ends, and ``ARM`` of the SA is refused until all 16 rows are written again from row 0
+     - Ends with ``apb_pslverr`` unless it was answered first, and may have written its row. The load ends, and ``ARM`` of the SA is refused until all 16 rows are written again from row 0, even where the cut command was row 15 and ran. Whether the row was written can't be seen at the ports, because the key can't be used again before every row of it is written
    * - A ``KEY_ROW`` on its way to the core when ``presetn`` falls
-     - Runs in the core once if its request had reached the core, and otherwise not at all. Its answer is dropped and the load is kept. A command that had reached the core runs there as soon as the core can take it, even long after ``presetn`` ends (a ``KEY_ROW`` waits while the ring is stopped by a held ``egress_ready``), on the staging registers that the core took when the request arrived, and before any later access. It gets no answer, so a load that software starts again at row 0 after ``presetn`` follows it and is not disturbed by it
+     - Runs in the core once if its request had reached the core, and otherwise not at all. Its answer is dropped and the load is kept. A command that had reached the core runs there as soon as the core can take it, even long after ``presetn`` ends (a ``KEY_ROW`` waits while the ring is stopped by a held ``egress_ready``), on the staging registers that the core took when the request arrived, and before any later access, so its row holds the value staged for it and the load goes on from the next row. It gets no answer, so a load that software starts again at row 0 after ``presetn`` follows it and is not disturbed by it
    * - A core access from APB while ``rst_n`` is asserted
      - Ends at once with ``apb_pslverr``; a request already sent to the core is withdrawn
    * - An APB access while ``presetn`` is asserted
-     - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls, so no access completes from then on. An access that is still waiting when the APB side leaves reset is answered then: with ``apb_pslverr`` if it had already been taken before the reset (it may have run once), and normally if the reset kept it from being taken. The APB side keeps the flag that tells the two apart through ``presetn``, since it needs no reset: it is set when an access is taken and cleared in any cycle with ``apb_psel`` low. An access answered normally after the reset runs on the staging registers as ``presetn`` left them (zero), so a ``KEY_ROW`` or ``SET_CONTEXT`` issued while ``presetn`` may be asserted writes zeros. Software must write the staging registers again after ``presetn`` before it issues a command
+     - ``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls, so no access completes from then on. An access that is still waiting when the APB side leaves reset is answered then: with ``apb_pslverr`` if it had already been taken before the reset (it may have run once), and normally if the reset kept it from being taken. The APB side keeps the flag that tells the two apart through ``presetn``, since it needs no reset: it is set when an access is taken and cleared in any cycle with ``apb_psel`` low. An access answered normally after the reset runs on the staging registers as ``presetn`` left them (zero), so a ``KEY_ROW`` issued while ``presetn`` may be asserted writes a row of zeros, which counts in a key load like any accepted ``KEY_ROW``, and such an ``ARM`` takes a zero SPI, salt and first sequence number. Software must write the staging registers again after ``presetn`` before it issues a command
 
 Resets
 ------

@@ -187,18 +187,8 @@ described under "Clock and power". The sign-off simulator models the gate as a
 latch and an AND in the same step as the clock's edge, and the bench passes with
 the gates in the RTL and in both netlists, so the macros sample their inputs of
 the edge as before. The platform's models of both macros have wrong ports or OR
-their writes, so the project has its own in ``tb/models``. A read of either
-macro returns the addressed word after the clock edge and holds it until the
-next read; a write in the same cycle as a read of the same address on the
-two-port macro is never issued by the design. The model's own check of that
-counts idle cycles on ``rclk``, which the read gate stops, so it never arms; the
-model is part of the locked testbench, and the check should count on ``wclk``
-or go at the next change of the bench. ``sram_2p_128x64`` therefore repeats the
-check on the core clock in RTL simulation. It arms after four consecutive
-``clk`` cycles in which neither port is enabled, then checks every cycle. Scan
-shift runs only on netlists, which keep none of this code. ``make row-collision`` shows it failing a copy of ``lz_window`` that
-reads the row it writes. Gate-level runs have no such check, since the netlist
-keeps no simulation code.
+their writes, so the project has its own in ``tb/models``, which also check how
+the design clocks and addresses each macro ("Macro models" under Verification).
 
 Compressor
 ----------
@@ -809,3 +799,66 @@ by frame, and the testbench compares every egress frame with it byte for byte,
 and also decompresses every compressed payload with its own decoder. Sign-off is
 ``signoff/galaxite_ice.toml`` for A0; B0 gets its own configuration with the same
 limits and a frozen outline, pins and pin order.
+
+Macro models
+~~~~~~~~~~~~
+
+A read of either macro model returns the addressed word after the clock edge and
+holds it until the next read. The memory and the read data start unknown, as in
+the macro, so a two-state run fills them randomly. Each model also checks how the
+design uses it, because a fault there changes no port that the bench watches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Models
+     - Message
+   * - A port is clocked while its enable is not high. A macro is clocked only in
+       the cycles that access it, and its wrapper's gate passes an edge only with
+       the port's enable, so an edge without it points at a wrong gate enable
+     - Both
+     - ``rclk rose with ren_in 0``, ``wclk rose with wen_in 0``, ``clk rose with ce_in 0``
+   * - One row is read and written in one cycle, whose read data the macro leaves
+       undefined. Both clocks are gated copies of ``clk``, so one cycle means
+       ``rclk`` and ``wclk`` rising at the same simulation time
+     - ``fakeregfile_128x64``
+     - ``read and write of row N in one cycle``
+   * - The checks never armed in the run
+     - Both
+     - ``macro checks never armed``
+
+The checks arm once every enable of the macro has been low for 32 periods of
+``clk``. The model takes the period from ``+period_ns``, which every bench run
+gets as its last plusarg, samples its enables once a period until it arms, and
+starts the count again at any rise between two samples. A core reset holds every
+enable low from edge 5 of the reset to edge 4 after its release, about 64
+periods for the shortest ``rst_n`` (60 ns at 909 ps), so every model has armed
+by the end of a run's first reset, with half that stretch to spare. An enable
+stuck high keeps its model from arming. The eleven runs that assert ``rst_n``
+from time zero have their reset acting by the fifth edge, long before 32
+periods, so a start from random states is judged only after reset has acted.
+``reset_pair`` first runs its start state with both resets released, and there a
+model whose enables stay low for 32 periods arms before the first reset. The
+clock check can't fail a correct design there, since a gate passes an edge only
+while its enable is high, whatever the state. The row check rests on the
+window's and the table's guards, which are combinational, and on the table's
+scrub, which the guard does not cover but which starts only with a reset, or at
+time zero, where it keeps the table's model from arming. 40 random starts of
+``reset_pair`` passed on the RTL (``function-08``). A model whose checks have
+not armed by the end of the run fails it, and a model given no ``+period_ns``
+fails at once.
+
+In scan shift every gate's test enable is ``scan_en``, so each port is clocked in
+every shift cycle while the chains drive its enable and addresses, and both
+checks would fire. The scan-shift check (``checks/scan_shift``) therefore turns
+them off with ``+no_macro_checks``. The ``test_mode`` run of the bench keeps
+``scan_en`` low, so its gates work as in ``func`` and the checks run there.
+
+The checks run wherever the models do: in the bench's runs and mutant runs on
+the RTL, in sign-off's gate-level runs on both netlists, in the X check after
+reset (``checks/xprop``, which passes the period of its own clock) and in the
+activity studies. ``make row-collision`` runs ``close_match`` on a copy of
+``lz_window`` that reads the row it writes, and ``make gate-enable`` runs
+``config`` on a copy of ``sram_sp_256x128`` whose gate enable is tied to 1. Each
+must fail on its model's message.
