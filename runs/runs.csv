@@ -43,3 +43,4 @@ function-07,function,,,,,,,,,bench: apb_reset's start-state difference (851 agai
 power-02,signoff,274.0x182.52,14.7,0.0,10.2,0,0,12428,49.7,"A0 release 1.1 code: SRAM clock gates (ICGx8DC behind trims), hold margins 7/5 ps; SIGNOFF PASS 27 with record; power 127.5 to 55.7 mW (macros 97.6 to 26.9; sign-off power_mw 88.5 with floors); drop 2.92/2.05% at 43.2 um; leads FF 25.6..54.3 SS 49.4..93.2; own clock check PASS with the 45 ps floor"
 b0-power-02,signoff,274.0x182.52,7.5,0.0,11.5,0,0,12501,50.0,"B0 release 1.1 code in A0's frozen floorplan: SIGNOFF PASS 28 with frozen and record; power 57.7 mW (power_mw 90.5); drop 2.88/2.00% at 43.2 um; leads FF 34.6..51.3 SS 60.9..93.5; skew at SS 96.5 ps after seven clock-repair edits"
 release-1.1,signoff,274.0x182.52,14.7,0.0,10.2,0,0,12428,49.7,"release commit 149e5d0 in a fresh clone with an empty HOME: make signoff passed A0 (29 checks, record 17 of 17) and B0 (30 with frozen) with own checks in 119 min; final DEFs equal power-02; signoff run --release PASS on both in the work tree; own power A0 link 52.2 mW, idle 26.7 mW"
+function-08,function,,,,,,,,,"bench: clk, pclk, rst_n and presetn declared at 0 (apb_reset 851 from zero, ones and seeds 1 to 8); KEY_ROW issued in presetn (V13), cut by presetn with the load carried on, rst_n in row 15 of a load; macro models flag clock edges without the enable and same-time row collisions, armed after 32 quiet periods in every run; mutants 29 of 30 and 20 of 20 on A0 and B0 (5 survives); coverage 99.5% and 99.3%; gatesim 24 of 24 on A0 and B0 with every model armed"

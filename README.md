@@ -16,7 +16,7 @@ pins, macro placement and grid. The outline is an L with a bounding box of 274.0
 x 182.52 um (50,009.7 um2, inside the locked 50,010) and its inside corner at
 x 178.09, y 82.62 um. A0 reads 49.7% in it by the plan's definition and B0 50.0%.
 The design is **not signed off** as a whole, because two items stay open: B0's
-54% and four surviving mutants (below). The figures below come from the
+54% and one surviving mutant (below). The figures below come from the
 release-1.1 builds (`runs/power-02.rst`); release 1.1 is commit `149e5d0`, and
 `make signoff` rebuilt and signed off both revisions from a fresh clone of it
 with identical final DEFs (`runs/release-1.1.rst`). `runs/runs.csv` lists every
@@ -86,8 +86,8 @@ handoff` wrote both hand-off sets; `signoff run --release` passed on both.
 | Zone density (plan) | at most 55% | 53.7% worst | 53.8% worst | power-02 (own floorplan check) |
 | SRAM clock lead (plan) | 20 to 80 ps at FF, 45 to 105 ps at SS | 25.6 to 54.3, 49.4 to 93.2 ps | 34.6 to 51.3, 60.9 to 93.5 ps | power-02 (own clock check) |
 | Clock-tree pins at TT (own rule) | 60 ps | 54.7 ps worst | 56.6 ps worst | power-02 (own clock check) |
-| Coverage of the RTL | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | power-02 |
-| Mutants caught | 85% of all, 70% of control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | power-02 |
+| Coverage of the RTL | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | function-08 |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | function-08 |
 | Sign-off command | SIGNOFF PASS | PASS, 27 checks with record | PASS, 28 checks with frozen and record | power-02 |
 
 Power on the workload at TT, from sign-off's power check (A0, release 1.0 and
@@ -104,8 +104,8 @@ by unit.
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with seven
 reviews of the plan and a review of the SRAM lead band's change
 (`doc/design_review.rst`), the reference model and its self-test, the RTL of
-every unit at full size, the self-checking testbench (twelve runs, locked since
-release 1.1), the constraints of both modes, the flow from RTL to GDS with scan,
+every unit at full size, the self-checking testbench (twelve runs) and the
+macro models' own checks, last changed in `runs/function-08.rst`, the constraints of both modes, the flow from RTL to GDS with scan,
 clock tree, the gated SRAM clock branch, grid, routing and a clock repair stage
 after routing, the freeze outline in the locked limits, the passing sign-off
 runs of A0 and of B0 in A0's frozen floorplan, `make signoff` over both
@@ -120,15 +120,11 @@ Open, each with its figure in `signoff/pending`:
 
 - B0's 54%. B0 adds about 120 cells, not the 4,000 that the plan assumed, so it
   reads 50.0% in A0's outline. No logic is added to reach a size.
-- Four surviving mutants (`runs/power-02.rst`). Mutant 5 (a lost reset on an
+- One surviving mutant (`runs/function-08.rst`). Mutant 5 (a lost reset on an
   event whose counter is reset on the same edges) shows only with `rst_n`
-  shorter than its minimum. Mutants 16 and 21 tie an SRAM gate's enable, or the
-  macro's own enable behind its gate, to 1: the macro is then clocked in cycles
-  it does not use, which changes no port, and the locked bench counts no clock
-  edges. Mutant 96 removes the window's guard against reading the row it writes:
-  the two-port wrapper's row check catches exactly that change in RTL runs
-  (`make row-collision`), but the mutant runs drop simulation code, and the
-  model's own check cannot arm with a gated `rclk`.
+  shorter than its minimum. The macro models' checks now catch the three others
+  of release 1.1: an SRAM gate's enable or the macro's own enable tied to 1, and
+  the window's guard against reading the row it writes removed.
 
 Noticed and left alone: B0's clock repair made seven edits on its tree, and B0's
 register skew at SS rose from 31.4 to 96.5 ps and its clock power from 11.8 to
@@ -136,9 +132,7 @@ register skew at SS rose from 31.4 to 96.5 ps and its clock power from 11.8 to
 checks pass, and the repair was not changed again for release 1.1. A0's setup
 slack fell from +17.1 to +14.7 ps and its hold from +13.6 to +10.2 ps with the
 smaller hold margins. The bump array of 43.2 um holds 3% with 0.08% to spare on
-A0's VDD, with each macro counted at its floor. The model's row check can no
-longer arm, and gate-level runs have no row check at all; both wait for the next
-change to the locked bench. The own power figures at the link's rate and idle
+A0's VDD, with each macro counted at its floor. The own power figures at the link's rate and idle
 (`make own-power`) were run on A0 of release 1.1 and not on its B0, and the hold
 study (`make hold-study`) on release 1.0 only (`runs/activity-01.rst`,
 `runs/hold-01.rst`). The flow's own routed
@@ -147,13 +141,11 @@ more capacitance than sign-off's with the same rules (`runs/hold-01.rst`).
 Sign-off's equivalence check is not a full proof: 100 of about 52,000 compare
 points rest on 20,000 random cycles. The minimum-frame bound of 57 cycles a pair
 equals what the design does today, so any change that adds a cycle to that loop
-fails `limits`. Every bench run's stimulus differs between a zero start and a
-start in which the bench's `clk` is 1 or X, because `clk` is declared without a
-value and then falls at time 0, which puts the ingress driver's random draws one
-idle word ahead (`runs/function-07.rst`); declaring it at 0 is left for the next
-change to the bench, and no design state was seen to reach the stimulus. No
-bench case issues a command while `presetn` is asserted (review finding V13),
-nor checks whether a `KEY_ROW` cut by a reset wrote its row. The views' hold
+fails `limits`. Whether a `KEY_ROW` cut by the core reset wrote its row can't
+be seen at the ports, because the key must be written again in full before it
+is used; the bench checks that it can't be armed. The macro models can arm
+before the first reset in `reset_pair`, which starts from its random state with
+both resets released (`doc/plan.rst`, "Macro models"). The views' hold
 figures differ from sign-off's because the model sessions time without input
 drivers (`runs/views-05.rst`). `tools/verilator_run.sh` serves `make unit` only;
 the bench runs as sign-off builds it.
@@ -166,8 +158,9 @@ The test command, which `.ci/run` calls on a clean checkout:
 
 It runs the sign-off command's function checks on the RTL (`make function`:
 lock, design, bench, coverage, mutants), the model self-test (`make unit`), the
-power-up rule's bad input (`make power-up-breach`), the SRAM wrapper's row check
-on its bad input (`make row-collision`) and the flow through global
+power-up rule's bad input (`make power-up-breach`), the macro models' row and
+clock checks on their bad inputs (`make row-collision`, `make gate-enable`) and
+the flow through global
 placement with its floorplan, scan, equivalence and early sign-off checks
 (`make ci-flow`).
 
