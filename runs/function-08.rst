@@ -209,8 +209,9 @@ changed bench. ``make macro-duty`` had stopped at its build since release 1.1, b
 kit's clock gate; with the cell models added it passes, with ingress at 4,349 and 3,238 MB/s and every model
 armed in its three runs.
 
-The twelve runs took 9.2 s together in sign-off's bench check (A0; 9.5 s with the committed bench, both on a
-machine with a load of about 20) and 8.1 s in our own build of the same bench on a quieter machine.
+The twelve runs took 9.2 s together in sign-off's bench check on A0 (9.5 s with the committed bench) and 19.6 s
+in the last ``make function``, each on a machine with a load of about 20, and 8.1 s in our own build of the same
+bench, one run at a time. The longest single run was ``reset_pair`` at 3.9 s.
 
 Not run or not checked
 ----------------------
