@@ -9,6 +9,10 @@ carries eight copies. ``interface.rst`` stays the reference for ports, registers
 and resets, and ``plan.rst`` for how the block works. These notes give what the
 chip's top level needs beyond them.
 
+The figures are those of release 1.1 (commit ``149e5d0``), and each names the
+run that made it. Where no run of release 1.1 measured a figure, release 1.0's
+is given and named as such. Earlier releases are under `Release history`_.
+
 The block and its revisions
 ---------------------------
 
@@ -19,155 +23,35 @@ matching and is built as a change on A0's database, inside A0's frozen outline,
 pins, pin order, macro placement and power grid, so the top can take either one
 (see `Replacing A0 with B0`_).
 
+Release 1.1 changes no port, register or timing budget. Every SRAM macro clock
+pin is behind a clock gate on its port's enable, so a macro draws its clock
+power only in the cycles that access it. The block's power and the bump array
+that it needs changed with the gates.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - A0
-     - B0
+     - A0 (``power-02``)
+     - B0 (``b0-power-02``)
    * - Parse
      - Greedy
      - Lazy matching
-   * - Routed build, sign-off run
-     - ``route-11``, rebuilt and signed off in ``release-1.0``
-     - ``b0-route-04``, rebuilt and signed off in ``release-1.0``
-   * - Sign-off result (``release-1.0``)
+   * - Sign-off result in a fresh clone (``release-1.1``)
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks with the frozen items
    * - Setup at SS, hold at FF
-     - +17.1 ps, +13.6 ps
-     - +16.8 ps, +12.0 ps
+     - +14.7 ps, +10.2 ps
+     - +7.5 ps, +11.5 ps
    * - Cell area, utilization
-     - 12,554 um2, 50.2%
-     - 12,444 um2, 49.7%
-   * - Power at TT on the workload (estimate)
-     - 127.5 mW
-     - 127.5 mW
+     - 12,428 um2, 49.7%
+     - 12,501 um2, 50.0%
 
-The release build's sign-off feeds the grid from the 32.4 um bump array that the
-block asks of the chip, and its drop there is given under `Power delivery`_.
-The earlier runs ``signoff_a0_12`` and ``signoff_b0_04`` fed it from a 21.6 um
-array and give the same timing, area and power.
-
-Release 1.1 for the chip
-------------------------
-
-Release 1.1 changes no port, register or timing budget. Every SRAM macro clock
-pin is now behind a clock gate on its port's enable, so a macro draws its clock
-power only in the cycles that access it, and the block's power and the bump array
-that it needs changed with it. The figures below come from sign-off's runs on
-the release-1.1 builds (``power-02``). The other sections keep release 1.0's
-figures where they say so, and the timing models and views are those of ``make
-handoff``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure at TT, workload
-     - A0 1.0
-     - A0 1.1
-     - B0 1.1
-   * - Block, macros' own views
-     - 127.5 mW
-     - 55.7 mW
-     - 57.7 mW
-   * - Macros
-     - 97.6 mW
-     - 26.9 mW
-     - 26.9 mW
-   * - Each 256x128 macro
-     - 3.09 to 3.19 mW
-     - 0.39 to 1.62 mW
-     - 0.39 to 1.63 mW
-   * - Each 128x64 macro
-     - 6.06 to 6.07 mW
-     - 1.02 to 2.27 mW
-     - 1.03 to 2.27 mW
-   * - Clock network
-     - 11.9 mW
-     - 10.9 mW
-     - 12.7 mW
-   * - Sign-off's power, each macro held to its floor
-     - 127.5 mW
-     - 88.5 mW
-     - 90.5 mW
-
-The drop is judged with each macro at no less than the statement's 3 mW
-(256x128) or 2 mW (128x64): sign-off adds to every copy the shortfall of the
-quietest copy, 2.62 and 0.99 mW. At the link's rate (3,200 MB/s) the ports are
-accessed in 16.9% of the cycles against 20.3% on the workload, and idle in none
-(``activity-01``, on the RTL), so the macros then take less than on the
-workload, down to their leakage when idle. The block's own power on A0 at the link's rate
-is 52.2 mW and idle 26.7 mW (``release-1.1``, ``make own-power``), against 127.6
-and 122.7 mW on release 1.0 (``activity-01``); B0's was not measured.
-
-The chip must give the block a square bump array of 43.2 um, VDD and VSS
-alternating like a checkerboard (each rail's bumps 61.1 um apart), pads 16 um
-across each landing on the two M9 straps of its net under it, with the first
-VDD bump at (32.57, 26.46) um in the block's coordinates: 10 VDD and 10 VSS
-bumps over the L. ``flow/bumps.py --pitch 43.2 --align`` writes the feed points
-from the routed DEF, and both sign-off configurations list them. Copies that are
-not mirrored need origins that differ by (43.2a, 43.2b) um with a + b even; the
-nearest legal spacing east to west is 345.6 um, or 302.4 um with the next copy
-one pitch north or south. At this array sign-off reads 2.92% on VDD and 2.05% on
-VSS for A0, and 2.88% and 2.00% for B0, with the macros at their floors. The
-32.4 um array of release 1.0 reads 1.46% and 1.49% (A0) and 1.39% and 1.44% (B0).
-The chip's own share of 2% per rail stands as in release 1.0, so a cell in the
-worst place sees up to 9.0% (63 mV) less than the supply.
-
-``clk`` insertion and skew at the registers, and the SRAM clock lead, from the
-clock check on the final databases:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Build, corner
-     - ``clk`` mean (ps)
-     - earliest to latest (ps)
-     - skew (ps)
-     - ``pclk`` mean (ps)
-     - SRAM clock lead (ps)
-   * - A0, SS
-     - 379.0
-     - 361.7 to 403.6
-     - 41.9
-     - 166.8
-     - 49.4 to 93.2
-   * - A0, TT
-     - 271.6
-     - 257.3 to 294.7
-     - 37.4
-     - 120.5
-     - 33.8 to 66.8
-   * - A0, FF
-     - 210.9
-     - 196.3 to 233.8
-     - 37.5
-     - 93.7
-     - 25.6 to 54.3
-   * - B0, SS
-     - 393.9
-     - 334.5 to 431.0
-     - 96.5
-     - 153.9
-     - 60.9 to 93.5
-   * - B0, TT
-     - 283.8
-     - 242.1 to 313.4
-     - 71.2
-     - 112.7
-     - 44.2 to 66.2
-   * - B0, FF
-     - 221.2
-     - 189.2 to 246.0
-     - 56.9
-     - 88.8
-     - 34.6 to 51.3
-
-The top's tree must reach the block's ``clk`` pin earlier than its neighbours'
-registers by about the mean insertion, 379 ps at SS on A0 and 394 ps on B0. The
-revisions now differ by 15 ps in mean insertion at SS, and B0's skew is wider,
-because B0's clock repair relayed and copied seven tree nets after routing.
+In ``release-1.1`` both revisions were rebuilt from a fresh clone of the release
+commit, and their final DEFs equal those of ``power-02`` and ``b0-power-02``.
+Sign-off feeds the grid from the 43.2 um bump array that the block asks of the
+chip. The drop there is given under `Power delivery`_, and the block's power
+under `Macros and their power`_.
 
 Pins and port budgets
 ---------------------
@@ -175,10 +59,12 @@ Pins and port budgets
 Every port meets a register directly, so no slice is needed on either stream.
 Signal pins are 24 x 192 nm shapes on M4 (west edge and the notch's east-facing
 edge) and M5 (the other edges). ``VDD`` and ``VSS`` are pins on the M9 straps.
-The counts below were read from the routed DEF of ``route-11``
-(``final.def``), and ``b0-route-04``'s DEF gives the same pins in the same places.
-The views check's pin-side item reports the same counts on both builds
-(``views-05``, ``b0-views-05``).
+The counts below are release 1.0's, read from the routed DEF of ``route-11``
+(``final.def``), and ``b0-route-04``'s DEF gives the same pins in the same
+places. The views check's pin-side item reported the same counts on both builds
+(``views-05``, ``b0-views-05``). No run of release 1.1 recorded the counts,
+though the views check passed all 18 items on both release 1.1 sets
+(``release-1.1``).
 
 .. list-table::
    :header-rows: 1
@@ -222,21 +108,22 @@ The views check's pin-side item reports the same counts on both builds
        ``scan_out[15:0]``
      - None in functional mode
 
-The 268 signal pins match the netlist's ports. With the 27 ps setup uncertainty,
-the ingress budget leaves 427 ps inside the block and the egress budget 562 ps.
-``rst_n`` and ``presetn`` are asynchronous. The constraints only bound each to
-909 ps from the pin to its synchronizer. The scan ports and the resets are timed
-in the shift mode (see `Scan`_).
+The 268 signal pins match the netlist's ports (``route-11``). With the 27 ps
+setup uncertainty, the ingress budget leaves 427 ps inside the block and the
+egress budget 562 ps. ``rst_n`` and ``presetn`` are asynchronous. The
+constraints only bound each to 909 ps from the pin to its synchronizer. The scan
+ports and the resets are timed in the shift mode (see `Scan`_).
 
 The notch edges do not fall on the M4 and M5 tracks, so the 71 egress pins there
 stand 48 nm inside the outline, while the pins on the outer edges touch it. The
 router's abstract writer obstructs the whole bounding box, which would close the
-notch, so the flow cuts the obstructions back to the L (151 obstructions, none
-outside it). In front of each notch pin the abstract leaves a slot of the pin's
-layer open up to the edge, one track pitch wider than the pin on both sides. The
-top's wire to such a pin must run its last 48 nm inside the block's outline,
-where the routed DEF has no metal of another net. The views check confirms a free
-approach to each of the 71 pins in the abstract and in the DEF.
+notch, so the flow cuts the obstructions back to the L (151 obstructions in
+``views-01``, none outside it). In front of each notch pin the abstract leaves a
+slot of the pin's layer open up to the edge, one track pitch wider than the pin
+on both sides. The top's wire to such a pin must run its last 48 nm inside the
+block's outline, where the routed DEF has no metal of another net. The views
+check confirms a free approach to each of the 71 pins in the abstract and in the
+DEF.
 
 Clocks
 ------
@@ -249,10 +136,11 @@ block's behalf.
 
 The port budgets count from the mean clock arrival at the block's registers, not
 from the clock pins. The figures below come from the clock check on the final
-databases after the clock repair (``build/galaxite_ice/checks`` and
-``build/galaxite_ice_b0/checks``, ``clocks_final.log``). Arrivals are of the
-rising edge at each register's clock pin, midway between early and late, with a
-BUFx2 driving the clock port as the constraints assume for all inputs.
+databases after the clock repair (``clocks_final.log`` in the ``checks`` folder
+of ``power-02`` and of ``b0-power-02``). Arrivals are of the rising edge at each
+register's clock pin, midway between early and late, with a BUFx2 driving the
+clock port as the constraints assume for all inputs. The SRAM clock lead is the
+registers' mean less the arrival at a macro clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -263,59 +151,64 @@ BUFx2 driving the clock port as the constraints assume for all inputs.
      - ``clk`` skew (ps)
      - ``pclk`` mean (ps)
      - SRAM clock lead (ps)
-   * - A0 (``route-11``), SS
-     - 387.1
-     - 361.9 to 406.8
-     - 44.9
-     - 170.1
-     - 63.4 to 104.9
+   * - A0 (``power-02``), SS
+     - 379.0
+     - 361.7 to 403.6
+     - 41.9
+     - 166.8
+     - 49.4 to 93.2
    * - A0, TT
-     - 274.9
-     - 259.0 to 289.1
-     - 30.1
-     - 125.2
-     - 44.0 to 72.0
+     - 271.6
+     - 257.3 to 294.7
+     - 37.4
+     - 120.5
+     - 33.8 to 66.8
    * - A0, FF
-     - 212.1
-     - 198.6 to 224.3
-     - 25.7
-     - 98.9
-     - 33.7 to 55.7
-   * - B0 (``b0-route-04``), SS
-     - 389.8
-     - 378.8 to 410.2
-     - 31.4
-     - 184.2
-     - 51.7 to 120.5
+     - 210.9
+     - 196.3 to 233.8
+     - 37.5
+     - 93.7
+     - 25.6 to 54.3
+   * - B0 (``b0-power-02``), SS
+     - 393.9
+     - 334.5 to 431.0
+     - 96.5
+     - 153.9
+     - 60.9 to 93.5
    * - B0, TT
-     - 279.2
-     - 269.1 to 292.6
-     - 23.5
-     - 131.9
-     - 37.7 to 82.7
+     - 283.8
+     - 242.1 to 313.4
+     - 71.2
+     - 112.7
+     - 44.2 to 66.2
    * - B0, FF
-     - 216.9
-     - 206.0 to 230.6
-     - 24.6
-     - 102.2
-     - 30.2 to 62.4
+     - 221.2
+     - 189.2 to 246.0
+     - 56.9
+     - 88.8
+     - 34.6 to 51.3
+
+The top's tree must reach the block's ``clk`` pin earlier than the neighbours'
+registers by about the mean insertion, 379.0 ps at SS and 210.9 ps at FF on A0,
+and 393.9 ps and 221.2 ps on B0. Any difference from that comes out of the port
+budgets. B0's skew is wider because its clock repair relayed or copied seven
+tree nets after routing, where A0's made no edit (``power-02``).
 
 The constraints written with the views name a reference register for each clock,
-the one nearest the mean at all three corners. For A0 these are
+the one nearest the mean at all three corners, and the budgets assume that the
+queue, the MAC and the APB master are clocked at that point. In release 1.0
+(``views-05``, ``b0-views-05``) these were
 ``u_compressor.g_lane[1].u_lane.u_window.offset[3]`` for ``clk`` (387.0, 275.1
-and 212.1 ps at SS, TT and FF) and ``u_regs.salt_stage[15]`` for ``pclk``. For B0
-they are ``u_context.g_entry[41].seq[2]`` (389.7, 278.9 and 216.8 ps) and
-``u_regs.held_write``. The budgets assume that the queue, the MAC and the APB
-master are clocked at that point. The top's tree must therefore reach the
-block's ``clk`` pin earlier than the neighbours' registers by about the mean
-insertion, 387 ps at SS and 212 ps at FF on A0. Any difference from that comes
-out of the port budgets. The two revisions differ by 2.7 to 4.8 ps in ``clk``
-insertion.
+and 212.1 ps at SS, TT and FF) and ``u_regs.salt_stage[15]`` for ``pclk`` on A0,
+and ``u_context.g_entry[41].seq[2]`` (389.7, 278.9 and 216.8 ps) and
+``u_regs.held_write`` on B0. ``make handoff`` wrote release 1.1's constraints
+(``release-1.1``), and the registers that they name were not recorded.
 
 The timing models carry the insertion as clock-tree path arcs on ``clk`` and
-``pclk``. Read at the least input slew of their tables (``views-05``,
-``b0-views-05``), they give the spread from the earliest to the latest clock
-pin, SRAM clock pins included.
+``pclk``. Read at the least input slew of their tables, release 1.0's models
+(``views-05``, ``b0-views-05``) give the spread from the earliest to the latest
+clock pin, SRAM clock pins included. These paths were not read from release
+1.1's models.
 
 .. list-table::
    :header-rows: 1
@@ -343,22 +236,23 @@ pin, SRAM clock pins included.
 
 The two sets are not measured alike. The model sessions time the clock port
 without a driver and give early and late bounds, while the clock check drives
-the port with the BUFx2 and takes each pin midway. They differ by up to 23 ps
-(the earliest ``pclk`` pin at SS), which was not traced further. The budgets
-count from the clock check's means.
+the port with the BUFx2 and takes each pin midway. In release 1.0 they differed
+by up to 23 ps (the earliest ``pclk`` pin at SS), which was not traced further.
+The budgets count from the clock check's means.
 
 The SRAM macros are clocked ahead of the registers' mean so that their 50 ps
 input hold is met. The plan aims at 50 ps at FF, and the clock check holds each
-macro clock pin within 20 to 80 ps there. A0 lands at 34 to 56 ps and B0 at 30
-to 62 ps. The lead grows at SS, where the registers' deeper tree slows more than
-the SRAM branch, to 105 ps on A0 and 120.5 ps on B0. B0's figure is beyond the
-105 ps that the plan's budget for register-to-SRAM paths takes, and sign-off's
-setup at SS passes on it all the same (``b0-route-04``). The lead is internal and
-reaches no port, but it is part of the minimum period in the models.
+macro clock pin within 20 to 80 ps at FF and within 45 to 105 ps at SS, where
+the registers' deeper tree slows more than the SRAM branch. A0 lands at 25.6 to
+54.3 ps at FF and 49.4 to 93.2 ps at SS, and B0 at 34.6 to 51.3 ps and 60.9 to
+93.5 ps (``power-02``). The lead is internal and reaches no port, but it is part
+of the minimum period in the models.
 
-All clock-tree pins stay under the 60 ps slew that we hold the trees to at TT.
-The worst is 54.7 ps on ``clk`` and 56.0 ps on ``pclk`` for A0, and 54.2 and
-50.0 ps for B0.
+All clock-tree pins stay under the 60 ps slew that we hold the trees to at TT,
+since the clock check passed on both release 1.1 builds (``release-1.1``). The
+worst ``clk`` tree pin is 54.7 ps on A0 and 56.6 ps on B0 (``power-02``). No run
+of release 1.1 recorded the worst ``pclk`` pin. In release 1.0 it was 56.0 ps on
+A0 and 50.0 ps on B0 (``route-11``, ``b0-route-04``).
 
 Resets and power-up
 -------------------
@@ -428,81 +322,65 @@ load again at row 0.
 Power delivery
 --------------
 
-Release 1.1 needs the 43.2 um array given under `Release 1.1 for the chip`_.
-The rest of this section is release 1.0's. Signals route on M2 to M7. M8 and M9
-carry only the block's power mesh, 2 um straps of each rail every 10.8 um, fed
-from bumps. Release 1.0 met its 3% static drop per rail only with bumps close
-together, so the chip had to give it this array:
+Signals route on M2 to M7 (``power-02``). M8 and M9 carry only the block's power
+mesh, 2 um straps of each rail every 10.8 um, fed from bumps. The block meets
+its 3% static drop per rail when the chip gives it this array:
 
-- a square array of 32.4 um, VDD and VSS alternating like a checkerboard, so
-  each rail's bumps are 45.8 um apart
-- pads 16 um across, each landing on the two M9 straps of its net that run under it
-- the first VDD bump at (21.96, 10.26) um in the block's coordinates, which puts
-  the array 1.64 um west of the block's centre line
-- 20 VDD and 19 VSS bumps over the L
+- a square array of 43.2 um, VDD and VSS alternating like a checkerboard, so
+  each rail's bumps are 61.1 um apart
+- pads 16 um across, each landing on the two M9 straps of its net under it
+- the first VDD bump at (32.57, 26.46) um in the block's coordinates
+- 10 VDD and 10 VSS bumps over the L
 
 Each copy must be placed so that its bumps fall on these sites. Copies that are
-not mirrored need origins that differ by (32.4a, 32.4b) um with a + b even, so
-that VDD bumps land on VDD sites. Two copies abutted east to west (274.0 um
-apart) cannot share one array; the nearest legal spacing is 324.0 um, or 291.6
-um with the next copy one pitch north or south. A copy mirrored about its
-north-south axis takes the mirror image of the sites, whose array stands 3.28 um
-east of an unmirrored copy's phase. The sign-off configurations of both
-revisions list the feed points, and ``flow/bumps.py --pitch 32.4 --align``
-writes them from the routed DEF.
+not mirrored need origins that differ by (43.2a, 43.2b) um with a + b even, so
+that VDD bumps land on VDD sites. The nearest legal spacing east to west is
+345.6 um, or 302.4 um with the next copy one pitch north or south. No run gives
+the sites of a mirrored copy on this array. The sign-off configurations of both
+revisions list the feed points, and ``flow/bumps.py --pitch 43.2 --align``
+writes them from the routed DEF (``power-02``).
 
-The block's 3% counts from the bumps, on each rail. The drop ahead of them, in
-the package, the bumps and the chip's grid, belongs to the chip and adds to the
-block's. The chip may add 2% (14 mV) on each rail at TT on the block's workload,
-so that no rail drops more than 5% in all. The rails' drops add across a cell:
-in the two-port cluster A0 loses 34 mV between its supply pins (4.9%) and B0 36
-mV (5.1%), and with the chip's share on both rails a cell there sees up to 64 mV
-(9.1%) less than the supply.
-
-The array was chosen from sign-off's IR check on the routed A0 with the bumps
-moved to coarser arrays (``power-01``). Each figure is the worst static drop of
-VDD and VSS at TT on the workload, an estimate because the macros' power comes
-from their views alone.
+Sign-off's IR check gives the worst static drop at TT on the workload below,
+with each macro counted at no less than its floor (see `Macros and their
+power`_). The figures are estimates, because the macros' power comes from their
+views alone. The 32.4 um array is the one that release 1.0 needed (see `Release
+history`_).
 
 .. list-table::
    :header-rows: 1
 
    * - Bump array (um)
-     - Present grid, VDD and VSS
-     - M8 and M9 at 2 um every 6.0 um
-   * - 21.6
-     - 2.47%, 1.73%
-     - Not run
-   * - 32.4, centred
-     - 2.77%, 2.67%
-     - 2.41%, 1.78%
-   * - 32.4, 1.64 um west (chosen)
-     - 2.77%, 2.14%
-     - Not run
-   * - 43.2
-     - 6.11%, 4.34%
-     - 3.52%, 2.29%
-   * - 64.8
-     - 6.61%, 9.76%
-     - 3.23%, 5.72%
-   * - Fed over every M9 strap
-     - 1.89%, 1.34%
-     - Not run
+     - A0, VDD and VSS
+     - B0, VDD and VSS
+     - Run
+   * - 43.2, as above
+     - 2.92%, 2.05%
+     - 2.88%, 2.00%
+     - ``power-02``, ``b0-power-02``
+   * - 32.4, 1.64 um west of centre
+     - 1.46%, 1.49%
+     - 1.39%, 1.44%
+     - ``power-02``, ``b0-power-02``
 
-The worst point is always in the two-port cluster, at the supply pin of table
-bank 1's macro. The grid keeps its present straps, and B0 keeps A0's grid and
-takes the same array. At the chosen array sign-off's IR check reads 2.77% on
-VDD and 2.14% on VSS for A0, and 2.77% and 2.34% for B0 (``power-01``). Centred,
-the VSS pads covered one strap each, and B0's VSS read 2.88%. Other phases
-against the block, and arrays that are not square, were not run, and an array
-shifted by half a pitch may read differently. That is why the sites are fixed in
-the block's coordinates.
+A0's worst VDD point is an input buffer at the north-west corner (26.9, 179.0
+um), and B0's is a trim buffer beside it (``power-02``). No coarser array than
+43.2 um was run on release 1.1.
+
+The block's 3% counts from the bumps, on each rail. The drop ahead of them, in
+the package, the bumps and the chip's grid, belongs to the chip and adds to the
+block's. The chip may add 2% (14 mV) on each rail at TT on the block's workload,
+so that no rail drops more than 5% in all. The rails' drops add across a cell,
+so a cell sees at most 9.0% (63 mV) less than the supply, which is A0's two
+worst drops at 43.2 um and the chip's two shares added together.
 
 Macros and their power
 ----------------------
 
 The block holds 20 SRAM macros of two kinds, placed by the floorplan and frozen
-with it for B0.
+with it for B0. Each macro clock pin has a clock gate on its port's enable in
+the SRAM wrapper. The macros' Liberty views charge 1.345 pJ on every edge of
+every clock pin whatever the enables, so a macro draws its clock power only in
+the cycles that access it (``power-02``).
 
 .. list-table::
    :header-rows: 1
@@ -512,33 +390,95 @@ with it for B0.
      - Size (um)
      - Place
      - Floor (specification)
-     - Each at TT (A0)
-     - All at TT, A0 and B0
+     - Each at TT, A0
+     - Each at TT, B0
+     - Added to each for the drop
    * - ``fakeregfile_128x64``
      - 12
      - 8.36 x 33.6
      - North-west, two high (lane windows and table banks)
      - 2 mW
-     - 6.06 to 6.07 mW
-     - 72.7 mW, 72.7 mW
+     - 1.02 to 2.27 mW
+     - 1.03 to 2.27 mW
+     - 0.99 mW
    * - ``fakeram_256x128``
      - 8
      - 16.72 x 84
      - Four on the south edge (payload buffers), four on the north edge (keys)
      - 3 mW
-     - 3.09 to 3.19 mW
-     - 24.9 mW, 25.3 mW
+     - 0.39 to 1.62 mW
+     - 0.39 to 1.63 mW
+     - 2.62 mW
 
-In release 1.0 sign-off's power check on the workload gave 127.5 mW at TT for
-the block, of which the macros took 97.6 mW on A0 (``signoff_a0_12``) and 98.0 mW
-on B0 (``signoff_b0_04``), summed by macro type from each run's per-instance
-report; release 1.1's figures are under `Release 1.1 for the chip`_.
-Each macro is above the specification's floor, so the sign-off configurations
-add no power to them. Each two-port macro charges about 2.7 pJ a cycle on each
-of its two clock pins. The SRAM clock branch has no clock gate, so in these
-views the macros draw this power whenever ``clk`` runs. The twelve two-port
-macros put 73 mW into the north-west corner, which is what sets the bump array.
-All these figures rest on the macros' Liberty views alone and are estimates.
+The power of each macro is from sign-off's power check on the workload
+(``power-02``, ``b0-power-02``). The quietest copies are below the
+specification's floor, so for the drop sign-off adds to every copy the shortfall
+of the quietest copy of its type (the last column, set in both sign-off
+configurations), and every copy counts at least its floor. The block's power at
+TT on the workload divides as follows (``power-02``, ``b0-power-02``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - A0
+     - B0
+   * - Macros
+     - 26.9
+     - 26.9
+   * - Clock network
+     - 10.9
+     - 12.7
+   * - Registers
+     - 9.6
+     - 9.6
+   * - Logic
+     - 8.2
+     - 8.4
+   * - Leakage
+     - 2.7
+     - 2.7
+   * - Block, macros' own views
+     - 55.7
+     - 57.7
+   * - Sign-off's power, each macro held to its floor
+     - 88.5
+     - 90.5
+
+At the link's rate (3,200 MB/s) the macro ports are accessed in 16.9% of the
+cycles on average against 20.3% on the workload, and in none when the link is
+idle (``activity-01``, counted on the RTL before the gates). The macros then
+take less than on the workload, down to their leakage when idle. ``make
+own-power`` runs the routed A0 netlist at TT with sign-off's SPEF
+(``release-1.1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load (mW)
+     - Block
+     - Macros
+     - Clock
+     - Registers
+     - Logic
+     - Leakage
+   * - Link's rate (3,238 MB/s on the RTL)
+     - 52.2
+     - 23.2
+     - 10.8
+     - 9.4
+     - 8.9
+     - 2.7
+   * - Idle
+     - 26.7
+     - 2.6
+     - 10.5
+     - 8.3
+     - 5.3
+     - 2.7
+
+B0's own power at the link's rate and idle was not run on release 1.1. All these
+figures rest on the macros' Liberty views alone and are estimates.
 
 Timing models
 -------------
@@ -699,10 +639,12 @@ the ``clk`` flops, stitched by location, and chain 15 holds the ``pclk`` flops.
 The 16 synchronizer flops stay off the chains. Every scan flop is an SDFH, which
 has only a QN output, so each flop inverts and a chain of odd length inverts
 from ``scan_in`` to ``scan_out``. Repair adds only buffers or inverter pairs to
-a chain. The lengths below come from the scan shift check on the final netlists
-(``scan_shift_final.log`` of both builds), which shifted a walking one, a
-walking zero and 256 random bits through each chain and found each stream
-returned after its length and at no other delay.
+a chain. The scan shift check shifts a walking one, a walking zero and 256
+random bits through each chain of the final netlist and finds each stream
+returned after its length and at no other delay. It passed on both release 1.1
+builds (``release-1.1``), but no run of release 1.1 recorded the lengths. The
+table below is release 1.0's (``scan_shift_final.log`` of ``route-11`` and
+``b0-route-04``).
 
 .. list-table::
    :header-rows: 1
@@ -741,28 +683,97 @@ simulation of the top with the block's RTL sees zeros there.
 Replacing A0 with B0
 --------------------
 
-B0 takes A0's place with no change at the top. Its database was built on A0's
+B0 takes A0's place with no change at the top. Its database is built on A0's
 floorplan DEF, and these are held to A0's routed DEF:
 
-- the outline, the pins and the pin order, by sign-off's frozen items (3 of 3,
-  ``signoff_b0_04``)
+- the outline, the pins and the pin order, by sign-off's frozen items
+  (``b0-power-02``, and again in ``release-1.1``)
 - the 20 macros' places and orientations, the rows and all wires and vias of the
-  supply nets, by ``make b0-check-frozen`` (4 of 4, ``b0-route-04``)
+  supply nets, by ``make b0-check-frozen`` (4 of 4, ``release-1.1``)
 - the bump array, since both sign-off configurations list the same feed points
+  (``power-02``)
 
-B0's abstract is the same file as A0's, with the same sha256 (``views-05``), and
-its pins in the DEF have the same names, layers and places. B0's views are in
-``build/handoff/b0``.
+In release 1.0 B0's abstract was the same file as A0's, with the same sha256
+(``views-05``). No run compared the two abstracts of release 1.1. B0's views are
+in ``build/handoff/b0``.
 
 What differs is inside the block. The netlist, GDS, SPEF and timing models are
-B0's, with the figures given above. B0's constraints name other reference
-registers for the port budgets, each the one nearest B0's mean arrival. The
-``clk`` insertion is 2.7 to 4.8 ps later than A0's, and the SRAM clock lead at
-SS reaches 120.5 ps where A0's reaches 105 ps. At SS, B0's clock-to-output
-spread is 329.5 to 736.0 ps against A0's 281.9 to 813.0 ps, and ``pclk``'s
-minimum period rises from 574 to 641 ps. Both still give ``clk`` 892 ps at SS.
-The scan chains have the same ports and clocks, but four more flops and other
-lengths and polarities, so the test program needs B0's chain table.
+B0's. B0's constraints name other reference registers for the port budgets, each
+the one nearest B0's mean arrival. B0's mean ``clk`` insertion at SS is 393.9 ps
+against A0's 379.0 ps, its register skew there 96.5 ps against 41.9 ps, and its
+SRAM clock lead at SS 60.9 to 93.5 ps against 49.4 to 93.2 ps (``power-02``).
+The two revisions' timing models are compared under `Timing models`_. The scan
+chains have the same ports and clocks, but in release 1.0 B0 had four more flops
+than A0 and other lengths and polarities (``route-11``, ``b0-route-04``), so the
+test program needs B0's chain table.
+
+Release history
+---------------
+
+Release 1.0 is commit ``ff93a7f`` and stays a buildable release. Release 1.1 is
+commit ``149e5d0``. Each was rebuilt and signed off from a fresh clone
+(``release-1.0``, ``release-1.1``). The table gives release 1.0's figures where
+release 1.1 changed them, and what changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Change in release 1.1
+   * - Routed builds
+     - ``route-11`` (A0) and ``b0-route-04`` (B0), SIGNOFF PASS with 29 and 30
+       checks (``release-1.0``)
+     - New builds with the SRAM clock gates, and hold repair margins of 7 and
+       5 ps (``hold-01``)
+   * - Setup at SS, hold at FF
+     - A0 +17.1 and +13.6 ps, B0 +16.8 and +12.0 ps (``release-1.0``)
+     - Lower on both revisions (see `The block and its revisions`_)
+   * - Cell area, utilization
+     - A0 12,554 um2 and 50.2%, B0 12,444 um2 and 49.7% (``release-1.0``)
+     - New builds. A0 holds 5,284 hold buffers against 7,040 (``power-02``)
+   * - Power at TT on the workload
+     - 127.5 mW on both, of which the macros took 97.6 mW (A0) and 98.0 mW (B0)
+       and the clock network 11.9 and 11.8 mW (``route-11``, ``b0-route-04``)
+     - The SRAM clock gates
+   * - Each macro at TT
+     - 3.09 to 3.19 mW (256x128) and 6.06 to 6.07 mW (128x64) on A0. The twelve
+       128x64 macros took 72.7 mW on both, the eight 256x128 macros 24.9 mW (A0)
+       and 25.3 mW (B0) (``route-11``, ``b0-route-04``)
+     - Each macro clocked only in the cycles that access it
+   * - Sign-off's power for the drop
+     - 127.5 mW, every macro above its floor (``route-11``, ``b0-route-04``)
+     - Each macro held to its floor
+   * - Own power at TT, link's rate and idle
+     - A0 127.6 and 122.7 mW, B0 idle 121.8 mW (``activity-01``)
+     - The SRAM clock gates
+   * - Bump array
+     - 32.4 um, 1.64 um west of centre, first VDD bump at (21.96, 10.26) um, 20
+       VDD and 19 VSS bumps, chosen from a study of coarser arrays
+       (``power-01``, table in ``plan.rst``). Unmirrored copies 324.0 um apart
+       east to west, or 291.6 um one pitch north or south, and a mirrored
+       copy's sites 3.28 um east in phase
+     - 43.2 um, which the gated block holds
+   * - Static drop at the array
+     - A0 2.77% and 2.14%, B0 2.77% and 2.34% (``power-01``). With the chip's
+       share a cell saw up to 9.1% (64 mV) less than the supply
+     - The new array and power
+   * - ``clk`` mean insertion at SS, TT and FF, skew at SS
+     - A0 387.1, 274.9, 212.1 and 44.9 ps, B0 389.8, 279.2, 216.9 and 31.4 ps
+       (``route-11``, ``b0-route-04``)
+     - New builds with the gated SRAM branch. B0's clock repair made seven
+       edits (``power-02``)
+   * - ``pclk`` mean at SS
+     - A0 170.1 ps, B0 184.2 ps (``route-11``, ``b0-route-04``)
+     - New builds
+   * - SRAM clock lead at FF and SS
+     - A0 33.7 to 55.7 and 63.4 to 104.9 ps, B0 30.2 to 62.4 and 51.7 to
+       120.5 ps (``route-11``, ``b0-route-04``)
+     - The gated SRAM branch. The SS band's floor is now 45 ps, and B0's
+       120.5 ps at SS is gone
+   * - Worst ``clk`` tree pin at TT
+     - A0 54.7 ps, B0 54.2 ps (``route-11``, ``b0-route-04``)
+     - A0's is the same, B0's is higher
 
 Not checked
 -----------
@@ -771,7 +782,12 @@ No top level has read the hand-off set, and the GDS is checked only as a copy of
 the build's. The port arcs of the models were not compared with sign-off's
 timing, and the difference between the models' clock-tree paths and the clock
 check's arrivals was not traced further. The drop at the chosen bump array rests
-on the runs named in `Power delivery`_. The pin counts and spans, the
-``ingress_valid`` arcs and the clock-tree paths in these notes were read from the
-routed DEFs and the models with short scripts that are not part of the
-repository.
+on the runs named in `Power delivery`_. B0's own power at the link's rate and
+idle was not run on release 1.1.
+
+No run of release 1.1 recorded the pin counts, the worst ``pclk`` tree pin, the
+reference registers, the models' clock-tree paths, the scan chain table or
+whether B0's abstract is A0's file, so these notes give release 1.0's. The pin
+counts and spans, the ``ingress_valid`` arcs and the models' clock-tree paths
+were read from release 1.0's routed DEFs and models with short scripts that are
+not part of the repository.
