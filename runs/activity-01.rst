@@ -5,7 +5,7 @@ The SRAMs' Liberty charges every edge of each macro clock pin (1.345 pJ a rise a
 pin of ``fakeregfile_128x64``), whatever the enables, so on release 1.0 the macros take about 98 mW of the
 block's 127.5 mW at TT on the workload. Gating each macro clock pin with its port's enable is planned. This
 study gives how often each port is used, and what the block draws at a full 32GFC link and at idle, with a
-flow that the lead can run again on builds with gated macro clocks (``checks/activity/README.rst``).
+flow that can be run again on builds with gated macro clocks (``checks/activity/README.rst``).
 
 Loads
 -----
@@ -171,4 +171,4 @@ What failed or was not checked
 - The duty and the power tables stop on a missing or unparsed line. Each was given a bad input by hand once
   (a log without table bank 0's two probe lines, and a report with every pin unannotated) and stopped, and
   neither has a make target for it. ``make bench-variant-bad`` does.
-- poppy was not tried for these runs.
+- The project's simulator (``SIM``, see ``tools/README.rst``) was not tried for these runs.
