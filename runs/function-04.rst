@@ -113,12 +113,12 @@ On ``27f465d``, with the RTL:
 * Sign-off's coverage and mutants checks (``--only coverage,mutants``): both pass, in 52 and 396 s, with the
   same three survivors as in ``function-03`` (5, 25 and 90).
 
-Gate-level, on the lead's routed builds of ``route-11`` and ``b0-route-04`` (read only):
+Gate-level, on the routed builds ``route-11`` and ``b0-route-04`` (read only):
 
 * A0, ``--only gatesim``: 24 of 24 items, 96 runs (synthesized and final netlist, three random starts and all
   ones), 786 s with ``-j 4``.
-* B0: its design description names the copy of the sources in the lead's build folder, which holds the bench
-  from before this change. A copy made by ``eco/b0/sources.py`` and ``lazy.patch`` in a scratch folder, and a
+* B0: its design description names the copy of the sources in ``b0-route-04``'s build folder, which holds the
+  bench from before this change. A copy made by ``eco/b0/sources.py`` and ``lazy.patch`` in a scratch folder, and a
   copy of ``signoff/galaxite_ice_b0.toml`` naming it, gave design, bench (16 of 16) and gatesim (24 of 24,
   798 s). The patch's hunk now applies 513 lines below its stated line.
 
