@@ -26,8 +26,8 @@ check compared each revision's 17 main figures with ``runs/signoff.csv`` as reco
     SIGNOFF PASS galaxite_ice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS galaxite_ice_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-Both reports carry ``release: true``. The work tree has no ``../shared`` beside it, so its lock check had nothing
-to compare and stood as not applicable there; the clone's runs passed it. The release bars read only the pending
+Both reports carry ``release: true``. In the work tree the lock check had nothing to compare, so it stood as not
+applicable there; the clone's runs passed it. The release bars read only the pending
 rows that name one of sign-off's checks, and the two rows left (``utilization_b0`` and ``mutant_survivors``) are
 the project's own, so they did not make the release runs fail; the design is still not called signed off as a
 whole while they stand.
