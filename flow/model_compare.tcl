@@ -108,7 +108,7 @@ foreach port [lsort [lmap port [get_ports *] { get_name $port }]] {
         set report [report_text report_checks $side [get_ports $port] -path_delay $delay -format full -digits 3]
         # The timer's own messages go on lines of their own, for the reader to note against the port.
         foreach line [split [string trim $report] \n] {
-            if {[regexp {^\[(WARNING|INFO)} $line]} {
+            if {[regexp {^(\[(WARNING|INFO)|(Warning|Info) \d+:)} $line]} {
                 puts $out "compare message $line"
             } else {
                 puts $out $line
