@@ -555,31 +555,27 @@ the shift ones 138, 138 and 122.
 The arcs are measured from the ``clk`` and ``pclk`` pins and include the block's
 clock insertion, which is why the hold arcs of the inputs are large and their
 setup arcs negative. Setup and hold arcs carry the constraints' derates.
-Clock-to-output arcs do not, so the top's derates apply to them as to any
-cell. Clock uncertainty is in no port arc, only in the minimum period. Unread
-inputs (``apb_paddr[1:0]``, ``apb_penable``, ``ingress_keep[1]``) and the test
-controls held by the mode have no arcs. In the functional models the scan inputs
-have hold arcs only, and ``rst_n`` and ``presetn`` setup arcs only, as the
-constraints ask. Each model session warns that path exceptions with ``-through``
-or ``-to`` are left out, so a model may be tighter than the constraints. That
-was not followed up.
+Clock-to-output arcs do not, so the top must derate them as it derates any
+cell. For example, a session set up as A0's functional SS model session reads
+735.9 ps from ``clk`` to ``egress_data[31]`` with the derates and 700.8 ps
+without them, and the model's table gives 701 ps there. Clock uncertainty is in
+no port arc, only in the minimum period. Unread inputs (``apb_paddr[1:0]``,
+``apb_penable``, ``ingress_keep[1]``) and the test controls held by the mode
+have no arcs. In the functional models the scan inputs have hold arcs only, and
+``rst_n`` and ``presetn`` setup arcs only.
 
 Every figure in the models is an estimate, for two reasons. The SRAM macros have
 only the typical Liberty view of the kit, so all models, the SS and FF ones
 included, time the macros with that view and the constraints' 10% derate. No
 port arc runs through a macro, but the minimum periods do. The models are also
-timed in separate sessions, not in sign-off's. Since ``views-05`` the SPEF is
-extracted with sign-off's rules and cut resistances, and it equals the SPEF of
-``signoff_a0_12`` and of ``signoff_b0_04`` but for its date and divider. ASAP7
-has one set of extraction rules, so one SPEF serves SS, TT and FF, as it does in
-sign-off. The models carry no power.
+timed in sessions of their own, not in sign-off's. The SPEF is extracted with
+sign-off's rules and cut resistances, and on release 1.1 it equals sign-off's
+``parasitics/SS.spef`` of the same build but for its date. ASAP7 has one set of
+extraction rules, so one SPEF serves SS, TT and FF, as it does in sign-off. The
+models carry no power.
 
-The figures below are from ``views-05`` (A0, ``route-11``) and ``b0-views-05``
-(B0, ``b0-route-04``), functional mode, at the least clock slew and load of each
-table. The ``ingress_valid`` arcs and the clock-tree paths above were read from
-the same models for these notes. The ``ingress_valid`` figures are the larger
-of the rising and falling constraints, and the clock-tree paths are those of the
-rising edge.
+The figures below are from ``views-06`` (A0) and ``b0-views-06`` (B0), the
+release-1.1 builds, as the views check reads them.
 
 .. list-table::
    :header-rows: 1
@@ -592,51 +588,39 @@ rising edge.
      - B0 TT
      - B0 FF
    * - Clock to outputs, both clocks
-     - 281.9 to 813.0
-     - 197.7 to 559.7
-     - 148.8 to 417.0
-     - 329.5 to 736.0
-     - 227.4 to 510.2
-     - 168.9 to 382.5
-   * - ``egress_valid``, clock to output
-     - 583.5 to 639.8
-     - Not read
-     - 305.2 to 323.6
-     - 613.0 to 655.2
-     - Not read
-     - 321.3 to 339.4
-   * - ``ingress_valid``, setup and hold
-     - -57, 277
-     - -52, 201
-     - -47, 160
-     - -42, 249
-     - -48, 184
-     - -52, 153
+     - 308.4 to 808.0
+     - 212.7 to 558.7
+     - 157.5 to 417.0
+     - 308.6 to 797.2
+     - 213.1 to 542.7
+     - 158.5 to 400.2
    * - Minimum period of ``clk``
-     - 892
-     - 645
-     - 516
-     - 892
-     - 638
-     - 519
+     - 894
+     - 643
+     - 521
+     - 902
+     - 629
+     - 518
    * - Minimum period of ``pclk``
-     - 574
-     - 407
-     - 317
-     - 641
-     - 449
-     - 344
+     - 586
+     - 409
+     - 314
+     - 590
+     - 415
+     - 319
 
-Both SS models give ``clk`` 892 ps, under the 909 ps period. The SS sessions
-read the same setup slack as sign-off (+17.1 ps on A0, +16.8 ps on B0). Their
-hold figures are at or below sign-off's, because they time without input
-drivers (at FF, A0 reads +9.1 ps against +13.6 ps and B0 +12.0 ps against
-+12.0 ps). Their TT and FF setup figures are 3 to 8 ps above sign-off's, which
-was not looked into. The port arcs have not been compared with sign-off's
-timing.
+Both SS models give ``clk`` a minimum period under the 909 ps period. In
+functional mode the model sessions read sign-off's setup slack at SS within 0.2
+ps (+14.6 ps on A0, +7.4 ps on B0) and its hold slack at every corner (+10.2 ps
+and +11.5 ps at FF). Their setup figures at TT and FF, and in shift, are 4 to
+11 ps above sign-off's. There sign-off's worst path starts at an input port (an
+ingress input in functional mode, an APB address bit in shift), and the
+sessions time the inputs without drivers and count their budgets from reference
+registers of their own. A0's shift session at SS reads 1.2 ps less hold slack
+than sign-off (+30.2 ps against +31.4 ps), which was not traced.
 
 ``flow/check_views.py`` compares each set with its routed DEF, in 18 items, and
-passes on both revisions (``views-05``, ``b0-views-05``). It checks the
+passes on both revisions (``views-06``, ``b0-views-06``). It checks the
 abstract's size and its obstructions against the L, each pin's layer, shape,
 direction and edge, a free approach to each pin inside the outline, the
 netlist's ports, the constraints' clocks and ports, the arcs of each model,
@@ -650,13 +634,327 @@ target also takes ``sram_clock_0``'s parasitics out of a copy of the SPEF, and a
 model session must stop on it, since a session writes no model while a driver
 with loads has no parasitics.
 
+Models against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-compare`` (A0) and ``make b0-model-compare`` (B0) compare every port
+arc of the SS and FF models of both modes with sign-off's timing of the routed
+block. Sign-off must have run on the same build. For each mode and corner, one
+session times the block flat on the routed DEF with sign-off's SPEF, sign-off's
+libraries and the mode's constraints as sign-off's timer held them at that
+corner (its ``effective.sdc``, with the reference registers that it chose).
+Another times the model inside a wrapper netlist that has the block's ports and
+the constraints' clocks, uncertainty, derates, drivers and loads. Each budget
+there counts from the reference register's arrival in the flat session, so
+both sides see the same external arrival and required time at every port. The
+flat session must give sign-off's own slack at every output port (228 checks in
+functional mode and 244 in shift on each revision, all equal). The comparison
+fails on a report line that it cannot read, a missing figure, a budget that
+differs between the two sides, or a check that sign-off makes and the model
+has no arc for. ``make model-compare-bad`` shows it failing on a model without
+``egress_valid``'s arcs and on flat reports with an unknown line and a path
+without its slack.
+
+For each port and check the table gives the model's arc as the top times it,
+at the drivers' slews and the loads, and the block's arc, which is the value
+that would give the model sign-off's slack. The difference is model minus
+block. A positive difference makes the model tighter on setup, hold,
+clock-to-output maximum and minimum period, and looser on clock-to-output
+minimum. Functional mode on A0 (``views-06``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arc
+     - SS model
+     - SS block
+     - SS difference
+     - FF model
+     - FF block
+     - FF difference
+   * - ``ingress_valid``
+     - setup
+     - -54.3
+     - -54.5
+     - 0.2
+     - -51.2
+     - -51.2
+     - -0.1
+   * - ``ingress_valid``
+     - hold
+     - 259.6
+     - 259.6
+     - -0.1
+     - 152.7
+     - 152.5
+     - 0.2
+   * - ``ingress_data[0]``
+     - setup
+     - -104.0
+     - -104.0
+     - 0.0
+     - -85.4
+     - -85.4
+     - 0.0
+   * - ``ingress_data[0]``
+     - hold
+     - 222.6
+     - 222.7
+     - 0.0
+     - 146.7
+     - 146.6
+     - 0.1
+   * - ``ingress_ready``
+     - clock-to-output max
+     - 607.3
+     - 607.2
+     - 0.1
+     - 317.9
+     - 317.6
+     - 0.3
+   * - ``ingress_ready``
+     - clock-to-output min
+     - 500.9
+     - 501.6
+     - -0.7
+     - 269.7
+     - 269.7
+     - 0.0
+   * - ``egress_ready``
+     - setup
+     - 105.4
+     - 105.2
+     - 0.2
+     - 22.4
+     - 22.5
+     - -0.1
+   * - ``egress_ready``
+     - hold
+     - 260.8
+     - 260.8
+     - 0.0
+     - 150.4
+     - 150.1
+     - 0.2
+   * - ``egress_valid``
+     - clock-to-output max
+     - 737.3
+     - 736.7
+     - 0.6
+     - 375.1
+     - 374.4
+     - 0.7
+   * - ``egress_valid``
+     - clock-to-output min
+     - 600.7
+     - 601.4
+     - -0.7
+     - 319.6
+     - 319.8
+     - -0.2
+   * - ``egress_data[63]``
+     - clock-to-output max
+     - 726.8
+     - 726.1
+     - 0.7
+     - 357.0
+     - 356.8
+     - 0.3
+   * - ``egress_data[63]``
+     - clock-to-output min
+     - 593.8
+     - 594.5
+     - -0.7
+     - 304.7
+     - 305.0
+     - -0.3
+   * - ``apb_psel``
+     - setup
+     - 342.9
+     - 342.9
+     - 0.0
+     - 181.2
+     - 181.2
+     - 0.0
+   * - ``apb_psel``
+     - hold
+     - 39.7
+     - 39.5
+     - 0.2
+     - 29.5
+     - 29.4
+     - 0.1
+   * - ``apb_paddr[2]``
+     - setup
+     - 454.3
+     - 454.4
+     - -0.1
+     - 231.3
+     - 231.3
+     - 0.0
+   * - ``apb_paddr[2]``
+     - hold
+     - -4.5
+     - -5.9
+     - 1.4
+     - 8.2
+     - 7.6
+     - 0.6
+   * - ``apb_prdata[0]``
+     - clock-to-output max
+     - 404.4
+     - 404.0
+     - 0.4
+     - 198.5
+     - 198.3
+     - 0.2
+   * - ``apb_prdata[0]``
+     - clock-to-output min
+     - 337.6
+     - 337.4
+     - 0.2
+     - 170.5
+     - 170.3
+     - 0.2
+   * - ``clk``
+     - minimum period
+     - 894.4
+     - 894.3
+     - 0.0
+     - 520.8
+     - 520.6
+     - 0.2
+   * - ``pclk``
+     - minimum period
+     - 585.7
+     - 585.6
+     - 0.1
+     - 313.7
+     - 313.6
+     - 0.0
+
+Over every port of both modes at SS and FF, 2,016 arcs on each revision are
+timed by both sides without an exception. On A0, 1,780 agree within 0.5 ps, 229
+are tighter in the model by up to 1.5 ps (the APB address and data hold arcs)
+and 7 looser by up to 2.3 ps (``rst_n``'s setup in shift at SS and ``scan_in[0]``'s
+hold, 1.3 ps). The minimum periods agree within 0.2 ps. On B0, 1,586 agree, 405
+are tighter and 25 looser. B0's largest differences are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port and arc (B0)
+     - Model (ps)
+     - Block (ps)
+     - Model is
+   * - ``egress_ready`` hold, functional, SS
+     - 303.9
+     - 297.3
+     - 6.6 ps tighter
+   * - ``apb_paddr[9]`` setup, SS
+     - 498.3
+     - 493.3
+     - 5.0 ps tighter
+   * - ``apb_paddr[9]`` hold, FF
+     - 13.4
+     - 17.4
+     - 4.0 ps looser
+   * - ``apb_paddr[6]`` hold, FF
+     - 13.2
+     - 15.6
+     - 2.4 ps looser
+   * - Minimum period of ``clk``, SS
+     - 901.6
+     - 901.5
+     - 0.1 ps tighter
+
+B0's ``apb_paddr[9]``, ``apb_paddr[6]`` and ``apb_paddr[2]`` reach their first
+cell over long nets with no buffer at the pin, and the models hold those nets
+as pin capacitances of 10.4, 7.2 and 6.8 fF, where A0's same pins read 0.75 fF.
+The top's driver then sees a lumped load where sign-off sees the wire, which
+gives these pins the largest differences on the inputs, and ``scan_in[0]``
+(5.2 fF on A0) its 1.1 to 1.3 ps. B0's ``egress_ready`` hold differs in
+functional mode alone, and agrees within 0.2 ps in shift. On its worst path the
+last gate (an ``O2A1O1Ixp33``) takes 16.4 ps in sign-off's session and 10.7 ps
+in the model's, which we did not trace further. The other differences, under
+1.5 ps, were not traced path by path.
+
+Exceptions and the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints hold the exceptions below. The model sessions warn that they
+leave out those with ``-to`` or ``-through``, and the comparison shows what
+each one does to the arcs that it touches. Slacks are at SS, A0 first and B0 in
+brackets.
+
+- ``set_case_analysis`` on ``scan_en`` and ``test_mode`` (0 in functional mode,
+  1 in shift) is read. Neither side has arcs on the two ports, and each model
+  holds only with them at its mode's values.
+- ``set_false_path -setup -from scan_in[*]`` (functional) is read. Neither side
+  times a scan input's setup, and the hold arcs agree within 1.3 ps.
+- ``set_false_path -setup -to scan_out[*]`` (functional) is left out. The
+  functional models have a clock-to-output maximum arc on all 16 scan outputs,
+  which sign-off does not time. With the constraints' 2,500 ps budget, the top
+  sees ``scan_out[0]`` to ``scan_out[14]`` miss the 909 ps cycle by up to 2,117
+  ps (2,096 ps) unless it repeats the false path. ``scan_out[15]`` on
+  ``pclk`` meets. The models are tighter here.
+- ``set_max_delay 909 -ignore_clock_latency -from`` ``rst_n`` and ``presetn``
+  (functional) is read, but each model turns the bound into ordinary setup arcs
+  against the capturing clocks. Sign-off bounds the path from each pin to its
+  synchronizers to 909 ps without clock latency, and ``rst_n`` meets it by 302.8
+  ps (202.8 ps) and ``presetn`` by 564.0 ps (530.8 ps). In the models ``presetn``
+  has a setup arc against ``pclk``, which meets the 10 ns period by 9,817.9 ps
+  (9,788.7 ps), so the 909 ps bound is lost and the model is looser. ``rst_n``
+  has setup arcs against ``clk`` and against ``pclk``. Its budget counts from
+  ``clk``, which shares no period with ``pclk``, and its ``pclk`` arc misses by
+  461.9 ps (495.7 ps), so the model is tighter there. The top must repeat the
+  bound on both pins.
+- ``set_false_path -hold -from`` ``rst_n`` and ``presetn`` (functional) is read.
+  Neither side has hold arcs on them.
+- ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` between
+  ``clk`` and ``pclk`` (909 ps in functional mode, 10,000 ps in shift) are left
+  out. The only port that they reach is ``rst_n``, whose ``clk``-timed input
+  also feeds the ``pclk`` copy of the core reset synchronizer. In functional
+  mode the pin's own bound above covers that path in sign-off. In shift, sign-off
+  bounds it to 10,000 ps without latency (+6,913.2 ps, +6,891.4 ps) and checks
+  no hold, where the model times a setup arc against ``pclk`` (+7,037.1 ps,
+  +7,003.3 ps) and a hold arc (+257.3 ps, +301.0 ps). The model is looser on
+  that setup and adds a hold check that passes.
+
+The constraints have no multicycle paths, clock groups or disabled arcs.
+``make model-compare`` lists every exception with the arcs that it touches in
+``model_compare/exceptions.tsv`` of the build folder.
+
+Port budgets and reference registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts each port budget from its reference register's late arrival on
+max paths and from its early arrival on min paths, for inputs and outputs
+alike. On A0 at SS these are 415.1 and 342.8 ps for ``clk``, around the mean of
+379.0 ps. An input's budgets are therefore about 36 ps stricter than counted
+from the mean, and an output's about 36 ps more lenient, at SS. The comparison
+takes the budgets as sign-off times them. The models carry no budget, so the
+top applies its own against its own clock.
+
+The hand-off constraints name other reference registers than sign-off's own
+sessions. They are written with the SS and FF libraries loaded together, and
+the register nearest the mean at both corners is
+``u_context.g_entry[5].seq[15]`` for ``clk`` and ``u_regs.spi_stage[18]`` for
+``pclk`` on A0. Sign-off, one corner a session, chose
+``u_context.g_entry[46].spi[15]`` and ``u_regs.spi_stage[13]`` at SS and
+``u_context.g_entry[33].seq[22]`` and ``u_regs.seq_stage[15]`` at FF.
+
 Hand-off set
 ~~~~~~~~~~~~
 
 ``make handoff`` copies the views of both revisions into ``build/handoff/a0``
 and ``build/handoff/b0``. It depends on each revision's GDS and on the views
 check and its bad inputs, so from a clean checkout it builds everything from
-synthesis on.
+synthesis on. It also runs the comparison of both revisions' models with
+sign-off's timing and its bad inputs, which read each revision's sign-off run
+(``build/signoff_galaxite_ice`` and ``build/signoff_galaxite_ice_b0``), so
+``make signoff`` must come first.
 
 .. list-table::
    :header-rows: 1
@@ -675,7 +973,9 @@ synthesis on.
    * - ``galaxite_ice_func.sdc``, ``galaxite_ice_shift.sdc``
      - Constraints of each mode as signed off, written back with the SS and FF
        libraries loaded. Every port budget names its reference register, so the
-       files need no script from outside
+       files need no script from outside. These registers differ from the ones
+       that sign-off chose at each corner (`Port budgets and reference
+       registers`_)
    * - ``galaxite_ice_func_{ss,tt,ff}.lib``, ``galaxite_ice_shift_{ss,ff}.lib``
      - Timing models, estimates
    * - ``manifest.txt``
@@ -689,7 +989,8 @@ not pass. ``make handoff-bad`` gives it a copy of A0's folder without its SPEF
 and with a changed constraints file, and the step must refuse it. In
 ``views-05`` the set of both revisions took 4 min 50 s with the views written
 again, and about a minute once they were up to date. Each folder holds about
-295 MB.
+295 MB. The model comparison adds 11 to 12 minutes a revision with ``make -j4``,
+most of it in the four flat sessions (``views-06``).
 
 Scan
 ----

@@ -43,3 +43,5 @@ function-07,function,,,,,,,,,bench: apb_reset's start-state difference (851 agai
 power-02,signoff,274.0x182.52,14.7,0.0,10.2,0,0,12428,49.7,"A0 release 1.1 code: SRAM clock gates (ICGx8DC behind trims), hold margins 7/5 ps; SIGNOFF PASS 27 with record; power 127.5 to 55.7 mW (macros 97.6 to 26.9; sign-off power_mw 88.5 with floors); drop 2.92/2.05% at 43.2 um; leads FF 25.6..54.3 SS 49.4..93.2; own clock check PASS with the 45 ps floor"
 b0-power-02,signoff,274.0x182.52,7.5,0.0,11.5,0,0,12501,50.0,"B0 release 1.1 code in A0's frozen floorplan: SIGNOFF PASS 28 with frozen and record; power 57.7 mW (power_mw 90.5); drop 2.88/2.00% at 43.2 um; leads FF 34.6..51.3 SS 60.9..93.5; skew at SS 96.5 ps after seven clock-repair edits"
 release-1.1,signoff,274.0x182.52,14.7,0.0,10.2,0,0,12428,49.7,"release commit 149e5d0 in a fresh clone with an empty HOME: make signoff passed A0 (29 checks, record 17 of 17) and B0 (30 with frozen) with own checks in 119 min; final DEFs equal power-02; signoff run --release PASS on both in the work tree; own power A0 link 52.2 mW, idle 26.7 mW"
+views-06,views,274.0x182.52,,,,,,,,"A0's release-1.1 build: views check 18 pass, views-bad fails as it must; SS model minimum period of clk 894 ps; make model-compare against sign-off's SPEF, libraries and effective SDC at SS and FF in both modes: 228 and 244 output slacks equal sign-off's, 2,016 port arcs of which 1,780 within 0.5 ps, 229 tighter up to 1.5 ps, 7 looser up to 2.3 ps (rst_n shift); scan_out setup false path left out (to -2,117 ps at SS), rst_n and presetn bounds become setup arcs"
+b0-views-06,views,274.0x182.52,,,,,,,,"B0's release-1.1 build: views check 18 pass, b0-views-bad fails as it must; SS model minimum period of clk 902 ps; b0-model-compare: output slacks equal sign-off's, 2,016 port arcs of which 1,586 within 0.5 ps, 405 tighter up to 6.6 ps (egress_ready hold), 25 looser up to 4.0 ps (apb_paddr[9] hold, a 10.4 fF pin); exceptions as A0"
