@@ -207,7 +207,7 @@ HOLD_STUDY ?= $(BUILD)/hold_study
 HOLD_SIGNOFF ?= build/signoff_$(TOP)
 hold_study_run = env HOLD_DB=$(BUILD)/$(1).odb HOLD_WIRES=$(2) HOLD_OUT=$(HOLD_STUDY)/$(3) \
 	$(call pnr_run,flow/hold_study.tcl,$(HOLD_STUDY)/$(3).log)
-hold-study: $(BUILD)/final.odb
+define hold_study_recipe
 	test -f $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv
 	rm -rf $(HOLD_STUDY) && mkdir -p $(HOLD_STUDY)
 	$(call hold_study_run,cts,none,cts)
@@ -224,6 +224,10 @@ hold-study: $(BUILD)/final.odb
 		$(foreach view,cts_placement final_placement final_global_route final_without_cuts final_extracted final_signoff_spef,\
 			--view $(view) $(HOLD_STUDY)/$(view).ff) > $(HOLD_STUDY)/report.txt
 	@cat $(HOLD_STUDY)/report.txt
+endef
+
+hold-study: $(BUILD)/final.odb
+	$(hold_study_recipe)
 
 .PHONY: unit-cells-routed hold-study
 

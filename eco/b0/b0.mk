@@ -123,3 +123,13 @@ b0-signoff: $(B0_BUILD)/final.gds $(A0_BUILD)/final.def
 	signoff run signoff/$(TOP)_b0.toml -j $(B0_THREADS) --out build/signoff_$(TOP)_b0 || status=1; \
 	$(MAKE) --no-print-directory b0-signoff-checks || status=1; \
 	exit $$status
+
+# Hold study of B0 on its own sign-off run, as hold-study does for A0
+b0-hold-study: private BUILD := $(B0_BUILD)
+b0-hold-study: private THREADS := $(B0_THREADS)
+b0-hold-study: private HOLD_STUDY := $(B0_BUILD)/hold_study
+b0-hold-study: private HOLD_SIGNOFF := build/signoff_$(TOP)_b0
+b0-hold-study: $(B0_BUILD)/final.odb
+	$(hold_study_recipe)
+
+.PHONY: b0-hold-study
