@@ -30,15 +30,39 @@ if {[llength $nets]} {
     time_extracted
     read_again
     timing_line "routed, before the clock ECO"
+    # Arrival at every load of the nets to split, so that each edit is reported with what it moves
+    set before {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set name [iterm_name $iterm]
+            dict set before $name [list [arrival [get_pins $name] ss] [arrival [get_pins $name] ff]]
+        }
+    }
     remove_fillers
     set index 0
+    set moved_loads {}
+    set edits {}
     foreach net $nets {
-        puts "clock_eco: [$net getName]: [split_tree_net $net $index]"
+        set edit [split_tree_net $net $index]
+        lappend edits "[$net getName]: $edit"
+        puts "clock_eco: [$net getName]: $edit"
         incr index
     }
     follow_clock_edits
     read_again
     timing_line "clock edits routed"
+    foreach edit $edits loads $moved_loads {
+        set shifts {}
+        foreach name $loads {
+            lassign [dict get $before $name] old_ss old_ff
+            lappend shifts [list [expr {[arrival [get_pins $name] ss] - $old_ss}] [expr {[arrival [get_pins $name] ff] - $old_ff}]]
+        }
+        set ss [lsort -real [lmap shift $shifts { lindex $shift 0 }]]
+        set ff [lsort -real [lmap shift $shifts { lindex $shift 1 }]]
+        puts [format "clock_eco: moved by %+.1f to %+.1f ps at SS and %+.1f to %+.1f ps at FF: %s" \
+            [lindex $ss 0] [lindex $ss end] [lindex $ff 0] [lindex $ff end] $edit]
+    }
 
     # Repair on extracted wires, as after routing, with the hold margin kept
     repair_extracted

@@ -10,6 +10,10 @@ proc iterm_xy {iterm} {
     return [list $x $y]
 }
 
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Two clusters of the loads: seeded with the load farthest from the driver and the driver itself, then moved to
 # their centroids until no load changes side. Returns the far cluster.
 proc far_cluster {driver loads} {
@@ -108,6 +112,7 @@ proc split_tree_net {net index} {
             $load disconnect
             $load connect $new_net
         }
+        lappend ::moved_loads [lmap load $cluster { iterm_name $load }]
         return "relay $name halfway to [llength $cluster] of [llength $loads] loads, [[[lindex $cluster 0] getInst] getName]"
     }
     lassign [centroid $cluster] cx cy
@@ -117,6 +122,7 @@ proc split_tree_net {net index} {
         $load disconnect
         $load connect $new_net
     }
+    lappend ::moved_loads [lmap load $cluster { iterm_name $load }]
     return "$name copies [$inst getName] for [llength $cluster] of its [llength $loads] loads"
 }
 

@@ -43,12 +43,6 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Clock arrival of a pin at a corner: the rising edge, midway between early and late
-proc arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "cts: no clk arrival at [get_full_name $pin]" }
-    expr {($early + $late) / 2}
-}
 set mean_ss [mean_clock_arrival clk ss]
 set mean_ff [mean_clock_arrival clk ff]
 puts [format "cts: register mean arrival %.1f ps at SS, %.1f ps at FF" $mean_ss $mean_ff]

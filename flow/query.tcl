@@ -78,3 +78,10 @@ proc report_zones {} {
         puts [format "%-18s %10.1f %10.1f %7.1f%%" $name $free $used [expr {100 * $density}]]
     }
 }
+
+# Clock arrival of a pin at a corner: the rising edge of clk, midway between early and late
+proc arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clk arrival at [get_full_name $pin]" }
+    expr {($early + $late) / 2}
+}
