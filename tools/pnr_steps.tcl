@@ -2,7 +2,8 @@
 # Its tree builder spends skew on timing unless -max_skew bounds it.
 proc build_clock_trees {} {
     clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers -max_skew $::clock_max_skew \
-        -max_sink_slew $::clock_sink_slew -no_inverters
+        -max_sink_slew $::clock_sink_slew -no_inverters -distance_between_buffers $::clock_buffer_distance \
+        -apply_ndr $::clock_tree_ndr
 }
 
 proc mend_routes {} {
