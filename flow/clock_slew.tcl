@@ -148,6 +148,12 @@ proc tree_nets_over {pins_file limit gate_limit} {
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
         if {$net eq "NULL"} { error "clock_slew: $pin of $pins_file is on no net" }
         if {[string match sram_clock_* [$net getName]] && [sram_gate_net $net] && $slew <= $gate_limit} continue
+
+        # An edit on a feed, relay or trim net would move that macro's lead, which the tree stage set, so the stage
+        # stops there instead.
+        if {[regexp {^sram_clock_(feed|relay|trim)_net_} [$net getName]]} {
+            error [format "clock_slew: SRAM branch net %s at %.1f ps at %s, over %.1f ps" [$net getName] $slew $pin $limit]
+        }
         if {$net ni $nets} {
             lappend nets $net
             puts [format "clock_slew: %s over %.1f ps at %s (%.1f ps)" [$net getName] $limit $pin $slew]

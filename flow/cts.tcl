@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength [concat {*}[dict values $sram_gates]]] clock gates of [dict size $sram_gates] SRAMs taken off the clock net"
 
 estimate_parasitics -placement
+set_max_transition $clock_tree_slew_ss -clock_path [get_clocks clk]
 build_clock_trees
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -64,11 +65,10 @@ while {[llength $queue]} {
     }
 }
 
-# Each SRAM's clock gates stand beside the clock pins that they drive, and hang on a tap of the tree within 30 um,
-# or 60, 120 or 160 um where no tap so near lies within 8 ps of the aim, so that the tree nets take only a short wire
-# and the gates' inputs. The north row of the two-port cluster has only late leaf taps within 60 um. The tap is the
-# one whose arrival at FF lies the offset and the branch (wire, gate and the macros' 25 fF clock pins) ahead of the
-# mean, and whose lead at SS stays inside the SS band; a second round corrects by what each branch missed.
+# Each SRAM's clock gates stand beside the clock pins that they drive and hang on a tap of the tree. The tap is the
+# one whose arrival at FF lies the offset and the branch (feed, wire, trim, gates and the macros' clock pins) ahead of
+# the registers' mean, with the lead at SS inside the tree step's band. The first choice takes the branch delays of
+# sram_clock_branch_delay; each round then measures every branch as built.
 proc time_taps {} {
     set ::timed_taps {}
     foreach tap $::taps {
@@ -82,42 +82,44 @@ proc time_taps {} {
 }
 time_taps
 
-# Cost of a branch's lead at SS outside the band, in ps of miss at FF
-proc ss_penalty {lead_ss} {
+# How far a lead at SS lies outside the tree step's band
+proc band_miss {lead_ss} {
     lassign $::sram_clock_aim_ss low high
-    expr {4.0 * (max(0.0, $lead_ss - $high) + max(0.0, $low - $lead_ss))}
+    expr {max(0.0, $lead_ss - $high) + max(0.0, $low - $lead_ss)}
 }
 
-# Best tap for a macro: the one whose arrival plus the branch's delay (direct, or through a feed beyond 30 um)
-# comes nearest the aim at FF, with the lead at SS kept in its band and 0.1 ps charged for each um of wire.
-# A tap net takes at most sram_clock_tap_loads branches, a feed buffer or a macro's gates, since eleven feed buffers
-# on one level-2 net raised the slew at its level-3 buffers to 89 ps at TT.
-# Every branch drives its gates through one or two buffers beside them (trims, each about one buffer's delay), so
-# that a tree net or the far end of a feed carries one buffer's input. The gates' 12 fF there left 58 to 91 ps of
-# slew at TT at the end of routed feeds, and 75 ps on a tree net that took two macros' gates directly on B0. The
-# choice is the tap with the count of trims.
+# Best tap for a macro. The search reaches as far as a feed, and a feed with one or two relays, can go, and stops at
+# the first reach that offers a tap within twice the tolerance of the aim at FF. A tap that keeps the lead at SS
+# inside its band wins over one that does not. A second trim is a buffer more, so it is taken only for a gain of the
+# tolerance. A tap net takes at most sram_clock_tap_loads branches. A branch's delay is its own part (feed buffer,
+# gates and pins, as last measured) plus sram_clock_wire_delay for each um from the tap and the trims' delay.
 proc nearest_tap {aim mean_ss px py delays {current ""}} {
-    lassign $delays direct_ff feed_ff direct_ss feed_ss
+    lassign $delays own_ff own_ss
     lassign $::sram_clock_trim_delay trim_ff trim_ss
+    lassign $::sram_clock_wire_delay per_um_ff per_um_ss
+    set spacing $::sram_clock_relay_spacing
     set best ""
-    set best_cost 1e18
-    set best_error 1e18
-    foreach reach {30.0 60.0 120.0 160.0 240.0} {
+    set best_key {}
+    foreach reach [list $spacing [expr {2 * $spacing}] [expr {3 * $spacing}]] {
         foreach tap $::timed_taps {
             lassign $tap at x y net at_ss
             set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
             if {$distance > $reach} continue
-            set feed [expr {$distance > 30}]
             if {$net ne $current && [dict exists $::tap_loads $net] && [dict get $::tap_loads $net] >= $::sram_clock_tap_loads} continue
             foreach trim {1 2} {
-                set late_ff [expr {$at + ($feed ? $feed_ff : $direct_ff) + $trim * $trim_ff}]
-                set late_ss [expr {$at_ss + ($feed ? $feed_ss : $direct_ss) + $trim * $trim_ss}]
-                set error [expr {abs($late_ff - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
-                set cost [expr {$error + 0.1 * $distance + 2.0 * $trim}]
-                if {$cost < $best_cost} { set best_cost $cost; set best_error $error; set best [list {*}$tap $trim $error] }
+                set late_ff [expr {$at + $own_ff + $per_um_ff * $distance + $trim * $trim_ff}]
+                set late_ss [expr {$at_ss + $own_ss + $per_um_ss * $distance + $trim * $trim_ss}]
+                set band [band_miss [expr {$mean_ss - $late_ss}]]
+                set error [expr {abs($late_ff - $aim) + $band}]
+                set key [list [expr {$band > 0}] [expr {$error + ($trim - 1) * $::sram_clock_tolerance}]]
+                if {$best eq "" || [lindex $key 0] < [lindex $best_key 0] || \
+                    ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+                    set best_key $key
+                    set best [list {*}$tap $trim $error]
+                }
             }
         }
-        if {$best ne "" && $best_error < 8} break
+        if {$best ne "" && [lindex $best 6] < 2 * $::sram_clock_tolerance} break
     }
     return $best
 }
@@ -125,8 +127,8 @@ proc nearest_tap {aim mean_ss px py delays {current ""}} {
 set aim [expr {$mean_ff - $sram_clock_offset_ff}]
 set buffer_master [$db findMaster $sram_clock_buffer]
 
-# A tap more than 30 um away feeds the SRAM's gates through a buffer beside the tap, so that the tree net carries no
-# long wire. A long wire there slowed every register under that tap by 20 ps and skewed the tree.
+# Every branch starts with a feed buffer beside its tap, so that the tree net carries one buffer's input and no wire
+# to the gates: three branches hung directly on one level-4 net made its registers the latest of B0's tree.
 proc cut_branch {name} {
     global block branches
     lassign [dict get $branches $name] gates old_tap feed px py index
@@ -149,31 +151,28 @@ proc hang {name tap} {
     lassign $tap at x y net
     set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
     dict incr ::tap_loads $net
-    if {$distance > 30} {
-        set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
-        set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
-        $feed_net setSigType CLOCK
-        [$feed findITerm A] connect $net
-        [$feed findITerm Y] connect $feed_net
-        $feed setLocation $x $y
-        $feed setPlacementStatus PLACED
+    set feed [odb::dbInst_create $block $buffer_master "sram_clock_feed_$index"]
+    set feed_net [odb::dbNet_create $block "sram_clock_feed_net_$index"]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $feed_net
+    $feed setLocation $x $y
+    $feed setPlacementStatus PLACED
 
-        # A feed over 80 um gets relays at even steps, one over 80 um and two over 160 um, since a wire of 100 um
-        # left 65 to 80 ps of slew at TT at its end, and the gates' 12 fF at the end add to that.
-        set steps [expr {$distance > 160 ? 3 : ($distance > 80 ? 2 : 1)}]
-        for {set step 1} {$step < $steps} {incr step} {
-            set suffix [expr {$step == 1 ? "" : "_$step"}]
-            set relay [odb::dbInst_create $block $buffer_master "sram_clock_relay_$index$suffix"]
-            set relay_net [odb::dbNet_create $block "sram_clock_relay_net_$index$suffix"]
-            $relay_net setSigType CLOCK
-            [$relay findITerm A] connect $feed_net
-            [$relay findITerm Y] connect $relay_net
-            $relay setLocation [expr {$x + ($px - $x) * $step / $steps}] [expr {$y + ($py - $y) * $step / $steps}]
-            $relay setPlacementStatus PLACED
-            set feed_net $relay_net
-        }
-        set net $feed_net
+    # A feed longer than the relay spacing gets relays at even steps.
+    set steps [expr {int(ceil($distance / $::sram_clock_relay_spacing))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set suffix [expr {$step == 1 ? "" : "_$step"}]
+        set relay [odb::dbInst_create $block $buffer_master "sram_clock_relay_$index$suffix"]
+        set relay_net [odb::dbNet_create $block "sram_clock_relay_net_$index$suffix"]
+        $relay_net setSigType CLOCK
+        [$relay findITerm A] connect $feed_net
+        [$relay findITerm Y] connect $relay_net
+        $relay setLocation [expr {$x + ($px - $x) * $step / $steps}] [expr {$y + ($py - $y) * $step / $steps}]
+        $relay setPlacementStatus PLACED
+        set feed_net $relay_net
     }
+    set net $feed_net
     for {set step 1} {$step <= [lindex $tap 5]} {incr step} {
         set suffix [expr {$step == 1 ? "" : "_$step"}]
         set trim [odb::dbInst_create $block $buffer_master "sram_clock_trim_$index$suffix"]
@@ -189,9 +188,8 @@ proc hang {name tap} {
     dict set branches $name [list $gates $tap $feed $px $py $index]
 }
 
-# A branch takes about 30 ps at FF from the tap, or 55 ps through a feed, and about 1.85 times that at SS. Each
-# round measures the branch as built, keeps that figure for its kind, and moves it to a better tap. The best tap
-# seen is kept at the end. The gates' clock nets are named after the macro's index.
+# Each round measures the branch as built, keeps that figure for its kind, and moves it to a better tap. The best
+# tap seen is kept at the end. The gates' clock nets are named after the macro's index.
 set count 0
 set branches {}
 set tap_loads {}
@@ -213,7 +211,7 @@ dict for {name pins} $sram_clocks {
     set px [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
     set py [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     dict set branches $name [list $gates {} {} $px $py $count]
-    dict set branch_delay $name [list 30.0 55.0 56.0 102.0]
+    dict set branch_delay $name $sram_clock_branch_delay
     hang $name [nearest_tap $aim $mean_ss $px $py [dict get $branch_delay $name]]
     incr count
 }
@@ -239,23 +237,23 @@ for {set round 0} {$round < 8} {incr round} {
         lassign $branch gates tap feed px py
         set late [sram_late $name ff]
         set late_ss [sram_late $name ss]
-        set miss [expr {abs($late - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
+        set miss [expr {abs($late - $aim) + [band_miss [expr {$mean_ss - $late_ss}]]}]
         if {![dict exists $best_taps $name] || $miss < [lindex [dict get $best_taps $name] 0]} {
             dict set best_taps $name [list $miss $tap]
         }
-        lassign [dict get $branch_delay $name] direct_ff feed_ff direct_ss feed_ss
         lassign $sram_clock_trim_delay trim_ff trim_ss
-        set delay_ff [expr {$late - [tap_arrival [lindex $tap 3] ff] - [lindex $tap 5] * $trim_ff}]
-        set delay_ss [expr {$late_ss - [tap_arrival [lindex $tap 3] ss] - [lindex $tap 5] * $trim_ss}]
-        if {$feed eq ""} { set direct_ff $delay_ff; set direct_ss $delay_ss } else { set feed_ff $delay_ff; set feed_ss $delay_ss }
-        dict set branch_delay $name [list $direct_ff $feed_ff $direct_ss $feed_ss]
-        if {$miss < 4} continue
+        lassign $sram_clock_wire_delay per_um_ff per_um_ss
+        set distance [microns [expr {abs([lindex $tap 1] - $px) + abs([lindex $tap 2] - $py)}]]
+        set own_ff [expr {$late - [tap_arrival [lindex $tap 3] ff] - [lindex $tap 5] * $trim_ff - $per_um_ff * $distance}]
+        set own_ss [expr {$late_ss - [tap_arrival [lindex $tap 3] ss] - [lindex $tap 5] * $trim_ss - $per_um_ss * $distance}]
+        dict set branch_delay $name [list $own_ff $own_ss]
+        if {$miss < $sram_clock_tolerance} continue
         set better [nearest_tap $aim $mean_ss $px $py [dict get $branch_delay $name] [lindex $tap 3]]
         if {[lindex $better 3] eq [lindex $tap 3] && [lindex $better 5] == [lindex $tap 5]} continue
 
-        # After two rounds a branch moves only for a clear gain, since moves change the tree's load and the others'
-        # timing, and B0's branches kept moving to the last round.
-        if {$round >= 2 && [lindex $better 3] ne [lindex $tap 3] && $miss - [lindex $better 6] < 8} continue
+        # Once each branch has been measured twice, it moves only for a gain of twice the tolerance, since moves change
+        # the tree's load and the others' timing, and B0's branches kept moving to the last round.
+        if {$round >= 2 && [lindex $better 3] ne [lindex $tap 3] && $miss - [lindex $better 6] < 2 * $sram_clock_tolerance} continue
         hang $name $better
         incr moved
     }
@@ -273,9 +271,9 @@ dict for {name branch} $branches {
     lassign $branch gates tap
     lassign [dict get $best_taps $name] best_miss best_tap
     set best_net [lindex $best_tap 3]
-    set miss [expr {abs([sram_late $name ff] - $aim) + [ss_penalty [expr {$mean_ss - [sram_late $name ss]}]]}]
+    set miss [expr {abs([sram_late $name ff] - $aim) + [band_miss [expr {$mean_ss - [sram_late $name ss]}]]}]
     set same [expr {$best_net eq [lindex $tap 3] && [lindex $best_tap 5] == [lindex $tap 5]}]
-    if {$miss > $best_miss + 2 && !$same && ($best_net eq [lindex $tap 3] || \
+    if {$miss > $best_miss + $sram_clock_tolerance && !$same && ($best_net eq [lindex $tap 3] || \
         ![dict exists $tap_loads $best_net] || [dict get $tap_loads $best_net] < $sram_clock_tap_loads)} {
         hang $name $best_tap
         incr restored
@@ -284,13 +282,13 @@ dict for {name branch} $branches {
 if {$restored} { detailed_placement }
 puts "cts: SRAM branches, $restored put back on the best tap seen"
 
-# A branch still off its aim may share the branch of a macro inside both bands: its gates hang on the net that
-# drives that macro's gates, directly within 30 um or within 100 um through a feed buffer beside that macro's gates
-# and a trim beside its own, so that one early tap serves both where the taps near the two-port cluster run out.
-# Nothing hangs ahead of a trim, where it would load the far end of a feed: A0's routed feed to table bank 3 took
-# two more loads there, and the relay that the clock repair added put the bank under its band. Wire is costed at 0.15 ps a um at FF and 0.28 at SS. A routed run with shares up to 60 um direct left five
-# loads on one relay's net and 91 ps of slew at TT, so a branch serves at most one sharer. A branch that another shares stays where it
-# is, and a shared one serves no other.
+# A branch still off its aim by twice the tolerance may share the branch of a macro inside both bands: its gates
+# hang on the net that drives that macro's gates, within the relay spacing through a feed buffer beside that
+# macro's gates and a trim beside its own, so that one early tap serves both where
+# the taps near the two-port cluster run out. Nothing hangs ahead of a trim, where it would load the far end of a
+# feed. A fed share is priced at a trim's delay for each of its two buffers and sram_clock_wire_delay for each um.
+# A branch serves at most one sharer, a branch that another shares stays where it is, and a shared one serves no
+# other: a routed run with shares up to 60 um direct left five loads on one relay's net and 91 ps of slew at TT.
 set providers {}
 set sharing {}
 set predicted {}
@@ -312,32 +310,34 @@ for {set pass 0} {$pass < 2} {incr pass} {
         lassign $branch gates tap feed px py index
         set late_ff [sram_late $name ff]
         set late_ss [sram_late $name ss]
-        set miss [expr {abs($late_ff - $aim) + [ss_penalty [expr {$mean_ss - $late_ss}]]}]
-        if {$miss < 8} continue
+        set miss [expr {abs($late_ff - $aim) + [band_miss [expr {$mean_ss - $late_ss}]]}]
+        if {$miss < 2 * $sram_clock_tolerance} continue
         set gate_pin [get_pins "[[lindex $gates 0] getName]/CLK"]
         set gate_ff [expr {$late_ff - [arrival $gate_pin ff]}]
         set gate_ss [expr {$late_ss - [arrival $gate_pin ss]}]
         lassign [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : {"" 0.0 0.0}}] corrected error_ff error_ss
         set best ""
-        set best_miss [expr {$miss - 4}]
+        set best_miss [expr {$miss - $sram_clock_tolerance}]
         set mine [expr {[dict exists $sharing $name] ? [dict get $sharing $name] : ""}]
         dict for {other other_branch} $branches {
             if {$other eq $name || [dict exists $sharing $other] || ($other in $providers && $other ne $mine)} continue
             lassign $other_branch other_gates other_tap - ox oy other_index
             set distance [microns [expr {abs($ox - $px) + abs($oy - $py)}]]
-            if {$distance > 100} continue
-            set fed [expr {$distance > 30}]
+            if {$distance > $sram_clock_relay_spacing} continue
+            set fed 1
             set known [expr {$other eq $corrected}]
-            set wire_ff [expr {2 * $fed * [lindex $sram_clock_trim_delay 0] + 0.15 * $distance + $known * $error_ff}]
-            set wire_ss [expr {2 * $fed * [lindex $sram_clock_trim_delay 1] + 0.28 * $distance + $known * $error_ss}]
+            lassign $sram_clock_wire_delay per_um_ff per_um_ss
+            set wire_ff [expr {$fed * (2 * [lindex $sram_clock_trim_delay 0] + $per_um_ff * $distance) + $known * $error_ff}]
+            set wire_ss [expr {$fed * (2 * [lindex $sram_clock_trim_delay 1] + $per_um_ss * $distance) + $known * $error_ss}]
             set other_ff [sram_late $other ff]
-            if {abs($other_ff - $aim) > 25 || [ss_penalty [expr {$mean_ss - [sram_late $other ss]}]] > 0} continue
+            if {abs($other_ff - $aim) > $clock_max_skew - $sram_clock_tolerance || \
+                [band_miss [expr {$mean_ss - [sram_late $other ss]}]] > 0} continue
             set points [list [[lindex $other_gates 0] findITerm CLK]]
             foreach point $points {
                 set point_pin [get_pins "[[$point getInst] getName]/[[$point getMTerm] getName]"]
                 set at_ff [expr {[arrival $point_pin ff] + $gate_ff + $wire_ff}]
                 set at_ss [expr {[arrival $point_pin ss] + $gate_ss + $wire_ss}]
-                set point_miss [expr {abs($at_ff - $aim) + [ss_penalty [expr {$mean_ss - $at_ss}]] + 2.0 * $fed}]
+                set point_miss [expr {abs($at_ff - $aim) + [band_miss [expr {$mean_ss - $at_ss}]] + $fed * $sram_clock_tolerance}]
                 if {$point_miss < $best_miss} {
                     set best_miss $point_miss
                     set best [list $other [$point getNet] $fed $ox $oy [expr {$at_ff - $known * $error_ff}] [expr {$at_ss - $known * $error_ss}]]
@@ -387,6 +387,21 @@ dict for {name branch} $branches {
     puts [format "cts: %s from %s (%.1f ps)%s%s, clock pin at %.1f ps at FF, offset %.1f ps at FF and %.1f ps at SS" $name \
         [[lindex $tap 3] getName] [lindex $tap 0] [expr {$feed eq "" ? "" : " through [$feed getName]"}] $how $late \
         [expr {$mean_ff - $late}] [expr {$mean_ss - [sram_late $name ss]}]]
+}
+
+# Each tap net with the branches that it carries, and the worst slew at its loads on these estimates
+set carried {}
+dict for {name branch} $branches {
+    set net [lindex [lindex $branch 1] 3]
+    if {![dict exists $sharing $name]} { dict lappend carried $net $name }
+}
+dict for {net names} $carried {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+    }
+    puts [format "cts: tap %s carries %d branches, worst load slew %.1f ps at SS" [$net getName] [llength $names] $worst]
 }
 estimate_parasitics -placement
 

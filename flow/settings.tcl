@@ -52,18 +52,28 @@ set ghash_loop_pattern {*ghash*acc_q*}
 # hang on the tree after it is built, tapped where it runs the planned offset ahead of the registers' mean arrival
 # at FF. A tap far from the gates feeds them through a buffer of their own.
 set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_max_skew 30
 set clock_sink_slew 60
+# The tree builder's aim for the slew of its own nets at SS on estimated wires, the longest wire between two of its
+# cells, and the levels whose nets take the double-width rule (doc/plan.rst, "Clock and power")
+set clock_tree_slew_ss 45
+set clock_buffer_distance 80
+set clock_tree_ndr full
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_offset_ff 50
-# The plan's band for the lead at SS, which the clock check judges, and the tree step's aim inside it
+# The plan's band for the lead at SS, which the clock check judges with the FF band of clock_max_skew round the
+# offset, and the tree step's aim inside the SS band
 set sram_clock_lead_ss_min 45
 set sram_clock_lead_ss_max 105
 set sram_clock_aim_ss {55 100}
+# The SRAM branch rule (doc/plan.rst, "The SRAM clock branch")
+set sram_clock_tolerance 4
+set sram_clock_relay_spacing 80
 set sram_clock_tap_loads 4
-# A trim buffer's delay at FF and SS, the first guess until a trimmed branch is measured
-set sram_clock_trim_delay {13.0 24.0}
+set sram_clock_trim_delay {16.0 30.0}
+set sram_clock_wire_delay {0.30 0.48}
+set sram_clock_branch_delay {21.5 46.3}
 # Clock ECO after routing: a tree net with a pin over this slew at TT is split. The project holds every clock-tree
 # pin to 60 ps at TT; 3 ps are kept for the edits' own effect on the nets around them.
 set clock_eco_slew_tt 57
@@ -73,9 +83,9 @@ set clock_eco_gate_slew_tt 60
 
 # Repair
 # Hold is repaired past zero by what the flow's own wires miss against sign-off's at FF: on estimated wires (the
-# tree and global route) by more, since these move again once routed. SLVT is held under 24% of the cells after
-# each repair, a point under the limit of 25%.
-set hold_margin_estimated 7
+# tree and global route) by more, since these move again once routed (doc/plan.rst, hold-02). SLVT is held under
+# 24% of the cells after each repair, a point under the limit of 25%.
+set hold_margin_estimated 8
 set hold_margin_extracted 5
 set slvt_limit 0.24
 
