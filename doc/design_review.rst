@@ -519,3 +519,93 @@ the plan.
      - The same read and hold figures are given for the gated B0
      - ``flow/sram_paths.tcl`` on B0 (``power-02``)
 
+Eighth review
+-------------
+
+The plan was reviewed an eighth time for release 1.2, by a reviewer who had only the requirements and the changed
+specification: the tree builder's settings, the SRAM branch rule with every figure derived in a table, the clock
+repair as a guard, and the hold margins from the study on the gated builds. The reviewer read the text before the
+release builds, so the figures of release 1.2 were not yet in it; each row says what the release runs gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The repair reads slews at TT only, so a net at 56 ps at TT passes while it may be 70 to 80 ps at SS
+     - Major
+     - None in the text. The statement of work asks sign-off's slew check, which judges every pin against the
+       libraries' limits at SS, TT and FF; the 60 ps at TT is the plan's own, tighter rule for the tree, and the own
+       clock check reports the worst tree pin at every corner in both modes
+     - Sign-off's ``electrical`` and the own clock check on both release builds (``release-1.2``)
+   * - Y2
+     - The FF aim of 50 ps lies near the top of the SS aim, so a branch kept within the tolerance at FF can leave
+       the SS aim, and the search may stop at a reach with no tap inside the SS aim
+     - Major
+     - A tap that keeps the SS aim now always wins over one that does not, and a branch counts its SS miss in full.
+       Aiming at the SS band's centre was not tried in this release
+     - Own clock check: every SRAM pin of both revisions in both bands (``tree-02``, ``release-1.2``)
+   * - Y3
+     - The share fallback is triggered by the FF miss, and a sharer 60 um from a host at the aim lands under the SS floor
+     - Major
+     - None in the code: a share is taken only where the predicted lead beats the branch's own by the tolerance.
+       No branch of either release build shares
+     - The tree stage's log (``tree-02``)
+   * - Y4
+     - The repair may split a trim net, which moves a lead under its floor, and a copy shifts the driver's other loads
+       unreported
+     - Major
+     - The repair now stops on a feed, relay or trim net instead of editing it, and reports each edit with the
+       arrival that it moves on the loads it takes. A copy's effect on the driver's other loads is not reported. The
+       own clock check runs on the final database in ``make signoff``
+     - The repair's log on release 1.1's B0 (seven edits, moves of -43.2 to +30.2 ps) and on release 1.2 (no edit)
+   * - Y5
+     - The lead is taken against the registers' mean, not the registers on each macro's own paths
+     - Major
+     - None in this release. Sign-off's slack check times every path into and out of each macro with its own clock
+       arrivals and 5% OCV, so the lead is a planning measure and the paths are checked one by one
+     - Sign-off's ``slack`` (``release-1.2``)
+   * - Y6
+     - The FF band never decides, since the SS band's image at FF is narrower, so it does not bound hold's cost
+     - Major
+     - None in this release: the FF band stays as the own check's bound and the hold study counts the buffers by cause
+     - ``make hold-study`` (``hold-02``)
+   * - Y7
+     - The figures rest on release 1.1 data, mostly A0's, and several margins are thin (52 against 52.8 ps, 5 against
+       4.69 ps, a tolerance under the 5.7 ps error)
+     - Major
+     - The release record gives release 1.2's tree-stage and routed leads and slews for both revisions against the
+       same figures
+     - ``tree-02``, ``release-1.2``
+   * - Y8
+     - Two branches can swap taps every round, and the best choice seen per macro may combine into a set never timed
+     - Minor
+     - None in the code; the log gives the moves of each round, and the final offsets are timed after the restore
+     - The tree stage's log
+   * - Y9
+     - The cap of four branches counts branches, not load, and no tap net's slew is checked after hanging
+     - Minor
+     - The tree stage now reports every tap net's slew after hanging; the routed tree needed no edit
+     - The tree stage's log (``tree-02``)
+   * - Y10
+     - The branch model has one fed delay whatever the feed's length, and a direct figure unused without direct branches
+     - Minor
+     - The model is now the branch's own part plus 0.30 and 0.48 ps per um of feed and the trims' delay, and direct
+       branches and their figure are gone
+     - The tree stage's log: far fewer moves after the first choice (``tree-02``)
+   * - Y11
+     - The 80 um comes from one load at a feed's end, not from nets of many loads; a run is cited for a figure it
+       does not hold
+     - Minor
+     - The citation is corrected. The tree's nets are judged routed, where no edit was needed
+     - Own clock check, repair log (``release-1.2``)
+   * - Y12
+     - 5 + 2.14 ps is rounded down to 7
+     - Minor
+     - Both estimated stages take 8 ps
+     - ``hold-02``

@@ -469,12 +469,15 @@ the macro and the registers do not share, which sign-off applies path by path.
 ``lz_advance`` keeps 10% of the period as slack at A0 for B0's extra select.
 
 The layout flow repairs hold past zero by what its own wires miss against
-sign-off's at FF: 7 ps on estimated wires, after the clock tree and at global
-route, and 5 ps on its own extraction after routing. On the endpoints that hold
-buffers feed in ``route-11``, sign-off read at most 4.7 ps less than that
-extraction, and near the margin the estimates moved by up to 2.1 ps (p99) once
-extracted (``runs/hold-01.rst``). The 10 ps used before had not been measured,
-and it left 7,040 hold buffers.
+sign-off's at FF: 8 ps on estimated wires, after the clock tree and at global
+route, and 5 ps on its own extraction after routing. These
+come from ``make hold-study`` and ``make b0-hold-study`` on the gated builds of
+release 1.1 (``hold-02``). On the endpoints that hold buffers feed, sign-off
+read at most 4.69 ps (A0) and 3.66 ps (B0) less than the flow's extraction,
+which sets 5 ps. Near the margin (endpoints under 20 ps) the extraction then
+moved the slack by up to 2.88 ps (p99) against the tree stage's estimates and
+2.14 ps against global route's, so both stages get 5 + 2.88 ps, rounded up.
+Hold at SS keeps far more than at FF, so FF sets every margin.
 
 Floorplan
 ---------
@@ -621,64 +624,146 @@ edge and the macros see the clock as before the gates were added, with their
 enables driven from the chains. A macro whose enable is low keeps its read data,
 as it did with the clock running.
 
+The tree builder takes the buffer sizes up to BUFx16f, an aim of 45 ps for the
+slew of its own nets at SS, at most 80 um of wire between two of its cells, and
+the double-width rule on every level but the nets at the registers. Release 1.1
+gave it BUFx12f as the largest size, no aim for its own nets (only the 37.8 ps
+that it sets at the registers) and the rule on half of the levels. On B0 it then
+left six nets one level above the leaves, each a BUFx12f driving 12 to 14
+buffers and gates spread over 80 to 108 um, which routed at 57.4 to 64.7 ps at
+TT, and the clock repair split them (``tree-02``).
+
+The aim comes from the limit that the repair holds after routing, 57 ps at TT.
+On the tree stage's estimates at SS, the routed slew at TT of every tree pin of
+both revisions of release 1.1 lay between 0.66 and 1.08 times the estimate, so
+an estimate under 57 / 1.08 = 52.8 ps routes under the limit. The SRAM branches
+hang on the tree after it is built: three feeds raised two tap nets' estimates
+by 2.9 and 4.0 ps, so four may add 5.4 ps, and the builder may aim at 47 ps at
+most. Of the aims
+tried under that bound, 47 ps built A0's tree a level deeper (450 ps of mean
+arrival at SS against 389) and 45 ps kept release 1.1's depth on both
+revisions, so the tree takes 45 ps. The larger buffer alone did not cure the
+long nets: the nets that still routed over the limit were bound by their wire,
+and a BUFx24 in place of a BUFx16f lowered their estimate by only 2 to 4 ps,
+so the double-width rule halves that wire's resistance on every level that
+drives other tree cells. The 80 um is the relay spacing of the SRAM branch
+below, the wire that a buffer of this size drives within the limit with one
+buffer's input at its end. The cost is clock power: the tree of release 1.2
+draws 14.1 mW on A0 against release 1.1's 10.9 mW (``release-1.2``).
+
 The SRAM branch is built after the tree. Each macro's gates stand beside the
 clock pins that they drive and hang on a tap of the tree: the output of a buffer
 that the search reaches from the ``clk`` pin through buffers alone, so no tap
-lies behind a register clock gate. A tap more than 30 um away feeds the gates
-through a BUFx12f beside the tap, because a long wire on a tree net delayed
-every register under it by about 20 ps, and a feed over 80 um gets a relay at
-even steps, two over 160 um, to keep its far end under 60 ps of slew at TT with
-the gates' 12 fF there. A tap net takes at most four branches. The gates add about 25 ps at FF to the branch, so the taps come
-about one tree level earlier than without them, and the choice is coarse: one
-level apart is 25 to 30 ps at FF. A branch that would run early may therefore
-take a trim buffer (BUFx12f) beside its gates, about 13 ps more at FF. A fed
-branch always takes one, so that the far end of every feed carries one buffer's
-input and not the gates' 12 fF: without it the routed gates' inputs read 58 to
-91 ps of slew at TT, and the relays that the clock repair then added put six
-SRAM pins of A0 under the SS band. The tap
-and the trim are chosen for the aim at FF, with the lead at SS kept inside its
-band, since the lead at SS runs about 1.9 times the lead at FF. Taps lie at most
-240 um away, so no wire of a feed runs more than 80 um. The taps are found once, before any branch is hung, so no feed,
-relay or trim is a tap. Up to eight rounds retime the tree, measure each branch
-and move it to a better tap, and each macro ends on the best choice seen. A
-branch still off its aim may then share the branch of a macro inside both bands,
-its gates hanging on the net that drives that macro's gates, directly within 30
-um, or within 100 um through a feed buffer beside that macro's gates and a trim
-beside its own. Nothing hangs ahead of a trim, where it would load the far end
-of a feed. A second pass corrects each sharer by what the first one missed. A shared branch
-stays where it is and serves one sharer at most, and a sharer serves no other,
-since a routed run with shares up to 60 um direct left five loads on one relay's
-net and 91 ps of slew at TT there, which the clock repair then relayed and so
-put four SRAM pins under their band. The tree stage does not stop
-on a branch outside a band. The own clock check judges every pin on the routed
+lies behind a register clock gate. The taps are found once, before any branch is
+hung, so no feed, relay or trim is a tap. Every branch runs from its tap through
+a feed buffer (BUFx12f) beside the tap, a relay at every 80 um of the way, and
+one or two trim buffers beside the gates, so that a tree net carries one
+buffer's input and no wire, and the far end of a feed carries one buffer's input
+and not the gates' 12 fF. Without the feed, a branch within 30 um hung its wire
+and trim on the tree net: on B0 three of them on one level-4 net made the
+registers below it the latest of the tree (``tree-02``). Without the trim, the
+routed gates' inputs read 58 to 91 ps of slew at TT.
+
+The tap and the trims are chosen for the aim at FF, with the lead at SS kept
+inside its band, since the lead at SS runs about 1.9 times the lead at FF. The
+search reaches first as far as a feed goes without a relay, then with one and
+with two relays, and stops at the first reach that offers a tap within twice
+the tolerance of the aim. A tap that keeps the lead at SS inside the aim band
+wins over one that does not. A second trim is a buffer more, so it is taken
+only where it gains the tolerance. A tap net takes at most four branches. Up to
+eight rounds retime the tree, measure each branch and move it to a better tap.
+A branch within the tolerance of its aim stays, and from the third round on a
+branch moves only for a gain of twice the tolerance, because every move changes
+the tree's load and the others' timing. Each macro ends on the best choice seen
+unless that is worse by more than the tolerance. A branch still off its aim by
+twice the tolerance may then share the branch of a macro inside both bands, its
+gates hanging on the net that drives that macro's gates, through a feed buffer
+beside that macro's gates and a trim beside its own, within the relay spacing.
+Nothing hangs ahead of a trim, where it would load the far end of a feed. A
+second pass corrects each sharer by what the first one missed. A shared branch
+stays where it is and serves one sharer at most, and a sharer serves no other.
+The same rule and settings build A0 and B0. The tree stage does not stop on a
+branch outside a band. The own clock check judges every pin on the routed
 database, and ``make signoff`` fails there.
 
-The SDC sets no slew limit on clock paths. We hold every pin of both trees
-(buffers, gates and clock pins) to ASAP7's 60 ps at TT, and the own clock check
-reads every pin in both modes at SS, FF and TT and fails a pin over 60 ps at TT.
+Every figure of the rule is one of the following.
 
-The tree builder balances arrival but not the slew at its own buffers' inputs.
-On ``route-10`` it left one net with eleven buffers up to 74 um from its driver
-(65.0 ps at TT at the far end) and the root's net with a single buffer 116 um
-away. A clock repair stage (``clock-eco``) therefore follows routing in the flow
-of both A0 and B0. It reads the clock check's TT slews on the routed design and
-splits every tree net with a pin over 57 ps, which leaves 3 ps of the limit for
-the edits' effect on neighbouring nets. A net with one load, or with loads in
-one place such as an SRAM's two gates, gets a relay buffer halfway to them, and a
-single load far from the rest gets one a third of the way, near the driver,
-since halfway its input read 61.8 ps at TT on B0. On the root's net this delays the whole clock
-alike, and elsewhere it delays only that subtree. A net with a cluster of loads
-far from its driver gets a copy of its driver on the same input net, placed at
-the cluster's centroid, which it then drives. A copy for a single load would hang
-on the net above with a long wire to it, which left its input at 61.5 ps on B0. Only buffers are split. An SRAM gate's own net, from the
-gate to its macro pin, is judged at the 60 ps limit itself, since no edit
-changes its load. A net driven by a clock gate or a port stops the stage. The new buffers are placed, routed and
-extracted, timing is repaired as after routing, and fill is laid again.
-Sign-off, the own checks and the views all take this stage's database, and the
-clock check judges its slews and SRAM leads once more. On ``route-11`` the stage
-added a relay on the root's net and one copy, which took three of the eleven
-buffers. The worst tree pin fell from 65.0 to 54.7 ps at TT, and the register
-skew at SS rose from 37 to 45 ps.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Setting (``flow/settings.tcl``)
+     - Value
+     - Derived from
+   * - ``sram_clock_offset_ff``
+     - 50 ps
+     - The planned SRAM lead at FF (budget table)
+   * - ``sram_clock_aim_ss``
+     - 55 to 100 ps
+     - The SS band of 45 to 105 ps less what routing moved. On release 1.1's A0
+       the routed lead at SS lay 9.8 ps under to 2.4 ps over the tree stage's
+       figure, so the aim keeps 10 ps above the floor and 5 ps under the top
+   * - ``sram_clock_tolerance``
+     - 4 ps
+     - The tree stage's lead at FF against the routed lead on the same build:
+       within 5.7 ps, with a standard deviation of 2.9 ps, over the 20 macros
+       of release 1.1's A0. A branch within 4 ps is as close as the estimate can
+       tell, and a change must gain twice that, 8 ps, at both ends of the
+       comparison. The same 4 ps prices a buffer more in a choice
+   * - ``sram_clock_relay_spacing``
+     - 80 um
+     - A fed wire of 100 um left 65 to 80 ps at TT at its end with the gates'
+       12 fF there (``power-02``); with one buffer's input at the end, 80 um
+       stays under 57 ps. Reaches are one, two and three spacings (a feed and up
+       to two relays), and a shared feed has no relay
+   * - ``sram_clock_tap_loads``
+     - 4
+     - Eleven feed buffers on one level-2 net raised the slew at its level-3
+       buffers to 89 ps at TT, and two at most put a lead at 82.4 ps at FF, out
+       of its band (``tree-01``)
+   * - ``sram_clock_trim_delay``
+     - 16 and 30 ps at FF and SS
+     - The trims' own delay on release 1.1's tree stage, 13.7 to 20.2 ps at FF
+       and 25.3 to 37.6 ps at SS over 24 trims of A0 and B0, mean 16.3 and 30.1
+   * - ``sram_clock_wire_delay``
+     - 0.30 and 0.48 ps per um at FF and SS
+     - The slope of the delay from feed to trim against its length over the
+       same 24 branches (40 to 200 um, relays included)
+   * - ``sram_clock_branch_delay``
+     - 21.5 and 46.3 ps at FF and SS
+     - The first choice only: a branch's own part (feed buffer, gates and pins).
+       Release 1.1's direct branch from tap to pin (30 and 56 ps) less its trim
+       (16 and 30 ps), plus the fit's feed at 0 um (7.5 and 20.3 ps). Each round
+       then measures every branch as built
+   * - ``clock_max_skew``
+     - 30 ps
+     - The tree builder's skew bound, and the FF band of the own clock check
+       round the offset; a branch shares only a macro within it less the
+       tolerance
+
+The rounds are bounded at eight, which no build has reached since release 1.1.
+The tree stage's log gives, for each round, how many branches moved to another
+tap, and in all how many changed tap after the first choice.
+
+The tree builder balances arrival but not the slew at its own buffers' inputs,
+and the SRAM branch adds loads after it. A clock repair stage (``clock-eco``)
+therefore follows routing in the flow of both A0 and B0, as a guard. It reads
+the clock check's TT slews on the routed design and splits every tree net with a
+pin over 57 ps, which leaves 3 ps of the limit for the edits' effect on
+neighbouring nets. A net with one load, or with loads in one place such as an
+SRAM's two gates, gets a relay buffer halfway to them, and a single load far
+from the rest gets one a third of the way, near the driver. A net with a
+cluster of loads far from its driver gets a copy of its driver on the same
+input net, placed at the cluster's centroid. Only buffers are split. An SRAM
+gate's own net, from the gate to its macro pin, is judged at the 60 ps limit
+itself, since no edit changes its load. A net driven by a clock gate or a port
+stops the stage. The new buffers are placed, routed and extracted, timing is
+repaired as after routing, and fill is laid again. Each edit is reported with
+the arrival that it moves at SS and FF on the loads that it takes. Every such
+edit shifts a subtree against the rest of the tree: on release 1.1's B0 the
+seven edits moved subtrees by -43.2 to +30.2 ps at SS, and the register skew at
+SS rose to 96.5 ps. The tree settings above are there so that the stage finds
+nothing to do, and on release 1.2 it made no edit on either revision.
 
 The aim is 50 ps at FF, and the own clock check holds every SRAM clock pin to
 20 to 80 ps at FF and to the budgets' 45 to 105 ps at SS, where the registers'
