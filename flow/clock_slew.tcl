@@ -10,6 +10,10 @@ proc iterm_xy {iterm} {
     return [list $x $y]
 }
 
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 # Two clusters of the loads: seeded with the load farthest from the driver and the driver itself, then moved to
 # their centroids until no load changes side. Returns the far cluster.
 proc far_cluster {driver loads} {
@@ -108,6 +112,7 @@ proc split_tree_net {net index} {
             $load disconnect
             $load connect $new_net
         }
+        lappend ::moved_loads [lmap load $cluster { iterm_name $load }]
         return "relay $name halfway to [llength $cluster] of [llength $loads] loads, [[[lindex $cluster 0] getInst] getName]"
     }
     lassign [centroid $cluster] cx cy
@@ -117,6 +122,7 @@ proc split_tree_net {net index} {
         $load disconnect
         $load connect $new_net
     }
+    lappend ::moved_loads [lmap load $cluster { iterm_name $load }]
     return "$name copies [$inst getName] for [llength $cluster] of its [llength $loads] loads"
 }
 
@@ -142,6 +148,12 @@ proc tree_nets_over {pins_file limit gate_limit} {
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
         if {$net eq "NULL"} { error "clock_slew: $pin of $pins_file is on no net" }
         if {[string match sram_clock_* [$net getName]] && [sram_gate_net $net] && $slew <= $gate_limit} continue
+
+        # An edit on a feed, relay or trim net would move that macro's lead, which the tree stage set, so the stage
+        # stops there instead.
+        if {[regexp {^sram_clock_(feed|relay|trim)_net_} [$net getName]]} {
+            error [format "clock_slew: SRAM branch net %s at %.1f ps at %s, over %.1f ps" [$net getName] $slew $pin $limit]
+        }
         if {$net ni $nets} {
             lappend nets $net
             puts [format "clock_slew: %s over %.1f ps at %s (%.1f ps)" [$net getName] $limit $pin $slew]
