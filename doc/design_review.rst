@@ -452,8 +452,8 @@ sign-off.
    * - W8
      - The hold margins rest on one ungated A0 sample with 0.3 ps to spare, and 5 + 2.1 ps exceeds the 7 ps on estimated wires
      - Minor
-     - The margins were measured again on the gated A0 with ``make hold-study``; hold at SS had at least 42.9 ps at sign-off on ``route-11``, so FF sets them
-     - ``hold-01`` and ``make hold-study`` on release 1.1 (``power-02``)
+     - Release 1.1 kept the margins of ``hold-01`` without measuring them again, although this row said otherwise. For release 1.2 they were measured on the gated builds of both revisions with ``make hold-study`` and ``make b0-hold-study``: sign-off read at most 4.69 ps less than the flow's extraction on the fed endpoints, and the estimates moved by up to 2.88 ps (p99) near the margin, so the margins are 5 ps extracted and 8 ps estimated. Hold at SS keeps far more than at FF, so FF sets them
+     - ``hold-02`` (release 1.1's builds rebuilt from ``f60dd0a``)
    * - W9
      - The model's read-and-write row check can no longer arm, gate-level runs have none, and the arming rule of the wrapper's copy was undefined
      - Minor
