@@ -83,6 +83,8 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 
 # Sign-off of both revisions: A0 to GDS, its sign-off and own checks, then B0 from its patch with the frozen
 # floorplan check, its sign-off and own checks. Every step runs after a failure, and any failure fails the target.
+# SIGNOFF_FLAGS passes options to both sign-off runs, such as --release for a release build.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := a0-signoff b0-signoff
 signoff:
 	@failed=""; \
@@ -97,7 +99,7 @@ signoff:
 # A0: both modes at SS and FF in a folder of its own, then the own checks on the routed build
 a0-signoff: $(BUILD)/final.gds
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff_$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_$(TOP) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
