@@ -1,31 +1,31 @@
 name,figure,value
 galaxite_ice,bench_ingress_mbyte_per_s,4349
 galaxite_ice,bench_minimum_frames_per_us,38.6
-galaxite_ice,cell_area_um2,12428.2
+galaxite_ice,cell_area_um2,12552.7
 galaxite_ice,core_area_um2,48056.3
 galaxite_ice,die_area_um2,50009.7
 galaxite_ice,excepted_endpoints,1188
 galaxite_ice,exceptions,18
-galaxite_ice,hold_slack_ns,0.010195
+galaxite_ice,hold_slack_ns,0.007154
 galaxite_ice,max_delays_ns,10.909
 galaxite_ice,period_ns,0.909
-galaxite_ice,power_mw,88.5222
-galaxite_ice,setup_slack_ns,0.014663
+galaxite_ice,power_mw,91.8305
+galaxite_ice,setup_slack_ns,0.02415
 galaxite_ice,synth_cells,70437
 galaxite_ice,timed_endpoints,74425
-galaxite_ice,wire_length_um,738404
+galaxite_ice,wire_length_um,741624
 galaxite_ice_b0,bench_ingress_mbyte_per_s,4349
 galaxite_ice_b0,bench_minimum_frames_per_us,38.6
-galaxite_ice_b0,cell_area_um2,12500.8
+galaxite_ice_b0,cell_area_um2,12515.2
 galaxite_ice_b0,core_area_um2,48056.3
 galaxite_ice_b0,die_area_um2,50009.7
 galaxite_ice_b0,excepted_endpoints,1188
 galaxite_ice_b0,exceptions,18
-galaxite_ice_b0,hold_slack_ns,0.01148
+galaxite_ice_b0,hold_slack_ns,0.008355
 galaxite_ice_b0,max_delays_ns,10.909
 galaxite_ice_b0,period_ns,0.909
-galaxite_ice_b0,power_mw,90.4928
-galaxite_ice_b0,setup_slack_ns,0.007546
+galaxite_ice_b0,power_mw,91.5938
+galaxite_ice_b0,setup_slack_ns,0.029574
 galaxite_ice_b0,synth_cells,70307
 galaxite_ice_b0,timed_endpoints,74445
-galaxite_ice_b0,wire_length_um,727129
+galaxite_ice_b0,wire_length_um,729846
