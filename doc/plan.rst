@@ -731,7 +731,8 @@ Every figure of the rule is one of the following.
        round the offset; a branch shares only a macro within it less the
        tolerance
 
-The rounds are bounded at eight, which no build has reached since release 1.1.
+The rounds are bounded at eight as a guard; release 1.2's A0 ended after three
+rounds and its B0 after four (``tree-02``).
 The tree stage's log gives, for each round, how many branches moved to another
 tap, and in all how many changed tap after the first choice.
 
