@@ -238,7 +238,7 @@ within 0.3 mW of A0's (13.7 against 14.1 mW), and setup at SS above release 1.0'
 3.2 mW of clock power on A0 and 1.0 mW on B0, from more and larger tree buffers and the double-width rule, so sign-off's
 ``power_mw`` rises by 3.3 and 1.1 mW while the drop stays under 3%. Hold at FF fell to +7.2 ps on A0, on the
 input path from ``ingress_data[25]`` to ``u_ingress.port_data[25]``; its cause was not traced. B0's highest
-lead at SS, 104.4 ps on a pin of table bank 2, keeps 0.6 ps under the band's top.
+lead at SS, 104.4 ps on a pin of key macro 1, keeps 0.6 ps under the band's top.
 
 What was not run
 ----------------
