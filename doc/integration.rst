@@ -9,9 +9,12 @@ carries eight copies. ``interface.rst`` stays the reference for ports, registers
 and resets, and ``plan.rst`` for how the block works. These notes give what the
 chip's top level needs beyond them.
 
-The figures are those of release 1.1 (commit ``149e5d0``), and each names the
-run that made it. Where no run of release 1.1 measured a figure, release 1.0's
-is given and named as such. Earlier releases are under `Release history`_.
+The figures are those of release 1.2, and each names the run that made it.
+``release-1.2`` stands for sign-off's checks and our own clock check on the
+release's builds of A0 and B0, and for what was read from their routed DEFs and
+netlists. Where no run of release 1.2 measured a figure, the earlier one is
+given with its run and listed under `Not checked`_. Earlier releases' figures
+are under `Release history`_.
 
 The block and its revisions
 ---------------------------
@@ -23,35 +26,44 @@ matching and is built as a change on A0's database, inside A0's frozen outline,
 pins, pin order, macro placement and power grid, so the top can take either one
 (see `Replacing A0 with B0`_).
 
-Release 1.1 changes no port, register or timing budget. Every SRAM macro clock
-pin is behind a clock gate on its port's enable, so a macro draws its clock
-power only in the cycles that access it. The block's power and the bump array
-that it needs changed with the gates.
+Every SRAM macro clock pin is behind a clock gate on its port's enable, so a
+macro draws its clock power only in the cycles that access it. Release 1.2
+changes no port, register or timing budget. It builds the clock tree with new
+settings and feeds every SRAM branch from beside its tap, so that routing
+leaves the tree within its limits and the clock repair makes no edit on either
+revision (``tree-02``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - A0 (``power-02``)
-     - B0 (``b0-power-02``)
+     - A0
+     - B0
    * - Parse
      - Greedy
      - Lazy matching
-   * - Sign-off result in a fresh clone (``release-1.1``)
+   * - Sign-off on release 1.2 (``release-1.2``)
+     - Partial: bench, size, placement, routing, constrained, exceptions,
+       slack, power and IR pass
+     - Partial, the same nine checks pass
+   * - Last full sign-off, release 1.1 in a fresh clone (``release-1.1``)
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks with the frozen items
-   * - Setup at SS, hold at FF
-     - +14.7 ps, +10.2 ps
-     - +7.5 ps, +11.5 ps
-   * - Cell area, utilization
-     - 12,428 um2, 49.7%
-     - 12,501 um2, 50.0%
+   * - Setup at SS, hold at FF (``release-1.2``)
+     - +24.2 ps, +7.2 ps
+     - +29.6 ps, +8.4 ps
+   * - Cell area (``release-1.2``)
+     - 12,553 um2
+     - 12,515 um2
+   * - Utilization, last measured in release 1.1 (``power-02``,
+       ``b0-power-02``)
+     - 49.7%
+     - 50.0%
 
-In ``release-1.1`` both revisions were rebuilt from a fresh clone of the release
-commit, and their final DEFs equal those of ``power-02`` and ``b0-power-02``.
-Sign-off feeds the grid from the 43.2 um bump array that the block asks of the
-chip. The drop there is given under `Power delivery`_, and the block's power
-under `Macros and their power`_.
+A0's worst hold path at FF runs from the input ``ingress_data[25]`` to
+``u_ingress.port_data[25]`` (``release-1.2``). Sign-off feeds the grid from the
+43.2 um bump array that the block asks of the chip. The drop there is given
+under `Power delivery`_, and the block's power under `Macros and their power`_.
 
 Pins and port budgets
 ---------------------
@@ -59,12 +71,11 @@ Pins and port budgets
 Every port meets a register directly, so no slice is needed on either stream.
 Signal pins are 24 x 192 nm shapes on M4 (west edge and the notch's east-facing
 edge) and M5 (the other edges). ``VDD`` and ``VSS`` are pins on the M9 straps.
-The counts below are release 1.0's, read from the routed DEF of ``route-11``
-(``final.def``), and ``b0-route-04``'s DEF gives the same pins in the same
-places. The views check's pin-side item reported the same counts on both builds
-(``views-05``, ``b0-views-05``). No run of release 1.1 recorded the counts,
-though the views check passed all 18 items on both release 1.1 sets
-(``release-1.1``).
+The counts and spans below were read from release 1.2's routed DEFs
+(``final.def``, ``release-1.2``), and B0's DEF gives the same pins in the same
+places as A0's. They are the counts that the views check's pin-side item
+reported on release 1.0's builds (``views-05``, ``b0-views-05``). No views
+check of release 1.2 is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -108,11 +119,12 @@ though the views check passed all 18 items on both release 1.1 sets
        ``scan_out[15:0]``
      - None in functional mode
 
-The 268 signal pins match the netlist's ports (``route-11``). With the 27 ps
-setup uncertainty, the ingress budget leaves 427 ps inside the block and the
-egress budget 562 ps. ``rst_n`` and ``presetn`` are asynchronous. The
-constraints only bound each to 909 ps from the pin to its synchronizer. The scan
-ports and the resets are timed in the shift mode (see `Scan`_).
+The 268 signal pins match the routed netlist's ports on both revisions
+(``release-1.2``). With the 27 ps setup uncertainty, the ingress budget leaves
+427 ps inside the block and the egress budget 562 ps. ``rst_n`` and ``presetn``
+are asynchronous. The constraints only bound each to 909 ps from the pin to its
+synchronizer. The scan ports and the resets are timed in the shift mode (see
+`Scan`_).
 
 The notch edges do not fall on the M4 and M5 tracks, so the 71 egress pins there
 stand 48 nm inside the outline, while the pins on the outer edges touch it. The
@@ -122,8 +134,8 @@ notch, so the flow cuts the obstructions back to the L (151 obstructions in
 slot of the pin's layer open up to the edge, one track pitch wider than the pin
 on both sides. The top's wire to such a pin must run its last 48 nm inside the
 block's outline, where the routed DEF has no metal of another net. The views
-check confirms a free approach to each of the 71 pins in the abstract and in the
-DEF.
+check confirmed a free approach to each of the 71 pins in the abstract and in
+the DEF on release 1.1's sets (``views-06``, ``b0-views-06``).
 
 Clocks
 ------
@@ -136,11 +148,11 @@ block's behalf.
 
 The port budgets count from the mean clock arrival at the block's registers, not
 from the clock pins. The figures below come from the clock check on the final
-databases after the clock repair (``clocks_final.log`` in the ``checks`` folder
-of ``power-02`` and of ``b0-power-02``). Arrivals are of the rising edge at each
-register's clock pin, midway between early and late, with a BUFx2 driving the
-clock port as the constraints assume for all inputs. The SRAM clock lead is the
-registers' mean less the arrival at a macro clock pin.
+databases (``clocks.rpt`` in the ``checks/clocks_final`` folder of each build,
+``release-1.2``). Arrivals are of the rising edge at each register's clock pin,
+midway between early and late, with a BUFx2 driving the clock port as the
+constraints assume for all inputs. The SRAM clock lead is the registers' mean
+less the arrival at a macro clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -151,48 +163,55 @@ registers' mean less the arrival at a macro clock pin.
      - ``clk`` skew (ps)
      - ``pclk`` mean (ps)
      - SRAM clock lead (ps)
-   * - A0 (``power-02``), SS
-     - 379.0
-     - 361.7 to 403.6
-     - 41.9
-     - 166.8
-     - 49.4 to 93.2
+   * - A0, SS
+     - 389.9
+     - 375.7 to 402.1
+     - 26.4
+     - 173.0
+     - 62.6 to 101.1
    * - A0, TT
-     - 271.6
-     - 257.3 to 294.7
-     - 37.4
-     - 120.5
-     - 33.8 to 66.8
+     - 285.8
+     - 269.1 to 296.6
+     - 27.5
+     - 123.7
+     - 46.6 to 74.2
    * - A0, FF
-     - 210.9
-     - 196.3 to 233.8
-     - 37.5
-     - 93.7
-     - 25.6 to 54.3
-   * - B0 (``b0-power-02``), SS
-     - 393.9
-     - 334.5 to 431.0
-     - 96.5
-     - 153.9
-     - 60.9 to 93.5
+     - 226.7
+     - 208.8 to 238.0
+     - 29.2
+     - 95.6
+     - 38.0 to 59.9
+   * - B0, SS
+     - 383.1
+     - 365.1 to 401.0
+     - 36.0
+     - 197.6
+     - 71.8 to 104.4
    * - B0, TT
-     - 283.8
-     - 242.1 to 313.4
-     - 71.2
-     - 112.7
-     - 44.2 to 66.2
+     - 281.8
+     - 266.1 to 296.4
+     - 30.3
+     - 141.9
+     - 54.4 to 77.6
    * - B0, FF
-     - 221.2
-     - 189.2 to 246.0
-     - 56.9
-     - 88.8
-     - 34.6 to 51.3
+     - 224.4
+     - 209.5 to 238.3
+     - 28.8
+     - 110.3
+     - 44.6 to 63.2
 
 The top's tree must reach the block's ``clk`` pin earlier than the neighbours'
-registers by about the mean insertion, 379.0 ps at SS and 210.9 ps at FF on A0,
-and 393.9 ps and 221.2 ps on B0. Any difference from that comes out of the port
-budgets. B0's skew is wider because its clock repair relayed or copied seven
-tree nets after routing, where A0's made no edit (``power-02``).
+registers by about the mean insertion, 389.9 ps at SS and 226.7 ps at FF on A0,
+and 383.1 ps and 224.4 ps on B0. Any difference from that comes out of the port
+budgets.
+
+The tree is built so that routing leaves every tree net within the 57 ps that
+the clock repair allows at TT. On release 1.2 the repair found no such net and
+made no edit on either revision (``clock_eco.log``, ``release-1.2``), so the
+registers keep the balance that the tree stage gave them. The register skew at
+SS is 26.4 ps on A0 and 36.0 ps on B0. In sign-off's power check at TT on the
+workload the clock network takes 14.1 mW on A0 and 13.7 mW on B0
+(``release-1.2``). How the tree stage's settings were chosen is in ``tree-02``.
 
 The constraints written with the views name a reference register for each clock,
 the one nearest the mean at all three corners, and the budgets assume that the
@@ -201,14 +220,14 @@ queue, the MAC and the APB master are clocked at that point. In release 1.0
 ``u_compressor.g_lane[1].u_lane.u_window.offset[3]`` for ``clk`` (387.0, 275.1
 and 212.1 ps at SS, TT and FF) and ``u_regs.salt_stage[15]`` for ``pclk`` on A0,
 and ``u_context.g_entry[41].seq[2]`` (389.7, 278.9 and 216.8 ps) and
-``u_regs.held_write`` on B0. ``make handoff`` wrote release 1.1's constraints
-(``release-1.1``), and the registers that they name were not recorded.
+``u_regs.held_write`` on B0. No run of release 1.1 or 1.2 recorded the registers
+that their constraints name.
 
 The timing models carry the insertion as clock-tree path arcs on ``clk`` and
 ``pclk``. Read at the least input slew of their tables, release 1.0's models
 (``views-05``, ``b0-views-05``) give the spread from the earliest to the latest
 clock pin, SRAM clock pins included. These paths were not read from release
-1.1's models.
+1.1's or 1.2's models.
 
 .. list-table::
    :header-rows: 1
@@ -243,16 +262,18 @@ The budgets count from the clock check's means.
 The SRAM macros are clocked ahead of the registers' mean so that their 50 ps
 input hold is met. The plan aims at 50 ps at FF, and the clock check holds each
 macro clock pin within 20 to 80 ps at FF and within 45 to 105 ps at SS, where
-the registers' deeper tree slows more than the SRAM branch. A0 lands at 25.6 to
-54.3 ps at FF and 49.4 to 93.2 ps at SS, and B0 at 34.6 to 51.3 ps and 60.9 to
-93.5 ps (``power-02``). The lead is internal and reaches no port, but it is part
-of the minimum period in the models.
+the registers' deeper tree slows more than the SRAM branch. A0 lands at 38.0 to
+59.9 ps at FF and 62.6 to 101.1 ps at SS, and B0 at 44.6 to 63.2 ps and 71.8 to
+104.4 ps (``release-1.2``). B0's highest lead at SS is on the clock pin of key
+macro 1 (``u_ring.u_keys.g_macro[1]``). The lead is internal and reaches no
+port, but it is part of the minimum period in the models.
 
 All clock-tree pins stay under the 60 ps slew that we hold the trees to at TT,
-since the clock check passed on both release 1.1 builds (``release-1.1``). The
-worst ``clk`` tree pin is 54.7 ps on A0 and 56.6 ps on B0 (``power-02``). No run
-of release 1.1 recorded the worst ``pclk`` pin. In release 1.0 it was 56.0 ps on
-A0 and 50.0 ps on B0 (``route-11``, ``b0-route-04``).
+since the clock check passed on both release 1.2 builds (``release-1.2``). The
+worst ``clk`` tree pin at TT is 39.5 ps on A0 (the input of
+``clkbuf_2_1_0_clk``) and 42.2 ps on B0 (the input of ``sram_clock_relay_7``).
+The worst ``pclk`` pin is 20.3 ps on A0 and 28.5 ps on B0, both at the input of
+``clkbuf_2_0__f_pclk`` (``release-1.2``).
 
 Resets and power-up
 -------------------
@@ -322,9 +343,9 @@ load again at row 0.
 Power delivery
 --------------
 
-Signals route on M2 to M7 (``power-02``). M8 and M9 carry only the block's power
-mesh, 2 um straps of each rail every 10.8 um, fed from bumps. The block meets
-its 3% static drop per rail when the chip gives it this array:
+Signals route on M2 to M7 (``release-1.2``). M8 and M9 carry only the block's
+power mesh, 2 um straps of each rail every 10.8 um, fed from bumps. The block
+meets its 3% static drop per rail when the chip gives it this array:
 
 - a square array of 43.2 um, VDD and VSS alternating like a checkerboard, so
   each rail's bumps are 61.1 um apart
@@ -338,13 +359,14 @@ that VDD bumps land on VDD sites. The nearest legal spacing east to west is
 345.6 um, or 302.4 um with the next copy one pitch north or south. No run gives
 the sites of a mirrored copy on this array. The sign-off configurations of both
 revisions list the feed points, and ``flow/bumps.py --pitch 43.2 --align``
-writes them from the routed DEF (``power-02``).
+writes them from the routed DEF (``power-02``). Release 1.2's IR check fed the
+same 60 points on each revision (``release-1.2``).
 
 Sign-off's IR check gives the worst static drop at TT on the workload below,
 with each macro counted at no less than its floor (see `Macros and their
 power`_). The figures are estimates, because the macros' power comes from their
 views alone. The 32.4 um array is the one that release 1.0 needed (see `Release
-history`_).
+history`_), and it was run on release 1.1's builds only.
 
 .. list-table::
    :header-rows: 1
@@ -354,24 +376,26 @@ history`_).
      - B0, VDD and VSS
      - Run
    * - 43.2, as above
-     - 2.92%, 2.05%
-     - 2.88%, 2.00%
-     - ``power-02``, ``b0-power-02``
+     - 2.89%, 1.85%
+     - 2.84%, 1.79%
+     - ``release-1.2``
    * - 32.4, 1.64 um west of centre
      - 1.46%, 1.49%
      - 1.39%, 1.44%
      - ``power-02``, ``b0-power-02``
 
-A0's worst VDD point is an input buffer at the north-west corner (26.9, 179.0
-um), and B0's is a trim buffer beside it (``power-02``). No coarser array than
-43.2 um was run on release 1.1.
+On both revisions the worst VDD point is the SRAM clock trim buffer
+``sram_clock_trim_5`` at the north-west corner (11.66, 179.01 um). A0's worst
+VSS point is a clock gate at (47.03, 176.04 um) and B0's the trim buffer
+``sram_clock_trim_13`` at (46.87, 178.74 um) (``release-1.2``). No coarser array
+than 43.2 um was run on release 1.1 or 1.2.
 
 The block's 3% counts from the bumps, on each rail. The drop ahead of them, in
 the package, the bumps and the chip's grid, belongs to the chip and adds to the
 block's. The chip may add 2% (14 mV) on each rail at TT on the block's workload,
 so that no rail drops more than 5% in all. The rails' drops add across a cell,
-so a cell sees at most 9.0% (63 mV) less than the supply, which is A0's two
-worst drops at 43.2 um and the chip's two shares added together.
+so a cell sees at most the block's two worst drops at 43.2 um in the table above
+and the chip's two shares added together.
 
 Macros and their power
 ----------------------
@@ -399,7 +423,7 @@ the cycles that access it (``power-02``).
      - North-west, two high (lane windows and table banks)
      - 2 mW
      - 1.02 to 2.27 mW
-     - 1.03 to 2.27 mW
+     - 1.02 to 2.27 mW
      - 0.99 mW
    * - ``fakeram_256x128``
      - 8
@@ -411,11 +435,12 @@ the cycles that access it (``power-02``).
      - 2.62 mW
 
 The power of each macro is from sign-off's power check on the workload
-(``power-02``, ``b0-power-02``). The quietest copies are below the
+(``instances.tsv``, ``release-1.2``). The quietest copies are below the
 specification's floor, so for the drop sign-off adds to every copy the shortfall
 of the quietest copy of its type (the last column, set in both sign-off
 configurations), and every copy counts at least its floor. The block's power at
-TT on the workload divides as follows (``power-02``, ``b0-power-02``):
+TT on the workload divides as follows in sign-off's power check
+(``release-1.2``). Each group includes its leakage.
 
 .. list-table::
    :header-rows: 1
@@ -423,34 +448,35 @@ TT on the workload divides as follows (``power-02``, ``b0-power-02``):
    * - Group (mW)
      - A0
      - B0
-   * - Macros
-     - 26.9
-     - 26.9
+   * - Macros, each with its type's addition for the drop
+     - 59.8
+     - 59.7
    * - Clock network
-     - 10.9
-     - 12.7
+     - 14.1
+     - 13.7
    * - Registers
      - 9.6
-     - 9.6
+     - 9.7
    * - Logic
-     - 8.2
-     - 8.4
+     - 8.3
+     - 8.5
    * - Leakage
      - 2.7
      - 2.7
-   * - Block, macros' own views
-     - 55.7
-     - 57.7
    * - Sign-off's power, each macro held to its floor
-     - 88.5
-     - 90.5
+     - 91.8
+     - 91.6
+
+The macros' total and the block's total on the macros' own views, without the
+additions, were not read for release 1.2. In release 1.1 they were 26.9 and
+55.7 mW on A0 and 26.9 and 57.7 mW on B0 (``power-02``, ``b0-power-02``).
 
 At the link's rate (3,200 MB/s) the macro ports are accessed in 16.9% of the
 cycles on average against 20.3% on the workload, and in none when the link is
 idle (``activity-01``, counted on the RTL before the gates). The macros then
 take less than on the workload, down to their leakage when idle. ``make
-own-power`` runs the routed A0 netlist at TT with sign-off's SPEF
-(``release-1.1``):
+own-power`` runs the routed A0 netlist at TT with sign-off's SPEF. It was run on
+release 1.1's A0 (``release-1.1``) and not on release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -477,8 +503,8 @@ own-power`` runs the routed A0 netlist at TT with sign-off's SPEF
      - 5.3
      - 2.7
 
-B0's own power at the link's rate and idle was not run on release 1.1. All these
-figures rest on the macros' Liberty views alone and are estimates.
+B0's own power at the link's rate and idle was not run on release 1.1 or 1.2.
+All these figures rest on the macros' Liberty views alone and are estimates.
 
 Timing models
 -------------
@@ -491,6 +517,11 @@ its corner's libraries alone, reads the single SPEF and a copy of the mode's
 constraints without ``set_driving_cell``. All models have the 268 signal ports.
 The functional ones have 122 setup, 136 hold and 122 clock-to-output arcs, and
 the shift ones 138, 138 and 122.
+
+The models and figures in this section are release 1.1's (``views-06``,
+``b0-views-06``). No comparison of release 1.2's models with sign-off is
+recorded, and the clock arrivals, slacks and sign-off runs named here are
+release 1.1's.
 
 The arcs are measured from the ``clk`` and ``pclk`` pins and include the block's
 clock insertion, which is why the hold arcs of the inputs are large and their
@@ -870,12 +901,12 @@ Port budgets and reference registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off counts each port budget from its reference register's late arrival on
-max paths and from its early arrival on min paths, for inputs and outputs
-alike. On A0 at SS these are 415.1 and 342.8 ps for ``clk``, around the mean of
-379.0 ps. An input's budgets are therefore about 36 ps stricter than counted
-from the mean, and an output's about 36 ps more lenient, at SS. The comparison
-takes the budgets as sign-off times them. The models carry no budget, so the
-top applies its own against its own clock.
+max paths and from its early arrival on min paths, for inputs and outputs alike.
+On release 1.1's A0 at SS these are 415.1 and 342.8 ps for ``clk``, around that
+release's mean of 379.0 ps. An input's budgets are therefore about 36 ps
+stricter than counted from the mean, and an output's about 36 ps more lenient,
+at SS. The comparison takes the budgets as sign-off times them. The models carry
+no budget, so the top applies its own against its own clock.
 
 The hand-off constraints name other reference registers than sign-off's own
 sessions. They are written with the SS and FF libraries loaded together, and
@@ -943,9 +974,12 @@ from ``scan_in`` to ``scan_out``. Repair adds only buffers or inverter pairs to
 a chain. The scan shift check shifts a walking one, a walking zero and 256
 random bits through each chain of the final netlist and finds each stream
 returned after its length and at no other delay. It passed on both release 1.1
-builds (``release-1.1``), but no run of release 1.1 recorded the lengths. The
-table below is release 1.0's (``scan_shift_final.log`` of ``route-11`` and
-``b0-route-04``).
+builds (``release-1.1``). No run of release 1.2 recorded the scan shift check.
+The table below was read from release 1.2's routed netlists (``final.v``,
+``release-1.2``), by following each chain from ``scan_out`` back to ``scan_in``
+through the flops' ``SI`` pins and the buffers and inverters between them. Every
+chain reaches its ``scan_in`` through these cells alone, and every flop on a
+chain is clocked from the clock given for it.
 
 .. list-table::
    :header-rows: 1
@@ -955,12 +989,12 @@ table below is release 1.0's (``scan_shift_final.log`` of ``route-11`` and
      - ``clk`` chains of 1,081 flops, inverting
      - ``clk`` chains of 1,080 flops, not inverting
      - Chain 15 (``pclk``)
-   * - A0 (``route-11``)
+   * - A0
      - 16,492
      - 1, 4, 7, 10, 13
      - The other ten
      - 287, inverting
-   * - B0 (``b0-route-04``)
+   * - B0
      - 16,496
      - 0, 2, 4, 5, 7, 9, 10, 12, 14
      - The other six
@@ -992,103 +1026,153 @@ floorplan DEF, and these are held to A0's routed DEF:
 - the 20 macros' places and orientations, the rows and all wires and vias of the
   supply nets, by ``make b0-check-frozen`` (4 of 4, ``release-1.1``)
 - the bump array, since both sign-off configurations list the same feed points
-  (``power-02``)
+  (``power-02``, and fed to both in ``release-1.2``)
 
-In release 1.0 B0's abstract was the same file as A0's, with the same sha256
-(``views-05``). No run compared the two abstracts of release 1.1. B0's views are
-in ``build/handoff/b0``.
+Neither the frozen items nor ``make b0-check-frozen`` ran on release 1.2. Its
+routed DEFs of A0 and B0 give the same outline and the same 268 pins on the same
+layers in the same places (``release-1.2``). In release 1.0 B0's abstract was
+the same file as A0's, with the same sha256 (``views-05``). No run compared the
+two abstracts of release 1.1 or 1.2. B0's views are in ``build/handoff/b0``.
 
 What differs is inside the block. The netlist, GDS, SPEF and timing models are
 B0's. B0's constraints name other reference registers for the port budgets, each
-the one nearest B0's mean arrival. B0's mean ``clk`` insertion at SS is 393.9 ps
-against A0's 379.0 ps, its register skew there 96.5 ps against 41.9 ps, and its
-SRAM clock lead at SS 60.9 to 93.5 ps against 49.4 to 93.2 ps (``power-02``).
-The two revisions' timing models are compared under `Timing models`_. The scan
-chains have the same ports and clocks, but in release 1.0 B0 had four more flops
-than A0 and other lengths and polarities (``route-11``, ``b0-route-04``), so the
-test program needs B0's chain table.
+the one nearest B0's mean arrival. B0's mean ``clk`` insertion at SS is 383.1 ps
+against A0's 389.9 ps, its register skew there 36.0 ps against 26.4 ps, and its
+SRAM clock lead at SS 71.8 to 104.4 ps against 62.6 to 101.1 ps
+(``release-1.2``). The two revisions' timing models are compared under `Timing
+models`_. The scan chains have the same ports and clocks, but B0 has four more
+flops than A0 and other lengths and polarities (``release-1.2``), so the test
+program needs B0's chain table.
 
 Release history
 ---------------
 
 Release 1.0 is commit ``ff93a7f`` and stays a buildable release. Release 1.1 is
 commit ``149e5d0``. Each was rebuilt and signed off from a fresh clone
-(``release-1.0``, ``release-1.1``). The table gives release 1.0's figures where
-release 1.1 changed them, and what changed.
+(``release-1.0``, ``release-1.1``). The table gives the figures of releases 1.0
+and 1.1 that a later release changed, and what changed in release 1.2. The
+current figures are in the sections above.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0
-     - Change in release 1.1
+     - Release 1.1
+     - Change in release 1.2
    * - Routed builds
      - ``route-11`` (A0) and ``b0-route-04`` (B0), SIGNOFF PASS with 29 and 30
        checks (``release-1.0``)
-     - New builds with the SRAM clock gates, and hold repair margins of 7 and
-       5 ps (``hold-01``)
+     - ``power-02`` (A0) and ``b0-power-02`` (B0), with the SRAM clock gates and
+       hold repair margins of 7 and 5 ps (``hold-01``). SIGNOFF PASS with 29
+       and 30 checks in a fresh clone (``release-1.1``)
+     - New builds with the tree stage of ``tree-02`` and a hold margin of 8 ps
+       on estimated wires
    * - Setup at SS, hold at FF
      - A0 +17.1 and +13.6 ps, B0 +16.8 and +12.0 ps (``release-1.0``)
-     - Lower on both revisions (see `The block and its revisions`_)
+     - A0 +14.7 and +10.2 ps, B0 +7.5 and +11.5 ps (``power-02``,
+       ``b0-power-02``)
+     - Setup higher and hold lower on both revisions (see `The block and its
+       revisions`_)
    * - Cell area, utilization
      - A0 12,554 um2 and 50.2%, B0 12,444 um2 and 49.7% (``release-1.0``)
-     - New builds. A0 holds 5,284 hold buffers against 7,040 (``power-02``)
+     - A0 12,428 um2 and 49.7%, B0 12,501 um2 and 50.0% (``power-02``,
+       ``b0-power-02``). A0 held 5,284 hold buffers against 7,040 in 1.0
+     - New builds, with a larger clock tree
    * - Power at TT on the workload
      - 127.5 mW on both, of which the macros took 97.6 mW (A0) and 98.0 mW (B0)
        and the clock network 11.9 and 11.8 mW (``route-11``, ``b0-route-04``)
-     - The SRAM clock gates
+     - On the macros' own views, A0 55.7 mW and B0 57.7 mW, of which the macros
+       took 26.9 mW on both, the clock network 10.9 and 12.7 mW, the registers
+       9.6 mW on both and the logic 8.2 and 8.4 mW (``power-02``,
+       ``b0-power-02``)
+     - The new clock tree
    * - Each macro at TT
      - 3.09 to 3.19 mW (256x128) and 6.06 to 6.07 mW (128x64) on A0. The twelve
        128x64 macros took 72.7 mW on both, the eight 256x128 macros 24.9 mW (A0)
        and 25.3 mW (B0) (``route-11``, ``b0-route-04``)
-     - Each macro clocked only in the cycles that access it
+     - As now, but B0's 128x64 macros at 1.03 to 2.27 mW (``b0-power-02``)
+     - New builds
    * - Sign-off's power for the drop
      - 127.5 mW, every macro above its floor (``route-11``, ``b0-route-04``)
-     - Each macro held to its floor
+     - 88.5 mW (A0) and 90.5 mW (B0), each macro held to its floor
+       (``power-02``, ``b0-power-02``)
+     - The new clock tree
    * - Own power at TT, link's rate and idle
      - A0 127.6 and 122.7 mW, B0 idle 121.8 mW (``activity-01``)
-     - The SRAM clock gates
+     - A0's, given under `Macros and their power`_ (``release-1.1``)
+     - Not run
    * - Bump array
      - 32.4 um, 1.64 um west of centre, first VDD bump at (21.96, 10.26) um, 20
        VDD and 19 VSS bumps, chosen from a study of coarser arrays
        (``power-01``, table in ``plan.rst``). Unmirrored copies 324.0 um apart
        east to west, or 291.6 um one pitch north or south, and a mirrored
        copy's sites 3.28 um east in phase
-     - 43.2 um, which the gated block holds
+     - 43.2 um, which the gated block holds (``power-02``)
+     - None
    * - Static drop at the array
-     - A0 2.77% and 2.14%, B0 2.77% and 2.34% (``power-01``). With the chip's
-       share a cell saw up to 9.1% (64 mV) less than the supply
-     - The new array and power
+     - A0 2.77% and 2.14%, B0 2.77% and 2.34% at 32.4 um (``power-01``). With
+       the chip's share a cell saw up to 9.1% (64 mV) less than the supply
+     - A0 2.92% and 2.05%, B0 2.88% and 2.00% at 43.2 um (``power-02``,
+       ``b0-power-02``). With the chip's share a cell saw up to 9.0% (63 mV)
+       less than the supply. A0's worst VDD point was an input buffer at
+       (26.9, 179.0) um and B0's a trim buffer beside it
+     - Lower on both rails of both revisions
    * - ``clk`` mean insertion at SS, TT and FF, skew at SS
      - A0 387.1, 274.9, 212.1 and 44.9 ps, B0 389.8, 279.2, 216.9 and 31.4 ps
        (``route-11``, ``b0-route-04``)
-     - New builds with the gated SRAM branch. B0's clock repair made seven
-       edits (``power-02``)
+     - A0 379.0, 271.6, 210.9 and 41.9 ps, B0 393.9, 283.8, 221.2 and 96.5 ps
+       (``power-02``, ``b0-power-02``). B0's clock repair made seven edits
+     - The new tree stage. The clock repair made no edit on either revision
+       (``tree-02``)
    * - ``pclk`` mean at SS
      - A0 170.1 ps, B0 184.2 ps (``route-11``, ``b0-route-04``)
+     - A0 166.8 ps, B0 153.9 ps (``power-02``, ``b0-power-02``)
      - New builds
    * - SRAM clock lead at FF and SS
      - A0 33.7 to 55.7 and 63.4 to 104.9 ps, B0 30.2 to 62.4 and 51.7 to
        120.5 ps (``route-11``, ``b0-route-04``)
-     - The gated SRAM branch. The SS band's floor is now 45 ps, and B0's
-       120.5 ps at SS is gone
+     - A0 25.6 to 54.3 and 49.4 to 93.2 ps, B0 34.6 to 51.3 and 60.9 to
+       93.5 ps (``power-02``, ``b0-power-02``), with the gated SRAM branch and
+       the SS band's floor at 45 ps
+     - Every SRAM branch fed from beside its tap
    * - Worst ``clk`` tree pin at TT
      - A0 54.7 ps, B0 54.2 ps (``route-11``, ``b0-route-04``)
-     - A0's is the same, B0's is higher
+     - A0 54.7 ps, B0 56.6 ps (``power-02``, ``b0-power-02``)
+     - The new tree stage
+   * - Worst ``pclk`` tree pin at TT
+     - A0 56.0 ps, B0 50.0 ps (``route-11``, ``b0-route-04``)
+     - Not recorded
+     - Recorded again (``release-1.2``)
 
 Not checked
 -----------
 
 No top level has read the hand-off set, and the GDS is checked only as a copy of
-the build's. The port arcs of the models were not compared with sign-off's
-timing, and the difference between the models' clock-tree paths and the clock
+the build's. The difference between the models' clock-tree paths and the clock
 check's arrivals was not traced further. The drop at the chosen bump array rests
-on the runs named in `Power delivery`_. B0's own power at the link's rate and
-idle was not run on release 1.1.
+on the runs named in `Power delivery`_.
 
-No run of release 1.1 recorded the pin counts, the worst ``pclk`` tree pin, the
-reference registers, the models' clock-tree paths, the scan chain table or
-whether B0's abstract is A0's file, so these notes give release 1.0's. The pin
-counts and spans, the ``ingress_valid`` arcs and the models' clock-tree paths
-were read from release 1.0's routed DEFs and models with short scripts that are
-not part of the repository.
+These figures have no run of release 1.2 and are given from the run named with
+each:
+
+- the full sign-off with every check, in a fresh clone or in the work tree
+  (``release-1.1``), since release 1.2's sign-off ran nine checks
+- the utilization by the plan's definition (``power-02``, ``b0-power-02``)
+- the views and their check, the abstract's obstructions and pin approaches, the
+  timing models and their comparison with sign-off (``views-06``,
+  ``b0-views-06``), the reference registers and the models' clock-tree paths
+  (``views-05``, ``b0-views-05``), and whether B0's abstract is A0's file
+  (``views-05``)
+- the scan shift check (``release-1.1``)
+- the frozen items and ``make b0-check-frozen`` (``release-1.1``)
+- the drop at the 32.4 um array (``power-02``, ``b0-power-02``)
+- the block's own power at the link's rate and idle (``release-1.1``, A0 only),
+  which was never run on B0
+- the macros' total and the block's total on the macros' own views
+  (``power-02``, ``b0-power-02``)
+
+The pin counts and spans and the scan chain table of release 1.2 were read from
+its routed DEFs and netlists, and the ``ingress_valid`` arcs and the models'
+clock-tree paths from release 1.0's models, with short scripts that are not part
+of the repository.
