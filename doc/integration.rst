@@ -55,9 +55,9 @@ revision (``tree-02``).
    * - Cell area (``release-1.2``)
      - 12,553 um2
      - 12,515 um2
-   * - Utilization, last measured in release 1.1 (``power-02``,
-       ``b0-power-02``)
-     - 49.7%
+   * - Utilization by the plan's definition (``release-1.2``, own floorplan
+       check)
+     - 50.2%
      - 50.0%
 
 A0's worst hold path at FF runs from the input ``ingress_data[25]`` to
@@ -475,8 +475,9 @@ At the link's rate (3,200 MB/s) the macro ports are accessed in 16.9% of the
 cycles on average against 20.3% on the workload, and in none when the link is
 idle (``activity-01``, counted on the RTL before the gates). The macros then
 take less than on the workload, down to their leakage when idle. ``make
-own-power`` runs the routed A0 netlist at TT with sign-off's SPEF. It was run on
-release 1.1's A0 (``release-1.1``) and not on release 1.2:
+own-power`` runs a routed netlist at TT with sign-off's SPEF. It ran on release
+1.2's B0 (``activity-02``) and on release 1.1's A0 (``release-1.1``), and not on
+release 1.2's A0:
 
 .. list-table::
    :header-rows: 1
@@ -488,14 +489,28 @@ release 1.1's A0 (``release-1.1``) and not on release 1.2:
      - Registers
      - Logic
      - Leakage
-   * - Link's rate (3,238 MB/s on the RTL)
+   * - B0 at the link's rate (``activity-02``)
+     - 55.2
+     - 23.2
+     - 13.5
+     - 9.4
+     - 9.1
+     - 2.7
+   * - B0 idle (``activity-02``)
+     - 29.4
+     - 2.6
+     - 13.3
+     - 8.3
+     - 5.3
+     - 2.8
+   * - A0 at the link's rate, release 1.1 (3,238 MB/s on the RTL)
      - 52.2
      - 23.2
      - 10.8
      - 9.4
      - 8.9
      - 2.7
-   * - Idle
+   * - A0 idle, release 1.1
      - 26.7
      - 2.6
      - 10.5
@@ -503,7 +518,7 @@ release 1.1's A0 (``release-1.1``) and not on release 1.2:
      - 5.3
      - 2.7
 
-B0's own power at the link's rate and idle was not run on release 1.1 or 1.2.
+Most of the 3 mW between them is release 1.2's clock tree.
 All these figures rest on the macros' Liberty views alone and are estimates.
 
 Timing models
@@ -1158,7 +1173,6 @@ each:
 
 - the full sign-off with every check, in a fresh clone or in the work tree
   (``release-1.1``), since release 1.2's sign-off ran nine checks
-- the utilization by the plan's definition (``power-02``, ``b0-power-02``)
 - the views and their check, the abstract's obstructions and pin approaches, the
   timing models and their comparison with sign-off (``views-06``,
   ``b0-views-06``), the reference registers and the models' clock-tree paths
@@ -1167,8 +1181,7 @@ each:
 - the scan shift check (``release-1.1``)
 - the frozen items and ``make b0-check-frozen`` (``release-1.1``)
 - the drop at the 32.4 um array (``power-02``, ``b0-power-02``)
-- the block's own power at the link's rate and idle (``release-1.1``, A0 only),
-  which was never run on B0
+- A0's own power at the link's rate and idle (``release-1.1``)
 - the macros' total and the block's total on the macros' own views
   (``power-02``, ``b0-power-02``)
 
