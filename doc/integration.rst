@@ -533,10 +533,17 @@ constraints without ``set_driving_cell``. All models have the 268 signal ports.
 The functional ones have 122 setup, 136 hold and 122 clock-to-output arcs, and
 the shift ones 138, 138 and 122.
 
-The models and figures in this section are release 1.1's (``views-06``,
-``b0-views-06``). No comparison of release 1.2's models with sign-off is
-recorded, and the clock arrivals, slacks and sign-off runs named here are
-release 1.1's.
+The hand-off of release 1.2 carries models written from its own routes
+(``release-1.2``). ``make handoff`` compared them with sign-off's timing of the
+same ports on the same SPEF at SS and FF in both modes. Outside the reset
+inputs, the models' port arcs lie within -1.2 to +3.6 ps of the block on A0
+(tightest: ``egress_ready`` hold in shift at SS) and -4.0 to +5.3 ps on B0
+(``apb_paddr[9]``, whose long pin net the model lumps into its pin), with
+1,618 and 1,717 of 2,008 arcs within 0.5 ps, and the minimum periods within
+0.6 ps; a positive difference is a model tighter than the block. The
+models' minimum period of ``clk`` at SS is 885 ps on A0 and 879 ps on B0. The
+rest of this section, its table and the exceptions below give release 1.1's
+models (``views-06``, ``b0-views-06``), which were compared the same way.
 
 The arcs are measured from the ``clk`` and ``pclk`` pins and include the block's
 clock insertion, which is why the hold arcs of the inputs are large and their
@@ -1173,9 +1180,9 @@ each:
 
 - the full sign-off with every check, in a fresh clone or in the work tree
   (``release-1.1``), since release 1.2's sign-off ran nine checks
-- the views and their check, the abstract's obstructions and pin approaches, the
-  timing models and their comparison with sign-off (``views-06``,
-  ``b0-views-06``), the reference registers and the models' clock-tree paths
+- the views' figures in the table under `Timing models`_, the abstract's
+  obstructions and pin approaches (``views-06``, ``b0-views-06``), the reference
+  registers and the models' clock-tree paths
   (``views-05``, ``b0-views-05``), and whether B0's abstract is A0's file
   (``views-05``)
 - the scan shift check (``release-1.1``)

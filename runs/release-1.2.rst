@@ -1,5 +1,5 @@
 release-1.2: both revisions from a fresh clone at the release commit
-===================================================================
+====================================================================
 
 Release 1.2 is commit ``e81c902``. We cloned it into an empty folder, with an empty HOME and no build folder, and
 ran ``make signoff SIGNOFF_FLAGS=--release``, which runs ``signoff run --release`` on each configuration inside the
