@@ -1,5 +1,5 @@
 release-1.0: both revisions from a fresh clone at the release commit
-===================================================================
+====================================================================
 
 Release 1.0 is commit ``ff93a7f``. We cloned it into an empty folder, with an empty HOME and no build folder,
 and ran ``make signoff``, then ``make handoff``, then ``signoff run --release`` on each revision's

@@ -101,6 +101,36 @@ models turn the ``set_max_delay`` bounds on ``rst_n`` and ``presetn`` into plain
 are the ``scan_out`` outputs, whose setup false path the models leave out (both as in ``views-06``). The models'
 minimum period of ``clk`` at SS is 885 ps on A0 and 879 ps on B0.
 
+Changes
+-------
+
+Release 1.2 fixes B0's clock tree at its cause, opens the bench for the cases and checks that it lacked, and hands
+off at its own figures. It changes no function: every port and register shows what it showed in 1.1, cycle for
+cycle.
+
+* The clock tree. B0's clock repair of 1.1 had split seven tree nets after routing, six of them the tree builder's
+  own nets of 12 to 14 loads over up to 108 um, and its relays and copies moved subtrees by -43 to +30 ps at SS
+  (``tree-02``). The tree stage now gives the builder BUFx16f, a 45 ps slew aim for its own nets, 80 um between its
+  cells and the double-width rule on every level above the registers, and every SRAM branch starts with a feed
+  buffer beside its tap. Routing then leaves both trees within their limits. The repair is kept as a guard that
+  reports what each edit moves, and it made no edit on either revision. Register skew at SS fell from 41.9 to 26.4 ps
+  on A0 and from 96.5 to 36.0 ps on B0, setup at SS rose to +24.2 and +29.6 ps, and the worst tree pin at TT to 39.5
+  and 42.2 ps. The cost is clock power, 14.1 mW on A0 (10.9 in 1.1) and 13.7 mW on B0 (12.7).
+* The SRAM branch rule is stated in the plan with every figure derived in a table (``doc/plan.rst``, eighth review
+  in ``doc/design_review.rst``). A branch's delay is its own part plus a measured 0.30 ps per um of feed at FF (0.48
+  at SS, ``tree-02``). After the first round one branch changed tap on A0 and ten on B0.
+* The hold margins come from ``make hold-study`` and the new ``make b0-hold-study`` on the gated builds
+  (``hold-02``), 5 ps on the flow's extraction and 8 ps on estimated wires. A0 holds 4,728 hold buffers (5,284 in
+  1.1) and B0 3,800 (5,270).
+* The bench declares its clocks and resets at 0, and covers a command while ``presetn`` is asserted and a
+  ``KEY_ROW`` cut by each reset. The macro models now flag a clock edge on a port whose enable is low and a read and
+  write of one row, and they are armed in every run on the RTL and both netlists (``function-08``). The two-port
+  wrapper's simulation-only row check went, because the macro model checks the same rule. Three of the four
+  survivors of 1.1 are caught.
+* The hand-off takes release 1.2's routes, and ``make handoff`` compares the timing models' port arcs with sign-off's
+  timing on the same SPEF (above, ``views-06`` and ``doc/integration.rst``). B0's own power at the link's rate and
+  idle was run (``activity-02``).
+
 What was not run
 ----------------
 
