@@ -26,7 +26,7 @@ $(BUILD)/$(1).inputs: $(2) FORCE
 endef
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) flow/libraries.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(BUILD)/synth.v constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth.v constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/spares.tcl flow/power.tcl
 PLACE_INPUTS = $(BUILD)/floorplan.odb constraints/func.sdc $(FLOW_COMMON) flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/slvt.tcl flow/report_timing.tcl flow/checks.tcl
 
 $(eval $(call inputs_rule,synth,$(SYNTH_INPUTS)))
@@ -123,14 +123,16 @@ check-floorplan: $(BUILD)/place.odb
 	env CHECK_DEF=$(BUILD)/place.def openroad -no_init -exit flow/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || (tail -20 $(BUILD)/check_floorplan.log; exit 1)
 	@grep '^check' $(BUILD)/check_floorplan.log
 
-# The same check on a copy with a turned macro and a moved pin must fail.
+# The same check on a copy with a turned macro, a moved pin, a cut test enable, a moved spare and an untied spare
+# input must fail.
 check-floorplan-bad: $(BUILD)/place.odb
 	python3 tests/cases/bad_placement.py $(BUILD)/place.def $(BUILD)/bad_place.def
 	@if env CHECK_DEF=$(BUILD)/bad_place.def openroad -no_init -exit flow/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 		echo "check-floorplan-bad: the check passed a bad placement" >&2; exit 1; fi
 	@grep -q 'check macro_orientation *FAIL' $(BUILD)/check_floorplan_bad.log && grep -q 'check pin_sides *FAIL' $(BUILD)/check_floorplan_bad.log \
 		&& grep -q 'check gate_test_enables *FAIL.* 1 with a test enable off scan_en' $(BUILD)/check_floorplan_bad.log \
-		|| { echo "check-floorplan-bad: not failed for the turned macro, the moved pin and the cut test enable" >&2; exit 1; }
+		&& grep -q 'check spare_cells *FAIL.*cluster 7 at .*; 1 spare cells used or untied spare_c03_nor2xp33_1' $(BUILD)/check_floorplan_bad.log \
+		|| { echo "check-floorplan-bad: not failed for the turned macro, the moved pin, the cut test enable and the spares" >&2; exit 1; }
 	@echo "check-floorplan-bad: fails as it must"
 
 equiv: $(BUILD)/place.odb

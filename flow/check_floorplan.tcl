@@ -16,6 +16,9 @@ proc check {name ok detail} {
 
 set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
 set cells [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock] || [is_filler [$inst getMaster]]} continue; set inst }]
+# Spare cells are reported but never counted toward a target.
+set spares [lmap inst $cells { if {![string match spare_* [$inst getName]]} continue; set inst }]
+set cells [lmap inst $cells { if {[string match spare_* [$inst getName]]} continue; set inst }]
 proc area {inst} { expr {[microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]} }
 
 # Outline: the L's bounding box at 1.5:1, the notch where the settings put it
@@ -54,6 +57,8 @@ foreach inst $macros { set macro_area [expr {$macro_area + [area $inst]}] }
 set cell_area 0.0
 foreach inst $cells { set cell_area [expr {$cell_area + [area $inst]}] }
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+set spare_area 0.0
+foreach inst $spares { set spare_area [expr {$spare_area + [area $inst]}] }
 # CHECK_UTILIZATION holds the rule and the target in percent: at_most 50 (the default), rounds_to 50 or
 # rounds_at_most 54, the last two on the figure rounded to a whole percent.
 set rule [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : "at_most 50"}]
@@ -66,24 +71,28 @@ set rounded [expr {round($percent)}]
 set ok [dict get [list at_most [expr {$percent <= $target}] rounds_to [expr {$rounded == $target}] \
     rounds_at_most [expr {$rounded <= $target}]] $kind]
 set wanted [dict get {at_most "at most %g%%" rounds_to "must round to %g%%" rounds_at_most "must round to %g%% or less"} $kind]
-check utilization $ok [format "%.1f%% (%.0f um2 of cells in %.0f um2), $wanted" $percent $cell_area \
-    [expr {$core_area - $macro_area}] $target]
+check utilization $ok [format "%.1f%% (%.0f um2 of cells in %.0f um2), $wanted; %.1f%% with %.1f um2 of spare cells" \
+    $percent $cell_area [expr {$core_area - $macro_area}] $target \
+    [expr {100 * ($cell_area + $spare_area) / ($core_area - $macro_area)}] $spare_area]
 
 # Zone densities
 set worst 0
+set worst_with_spares 0
 set detail {}
-foreach zone [zone_densities] {
+foreach zone [zone_densities 0] with_spares [zone_densities 1] {
     lassign $zone name free used density
     set worst [expr {max($worst, $density)}]
+    set worst_with_spares [expr {max($worst_with_spares, [lindex $with_spares 3])}]
     lappend detail [format "%s %.1f%%" $name [expr {100 * $density}]]
 }
-check zone_density [expr {$worst <= $zone_density_limit}] "[join $detail {, }], at most [format %.0f [expr {100 * $zone_density_limit}]]%"
+check zone_density [expr {$worst <= $zone_density_limit}] [format "%s, at most %.0f%%; worst %.1f%% with spare cells" \
+    [join $detail {, }] [expr {100 * $zone_density_limit}] [expr {100 * $worst_with_spares}]]
 
 # Keep-outs: no cell in the notch or in a macro's halo
 set notch_box [list [dbu $notch_x] 0 [dbu $width] [dbu $notch_y]]
 set halo [dbu $macro_row_halo]
 set intruders 0
-foreach inst $cells {
+foreach inst [concat $cells $spares] {
     set box [$inst getBBox]
     if {[$box xMax] > [lindex $notch_box 0] && [$box yMin] < [lindex $notch_box 3]} { incr intruders; continue }
     foreach macro $macros {
@@ -189,6 +198,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last_net $net
     while {$flop ne "" && $length < 100000} {
         incr length
+        if {[string match spare_* [$flop getName]]} { lappend problems "spare [$flop getName] on chain $chain" }
         dict set roots [clock_root [$flop findITerm CLK]] 1
         set last_net [[$flop findITerm QN] getNet]
         if {$last_net eq "NULL"} break
@@ -206,12 +216,68 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set scan_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} { incr scan_flops }
+    if {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} { incr scan_flops }
     if {[string match DFF* $master]} { incr synchronizer_flops }
 }
 if {$chained != $scan_flops} { lappend problems "$chained of $scan_flops scan flops on chains" }
 check scan_chains [expr {$chains == $scan_chains && ![llength $problems]}] \
     "$chains of $scan_chains chains whole, one clock each, $chained flops, $synchronizer_flops plain synchronizer flops [lrange $problems 0 3]"
+
+# Spare cells: the plan's clusters at the rule's points, each of the mix, every input tied low by its own tie cell
+# and no output used, so that none is on a chain, on the clock tree or in the logic. CHECK_SPARES_USED=1 (an ECO's
+# layout) lets a spare be used, and then lists the used ones by cluster.
+source flow/spares.tcl
+set spares_used_allowed [expr {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED)}]
+set points [spare_points]
+set pitch [expr {min($width / $spare_columns, $height / $spare_rows)}]
+lassign [spare_block] block_rows block_widths
+set block_width [tcl::mathfunc::max {*}$block_widths]
+set expected_mix [dict create $spare_tie 1]
+dict for {master count} $spare_mix { dict incr expected_mix $master $count }
+set spare_problems {}
+set used {}
+set unused 0
+for {set cluster 1} {$cluster <= [llength $points]} {incr cluster} {
+    set prefix [format "spare_c%02d_" $cluster]
+    set members [lmap inst $spares { if {![string match $prefix* [$inst getName]]} continue; set inst }]
+    set mix {}
+    foreach inst $members { dict incr mix [[$inst getMaster] getName] }
+    if {[lsort -stride 2 $mix] ne [lsort -stride 2 $expected_mix]} { lappend spare_problems "cluster $cluster mix [lsort -stride 2 $mix]"; continue }
+    set x0 1e9; set y0 1e9; set x1 -1e9; set y1 -1e9
+    foreach inst $members {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { lappend spare_problems "[$inst getName] not fixed" }
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [microns [$box xMin]])}]; set y0 [expr {min($y0, [microns [$box yMin]])}]
+        set x1 [expr {max($x1, [microns [$box xMax]])}]; set y1 [expr {max($y1, [microns [$box yMax]])}]
+    }
+    lassign [lindex $points [expr {$cluster - 1}]] px py
+    set offset [expr {abs(($x0 + $x1) / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
+    if {$offset > $pitch / 4 || $y1 - $y0 > $spare_block_rows * $row_height + 1e-3 || $x1 - $x0 > $block_width + 1e-3} {
+        lappend spare_problems [format "cluster %d at %.1f %.1f, %.1f um from its point" $cluster $x0 $y0 $offset]
+    }
+    set tie [$block findInst "${prefix}tie"]
+    set low [expr {$tie eq "NULL" ? "NULL" : [[$tie findITerm L] getNet]}]
+    if {$low eq "NULL"} { lappend spare_problems "cluster $cluster has no tie net"; continue }
+    foreach inst $members {
+        if {$inst eq $tie} continue
+        set loose 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne $low} { set loose 1 }
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set loose 1 }
+        }
+        if {$loose} { dict lappend used $cluster [$inst getName] } else { incr unused }
+    }
+}
+if {[llength $spares] != [llength $points] * [tcl::mathfunc::round [tcl::mathop::+ {*}[dict values $expected_mix]]]} {
+    lappend spare_problems "[llength $spares] spare cells"
+}
+set used_count [llength [concat {*}[dict values $used]]]
+if {$used_count && !$spares_used_allowed} { lappend spare_problems "$used_count spare cells used or untied [lrange [concat {*}[dict values $used]] 0 3]" }
+set used_detail [join [lmap {cluster names} $used { format "c%02d %d" $cluster [llength $names] }] ", "]
+check spare_cells [expr {![llength $spare_problems]}] [format "%d cells in %d clusters, %.1f um2, %d tied and unused%s %s" \
+    [llength $spares] [llength $points] $spare_area $unused [expr {$used_count ? ", used: $used_detail" : ""}] [join [lrange $spare_problems 0 3] {; }]]
 
 # Clock gates: every test enable on scan_en, the SRAM wrappers' gates as well as those that synthesis inferred
 set gates 0

@@ -4,8 +4,24 @@ set failures {}
 # Constraints
 foreach query $unmatched_queries { lappend failures "constraint matches nothing: $query" }
 with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints -no_clock }
+# The spare flip-flops' clock pins are tied low, so they are the only unclocked register pins allowed. Each warning
+# lists its pins below it, and a count that the list doesn't match fails.
+set warnings {}
 foreach line [split $setup_text \n] {
-    if {[regexp {There (?:are|is) (\d+) (.*)\.} $line -> count what]} { lappend failures "timing setup: $count $what" }
+    if {[regexp {There (?:are|is) (\d+) (.*)\.} $line -> count what]} {
+        lappend warnings [list $count $what {}]
+    } elseif {[llength $warnings] && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+        lset warnings end 2 [concat [lindex $warnings end 2] [list $pin]]
+    }
+}
+foreach warning $warnings {
+    lassign $warning count what pins
+    set others [lmap pin $pins { if {[string match spare_*/CLK $pin] && [string match *unclocked* $what]} continue; set pin }]
+    if {[llength $pins] != $count} {
+        lappend failures "timing setup: $count $what, of which [llength $pins] listed"
+    } elseif {[llength $others]} {
+        lappend failures "timing setup: [llength $others] $what [lrange $others 0 2]"
+    }
 }
 
 # Macros: inside the L, on the grid, apart from each other

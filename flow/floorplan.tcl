@@ -163,6 +163,12 @@ place_pin_row {clk rst_n scan_en test_mode} south [expr {$south_middle - 2}] [ex
 place_pin_row {scan_out[*]} south [expr {$south_middle + 2}] $south_to
 
 source flow/scan_swap.tcl
+
+# Spare cells, ahead of the supply connections
+source flow/spares.tcl
+place_spares
+tie_spares
+
 source flow/power.tcl
 
 # Zones

@@ -44,7 +44,7 @@ proc zones {} {
 }
 
 # Standard-cell density of each zone: cells (taps in, fill and decap out) over the rows that lie in it
-proc zone_densities {} {
+proc zone_densities {{with_spares 1}} {
     set result {}
     foreach zone [zones] {
         lassign $zone name x0 y0 x1 y1
@@ -59,6 +59,7 @@ proc zone_densities {} {
         foreach inst [$::block getInsts] {
             set master [$inst getMaster]
             if {[$master isBlock] || [is_filler $master] || ![$inst isPlaced]} continue
+            if {!$with_spares && [string match spare_* [$inst getName]]} continue
             set box [$inst getBBox]
             set cx [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
             set cy [microns [expr {([$box yMin] + [$box yMax]) / 2}]]

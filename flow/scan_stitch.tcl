@@ -36,7 +36,7 @@ proc chain_order {flops} {
 # Scan flops by clock
 set by_clock {clk {} pclk {}}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set root [clock_root [$inst findITerm CLK]]
     if {![dict exists $by_clock $root]} { error "scan stitch: [$inst getName] is clocked from '$root', neither clk nor pclk" }
     dict lappend by_clock $root $inst

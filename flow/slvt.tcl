@@ -3,7 +3,7 @@ proc counted_cells {} {
     set cells {}
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [is_filler $master]} continue
+        if {[$master isBlock] || [is_filler $master] || [string match spare_* [$inst getName]]} continue
         lappend cells $inst
     }
     return $cells

@@ -57,7 +57,7 @@ b0-unit-cells-routed: $(B0_BUILD)/final.odb
 # Floorplan: A0's die, rows, tracks, pins, macros, taps and power grid from its floorplan DEF, then B0's netlist
 # and the scan swap. Nothing of the floorplan is computed again.
 B0_FLOORPLAN_INPUTS = $(B0_BUILD)/synth.v $(A0_BUILD)/floorplan.def eco/b0/floorplan.tcl constraints/func.sdc $(FLOW_COMMON) \
-	flow/read_constraints.tcl flow/scan_swap.tcl
+	flow/read_constraints.tcl flow/scan_swap.tcl flow/spares.tcl
 $(eval $(call b0_inputs_rule,floorplan,$(B0_FLOORPLAN_INPUTS)))
 b0-floorplan: $(B0_BUILD)/floorplan.odb
 $(B0_BUILD)/floorplan.odb: private BUILD := $(B0_BUILD)

@@ -42,11 +42,13 @@ while {[gets $source line] >= 0} {
 close $source
 close $copy
 
-# Taps and the supply nets and pins exist only in A0, so they are made here for the DEF to place and route.
+# Taps, spare cells and the supply nets and pins exist only in A0, so they are made here for the DEF to place and route.
 set taps 0
+set spares 0
 foreach component $components {
     regexp {^\s*-\s+(\S+)\s+(\S+)} $component -> name master
     if {[$block findInst $name] ne "NULL"} continue
+    if {[string match spare_* $name]} { incr spares; incr taps -1 }
     set cell [$db findMaster $master]
     if {$cell eq "NULL" || [$cell isBlock]} { error "b0 floorplan: A0 placed $name ($master), which B0's netlist lacks" }
     odb::dbInst_create $block $cell $name
@@ -80,10 +82,12 @@ foreach name {VDD VSS} {
     if {!$wires} { lappend problems "$name has no grid" }
 }
 if {[llength $problems]} { error "b0 floorplan: [llength $problems] problems: [lrange $problems 0 4]" }
-puts "b0 floorplan: $macros macros and $taps taps at A0's places, [llength [$block getBTerms]] pins, [llength [$block getRows]] rows"
+puts "b0 floorplan: $macros macros, $taps taps and $spares spare cells at A0's places, [llength [$block getBTerms]] pins, [llength [$block getRows]] rows"
 
-# Scan swap before the supply connections, so the scan twins get them too
+# Scan swap and A0's spare cells, tied as A0 ties them, before the supply connections
 source flow/scan_swap.tcl
+source flow/spares.tcl
+tie_spares
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
