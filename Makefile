@@ -131,7 +131,7 @@ check-floorplan-bad: $(BUILD)/place.odb
 		echo "check-floorplan-bad: the check passed a bad placement" >&2; exit 1; fi
 	@grep -q 'check macro_orientation *FAIL' $(BUILD)/check_floorplan_bad.log && grep -q 'check pin_sides *FAIL' $(BUILD)/check_floorplan_bad.log \
 		&& grep -q 'check gate_test_enables *FAIL.* 1 with a test enable off scan_en' $(BUILD)/check_floorplan_bad.log \
-		&& grep -q 'check spare_cells *FAIL.*cluster 7 at .*; 1 spare cells used or untied spare_c03_nor2xp33_1' $(BUILD)/check_floorplan_bad.log \
+		&& grep -q 'check spare_cells *FAIL.*cluster 7 at .*; 1 spare cells used or untied spare_c03_nor2x1_1' $(BUILD)/check_floorplan_bad.log \
 		|| { echo "check-floorplan-bad: not failed for the turned macro, the moved pin, the cut test enable and the spares" >&2; exit 1; }
 	@echo "check-floorplan-bad: fails as it must"
 

@@ -609,3 +609,102 @@ release builds, so the figures of release 1.2 were not yet in it; each row says 
      - Minor
      - Both estimated stages take 8 ps
      - ``hold-02``
+
+Ninth review
+------------
+
+The plan was reviewed a ninth time for release 1.3, by a reviewer who had only the requirements and the changed
+specification: the spare-cell rule. The reviewer read a first draft with 27 spares a cluster of the smallest sizes
+on a grid of six by four, derived without slew. The rule was then changed as the rows say, before either base was
+built with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The statement of work asks for no stepping or spare cell, and says that every cell serves the function
+     - Major
+     - The plan now states the steppings of release 1.3 that the spares serve, and names the spares as the one
+       exception to that rule, with their area reported apart and judged against no target
+     - Own floorplan check, which reports every figure with and without the spares
+   * - Z2
+     - The pitch was derived at a 20 ps input slew; with slews a change adds 246 ps at the 52 um reach, and reaches
+       200 ps at about 40 um
+     - Major
+     - ``flow/spare_reach.py`` now times each stage at its own slew and load. The gates are of the x1 and x2 sizes,
+       the reach is 46 um from an INVx1, and the grid is seven by five, with every point of the core within 42.7 um
+       of a cluster
+     - ``spare_reach.py``; the A1 and B1 changes at sign-off (``eco-a1``)
+   * - Z3
+     - NOR2xp33 and NOR3xp33 spares break the 320 ps slew limit at about 40 um, and a tap slows the paths already on
+       the tapped net
+     - Major
+     - No spare is smaller than x1. The tap's cost is printed by ``spare_reach.py`` (46 ps at the INVx1's reach), and
+       sign-off times every path on a tapped net
+     - Sign-off's ``slack`` and ``electrical`` on A1 and B1 (``eco-a1``)
+   * - Z4
+     - A median slack lets half of a unit's paths miss, and ``sa_context``'s 104 ps is under the change's cost at its
+       nearest cluster
+     - Major
+     - The rule no longer argues from medians. Each change is judged at sign-off against the slack of the paths it
+       joins, and takes the register's output or the BUFx2 on a long wire. ``sa_context`` now has a cluster within
+       11 and 28 um of its registers' median on A0 and B0
+     - Sign-off of each stepping
+   * - Z5
+     - Leaving spares out of zone density hides a zone that reaches 55.4% with them
+     - Major
+     - The floorplan check gives each zone's worst density with the spares beside the judged figure; the bases of
+       release 1.3 are built with the spares, and their figures replace the earlier ones
+     - Own floorplan check on both bases (``release-1.3``)
+   * - Z6
+     - A used spare joins no chain, the base's patterns no longer hold for the stepping, and the used flip-flop is an
+       uncontrolled source in capture
+     - Major
+     - The plan now says that only the chains' order and length (the flush) carry over, that each stepping gets its
+       own patterns with the used flip-flops outside the chains, and that their coverage loss is listed
+     - Own scan shift check on A1 and B1 (``eco-a1``)
+   * - Z7
+     - A used spare clocked from a gated leaf misses events outside the gate's cycles, and its clock wire is unbounded
+     - Major
+     - The ECO takes the leaf of a register written in every cycle, and the script stops if a clock gate drives that
+       leaf. The leaf's slew and skew are judged by sign-off and the own clock check
+     - The ECO's report and the own clock check on A1 and B1 (``eco-a1``)
+   * - Z8
+     - The point north of the notch lies 52 um from its centre, not within 45.6 um
+     - Minor
+     - The floorplan stage now measures the farthest point of the rows from its nearest placed cluster
+     - The floorplan stage's log
+   * - Z9
+     - Wire resistance given as 0.04 ohm per um
+     - Minor
+     - Corrected to 41 ohm per um, with the source of the values named
+     - None needed
+   * - Z10
+     - The mix counts the AO22x1 twice and leaves out the inverters that a QN-only flip-flop needs
+     - Minor
+     - The table now lists the read-mux cells apart and four inverters, and the plan notes the QN output. The A1
+       change was mapped onto this mix by synthesis (``eco-a1``)
+     - ``eco-a1``
+   * - Z11
+     - The tie cell drives 60 inputs, with no limit stated
+     - Minor
+     - The plan gives the tie's load (71 pins, about 33 fF); it is a constant net, and sign-off's electrical check
+       judges its capacitance and fanout on both bases
+     - Sign-off's ``electrical`` on A0 and B0 (``release-1.3``)
+   * - Z12
+     - The cluster table can't be checked without the clusters' numbering and places
+     - Minor
+     - The plan gives the numbering, and the floorplan stage prints every cluster's site and its offset
+     - The floorplan stage's log
+   * - Z13
+     - 46,000 cells instead of the placed count, no Vt named, claims without runs, two faults in one bad copy
+     - Minor
+     - The share is against release 1.2's 85,700 placed cells, the spares are RVT, and the claims name their runs.
+       The one bad copy stays, and the check must name each of its two faults
+     - ``make check-floorplan-bad``

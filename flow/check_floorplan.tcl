@@ -252,7 +252,7 @@ for {set cluster 1} {$cluster <= [llength $points]} {incr cluster} {
     }
     lassign [lindex $points [expr {$cluster - 1}]] px py
     set offset [expr {abs(($x0 + $x1) / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
-    if {$offset > $pitch / 4 || $y1 - $y0 > $spare_block_rows * $row_height + 1e-3 || $x1 - $x0 > $block_width + 1e-3} {
+    if {$offset > $pitch / 3 || $y1 - $y0 > $spare_block_rows * $row_height + 1e-3 || $x1 - $x0 > $block_width + 1e-3} {
         lappend spare_problems [format "cluster %d at %.1f %.1f, %.1f um from its point" $cluster $x0 $y0 $offset]
     }
     set tie [$block findInst "${prefix}tie"]

@@ -39,16 +39,16 @@ set scan_chains 16
 set scan_pclk_chain 15
 set synchronizer_modules {sync_2ff* reset_sync*}
 
-# Spare cells (doc/plan.rst, "Spare cells"): a cluster at each point of a grid of 6 by 4 over the outline, none in
+# Spare cells (doc/plan.rst, "Spare cells"): a cluster at each point of a grid of 7 by 5 over the outline, none in
 # the notch, each of the same mix in a block of four rows, tied low by a tie cell of its own
-set spare_columns 6
-set spare_rows 4
+set spare_columns 7
+set spare_rows 5
 set spare_block_rows 4
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_mix {
-    SDFHx1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 3 NAND2xp5_ASAP7_75t_R 3 NOR2xp33_ASAP7_75t_R 3 NAND3xp33_ASAP7_75t_R 2
-    NOR3xp33_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 2 OR2x2_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2 AOI21xp5_ASAP7_75t_R 1
-    OAI21xp5_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_R 2 INVx2_ASAP7_75t_R 6 NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 3 NAND3x1_ASAP7_75t_R 2
+    NOR3x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 4 OR2x2_ASAP7_75t_R 3 AND4x1_ASAP7_75t_R 3 AO22x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 2 OAI21x1_ASAP7_75t_R 2 HB1xp67_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1
 }
 
 # Placement

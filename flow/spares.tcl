@@ -175,6 +175,28 @@ proc place_spares {} {
         }
     }
     puts "spares: $placed cells in $cluster clusters"
+
+    # Reach: the farthest point of the rows from its nearest cluster, along x and y, on a 1 um grid
+    set centres {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_c*_tie [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend centres [list [microns [$box xMin]] [microns [$box yMin]]]
+    }
+    set worst 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [microns [$box yMin]]
+        if {round($y / $row_height) % 4} continue
+        for {set x [microns [$box xMin]]} {$x <= [microns [$box xMax]]} {set x [expr {$x + 1.0}]} {
+            set nearest 1e9
+            foreach centre $centres {
+                set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+            }
+            set worst [expr {max($worst, $nearest)}]
+        }
+    }
+    puts [format "spares: every point of the rows within %.1f um of a cluster" $worst]
 }
 
 # Every input of every spare on its cluster's tie-low net; spares and tie nets do-not-touch

@@ -36,3 +36,17 @@ proc follow_clock_edits {} {
 }
 
 if {[info exists ::env(PNR_STEPS)]} { source $::env(PNR_STEPS) }
+
+# Metal-only edits on a routed database: global routing opens an incremental session before the edits, and the
+# edited nets lose their wires and are routed again after them.
+proc begin_net_edits {} {
+    global_route -start_incremental
+}
+proc route_net_edits {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+}

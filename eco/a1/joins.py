@@ -1,9 +1,9 @@
 """Finds the nets of a routed base netlist that the drop-interrupt ECO joins, and writes them as a Tcl dict.
 
-Registers are found by name and give their QN nets, which carry the complement of the register. The core reset is
-found by function: every net driven by the core reset synchronizer's cells is simulated with the synchronizer's
-output register at 0 and at 1 (test_mode at 0, every other input at random), and those that follow it are the reset
-tree's active-high nets. The ECO layout script takes the one of these nearest its spare cells.
+Registers are found by name and give their QN nets, which carry the complement of the register. The core reset
+and the access decode are found by function, in one simulation of the combinational logic with the registers at
+chosen or random states (test_mode at 0): the reset tree's nets that are high out of reset, and any net that equals
+a term of the decode. The ECO layout script takes the reset net that reaches its spare cells first.
 """
 import argparse
 import gzip
@@ -15,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--lib", action="append", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--svh", required=True)
 args = parser.parse_args()
 
 # Registers at the base's register boundary, by the RTL's names, and the register whose state is the core reset
@@ -97,66 +98,149 @@ for port, name in CHANGED.items():
     joins[port] = [unescape(pins["D"])]
     joins[port.replace("_base", "_flop")] = [flop]
 
-# Core reset by simulation: bit 0 with the synchronizer's register at 0, bit 1 at 1, repeated over random columns
-reset_flop, reset_pins = register(RESET_REGISTER)
-columns = 64
-width = 2 * columns
-mask = (1 << width) - 1
-follow = int("10" * columns, 2)
+# One simulation of the combinational logic, 1,024 columns at once. Registers hold random states, but for those of
+# the register access, which mostly hold an execute cycle at IRQ_STATUS, IRQ_ENABLE or an address one bit away.
+# test_mode and scan_en are 0, and every other input is random.
+COLUMNS = 1024
+MASK = (1 << COLUMNS) - 1
 rng = random.Random(1)
-values = {}
+state_word = [rng.choice([0x043, 0x044, 0x043 ^ (1 << rng.randrange(10)), 0x044 ^ (1 << rng.randrange(10)),
+                          rng.randrange(1024)]) for _ in range(COLUMNS)]
+state_exec = [rng.random() < 0.7 for _ in range(COLUMNS)]
+state_code = [1 if e else rng.randrange(8) for e in state_exec]
+state_write = [rng.random() < 0.5 for _ in range(COLUMNS)]
 
 
-def doubled(bits):
-    """Each random bit in both halves of its column, so that only the reset register differs between them."""
-    return int("".join(bit * 2 for bit in f"{bits:0{columns}b}"), 2)
+def vector(bits):
+    return sum(1 << column for column, bit in enumerate(bits) if bit)
 
 
-def value(net, depth=0):
+forced = {}
+for bit in range(3):
+    forced[register(f"u_regs.core_state[{bit}]")[0]] = vector(code >> bit & 1 for code in state_code)
+for bit in range(10):
+    forced[register(f"u_regs.core_word[{bit}]")[0]] = vector(word >> bit & 1 for word in state_word)
+forced[register("u_regs.core_write")[0]] = vector(state_write)
+reset_flop, reset_pins = register(RESET_REGISTER)
+reset_state = rng.getrandbits(COLUMNS)
+forced[reset_flop] = reset_state
+
+values = {"test_mode": 0, "scan_en": 0, "1'b0": 0, "1'h0": 0, "1'b1": MASK, "1'h1": MASK, "": 0}
+
+
+def value(net):
     net = unescape(net)
-    if net in values:
-        return values[net]
-    if net in ("1'b0", "1'h0", ""):
-        return 0
-    if net in ("1'b1", "1'h1"):
-        return mask
-    if net == "test_mode" or net == "scan_en":
-        values[net] = 0
-        return 0
-    source = driver.get(net)
-    if source is None or depth > 200:
-        values[net] = doubled(rng.getrandbits(columns))
-        return values[net]
-    name, pin = source
-    cell, pins = instances[name]
-    if pin == "QN":
-        # State 0 then 1 for the reset register; other registers are random in both halves alike
-        state = follow if name == reset_flop else doubled(rng.getrandbits(columns))
-        values[net] = ~state & mask
-        return values[net]
-    names, code = compile_function(functions[cell][pin])
-    scope = {n: value(pins.get(n, ""), depth + 1) for n in names}
-    values[net] = eval(code, {}, scope) & mask
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in values:
+            stack.pop()
+            continue
+        source = driver.get(current)
+        if source is None:
+            values[current] = rng.getrandbits(COLUMNS)
+            stack.pop()
+            continue
+        name, pin = source
+        cell, pins = instances[name]
+        if pin == "QN":
+            values[current] = ~forced.get(name, rng.getrandbits(COLUMNS)) & MASK
+            stack.pop()
+            continue
+        names, code = compile_function(functions[cell][pin])
+        inputs = [unescape(pins.get(n, "")) for n in names]
+        waiting = [n for n in inputs if n not in values]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        values[current] = eval(code, {}, dict(zip(names, (values[n] for n in inputs)))) & MASK
+        stack.pop()
     return values[net]
 
 
-reset_high = []
-reset_low = []
-for net, (name, pin) in driver.items():
-    if not name.startswith(RESET_TREE) or pin == "QN":
+for net in driver:
+    value(net)
+
+# Core reset: the nets of the reset synchronizer's tree that are the complement of its output register, so high
+# out of reset
+reset_low = [net for net, (name, pin) in driver.items()
+             if name.startswith(RESET_TREE) and pin != "QN" and values[net] == ~reset_state & MASK]
+if not reset_low:
+    sys.exit(f"joins: no net of {RESET_TREE} is the complement of {reset_flop}")
+joins["core_run"] = sorted(reset_low)
+
+# Terms of the access decode that the base may already have: for each, the nets equal to it or to its complement,
+# else the logic decodes it from the registers and earlier terms. Strobes come last, so that a base that has one
+# lends it whole.
+is_exec = state_exec
+is_high = [word >> 4 == 0x043 >> 4 for word in state_word]
+is_status = [word == 0x043 for word in state_word]
+is_enable = [word == 0x044 for word in state_word]
+terms = [
+    ("exec", is_exec, "~core_state_n == CORE_EXEC"),
+    ("word_high", is_high, "~core_word_n[9:4] == ADDR_IRQ_STATUS[9:4]"),
+    ("is_status", is_status, "word_high && ~core_word_n[3:0] == ADDR_IRQ_STATUS[3:0]"),
+    ("is_enable", is_enable, "word_high && ~core_word_n[3:0] == ADDR_IRQ_ENABLE[3:0]"),
+    ("wr_status", [e and w and s for e, w, s in zip(is_exec, state_write, is_status)], "exec && !core_write_n && is_status"),
+    ("wr_enable", [e and w and s for e, w, s in zip(is_exec, state_write, is_enable)], "exec && !core_write_n && is_enable"),
+    ("rd_status", [e and not w and s for e, w, s in zip(is_exec, state_write, is_status)], "exec && core_write_n && is_status"),
+    ("rd_enable", [e and not w and s for e, w, s in zip(is_exec, state_write, is_enable)], "exec && core_write_n && is_enable"),
+]
+found = {}
+lines = []
+for term, bits, fallback in terms:
+    target = vector(bits)
+    if not 0 < bin(target).count("1") < COLUMNS:
+        sys.exit(f"joins: the stimulus never or always gives {term}")
+    # A net driven by a cell under the x1 size is passed over: it reaches a spare cluster only a short way.
+    strong = [net for net, (name, pin) in driver.items() if pin != "QN" and not re.search(r"xp\d", instances[name][0])]
+    high = sorted(net for net in strong if values[net] == target)
+    low = sorted(net for net in strong if values[net] == ~target & MASK)
+    if high or low:
+        joins[f"{term}_join"] = high or low
+        found[term] = "high" if high else "low"
+        lines.append(f"  assign {term} = {'' if high else '!'}{term}_join;")
+    else:
+        lines.append(f"  assign {term} = {fallback};")
+# Read data bit 1: the new term joins the old next state. Where the flop's data comes from a NAND gate (through
+# buffers only), the term goes into one of that gate's inputs instead, as its complement ANDed in, which keeps the
+# slower inputs' paths as they were; the layout script takes the input that arrives first. Else the term is ORed
+# in at the flop.
+rdata_flop, rdata_pins = register(CHANGED["rdata1_base"])
+net = unescape(rdata_pins["D"])
+gate = None
+while net in driver:
+    name, pin = driver[net]
+    cell, pins = instances[name]
+    if re.match(r"(BUF|HB)", cell):
+        net = unescape(pins["A"])
         continue
-    result = value(net)
-    if result == follow:
-        reset_high.append((net, name))
-    elif result == ~follow & mask:
-        reset_low.append((net, name))
-if not reset_high:
-    sys.exit(f"joins: no net of {RESET_TREE} follows {reset_flop} ({len(reset_low)} follow its complement)")
-joins["core_rst"] = sorted(net for net, _ in reset_high)
+    names, code = compile_function(functions[cell][pin])
+    table = [eval(code, {}, {n: (row >> i) & 1 for i, n in enumerate(names)}) & 1 for row in range(1 << len(names))]
+    if len(names) > 1 and table == [1] * ((1 << len(names)) - 1) + [0]:
+        gate = (name, cell, names, pins)
+    break
+if gate:
+    name, cell, names, pins = gate
+    joins["rdata1_gate"] = [name]
+    joins["rdata1_gate_pins"] = names
+    lines.append(f"  // Read data bit 1 through an input of {name} ({cell})")
+    lines.append("  AND2x2_ASAP7_75t_R u_rdata1_join (.A(rdata1_input), .B(rdata1_term_n), .Y(rdata1_input_d));")
+    lines.append("  assign rdata1_d = rdata1_base;")
+else:
+    lines.append("  // Read data bit 1 at the flip-flop")
+    lines.append("  OR2x2_ASAP7_75t_R u_rdata1_join (.A(rdata1_base), .B(rdata1_term), .Y(rdata1_d));")
+    lines.append("  assign rdata1_input_d = rdata1_input;")
+
+with open(args.svh, "w") as out:
+    out.write(f"  // Decode terms, from the nets that eco/a1/joins.py found in {args.netlist} or from the registers\n")
+    out.write("\n".join(lines) + "\n")
 
 with open(args.out, "w") as out:
     out.write(f"# Nets that the drop-interrupt ECO joins, found in {args.netlist} by eco/a1/joins.py\n")
     for port in sorted(joins):
         out.write(f"dict set eco_joins {port} {{{' '.join('{' + net + '}' for net in joins[port])}}}\n")
-print(f"joins: {sum(len(nets) for nets in joins.values())} nets for {len(joins)} ports, "
-      f"{len(reset_high)} active-high and {len(reset_low)} active-low nets of the core reset tree")
+print(f"joins: {sum(len(nets) for nets in joins.values())} nets for {len(joins)} ports, {len(reset_low)} nets of the "
+      f"core reset tree; terms found: {', '.join(f'{k} ({v})' for k, v in found.items()) or 'none'}; "
+      f"decoded here: {', '.join(term for term, _, _ in terms if term not in found) or 'none'}; read data bit 1 "
+      f"{'through an input of ' + joins['rdata1_gate'][0] if gate else 'at its flip-flop'}")

@@ -18,11 +18,11 @@ text = text[:pin.start(1)] + f"{int(pin.group(1)) + 100000} {top - 96}" + text[p
 text, cut = re.subn(r" \( u_ring\.u_keys\.g_macro\\\[0\\\]\.u_sram\.u_gate\.u_icg SE \)", "", text, count=1)
 if not cut:
     sys.exit("bad_placement: the key macro's clock gate has no test enable to cut")
-moved = re.search(r"- spare_c07_nand2xp5_0 \S+ \+ FIXED \( (\d+) (\d+) \)", text)
+moved = re.search(r"- spare_c07_nand2x1_0 \S+ \+ FIXED \( (\d+) (\d+) \)", text)
 if not moved:
-    sys.exit("bad_placement: spare_c07_nand2xp5_0 was not found")
+    sys.exit("bad_placement: spare_c07_nand2x1_0 was not found")
 text = text[:moved.start(1)] + str(int(moved.group(1)) + 20000) + text[moved.end(1):]
-text, untied = re.subn(r" \( spare_c03_nor2xp33_1 A \)", "", text, count=1)
+text, untied = re.subn(r" \( spare_c03_nor2x1_1 A \)", "", text, count=1)
 if not untied:
-    sys.exit("bad_placement: spare_c03_nor2xp33_1 A is not on a net")
+    sys.exit("bad_placement: spare_c03_nor2x1_1 A is not on a net")
 open(target, "w").write(text)
