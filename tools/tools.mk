@@ -33,3 +33,8 @@ equiv_run = tools/equiv.sh $(1) $(2) $(TOP) $(THREADS) $(EQUIV_WALL_S) "$(RTL_FI
 # Cells of each unit, from a synthesis that keeps the units apart
 unit_cells_run = env UNIT_OUT=$(1) SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
 	$(SYNTH) tools/unit_cells.tcl > $(1)/unit_cells.log 2>&1 || (tail -20 $(1)/unit_cells.log; exit 1)
+
+# ECO logic onto the spare cells' masters: every other cell of the libraries is barred.
+# eco_map_run: source, top, file of barred cells, netlist, libraries, constraints, include folder
+eco_map_run = $(SYNTH) --top $(2) $(foreach lib,$(5),--lib $(lib)) $$(sed 's/^/--dont-use /' $(3)) --sdc $(6) -I $(7) \
+	--same-polarity -o $(4) $(1) > $(4).log 2>&1 || (tail -20 $(4).log; exit 1)
