@@ -24,6 +24,8 @@ clock_eco_run = rm -rf $(1)/clock_eco && mkdir -p $(1)/clock_eco && \
 
 # Simulation
 SIM := poppy
+# Model self-test and unit benches, in the simulator that sign-off's bench runs in
+UNIT_SIM := tools/verilator_run.sh
 
 # Equivalence
 EQUIV := eqcheck
