@@ -1,5 +1,6 @@
 model/ice_model_pkg.sv
 tb/models/fakeram_256x128.v
+rtl/clock_gate.sv
 rtl/sram_sp_256x128.sv
 rtl/crc32_step.sv
 rtl/header_queue.sv

@@ -472,6 +472,8 @@ module frame_tb;
       seen_sa += ev_drop_sa;
       seen_exhausted += ev_exhausted;
       seen_in += frame_in;
+    end else begin
+      held_pending <= 1'b0;
     end
   end
 

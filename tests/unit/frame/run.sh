@@ -1,6 +1,7 @@
 #!/bin/sh
 # Frame path unit testbench. SIM is a command that compiles and runs the
-# sources given to it, with frame_tb as the top module. A +seed=N plusarg picks the run.
+# sources given to it, with frame_tb as the top module and the plusargs that
+# follow; SIM_DIR names its build folder. A +seed=N plusarg picks the run.
 set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 if [ -z "${SIM:-}" ]; then
@@ -8,11 +9,18 @@ if [ -z "${SIM:-}" ]; then
     exit 2
 fi
 cd "$root"
-log=$(mktemp)
-trap 'rm -f "$log"' EXIT
+out=${UNIT_OUT:-build/unit}
+mkdir -p "$out"
+log=$out/frame.log
+
+# The SRAM wrappers' clock gates are cells of the kit, taken from its own models.
+python3 checks/cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog" "$out/cells.v" > /dev/null
+
+# The macro models arm their clock checks on the bench's 10 ns clock.
 status=0
-$SIM -f tests/unit/frame/files.f > "$log" 2>&1 || status=$?
-grep -E "rror|directed|random:|sustained|FIGURE|PASS|FAIL" "$log" | head -40
+SIM_DIR=$out/frame $SIM -f tests/unit/frame/files.f "$out/cells.v" --top frame_tb +period_ns=10 +seed=1 \
+    > "$log" 2>&1 || status=$?
+grep -E "rror|directed|random:|sustained|armed|FIGURE|PASS|FAIL" "$log" | head -40
 if [ "$status" -ne 0 ] || ! grep -q "FRAME TB PASS" "$log"; then
     echo "run.sh: frame testbench failed" >&2
     exit 1

@@ -185,7 +185,7 @@ module galaxite_ice_smoke_tb;
     logic [31:0] crc;
     int words;
     for (int i = 0; i < header_len; i++) begin
-      frame.push_back(byte'(8'h40 + i));
+      frame.push_back(byte'(32'h40 + i));
     end
     foreach (payload[i]) begin
       frame.push_back(payload[i]);
