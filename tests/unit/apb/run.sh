@@ -1,15 +1,21 @@
 #!/bin/sh
-# Builds and runs the register crossing test from the repository root.
-set -e
+# Register crossing test. SIM is a command that compiles and runs the sources
+# given to it, with the plusargs that follow; SIM_DIR names its build folder.
+set -eu
 cd "$(dirname "$0")/../../.."
-out=build/unit_apb
+: "${SIM:?set SIM to the simulator command}"
+out=${UNIT_OUT:-build/unit}/apb
 mkdir -p "$out"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module apb_regs_tb -Mdir "$out" -o apb_regs \
-  rtl/sync_2ff.sv rtl/reset_sync.sv rtl/apb_regs.sv tests/unit/apb/apb_regs_tb.sv \
-  > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+
 # Core clock at speed, then slower than pclk
 for clk_ns in 0.909 25; do
-  "$out/apb_regs" +clk_ns=$clk_ns | tee "$out/run_$clk_ns.log"
-  grep -q "^APB PASS" "$out/run_$clk_ns.log"
+  echo "clk_ns=$clk_ns"
+  log=$out/run_$clk_ns.log
+  status=0
+  SIM_DIR=$out $SIM -f tests/unit/apb/files.f --top apb_regs_tb +clk_ns=$clk_ns > "$log" 2>&1 || status=$?
+  cat "$log"
+  if [ "$status" -ne 0 ] || ! grep -q "^APB PASS" "$log"; then
+    echo "run.sh: register crossing test failed at clk_ns=$clk_ns" >&2
+    exit 1
+  fi
 done

@@ -408,10 +408,14 @@ module tb_lz #(
     end
   endtask
 
+  // A +seed=N plusarg takes the place of SEED, so that one build runs every seed
   initial begin
     bytes_t example;
     int     start_cycle;
-    void'($urandom(SEED));
+    int     seed;
+    seed = SEED;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
     for (int b = 0; b < 512; b++) begin
       for (int w = 0; w < 4; w++) begin
         model_way[b][w] = '0;
