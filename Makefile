@@ -174,9 +174,9 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff_function
 
-# Model self-test and unit benches on the simulator that sign-off uses
+# Model self-test and unit benches on the simulator that sign-off uses (tests/unit/README.rst)
 unit:
-	SIM=tools/verilator_run.sh tests/model/run.sh
+	SIM=$(UNIT_SIM) UNIT_OUT=build/unit tests/unit/run.sh
 
 # The power-up rule's bad input: the config run must fail on an early core reset release and pass under the rule
 power-up-breach:
