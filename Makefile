@@ -178,6 +178,11 @@ function:
 unit:
 	SIM=$(UNIT_SIM) UNIT_OUT=build/unit tests/unit/run.sh
 
+# The unit benches' bad input: the GHASH bench on a copy of the RTL whose accumulator ORs in each block
+unit-bad:
+	SIM=$(UNIT_SIM) OUT=build/unit_bad tests/unit/patched_run.sh unit_bad ghash tests/cases/ghash_sum_or.patch \
+		'FAIL: twelve messages of 1 to 12 random blocks equal the bitwise'
+
 # The power-up rule's bad input: the config run must fail on an early core reset release and pass under the rule
 power-up-breach:
 	OUT=build/power_up_breach tests/bench/power_up_breach.sh
@@ -193,9 +198,9 @@ gate-enable:
 		config 'u_sram.u_macro: clk rose with ce_in 0'
 
 # Landing checks: function checks, then the flow through global placement with its own checks
-ci: function unit power-up-breach row-collision gate-enable ci-flow
+ci: function unit unit-bad power-up-breach row-collision gate-enable ci-flow
 
-.PHONY: function unit power-up-breach row-collision gate-enable ci
+.PHONY: function unit unit-bad power-up-breach row-collision gate-enable ci
 
 # Cell count and area of each unit of the plan
 unit-cells:
