@@ -37,7 +37,8 @@ done
 
 count=0
 for bench in $failed; do count=$((count + 1)); done
-echo "unit: $passed passed, $count failed in $(( $(date +%s) - start )) s"
+echo "unit: took $(( $(date +%s) - start )) s"
+echo "unit: $passed passed, $count failed"
 if [ -n "$failed" ]; then
     echo "unit: failed:$failed"
     exit 1

@@ -184,9 +184,11 @@ is used; the bench checks that it can't be armed. The macro models can arm
 before the first reset in `reset_pair`, which starts from its random state with
 both resets released (`doc/plan.rst`, "Macro models"). Mutant 21 is caught
 because a stuck enable keeps the model from ever arming, not by a flagged edge.
-`tests/unit/frame` and `tests/unit/top` no longer build since release 1.1; no
-target runs them. `tools/verilator_run.sh` serves `make unit` only; the bench
-runs as sign-off builds it.
+The AES, GHASH and LZ unit benches take behavioural memories in place of the
+SRAM wrappers, so of the unit benches only the frame bench and the smoke test
+exercise the wrappers' clock gates (`tests/unit/README.rst`).
+`tools/verilator_run.sh` serves `make unit` only; the bench runs as sign-off
+builds it.
 
 ## Use
 
@@ -195,8 +197,9 @@ The test command, which `.ci/run` calls on a clean checkout:
     make ci
 
 It runs the sign-off command's function checks on the RTL (`make function`:
-lock, design, bench, coverage, mutants), the model self-test (`make unit`), the
-power-up rule's bad input (`make power-up-breach`), the macro models' row and
+lock, design, bench, coverage, mutants), the model self-test and the six unit
+benches (`make unit`, `tests/unit/README.rst`) with their bad input (`make
+unit-bad`), the power-up rule's bad input (`make power-up-breach`), the macro models' row and
 clock checks on their bad inputs (`make row-collision`, `make gate-enable`) and
 the flow through global
 placement with its floorplan, scan, equivalence and early sign-off checks
