@@ -1,7 +1,8 @@
 #!/bin/sh
 # Model self-test and unit benches, one after another, each reported as pass or
 # FAIL with its time; any failure, a build that fails among them, fails the
-# whole. SIM is the simulator command that every bench's run.sh takes. Names
+# whole. SIM is the simulator command that every bench's run.sh takes, and
+# SIM_DIR its build folder, UNIT_OUT/NAME unless the bench names its own. Names
 # may be given as arguments, otherwise every bench runs.
 set -eu
 cd "$(dirname "$0")/../.."
@@ -24,7 +25,7 @@ for bench in $benches; do
     esac
     log=$out/$bench.run.log
     began=$(date +%s)
-    if [ -f "$script" ] && sh "$script" > "$log" 2>&1; then
+    if [ -f "$script" ] && SIM_DIR=$out/$bench sh "$script" > "$log" 2>&1; then
         echo "$bench: pass ($(( $(date +%s) - began )) s)"
         passed=$((passed + 1))
     else

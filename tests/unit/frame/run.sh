@@ -14,7 +14,8 @@ mkdir -p "$out"
 log=$out/frame.log
 
 # The SRAM wrappers' clock gates are cells of the kit, taken from its own models.
-python3 checks/cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog" "$out/cells.v" > /dev/null
+python3 checks/cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog" "$out/cells.v.new" > /dev/null
+if cmp -s "$out/cells.v.new" "$out/cells.v"; then rm "$out/cells.v.new"; else mv "$out/cells.v.new" "$out/cells.v"; fi
 
 # The macro models arm their clock checks on the bench's 10 ns clock.
 status=0

@@ -11,7 +11,8 @@ list=$out/top.f
 
 # The design's files as the block bench takes them, the kit's cell models for
 # the SRAM clock gates last, so that their timescale reaches no other file
-python3 checks/cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog" "$out/cells.v" > /dev/null
+python3 checks/cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog" "$out/cells.v.new" > /dev/null
+if cmp -s "$out/cells.v.new" "$out/cells.v"; then rm "$out/cells.v.new"; else mv "$out/cells.v.new" "$out/cells.v"; fi
 {
     echo tb/models/fakeregfile_128x64.v
     echo tb/models/fakeram_256x128.v
