@@ -50,3 +50,4 @@ tree-02,signoff,274.0x182.52,24.2,0.0,7.2,0,0,12553,50.2,"B0's seven repaired ne
 hold-02,route,274.0x182.52,,,,,,,,"make hold-study and make b0-hold-study on release 1.1's rebuilt builds: sign-off minus the flow's extraction at most 4.69 ps (A0) and 3.66 ps (B0) on fed endpoints, estimates moved up to 2.88 ps at p99 near the margin; margins 5 ps extracted and 8 ps estimated; release 1.2: 4,728 and 3,800 hold buffers (5,284 and 5,270 in 1.1), and A0's own study reads up to 8.50 ps on a fed endpoint, over the 5 ps margin"
 activity-02,power,274.0x182.52,,,,,,,,"make own-power on release 1.2's B0 (same final DEF as release-1.2) with B0's bench and model: 60.8 mW on the workload, 55.2 mW at the link's rate, 29.4 mW idle at TT (clock 13.3 to 13.8 mW); A0's not run on release 1.2"
 release-1.2,signoff,274.0x182.52,24.2,0.0,7.2,0,0,12553,50.2,"release commit e81c902 in a fresh clone with an empty HOME: make signoff SIGNOFF_FLAGS=--release passed A0 (29 checks) and B0 (30 with frozen), release true, record 17 of 17 each, own checks pass, 99 minutes, final DEFs equal the work tree's; B0 setup +29.6 and hold +8.4 ps; make -j4 handoff 17 minutes, views 18 of 18 each, model comparison at SS and FF: non-reset port arcs within -1.2 to +3.6 ps on A0 and -4.0 to +5.3 ps on B0"
+unit-01,function,,,,,,,,,"make unit: the model self-test and six unit benches (frame and top built again on the gated SRAM wrappers) pass from an empty build folder in 157 s; make unit-bad fails on an OR in GHASH's accumulator as it must; a probe of the LZ bench on the two-port macro model in place of its stand-in fails, cause not found"
