@@ -176,9 +176,14 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(TOP).toml --only $(FUNCTION_CHECKS) --out build/signoff_function
 
-# Model self-test and unit benches on the simulator that sign-off uses
+# Model self-test and unit benches on the simulator that sign-off uses (tests/unit/README.rst)
 unit:
-	SIM=tools/verilator_run.sh tests/model/run.sh
+	SIM=$(UNIT_SIM) UNIT_OUT=build/unit tests/unit/run.sh
+
+# The unit benches' bad input: the GHASH bench on a copy of the RTL whose accumulator ORs in each block
+unit-bad:
+	SIM=$(UNIT_SIM) OUT=build/unit_bad tests/unit/patched_run.sh unit_bad ghash tests/cases/ghash_sum_or.patch \
+		'FAIL: twelve messages of 1 to 12 random blocks equal the bitwise'
 
 # The power-up rule's bad input: the config run must fail on an early core reset release and pass under the rule
 power-up-breach:
@@ -195,9 +200,9 @@ gate-enable:
 		config 'u_sram.u_macro: clk rose with ce_in 0'
 
 # Landing checks: function checks, then the flow through global placement with its own checks
-ci: function unit power-up-breach row-collision gate-enable ci-flow
+ci: function unit unit-bad power-up-breach row-collision gate-enable ci-flow
 
-.PHONY: function unit power-up-breach row-collision gate-enable ci
+.PHONY: function unit unit-bad power-up-breach row-collision gate-enable ci
 
 # Cell count and area of each unit of the plan
 unit-cells:
