@@ -616,7 +616,8 @@ Ninth review
 The plan was reviewed a ninth time for release 1.3, by a reviewer who had only the requirements and the changed
 specification: the spare-cell rule. The reviewer read a first draft with 27 spares a cluster of the smallest sizes
 on a grid of six by four, derived without slew. The rule was then changed as the rows say, before either base was
-built with it.
+built with it, and the counts were raised to 39 spares a cluster once the A1 change, mapped onto the mix, was seen
+to spread over five clusters and miss setup on their wires.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +639,7 @@ built with it.
        200 ps at about 40 um
      - Major
      - ``flow/spare_reach.py`` now times each stage at its own slew and load. The gates are of the x1 and x2 sizes,
-       the reach is 46 um from an INVx1, and the grid is seven by five, with every point of the core within 42.7 um
+       the reach is 46 um from an INVx1, and the grid is seven by five, with every point of the rows within 42.8 um
        of a cluster
      - ``spare_reach.py``; the A1 and B1 changes at sign-off (``eco-a1``)
    * - Z3
@@ -694,7 +695,7 @@ built with it.
    * - Z11
      - The tie cell drives 60 inputs, with no limit stated
      - Minor
-     - The plan gives the tie's load (71 pins, about 33 fF); it is a constant net, and sign-off's electrical check
+     - The plan gives the tie's load (89 pins, about 45 fF); it is a constant net, and sign-off's electrical check
        judges its capacitance and fanout on both bases
      - Sign-off's ``electrical`` on A0 and B0 (``release-1.3``)
    * - Z12

@@ -572,17 +572,25 @@ is kept open with its figure, and the zone limit is held at 55% for both.
 Spare cells
 ~~~~~~~~~~~
 
-Both bases carry spare cells in their base layers, so that a late change of the
-control logic can be made in the metal layers alone (a stepping such as A1 on
-A0). They are placed by one rule before global placement, at the same sites in
-A0 and B0, and take no part in the function, the scan chains, the clock tree or
-any repair.
+From release 1.3 both bases carry spare cells in their base layers, so that a
+late change of the control logic can be made in the metal layers alone, as a
+stepping of its base (A1 on A0, B1 on B0). They are placed by one rule before
+global placement, at the same sites in A0 and B0, and take no part in the
+function, the scan chains, the clock tree or any repair. They are the one
+exception to the rule that every cell serves the function. A stepping uses
+some of them, and the rest wait for the next change.
 
 The mix follows the changes that this block's control logic can need. A status
 or enable bit needs a register and its set, clear or load term. A term in a
-control path needs a gate or an inverter. A read-mux term needs an AND-OR. A
-hold miss on a new path needs a delay. Each cluster therefore holds the cells
-below, 27 spares and the tie cell that ties them.
+control path or an address decode needs gates and inverters. A read-mux term
+needs an AND-OR into the read data. A hold miss on a new path needs a delay.
+Each cluster therefore holds the cells below, 39 spares and the tie cell that
+ties them, all RVT. The counts are sized so that one status or enable bit with
+a ten-bit address decode fits in about one cluster: the A1 change, mapped onto
+this mix by synthesis, takes 33 gates and two flip-flops. The gates are of the x1 and x2 sizes, not the smallest,
+because a spare drives a longer wire than the cell it stands in for. The
+flip-flops have only an inverted output (QN), so a change also takes
+inverters.
 
 .. list-table::
    :header-rows: 1
@@ -590,11 +598,11 @@ below, 27 spares and the tie cell that ties them.
    * - Change
      - Cells in each cluster
    * - Status or enable bit
-     - 2 SDFHx1 (scan flip-flops), 2 AO22x1, 1 AOI21xp5, 1 OAI21xp5
+     - 2 SDFHx1 (scan flip-flops), 2 AOI21x1, 2 OAI21x1
    * - Term in a control path or an address decode
-     - 3 INVx1, 3 NAND2xp5, 3 NOR2xp33, 2 NAND3xp33, 2 NOR3xp33, 2 AND2x2, 2 OR2x2
-   * - Read-mux term
-     - the AO22x1 and OR2x2 above
+     - 6 INVx2, 4 NAND2x1, 3 NOR2x1, 2 NAND3x1, 2 NOR3x1, 4 AND2x2, 3 AND4x1
+   * - Read-mux term, or an OR into an existing next state
+     - 2 AO22x1, 3 OR2x2
    * - Delay on a hold path, or a long wire
      - 2 HB1xp67, 1 BUFx2
    * - Constant
@@ -602,53 +610,60 @@ below, 27 spares and the tie cell that ties them.
    * - Tie of the cluster's inputs
      - 1 TIELOx1 (not a spare)
 
-A cluster is 2.54 um2, laid out as a block of four rows about 2.6 um wide. The
-twenty clusters are 560 cells and 50.7 um2, 0.2% of the free area and 1.2% of
-the 46,000 planned cells. They are not logic added to reach a size:
-utilization, zone density and the SLVT share are judged without them, and the
-floorplan check reports each with and without them.
+A cluster is 4.26 um2, laid out as a block of four rows about 4.0 um wide. The
+31 clusters are 1,240 cells and 132.0 um2, 0.5% of the free area and 1.4% of the
+85,700 placed cells of release 1.2's A0. They are not logic added to reach a
+size. Utilization, zone density and the SLVT share are judged without them, and
+the floorplan check reports each with and without them.
 
-The cluster pitch comes from the wire that a two-gate change can take at SS.
-Such a change runs from the logic it joins to a cluster and back, so it adds
-two gates and two wires of the distance *d* between them. From the SS
-libraries and the extraction rules:
+The cluster pitch comes from the delay that a two-gate change adds at SS. Such a
+change taps a net of the base, runs a distance *d* to a spare, through a second
+spare and back *d* to its endpoint. ``flow/spare_reach.py`` times each stage
+from the SS tables at its own input slew and load, and each wire by its Elmore
+delay, with the slew grown along the wire (M2 and M3 at 41 ohm and 0.17 fF per
+um, from the flow's layer values). The budget is 200 ps, about a fifth of the
+909 ps period, and the slew limit is the libraries' 320 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Two spare gates at SS, 20 ps input slew, light load
-     - 2 x 25 ps
-   * - Wire on M2 and M3
-     - 0.17 fF per um, 0.04 ohm per um
-   * - Outward wire, driven by the joined logic (INVx1, 5.6 ps per fF)
-     - 0.95 ps per um
-   * - Return wire, driven by a spare (NAND2xp5, 9.2 ps per fF)
-     - 1.55 ps per um
-   * - Wire resistance of both legs
-     - 0.0068 ps per um squared
-   * - Budget for the change
-     - 200 ps
-   * - Largest distance, 50 + 2.5 d + 0.0068 d^2 = 200
-     - d = 52 um
+   * - Driver of the tapped net
+     - Spares
+     - Reach (um)
+     - Worst slew (ps)
+   * - INVx1
+     - NAND2x1, NAND2x1
+     - 46
+     - 134
+   * - INVx1
+     - AO22x1, OR2x2
+     - 52
+     - 134
+   * - NAND2xp5
+     - NAND2x1, NAND2x1
+     - 36
+     - 157
+   * - NOR2xp33
+     - NAND2x1, NAND2x1
+     - 22
+     - 200
 
-The budget is about a fifth of the 909 ps period. It lies under the median
-setup slack at SS of the register endpoints of ``apb_regs`` (523 ps),
-``ingress_port`` (250 ps), ``length_monitor`` (223 ps) and ``lz_advance``
-(700 ps) in release 1.2's sign-off, and at that of ``esp_framer`` (197 ps). The
-median of ``sa_context`` is 104 ps, so a change there must stay closer or use
-the BUFx2 on its return wire. The clusters stand at the centres of a grid of
-six columns and four rows over the outline's bounding box, 45.7 um by 45.6 um,
-and the four centres in the notch are dropped. Every point of the core then
-lies within 45.6 um of a centre, counted along x and y. A cluster goes where
-its block of rows fits nearest its centre, clear of the macros' halos and the
-taps, which moves it by up to 7.8 um (clusters 1, 5 and 16), so the largest
-distance is 53 um against the 52 um of the table.
+The clusters stand at the centres of a grid of seven columns and five rows over
+the outline's bounding box, 39.1 um by 36.5 um, and the four centres in the
+notch are dropped. A cluster goes where its block of rows fits nearest its
+centre, clear of the macros' halos and the taps. That moves it by up to 10.1
+um, for clusters 1 and 6 on the west edge, whose centres fall on the payload
+buffers. Every point of the rows then lies within 42.8 um of a cluster (the
+floorplan stage measures it), under the 46 um reach from an INVx1. A change that taps a weaker driver, or must stay
+close to a tight path, takes the register's own output or the spare BUFx2 on
+its longer wire, and every change is judged at sign-off against the slack of
+the paths it joins, not by this rule. The tap also loads the tapped net, which
+slows the paths already on it by up to 46 ps at the INVx1's reach
+(``spare_reach.py`` prints it), and sign-off times those paths too.
 
 The grid also follows the data flow. Every control unit of the plan has a
-cluster within 33 um of the median of its registers in release 1.2's routed A0
-and B0:
+cluster within 34 um of the median of its registers in release 1.2's routed A0
+and B0. Clusters are numbered west to east and south to north.
 
 .. list-table::
    :header-rows: 1
@@ -657,53 +672,61 @@ and B0:
      - Nearest cluster, A0
      - Nearest cluster, B0
    * - ``apb_regs``, under the APB pins
-     - 17, 6 um
-     - 17, 13 um
+     - 28, 17 um
+     - 27, 20 um
    * - ``sa_context``
-     - 19, 28 um
-     - 12, 14 um
+     - 23, 11 um
+     - 21, 28 um
    * - ``esp_framer``
-     - 3, 24 um
-     - 7, 33 um
+     - 8, 29 um
+     - 13, 17 um
    * - Egress registers at the notch
-     - 7, 22 um
-     - 8, 20 um
+     - 9, 13 um
+     - 14, 26 um
    * - ``length_monitor``
-     - 10, 25 um
-     - 10, 11 um
+     - 12, 15 um
+     - 12, 18 um
    * - ``lz_advance``
-     - 15, 25 um
-     - 9, 9 um
+     - 18, 13 um
+     - 18, 14 um
    * - ``ingress_port``, at the west pins
-     - 1, 26 um
-     - 5, 16 um
+     - 7, 34 um
+     - 11, 21 um
 
-The key store's control sits with its macros on the north edge, where
-clusters 17 to 20 stand in the channels of the key tier.
+The key store's control sits with its macros on the north edge, where clusters
+28 to 31 stand in the channels of the key tier.
 
 Every input of a spare, the flip-flops' clock, data, scan-enable and scan-in pins
-included, is tied low by its cluster's TIELOx1. The flip-flops' clock pins go to
-the tie and not to the clock, so that the spares cost no clock power, add no
-load to a leaf of the tree, are not sinks that the tree builder would balance
-(and it stops on a do-not-touch sink), and are no timing endpoints. A used
-spare flip-flop gets its clock in the change itself, from the leaf net of the
-register that it joins, and sign-off's timing then judges that leaf. A used
-spare flip-flop joins no scan chain. The chains' order and length are part of
-the base's test program, which then stays valid for every stepping of that
-base, and the cost is the used flip-flops' own scan coverage.
+included, is tied low by its cluster's TIELOx1, which then drives 89 pins and
+about 45 fF. The flip-flops' clock pins go to the tie and not to the clock, so
+that the spares cost no clock power, add no load to a leaf of the tree, are not
+sinks that the tree builder would balance (and it stops on a do-not-touch
+sink), and are no timing endpoints. The flow's own check of unclocked register
+pins therefore allows exactly the spares' clock pins. A used spare flip-flop
+takes its clock in the change itself, from the leaf net of a register that
+joins the same logic and is written in every cycle, so that no clock gate lies
+behind it. Sign-off's timing and the project's clock check then judge that
+leaf's slew and skew.
 
-The cells are named ``spare_cNN_FUNCTION_K`` (``spare_c17_nand2xp5_0``), each
+A used spare flip-flop joins no scan chain, so the chains' order and length stay
+those of the base, and the base's chain flush runs unchanged on every stepping.
+The base's capture patterns do not carry over, since a stepping changes what
+some registers capture. Each stepping therefore gets its own patterns, with the
+used spare flip-flops as registers outside the chains, and the coverage that
+they lose is listed with the stepping.
+
+The cells are named ``spare_cNN_FUNCTION_K`` (``spare_c28_nand2x1_0``), each
 tie ``spare_cNN_tie`` and its net ``spare_cNN_low``, so ``get_cells spare_*``
 finds them. They are placed FIRM and set do-not-touch, as are the tie nets, so
 global and detailed placement, the tree and every repair pass them by. The scan
 stitch skips them, and the SLVT count leaves them out. B0's floorplan takes them
 with A0's taps from A0's floorplan and ties them in the same way.
 
-The floorplan check that CI runs holds the placed design to this rule: twenty
-clusters of this mix at their centres, each a block of four rows, every input
-on its cluster's tie net, no output used, and no spare on a chain or on the
-tree. It fails on a copy with one spare moved 20 um and one input untied
-(``make check-floorplan-bad``).
+The floorplan check that CI runs holds the placed design to this rule: 31
+clusters of this mix, each a block of four rows within a third of a pitch of its
+centre, every input on its cluster's tie net, no output used, and no spare on a
+chain or on the tree. It fails on a copy with one spare moved 20 um and one input
+untied (``make check-floorplan-bad``), and names each of the two faults.
 
 Clock and power
 ---------------
