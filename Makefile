@@ -247,3 +247,6 @@ include flow/views.mk
 
 # SRAM duty and the block's own power at other loads
 include checks/activity/activity.mk
+
+# A1 and B1, the drop interrupt as a metal-only ECO of A0 and B0
+include eco/a1/a1.mk
