@@ -427,13 +427,13 @@ error. Reset values are given for the register's own reset: ``presetn`` for
      - core
      - RW1C
      - 0
-     - Bit 0: an SA became exhausted
+     - Bit 0: an SA became exhausted. Bit 1 (A1 and B1): a frame was dropped
    * - 0x110
      - ``IRQ_ENABLE``
      - core
      - RW
      - 0
-     - Bit 0 enables ``IRQ_STATUS`` bit 0
+     - Bit 0 enables ``IRQ_STATUS`` bit 0, and bit 1 (A1 and B1) enables bit 1
    * - 0x120, 0x124
      - ``SA_BUSY_LO``, ``_HI``
      - core
@@ -504,8 +504,50 @@ error. Reset values are given for the register's own reset: ``presetn`` for
 A write of 1 to ``IRQ_STATUS`` bit 0 in the same cycle as a new exhaustion leaves
 the bit set. ``CTRL`` is sampled for a frame when the compressor finishes it.
 
+A1 and B1 add a drop interrupt. ``IRQ_STATUS`` bit 1 is set in the cycle in
+which ``DROP_FORMAT`` or ``DROP_SA`` counts a dropped frame, and ``IRQ_ENABLE``
+bit 1 enables it. It is cleared by a write of 1 with the same rule as bit 0, so a
+write of 1 in the same cycle as a new drop leaves it set. A frame dropped for its
+CRC counts only in ``CRC_ERRORS`` and does not set it. ``apb_irq`` is asserted
+while either enabled bit is set. Bit 1 of both registers resets to 0 under
+``rst_n``, as bit 0 does, and ``presetn`` leaves it as it is. In A0 and B0, bit 1
+of both registers reads 0 and a write to it does nothing.
+
 Counters are 32 bits wide and wrap. They count the frame when its outcome is
 decided, which for a dropped frame is when the framer reaches it.
+
+Steppings
+~~~~~~~~~
+
+The block has four steppings. A1 and B1 are metal-only changes of A0 and B0,
+so each keeps its base's cells where they are, with its pins and outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Base
+     - Function
+     - Seen by software
+   * - A0
+     -
+     - Greedy parse
+     - ``IRQ_ENABLE`` bit 1 reads 0 after a write of 1
+   * - B0
+     - A0's floorplan
+     - Lazy matching
+     - As A0. No register tells B0 from A0
+   * - A1
+     - A0
+     - A0 with the drop interrupt
+     - ``IRQ_ENABLE`` bit 1 reads 1 after a write of 1
+   * - B1
+     - B0
+     - B0 with the drop interrupt
+     - As A1. No register tells B1 from A1
+
+``ID`` reads the same in every stepping, so software that needs the drop
+interrupt writes 1 to ``IRQ_ENABLE`` bit 1 and reads it back.
 
 Commands
 ~~~~~~~~
