@@ -50,3 +50,4 @@ tree-02,signoff,274.0x182.52,24.2,0.0,7.2,0,0,12553,50.2,"B0's seven repaired ne
 hold-02,route,274.0x182.52,,,,,,,,"make hold-study and make b0-hold-study on release 1.1's rebuilt builds: sign-off minus the flow's extraction at most 4.69 ps (A0) and 3.66 ps (B0) on fed endpoints, estimates moved up to 2.88 ps at p99 near the margin; margins 5 ps extracted and 8 ps estimated; release 1.2: 4,728 and 3,800 hold buffers (5,284 and 5,270 in 1.1), and A0's own study reads up to 8.50 ps on a fed endpoint, over the 5 ps margin"
 activity-02,power,274.0x182.52,,,,,,,,"make own-power on release 1.2's B0 (same final DEF as release-1.2) with B0's bench and model: 60.8 mW on the workload, 55.2 mW at the link's rate, 29.4 mW idle at TT (clock 13.3 to 13.8 mW); A0's not run on release 1.2"
 release-1.2,signoff,274.0x182.52,24.2,0.0,7.2,0,0,12553,50.2,"release commit e81c902 in a fresh clone with an empty HOME: make signoff SIGNOFF_FLAGS=--release passed A0 (29 checks) and B0 (30 with frozen), release true, record 17 of 17 each, own checks pass, 99 minutes, final DEFs equal the work tree's; B0 setup +29.6 and hold +8.4 ps; make -j4 handoff 17 minutes, views 18 of 18 each, model comparison at SS and FF: non-reset port arcs within -1.2 to +3.6 ps on A0 and -4.0 to +5.3 ps on B0"
+function-09,function,,,,,,,,,"A1 and B1 (drop interrupt): bench hunks added to eco/a1/irq_drop.patch, run at the end of seq_wrap (each drop kind with bit 1 enabled and disabled, apb_irq under every enable, the set and clear cycle found at the ports against the drop counters, rst_n and presetn in mid-traffic, the first drop after rst_n); make a1-function and b1-function: bench 16 of 16, coverage 99.5% and 99.3% (1,487 of 1,494 lines, 741 of 746 branches), mutants 29 of 30 and 20 of 20 on both (5 survives, none drawn in the new logic); 10 bad RTL inputs and A0's apb_regs fail the patched bench; twelve runs 10.2 s on A1"
