@@ -81,11 +81,12 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(PYTHON) flow/gds.py $(BUILD)/final.def $(BUILD)/final.gds > $(BUILD)/gds.log 2>&1 || (tail -5 $(BUILD)/gds.log; exit 1)
 	@tail -1 $(BUILD)/gds.log
 
-# Sign-off of both revisions: A0 to GDS, its sign-off and own checks, then B0 from its patch with the frozen
-# floorplan check, its sign-off and own checks. Every step runs after a failure, and any failure fails the target.
+# Sign-off of every level: A0 to GDS, its sign-off and own checks, then B0 from its patch with the frozen
+# floorplan check, its sign-off and own checks, then the A1 and B1 steppings as metal-only ECOs of A0 and B0, each
+# with its frozen check, sign-off and own checks. Every step runs after a failure, and any failure fails the target.
 # SIGNOFF_FLAGS passes options to both sign-off runs, such as --release for a release build.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := a0-signoff b0-signoff
+SIGNOFF_STEPS := a0-signoff b0-signoff a1-signoff b1-signoff
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -94,7 +95,7 @@ signoff:
 		echo "signoff: $$step ended $$(date -u +%H:%M:%S)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; \
-	echo "signoff: A0 and B0 passed sign-off and the own checks"
+	echo "signoff: A0, B0, A1 and B1 passed sign-off and the own checks"
 
 # A0: both modes at SS and FF in a folder of its own, then the own checks on the routed build
 a0-signoff: $(BUILD)/final.gds
@@ -257,3 +258,4 @@ include checks/activity/activity.mk
 
 # A1 and B1, the drop interrupt as a metal-only ECO of A0 and B0
 include eco/a1/a1.mk
+include eco/a1/layout.mk

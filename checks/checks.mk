@@ -105,7 +105,9 @@ clocks-bad: $(call check_database,$(CLOCKS_STAGE))
 # Utilization is held to the design's target as rounded to a whole percent: A0's 50% exactly, B0's 54% at most.
 CHECK_UTILIZATION ?= rounds_to 50
 FLOORPLAN_NAME = check-floorplan $(CHECK_DESIGN_BUILD) final
-FLOORPLAN_RUN = env CHECK_UTILIZATION="$(CHECK_UTILIZATION)" openroad -no_init -exit flow/check_floorplan.tcl
+CHECK_SPARES_USED ?= 0
+FLOORPLAN_RUN = env CHECK_UTILIZATION="$(CHECK_UTILIZATION)" CHECK_SPARES_USED=$(CHECK_SPARES_USED) openroad -no_init -exit \
+	flow/check_floorplan.tcl
 
 check-floorplan-final: $(call check_database,final)
 	@$(CHECK_RESULT) "$(FLOORPLAN_NAME)" $(CHECK_BUILD)/check_floorplan_final.log '^check ' '^check summary: .* PASS$$' \

@@ -89,13 +89,13 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     puts "scan chain $chain: [llength $flops] flops"
 }
 
-# Tie cells and buffers that drove only the scan outputs go.
+# Tie cells and buffers that drove only the scan outputs go, the hold buffers that synthesis put there too.
 while {[llength $freed]} {
     set net [lindex $freed 0]
     set freed [lrange $freed 1 end]
     if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
     set inst [[lindex [$net getITerms] 0] getInst]
-    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} { lappend freed [$iterm getNet] }
         $iterm disconnect
