@@ -11,8 +11,8 @@ gds = "build/galaxite_ice_a1/final.gds"
 [frozen]
 start = "build/galaxite_ice/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
-reason = "A1 is a metal-only change of A0, so A0's cells stay in the same places, and its pins, its outline and the layers that only the power grid uses are kept"
+layers = ["M8", "V8", "M9"]
+reason = "A1 is a metal-only change of A0: A0's cells stay in the same places, fill too, with its pins, pin order and outline, and the layers that only the power grid uses (M8, V8, M9) keep every shape. The grid's shapes on the lower layers, shared with signal routing, are held by eco/b0/check_frozen.py, which a1-signoff runs first"
 
 # Modes
 [[mode]]

@@ -11,8 +11,8 @@ gds = "build/galaxite_ice_b1/final.gds"
 [frozen]
 start = "build/galaxite_ice_b0/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
-reason = "B1 is a metal-only change of B0, so B0's cells stay in the same places, and its pins, its outline and the layers that only the power grid uses are kept"
+layers = ["M8", "V8", "M9"]
+reason = "B1 is a metal-only change of B0: B0's cells stay in the same places, fill too, with its pins, pin order and outline, and the layers that only the power grid uses (M8, V8, M9) keep every shape. The grid's shapes on the lower layers, shared with signal routing, are held by eco/b0/check_frozen.py, which b1-signoff runs first"
 
 # Modes
 [[mode]]
