@@ -76,7 +76,7 @@ a1-signoff: $(A1_BUILD)/final.gds $(A1_BUILD)/synth.v
 	exit $$status
 b1-signoff: $(B1_BUILD)/final.gds $(B1_BUILD)/synth.v
 	@status=0; \
-	python3 eco/b0/check_frozen.py --reference $(B0_BUILD)/final.def --design $(B1_DESIGN_JSON) --candidate $(B1_BUILD)/final.def || status=1; \
+	python3 eco/b0/check_frozen.py --reference $(B0_BUILD)/final.def --base B0 --design $(B1_DESIGN_JSON) --candidate $(B1_BUILD)/final.def || status=1; \
 	signoff run signoff/$(TOP)_b1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_$(TOP)_b1 || status=1; \
 	$(MAKE) --no-print-directory b1-signoff-checks || status=1; \
 	exit $$status

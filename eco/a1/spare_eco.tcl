@@ -93,6 +93,16 @@ proc distance {inst {x ""} {y ""}} {
     microns [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
+# Clusters ranked by the distance of their tie cell from the anchor
+set ranked {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_c(\d+)_tie$} [$inst getName] -> cluster]} continue
+    lappend ranked [list $cluster [distance $inst]]
+}
+set cluster_rank {}
+set rank 0
+foreach item [lsort -real -index 1 $ranked] { dict set cluster_rank [lindex $item 0] [incr rank] }
+
 # Free spares: every input still on the cluster's tie net and no output used
 proc is_free {inst} {
     regexp {^spare_c(\d+)_} [$inst getName] -> cluster
@@ -107,13 +117,25 @@ proc is_free {inst} {
 }
 set taken {}
 set spare_roles {}
+# Without a point, the spare comes from the cluster nearest the anchor that still has one of its master, so that
+# the change fills one cluster before it spills into the next.
 proc nearest_spare {master {x ""} {y ""}} {
     set best ""
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![string match spare_c* $name] || [[$inst getMaster] getName] ne $master || [dict exists $::taken $name]} continue
         if {![is_free $inst]} continue
-        if {$best eq "" || [distance $inst $x $y] < [distance $best $x $y]} { set best $inst }
+        if {$x eq ""} {
+            regexp {^spare_c(\d+)_} $name -> cluster
+            set cost [list [dict get $::cluster_rank $cluster] [distance $inst]]
+        } else {
+            set cost [list 0 [distance $inst $x $y]]
+        }
+        if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] || \
+            ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+            set best $inst
+            set best_cost $cost
+        }
     }
     if {$best eq ""} { error "eco: no free spare $master left" }
     return $best

@@ -1,4 +1,4 @@
-"""Holds a B0 DEF to A0's: macro placement, rows and power grid must be equal.
+"""Holds a DEF to its base's (B0 to A0, a stepping to its base): macro placement, rows and power grid must be equal.
 
 Prints one line per check and exits 1 if any fails or a DEF lacks a section."""
 import argparse
@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--reference", required=True, help="A0's DEF")
 parser.add_argument("--candidate", required=True, help="B0's DEF")
 parser.add_argument("--design", required=True, help="design description, for the macro masters")
+parser.add_argument("--base", default="A0", help="the reference's name in the report")
 args = parser.parse_args()
 macro_masters = set(json.load(open(args.design))["macros"])
 if not macro_masters:
@@ -155,7 +156,7 @@ candidate_macros = macros(candidate)
 differ = sorted(name for name in reference_macros.keys() | candidate_macros.keys()
                 if reference_macros.get(name) != candidate_macros.get(name))
 detail = [f"{name} {reference_macros.get(name)} -> {candidate_macros.get(name)}" for name in differ[:3]]
-check("macros", bool(reference_macros) and not differ, f"{len(reference_macros)} macros in A0, {len(differ)} differ {detail}")
+check("macros", bool(reference_macros) and not differ, f"{len(reference_macros)} macros in {args.base}, {len(differ)} differ {detail}")
 
 # Rows, which carry the macros' halos
 reference_rows = Counter(reference_header["ROW"])
@@ -163,7 +164,7 @@ candidate_rows = Counter(candidate_header["ROW"])
 missing = reference_rows - candidate_rows
 extra = candidate_rows - reference_rows
 check("rows", not missing and not extra,
-      f"{sum(reference_rows.values())} rows in A0, {sum(missing.values())} missing, {sum(extra.values())} extra {list(missing)[:1]}{list(extra)[:1]}")
+      f"{sum(reference_rows.values())} rows in {args.base}, {sum(missing.values())} missing, {sum(extra.values())} extra {list(missing)[:1]}{list(extra)[:1]}")
 
 # Power grid: supply nets' wires and vias, the vias' definitions and the supply pins
 reference_nets, reference_elements, reference_vias, reference_pins = grid(reference)
@@ -175,7 +176,7 @@ pins_differ = sum(((reference_pins - candidate_pins) + (candidate_pins - referen
 example = [" ".join(item) for item in list(missing)[:1] + list(extra)[:1]]
 ok = (reference_nets == candidate_nets and reference_elements and not missing and not extra and not via_differ and not pins_differ)
 check("power_grid", ok,
-      f"nets {sorted(candidate_nets)}, {sum(reference_elements.values())} wires in A0, {sum(missing.values())} missing, "
+      f"nets {sorted(candidate_nets)}, {sum(reference_elements.values())} wires in {args.base}, {sum(missing.values())} missing, "
       f"{sum(extra.values())} extra, {len(via_differ)} via definitions and {pins_differ} supply pins differ {example}")
 
 failed = results.count(False)
