@@ -25,11 +25,15 @@ module irq_drop_delta (
   input  logic       rd_status_join,
   input  logic       rd_enable_join,
   input  logic       rdata1_input,
+  input  logic       line_in_0,
+  input  logic       line_in_1,
   output logic       drop_status_d,
   output logic       drop_enable_d,
   output logic       line_d,
   output logic       rdata1_d,
-  output logic       rdata1_input_d
+  output logic       rdata1_input_d,
+  output logic       line_in_0_d,
+  output logic       line_in_1_d
 );
 
   localparam logic [2:0] CORE_EXEC = 3'd1;
@@ -62,10 +66,10 @@ module irq_drop_delta (
   // before it (rdata1_input_d).
   // The gate that joins each old next state is written out, so that it takes a spare beside the flip-flop or the
   // gate that it feeds, and the old net keeps its short wire.
-  logic line_term;
+  // joins.svh also joins the irq_line term, into the gate before the flip-flop or at it.
+  logic line_term_n;
+  logic line_either;
   logic rdata1_term_n;
-  assign line_term = core_run && drop_status && drop_enable;
-  OR2x2_ASAP7_75t_R u_line_join (.A(line_base), .B(line_term), .Y(line_d));
   assign rdata1_term = (rd_status && drop_status) || (rd_enable && drop_enable);
   assign rdata1_term_n = !rdata1_term;
 

@@ -220,6 +220,43 @@ while net in driver:
     if len(names) > 1 and table == [1] * ((1 << len(names)) - 1) + [0]:
         gate = (name, cell, names, pins)
     break
+# irq_line: where its data comes from a NOR gate (through buffers only) with the core reset as one input, the new
+# term is ORed in through the other inputs, each ANDed with the term's complement, so that the reset's path, the
+# tightest of the register, keeps its single gate. Else the term is ORed in at the flop and the reset gates it last.
+line_flop, line_pins = register(CHANGED["line_base"])
+net = unescape(line_pins["D"])
+line_gate = None
+while net in driver:
+    name, pin = driver[net]
+    cell, pins = instances[name]
+    if re.match(r"(BUF|HB)", cell):
+        net = unescape(pins["A"])
+        continue
+    names, code = compile_function(functions[cell][pin])
+    table = [eval(code, {}, {n: (row >> i) & 1 for i, n in enumerate(names)}) & 1 for row in range(1 << len(names))]
+    others = [n for n in names if values.get(unescape(pins.get(n, ""))) != reset_state]
+    if len(names) > 1 and table == [1] + [0] * ((1 << len(names)) - 1) and len(others) == len(names) - 1 and len(others) <= 2:
+        line_gate = (name, cell, others)
+    break
+if line_gate:
+    name, cell, others = line_gate
+    joins["line_gate"] = [name]
+    joins["line_gate_pins"] = others
+    lines.append(f"  // irq_line through the inputs {', '.join(others)} of {name} ({cell}), whose other input is the reset")
+    lines.append("  assign line_term_n = !(drop_status && drop_enable);")
+    for index in range(2):
+        if index < len(others):
+            lines.append(f"  AND2x2_ASAP7_75t_R u_line_join_{index} (.A(line_in_{index}), .B(line_term_n), .Y(line_in_{index}_d));")
+        else:
+            lines.append(f"  assign line_in_{index}_d = line_in_{index};")
+    lines.append("  assign line_d = line_base;")
+else:
+    lines.append("  // irq_line at the flip-flop, the reset gating the last cell")
+    lines.append("  OR2x2_ASAP7_75t_R u_line_either (.A(line_base), .B(drop_status && drop_enable), .Y(line_either));")
+    lines.append("  AND2x2_ASAP7_75t_R u_line_join (.A(core_run), .B(line_either), .Y(line_d));")
+    lines.append("  assign line_in_0_d = line_in_0;")
+    lines.append("  assign line_in_1_d = line_in_1;")
+
 if gate:
     name, cell, names, pins = gate
     joins["rdata1_gate"] = [name]
@@ -243,4 +280,5 @@ with open(args.out, "w") as out:
 print(f"joins: {sum(len(nets) for nets in joins.values())} nets for {len(joins)} ports, {len(reset_low)} nets of the "
       f"core reset tree; terms found: {', '.join(f'{k} ({v})' for k, v in found.items()) or 'none'}; "
       f"decoded here: {', '.join(term for term, _, _ in terms if term not in found) or 'none'}; read data bit 1 "
-      f"{'through an input of ' + joins['rdata1_gate'][0] if gate else 'at its flip-flop'}")
+      f"{'through an input of ' + joins['rdata1_gate'][0] if gate else 'at its flip-flop'}; irq_line "
+      f"{'through ' + joins['line_gate'][0] if line_gate else 'at its flip-flop'}")

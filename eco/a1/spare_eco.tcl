@@ -38,12 +38,15 @@ set cells {}
 set netlist [open $::env(ECO_NETLIST)]
 set text [read $netlist]
 close $netlist
-# The read term joins either at the flip-flop or in the gate before it, and the other output only repeats its input.
+# Each changed register's term joins either at its flip-flop or in the gate before it (joins.py). The outputs of the
+# other way only repeat their inputs, by assign or through a buffer, and take no spare.
 set rdata_in_gate [dict exists $eco_joins rdata1_gate]
-set unused_output [expr {$rdata_in_gate ? "rdata1_d" : "rdata1_input_d"}]
-set unused_input [expr {$rdata_in_gate ? "rdata1_base" : "rdata1_input"}]
+set line_in_gate [dict exists $eco_joins line_gate]
+set unused [expr {$rdata_in_gate ? {rdata1_d rdata1_base} : {rdata1_input_d rdata1_input}}]
+lappend unused {*}[expr {$line_in_gate ? {line_d line_base} : {line_in_0_d line_in_0 line_in_1_d line_in_1}}]
+if {$line_in_gate && [llength [dict get $eco_joins line_gate_pins]] == 1} { lappend unused line_in_1_d line_in_1 }
 foreach {all left right} [regexp -all -inline {\n\s*assign\s+(\S+)\s*=\s*([^;]+);} $text] {
-    if {$left ne $unused_output || [string trim $right] ne $unused_input} {
+    if {![dict exists $unused $left] || [string trim $right] ne [dict get $unused $left]} {
         error "eco: the mapped netlist joins $left to $right by assign, which the spares can't"
     }
 }
@@ -54,20 +57,18 @@ foreach {all master name body} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_\w+)\s+
 }
 if {![llength $cells]} { error "eco: no cell in $::env(ECO_NETLIST)" }
 
-# Cells that only repeat the unused input to the unused output (synthesis buffers a feedthrough) take no spare.
-set dropped [dict create $unused_input 1]
+# Cells that only repeat an unused input to its output take no spare.
 set kept {}
 foreach cell $cells {
     lassign $cell name master pins
-    set from_unused 1
+    set repeat 1
     set output ""
     dict for {pin net_name} $pins {
         if {[[[$db findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"} { set output $net_name; continue }
-        if {![dict exists $dropped $net_name]} { set from_unused 0 }
+        if {[lsearch -exact [dict values $unused] $net_name] < 0} { set repeat 0 }
     }
-    if {$from_unused} { dict set dropped $output 1 } else { lappend kept $cell }
+    if {$repeat && [dict exists $unused $output]} { note "$name only repeats [dict get $unused $output] to $output and takes no spare" } else { lappend kept $cell }
 }
-if {[llength $kept] < [llength $cells]} { note "[expr {[llength $cells] - [llength $kept]}] cells that feed only $unused_output take no spare" }
 set cells $kept
 
 # Anchor: the middle of the registers that the change joins
@@ -150,10 +151,10 @@ proc take_spare {master {x ""} {y ""}} {
     return $best
 }
 
-# Core reset: the leaf net of the reset tree, high out of reset, that reaches the anchor first, by its late arrival at SS
-# and 2 ps for each um from its driver to the anchor (the wire and gate cost of flow/spare_reach.py). Only leaves
-# are taken, so that the tap slows no part of the tree, and hold buffers are passed over, since they are slow on
-# purpose.
+# Core reset: the net of the reset tree, high out of reset, that reaches the anchor first, by its late arrival at SS
+# and 2 ps for each um from its driver to the anchor (the wire and gate cost of flow/spare_reach.py). A net that also
+# feeds the tree pays its wire twice, for what the tap's load costs the tree's later nets. Hold buffers are passed
+# over, since they are slow on purpose.
 time_extracted
 proc late_arrival {pin} {
     with_output_to_variable text { report_arrival -scene ss $pin }
@@ -168,11 +169,10 @@ foreach name [dict get $eco_joins core_run] {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match u_core_reset/* [[$iterm getInst] getName]]} { set feeds_tree 1 }
     }
-    if {$feeds_tree} continue
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal] || [string match HB* [[[$iterm getInst] getMaster] getName]]} continue
         set arrival [late_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-        set cost [expr {$arrival + 2.0 * [distance [$iterm getInst]]}]
+        set cost [expr {$arrival + ($feeds_tree ? 4.0 : 2.0) * [distance [$iterm getInst]]}]
         if {$reset eq "" || $cost < [lindex $reset 1]} { set reset [list $net $cost $arrival [distance [$iterm getInst]]] }
     }
 }
@@ -214,8 +214,9 @@ foreach register {drop_status drop_enable} {
     note [format "%s is u_regs.irq_%s, %.1f um from the anchor" [$flop getName] $register [distance $flop]]
 }
 
-# Changed registers: the old next state stays as the logic's input, and the flop takes the new one
-set changed [list line $line_flop]
+# Changed registers joined at the flop: the old next state stays as the logic's input, and the flop takes the new one
+set changed {}
+if {!$line_in_gate} { lappend changed line $line_flop }
 if {!$rdata_in_gate} { lappend changed rdata1 $rdata_flop }
 foreach {port flop} $changed {
     set old [[$flop findITerm D] getNet]
@@ -225,10 +226,23 @@ foreach {port flop} $changed {
     dict set ports ${port}_base $old
     dict set ports ${port}_d $next
     dict set touched [$old getName] $old
+    dict set sink_points ${port}_d [$flop getLocation]
 }
 
-# Or the read term goes into the gate before core_rdata[1]: its chosen input takes the old net ANDed with the
-# term's complement.
+# Or joined in the gate before the flop: each joined input takes its old net ANDed with the term's complement. The
+# read term takes the one input of its NAND gate that arrives first; the irq_line term every input of its NOR gate
+# but the reset.
+proc join_pin {gate pin port} {
+    global block ports touched sink_points
+    set old [$pin getNet]
+    set next [odb::dbNet_create $block "eco_${port}_d"]
+    $pin disconnect
+    $pin connect $next
+    dict set ports $port $old
+    dict set ports ${port}_d $next
+    dict set touched [$old getName] $old
+    dict set sink_points ${port}_d [$gate getLocation]
+}
 if {$rdata_in_gate} {
     set gate [$block findInst [lindex [dict get $eco_joins rdata1_gate] 0]]
     if {$gate eq "NULL"} { error "eco: [dict get $eco_joins rdata1_gate] is not in the base" }
@@ -237,18 +251,22 @@ if {$rdata_in_gate} {
         set arrival [late_arrival [get_pins "[$gate getName]/$name"]]
         if {$pin eq "" || $arrival < $pin_arrival} { set pin [$gate findITerm $name]; set pin_arrival $arrival }
     }
-    set old [$pin getNet]
-    set next [odb::dbNet_create $block "eco_rdata1_input_d"]
-    $pin disconnect
-    $pin connect $next
-    dict set ports rdata1_input $old
-    dict set ports rdata1_input_d $next
-    dict set touched [$old getName] $old
+    join_pin $gate $pin rdata1_input
     note [format "read term joins %s (%s) at %s, its first input at %.1f ps at SS" [$gate getName] \
         [[$gate getMaster] getName] [[$pin getMTerm] getName] $pin_arrival]
 }
+if {$line_in_gate} {
+    set gate [$block findInst [lindex [dict get $eco_joins line_gate] 0]]
+    if {$gate eq "NULL"} { error "eco: [dict get $eco_joins line_gate] is not in the base" }
+    set index 0
+    foreach name [dict get $eco_joins line_gate_pins] {
+        join_pin $gate [$gate findITerm $name] line_in_$index
+        incr index
+    }
+    note "irq_line term joins [$gate getName] ([[$gate getMaster] getName]) at [dict get $eco_joins line_gate_pins]"
+}
 foreach {port names} $eco_joins {
-    if {$port in {core_run line_base rdata1_base line_flop rdata1_flop rdata1_gate rdata1_gate_pins}} continue
+    if {$port in {core_run line_base rdata1_base line_flop rdata1_flop rdata1_gate rdata1_gate_pins line_gate line_gate_pins}} continue
     for {set bit 0} {$bit < [llength $names]} {incr bit} {
         set key [expr {[llength $names] > 1 ? "$port\[$bit\]" : $port}]
         dict set ports $key [base_net [lindex $names $bit]]
@@ -266,22 +284,27 @@ proc driver_point {net} {
 }
 set points {}
 dict for {name net} $ports { if {![string match *_d $name]} { dict set points $name [driver_point $net] } }
-foreach {port flop} [list drop_status_d [dict get $flops drop_status] drop_enable_d [dict get $flops drop_enable] \
-        line_d $line_flop [expr {$rdata_in_gate ? "rdata1_input_d" : "rdata1_d"}] [expr {$rdata_in_gate ? $gate : $rdata_flop}]] {
+foreach {port flop} [list drop_status_d [dict get $flops drop_status] drop_enable_d [dict get $flops drop_enable]] {
     dict set sink_points $port [$flop getLocation]
 }
 set inner {}
 set waiting [lsort -index 0 $cells]
 
-# A cell that drives a flip-flop goes first, at that flip-flop, so that the last gate of each path lies beside it.
+# A cell that drives a flip-flop or gate of the base goes first, beside that load, and so does a cell that takes an
+# old next state, beside that net's driver, so that the base's own late paths keep short wires.
 set first {}
 foreach cell $waiting {
     lassign $cell name master pins
     dict for {pin net_name} $pins {
-        if {[dict exists $sink_points $net_name] && [[[$db findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"} {
+        set output [expr {[[[$db findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"}]
+        if {$output && [dict exists $sink_points $net_name]} {
             lassign [dict get $sink_points $net_name] x y
-            dict set first $name [take_spare $master $x $y]
+        } elseif {!$output && $net_name in {line_base rdata1_base rdata1_input line_in_0 line_in_1} && [dict exists $ports $net_name]} {
+            lassign [driver_point [dict get $ports $net_name]] x y
+        } else {
+            continue
         }
+        if {![dict exists $first $name]} { dict set first $name [list [take_spare $master $x $y] $x $y] }
     }
 }
 while {[llength $waiting]} {
@@ -299,8 +322,7 @@ while {[llength $waiting]} {
             continue
         }
         if {[dict exists $first $name]} {
-            set spare [dict get $first $name]
-            lassign [dict get $sink_points $output] x y
+            lassign [dict get $first $name] spare x y
         } else {
             set spare [take_spare $master]
             set x $anchor_x
