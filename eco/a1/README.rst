@@ -63,4 +63,36 @@ exactly one cycle a step.
 Layout
 ------
 
-The layout ECO is a script on the base's routed database.
+The layout ECO is a script on the base's routed database, and one script serves
+both bases (``layout.mk``). It changes connections and the wires of the signal
+layers only: no cell is added, removed, moved or resized, and fill and the power
+grid stay as they are. The steps, with the files they write under
+``build/galaxite_ice_a1`` or ``build/galaxite_ice_b1``:
+
+1. ``joins.py`` reads the base's routed netlist and finds what the change joins.
+   Registers are found by name and give their QN nets. The core reset, high out
+   of reset, and any term of the access decode that the base already has are
+   found by simulating the netlist's logic at chosen and random register states.
+   It also finds the gate before ``irq_line`` and before ``core_rdata[1]``, where
+   the terms can join without lengthening the base's tightest paths. It writes
+   ``eco/joins.tcl`` and ``eco/joins.svh``.
+2. ``irq_drop_delta.sv`` is the logic that the RTL patch adds, written over those
+   nets, with ``joins.svh`` included. Synthesis maps it onto the masters of the
+   spare cells alone, every other cell barred (``eco/delta.v``), under
+   ``irq_drop_delta.sdc``, which asks for depth rather than area.
+3. ``spare_eco.tcl`` opens the base's ``final.odb``. Each mapped cell takes a free
+   spare of its master: the cells that drive a register or a joined gate of the
+   base beside it, the cells that take an old next state beside that net's
+   driver, and the rest from the cluster nearest the joined registers before the
+   next. The two new registers are spare flip-flops, clocked from the ungated
+   leaf of ``irq_line``'s clock and left out of the chains. Every net that gained
+   or lost a pin loses its wires and is routed again. The script reports each
+   spare used and its distance, the nets rerouted, the spares left in each
+   cluster and the new paths' setup and hold at SS and FF (``eco_report.txt``).
+4. The GDS is merged from the new DEF as for the base.
+
+``a1-signoff`` and ``b1-signoff`` then hold the DEF to its base's macros, rows and
+grid (``eco/b0/check_frozen.py``), run sign-off with the stepping's ``[frozen]``
+table, which starts from the base's final DEF and keeps its base layers, pins, pin
+order and outline and every shape of M8, V8 and M9, and run the own checks with
+spare cells allowed in use.
