@@ -107,13 +107,14 @@ B0_CHECK_RUN = python3 eco/b0/check_frozen.py --reference $(A0_BUILD)/final.def 
 b0-check-frozen: $(B0_CHECK_DATABASE) $(A0_BUILD)/final.def
 	$(B0_CHECK_RUN) --candidate $(B0_CHECK_DEF)
 
-# A copy with one macro moved, one turned and one power strap shifted must fail on those three.
+# A copy with one macro moved, one turned, one power strap shifted and one spare moved must fail on those four.
 b0-check-frozen-bad: $(B0_CHECK_DATABASE) $(A0_BUILD)/final.def
 	python3 tests/cases/b0_frozen_moved.py $(B0_CHECK_DEF) $(B0_BUILD)/frozen_bad.def
 	@if $(B0_CHECK_RUN) --candidate $(B0_BUILD)/frozen_bad.def > $(B0_BUILD)/check_frozen_bad.log 2>&1; then \
 		echo "b0-check-frozen-bad: the check passed a moved macro and strap" >&2; exit 1; fi
 	@grep -q '^frozen macros *FAIL.* 2 differ' $(B0_BUILD)/check_frozen_bad.log && grep -q '^frozen power_grid *FAIL' $(B0_BUILD)/check_frozen_bad.log \
-		|| { cat $(B0_BUILD)/check_frozen_bad.log; echo "b0-check-frozen-bad: not failed for the macros and the strap" >&2; exit 1; }
+		&& grep -q '^frozen spares *FAIL.* 1 differ' $(B0_BUILD)/check_frozen_bad.log \
+		|| { cat $(B0_BUILD)/check_frozen_bad.log; echo "b0-check-frozen-bad: not failed for the macros, the strap and the spare" >&2; exit 1; }
 	@echo "b0-check-frozen-bad: fails as it must"
 
 # Sign-off of B0 in a folder of its own, after the own check on the frozen floorplan

@@ -1,4 +1,5 @@
-"""Holds a DEF to its base's (B0 to A0, a stepping to its base): macro placement, rows and power grid must be equal.
+"""Holds a DEF to its base's (B0 to A0, a stepping to its base): macro placement, spare cells, rows and power grid
+must be equal.
 
 Prints one line per check and exits 1 if any fails or a DEF lacks a section."""
 import argparse
@@ -85,6 +86,18 @@ def macros(sections):
     return found
 
 
+def spares(sections):
+    """Spare cells: name to (master, status, x, y, orientation)."""
+    found = {}
+    for tokens in sections["COMPONENTS"]:
+        name, master = tokens[1], tokens[2]
+        if not name.startswith("spare_"):
+            continue
+        placed = re.search(r"\+ (FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", " ".join(tokens))
+        found[name] = (master,) + (placed.groups() if placed else ("UNPLACED",))
+    return found
+
+
 ELEMENT_ATTRIBUTES = {"SHAPE", "MASK", "STYLE"}
 ROUTE_KEYWORDS = {"ROUTED", "FIXED", "COVER", "SHIELD"}
 
@@ -157,6 +170,14 @@ differ = sorted(name for name in reference_macros.keys() | candidate_macros.keys
                 if reference_macros.get(name) != candidate_macros.get(name))
 detail = [f"{name} {reference_macros.get(name)} -> {candidate_macros.get(name)}" for name in differ[:3]]
 check("macros", bool(reference_macros) and not differ, f"{len(reference_macros)} macros in {args.base}, {len(differ)} differ {detail}")
+
+# Spare cells: the same cells at the same sites
+reference_spares = spares(reference)
+candidate_spares = spares(candidate)
+differ = sorted(name for name in reference_spares.keys() | candidate_spares.keys()
+                if reference_spares.get(name) != candidate_spares.get(name))
+detail = [f"{name} {reference_spares.get(name)} -> {candidate_spares.get(name)}" for name in differ[:3]]
+check("spares", bool(reference_spares) and not differ, f"{len(reference_spares)} spare cells in {args.base}, {len(differ)} differ {detail}")
 
 # Rows, which carry the macros' halos
 reference_rows = Counter(reference_header["ROW"])
