@@ -55,7 +55,10 @@ if chain_count != 16:
 if not re.search(rf"^module {re.escape(arguments.top)}\b", open(arguments.netlist).read(), re.M):
     fail(f"no module {arguments.top} in {arguments.netlist}")
 design = netlist_reader.Netlist(arguments.netlist)
+# Spare flip-flops join no chain, used or not (doc/plan.rst, "Spare cells"), so the chains are counted without them.
 flops = design.instances(r"SDFH")
+spares = [flop for flop in flops if flop.startswith("spare_")]
+flops = [flop for flop in flops if not flop.startswith("spare_")]
 by_clock = {"clk": 0, "pclk": 0}
 strays = []
 for flop in flops:
@@ -169,7 +172,8 @@ for clock, chains, cycles, streams in phases:
         measured = ", ".join(str(latency) for latency, _ in matches) or "none"
         results.append((chain, clock, length, "inverting" if polarity else "straight", measured, verdict))
 
-report = [f"netlist {arguments.netlist}: {len(flops)} scan flops, {by_clock['clk']} on clk, {by_clock['pclk']} on pclk",
+report = [f"netlist {arguments.netlist}: {len(flops)} scan flops, {by_clock['clk']} on clk, {by_clock['pclk']} on pclk, "
+          f"{len(spares)} spare flip-flops outside the chains",
           f"{'chain':>5} {'clock':>5} {'expected':>8} {'polarity':>9} {'measured':>9}  result"]
 for chain, clock, length, polarity, measured, verdict in sorted(results):
     report.append(f"{chain:>5} {clock:>5} {length:>8} {polarity:>9} {measured:>9}  {verdict}")
