@@ -82,7 +82,7 @@ endef
 $(eval $(call views_rules,$(BUILD),views))
 $(eval $(call views_rules,$(B0_BUILD),b0-views))
 
-# Hand-off of both revisions: GDS and views copied from the build folders once their check and its bad inputs have
+# Hand-off of every stepping: GDS and views copied from the build folders once their check and its bad inputs have
 # run, and a manifest of each folder
 HANDOFF := build/handoff
 HANDOFF_RUN ?=
@@ -119,7 +119,7 @@ handoff-bad: handoff-a0
 	@echo "handoff-bad: fails as it must"
 
 handoff: handoff-a0 handoff-b0 handoff-bad model-compare b0-model-compare model-compare-bad
-	@for revision in a0 b0; do sed -n '/^run/,/^check/p' $(HANDOFF)/$$revision/manifest.txt; done
+	@for revision in a0 b0 a1 b1; do sed -n '/^run/,/^check/p' $(HANDOFF)/$$revision/manifest.txt; done
 
 # Timing models against sign-off's timing of the routed block. For each mode and corner, one session times every port
 # flat on the routed DEF with sign-off's SPEF, its libraries and the mode's constraints as its timer held them, and

@@ -80,3 +80,15 @@ b1-signoff: $(B1_BUILD)/final.gds $(B1_BUILD)/synth.v
 	signoff run signoff/$(TOP)_b1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_$(TOP)_b1 || status=1; \
 	$(MAKE) --no-print-directory b1-signoff-checks || status=1; \
 	exit $$status
+
+# Hand-off of the steppings: views, hand-off folders and the timing models' comparison, as for A0 and B0
+A1_MODEL_COMPARE_SIGNOFF ?= build/signoff_$(TOP)_a1
+B1_MODEL_COMPARE_SIGNOFF ?= build/signoff_$(TOP)_b1
+.PHONY: a1-views a1-views-bad b1-views b1-views-bad handoff-a1 handoff-b1
+$(eval $(call views_rules,$(A1_BUILD),a1-views))
+$(eval $(call views_rules,$(B1_BUILD),b1-views))
+$(eval $(call handoff_rules,$(A1_BUILD),a1,a1-views))
+$(eval $(call handoff_rules,$(B1_BUILD),b1,b1-views))
+$(eval $(call model_compare_rules,$(A1_BUILD),$(A1_MODEL_COMPARE_SIGNOFF),a1-model-compare))
+$(eval $(call model_compare_rules,$(B1_BUILD),$(B1_MODEL_COMPARE_SIGNOFF),b1-model-compare))
+handoff: handoff-a1 handoff-b1 a1-model-compare b1-model-compare
