@@ -639,8 +639,8 @@ to spread over five clusters and miss setup on their wires.
        200 ps at about 40 um
      - Major
      - ``flow/spare_reach.py`` now times each stage at its own slew and load. The gates are of the x1 and x2 sizes,
-       the reach is 46 um from an INVx1, and the grid is seven by five, with every point of the rows within 42.8 um
-       of a cluster
+       the reach is 46 um from an INVx1, and the grid is seven by five, with every point of the rows within 49.0 um
+       of a cluster (46 um but at the ingress strip's west edge, which is kept clear of spares)
      - ``spare_reach.py``; the A1 and B1 changes at sign-off (``eco-a1``)
    * - Z3
      - NOR2xp33 and NOR3xp33 spares break the 320 ps slew limit at about 40 um, and a tap slows the paths already on

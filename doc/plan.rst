@@ -651,10 +651,16 @@ um, from the flow's layer values). The budget is 200 ps, about a fifth of the
 The clusters stand at the centres of a grid of seven columns and five rows over
 the outline's bounding box, 39.1 um by 36.5 um, and the four centres in the
 notch are dropped. A cluster goes where its block of rows fits nearest its
-centre, clear of the macros' halos and the taps. That moves it by up to 10.1
-um, for clusters 1 and 6 on the west edge, whose centres fall on the payload
-buffers. Every point of the rows then lies within 42.8 um of a cluster (the
-floorplan stage measures it), under the 46 um reach from an INVx1. A change that taps a weaker driver, or must stay
+centre, clear of the macros' halos, the taps and the ingress strip, which stays
+for the ingress registers under their pins. That moves it by up to 11.8 um, for
+clusters 1 and 6, whose centres fall on the payload buffers and which go to the
+channel east of the first one. Every point of the rows then lies within 49.0 um
+of a cluster (the floorplan stage measures it). The far points are at the west
+edge of the ingress strip, 3 um past the 46 um reach from an INVx1, so a change
+there takes the register's own output or the BUFx2. Everywhere else the reach
+holds. With the clusters in the strip, B0's ingress registers were pushed into
+the payload buffers' channels, and B0 missed setup at SS by 20.6 ps on an
+ingress path (``release-1.3``), so the strip is kept clear. A change that taps a weaker driver, or must stay
 close to a tight path, takes the register's own output or the spare BUFx2 on
 its longer wire, and every change is judged at sign-off against the slack of
 the paths it joins, not by this rule. The tap also loads the tapped net, which

@@ -48,11 +48,12 @@ proc spare_block {} {
     list $rows $widths
 }
 
-# Free stretches of each row, with every placed instance taken out: {y {{x0 x1} ...}} in um
+# Free stretches of each row, with every placed instance taken out: {y {{x0 x1} ...}} in um. The ingress strip
+# under the west pins is kept for the ingress registers, as the floorplan keeps it, so no cluster goes there.
 proc free_rows {} {
-    global block
+    global block core_margin ingress_strip notch_y
     set stretches {}
-    set occupied {}
+    set occupied [list [list 0 0 [expr {$core_margin + $ingress_strip}] $notch_y]]
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} continue
         set box [$inst getBBox]
