@@ -161,6 +161,16 @@ def value(net):
 for net in driver:
     value(net)
 
+# Copies of each register's QN: every net equal to it in every column, the QN net first. The layout script taps the
+# copy with the most slack, so that the change's load slows none of the base's tight paths.
+for port in REGISTERS:
+    copies = []
+    for qn in joins[port]:
+        same = sorted(net for net, (name, pin) in driver.items()
+                      if values[net] == values[qn] and net != qn and not instances[name][0].startswith("HB"))
+        copies.append([qn] + same)
+    joins[port] = copies
+
 # Core reset: the nets of the reset synchronizer's tree that are the complement of its output register, so high
 # out of reset
 reset_low = [net for net, (name, pin) in driver.items()
@@ -276,7 +286,11 @@ with open(args.svh, "w") as out:
 with open(args.out, "w") as out:
     out.write(f"# Nets that the drop-interrupt ECO joins, found in {args.netlist} by eco/a1/joins.py\n")
     for port in sorted(joins):
-        out.write(f"dict set eco_joins {port} {{{' '.join('{' + net + '}' for net in joins[port])}}}\n")
+        if port in REGISTERS:
+            bits = " ".join("{" + " ".join("{" + net + "}" for net in copies) + "}" for copies in joins[port])
+            out.write(f"dict set eco_joins {port} {{{bits}}}\n")
+        else:
+            out.write(f"dict set eco_joins {port} {{{' '.join('{' + net + '}' for net in joins[port])}}}\n")
 print(f"joins: {sum(len(nets) for nets in joins.values())} nets for {len(joins)} ports, {len(reset_low)} nets of the "
       f"core reset tree; terms found: {', '.join(f'{k} ({v})' for k, v in found.items()) or 'none'}; "
       f"decoded here: {', '.join(term for term, _, _ in terms if term not in found) or 'none'}; read data bit 1 "

@@ -75,8 +75,8 @@ set cells $kept
 set xs {}
 set ys {}
 foreach port {core_state_n core_write_n core_word_n core_wdata1_n} {
-    foreach name [dict get $eco_joins $port] {
-        foreach iterm [[base_net $name] getITerms] {
+    foreach copies [dict get $eco_joins $port] {
+        foreach iterm [[base_net [lindex $copies 0]] getITerms] {
             if {![$iterm isOutputSignal]} continue
             lassign [[$iterm getInst] getLocation] x y
             lappend xs $x
@@ -265,11 +265,36 @@ if {$line_in_gate} {
     }
     note "irq_line term joins [$gate getName] ([[$gate getMaster] getName]) at [dict get $eco_joins line_gate_pins]"
 }
+# Registers: of the copies of each register's output, the tap takes the one whose driver has the most setup slack
+# at SS, less 1 ps for each um from the anchor, since its load slows the paths already on that net.
+proc best_copy {names} {
+    set best ""
+    foreach name $names {
+        set net [base_net $name]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+            if {$slack eq "" || $slack eq "INF"} { set slack 1e6 }
+            set score [expr {$slack - [distance [$iterm getInst]]}]
+            if {$best eq "" || $score > [lindex $best 1]} { set best [list $net $score $slack] }
+        }
+    }
+    if {$best eq ""} { error "eco: no driven copy among $names" }
+    return $best
+}
+set register_ports {core_state_n core_write_n core_word_n core_wdata1_n drop_format_n drop_sa_n}
 foreach {port names} $eco_joins {
     if {$port in {core_run line_base rdata1_base line_flop rdata1_flop rdata1_gate rdata1_gate_pins line_gate line_gate_pins}} continue
     for {set bit 0} {$bit < [llength $names]} {incr bit} {
         set key [expr {[llength $names] > 1 ? "$port\[$bit\]" : $port}]
-        dict set ports $key [base_net [lindex $names $bit]]
+        if {$port in $register_ports} {
+            lassign [best_copy [lindex $names $bit]] net score slack
+            note [format "%s from %s, of %d copies, %.1f ps of setup slack at SS" $key [$net getName] \
+                [llength [lindex $names $bit]] $slack]
+            dict set ports $key $net
+        } else {
+            dict set ports $key [base_net [lindex $names $bit]]
+        }
     }
 }
 
@@ -418,6 +443,8 @@ foreach flop [concat [lmap name [dict keys $spare_roles] { if {![string match sp
         note "[$flop getName]/D: [expr {$kind eq "max" ? "setup" : "hold"}] at [string toupper $corner] $slack ps"
     }
 }
+note [format "whole block: setup WNS %.1f ps, hold WNS %.1f ps on the flow's extraction" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 close $report
 
 write_db $out/final.odb
