@@ -121,7 +121,7 @@ b0-check-frozen-bad: $(B0_CHECK_DATABASE) $(A0_BUILD)/final.def
 b0-signoff: $(B0_BUILD)/final.gds $(A0_BUILD)/final.def
 	@status=0; \
 	$(B0_CHECK_RUN) --candidate $(B0_BUILD)/final.def || status=1; \
-	signoff run signoff/$(TOP)_b0.toml -j $(B0_THREADS) $(SIGNOFF_FLAGS) --out build/signoff_$(TOP)_b0 || status=1; \
+	signoff run signoff/$(TOP)_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff_$(TOP)_b0 || status=1; \
 	$(MAKE) --no-print-directory b0-signoff-checks || status=1; \
 	exit $$status
 
