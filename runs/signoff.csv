@@ -1,19 +1,19 @@
 name,figure,value
 galaxite_ice,bench_ingress_mbyte_per_s,4349
 galaxite_ice,bench_minimum_frames_per_us,38.6
-galaxite_ice,cell_area_um2,12723.3
+galaxite_ice,cell_area_um2,12656.6
 galaxite_ice,core_area_um2,48056.3
 galaxite_ice,die_area_um2,50009.7
 galaxite_ice,excepted_endpoints,1188
 galaxite_ice,exceptions,18
-galaxite_ice,hold_slack_ns,0.011036
+galaxite_ice,hold_slack_ns,0.007919
 galaxite_ice,max_delays_ns,10.909
 galaxite_ice,period_ns,0.909
-galaxite_ice,power_mw,90.9737
-galaxite_ice,setup_slack_ns,0.02242
+galaxite_ice,power_mw,91.2261
+galaxite_ice,setup_slack_ns,0.023878
 galaxite_ice,synth_cells,70437
 galaxite_ice,timed_endpoints,74425
-galaxite_ice,wire_length_um,734487
+galaxite_ice,wire_length_um,705770
 galaxite_ice_b0,bench_ingress_mbyte_per_s,4349
 galaxite_ice_b0,bench_minimum_frames_per_us,38.6
 galaxite_ice_b0,cell_area_um2,12515.2
