@@ -33,22 +33,24 @@ the flow, in ps, on the endpoints that hold buffers feed (fed) and on those unde
      - B0 worst, p99
    * - Flow's extraction, fed endpoints
      - -4.91, -3.30
-     - B0_FED
+     - -6.52, -2.43
    * - Flow's extraction, near
      - -3.30, -1.60
-     - B0_NEAR
+     - -4.14, -1.53
    * - Extraction minus the tree stage's estimates, near (p99)
      - -3.95
-     - B0_TREE
+     - -3.05
    * - Extraction minus global route's, near (p99)
      - -3.23
-     - B0_GROUTE
+     - -2.53
    * - Hold buffers
      - 4,714 (281.5 um2)
-     - B0_BUFFERS
+     - 4,815 (288.5 um2)
 
-By the rule of ``hold-02`` the extracted margin must cover the worst fed endpoint, 4.91 ps on A0, so it stays 5 ps.
-The estimated margin is that plus the p99 shift after the tree, 5 + 3.95 ps, which rounds up to 9 ps against the 8
-ps that the flow uses. We did not change it in this release: a new margin rebuilds both bases from the tree stage,
-after which both would need sign-off again, and sign-off's hold at FF on the release's A0 is +7.9 ps with the 8 ps
-margin. The next change to the bases should take 9 ps.
+By the rule of ``hold-02`` the extracted margin must cover the worst fed endpoint on either base, 6.52 ps on B0, so
+it would go from 5 to 7 ps. The estimated margin is that plus the larger p99 shift after the tree, 3.95 ps on A0,
+so it would go from 8 to 11 ps. We did not change them in this release. New margins rebuild both bases from the
+tree stage, and both would then need sign-off again, which did not fit after the bases had passed. On the release's
+bases the worst fed endpoint holds +9.2 ps at sign-off on A0 and +10.1 ps on B0, and the worst hold at FF is +7.9 ps
+on A0 (``release-1.3``), so the miss that the study allows for did not occur. The next change to the bases should
+take 7 and 11 ps.

@@ -16,16 +16,16 @@ galaxite_ice,timed_endpoints,74425
 galaxite_ice,wire_length_um,705770
 galaxite_ice_b0,bench_ingress_mbyte_per_s,4349
 galaxite_ice_b0,bench_minimum_frames_per_us,38.6
-galaxite_ice_b0,cell_area_um2,12515.2
+galaxite_ice_b0,cell_area_um2,12663.5
 galaxite_ice_b0,core_area_um2,48056.3
 galaxite_ice_b0,die_area_um2,50009.7
 galaxite_ice_b0,excepted_endpoints,1188
 galaxite_ice_b0,exceptions,18
-galaxite_ice_b0,hold_slack_ns,0.008355
+galaxite_ice_b0,hold_slack_ns,0.008027
 galaxite_ice_b0,max_delays_ns,10.909
 galaxite_ice_b0,period_ns,0.909
-galaxite_ice_b0,power_mw,91.5938
-galaxite_ice_b0,setup_slack_ns,0.029574
+galaxite_ice_b0,power_mw,91.8305
+galaxite_ice_b0,setup_slack_ns,0.018345
 galaxite_ice_b0,synth_cells,70307
 galaxite_ice_b0,timed_endpoints,74445
-galaxite_ice_b0,wire_length_um,729846
+galaxite_ice_b0,wire_length_um,724454
