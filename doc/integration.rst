@@ -9,61 +9,113 @@ carries eight copies. ``interface.rst`` stays the reference for ports, registers
 and resets, and ``plan.rst`` for how the block works. These notes give what the
 chip's top level needs beyond them.
 
-The figures are those of release 1.2, and each names the run that made it.
-``release-1.2`` stands for sign-off's checks and our own clock check on the
-release's builds of A0 and B0, and for what was read from their routed DEFs and
-netlists. Where no run of release 1.2 measured a figure, the earlier one is
-given with its run and listed under `Not checked`_. Earlier releases' figures
-are under `Release history`_.
+This section and `Steppings`_ give release 1.3's figures (``release-1.3``), each
+with the run that made it. The later sections keep release 1.2's figures where
+release 1.3 did not measure them again, and say so. ``release-1.2`` stands for
+sign-off's checks and our own clock check on the release's builds of A0 and B0,
+and for what was read from their routed DEFs and netlists. Where no run of
+release 1.2 measured a figure, the earlier one is given with its run and listed
+under `Not checked`_. Earlier releases' figures are under `Release history`_.
 
 The block and its revisions
 ---------------------------
 
 The outline is an L in a bounding box of 274.0 x 182.52 um. Its south-east
 corner, from x 178.09 um and below y 82.62 um, is left to the MAC and PCS next
-to their SerDes. Two revisions are delivered. A0 parses greedily. B0 adds lazy
+to their SerDes. Two bases are delivered. A0 parses greedily. B0 adds lazy
 matching and is built as a change on A0's database, inside A0's frozen outline,
 pins, pin order, macro placement and power grid, so the top can take either one
-(see `Replacing A0 with B0`_).
+(see `Replacing A0 with B0`_). From release 1.3 both bases carry spare cells in
+their base layers, and A1 and B1 are metal-only steppings of them.
 
 Every SRAM macro clock pin is behind a clock gate on its port's enable, so a
-macro draws its clock power only in the cycles that access it. Release 1.2
-changes no port, register or timing budget. It builds the clock tree with new
-settings and feeds every SRAM branch from beside its tap, so that routing
-leaves the tree within its limits and the clock repair makes no edit on either
-revision (``tree-02``).
+macro draws its clock power only in the cycles that access it. Release 1.3
+changes no port, pin or timing budget of the bases.
+
+Steppings
+---------
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Stepping
+     - Base
+     - Function
+     - What differs
+     - How software tells it apart
+   * - A0
+     - None
+     - Greedy parse
+     - The reference
+     - ``IRQ_ENABLE`` bit 1 reads 0 after a write of 1
+   * - B0
+     - A0's floorplan
+     - Lazy matching
+     - Standard cells placed and routed anew, in A0's outline, pins, macros,
+       grid and spare sites
+     - As A0; no register tells B0 from A0
+   * - A1
+     - A0
+     - A0 with the drop interrupt
+     - Metal layers M2 to M7 and their vias only: 29 spare gates, two spare
+       flip-flops and three spare buffers wired in
+     - ``IRQ_ENABLE`` bit 1 reads 1 after a write of 1
+   * - B1
+     - B0
+     - B0 with the drop interrupt
+     - As A1, on B0
+     - As A1; no register tells B1 from A1
+
+A1 and B1 keep their base's LEF, pins, pin order, outline, cells and grid, so the
+top's floorplan, power grid and bumps are the same for a base and its stepping.
+Their netlists, SPEF and timing models differ, and each has its own hand-off
+set. Software that needs the drop interrupt writes 1 to ``IRQ_ENABLE`` bit 1 and
+reads it back (``interface.rst``, "Steppings").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``release-1.3``)
      - A0
      - B0
-   * - Parse
-     - Greedy
-     - Lazy matching
-   * - Sign-off on release 1.2 (``release-1.2``)
-     - Partial: bench, size, placement, routing, constrained, exceptions,
-       slack, power and IR pass
-     - Partial, the same nine checks pass
-   * - Last full sign-off, release 1.1 in a fresh clone (``release-1.1``)
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 30 checks with the frozen items
-   * - Setup at SS, hold at FF (``release-1.2``)
-     - +24.2 ps, +7.2 ps
-     - +29.6 ps, +8.4 ps
-   * - Cell area (``release-1.2``)
-     - 12,553 um2
-     - 12,515 um2
-   * - Utilization by the plan's definition (``release-1.2``, own floorplan
-       check)
-     - 50.2%
-     - 50.0%
+     - A1
+     - B1
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks with frozen
+     - STEP_A1_VERDICT
+     - STEP_B1_VERDICT
+   * - Setup at SS, hold at FF
+     - +23.9 ps, +7.9 ps
+     - +18.3 ps, +8.0 ps
+     - A1_TIMING
+     - B1_TIMING
+   * - ``power_mw`` at TT on the workload
+     - 91.2 mW
+     - 91.8 mW
+     - A1_POWER
+     - B1_POWER
+   * - Static drop, VDD and VSS
+     - 2.84%, 1.85%
+     - 2.81%, 1.92%
+     - A1_IR
+     - B1_IR
+   * - Utilization, spare cells left out (with them)
+     - 50.1% (50.6%)
+     - 50.1% (50.6%)
+     - As A0
+     - As B0
+   * - Spare cells left after the change
+     - 1,209 of 1,209
+     - 1,209 of 1,209
+     - A1_LEFT
+     - B1_LEFT
 
-A0's worst hold path at FF runs from the input ``ingress_data[25]`` to
-``u_ingress.port_data[25]`` (``release-1.2``). Sign-off feeds the grid from the
-43.2 um bump array that the block asks of the chip. The drop there is given
-under `Power delivery`_, and the block's power under `Macros and their power`_.
+A0's own floorplan and clock checks miss two of the plan's targets on release
+1.3: the payload-buffer zone reads 55.3% against 55%, and lane 0's even window
+macro is clocked 113.3 ps ahead of the registers' mean at SS, against 105 ps.
+Neither is a limit of the chip's: sign-off's setup and hold hold on A0, and the
+lead at FF is inside its band.
 
 Pins and port budgets
 ---------------------

@@ -587,7 +587,8 @@ needs an AND-OR into the read data. A hold miss on a new path needs a delay.
 Each cluster therefore holds the cells below, 39 spares and the tie cell that
 ties them, all RVT. The counts are sized so that one status or enable bit with
 a ten-bit address decode fits in about one cluster: the A1 change, mapped onto
-this mix by synthesis, takes 33 gates and two flip-flops. The gates are of the x1 and x2 sizes, not the smallest,
+this mix by synthesis, takes 29 gates, two flip-flops and three buffers, 27 of
+them from the cluster nearest its registers (``eco-a1``). The gates are of the x1 and x2 sizes, not the smallest,
 because a spare drives a longer wire than the cell it stands in for. The
 flip-flops have only an inverted output (QN), so a change also takes
 inverters.
