@@ -266,13 +266,16 @@ if {$line_in_gate} {
     note "irq_line term joins [$gate getName] ([[$gate getMaster] getName]) at [dict get $eco_joins line_gate_pins]"
 }
 # Registers: of the copies of each register's output, the tap takes the one whose driver has the most setup slack
-# at SS, less 1 ps for each um from the anchor, since its load slows the paths already on that net.
+# at SS, less 1 ps for each um from the anchor, since its load slows the paths already on that net. A copy driven
+# by a cell under the x1 size is passed over, as joins.py passes over such decode terms: A1's first change tapped
+# an INVxp33 copy of core_state[2], whose wire to two clusters ran 370 ps of slew against the 320 ps limit.
 proc best_copy {names} {
     set best ""
     foreach name $names {
         set net [base_net $name]
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
+            if {[regexp {xp\d} [[[$iterm getInst] getMaster] getName]]} continue
             set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
             if {$slack eq "" || $slack eq "INF"} { set slack 1e6 }
             set score [expr {$slack - [distance [$iterm getInst]]}]
