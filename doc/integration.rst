@@ -83,23 +83,23 @@ reads it back (``interface.rst``, "Steppings").
    * - Sign-off
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks with frozen
-     - STEP_A1_VERDICT
-     - STEP_B1_VERDICT
+     - SIGNOFF PASS, 29 checks with frozen
+     - SIGNOFF PASS, 29 checks with frozen
    * - Setup at SS, hold at FF
      - +23.9 ps, +7.9 ps
      - +18.3 ps, +8.0 ps
-     - A1_TIMING
-     - B1_TIMING
+     - +23.9 ps, +7.9 ps
+     - +5.1 ps, +8.0 ps
    * - ``power_mw`` at TT on the workload
      - 91.2 mW
      - 91.8 mW
-     - A1_POWER
-     - B1_POWER
+     - 91.1 mW
+     - 91.7 mW
    * - Static drop, VDD and VSS
      - 2.84%, 1.85%
      - 2.81%, 1.92%
-     - A1_IR
-     - B1_IR
+     - 2.84%, 1.84%
+     - 2.81%, 1.92%
    * - Utilization, spare cells left out (with them)
      - 50.1% (50.6%)
      - 50.1% (50.6%)
@@ -108,11 +108,11 @@ reads it back (``interface.rst``, "Steppings").
    * - Spare cells left after the change
      - 1,209 of 1,209
      - 1,209 of 1,209
-     - A1_LEFT
-     - B1_LEFT
+     - 1,175 of 1,209
+     - 1,176 of 1,209
 
-A0's own floorplan and clock checks miss two of the plan's targets on release
-1.3: the payload-buffer zone reads 55.3% against 55%, and lane 0's even window
+A0's own floorplan and clock checks, and so A1's, miss two of the plan's targets
+on release 1.3: the payload-buffer zone reads 55.3% against 55%, and lane 0's even window
 macro is clocked 113.3 ps ahead of the registers' mean at SS, against 105 ps.
 Neither is a limit of the chip's: sign-off's setup and hold hold on A0, and the
 lead at FF is inside its band.

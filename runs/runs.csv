@@ -52,3 +52,7 @@ activity-02,power,274.0x182.52,,,,,,,,"make own-power on release 1.2's B0 (same 
 release-1.2,signoff,274.0x182.52,24.2,0.0,7.2,0,0,12553,50.2,"release commit e81c902 in a fresh clone with an empty HOME: make signoff SIGNOFF_FLAGS=--release passed A0 (29 checks) and B0 (30 with frozen), release true, record 17 of 17 each, own checks pass, 99 minutes, final DEFs equal the work tree's; B0 setup +29.6 and hold +8.4 ps; make -j4 handoff 17 minutes, views 18 of 18 each, model comparison at SS and FF: non-reset port arcs within -1.2 to +3.6 ps on A0 and -4.0 to +5.3 ps on B0"
 unit-01,function,,,,,,,,,"make unit: the model self-test and six unit benches (frame and top built again on the gated SRAM wrappers) pass from an empty build folder in 157 s; make unit-bad fails on an OR in GHASH's accumulator as it must; a probe of the LZ bench on the two-port macro model in place of its stand-in fails, cause not found"
 function-09,function,,,,,,,,,"A1 and B1 (drop interrupt): bench hunks added to eco/a1/irq_drop.patch, run at the end of seq_wrap (each drop kind with bit 1 enabled and disabled, apb_irq under every enable, the set and clear cycle found at the ports against the drop counters, rst_n and presetn in mid-traffic, the first drop after rst_n); make a1-function and b1-function: bench 16 of 16, coverage 99.5% and 99.3% (1,487 of 1,494 lines, 741 of 746 branches), mutants 29 of 30 and 20 of 20 on both (5 survives, none drawn in the new logic); 10 bad RTL inputs and A0's apb_regs fail the patched bench; twelve runs 10.2 s on A1"
+spares-01,signoff,274.0x182.52,23.9,0.0,7.9,0,0,12657,50.1,"release 1.3's bases with 1,240 spare cells in 31 clusters (132.0 um2, 0.13 uW): A0 SIGNOFF PASS; B0 first missed setup at SS by 20.6 ps with two clusters in the ingress strip, then SIGNOFF PASS at +18.3 ps with the strip kept clear; A0 then read 55.3% in the payload-buffer zone and one SRAM lead of 113.3 ps at SS (own checks)"
+hold-03,study,,,,,,,,,"hold study on release 1.3's A0 and B0: worst fed endpoint -4.91 ps (A0) and -6.52 ps (B0) between sign-off and the flow's extraction, p99 after the tree -3.95 ps: the margins by hold-02's rule would be 7 and 11 ps against the flow's 5 and 8, not set in 1.3; release 1.2's +7.2 ps on ingress_data[25] traced to the repair's margin on the latest-clocked port register"
+eco-a1,signoff,274.0x182.52,23.9,0.0,7.9,0,0,12657,50.1,"A1 and B1: the drop interrupt as a metal-only ECO, 29 spare gates, 2 spare flip-flops and 3 (A1) or 2 (B1) spare buffers; SIGNOFF PASS 29 checks each with frozen: 0 cells added, removed, resized or moved, 59 and 58 nets rerouted, base layers, pins, outline, M8, V8 and M9 unchanged; B1 setup +5.1 ps, hold +8.0 ps"
+activity-03,power,,,,,,,,,"own power at TT on release 1.3: A0 60.5 mW on the workload, 55.0 at the link's rate, 29.4 idle; B0 61.0, 55.5 and 30.0"

@@ -66,32 +66,32 @@ Utilization and zone density are the own floorplan check's, judged without the s
      -
      - 0.13 uW
      -
-     - B0_SPARE_LEAK
+     - 0.13 uW
    * - Setup at SS
      - +24.2 ps
      - +23.9 ps
      - +29.6 ps
-     - B0_SETUP
+     - +18.3 ps
    * - Hold at FF
      - +7.2 ps
      - +7.9 ps
      - +8.4 ps
-     - B0_HOLD
+     - +8.0 ps
    * - Utilization, and with the spares
      - 50.2%
-     - A0_UTIL
+     - 50.1% (50.6%)
      - 50.0%
-     - B0_UTIL
+     - 50.1% (50.6%)
    * - Worst zone, and with the spares
      - 54.1%
-     - A0_ZONE
+     - 55.3% (56.0%), payload buffers
      - 53.9%
-     - B0_ZONE
+     - 54.2% (54.9%)
    * - ``power_mw``
      - 91.8 mW
      - 91.2 mW
      - 91.6 mW
-     - B0_POWER
+     - 91.8 mW
 
 The spares draw no dynamic power, since every input is tied and no clock reaches them, and their leakage is 0.005% of
 the block's 2.72 mW at TT.

@@ -15,11 +15,12 @@ and B1 are their steppings with a drop interrupt, made in the metal layers alone
 spare cells in their base layers (`runs/spares-01.rst`), and A1 and B1 are the
 first metal-only steppings on them: A0 and B0 with a drop interrupt, made by one
 ECO script on each base's routed database (`runs/eco-a1.rst`). All four give
-`SIGNOFF PASS` (A0 28 checks, B0 29 with frozen, A1 and B1 STEP_CHECKS with frozen,
+`SIGNOFF PASS` (A0 28 checks, B0 29 with frozen, A1 and B1 29 each with frozen,
 which shows them metal-only), and the project's own scan, reset, clock and
-floorplan checks pass on B0, A1 and B1. On A0 two of the plan's own targets are
-missed after the release's rebuild: the payload-buffer zone reads 55.3% against
-55%, and one SRAM clock pin leads by 113.3 ps at SS against 105 ps. The design is
+floorplan checks pass on B0 and B1. On A0, and so on A1, which keeps A0's cells
+and clock tree, two of the plan's own targets are missed after the release's
+rebuild: the payload-buffer zone reads 55.3% against 55%, and one SRAM clock
+pin leads by 113.3 ps at SS against 105 ps. The design is
 therefore **not signed off** as a whole, and these two stand in
 `signoff/pending` with B0's 54% and one surviving mutant. The figures below come
 from the release's builds in this work tree (`runs/release-1.3.rst`). `make
@@ -55,12 +56,12 @@ and the function's own figures differ from their base's.
 | Figure | A1 | B1 | Run |
 |---|---|---|---|
 | Base | A0 of release 1.3 | B0 of release 1.3 | |
-| Sign-off command | STEP_A1_VERDICT | STEP_B1_VERDICT | release-1.3 |
-| Frozen: cells added, removed, resized, moved; nets rerouted | A1_FROZEN | B1_FROZEN | release-1.3 |
-| Setup at SS, hold at FF | A1_TIMING | B1_TIMING | release-1.3 |
-| Spare cells used, left | A1_SPARES | B1_SPARES | eco-a1 |
+| Sign-off command | PASS, with frozen and record | PASS, with frozen and record | release-1.3 |
+| Frozen: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; 59 | 0, 0, 0, 0; 58 | release-1.3 |
+| Setup at SS, hold at FF | +23.9 ps, +7.9 ps | +5.1 ps, +8.0 ps | release-1.3 |
+| Spare cells used, left | 34, 1,175 | 33, 1,176 | eco-a1 |
 | Coverage, mutants (patched RTL) | 99.5% and 99.3%, 29 of 30 and 20 of 20 | the same | function-09 |
-| `power_mw` | A1_POWER | B1_POWER | release-1.3 |
+| `power_mw` | 91.1 mW | 91.7 mW | release-1.3 |
 
 Power on the workload at TT comes from sign-off's power check, with each macro
 counted at its floor for the drop.
@@ -123,35 +124,23 @@ Open, each with its figure in `signoff/pending`:
 
 Noticed and left alone:
 
-- Release 1.2's +7.2 ps at FF on `ingress_data[25]` was the repair's margin on
-  the port register that the tree reaches latest after the mean arrival, and
-  1.3's A0 holds +41.3 ps there (`runs/hold-03.rst`).
+- Release 1.2's +7.2 ps at FF on `ingress_data[25]` was the hold repair's margin
+  on the port register that the tree reaches latest after the mean arrival. On
+  1.3's A0 it holds +41.3 ps (`runs/hold-03.rst`).
 - B0's setup at SS fell from +29.6 ps (1.2) to +18.3 ps, and its register skew
-  at SS rose to 43.6 ps, still under its 51.9 ps.
-- B0's timing model of 1.1 was up to 6.6 ps tighter than sign-off on
-  `egress_ready` hold (`runs/views-06.rst`). Release 1.2's comparison is in
-  `runs/release-1.2.rst`.
-- The own power at the link's rate and idle of the four steppings is in
-  `runs/activity-03.rst`.
+  at SS rose to 43.6 ps, under its 51.9 ps.
+- The steppings' function runs (`make a1-function`, `make b1-function`) are not
+  part of CI, which takes about 12 minutes without them.
 - The flow's own routed timing reads below sign-off's, because the layout tool's
-  extractor reads 8.4% more capacitance than sign-off's with the same rules
-  (`runs/hold-01.rst`).
+  extractor reads 8.4% more capacitance than sign-off's (`runs/hold-01.rst`).
 - Sign-off's equivalence check is not a full proof, because 100 of about 52,000
   compare points rest on 20,000 random cycles.
-- The minimum-frame bound of 57 cycles a pair equals what the design does today,
-  so any change that adds a cycle to that loop fails `limits`.
-- Whether a `KEY_ROW` cut by the core reset wrote its row can't be seen at the
-  ports, because the key must be written again in full before it is used. The
-  bench checks that it can't be armed.
-- The macro models can arm before the first reset in `reset_pair`, which starts
-  from its random state with both resets released (`doc/plan.rst`, "Macro
-  models"). Mutant 21 is caught because a stuck enable keeps the model from ever
-  arming, not by a flagged edge.
-- The AES, GHASH and LZ unit benches take behavioural memories in place of the
-  SRAM wrappers, so of the unit benches only the frame bench and the smoke test
-  exercise the wrappers' clock gates (`tests/unit/README.rst`).
-  `tools/verilator_run.sh` serves `make unit` only, and the bench runs as
-  sign-off builds it.
+- The limits of the checks that release 1.2 listed stand: the minimum-frame
+  bound of 57 cycles a pair has no margin (`runs/function-05.rst`), a `KEY_ROW`
+  cut by a core reset can't be seen at the ports, and mutant 21 is caught only
+  because the macro model never arms (`runs/function-08.rst`). The AES, GHASH
+  and LZ unit benches take behavioural memories in place of the SRAM wrappers
+  (`tests/unit/README.rst`).
 
 ## Use
 
