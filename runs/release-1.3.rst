@@ -1,7 +1,7 @@
 release-1.3: spare cells in both bases, and the A1 and B1 steppings
 ===================================================================
 
-Release 1.3 is commit ``RELEASE_COMMIT``. Its four configurations were built and signed off in this work tree, one
+Release 1.3 is commit ``1a204da``. Its four configurations were built and signed off in this work tree, one
 after another, each with ``--record``, so that ``runs/signoff.csv`` holds the figures below. The spare cells changed
 the inputs of every layout stage, so ``make`` rebuilt each database from the scripts as committed; no script that a
 stage reads changed after the builds.

@@ -11,7 +11,7 @@ and B1 are their steppings with a drop interrupt, made in the metal layers alone
 
 ![Routed A0 of release 1.3](doc/layout.png)
 
-**Status.** Release 1.3 is commit `RELEASE_COMMIT`. Both bases now carry 1,240
+**Status.** Release 1.3 is commit `1a204da`. Both bases now carry 1,240
 spare cells in their base layers (`runs/spares-01.rst`), and A1 and B1 are the
 first metal-only steppings on them: A0 and B0 with a drop interrupt, made by one
 ECO script on each base's routed database (`runs/eco-a1.rst`). All four give
@@ -76,7 +76,7 @@ counted at its floor for the drop.
 
 | Release | Commit | Changes | Record |
 |---|---|---|---|
-| 1.3 | `RELEASE_COMMIT` | Spare cells in both bases by a reviewed rule, held by the floorplan check. The A1 and B1 steppings add the drop interrupt as metal-only ECOs by one script. The unit benches run again in CI. Hold margins and A0's worst hold path were studied on the new bases. The README is short. | `runs/release-1.3.rst` |
+| 1.3 | `1a204da` | Spare cells in both bases by a reviewed rule, held by the floorplan check. The A1 and B1 steppings add the drop interrupt as metal-only ECOs by one script. The unit benches run again in CI. Hold margins and A0's worst hold path were studied on the new bases. The README is short. | `runs/release-1.3.rst` |
 | 1.2 | `e81c902` | The clock tree needs no repair after routing. The SRAM branch rule is derived in the plan. Hold margins are measured on the gated builds. The bench covers both resets, and the macro models flag clock edges without their enable and row collisions. The timing models come from the release's routes and are compared with sign-off. No function changes. | `runs/release-1.2.rst` |
 | 1.1 | `149e5d0` | Every SRAM clock pin is gated on its port's enable. The SRAM clock branch keeps every pin inside the lead bands. Hold repair works to measured margins. The chip must give a 43.2 um bump array. The clock tree was read level by level. No function changes. | `runs/release-1.1.rst` |
 | 1.0 | `ff93a7f` | First release of A0 and B0 in one outline. | `runs/release-1.0.rst` |
