@@ -1227,6 +1227,14 @@ the build's. The difference between the models' clock-tree paths and the clock
 check's arrivals was not traced further. The drop at the chosen bump array rests
 on the runs named in `Power delivery`_.
 
+Release 1.3 measured again only what its `Steppings`_ table and its run records
+give (``release-1.3``, ``eco-a1``, ``activity-03``). The sections after
+`Steppings`_ keep release 1.2's figures for pins, budgets, clocks, power delivery
+and the timing models, since release 1.3 changes none of the bases' pins,
+budgets, grid or clock settings, and the spare cells draw only leakage. The
+steppings' timing models and hand-off folders were written after the release
+commit and are reported in ``release-1.3``.
+
 These figures have no run of release 1.2 and are given from the run named with
 each:
 
