@@ -11,7 +11,8 @@ bench and model of its own sources (the patched copies for B0, A1 and B1)::
 and the same for A1 and B1 from ``build/galaxite_ice_a1`` and ``build/galaxite_ice_b1``. The routed netlist runs the
 workload bench, its link variant (a 55% ingress gap, the link's rate) and its idle variant (both clocks running, no
 frames, measured from 10 to 30 us) with the kit's cell models, and the timer reads each activity dump with the DEF
-and the SPEF. Every run ended in ``BENCH PASS``.
+and the SPEF. Every run that finished ended in ``BENCH PASS``. A1's idle run and B1's link and idle runs were still
+running when the release landed, so their figures are not given.
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +33,15 @@ and the SPEF. Every run ended in ``BENCH PASS``.
      - 30.0
      - 14.0
    * - A1
-     - POWER_A1_W
-     - POWER_A1_L
-     - POWER_A1_I
-     - POWER_A1_C
+     - 60.4
+     - 54.9
+     - not finished at landing
+     - 13.2
    * - B1
-     - POWER_B1_W
-     - POWER_B1_L
-     - POWER_B1_I
-     - POWER_B1_C
+     - 60.9
+     - not finished at landing
+     - not finished at landing
+     -
 
 Release 1.2's B0 read 55.2 mW at the link's rate and 29.4 mW idle (``activity-02``), and release 1.1's A0 52.2 and
 26.7 mW (``release-1.1``). The spare cells take none of it but their leakage, 0.13 uW. Sign-off's power check on A0

@@ -119,7 +119,10 @@ only pins, pin order and outline, and ``eco/b0/check_frozen.py`` holds its macro
 
 Hand-off: ``make -j4 handoff-a0 model-compare`` and ``make -j2 handoff-b0 b0-model-compare`` passed: views 18 of 18
 on each, and the models' port arcs lie within -4.0 to +3.7 ps of sign-off's on A0 and -2.0 to +1.9 ps on B0 outside
-the reset inputs. HANDOFF_STEPPINGS
+the reset inputs. For the steppings, ``make -j2 handoff-a1 a1-model-compare handoff-b1 b1-model-compare`` wrote both
+hand-off folders with their manifests, after the views check passed 18 of 18 on each and failed on its bad inputs
+as it must. The steppings' model comparisons were still running when the release landed, so their result is not
+given here.
 
 What was not run
 ----------------

@@ -55,4 +55,4 @@ function-09,function,,,,,,,,,"A1 and B1 (drop interrupt): bench hunks added to e
 spares-01,signoff,274.0x182.52,23.9,0.0,7.9,0,0,12657,50.1,"release 1.3's bases with 1,240 spare cells in 31 clusters (132.0 um2, 0.13 uW): A0 SIGNOFF PASS; B0 first missed setup at SS by 20.6 ps with two clusters in the ingress strip, then SIGNOFF PASS at +18.3 ps with the strip kept clear; A0 then read 55.3% in the payload-buffer zone and one SRAM lead of 113.3 ps at SS (own checks)"
 hold-03,study,,,,,,,,,"hold study on release 1.3's A0 and B0: worst fed endpoint -4.91 ps (A0) and -6.52 ps (B0) between sign-off and the flow's extraction, p99 after the tree -3.95 ps: the margins by hold-02's rule would be 7 and 11 ps against the flow's 5 and 8, not set in 1.3; release 1.2's +7.2 ps on ingress_data[25] traced to the repair's margin on the latest-clocked port register"
 eco-a1,signoff,274.0x182.52,23.9,0.0,7.9,0,0,12657,50.1,"A1 and B1: the drop interrupt as a metal-only ECO, 29 spare gates, 2 spare flip-flops and 3 (A1) or 2 (B1) spare buffers; SIGNOFF PASS 29 checks each with frozen: 0 cells added, removed, resized or moved, 59 and 58 nets rerouted, base layers, pins, outline, M8, V8 and M9 unchanged; B1 setup +5.1 ps, hold +8.0 ps"
-activity-03,power,,,,,,,,,"own power at TT on release 1.3: A0 60.5 mW on the workload, 55.0 at the link's rate, 29.4 idle; B0 61.0, 55.5 and 30.0"
+activity-03,power,,,,,,,,,"own power at TT on release 1.3: A0 60.5 mW on the workload, 55.0 at the link's rate, 29.4 idle; B0 61.0, 55.5 and 30.0; A1 60.4 and 54.9, B1 60.9 on the workload; A1 idle and B1 link and idle not finished at landing"
