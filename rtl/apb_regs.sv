@@ -198,9 +198,11 @@ module apb_regs (
     end
   end
 
-  // Staging registers
+  // Staging registers. The reset clears them a cycle after it drops the
+  // request, because the core can still take them while the request falls
+  // through its synchronizer.
   always_ff @(posedge pclk) begin
-    if (apb_rst) begin
+    if (apb_rst && !req) begin
       for (int i = 0; i < 4; i++) begin
         key_stage[i] <= 32'd0;
       end
@@ -334,9 +336,9 @@ module apb_regs (
 
   assign capture = (core_state == CORE_IDLE) && req_core && !core_hold;
 
-  // Held access and staging, taken once the request is seen. They have been
-  // stable since before the request rose and stay so for at least a pclk
-  // cycle, far longer than the two clk cycles to this point.
+  // Held access and staging, taken once the request is seen. They are stable
+  // from before the request rises until a pclk cycle after it falls, far
+  // longer than the two clk cycles in which it is still seen here.
   always_ff @(posedge clk) begin
     if (capture) begin
       core_word <= held_word;
