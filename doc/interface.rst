@@ -356,9 +356,10 @@ Registers
 
 The address space is 4 KB. Registers in the ``pclk`` domain answer with no wait
 state. Registers marked core live in the ``clk`` domain: their accesses cross
-into the core and take about 8 ``pclk`` cycles, and an access that starts while
-the core reset is asserted ends at once with ``apb_pslverr`` (a read then
-returns 0, and a write does nothing). An access that the core reset cuts short
+into the core and take 4 wait states (a ``KEY_ROW`` up to one more, and longer
+while the ring is stopped), and an access that starts while the core reset is
+asserted ends at once with ``apb_pslverr`` (a read then returns 0, and a write
+does nothing). An access that the core reset cuts short
 also ends with ``apb_pslverr``, but it may already have run (see Where requests
 meet), so there the error does not mean that nothing changed. An access to an address that is not listed ends at once
 with ``apb_pslverr``. Writes to read-only registers are ignored without an
@@ -501,8 +502,9 @@ error. Reset values are given for the register's own reset: ``presetn`` for
      - 0
      - Next sequence number of SA i, i from 0 to 63, and 0 while the SA is not armed
 
-A write of 1 to ``IRQ_STATUS`` bit 0 in the same cycle as a new exhaustion leaves
-the bit set. ``CTRL`` is sampled for a frame when the compressor finishes it.
+``IRQ_STATUS`` bit 0 is set in the cycle after an SA becomes exhausted, and a
+write of 1 to it in that cycle leaves it set. ``CTRL`` is sampled for a frame
+when the compressor finishes it.
 
 A1 and B1 add a drop interrupt. ``IRQ_STATUS`` bit 1 is set in the cycle in
 which ``DROP_FORMAT`` or ``DROP_SA`` counts a dropped frame, and ``IRQ_ENABLE``
@@ -513,8 +515,10 @@ while either enabled bit is set. Bit 1 of both registers resets to 0 under
 ``rst_n``, as bit 0 does, and ``presetn`` leaves it as it is. In A0 and B0, bit 1
 of both registers reads 0 and a write to it does nothing.
 
-Counters are 32 bits wide and wrap. They count the frame when its outcome is
-decided, which for a dropped frame is when the framer reaches it.
+Counters are 32 bits wide and wrap. ``FRAMES_IN`` counts a frame at the end of
+the cycle after its last word is taken. The other counters count it at the end
+of the cycle after the framer's back stage takes it, one cycle after a dropped
+frame stops being busy.
 
 Steppings
 ~~~~~~~~~
@@ -554,7 +558,9 @@ Commands
 
 ``CMD`` holds an operation in bits 1:0, an SA in bits 13:8 and a key row in bits
 19:16. A command runs in the core and the APB write ends when it has run, with
-``apb_pslverr`` if it was refused.
+``apb_pslverr`` if it was refused. A command runs one cycle after a register
+read or write that starts at the same ``pclk`` edge would meet the core, and one
+cycle later still if the framer updates an SA's context in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -601,9 +607,10 @@ a new key or a new salt.
 
 An SA is busy while any of its frames is in flight, clear frames included: from
 the cycle after its first word is taken at ingress to the cycle in which its
-last egress word is taken or its drop is decided. Frames that keep arriving for
-a disarmed SA keep it busy until each is dropped, so software first stops the
-queue's traffic on that SA (or moves it to another SA number). Because ``ARM`` and ``KEY_ROW`` are refused on a
+last egress word is taken or, for a dropped frame, the framer's back stage
+takes it. Frames that keep arriving for a disarmed SA keep it busy until each is
+dropped, so software first stops the queue's traffic on that SA (or moves it to
+another SA number). Because ``ARM`` and ``KEY_ROW`` are refused on a
 busy SA, a key or context change always applies to whole frames: every frame
 that is in flight when it completes was taken before it and uses the old
 values, or is dropped because the SA was disarmed. Software changes an SA by
@@ -612,11 +619,12 @@ the 16 key rows and ends with ``ARM``. The round keys and H are expanded by soft
 section 5.2, for the round keys; H is the encryption of the zero block).
 
 An SA whose next sequence number would be 0xFFFFFFFF after a frame is sent
-becomes exhausted at that moment, and ``IRQ_STATUS`` bit 0 is set. The last
-sequence number sent on an SA is therefore 0xFFFFFFFE. Frames of an exhausted SA
-are dropped and counted in ``DROP_SA``. Only ``ARM`` clears exhausted, and an
-``ARM`` whose ``SEQ_STAGE`` is 0xFFFFFFFF leaves the SA armed and exhausted at
-once, without setting ``IRQ_STATUS``, so that number is never sent.
+becomes exhausted at that moment, which sets ``IRQ_STATUS`` bit 0 (see
+Registers). The last sequence number sent on an SA is therefore 0xFFFFFFFE.
+Frames of an exhausted SA are dropped and counted in ``DROP_SA``. Only ``ARM``
+clears exhausted, and an ``ARM`` whose ``SEQ_STAGE`` is 0xFFFFFFFF leaves the SA
+armed and exhausted at once, without setting ``IRQ_STATUS``, so that number is
+never sent.
 
 Where requests meet
 -------------------

@@ -54,11 +54,11 @@ the last offset at which a read of the drop counter still misses the drop. That
 read meets the core in the drop's own cycle. Around it, a read of ``IRQ_STATUS``
 must show bit 1 exactly where the counter shows the drop, and a write of 1 to
 bit 1 must leave it set at that offset and at earlier ones. This rests on a core
-read and a core write that start alike meeting the core in the same cycle, a read
-seeing the registers as they stood at the start of that cycle and a write taking
-effect at its end. Each access starts at a ``pclk`` edge that lies at least
-60 ps from a clk edge for the access's length, so the offset moves the access by
-exactly one cycle a step.
+read and a core write to a register other than ``CMD`` that start alike meeting
+the core in the same cycle, a read seeing the registers as they stood at the
+start of that cycle and a write taking effect at its end. Each access starts at
+a ``pclk`` edge that lies at least 60 ps from a clk edge for the access's
+length, so the offset moves the access by exactly one cycle a step.
 
 Layout
 ------
