@@ -8,9 +8,9 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Shift: every scan flop takes its scan input
+# Shift: every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Shift: the raw resets drive their domains and the clock gates are open
+# Shift: the raw resets drive their domains
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

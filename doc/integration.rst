@@ -1074,13 +1074,13 @@ chain is clocked from the clock given for it.
      - The other six
      - 287, inverting
 
-Shift runs at 100 MHz (10 ns) on both clocks, with ``scan_en`` and
-``test_mode`` high. ``test_mode`` opens the clock gates and passes ``rst_n`` and
+Shift runs at 100 MHz (10 ns) on both clocks, with ``scan_en`` and ``test_mode``
+high. ``scan_en`` opens the clock gates, and ``test_mode`` passes ``rst_n`` and
 ``presetn`` straight to their domains. In the shift constraints the scan ports
 and both resets have 2.5 ns budgets from the registers' mean arrival, the stream
 ports are held by the tester under 2.5 ns budgets, and the APB ports keep 5 ns.
-The shift models cover SS and FF. The check shifted each clock's chains with that
-clock alone running, so shifting both clocks together was not simulated.
+The shift models cover SS and FF. The check shifted each clock's chains with
+that clock alone running, so shifting both clocks together was not simulated.
 
 In functional mode the top must hold ``scan_en`` and ``test_mode`` at 0, as the
 functional constraints assume. ``scan_in`` has no effect then and can be tied to
