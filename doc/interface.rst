@@ -147,7 +147,7 @@ Ports
      - out
      - 1
      - ``pclk``
-     - Level interrupt: ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+     - Level interrupt: ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It follows them within three ``pclk`` cycles and one ``clk`` cycle, and has followed a write to either register by the ``pclk`` edge that ends the write
    * - ``scan_en``
      - in
      - 1
@@ -363,7 +363,8 @@ does nothing). An access that the core reset cuts short
 also ends with ``apb_pslverr``, but it may already have run (see Where requests
 meet), so there the error does not mean that nothing changed. An access to an address that is not listed ends at once
 with ``apb_pslverr``. Writes to read-only registers are ignored without an
-error. Reset values are given for the register's own reset: ``presetn`` for
+error. Bits that a register does not define read 0, and writes to them are
+ignored. Reset values are given for the register's own reset: ``presetn`` for
 ``pclk`` registers and ``rst_n`` for core registers.
 
 .. list-table::
@@ -416,7 +417,7 @@ error. Reset values are given for the register's own reset: ``presetn`` for
      - core
      - WO
      -
-     - Runs a command on an SA (below); the write ends when the command has run
+     - Runs a command on an SA (below); the write ends when the command has run. A read returns 0
    * - 0x108
      - ``STATUS``
      - core
@@ -482,7 +483,7 @@ error. Reset values are given for the register's own reset: ``presetn`` for
      - core
      - RO
      - 0
-     - Frames whose received CRC was wrong
+     - Frames that the outcome table counts under ``CRC_ERRORS``
    * - 0x154
      - ``DROP_FORMAT``
      - core
@@ -557,10 +558,11 @@ Commands
 ~~~~~~~~
 
 ``CMD`` holds an operation in bits 1:0, an SA in bits 13:8 and a key row in bits
-19:16. A command runs in the core and the APB write ends when it has run, with
-``apb_pslverr`` if it was refused. A command runs one cycle after a register
-read or write that starts at the same ``pclk`` edge would meet the core, and one
-cycle later still if the framer updates an SA's context in that cycle.
+19:16, and its other bits are ignored. A command runs in the core and the APB
+write ends when it has run, with ``apb_pslverr`` if it was refused. A command
+runs one cycle after a register read or write that starts at the same ``pclk``
+edge would meet the core, and one cycle later still if the framer updates an
+SA's context in that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -592,18 +594,19 @@ row of that SA. Any other accepted ``KEY_ROW`` ends the load, and a row 0 starts
 a new one. A refused ``KEY_ROW`` does not count. Row 15 of a load that reached
 it in order makes the SA's key fresh. The key stays fresh until an accepted
 ``ARM`` of that SA, any other accepted ``KEY_ROW`` of that SA, or a core reset,
-which also ends a load in progress. A partial rewrite of a complete key
-therefore leaves it stale, and ``ARM`` is refused until all 16 rows are written
-again in order. An APB reset neither ends a load nor makes a key stale,
-because both are kept in the core, but a ``KEY_ROW`` that it cuts short runs
-once or not at all (see Where requests meet). Software cannot tell which, so it
-starts the load again at row 0 after either reset.
+which also ends a load in progress. ``DISARM`` leaves freshness as it is. A
+partial rewrite of a complete key therefore leaves it stale, and ``ARM`` is
+refused until all 16 rows are written again in order. An APB reset neither ends
+a load nor makes a key stale, because both are kept in the core, but a
+``KEY_ROW`` that it cuts short runs once or not at all (see Where requests
+meet). Software cannot tell which, so it starts the load again at row 0 after
+either reset.
 
 Because an accepted ``ARM`` consumes freshness, a core reset, an exhaustion or a
-``DISARM`` can be followed only by a new load. Freshness counts writes, not
-values, so loading the same 16 rows again and arming with the same salt and
-first sequence number would repeat GCM nonces. Software must give every ``ARM``
-a new key or a new salt.
+``DISARM`` of an armed SA can be followed only by a new load. Freshness counts
+writes, not values, so loading the same 16 rows again and arming with the same
+salt and first sequence number would repeat GCM nonces. Software must give every
+``ARM`` a new key or a new salt.
 
 An SA is busy while any of its frames is in flight, clear frames included: from
 the cycle after its first word is taken at ingress to the cycle in which its
@@ -681,7 +684,7 @@ rise from edge 5.
      - Effect
    * - ``rst_n``
      - 60 ns and 8 ``clk`` cycles
-     - Clears the core: frames in flight are lost (an egress frame is cut short), every SA is disarmed, counters and ``CTRL`` take their reset values. The key rows keep their contents. After the release the hash table is scrubbed for 128 cycles, with ``ingress_ready`` low
+     - Clears the core: frames in flight are lost (an egress frame is cut short), every SA is disarmed, counters and ``CTRL`` take their reset values. The key rows keep their contents. The hash table is scrubbed in the 128 cycles after the logic leaves reset, and ``ingress_ready`` rises at edge 133 after the release
    * - ``presetn``
      - 4 ``pclk`` cycles
      - Clears the APB side: staging registers, the access in progress and the interrupt output. A command that had reached the core before it still runs there, once, and its result is dropped. A key load in progress is kept
