@@ -36,7 +36,8 @@ the time during a payload. Header words move at 8 bytes a cycle.
 Per-frame cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
-For back-to-back frames with a 2,048-byte payload:
+For back-to-back frames whose 2,048-byte payloads do not compress, so that each
+is sent raw at 2,112 bytes:
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +61,36 @@ For back-to-back frames with a 2,048-byte payload:
      - 521
      - 5 header cycles at 8 bytes, 513 ciphertext cycles at 4 bytes, 3 for tag and CRC
 
-The framer takes the next descriptor while the current frame drains, so the ring
-starts the next J0 before the last tag leaves. The slowest unit sets about 528
-cycles a frame with its hand-overs, 2,048 bytes in 528 cycles of 909 ps, or
-about 4,270 MB/s. The bench measures it on its sustained run.
+The front stage decides the next frame while the back stage sends the current
+one, so the ring starts the next J0 before the last tag leaves. The back stage,
+however, takes an encrypted frame only when the last word of the frame before
+has left, so its own work, the end of GHASH and the egress registers add up in
+one loop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - The back stage takes the frame
+     - 1
+   * - Header chunks
+     - 5
+   * - Ciphertext chunks, one a cycle, GHASH taking each block as it ends
+     - 513
+   * - GHASH ends block 128 (3), takes block 129 and the length block (4 each) and registers that it is done (1)
+     - 12
+   * - Tag and CRC chunks
+     - 3
+   * - The CRC chunk through the chunk register and the egress register, where the MAC takes the last word
+     - 2
+   * - One frame
+     - 536
+
+This loop is the slowest path and sets 2,048 bytes in 536 cycles of 909 ps, or
+4,203 MB/s. A payload that compresses shortens the framer's part, and then the
+ingress port and the compressor set the rate. The bench's sustained run
+alternates compressible and random payloads, so it does not measure this case.
 
 Minimum frames
 ~~~~~~~~~~~~~~

@@ -34,7 +34,7 @@ its inside corner at x 178.09, y 82.62 um.
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack at least 0 | +23.9 ps, TNS 0 | +18.3 ps, TNS 0 | release-1.3 |
 | Hold at SS and FF | at least 0 | +7.9 ps (FF) | +8.0 ps (FF) | release-1.3 |
-| Sustained ingress rate | at least 3,200 MB/s | 4,349 MB/s | 4,349 MB/s | release-1.3 (`workload`) |
+| Sustained ingress rate | at least 3,200 MB/s | 4,349 MB/s, 4,203 MB/s incompressible | 4,349 MB/s, 4,203 MB/s incompressible | release-1.3 (`workload`); incompressible derived in `doc/plan.rst`, Per-frame cycle budget |
 | Minimum frames (plan) | 38.6 frames/us, link 33.3 | 38.6 | 38.6 | release-1.3 (`limits`) |
 | Static IR drop at the chip's 43.2 um bump array | 3% per rail | 2.84% VDD, 1.85% VSS | 2.81% VDD, 1.92% VSS | release-1.3 |
 | SLVT share | at most 25% of cells | 18.6% | 16.9% | release-1.3 (own floorplan check) |
