@@ -687,7 +687,7 @@ rise from edge 5.
      - Clears the core: frames in flight are lost (an egress frame is cut short), every SA is disarmed, counters and ``CTRL`` take their reset values. The key rows keep their contents. The hash table is scrubbed in the 128 cycles after the logic leaves reset, and ``ingress_ready`` rises at edge 133 after the release
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - Clears the APB side: staging registers, the access in progress and the interrupt output. A command that had reached the core before it still runs there, once, and its result is dropped. A key load in progress is kept
+     - Clears the APB side: staging registers (at edge 6 instead of 5 if a request to the core was still raised), the access in progress and the interrupt output. A command that had reached the core before it still runs there, once, and its result is dropped. A key load in progress is kept
 
 At power-up both resets are asserted together, and the times below count from
 the moment both clocks run. Until the APB side's reset acts,
