@@ -163,7 +163,7 @@ Units
    * - ``ingress_port``
      - Stream slice, CRC-32 check, header queue
      -
-     - 5,200
+     - 5,300
    * - ``lz_compressor``
      - Four ``lz_lane``, ``lz_table``, ``lz_window`` per lane, ``lz_advance``, ``lz_encoder``, ``length_monitor``
      - 12 two-port 128x64
@@ -171,15 +171,15 @@ Units
    * - ``payload_buffer``
      - Raw and compressed rings of 16-byte words over two macros each
      - 4 single-port 256x128
-     - 550
+     - 560
    * - ``esp_framer``
      - Frame assembly, keystream XOR, trailer, tag, CRC-32, egress slice
      -
-     - 6,600
+     - 6,500
    * - ``aes_ring``
      - Four ``aes_round_unit``, counter scheduler, ``key_store``
      - 4 single-port 256x128
-     - 17,500
+     - 17,600
    * - ``ghash``
      - 128 x 32 digit-serial multiply into a 128-bit accumulator
      -
@@ -187,18 +187,25 @@ Units
    * - ``sa_context``
      - SPI, salt, sequence number and state for 64 SAs in clock-gated registers
      -
-     - 14,900
+     - 15,100
    * - ``apb_regs``
      - APB slave, staging, counters, crossings into ``clk``
      -
      - 3,500
 
-The counts come from a synthesis that keeps the units apart (``runs/synth-01.rst``), about 70,700
-cells and 9,900 um2 of standard cells before the scan swap. The statement of work planned about
-46,000 cells. The plan's own estimates had already reached 50,000 to 58,000, and the SA table
-(14,900 cells for 64 entries and their read selects) and GHASH (9,200 for the 128 x 32 product) came
-out larger still. Three hash lanes would save only about 2,500 cells and take the rate to 3.3 GB/s,
-so the lane count stays at four and the planned size is corrected to this table. A flag byte
+The counts come from a synthesis that keeps the units apart (``make
+unit-cells`` on release 1.4's RTL), 71,000 cells and 9,950 um2 of standard cells
+before the scan swap. The statement of work plans about 46,000 cells for A0 and
+50,000 for B0, and sign-off allows the synthesized netlist 1.5 times that,
+buffers and ties aside. A0's netlist holds 70,538 such cells against 69,000, so
+A0 misses its planned size by 2.2%, and A1 misses it with 70,334. B0's 70,706
+and B1's 70,423 lie under their 75,000 (``release-1.4``). The plan's own
+estimates had already reached 50,000 to 58,000, and the SA table (15,100 cells
+for 64 entries and their read selects), the AES ring (17,600) and GHASH (9,200
+for the 128 x 32 product) came out larger still. Three hash lanes would save
+about 2,500 cells, enough for A0's bar, but take the rate to 3.3 GB/s and change
+the macros of the frozen floorplan, so the lane count stays at four and the miss
+stands in ``signoff/pending``. A flag byte
 covers eight positions, exactly two windows of four, which keeps the encoder's grouping fixed.
 
 Wrappers hide every special cell: ``sram_2p_128x64`` (fakeregfile_128x64),
@@ -486,14 +493,14 @@ the macro and the registers do not share, which sign-off applies path by path.
 ``lz_advance`` keeps 10% of the period as slack at A0 for B0's extra select.
 
 The layout flow repairs hold past zero by what its own wires miss against
-sign-off's at FF: 8 ps on estimated wires, after the clock tree and at global
-route, and 5 ps on its own extraction after routing. These
-come from ``make hold-study`` and ``make b0-hold-study`` on the gated builds of
-release 1.1 (``hold-02``). On the endpoints that hold buffers feed, sign-off
-read at most 4.69 ps (A0) and 3.66 ps (B0) less than the flow's extraction,
-which sets 5 ps. Near the margin (endpoints under 20 ps) the extraction then
-moved the slack by up to 2.88 ps (p99) against the tree stage's estimates and
-2.14 ps against global route's, so both stages get 5 + 2.88 ps, rounded up.
+sign-off's at FF: 11 ps on estimated wires, after the clock tree and at global
+route, and 7 ps on its own extraction after routing. These come from ``make
+hold-study`` and ``make b0-hold-study`` on the bases of release 1.3
+(``hold-03``). On the endpoints that hold buffers feed, sign-off read at most
+4.91 ps (A0) and 6.52 ps (B0) less than the flow's extraction, which sets 7 ps.
+Near the margin (endpoints under 20 ps) the extraction then moved the slack by
+up to 3.95 ps (p99) against the tree stage's estimates and 3.23 ps against
+global route's, so both stages get 7 + 3.95 ps, rounded up.
 Hold at SS keeps far more than at FF, so FF sets every margin.
 
 Floorplan
@@ -851,7 +858,8 @@ The tap and the trims are chosen for the aim at FF, with the lead at SS kept
 inside its band, since the lead at SS runs about 1.9 times the lead at FF. The
 search reaches first as far as a feed goes without a relay, then with one and
 with two relays, and stops at the first reach that offers a tap within twice
-the tolerance of the aim. A tap that keeps the lead at SS inside the aim band
+the tolerance of the aim. A branch that no tap in those reaches keeps inside
+the aim band at SS may take a third relay. A tap that keeps the lead at SS inside the aim band
 wins over one that does not. A second trim is a buffer more, so it is taken
 only where it gains the tolerance. A tap net takes at most four branches. Up to
 eight rounds retime the tree, measure each branch and move it to a better tap.
@@ -898,7 +906,10 @@ Every figure of the rule is one of the following.
      - A fed wire of 100 um left 65 to 80 ps at TT at its end with the gates'
        12 fF there (``power-02``); with one buffer's input at the end, 80 um
        stays under 57 ps. Reaches are one, two and three spacings (a feed and up
-       to two relays), and a shared feed has no relay
+       to two relays), and four for a branch that no nearer tap keeps inside
+       the SS aim band: B0's corner window macro lay 244 and 275 um from the
+       two first-level taps, and the nearer tap left its lead at 43.7 ps at SS
+       (``release-1.4``). A shared feed has no relay
    * - ``sram_clock_tap_loads``
      - 4
      - Eleven feed buffers on one level-2 net raised the slew at its level-3

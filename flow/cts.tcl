@@ -100,7 +100,10 @@ proc nearest_tap {aim mean_ss px py delays {current ""}} {
     set spacing $::sram_clock_relay_spacing
     set best ""
     set best_key {}
-    foreach reach [list $spacing [expr {2 * $spacing}] [expr {3 * $spacing}]] {
+    foreach reach [list $spacing [expr {2 * $spacing}] [expr {3 * $spacing}] [expr {4 * $spacing}]] {
+        # A third relay only for a branch that no nearer tap keeps inside the SS band: B0's corner window macro lay
+        # 244 and 275 um from the two first-level taps, and the later tap in reach left it at 43.7 ps.
+        if {$reach > 3 * $spacing && $best ne "" && [lindex $best_key 0] == 0} break
         foreach tap $::timed_taps {
             lassign $tap at x y net at_ss
             set distance [microns [expr {abs($x - $px) + abs($y - $py)}]]
@@ -135,7 +138,8 @@ proc cut_branch {name} {
     foreach gate $gates { [$gate findITerm CLK] disconnect }
     if {$old_tap ne ""} { dict incr ::tap_loads [lindex $old_tap 3] -1 }
     foreach part [list $feed [$block findInst "sram_clock_relay_$index"] [$block findInst "sram_clock_relay_${index}_2"] \
-        [$block findInst "sram_clock_trim_$index"] [$block findInst "sram_clock_trim_${index}_2"]] {
+        [$block findInst "sram_clock_relay_${index}_3"] [$block findInst "sram_clock_trim_$index"] \
+        [$block findInst "sram_clock_trim_${index}_2"]] {
         if {$part eq "" || $part eq "NULL"} continue
         set part_net [[$part findITerm Y] getNet]
         odb::dbInst_destroy $part

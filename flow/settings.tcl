@@ -95,10 +95,10 @@ set clock_eco_gate_slew_tt 60
 
 # Repair
 # Hold is repaired past zero by what the flow's own wires miss against sign-off's at FF: on estimated wires (the
-# tree and global route) by more, since these move again once routed (doc/plan.rst, hold-02). SLVT is held under
+# tree and global route) by more, since these move again once routed (doc/plan.rst, hold-03). SLVT is held under
 # 24% of the cells after each repair, a point under the limit of 25%.
-set hold_margin_estimated 8
-set hold_margin_extracted 5
+set hold_margin_estimated 11
+set hold_margin_extracted 7
 set slvt_limit 0.24
 
 # Routing
