@@ -1,5 +1,5 @@
 # Galaxite-ICE B0 sign-off: lazy matching inside A0's frozen floorplan
-include = "signoff/galaxite_ice.limits.toml"
+include = "signoff/galaxite_ice_b0.limits.toml"
 design = "designs/galaxite_ice_b0.json"
 
 [files]

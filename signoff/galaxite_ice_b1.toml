@@ -1,5 +1,5 @@
 # Galaxite-ICE B1 sign-off: the drop interrupt as a metal-only ECO of B0
-include = "signoff/galaxite_ice.limits.toml"
+include = "signoff/galaxite_ice_b0.limits.toml"
 design = "designs/galaxite_ice_b1.json"
 
 [files]
