@@ -83,8 +83,8 @@ grid stay as they are. The steps, with the files they write under
 3. ``spare_eco.tcl`` opens the base's ``final.odb``. Each mapped cell takes a free
    spare of its master: the cells that drive a register or a joined gate of the
    base beside it, the cells that take an old next state beside that net's
-   driver, and the rest from the cluster nearest the joined registers before the
-   next. The two new registers are spare flip-flops, clocked from the ungated
+   driver, and the rest beside the middle of their inputs' drivers and the loads
+   already placed. The two new registers are spare flip-flops, clocked from the ungated
    leaf of ``irq_line``'s clock and left out of the chains. Every net that gained
    or lost a pin loses its wires and is routed again. The script reports each
    spare used and its distance, the nets rerouted, the spares left in each

@@ -303,7 +303,8 @@ foreach {port names} $eco_joins {
 
 # The mapped cells onto spares, from the inputs on. A cell that drives a register of the base or a gate that the
 # change joins takes the nearest free spare of its master to that load, and every other cell the nearest to the
-# anchor, so that the change stays in as few clusters as its mix allows.
+# middle of its inputs' drivers and the loads already placed. Taking every such cell from the cluster nearest the
+# anchor left A1 of release 1.4 with an 80 um wire from a weak gate and a read path 105 ps short at SS.
 proc driver_point {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
@@ -352,9 +353,19 @@ while {[llength $waiting]} {
         if {[dict exists $first $name]} {
             lassign [dict get $first $name] spare x y
         } else {
-            set spare [take_spare $master]
-            set x $anchor_x
-            set y $anchor_y
+            set xs {}
+            set ys {}
+            foreach net_name $inputs { lassign [dict get $points $net_name] px py; lappend xs $px; lappend ys $py }
+            foreach other $cells {
+                lassign $other other_name other_master other_pins
+                if {![dict exists $first $other_name] || $output ni [dict values $other_pins]} continue
+                lassign [[lindex [dict get $first $other_name] 0] getLocation] px py
+                lappend xs $px
+                lappend ys $py
+            }
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set spare [take_spare $master $x $y]
         }
         dict for {pin net_name} $pins {
             if {[dict exists $ports $net_name]} {
@@ -371,7 +382,7 @@ while {[llength $waiting]} {
         dict set points $output [$spare getLocation]
         dict set spare_roles [$spare getName] $name
         note [format "%s is %s (%s), %.1f um from %s" [$spare getName] $name $master [distance $spare $x $y] \
-            [expr {[dict exists $first $name] ? "its load" : "the anchor"}]]
+            [expr {[dict exists $first $name] ? "its load" : "the middle of its nets"}]]
         set progress 1
     }
     if {!$progress} { error "eco: the mapped cells form a loop: [lmap cell $left { lindex $cell 0 }]" }
