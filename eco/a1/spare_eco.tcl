@@ -269,17 +269,23 @@ if {$line_in_gate} {
 # at SS, less 1 ps for each um from the anchor, since its load slows the paths already on that net. A copy driven
 # by a cell under the x1 size is passed over, as joins.py passes over such decode terms: A1's first change tapped
 # an INVxp33 copy of core_state[2], whose wire to two clusters ran 370 ps of slew against the 320 ps limit.
+# A copy that a buffer drives wins over the flip-flop's own output: A1 of release 1.4 tapped core_word[5]'s QN, an
+# SDFHx1 output, and the base's read path through it missed by 6.4 ps at SS.
 proc best_copy {names} {
     set best ""
     foreach name $names {
         set net [base_net $name]
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
-            if {[regexp {xp\d} [[[$iterm getInst] getMaster] getName]]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {xp\d} $master]} continue
+            set buffered [expr {![regexp {^(SDF|DFF)} $master]}]
             set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
             if {$slack eq "" || $slack eq "INF"} { set slack 1e6 }
             set score [expr {$slack - [distance [$iterm getInst]]}]
-            if {$best eq "" || $score > [lindex $best 1]} { set best [list $net $score $slack] }
+            if {$best eq "" || $buffered > [lindex $best 3] || ($buffered == [lindex $best 3] && $score > [lindex $best 1])} {
+                set best [list $net $score $slack $buffered]
+            }
         }
     }
     if {$best eq ""} { error "eco: no driven copy among $names" }
