@@ -709,3 +709,102 @@ to spread over five clusters and miss setup on their wires.
      - The share is against release 1.2's 85,700 placed cells, the spares are RVT, and the claims name their runs.
        The one bad copy stays, and the check must name each of its two faults
      - ``make check-floorplan-bad``
+
+Tenth review
+------------
+
+The plan was reviewed a tenth time for release 1.4, by a reviewer who had only the requirements and the changed
+plan: the per-frame budget of incompressible frames, the planned size against the measured counts, the hold margins
+of the study on release 1.3's bases, and the fourth reach of the SRAM branch. The reviewer read the text before the
+release's sign-off runs. The rows give what was done about each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - AA1
+     - The incompressible rate of 4,203 MB/s is derived, and no run measures it
+     - Major
+     - Open. The bench's workload run measures the sustained rate against the 3,200 MB/s target (4,349 MB/s), and the
+       incompressible figure stays the plan's derivation, as the README says. A bench case of 32 raw frames against
+       24 x 536 cycles was not added in this release
+     - Open
+   * - AA2
+     - The framer's loop sets the rate until a copy saves about 78 bytes, not whenever the payload compresses
+     - Minor
+     - The budget now gives the loop as 23 cycles plus one a chunk, and the point where the ingress port's 516 cycles
+       take over
+     - None needed
+   * - AA3
+     - The data flow's 4.4 GB/s is the engine's block rate, which raw frames do not sustain
+     - Minor
+     - The data flow now gives 4.4 GB/s as the payload path's peak and points to the per-frame budget
+     - None needed
+   * - AA4
+     - The unit table sums to 70,460 cells, and the text gives 71,000 without the revision
+     - Minor
+     - The text gives 70,975 cells with the top level's glue and the synchronizers, from A0's RTL
+     - None needed
+   * - AA5
+     - A0 misses the 1.5-times bar by 2.2%, not its planned size
+     - Minor
+     - Reworded
+     - None needed
+   * - AA6
+     - A1 and B1 count fewer cells than their bases, though a stepping only adds spares
+     - Major
+     - The plan now says that each revision's size is its own synthesis of its RTL, which moves by a few hundred
+       cells between runs, and that the spare cells are placed in the floorplan and are not in that netlist. The
+       steppings' layouts keep their bases' cells, as sign-off's frozen check shows
+     - Sign-off's ``size`` and ``frozen`` on A1 and B1 (``release-1.4``)
+   * - AA7
+     - A0's miss is accepted after one alternative, while both revisions must pass sign-off
+     - Major
+     - Open. A0 and A1 are not signed off: their sign-off reads OPEN on ``size``, the rows stand in
+       ``signoff/pending``, and the README says so. Meeting the bar needs RTL changes to the largest units, which this
+       release does not make
+     - ``signoff/pending``; README
+   * - AA8
+     - The 1.5-times bar and "buffers and ties aside" are not in the statement of work
+     - Minor
+     - The plan names the locked limit files that set the planned size, and the bar is sign-off's
+     - None needed
+   * - AA9
+     - Larger hold margins add buffers in zones that stood at 55%
+     - Major
+     - The zones were measured on the rebuilt bases with the new margins: A0's worst is 54.0% (two-port cluster) and
+       the payload buffers' 53.1%
+     - Own floorplan check on A0 and B0 (``release-1.4``)
+   * - AA10
+     - The margins come from release 1.3's bases and only from fed endpoints
+     - Minor
+     - ``make hold-study`` was run again on release 1.4's A0 (``release-1.4``). Unfed endpoints are judged by sign-off's
+       hold at FF
+     - Sign-off's ``slack`` on the four revisions
+   * - AA11
+     - 244 um lies beyond three spacings, so the 43.7 ps could not come from that tap, and the new lead is not given
+     - Minor
+     - The plan names the second-level tap that gave 43.7 ps and the root net's 37.9 and 71.6 ps with the fourth
+       reach
+     - Own clock check on B0 (``release-1.4``)
+   * - AA12
+     - The order of the stop rule and the fourth reach is not stated
+     - Minor
+     - The plan states that the fourth reach is searched only when the best of the first three lies outside the aim
+       band, in the first choice and in every round, by the same comparison
+     - None needed
+   * - AA13
+     - The wire slope was fitted on branches of 40 to 200 um, and the fourth reach goes to 320 um
+     - Minor
+     - Not refitted. Each round measures the branch as built, and the own clock check judges the routed lead
+     - Own clock check on B0 (``release-1.4``)
+   * - AA14
+     - A branch from a first-level tap shares little of the tree, so OCV falls on more of its path
+     - Minor
+     - Sign-off times every path into the macro with its derate, and the own clock check gives its lead at SS and FF
+     - Sign-off's ``slack`` on B0 and B1 (``release-1.4``)

@@ -13,8 +13,8 @@ is in ``interface.rst``; this document says how the block does it.
 Data flow
 ---------
 
-The payload path moves 4 bytes a cycle, 4.4 GB/s at 1.1 GHz, against the
-3,200 MB/s of 32GFC.
+The payload path moves at most 4 bytes a cycle, 4.4 GB/s at 1.1 GHz, against
+the 3,200 MB/s of 32GFC. Whole frames take longer (Per-frame cycle budget).
 
 1. ``ingress_port`` registers the stream, checks and strips the CRC-32, writes
    the payload to the raw buffer and streams it, 4 bytes a cycle, to the
@@ -88,8 +88,10 @@ one loop:
      - 536
 
 This loop is the slowest path and sets 2,048 bytes in 536 cycles of 909 ps, or
-4,203 MB/s. A payload that compresses shortens the framer's part, and then the
-ingress port and the compressor set the rate. The bench's sustained run
+4,203 MB/s. A payload that compresses shortens the framer's part by a cycle
+for each 4 bytes saved, so the loop takes 23 cycles plus one for each
+ciphertext chunk. Once the copy saves more than about 78 bytes (493 chunks or
+fewer) the ingress port's 516 cycles set the rate instead. The bench's sustained run
 alternates compressible and random payloads, so it does not measure this case.
 
 Minimum frames
@@ -193,13 +195,18 @@ Units
      -
      - 3,500
 
-The counts come from a synthesis that keeps the units apart (``make
-unit-cells`` on release 1.4's RTL), 71,000 cells and 9,950 um2 of standard cells
-before the scan swap. The statement of work plans about 46,000 cells for A0 and
-50,000 for B0, and sign-off allows the synthesized netlist 1.5 times that,
-buffers and ties aside. A0's netlist holds 70,538 such cells against 69,000, so
-A0 misses its planned size by 2.2%, and A1 misses it with 70,334. B0's 70,706
-and B1's 70,423 lie under their 75,000 (``release-1.4``). The plan's own
+The counts come from a synthesis of A0's RTL that keeps the units apart (``make
+unit-cells``, release 1.4), 70,975 cells with the top level's 575 and the
+synchronizers', and 9,950 um2 of standard cells before the scan swap. The
+statement of work plans about 46,000 cells for A0 and 50,000 for B0. The
+sign-off limits (``signoff/galaxite_ice.limits.toml`` and
+``galaxite_ice_b0.limits.toml``) take these as the planned size and allow each
+revision's own flat synthesis of its RTL 1.5 times that, buffers and ties aside.
+The spare cells are placed in the floorplan and are not in that netlist. A0's
+netlist holds 70,538 such cells against 69,000, so A0 misses the bar by 2.2%,
+and A1's, synthesized from A0's RTL with the drop interrupt, misses it with
+70,334. The two syntheses differ by a few hundred cells in either direction.
+B0's 70,706 and B1's 70,423 lie under their 75,000 (``release-1.4``). The plan's own
 estimates had already reached 50,000 to 58,000, and the SA table (15,100 cells
 for 64 entries and their read selects), the AES ring (17,600) and GHASH (9,200
 for the 128 x 32 product) came out larger still. Three hash lanes would save
@@ -859,7 +866,9 @@ inside its band, since the lead at SS runs about 1.9 times the lead at FF. The
 search reaches first as far as a feed goes without a relay, then with one and
 with two relays, and stops at the first reach that offers a tap within twice
 the tolerance of the aim. A branch that no tap in those reaches keeps inside
-the aim band at SS may take a third relay. A tap that keeps the lead at SS inside the aim band
+the aim band at SS may take a third relay. That fourth reach is searched only
+when the best choice of the first three lies outside the aim band, in the first
+choice and in every round, and its tap wins only by the same comparison. A tap that keeps the lead at SS inside the aim band
 wins over one that does not. A second trim is a buffer more, so it is taken
 only where it gains the tolerance. A tap net takes at most four branches. Up to
 eight rounds retime the tree, measure each branch and move it to a better tap.
@@ -908,8 +917,10 @@ Every figure of the rule is one of the following.
        stays under 57 ps. Reaches are one, two and three spacings (a feed and up
        to two relays), and four for a branch that no nearer tap keeps inside
        the SS aim band: B0's corner window macro lay 244 and 275 um from the
-       two first-level taps, and the nearer tap left its lead at 43.7 ps at SS
-       (``release-1.4``). A shared feed has no relay
+       two first-level taps, and the best tap in reach, a second-level net, left
+       its lead at 43.7 ps at SS. With the fourth reach it hangs on the root net
+       at 37.9 ps at FF and 71.6 ps at SS after the tree (``release-1.4``). A
+       shared feed has no relay
    * - ``sram_clock_tap_loads``
      - 4
      - Eleven feed buffers on one level-2 net raised the slew at its level-3
