@@ -868,6 +868,18 @@ module galaxite_ice_tb;
       fail($sformatf("egress word taken at clk edge %0d of rst_n", core_reset_edges + 1));
   end
 
+  // First clk edge that takes egress_ready high after a hold, and the fifth
+  // pclk edge of the presetn that cuts a queued command
+  realtime egress_resume_time;
+  realtime cut_fifth_edge;
+  logic egress_ready_before;
+
+  always @(posedge clk) begin
+    if (egress_ready === 1'b1 && egress_ready_before !== 1'b1)
+      egress_resume_time = $realtime;
+    egress_ready_before = egress_ready;
+  end
+
   // Reset edges land away from both clocks' edges
   function automatic bit near_edges();
     real since_clk;
@@ -1970,6 +1982,127 @@ module galaxite_ice_tb;
         check_sequence(sa, "after reset");
     endtask
 
+    // Commands cut by presetn behind a stopped ring. One frame of 2,048
+    // bytes with egress held stops the ring once its keystream fills the
+    // ring's output, so a KEY_ROW then waits in the core until egress is
+    // released. The ring stopped within 50 cycles of the frame's first word
+    // reaching egress when this was written (function-10), and we wait 200.
+    // A command answered before the reset shows a ring that still ran.
+    static task automatic stop_ring(input int sa, input string kind);
+      int guard;
+      egress_hold = 1;
+      send(data_frame(kind, sa, 2048, 1'b0));
+      guard = 0;
+      while (send_queue.size() != 0 || in_frame != null || egress_valid !== 1'b1) begin
+        clk_step();
+        guard++;
+        if (guard > 5000) begin
+          fail("a frame with egress held did not reach egress");
+          finish_bench();
+        end
+      end
+      repeat (200)
+        clk_step();
+    endtask
+
+    // The command is set up with the ring stopped, so it waits in the core.
+    // presetn falls eight pclk cycles after the setup edge and lasts five.
+    // The master keeps the access through the reset, so it must be answered
+    // with pslverr after the release, and not before the reset.
+    static task automatic cut_held_command(input logic [31:0] word, input string where);
+      bit error;
+      bit aborted;
+      bit after_reset;
+      bit answered_early;
+      apb_keep_through_reset = 1;
+      fork
+        begin
+          logic [31:0] unused;
+          int waits;
+          apb_access(1'b1, REG_CMD, word, unused, error, waits, aborted);
+          after_reset = apb_reply_after_reset;
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          repeat (9)
+            @(posedge pclk);
+          answered_early = !apb_request;
+          #1.0;
+          pulse_apb_reset(5.0 * PCLK_PERIOD_NS);
+        end
+      join
+      apb_keep_through_reset = 0;
+      if (answered_early)
+        fail($sformatf("%s: held command answered (pslverr %0d) before presetn, with egress held", where, error));
+      else if (aborted)
+        fail($sformatf("%s: held command cut by presetn aborted", where));
+      else if (!after_reset)
+        fail($sformatf("%s: held command cut by presetn ended before the release, pslverr %0d", where, error));
+      else if (!error)
+        fail($sformatf("%s: held command cut by presetn ended without pslverr after the release", where));
+    endtask
+
+    // The command's request reaches the core, where it waits behind the held
+    // one. presetn falls just after the second pclk edge from its setup edge
+    // and lasts six cycles, so the APB side drops the request at the reset's
+    // fifth edge. Egress is released so that the first clk edge that takes a
+    // word lies the given number of clk cycles before that edge (0 and below:
+    // after it). The master keeps the access, which must end with pslverr
+    // after the release.
+    static task automatic cut_queued_command(input logic [31:0] word, input int offset, input string where);
+      bit error;
+      bit aborted;
+      bit after_reset;
+      int taken_offset;
+      apb_keep_through_reset = 1;
+      fork
+        begin
+          logic [31:0] unused;
+          int waits;
+          apb_access(1'b1, REG_CMD, word, unused, error, waits, aborted);
+          after_reset = apb_reply_after_reset;
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          repeat (3)
+            @(posedge pclk);
+          cut_fifth_edge = pclk_edge_time + RESET_QUIET_EDGE * PCLK_PERIOD_NS;
+          #0.3;
+          fork
+            pulse_apb_reset(6.0 * PCLK_PERIOD_NS);
+            begin
+              int cycles;
+              do begin
+                clk_step();
+                cycles = int'($ceil((cut_fifth_edge - clk_edge_time - 2.0 * clk_period) / clk_period));
+              end while (cycles > offset);
+              egress_hold = 0;
+            end
+          join
+        end
+      join
+      apb_keep_through_reset = 0;
+      if (aborted)
+        fail($sformatf("%s: queued command cut by presetn aborted", where));
+      else if (!after_reset)
+        fail($sformatf("%s: queued command cut by presetn ended before the release, pslverr %0d", where, error));
+      else if (!error)
+        fail($sformatf("%s: queued command cut by presetn ended without pslverr after the release", where));
+
+      // The release as the ports saw it
+      taken_offset = int'($ceil((cut_fifth_edge - egress_resume_time) / clk_period));
+      if (taken_offset != offset)
+        fail($sformatf("%s: egress first taken at offset %0d", where, taken_offset));
+    endtask
+
+    // Offset 1 takes egress_ready high at the last clk edge before edge 5,
+    // offset 0 at the first one after it
+    static function automatic string release_text(int offset);
+      if (offset > 0)
+        return $sformatf("egress released %0d clk cycles before edge 5", offset);
+      return $sformatf("egress released at clk edge %0d after edge 5", 1 - offset);
+    endfunction
+
     static task automatic test_apb_reset();
       int cycles;
       real offset;
@@ -2364,6 +2497,167 @@ module galaxite_ice_tb;
         wait_idle("apb_reset after a KEY_ROW issued in presetn");
         check_counters("apb_reset after a KEY_ROW issued in presetn");
         check_sequence(10, "apb_reset after a KEY_ROW issued in presetn");
+      end
+
+      // A command queued behind a KEY_ROW that presetn cut. Row 0 of SA 13
+      // waits in the core behind the stopped ring and a first presetn cuts
+      // it. The staging is written again and ARM of SA 14 reaches the core
+      // behind it, then a second presetn drops that request while egress is
+      // released at each clk cycle from 14 before the reset's fifth edge to
+      // the fifth clk edge after it. The core still sees the request for two
+      // clk edges after that edge, so the ARM runs or not, but when it runs it
+      // must take the staging written for it: SA_SEQ and a frame on SA 14 are
+      // held to the model armed with those values.
+      begin
+        bit [127:0] key_row;
+        bit [127:0] held_row;
+        int armed_count;
+        int offsets;
+        key_row[127:64] = stimulus.next();
+        key_row[63:0] = stimulus.next();
+        held_row[127:64] = stimulus.next();
+        held_row[63:0] = stimulus.next();
+        write_key_stage(key_row);
+        same_rows(14, 0, 15, "SA 14 rows before the queued ARM");
+        egress_ready_percent = 100;
+        ingress_gap_percent = 0;
+        armed_count = 0;
+        offsets = 0;
+        for (int offset = 14; offset >= -4; offset--) begin
+          string where;
+          string outcome;
+          bit [31:0] spi;
+          bit [31:0] salt;
+          bit [31:0] sequence_number;
+          logic [31:0] armed;
+          bit error;
+          where = {"ARM of SA 14 queued behind a cut KEY_ROW, ", release_text(offset)};
+          spi = 32'h7E90_0E00 | 32'(stimulus.below(256));
+          salt = 32'(stimulus.next()) | 32'h1;
+          sequence_number = 32'h0E00 + 32'(stimulus.below(256));
+
+          stop_ring(0, "ahead of a queued ARM");
+          write_key_stage(held_row);
+          cut_held_command(command_word(OP_KEY_ROW, 13, 0), where);
+          if (model.command(OP_KEY_ROW, 13, 0, held_row, stage_spi, stage_salt, stage_seq, 0))
+            fail($sformatf("%s: model refuses the held KEY_ROW", where));
+          sa_rows[13][0] = held_row;
+
+          while (apb_release_edges < 8)
+            @(negedge pclk);
+          write_context_stage(spi, salt, sequence_number);
+          cut_queued_command(command_word(OP_ARM, 14, 0), offset, where);
+          wait_idle(where);
+
+          // SA_ARMED tells whether the ARM ran
+          reg_read(REG_SA_ARMED_LO, armed, error);
+          if (error || $isunknown(armed[14]))
+            fail($sformatf("%s: SA_ARMED_LO read %08x, pslverr %0d", where, armed, error));
+          outcome = "not armed";
+          if (armed[14] === 1'b1) begin
+            outcome = "armed";
+            armed_count++;
+            if (model.command(OP_ARM, 14, 0, stage_key, spi, salt, sequence_number, 0))
+              fail($sformatf("%s: ARM ran, model refuses it", where));
+            sa_spi[14] = spi;
+            sa_salt[14] = salt;
+          end
+          offsets++;
+          $display("[%0.3f ns] %s: SA 14 %s", $realtime, where, outcome);
+          check_sa_maps(where);
+          check_sequence(14, where);
+          if (armed[14] === 1'b1) begin
+            send(random_frame("SA 14 after a queued ARM", 14, 64, 256, 50));
+            wait_idle(where);
+            check_sequence(14, where);
+            run_command(OP_DISARM, 14, 0, 0);
+            write_key_stage(key_row);
+            same_rows(14, 0, 15, where);
+          end
+        end
+        $display("[%0.3f ns] queued ARM cut by presetn at %0d release points, run at %0d", $realtime, offsets,
+                 armed_count);
+        if (armed_count == 0 || armed_count == offsets)
+          fail("queued ARM cut by presetn: it ran at none or at all of the release points");
+        check_counters("after queued ARMs cut by presetn");
+      end
+
+      // The same with a queued KEY_ROW, released from 12 clk cycles before
+      // edge 5 to 4 before it. Rows 0 to 13 of SA 15 are written, row 14
+      // waits in the core and is cut, and row 15 is queued behind it on
+      // staging written after the first reset. Row 15 completes the load when
+      // it runs, so ARM is accepted exactly then, and a frame on SA 15 shows
+      // whether the row holds the value staged for it, since row 15 is the
+      // hash subkey. When row 15 did not run it is written again before the
+      // ARM.
+      begin
+        bit [127:0] key_row;
+        bit [127:0] hash_row;
+        int ran_count;
+        int offsets;
+        key_row[127:64] = stimulus.next();
+        key_row[63:0] = stimulus.next();
+        hash_row[127:64] = stimulus.next();
+        hash_row[63:0] = stimulus.next();
+        ran_count = 0;
+        offsets = 0;
+        for (int offset = 12; offset >= 4; offset--) begin
+          string where;
+          string outcome;
+          bit [31:0] spi;
+          bit [31:0] salt;
+          bit [31:0] sequence_number;
+          bit arm_error;
+          where = {"KEY_ROW 15 of SA 15 queued behind a cut row 14, ", release_text(offset)};
+          spi = 32'h7E90_0F00 | 32'(stimulus.below(256));
+          salt = 32'(stimulus.next()) | 32'h1;
+          sequence_number = 32'h0F00 + 32'(stimulus.below(256));
+
+          write_key_stage(key_row);
+          same_rows(15, 0, 13, where);
+          stop_ring(0, "ahead of a queued KEY_ROW");
+          cut_held_command(command_word(OP_KEY_ROW, 15, 14), where);
+          if (model.command(OP_KEY_ROW, 15, 14, key_row, stage_spi, stage_salt, stage_seq, 0))
+            fail($sformatf("%s: model refuses the held row 14", where));
+          sa_rows[15][14] = key_row;
+
+          while (apb_release_edges < 8)
+            @(negedge pclk);
+          write_key_stage(hash_row);
+          cut_queued_command(command_word(OP_KEY_ROW, 15, 15), offset, where);
+          wait_idle(where);
+
+          // ARM is accepted exactly when row 15 ran
+          write_context_stage(spi, salt, sequence_number);
+          reg_write(REG_CMD, command_word(OP_ARM, 15, 0), arm_error);
+          outcome = "not run";
+          if (!arm_error) begin
+            outcome = "ran";
+            ran_count++;
+            if (model.command(OP_KEY_ROW, 15, 15, hash_row, stage_spi, stage_salt, stage_seq, 0))
+              fail($sformatf("%s: row 15 ran, model refuses it", where));
+            if (model.command(OP_ARM, 15, 0, stage_key, stage_spi, stage_salt, stage_seq, 0))
+              fail($sformatf("%s: ARM taken, model refuses it", where));
+            sa_spi[15] = spi;
+            sa_salt[15] = salt;
+          end else begin
+            write_key_stage(hash_row);
+            expect_command(OP_KEY_ROW, 15, 15, 0, 1'b0, {where, ", row 15 again"});
+            expect_command(OP_ARM, 15, 0, 0, 1'b0, {where, ", ARM after row 15 again"});
+          end
+          offsets++;
+          $display("[%0.3f ns] %s: row 15 %s", $realtime, where, outcome);
+          check_sa_maps(where);
+          send(random_frame("SA 15 after a queued KEY_ROW", 15, 64, 256, 50));
+          wait_idle(where);
+          check_sequence(15, where);
+          run_command(OP_DISARM, 15, 0, 0);
+        end
+        $display("[%0.3f ns] queued KEY_ROW cut by presetn at %0d release points, run at %0d", $realtime, offsets,
+                 ran_count);
+        if (ran_count == 0 || ran_count == offsets)
+          fail("queued KEY_ROW cut by presetn: it ran at none or at all of the release points");
+        check_counters("after queued KEY_ROWs cut by presetn");
       end
     endtask
 
@@ -3082,7 +3376,7 @@ module galaxite_ice_tb;
 
     fork
       begin
-        #(150000.0);
+        #(250000.0);
         fail("watchdog: the run did not finish in time");
         finish_bench();
       end
