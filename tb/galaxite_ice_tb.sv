@@ -2588,27 +2588,28 @@ module galaxite_ice_tb;
       // staging written after the first reset. Row 15 completes the load when
       // it runs, so ARM is accepted exactly then, and a frame on SA 15 shows
       // whether the row holds the value staged for it, since row 15 is the
-      // hash subkey. When row 15 did not run it is written again before the
-      // ARM.
+      // hash subkey. Every step loads a new key, so a row left from the step
+      // before cannot pass for the staged one. When row 15 did not run it is
+      // written again before the ARM.
       begin
-        bit [127:0] key_row;
-        bit [127:0] hash_row;
         int ran_count;
         int offsets;
-        key_row[127:64] = stimulus.next();
-        key_row[63:0] = stimulus.next();
-        hash_row[127:64] = stimulus.next();
-        hash_row[63:0] = stimulus.next();
         ran_count = 0;
         offsets = 0;
         for (int offset = 12; offset >= 4; offset--) begin
           string where;
           string outcome;
+          bit [127:0] key_row;
+          bit [127:0] hash_row;
           bit [31:0] spi;
           bit [31:0] salt;
           bit [31:0] sequence_number;
           bit arm_error;
           where = {"KEY_ROW 15 of SA 15 queued behind a cut row 14, ", release_text(offset)};
+          key_row[127:64] = stimulus.next();
+          key_row[63:0] = stimulus.next();
+          hash_row[127:64] = stimulus.next();
+          hash_row[63:0] = stimulus.next();
           spi = 32'h7E90_0F00 | 32'(stimulus.below(256));
           salt = 32'(stimulus.next()) | 32'h1;
           sequence_number = 32'h0F00 + 32'(stimulus.below(256));
