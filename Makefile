@@ -200,10 +200,15 @@ gate-enable:
 	OUT=build/gate_enable tests/bench/patched_run.sh gate_enable tests/cases/ram_gate_enable_tied.patch \
 		config 'u_sram.u_macro: clk rose with ce_in 0'
 
-# Landing checks: function checks, then the flow through global placement with its own checks
-ci: function unit unit-bad power-up-breach row-collision gate-enable ci-flow
+# The presetn sweeps of apb_reset on staging that is cleared at the edge that drops the core request
+staging-clear:
+	OUT=build/staging_clear tests/bench/patched_run.sh staging_clear tests/cases/staging_clear_with_request.patch \
+		apb_reset 'SA 14 after a queued ARM, SA 14, L=.*: SPI 00000000'
 
-.PHONY: function unit unit-bad power-up-breach row-collision gate-enable ci
+# Landing checks: function checks, then the flow through global placement with its own checks
+ci: function unit unit-bad power-up-breach row-collision gate-enable staging-clear ci-flow
+
+.PHONY: function unit unit-bad power-up-breach row-collision gate-enable staging-clear ci
 
 # Cell count and area of each unit of the plan
 unit-cells:
