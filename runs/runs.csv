@@ -56,3 +56,4 @@ spares-01,signoff,274.0x182.52,23.9,0.0,7.9,0,0,12657,50.1,"release 1.3's bases 
 hold-03,study,,,,,,,,,"hold study on release 1.3's A0 and B0: worst fed endpoint -4.91 ps (A0) and -6.52 ps (B0) between sign-off and the flow's extraction, p99 after the tree -3.95 ps: the margins by hold-02's rule would be 7 and 11 ps against the flow's 5 and 8, not set in 1.3; release 1.2's +7.2 ps on ingress_data[25] traced to the repair's margin on the latest-clocked port register"
 eco-a1,signoff,274.0x182.52,23.9,0.0,7.9,0,0,12657,50.1,"A1 and B1: the drop interrupt as a metal-only ECO, 29 spare gates, 2 spare flip-flops and 3 (A1) or 2 (B1) spare buffers; SIGNOFF PASS 29 checks each with frozen: 0 cells added, removed, resized or moved, 59 and 58 nets rerouted, base layers, pins, outline, M8, V8 and M9 unchanged; B1 setup +5.1 ps, hold +8.0 ps"
 activity-03,power,,,,,,,,,"own power at TT on release 1.3: A0 60.5 mW on the workload, 55.0 at the link's rate, 29.4 idle; B0 61.0, 55.5 and 30.0; A1 60.4 and 54.9, B1 60.9 on the workload; A1 idle and B1 link and idle not finished at landing"
+function-10,function,,,,,,,,,"bench: apb_reset sweeps a command queued behind a KEY_ROW that presetn cut, with egress released from 14 clk cycles before the second presetn's fifth pclk edge to the fifth clk edge after it (ARM of SA 14, 19 steps) and from 12 to 4 before it (KEY_ROW 15 of SA 15, 9 steps); before the mend ARM took SPI, salt and sequence number 0 and row 15 took zeros at 9 and 8 cycles (12 errors), after it every step armed or wrote as staged (14 to 8) or not at all (7 and later); kept as make staging-clear; A0 bench 16 of 16, coverage 99.5% and 99.5% (1,480 of 1,487 lines, 739 of 743 branches), mutants 29 of 30 and 20 of 20 (5 survives); A1 (irq_drop.patch applies unchanged; 1,487 of 1,494 lines, 742 of 746 branches) and B0 (A0's figures) pass bench, coverage and mutants with the same sweep outcomes; apb_reset 53 to 138 us simulated, watchdog 250 us"
