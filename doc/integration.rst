@@ -350,7 +350,7 @@ domains directly, so scan controls them.
        with ``ingress_ready`` low
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - The APB side is cleared. A command that had reached the core still runs
+     - The APB side is cleared. A command that the core had taken still runs
        there once, and its answer is dropped
 
 At power-up both resets are asserted together, and ``rst_n`` must stay low for
@@ -383,8 +383,10 @@ A ``KEY_ROW`` command can be on its way to the core when either reset falls.
        written its row. The key load ends, and ``ARM`` of the SA is refused
        until all 16 rows are written again from row 0
    * - ``presetn``
-     - Runs in the core once if its request had reached the core, and otherwise
-       not at all. Its answer is dropped and the load is kept. A row that waits
+     - Runs in the core once if the core had taken its request, and otherwise
+       not at all. A request that waits behind a command still running in the
+       core is dropped unless that command ends within about two ``clk`` cycles
+       of the reset's fifth ``pclk`` edge. Its answer is dropped and the load is kept. A row that waits
        in the core while held egress stops the ring runs when the ring moves,
        even long after ``presetn`` ends, and before any later access
        (``function-06``)

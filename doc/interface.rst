@@ -656,7 +656,7 @@ Where requests meet
    * - A ``KEY_ROW`` on its way to the core when ``rst_n`` falls
      - Ends with ``apb_pslverr`` unless it was answered first, and may have written its row. The load ends, and ``ARM`` of the SA is refused until all 16 rows are written again from row 0, even where the cut command was row 15 and ran. Whether the row was written can't be seen at the ports, because the key can't be used again before every row of it is written
    * - A ``KEY_ROW`` on its way to the core when ``presetn`` falls
-     - Runs in the core once if its request had reached the core, and otherwise not at all. Its answer is dropped and the load is kept. A command that had reached the core runs there as soon as the core can take it, even long after ``presetn`` ends (a ``KEY_ROW`` waits while the ring is stopped by a held ``egress_ready``), on the staging registers that the core took when the request arrived, and before any later access, so its row holds the value staged for it and the load goes on from the next row. It gets no answer, so a load that software starts again at row 0 after ``presetn`` follows it and is not disturbed by it
+     - Runs in the core once if the core had taken its request, and otherwise not at all. The core takes a request when it is idle, so a request that waits behind a command still running there (a ``KEY_ROW`` waits while the ring is stopped by a held ``egress_ready``) is taken only if that command ends while the core still sees the request, up to about two ``clk`` cycles after the fifth ``pclk`` edge of ``presetn``, and is dropped otherwise. Its answer is dropped and the load is kept. A command that the core has taken runs there as soon as it can, even long after ``presetn`` ends, on the staging registers that the core took with the request, and before any later access, so its row holds the value staged for it and the load goes on from the next row. It gets no answer, so a load that software starts again at row 0 after ``presetn`` follows it and is not disturbed by it
    * - A core access from APB while ``rst_n`` is asserted
      - Ends at once with ``apb_pslverr``; a request already sent to the core is withdrawn
    * - An APB access while ``presetn`` is asserted
@@ -687,7 +687,7 @@ rise from edge 5.
      - Clears the core: frames in flight are lost (an egress frame is cut short), every SA is disarmed, counters and ``CTRL`` take their reset values. The key rows keep their contents. The hash table is scrubbed in the 128 cycles after the logic leaves reset, and ``ingress_ready`` rises at edge 133 after the release
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - Clears the APB side: staging registers (at edge 6 instead of 5 if a request to the core was still raised), the access in progress and the interrupt output. A command that had reached the core before it still runs there, once, and its result is dropped. A key load in progress is kept
+     - Clears the APB side: staging registers (at edge 6 instead of 5 if a request to the core was still raised), the access in progress and the interrupt output. A command that the core had taken before it still runs there, once, and its result is dropped. A key load in progress is kept
 
 At power-up both resets are asserted together, and the times below count from
 the moment both clocks run. Until the APB side's reset acts,
