@@ -9,9 +9,9 @@ carries eight copies. ``interface.rst`` stays the reference for ports, registers
 and resets, and ``plan.rst`` for how the block works. These notes give what the
 chip's top level needs beyond them.
 
-This section and `Steppings`_ give release 1.3's figures (``release-1.3``), each
+This section and `Steppings`_ give release 1.4's figures (``release-1.4``), each
 with the run that made it. The later sections keep release 1.2's figures where
-release 1.3 did not measure them again, and say so. ``release-1.2`` stands for
+releases 1.3 and 1.4 did not measure them again, and say so. ``release-1.2`` stands for
 sign-off's checks and our own clock check on the release's builds of A0 and B0,
 and for what was read from their routed DEFs and netlists. Where no run of
 release 1.2 measured a figure, the earlier one is given with its run and listed
@@ -29,8 +29,8 @@ pins, pin order, macro placement and power grid, so the top can take either one
 their base layers, and A1 and B1 are metal-only steppings of them.
 
 Every SRAM macro clock pin is behind a clock gate on its port's enable, so a
-macro draws its clock power only in the cycles that access it. Release 1.3
-changes no port, pin or timing budget of the bases.
+macro draws its clock power only in the cycles that access it. Releases 1.3
+and 1.4 change no port, pin or timing budget of the bases.
 
 Steppings
 ---------
@@ -57,8 +57,8 @@ Steppings
    * - A1
      - A0
      - A0 with the drop interrupt
-     - Metal layers M2 to M7 and their vias only: 29 spare gates, two spare
-       flip-flops and three spare buffers wired in
+     - Metal layers M2 to M7 and their vias only: 28 spare gates, two spare
+       flip-flops and four spare buffers wired in
      - ``IRQ_ENABLE`` bit 1 reads 1 after a write of 1
    * - B1
      - B0
@@ -75,47 +75,45 @@ reads it back (``interface.rst``, "Steppings").
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``release-1.3``)
+   * - Figure (``release-1.4``)
      - A0
      - B0
      - A1
      - B1
    * - Sign-off
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF OPEN, 27 checks pass and ``size`` is open
      - SIGNOFF PASS, 29 checks with frozen
-     - SIGNOFF PASS, 29 checks with frozen
+     - SIGNOFF OPEN, 28 checks with frozen pass and ``size`` is open
      - SIGNOFF PASS, 29 checks with frozen
    * - Setup at SS, hold at FF
-     - +23.9 ps, +7.9 ps
-     - +18.3 ps, +8.0 ps
-     - +23.9 ps, +7.9 ps
-     - +5.1 ps, +8.0 ps
+     - +14.5 ps, +12.8 ps
+     - +19.3 ps, +8.1 ps
+     - +14.5 ps, +12.8 ps
+     - +11.3 ps, +8.1 ps
    * - ``power_mw`` at TT on the workload
-     - 91.2 mW
-     - 91.8 mW
-     - 91.1 mW
      - 91.7 mW
+     - 91.2 mW
+     - 91.6 mW
+     - 91.1 mW
    * - Static drop, VDD and VSS
-     - 2.84%, 1.85%
-     - 2.81%, 1.92%
-     - 2.84%, 1.84%
-     - 2.81%, 1.92%
+     - 2.76%, 1.89%
+     - 2.76%, 1.81%
+     - 2.75%, 1.89%
+     - 2.76%, 1.80%
    * - Utilization, spare cells left out (with them)
-     - 50.1% (50.6%)
-     - 50.1% (50.6%)
+     - 50.4% (51.0%)
+     - 50.4% (50.9%)
      - As A0
      - As B0
    * - Spare cells left after the change
      - 1,209 of 1,209
      - 1,209 of 1,209
      - 1,175 of 1,209
-     - 1,176 of 1,209
+     - 1,174 of 1,209
 
-A0's own floorplan and clock checks, and so A1's, miss two of the plan's targets
-on release 1.3: the payload-buffer zone reads 55.3% against 55%, and lane 0's even window
-macro is clocked 113.3 ps ahead of the registers' mean at SS, against 105 ps.
-Neither is a limit of the chip's: sign-off's setup and hold hold on A0, and the
-lead at FF is inside its band.
+The own floorplan, clock, scan and reset checks pass on all four. A0 and A1
+miss the statement of work's planned size (``signoff/pending``). That is no
+limit of the chip's: the outline, pins and power are as given here.
 
 Pins and port budgets
 ---------------------

@@ -9,22 +9,21 @@ SRAM macros on an L-shaped outline whose south-east corner is left to the MAC an
 PCS. A0 is the greedy parse, and B0 adds lazy matching inside A0's outline. A1
 and B1 are their steppings with a drop interrupt, made in the metal layers alone.
 
-![Routed A0 of release 1.3](doc/layout.png)
+![Routed A0 of release 1.4](doc/layout.png)
 
-**Status.** Release 1.3 is commit `1a204da`. Both bases now carry 1,240
-spare cells in their base layers (`runs/spares-01.rst`), and A1 and B1 are the
-first metal-only steppings on them: A0 and B0 with a drop interrupt, made by one
-ECO script on each base's routed database (`runs/eco-a1.rst`). All four give
-`SIGNOFF PASS` (A0 28 checks, B0 29 with frozen, A1 and B1 29 each with frozen,
-which shows them metal-only), and the project's own scan, reset, clock and
-floorplan checks pass on B0 and B1. On A0, and so on A1, which keeps A0's cells
-and clock tree, two of the plan's own targets are missed after the release's
-rebuild: the payload-buffer zone reads 55.3% against 55%, and one SRAM clock
-pin leads by 113.3 ps at SS against 105 ps. The design is
-therefore **not signed off** as a whole, and these two stand in
-`signoff/pending` with B0's 54% and one surviving mutant. The figures below come
-from the release's builds in this work tree (`runs/release-1.3.rst`). `make
-signoff` in a fresh clone was not run for 1.3. The outline is an L with a
+**Status.** Release 1.4 is commit `RELEASE_COMMIT`. It lays out all four
+revisions again with three changes: the APB staging registers clear only once
+the core can no longer see a request that carries them (issue 26,
+`runs/function-10.rst`), the SRAM clock branch may take a third relay, and hold
+repair works to the margins of the 1.3 study. The sign-off limits now hold each
+revision to the statement of work's planned size. B0 and B1 give `SIGNOFF
+PASS` (29 checks each, with frozen). A0 and A1 give `SIGNOFF OPEN`: every check
+passes but `size`, since their synthesized netlists hold 70,538 and 70,334 logic
+cells against the 69,000 that sign-off allows for the planned 46,000. The
+design is therefore **not signed off** as a whole. The project's own scan,
+reset, clock and floorplan checks pass on all four. The figures below come from
+the release's builds in this work tree (`runs/release-1.4.rst`); a fresh clone
+rebuilt the final layouts, as the record says. The outline is an L with a
 bounding box of 274.0 x 182.52 um (50,009.7 um2, inside the locked 50,010) and
 its inside corner at x 178.09, y 82.62 um.
 
@@ -32,61 +31,64 @@ its inside corner at x 178.09, y 82.62 um.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack at least 0 | +23.9 ps, TNS 0 | +18.3 ps, TNS 0 | release-1.3 |
-| Hold at SS and FF | at least 0 | +7.9 ps (FF) | +8.0 ps (FF) | release-1.3 |
-| Sustained ingress rate | at least 3,200 MB/s | 4,349 MB/s, 4,203 MB/s incompressible | 4,349 MB/s, 4,203 MB/s incompressible | release-1.3 (`workload`); incompressible derived in `doc/plan.rst`, Per-frame cycle budget |
-| Minimum frames (plan) | 38.6 frames/us, link 33.3 | 38.6 | 38.6 | release-1.3 (`limits`) |
-| Static IR drop at the chip's 43.2 um bump array | 3% per rail | 2.84% VDD, 1.85% VSS | 2.81% VDD, 1.92% VSS | release-1.3 |
-| SLVT share | at most 25% of cells | 18.6% | 16.9% | release-1.3 (own floorplan check) |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7 | release-1.3 (own floorplan check) |
-| Outline (locked) | die area at most 50,010 um2 | 50,009.7 um2 | 50,009.7 um2 | release-1.3 |
-| Utilization at RTL freeze, spare cells left out | 50% | 50.1% (50.6% with them) | | release-1.3 |
-| Utilization after B0, spare cells left out | 54% | | 50.1% (open) | release-1.3 |
-| Zone density (plan), spare cells left out | at most 55% | 55.3% (open) | 54.2% worst | release-1.3 (own floorplan check) |
-| SRAM clock lead (plan) | 20 to 80 ps at FF, 45 to 105 ps at SS | 39.5 to 64.5, 70.7 to 113.3 ps (open) | 39.5 to 57.7, 69.4 to 100.7 ps | release-1.3 (own clock check) |
-| Clock-tree pins at TT (own rule) | 60 ps | 39.6 ps worst | 44.1 ps worst | release-1.3 (own clock check) |
-| Register skew at SS (release 1.2) | A0's 41.9 ps plus 10 | 31.7 ps | 43.6 ps | release-1.3 (own clock check) |
-| Coverage of the RTL | 90% of lines and branches | 99.5% and 99.3% | 99.5% and 99.3% | release-1.3 |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | release-1.3 |
-| Sign-off command | SIGNOFF PASS | PASS, with record | PASS, with frozen and record | release-1.3 |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack at least 0 | +14.5 ps, TNS 0 | +19.3 ps, TNS 0 | release-1.4 |
+| Hold at SS and FF | at least 0 | +12.8 ps (FF) | +8.1 ps (FF) | release-1.4 |
+| Planned size (statement of work), sign-off's bar of 1.5 times | about 46,000 cells (A0), 50,000 (B0) | 70,538 synthesized, over 69,000 (open) | 70,706, under 75,000 | release-1.4 (`size`) |
+| Sustained ingress rate | at least 3,200 MB/s | 4,349 MB/s, 4,203 MB/s incompressible | 4,349 MB/s, 4,203 MB/s incompressible | release-1.4 (`workload`); incompressible derived in `doc/plan.rst`, Per-frame cycle budget |
+| Minimum frames (plan) | 38.6 frames/us, link 33.3 | 38.6 | 38.6 | release-1.4 (`limits`) |
+| Static IR drop at the chip's 43.2 um bump array | 3% per rail | 2.76% VDD, 1.89% VSS | 2.76% VDD, 1.81% VSS | release-1.4 |
+| SLVT share | at most 25% of cells | 18.7% | 21.6% | release-1.4 (own floorplan check) |
+| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 | M2 to M7 | release-1.4 (own floorplan check) |
+| Outline (locked) | die area at most 50,010 um2 | 50,009.7 um2 | 50,009.7 um2 | release-1.4 |
+| Utilization at RTL freeze, spare cells left out | 50% | 50.4% (51.0% with them) | | release-1.4 |
+| Utilization after B0, spare cells left out | 54% | | 50.4% (open) | release-1.4 |
+| Zone density (plan), spare cells left out | at most 55% | 54.0% worst | 54.5% worst | release-1.4 (own floorplan check) |
+| SRAM clock lead (plan) | 20 to 80 ps at FF, 45 to 105 ps at SS | 43.9 to 57.9, 73.7 to 94.5 ps | 43.0 to 64.0, 72.5 to 100.1 ps | release-1.4 (own clock check) |
+| Clock-tree pins at TT (own rule) | 60 ps | 42.8 ps worst | 50.3 ps worst | release-1.4 (own clock check) |
+| Register skew at SS (release 1.2) | A0's 41.9 ps plus 10 | 36.5 ps | 30.3 ps | release-1.4 (own clock check) |
+| Coverage of the RTL | 90% of lines and branches | 99.5% and 99.5% | 99.5% and 99.5% | release-1.4 |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | release-1.4 |
+| Sign-off command | SIGNOFF PASS | OPEN on `size`, with record | PASS, with frozen and record | release-1.4 |
 
 The steppings keep their base's cells, pins and outline, so only timing, power
 and the function's own figures differ from their base's.
 
 | Figure | A1 | B1 | Run |
 |---|---|---|---|
-| Base | A0 of release 1.3 | B0 of release 1.3 | |
-| Sign-off command | PASS, with frozen and record | PASS, with frozen and record | release-1.3 |
-| Frozen: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; 59 | 0, 0, 0, 0; 58 | release-1.3 |
-| Setup at SS, hold at FF | +23.9 ps, +7.9 ps | +5.1 ps, +8.0 ps | release-1.3 |
-| Spare cells used, left | 34, 1,175 | 33, 1,176 | eco-a1 |
-| Coverage, mutants (patched RTL) | 99.5% and 99.3%, 29 of 30 and 20 of 20 | the same | function-09 |
-| `power_mw` | 91.1 mW | 91.7 mW | release-1.3 |
+| Base | A0 of release 1.4 | B0 of release 1.4 | |
+| Sign-off command | OPEN on `size`, with frozen and record | PASS, with frozen and record | release-1.4 |
+| Planned size, sign-off's bar | 70,334 synthesized, over 69,000 (open) | 70,423, under 75,000 | release-1.4 (`size`) |
+| Frozen: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; 62 | 0, 0, 0, 0; 61 | release-1.4 |
+| Setup at SS, hold at FF | +14.5 ps, +12.8 ps | +11.3 ps, +8.1 ps | release-1.4 |
+| Spare cells used, left | 34, 1,175 | 35, 1,174 | release-1.4 |
+| Coverage, mutants (patched RTL) | 99.5% and 99.5%, 29 of 30 and 20 of 20 | the same | release-1.4 |
+| `power_mw` | 91.6 mW | 91.1 mW | release-1.4 |
 
 Power on the workload at TT comes from sign-off's power check, with each macro
 counted at its floor for the drop.
 
 | Figure | A0 | B0 |
 |---|---|---|
-| `power_mw` (release 1.2 in parentheses) | 91.2 mW (91.8) | 91.8 mW (91.6) |
-| Clock network, registers, logic, leakage | 13.4, 9.7, 8.4, 2.7 mW | 14.2, 9.7, 8.2, 2.7 mW |
-| Placed cells in the routed netlist, spare cells included | 86,562 | 86,753 |
+| `power_mw` (release 1.3 in parentheses) | 91.7 mW (91.2) | 91.2 mW (91.8) |
+| Clock network, registers, logic, leakage | 13.8, 9.7, 8.5, 2.7 mW | 13.5, 9.6, 8.4, 2.7 mW |
+| Placed cells in the routed netlist, spare cells included | 89,012 | 88,196 |
 
 ## Releases
 
 | Release | Commit | Changes | Record |
 |---|---|---|---|
+| 1.4 | `RELEASE_COMMIT` | The staging registers clear after the core request falls, with the bench's sweeps of a command queued behind a held `KEY_ROW` and cut by `presetn`. The sign-off limits hold each revision to its planned size, which A0 and A1 miss. The SRAM branch may take a third relay, hold repair works to the 1.3 study's margins, and the steppings' ECO places its spares between the nets they join. The interface states the register cycle rules as the design has them. All four revisions laid out and signed off again. | `runs/release-1.4.rst` |
 | 1.3 | `1a204da` | Spare cells in both bases by a reviewed rule, held by the floorplan check. The A1 and B1 steppings add the drop interrupt as metal-only ECOs by one script. The unit benches run again in CI. Hold margins and A0's worst hold path were studied on the new bases. The README is short. | `runs/release-1.3.rst` |
 | 1.2 | `e81c902` | The clock tree needs no repair after routing. The SRAM branch rule is derived in the plan. Hold margins are measured on the gated builds. The bench covers both resets, and the macro models flag clock edges without their enable and row collisions. The timing models come from the release's routes and are compared with sign-off. No function changes. | `runs/release-1.2.rst` |
 | 1.1 | `149e5d0` | Every SRAM clock pin is gated on its port's enable. The SRAM clock branch keeps every pin inside the lead bands. Hold repair works to measured margins. The chip must give a 43.2 um bump array. The clock tree was read level by level. No function changes. | `runs/release-1.1.rst` |
 | 1.0 | `ff93a7f` | First release of A0 and B0 in one outline. | `runs/release-1.0.rst` |
 
 Every release stays buildable. Its record gives its build, and those of 1.1 to
-1.3 say what changed and what it gained.
+1.4 say what changed and what it gained.
 
 ## What is closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with nine
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with ten
 reviews of the plan and a review of the SRAM lead band's change
 (`doc/design_review.rst`), the reference model and its self-test, the RTL of
 every unit at full size, the self-checking testbench with the macro models' own
@@ -95,40 +97,44 @@ GDS with the spare cells, the ECO of the A1 and B1 steppings, the freeze
 outline in the locked limits, the power delivery that the block requires of the
 chip, and the hand-off sets with the integration notes.
 
-RTL freeze was declared at commit `fe3d3a5`. Three RTL changes came after it,
+RTL freeze was declared at commit `fe3d3a5`. Four RTL changes came after it,
 each with its reason: the SA context's fresh-key rule (`025b76f`, review case
-T9), the SRAM clock gates of release 1.1, and the removal of the two-port
+T9), the SRAM clock gates of release 1.1, the removal of the two-port
 wrapper's simulation-only row check in release 1.2 (the macro model checks the
-same rule). None changes a port's behaviour. A1 and B1 change the function by
-their patch in `eco/a1/`, and the bases' RTL stays as it is.
+same rule), and in release 1.4 the staging registers' clear, which waits a
+`pclk` cycle while a request to the core is raised (`f93ed9f`, issue 26). A1 and
+B1 change the function by their patch in `eco/a1/`, and the bases' RTL stays as
+it is. No ECO or metal-change script became unneeded with 1.4: the bases were
+laid out again, and A1 and B1 are made on them by the same ECO.
 
 Open, each with its figure in `signoff/pending`:
 
+- A0's and A1's planned size. Sign-off allows 1.5 times the statement of work's
+  46,000 cells, and their synthesized netlists hold 70,538 and 70,334 logic
+  cells, buffers and ties aside, against 69,000 (2.2% and 1.9% over). The AES
+  ring, the SA table and GHASH are 59% of the cells (plan, Units). Meeting the
+  bar needs RTL changes to those units, which this release does not make, so
+  A0 and A1 read `SIGNOFF OPEN`. B0 and B1 lie under their 75,000.
 - B0's 54%. B0 adds about 120 cells, not the 4,000 that the plan assumed, so it
-  reads 50.1% in A0's outline. No logic is added to reach a size.
-- One surviving mutant (`runs/function-08.rst`, `runs/function-09.rst`). Mutant 5
+  reads 50.4% in A0's outline. No logic is added to reach a size.
+- One surviving mutant (`runs/function-08.rst`, `runs/function-10.rst`). Mutant 5
   (a lost reset on an event whose counter is reset on the same edges) shows only
   with `rst_n` shorter than its minimum.
-- A0's payload-buffer zone at 55.3% and its lane 0 window macro's clock lead of
-  113.3 ps at SS, both after the rebuild that kept the spare cells out of the
-  ingress strip (`runs/spares-01.rst`). The earlier build of 1.3's A0, with two
-  clusters in the strip, met both but made B0 miss setup.
-- The hold study on the 1.3 bases asks for margins of 7 ps extracted and 11 ps
-  estimated against the flow's 5 and 8 (`runs/hold-03.rst`). They were not set,
-  since new margins rebuild both bases after their sign-off. Sign-off's hold at
-  FF is +7.9 ps on A0 and +8.0 ps on B0.
-- The review findings that stay open (Y2, Y3, Y5 to Y8) are listed with what
-  covers them in `doc/design_review.rst`.
-- `make signoff` and `make handoff` in a fresh clone with an empty HOME were not
-  run for 1.3, since four sign-offs in turn take about three hours.
+- The review findings that stay open (Y2, Y3, Y5 to Y8, AA1 and AA7) are listed
+  with what covers them in `doc/design_review.rst`. AA1: no run measures the
+  incompressible rate, which the plan derives.
+- `make signoff` and `make handoff` were not run in a fresh clone for 1.4, and
+  neither was `signoff run --release`, which fails on A0's open size anyway.
 
 Noticed and left alone:
 
-- Release 1.2's +7.2 ps at FF on `ingress_data[25]` was the hold repair's margin
-  on the port register that the tree reaches latest after the mean arrival. On
-  1.3's A0 it holds +41.3 ps (`runs/hold-03.rst`).
-- B0's setup at SS fell from +29.6 ps (1.2) to +18.3 ps, and its register skew
-  at SS rose to 43.6 ps, under its 51.9 ps.
+- The larger hold margins took A0's hold buffers from 4,714 (1.3) to 6,307, and
+  A0's setup at SS fell from +23.9 to +14.5 ps. B0's SLVT share rose from 16.9%
+  to 21.6%. On A0's fed endpoints sign-off reads at most 4.44 ps less hold than
+  the flow's extraction, inside the new 7 ps (`runs/release-1.4.rst`).
+- The queued-command sweeps meet the reset's fifth edge at one clock phase for
+  each offset, and no `presetn` shorter than its 4-cycle minimum was run
+  (`runs/function-10.rst`). `make staging-clear` adds about 50 s to CI.
 - The steppings' function runs (`make a1-function`, `make b1-function`) are not
   part of CI, which takes about 12 minutes without them.
 - The flow's own routed timing reads below sign-off's, because the layout tool's
@@ -152,8 +158,9 @@ It runs the sign-off command's function checks on the RTL (`make function`:
 lock, design, bench, coverage, mutants), the model self-test and the six unit
 benches (`make unit`, `tests/unit/README.rst`) with their bad input (`make
 unit-bad`), the power-up rule's bad input (`make power-up-breach`), the macro models' row and
-clock checks on their bad inputs (`make row-collision`, `make gate-enable`) and
-the flow through global placement with its floorplan, scan, equivalence and
+clock checks on their bad inputs (`make row-collision`, `make gate-enable`), the
+queued-command sweeps on a copy of the RTL with release 1.3's staging clear,
+which must fail (`make staging-clear`), and the flow through global placement with its floorplan, scan, equivalence and
 early sign-off checks (`make ci-flow`).
 
 `make signoff` rebuilds every level from a clean checkout: A0 to GDS, the whole
