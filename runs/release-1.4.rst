@@ -1,7 +1,7 @@
 release-1.4: the staging repair, the planned size, and all four revisions laid out again
 =========================================================================================
 
-Release 1.4 is commit ``RELEASE_COMMIT``. It carries the repair of the APB staging registers (issue 26), the
+Release 1.4 is commit ``849bc51``. It carries the repair of the APB staging registers (issue 26), the
 sign-off limits that hold each revision to the statement of work's planned size (issue 25), and the interface's
 register cycle rules as the design has them (issue 24). The repair is an RTL change, so A0 and B0 were laid out
 again and A1 and B1 made again on them by their ECO, and all four were signed off in this work tree, one after

@@ -11,7 +11,7 @@ and B1 are their steppings with a drop interrupt, made in the metal layers alone
 
 ![Routed A0 of release 1.4](doc/layout.png)
 
-**Status.** Release 1.4 is commit `RELEASE_COMMIT`. It lays out all four
+**Status.** Release 1.4 is commit `849bc51`. It lays out all four
 revisions again with three changes: the APB staging registers clear only once
 the core can no longer see a request that carries them (issue 26,
 `runs/function-10.rst`), the SRAM clock branch may take a third relay, and hold
@@ -77,7 +77,7 @@ counted at its floor for the drop.
 
 | Release | Commit | Changes | Record |
 |---|---|---|---|
-| 1.4 | `RELEASE_COMMIT` | The staging registers clear after the core request falls, with the bench's sweeps of a command queued behind a held `KEY_ROW` and cut by `presetn`. The sign-off limits hold each revision to its planned size, which A0 and A1 miss. The SRAM branch may take a third relay, hold repair works to the 1.3 study's margins, and the steppings' ECO places its spares between the nets they join. The interface states the register cycle rules as the design has them. All four revisions laid out and signed off again. | `runs/release-1.4.rst` |
+| 1.4 | `849bc51` | The staging registers clear after the core request falls, with the bench's sweeps of a command queued behind a held `KEY_ROW` and cut by `presetn`. The sign-off limits hold each revision to its planned size, which A0 and A1 miss. The SRAM branch may take a third relay, hold repair works to the 1.3 study's margins, and the steppings' ECO places its spares between the nets they join. The interface states the register cycle rules as the design has them. All four revisions laid out and signed off again. | `runs/release-1.4.rst` |
 | 1.3 | `1a204da` | Spare cells in both bases by a reviewed rule, held by the floorplan check. The A1 and B1 steppings add the drop interrupt as metal-only ECOs by one script. The unit benches run again in CI. Hold margins and A0's worst hold path were studied on the new bases. The README is short. | `runs/release-1.3.rst` |
 | 1.2 | `e81c902` | The clock tree needs no repair after routing. The SRAM branch rule is derived in the plan. Hold margins are measured on the gated builds. The bench covers both resets, and the macro models flag clock edges without their enable and row collisions. The timing models come from the release's routes and are compared with sign-off. No function changes. | `runs/release-1.2.rst` |
 | 1.1 | `149e5d0` | Every SRAM clock pin is gated on its port's enable. The SRAM clock branch keeps every pin inside the lead bands. Hold repair works to measured margins. The chip must give a 43.2 um bump array. The clock tree was read level by level. No function changes. | `runs/release-1.1.rst` |
