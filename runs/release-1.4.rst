@@ -25,8 +25,8 @@ The first layout of the repaired RTL passed every own check on A0 but left lane 
 lead of 44.3 ps at SS, against the band's 45 ps. The tree stage had already read 43.7 ps: the macro sits in the
 die's north-west corner, 244 and 275 um from the two first-level taps, beyond the 240 um that a feed and two relays
 reach, and the nearer of the two was full. A branch that no nearer tap keeps inside the SS aim band may now take a
-third relay. On the rebuilt B0 it hangs on the root net, at 37.9 ps at FF and 71.6 ps at SS after the tree. A0's
-branches took the same taps as before.
+third relay. On the rebuilt B0 it hangs on the root net, at 37.9 ps at FF and 71.6 ps at SS after the tree. No
+branch of A0 takes a third relay.
 
 Since both bases were built again anyway, the hold margins went to 7 ps extracted and 11 ps estimated. A0's hold
 buffers rose from 4,714 to 6,307 and its worst zone reads 54.0%. ``make hold-study`` on the new A0 reads sign-off at
