@@ -135,6 +135,11 @@ A fresh clone of commit ``0ef2897``, which holds every input of the layout stage
 b0-gds a1-gds b1-gds`` in 35 minutes. Its synthesized netlist and all four final DEFs equal this work tree's byte
 for byte, so the sign-off figures above are those of the committed scripts.
 
+Hand-off: ``make -j4 handoff`` on commit ``27b018a`` in this work tree wrote the four hand-off folders with their
+manifests. The views check passed 18 of 18 on each and failed on its bad inputs as it must, and so did the hand-off
+and model comparison checks. The models' port arcs lie within -3.7 to +3.9 ps of sign-off's on A0 and A1 and -3.1 to
++3.1 ps on B0 and B1, outside the reset inputs.
+
 What was not run
 ----------------
 

@@ -123,8 +123,10 @@ Open, each with its figure in `signoff/pending`:
 - The review findings that stay open (Y2, Y3, Y5 to Y8, AA1 and AA7) are listed
   with what covers them in `doc/design_review.rst`. AA1: no run measures the
   incompressible rate, which the plan derives.
-- `make signoff` and `make handoff` were not run in a fresh clone for 1.4, and
+- `make signoff` was not run in a fresh clone for 1.4 (a fresh clone rebuilt the
+  four layouts byte for byte, and the sign-offs ran in this work tree), and
   neither was `signoff run --release`, which fails on A0's open size anyway.
+  `make handoff` ran in this work tree and passed on all four.
 
 Noticed and left alone:
 
