@@ -341,9 +341,11 @@ module galaxite_ice_tb;
   localparam real APB_RESET_NS = 40.0;
   localparam int SCRUB_CYCLES = 128;
 
-  // Rates and buffering. Empty payloads leave two frames every 57 cycles, and
-  // with egress held the frame at egress and two more are taken whole.
+  // Rates and buffering. Empty payloads leave two frames every 57 cycles, raw
+  // 2,048-byte payloads one every 536, and with egress held the frame at
+  // egress and two more are taken whole.
   localparam int MINIMUM_PAIR_CYCLES = 57;
+  localparam int RAW_FRAME_CYCLES = 536;
   localparam real LINK_MINIMUM_FRAMES_PER_US = 3200.0 / 96.0;
   localparam int HELD_EGRESS_FRAMES = 3;
 
@@ -3241,6 +3243,28 @@ module galaxite_ice_tb;
         fail($sformatf("24 minimum frames took %0d cycles, more than %0d", cycles, 12 * MINIMUM_PAIR_CYCLES));
       if (rate < LINK_MINIMUM_FRAMES_PER_US)
         fail($sformatf("%0.1f minimum frames per us is below the link's %0.1f", rate, LINK_MINIMUM_FRAMES_PER_US));
+
+      // Back-to-back random 2,048-byte payloads, timed as above
+      begin
+        frame_record raw[$];
+        int compressed_before;
+        compressed_before = frames_compressed_seen;
+        for (int i = 0; i < 32; i++) begin
+          raw.push_back(data_frame("incompressible", i % 2, 2048, 1'b0));
+          send(raw[i]);
+        end
+        egress_frame_cycles(8, 24, cycles);
+        wait_idle("incompressible frames");
+        rate = 24.0 * 2048.0 / (cycles * clk_period / 1000.0);
+        $display("incompressible frames: %0.2f cycles a frame, %0.1f MB/s", cycles / 24.0, rate);
+        foreach (raw[i])
+          if (raw[i].compressed)
+            fail($sformatf("incompressible frame %0d: the model sends it compressed", i));
+        if (frames_compressed_seen != compressed_before)
+          fail($sformatf("%0d incompressible frames left compressed", frames_compressed_seen - compressed_before));
+        if (cycles > 24 * RAW_FRAME_CYCLES)
+          fail($sformatf("24 incompressible frames took %0d cycles, more than %0d", cycles, 24 * RAW_FRAME_CYCLES));
+      end
 
       // Egress held on a frame: two more 2,048-byte frames go in whole, and
       // ingress stops inside the next. Random payloads give copies of 128
