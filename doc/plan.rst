@@ -91,8 +91,9 @@ This loop is the slowest path and sets 2,048 bytes in 536 cycles of 909 ps, or
 4,203 MB/s. A payload that compresses shortens the framer's part by a cycle
 for each 4 bytes saved, so the loop takes 23 cycles plus one for each
 ciphertext chunk. Once the copy saves more than about 78 bytes (493 chunks or
-fewer) the ingress port's 516 cycles set the rate instead. The bench's sustained run
-alternates compressible and random payloads, so it does not measure this case.
+fewer) the ingress port's 516 cycles set the rate instead. The bench's limits
+run measures this case with 32 back-to-back random payloads, and the 24 frames
+from the 8th on took 536.0 cycles a frame, or 4,203.4 MB/s (``function-11``).
 
 Minimum frames
 ~~~~~~~~~~~~~~
