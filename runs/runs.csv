@@ -58,3 +58,4 @@ eco-a1,signoff,274.0x182.52,23.9,0.0,7.9,0,0,12657,50.1,"A1 and B1: the drop int
 activity-03,power,,,,,,,,,"own power at TT on release 1.3: A0 60.5 mW on the workload, 55.0 at the link's rate, 29.4 idle; B0 61.0, 55.5 and 30.0; A1 60.4 and 54.9, B1 60.9 on the workload; A1 idle and B1 link and idle not finished at landing"
 function-10,function,,,,,,,,,"bench: apb_reset sweeps a command queued behind a KEY_ROW that presetn cut, with egress released from 14 clk cycles before the second presetn's fifth pclk edge to the fifth clk edge after it (ARM of SA 14, 19 steps) and from 12 to 4 before it (KEY_ROW 15 of SA 15, 9 steps); before the mend ARM took SPI, salt and sequence number 0 and row 15 took zeros at 9 and 8 cycles (12 errors), after it every step armed or wrote as staged (14 to 8) or not at all (7 and later); kept as make staging-clear; A0 bench 16 of 16, coverage 99.5% and 99.5% (1,480 of 1,487 lines, 739 of 743 branches), mutants 29 of 30 and 20 of 20 (5 survives); A1 (irq_drop.patch applies unchanged; 1,487 of 1,494 lines, 742 of 746 branches) and B0 (A0's figures) pass bench, coverage and mutants with the same sweep outcomes; apb_reset 53 to 138 us simulated, watchdog 250 us"
 release-1.4,signoff,274.0x182.52,14.5,0.0,12.8,0,0,12756,50.4,"release 1.4: staging clear after the core request falls (issue 26), planned-size limits (issue 25), SRAM branch third relay, hold margins 7 and 11 ps; A0 SIGNOFF OPEN 27 (size 70,538 of 69,000), B0 PASS 29 (+19.3/+8.1 ps), A1 OPEN 28 (size 70,334), B1 PASS 29 (+11.3/+8.1 ps, 0 cells changed, 61 nets rerouted); own checks pass on all four; A1 ECO first missed setup by 105 ps and then 6.4 ps before its spare placement and tap were mended; A0 hold buffers 6,307, sign-off at most 4.44 ps under the flow's extraction on fed endpoints; a fresh clone of 0ef2897 rebuilt all four final DEFs byte for byte"
+function-11,function,,,,,,,,,"bench: limits run times 32 back-to-back random 2,048-byte frames (sent raw, checked by the model and the egress decoder), 24 from the 8th on: 12,864 cycles, 536.0 a frame, 4,203.4 MB/s at 909 ps; bound 24 x 536, seen to fail at 24 x 535 and on one compressible frame; bench 16 of 16, limits 33.4 us simulated, all runs 11.8 s; irq_drop.patch applies unchanged; coverage, mutants, gatesim, B0/A1/B1 and the four-state runs not run"
