@@ -730,10 +730,9 @@ release's sign-off runs. The rows give what was done about each finding.
    * - AA1
      - The incompressible rate of 4,203 MB/s is derived, and no run measures it
      - Major
-     - Open. The bench's workload run measures the sustained rate against the 3,200 MB/s target (4,349 MB/s), and the
-       incompressible figure stays the plan's derivation, as the README says. A bench case of 32 raw frames against
-       24 x 536 cycles was not added in this release
-     - Open
+     - The bench's ``limits`` run now sends 32 raw frames of 2,048 bytes back to back, checks that each leaves raw,
+       and fails above 24 x 536 cycles from the 8th frame on. It measured 536.0 cycles a frame, 4,203.4 MB/s
+     - ``limits`` run (``function-11``)
    * - AA2
      - The framer's loop sets the rate until a copy saves about 78 bytes, not whenever the payload compresses
      - Minor

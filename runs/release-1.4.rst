@@ -54,9 +54,10 @@ The size check on A0 and A1::
     fail cells: 70538 cells (at most 69000), buffers and ties aside; 46000 planned
     fail cells: 70334 cells (at most 69000), buffers and ties aside; 46000 planned
 
-The testbench gained the sweeps of ``function-10`` while B0's and A1's sign-offs ran, so the function checks
-(bench, coverage, mutants, gatesim) were run again on the merged bench for all four with ``--only`` and
-``--record``; the coverage and mutant figures below are from those runs. The own checks (frozen floorplan, scan
+The testbench gained the sweeps of ``function-10`` while B0's and A1's sign-offs ran, and the timed run of
+incompressible frames of ``function-11`` after all four, so the function checks (bench, coverage, mutants, gatesim)
+were run again on the final bench for all four with ``--only`` and ``--record``. The coverage and mutant figures
+below are from those runs. The own checks (frozen floorplan, scan
 shift, four-state reset, clocks, routed floorplan) pass on all four.
 
 .. list-table::

@@ -34,7 +34,7 @@ its inside corner at x 178.09, y 82.62 um.
 | Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack at least 0 | +14.5 ps, TNS 0 | +19.3 ps, TNS 0 | release-1.4 |
 | Hold at SS and FF | at least 0 | +12.8 ps (FF) | +8.1 ps (FF) | release-1.4 |
 | Planned size (statement of work), sign-off's bar of 1.5 times | about 46,000 cells (A0), 50,000 (B0) | 70,538 synthesized, over 69,000 (open) | 70,706, under 75,000 | release-1.4 (`size`) |
-| Sustained ingress rate | at least 3,200 MB/s | 4,349 MB/s, 4,203 MB/s incompressible | 4,349 MB/s, 4,203 MB/s incompressible | release-1.4 (`workload`); incompressible derived in `doc/plan.rst`, Per-frame cycle budget |
+| Sustained ingress rate | at least 3,200 MB/s | 4,349 MB/s, 4,203 MB/s incompressible | 4,349 MB/s, 4,203 MB/s incompressible | release-1.4 (`workload`); incompressible frames in the `limits` run (`runs/function-11.rst`), as `doc/plan.rst` derives them |
 | Minimum frames (plan) | 38.6 frames/us, link 33.3 | 38.6 | 38.6 | release-1.4 (`limits`) |
 | Static IR drop at the chip's 43.2 um bump array | 3% per rail | 2.76% VDD, 1.89% VSS | 2.76% VDD, 1.81% VSS | release-1.4 |
 | SLVT share | at most 25% of cells | 18.7% | 21.6% | release-1.4 (own floorplan check) |
@@ -120,9 +120,8 @@ Open, each with its figure in `signoff/pending`:
 - One surviving mutant (`runs/function-08.rst`, `runs/function-10.rst`). Mutant 5
   (a lost reset on an event whose counter is reset on the same edges) shows only
   with `rst_n` shorter than its minimum.
-- The review findings that stay open (Y2, Y3, Y5 to Y8, AA1 and AA7) are listed
-  with what covers them in `doc/design_review.rst`. AA1: no run measures the
-  incompressible rate, which the plan derives.
+- The review findings that stay open (Y2, Y3, Y5 to Y8 and AA7) are listed
+  with what covers them in `doc/design_review.rst`.
 - `make signoff` was not run in a fresh clone for 1.4 (a fresh clone rebuilt the
   four layouts byte for byte, and the sign-offs ran in this work tree), and
   neither was `signoff run --release`, which fails on A0's open size anyway.
